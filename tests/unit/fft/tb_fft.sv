@@ -1,0 +1,486 @@
+// ============================================================================
+// tb_fft.sv  FFT engine unit test against model vectors
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module tb_fft;
+
+  `include "sizes.vh"
+
+  localparam int SYMBOL_LIMIT = 1400;
+
+  // ==========================================================================
+  // Vectors
+  // ==========================================================================
+  logic [32:0] rx_stream [RX_STREAM_LENGTH];
+  logic [63:0] rx_expect [RX_SYMBOL_COUNT * 256];
+  logic [29:0] rx_config [RX_SYMBOL_COUNT];
+  logic [63:0] tx_dft    [TX_SYMBOL_COUNT * 256];
+  logic [31:0] tx_expect [TX_SYMBOL_COUNT * 1024];
+  logic [23:0] tx_config [TX_SYMBOL_COUNT];
+
+  initial begin
+    $readmemh("rx_stream.hex", rx_stream);
+    $readmemh("rx_expect.hex", rx_expect);
+    $readmemh("rx_config.hex", rx_config);
+    $readmemh("tx_dft.hex", tx_dft);
+    $readmemh("tx_expect.hex", tx_expect);
+    $readmemh("tx_config.hex", tx_config);
+  end
+
+  // ==========================================================================
+  // Device
+  // ==========================================================================
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic [9:0]   cfg_m;
+  logic [9:0]   cfg_k0;
+  logic         tx_start = 1'b0;
+  logic         tx_zero = 1'b0;
+  logic         tx_taken;
+  logic         busy;
+  logic         idle;
+  logic         dft_rd_en;
+  logic [7:0]   dft_rd_addr;
+  logic [63:0]  dft_rd_data;
+  logic [31:0]  ftx_data;
+  logic         ftx_start;
+  logic         ftx_valid;
+  logic         ftx_ready = 1'b0;
+  logic [31:0]  frx_data = 32'd0;
+  logic         frx_start = 1'b0;
+  logic         frx_valid = 1'b0;
+  logic         frx_ready;
+  logic         rx_ask;
+  logic         rx_go = 1'b0;
+  logic         rx_drop = 1'b0;
+  logic         rx_pilot = 1'b0;
+  logic         rx_lost;
+  logic         fd_valid;
+  logic [7:0]   fd_addr;
+  logic [63:0]  fd_data;
+  logic         fd_pilot;
+  logic         fd_last;
+  logic         fft_cycles_clear = 1'b0;
+  logic [15:0]  fft_cycles_max;
+
+  always #0.444 clk = ~clk;
+
+  fft_engine u_dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .test_mode        (1'b0),
+    .cfg_m            (cfg_m),
+    .cfg_k0           (cfg_k0),
+    .tx_start         (tx_start),
+    .tx_zero          (tx_zero),
+    .tx_taken         (tx_taken),
+    .busy             (busy),
+    .idle             (idle),
+    .dft_rd_en        (dft_rd_en),
+    .dft_rd_addr      (dft_rd_addr),
+    .dft_rd_data      (dft_rd_data),
+    .ftx_data         (ftx_data),
+    .ftx_start        (ftx_start),
+    .ftx_valid        (ftx_valid),
+    .ftx_ready        (ftx_ready),
+    .frx_data         (frx_data),
+    .frx_start        (frx_start),
+    .frx_valid        (frx_valid),
+    .frx_ready        (frx_ready),
+    .rx_ask           (rx_ask),
+    .rx_go            (rx_go),
+    .rx_drop          (rx_drop),
+    .rx_pilot         (rx_pilot),
+    .rx_lost          (rx_lost),
+    .fd_valid         (fd_valid),
+    .fd_addr          (fd_addr),
+    .fd_data          (fd_data),
+    .fd_pilot         (fd_pilot),
+    .fd_last          (fd_last),
+    .fft_cycles_clear (fft_cycles_clear),
+    .fft_cycles_max   (fft_cycles_max)
+  );
+
+  // ==========================================================================
+  // Bookkeeping
+  // ==========================================================================
+  int errors = 0;
+  int symbol_errors = 0;
+  int rx_symbols = RX_SYMBOL_COUNT;
+  int stream_length = RX_STREAM_LENGTH;
+  int lost_count = 0;
+  int cycle = 0;
+  int rx_started = 0;
+  int rx_checked = 0;
+  int tx_symbol = 0;
+  bit transmit_phase = 1'b0;
+  int worst_cycles = 0;
+  int symbol_start_cycle = 0;
+  int answer_delay = 0;
+  bit answer_drop = 1'b0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  task automatic fail(input string message);
+    errors++;
+    symbol_errors++;
+    $display("FAIL %0d: %s", cycle, message);
+    if (errors > 20) begin
+      $fatal(1, "too many errors");
+    end
+  endtask
+
+  // Configuration of the symbol whose transform starts next
+  always_comb begin
+    if (transmit_phase) begin
+      cfg_m  = tx_config[tx_symbol < TX_SYMBOL_COUNT ? tx_symbol : 0][21:12];
+      cfg_k0 = tx_config[tx_symbol < TX_SYMBOL_COUNT ? tx_symbol : 0][11:2];
+    end else begin
+      cfg_m  = rx_config[rx_started < rx_symbols ? rx_started : 0][21:12];
+      cfg_k0 = rx_config[rx_started < rx_symbols ? rx_started : 0][11:2];
+    end
+  end
+
+  // Transform duration seen from outside, start to last output
+  always @(posedge clk) begin
+    if (u_dut.start_receive || u_dut.start_transmit) begin
+      symbol_start_cycle <= cycle;
+    end
+    if (u_dut.finish) begin
+      automatic int late = answer_delay > ANSWER_FREE ? answer_delay - ANSWER_FREE : 0;
+      automatic int expected = !u_dut.receive ? TRANSMIT_CYCLES
+                             : (answer_drop ? DROP_CYCLES : RECEIVE_CYCLES) + late;
+      if (u_dut.receive) begin
+        $display("receive transform: %0d cycles", cycle - symbol_start_cycle);
+      end else begin
+        $display("transmit transform: %0d cycles", cycle - symbol_start_cycle);
+      end
+      if (cycle - symbol_start_cycle != expected) begin
+        fail($sformatf("transform took %0d cycles, the model gives %0d", cycle - symbol_start_cycle, expected));
+      end
+      if (cycle - symbol_start_cycle > worst_cycles) begin
+        worst_cycles <= cycle - symbol_start_cycle;
+      end
+    end
+    if (u_dut.start_receive) begin
+      rx_started <= rx_started + 1;
+    end
+  end
+
+  // ==========================================================================
+  // DFT result memory, two-cycle read
+  // ==========================================================================
+  logic [63:0] dft_memory [256];
+  logic [63:0] dft_stage;
+
+  always @(posedge clk) begin
+    if (dft_rd_en) begin
+      dft_stage <= dft_memory[dft_rd_addr];
+    end else begin
+      dft_stage <= 64'hxxxx_xxxx_xxxx_xxxx;
+    end
+    dft_rd_data <= dft_stage;
+  end
+
+  // ==========================================================================
+  // Receive answers and bin check
+  // ==========================================================================
+  int rx_answer_symbol = 0;
+  int fd_count = 0;
+  bit [255:0] fd_seen;
+
+  // Driven on the falling edge to keep clear of the sampling edge
+  initial begin
+    forever begin
+      @(negedge clk);
+      if (rx_ask) begin
+        answer_delay = int'(rx_config[rx_answer_symbol][29:22]);
+        answer_drop  = !rx_config[rx_answer_symbol][1];
+        repeat (rx_config[rx_answer_symbol][29:22]) @(negedge clk);
+        rx_go    = rx_config[rx_answer_symbol][1];
+        rx_drop  = !rx_config[rx_answer_symbol][1];
+        rx_pilot = rx_config[rx_answer_symbol][0];
+        @(negedge clk);
+        rx_go   = 1'b0;
+        rx_drop = 1'b0;
+        if (!rx_config[rx_answer_symbol][1]) begin
+          $display("receive symbol %0d dropped", rx_answer_symbol);
+          rx_answer_symbol++;
+          rx_checked++;
+        end
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && fd_valid) begin
+      automatic int symbol = rx_answer_symbol;
+      automatic int half_m = int'(rx_config[symbol][21:12]) / 2;
+      if (fd_addr >= half_m) begin
+        fail($sformatf("receive symbol %0d pair address %0d beyond M", symbol, fd_addr));
+      end else if (fd_seen[fd_addr]) begin
+        fail($sformatf("receive symbol %0d pair %0d repeated", symbol, fd_addr));
+      end else if (fd_data !== rx_expect[symbol * 256 + int'(fd_addr)]) begin
+        fail($sformatf("receive symbol %0d pair %0d: %h, expected %h", symbol, fd_addr,
+                       fd_data, rx_expect[symbol * 256 + int'(fd_addr)]));
+      end
+      if (fd_pilot !== rx_config[symbol][0]) begin
+        fail($sformatf("receive symbol %0d pilot flag %b", symbol, fd_pilot));
+      end
+      fd_seen[fd_addr] = 1'b1;
+      fd_count++;
+      if (fd_last !== (fd_count == half_m)) begin
+        fail($sformatf("receive symbol %0d fd_last %b at pair %0d", symbol, fd_last, fd_count));
+      end
+      if (fd_last) begin
+        if (fd_count != half_m) begin
+          fail($sformatf("receive symbol %0d gave %0d pairs", symbol, fd_count));
+        end
+        if (symbol_errors == 0) begin
+          $display("receive symbol %0d: %0d pairs match the model", symbol, fd_count);
+        end else begin
+          $display("receive symbol %0d: %0d pairs, %0d errors", symbol, fd_count, symbol_errors);
+        end
+        symbol_errors = 0;
+        fd_count = 0;
+        fd_seen = '0;
+        rx_answer_symbol++;
+        rx_checked++;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Transmit sample check
+  // ==========================================================================
+  int tx_checked = 0;
+  int tx_sample = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && ftx_valid && ftx_ready) begin
+      if (ftx_start !== (tx_sample == 0)) begin
+        fail($sformatf("transmit symbol %0d start flag %b at sample %0d", tx_checked, ftx_start, tx_sample));
+      end
+      if (ftx_data !== tx_expect[tx_checked * 1024 + tx_sample]) begin
+        fail($sformatf("transmit symbol %0d sample %0d: %h, expected %h", tx_checked, tx_sample,
+                       ftx_data, tx_expect[tx_checked * 1024 + tx_sample]));
+      end
+      tx_sample++;
+      if (tx_sample == 1024) begin
+        if (symbol_errors == 0) begin
+          $display("transmit symbol %0d: 1024 samples match the model", tx_checked);
+        end else begin
+          $display("transmit symbol %0d: %0d errors", tx_checked, symbol_errors);
+        end
+        symbol_errors = 0;
+        tx_sample = 0;
+        tx_checked++;
+      end
+    end
+  end
+
+  // Transmit FIFO takes about two samples in three cycles, and stops for
+  // 300 cycles once to fill the drain buffer
+  always @(posedge clk) begin
+    ftx_ready <= ((cycle % 3) != 0) && !(cycle >= 12000 && cycle < 12300);
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && rx_lost) begin
+      lost_count++;
+    end
+  end
+
+  // No DFT read between tx_taken and the next transmit start
+  bit dft_released = 1'b1;
+  int taken_count = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && u_dut.start_transmit) begin
+      dft_released <= 1'b0;
+    end
+    if (rst_n && tx_taken) begin
+      dft_released <= 1'b1;
+      taken_count++;
+    end
+    if (rst_n && dft_rd_en && dft_released) begin
+      fail("DFT read after tx_taken");
+    end
+  end
+
+  // Control outputs are never unknown after reset (four-state runs)
+  always @(posedge clk) begin
+    if (rst_n && $isunknown({busy, idle, dft_rd_en, ftx_valid, frx_ready, rx_ask, rx_lost,
+                             fd_valid, fd_last, fft_cycles_max})) begin
+      fail("control output unknown");
+    end
+  end
+
+  // ==========================================================================
+  // Stimulus
+  // ==========================================================================
+  bit stream_stop = 1'b0;
+
+  // Receive stream, about two samples in three cycles as at 737.28 Msps
+  task automatic stream_receive();
+    for (int index = 0; index < stream_length && !stream_stop; index++) begin
+      frx_valid = 1'b1;
+      frx_data  = rx_stream[index][31:0];
+      frx_start = rx_stream[index][32];
+      while (!frx_ready) begin
+        @(negedge clk);
+      end
+      @(negedge clk);
+      if (index % 2 == 1) begin
+        frx_valid = 1'b0;
+        @(negedge clk);
+      end
+    end
+    frx_valid = 1'b0;
+    frx_start = 1'b0;
+  endtask
+
+  task automatic wait_receive(input string what);
+    for (int count = 0; count < 20000 && rx_checked != rx_symbols; count++) begin
+      @(negedge clk);
+    end
+    if (rx_checked != rx_symbols) begin
+      fail($sformatf("%s did not finish", what));
+    end
+  endtask
+
+  task automatic wait_transmit();
+    for (int count = 0; count < 20000 && tx_checked != TX_SYMBOL_COUNT; count++) begin
+      @(negedge clk);
+    end
+    if (tx_checked != TX_SYMBOL_COUNT) begin
+      fail("transmit symbols did not finish");
+    end
+  endtask
+
+  // The last pair can leave a few cycles before the transform ends
+  task automatic wait_idle();
+    repeat (20) @(negedge clk);
+    if (!idle) begin
+      fail("engine not idle");
+    end
+  endtask
+
+  task automatic restart_receive_checks();
+    rx_started       = 0;
+    rx_answer_symbol = 0;
+    rx_checked       = 0;
+    fd_count         = 0;
+    fd_seen          = '0;
+    symbol_errors    = 0;
+  endtask
+
+  task automatic check_cycle_figure(input string phase);
+    $display("FIGURE fft_cycles %0d (%s)", fft_cycles_max, phase);
+    if (fft_cycles_max > SYMBOL_LIMIT || fft_cycles_max == 0) begin
+      fail($sformatf("fft_cycles_max %0d outside 1..%0d", fft_cycles_max, SYMBOL_LIMIT));
+    end
+    if (fft_cycles_max != worst_cycles) begin
+      fail($sformatf("fft_cycles_max %0d differs from the measured %0d", fft_cycles_max, worst_cycles));
+    end
+  endtask
+
+  initial begin
+    fd_seen = '0;
+    repeat (5) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (5) @(negedge clk);
+
+    // Receive, early and late start flags, a drop, a late answer
+    stream_receive();
+    wait_receive("receive symbols");
+    wait_idle();
+    check_cycle_figure("receive");
+
+    // Status clear
+    fft_cycles_clear = 1'b1;
+    @(negedge clk);
+    fft_cycles_clear = 1'b0;
+    worst_cycles     = 0;
+    if (fft_cycles_max != 16'd0) begin
+      fail("fft_cycles_max not cleared");
+    end
+
+    // Transmit, back to back as soon as the engine takes a start
+    transmit_phase = 1'b1;
+    for (int symbol = 0; symbol < TX_SYMBOL_COUNT; symbol++) begin
+      @(negedge clk);
+      while (busy) begin
+        @(negedge clk);
+      end
+      for (int word = 0; word < 256; word++) begin
+        dft_memory[word] = tx_dft[symbol * 256 + word];
+      end
+      tx_symbol = symbol;
+      tx_zero   = tx_config[symbol][0];
+      tx_start  = 1'b1;
+      @(negedge clk);
+      tx_start  = 1'b0;
+      @(negedge clk);
+    end
+    wait_transmit();
+    wait_idle();
+    check_cycle_figure("transmit");
+    if (taken_count != TX_SYMBOL_COUNT) begin
+      fail($sformatf("tx_taken %0d times for %0d symbols", taken_count, TX_SYMBOL_COUNT));
+    end
+
+    // Reset in the third pass of a receive symbol, then the whole receive
+    // run again from the first cycle after reset
+    transmit_phase = 1'b0;
+    fork
+      stream_receive();
+      begin
+        wait (u_dut.state == 3'd2 && u_dut.pass_index == 3'd2);
+        @(negedge clk);
+        rst_n       = 1'b0;
+        stream_stop = 1'b1;
+      end
+    join
+    repeat (4) @(negedge clk);
+    restart_receive_checks();
+    worst_cycles = 0;
+    stream_stop  = 1'b0;
+    rst_n        = 1'b1;
+    $display("reset in a receive transform");
+    stream_receive();
+    wait_receive("receive symbols after reset");
+    wait_idle();
+    check_cycle_figure("receive after reset");
+    if (lost_count != 0) begin
+      fail($sformatf("%0d receive symbols lost", lost_count));
+    end
+
+    // Three start flags 100 samples apart: two symbols open at once, the
+    // third is lost, and the second waits for a memory to start
+    $readmemh("crowd_stream.hex", rx_stream);
+    $readmemh("crowd_expect.hex", rx_expect);
+    $readmemh("crowd_config.hex", rx_config);
+    rx_symbols    = CROWD_SYMBOL_COUNT;
+    stream_length = CROWD_STREAM_LENGTH;
+    restart_receive_checks();
+    $display("crowded start flags");
+    stream_receive();
+    wait_receive("crowded receive symbols");
+    wait_idle();
+    if (lost_count != 1) begin
+      fail($sformatf("%0d receive symbols lost, expected 1", lost_count));
+    end
+
+    if (errors != 0) begin
+      $fatal(1, "FAIL: %0d errors", errors);
+    end
+    $display("PASS");
+    $finish;
+  end
+
+endmodule
