@@ -1,0 +1,21 @@
+.. ============================================================================
+.. index.rst  Julier-BB documents in reading order
+.. ============================================================================
+
+=================================
+Julier-BB baseband documents
+=================================
+
+Julier-BB is a unique-word DFT-spread OFDM baseband for a sub-THz TDD test
+chip, built on ASAP7 as one flat block at 1.125 GHz core and 737.28 MHz
+sample clocks. Its documents are listed below in reading order.
+
+1. *Julier-BB baseband specification*: the design, its transform schedule,
+   number formats, slot timeline, clocking and test, floorplan and timing
+   budgets.
+2. *Julier-BB ports and registers*: what is seen at the ports and in the
+   registers, the resets and every case in which two requests meet.
+3. *Julier-BB design review*: the failing cases found in the plan, their
+   fixes and the tests and runs that cover them.
+4. *Julier-BB integration notes*: clocks, resets, ring, converter and stream
+   budgets, power, test and hand-off views for the chip.
