@@ -1,0 +1,510 @@
+// ============================================================================
+// slot_tb.sv  Unit test of the slot sequencer and slot timeline
+// ============================================================================
+
+`timescale 1ps / 1ps
+
+module slot_tb;
+  import julier_pkg::*;
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+  localparam int CORE_HALF  = 444;
+  localparam int SMP_HALF   = 678;
+  localparam int RING_HALF  = 5_000;
+  localparam int DFT_CYCLES = 300;
+
+  logic core_clk = 1'b0;
+  logic smp_clk  = 1'b0;
+  logic ring_clk = 1'b0;
+  logic core_arst_n = 1'b1;
+  logic smp_arst_n  = 1'b1;
+  logic core_rst_n;
+  logic smp_rst_n;
+
+  always #(CORE_HALF) core_clk = !core_clk;
+  always #(SMP_HALF) smp_clk = !smp_clk;
+  always #(RING_HALF) ring_clk = !ring_clk;
+
+  rst_sync u_core_rst (.clk(core_clk), .rst_in_n(core_arst_n), .test_mode(1'b0), .rst_n(core_rst_n));
+  rst_sync u_smp_rst (.clk(smp_clk), .rst_in_n(smp_arst_n), .test_mode(1'b0), .rst_n(smp_rst_n));
+
+  // ==========================================================================
+  // Ring-side model of the pending set
+  // ==========================================================================
+  logic       cfg_req;
+  logic       cfg_ack = 1'b0;
+  logic       cfg_dirty = 1'b0;
+  logic       pend_enable = 1'b0;
+  logic [1:0] ring_req_seen = 2'b00;
+
+  always @(posedge ring_clk) begin
+    ring_req_seen <= {ring_req_seen[0], cfg_req};
+    if (ring_req_seen[1] && !cfg_ack) begin
+      cfg_ack   <= 1'b1;
+      cfg_dirty <= 1'b0;
+    end else if (!ring_req_seen[1]) begin
+      cfg_ack <= 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Devices
+  // ==========================================================================
+  logic                   cfg_enable;
+  logic [7:0]             cfg_rx_symbols;
+  logic [7:0]             cfg_tx_symbols;
+  logic [3:0]             cfg_gap;
+  logic [2*CORR_TAPS-1:0] cfg_pattern;
+  logic [23:0]            cfg_threshold;
+  logic [4:0]             cfg_search;
+  logic                   smp_cfg_req;
+  logic                   smp_cfg_ack;
+  logic [1:0]             slot_phase;
+  logic                   slot_running;
+  logic                   slot_rx_enable;
+  logic                   slot_tx_enable;
+  logic [3:0]             pay_symbols = 4'd0;
+  logic                   map_start;
+  logic                   map_pilot;
+  logic                   map_done = 1'b0;
+  logic                   dft_start;
+  logic                   dft_inverse;
+  logic                   dft_bypass;
+  logic                   dft_busy = 1'b0;
+  logic                   dft_done = 1'b0;
+  logic                   block_load = 1'b0;
+  logic                   fft_tx_start;
+  logic                   fft_tx_zero;
+  logic                   fft_tx_taken = 1'b0;
+  logic                   fft_rx_ask = 1'b0;
+  logic                   fft_rx_go;
+  logic                   fft_rx_drop;
+  logic                   fft_rx_pilot;
+  logic                   fft_rx_lost = 1'b0;
+  logic                   eq_done = 1'b0;
+  logic                   demap_start;
+  logic                   demap_busy = 1'b0;
+  int                     tx_busy_left = 0;
+  int                     rx_hold = 0;
+  int                     eq_left = 0;
+
+  slot_seq u_slot (
+    .clk                (core_clk),
+    .rst_n              (core_rst_n),
+    .test_mode          (1'b0),
+    .ring_arst_n        (1'b1),
+    .smp_arst_n         (smp_arst_n),
+    .cfg_req            (cfg_req),
+    .cfg_ack            (cfg_ack),
+    .cfg_dirty          (cfg_dirty),
+    .pend_enable        (pend_enable),
+    .pend_m             (10'd480),
+    .pend_mod           (2'd2),
+    .pend_user          (2'd0),
+    .pend_k0            (10'd0),
+    .pend_sigma2        (16'd0),
+    .pend_pattern       ('0),
+    .pend_threshold     (24'd0),
+    .pend_search        (5'd4),
+    .pend_rx_symbols    (8'd4),
+    .pend_tx_symbols    (8'd4),
+    .pend_gap           (4'd2),
+    .cfg_enable         (cfg_enable),
+    .cfg_m              (),
+    .cfg_mod            (),
+    .cfg_user           (),
+    .cfg_k0             (),
+    .cfg_sigma2         (),
+    .cfg_pattern        (cfg_pattern),
+    .cfg_threshold      (cfg_threshold),
+    .cfg_search         (cfg_search),
+    .cfg_rx_symbols     (cfg_rx_symbols),
+    .cfg_tx_symbols     (cfg_tx_symbols),
+    .cfg_gap            (cfg_gap),
+    .smp_cfg_req        (smp_cfg_req),
+    .smp_cfg_ack        (smp_cfg_ack),
+    .slot_phase         (slot_phase),
+    .slot_running       (slot_running),
+    .core_status_req    (1'b0),
+    .core_status_ack    (),
+    .clear_rx_drops     (1'b0),
+    .clear_tx_underruns (1'b0),
+    .clear_frame_errors (1'b0),
+    .clear_fft_cycles   (1'b0),
+    .snap_running       (),
+    .snap_transmit      (),
+    .snap_rx_drops      (),
+    .snap_tx_underruns  (),
+    .snap_frame_errors  (),
+    .snap_uw_residual   (),
+    .snap_fft_cycles    (),
+    .frame_error        (1'b0),
+    .uw_residual        (32'd0),
+    .fft_cycles_max     (16'd0),
+    .fft_cycles_clear   (),
+    .pay_symbols        (pay_symbols),
+    .map_start          (map_start),
+    .map_pilot          (map_pilot),
+    .map_done           (map_done),
+    .dft_start          (dft_start),
+    .dft_inverse        (dft_inverse),
+    .dft_bypass         (dft_bypass),
+    .dft_busy           (dft_busy),
+    .dft_done           (dft_done),
+    .dft_load_free      (!dft_busy && !block_load),
+    .fft_tx_start       (fft_tx_start),
+    .fft_tx_zero        (fft_tx_zero),
+    .fft_busy           (tx_busy_left != 0),
+    .fft_idle           ((tx_busy_left == 0) && (rx_hold == 0)),
+    .fft_tx_taken       (fft_tx_taken),
+    .fft_rx_ask         (fft_rx_ask),
+    .fft_rx_go          (fft_rx_go),
+    .fft_rx_drop        (fft_rx_drop),
+    .fft_rx_pilot       (fft_rx_pilot),
+    .fft_rx_lost        (fft_rx_lost),
+    .eq_busy            (eq_left != 0),
+    .eq_done            (eq_done),
+    .demap_start        (demap_start),
+    .demap_busy         (demap_busy)
+  );
+
+  slot_seq_smp u_slot_smp (
+    .clk                      (smp_clk),
+    .rst_n                    (smp_rst_n),
+    .smp_cfg_req              (smp_cfg_req),
+    .smp_cfg_ack              (smp_cfg_ack),
+    .core_enable              (cfg_enable),
+    .core_rx_symbols          (cfg_rx_symbols),
+    .core_tx_symbols          (cfg_tx_symbols),
+    .core_gap                 (cfg_gap),
+    .core_pattern             (cfg_pattern),
+    .core_threshold           (cfg_threshold),
+    .core_search              (cfg_search),
+    .cfg_pattern              (),
+    .cfg_threshold            (),
+    .cfg_search_width         (),
+    .cfg_rx_symbols           (),
+    .cfg_tx_symbols           (),
+    .slot_rx_enable           (slot_rx_enable),
+    .slot_tx_enable           (slot_tx_enable),
+    .slot_phase               (slot_phase),
+    .slot_running             (slot_running),
+    .smp_status_req           (1'b0),
+    .smp_status_ack           (),
+    .clear_fifo_errors        (1'b0),
+    .clear_window_cycles      (1'b0),
+    .snap_locked              (),
+    .snap_rx_overflows        (),
+    .snap_tx_fifo_underruns   (),
+    .snap_timing_error        (),
+    .snap_peaks               (),
+    .snap_window_cycles       (),
+    .timing_locked            (1'b0),
+    .timing_error             (11'd0),
+    .peaks_found              (16'd0),
+    .window_update_cycles_max (8'd0),
+    .window_cycles_clear      (),
+    .rx_overflows             (16'd0),
+    .tx_underruns             (16'd0),
+    .fifo_errors_clear        ()
+  );
+
+  // ==========================================================================
+  // Engine models
+  // ==========================================================================
+  int    dft_left = 0;
+  int    dft_cycles = DFT_CYCLES;
+  int    map_left = 0;
+  int    demap_left = 0;
+  int    errors = 0;
+  int    skew = 0;
+  int    rx_go_count = 0;
+  int    rx_drop_count = 0;
+  int    pilot_go_count = 0;
+  int    demap_count = 0;
+  int    undrained_starts = 0;
+  string transforms = "";
+  string tx_symbols = "";
+
+  always @(posedge core_clk) begin
+    if (core_rst_n) begin
+      engines();
+    end
+  end
+
+  task automatic engines();
+    map_done     <= 1'b0;
+    dft_done     <= 1'b0;
+    eq_done      <= 1'b0;
+    fft_tx_taken <= 1'b0;
+
+    // Symbol assembler: 20 cycles, one payload symbol a data symbol
+    if (map_start) begin
+      map_left <= 20;
+      if ((tx_symbols == "") && ((rx_hold != 0) || dft_busy || demap_busy || (eq_left != 0))) begin
+        undrained_starts++;
+      end
+    end else if (map_left == 1) begin
+      map_done <= 1'b1;
+      map_left <= 0;
+      if (!map_pilot && (pay_symbols != 0)) begin
+        pay_symbols <= pay_symbols - 4'd1;
+      end
+    end else if (map_left > 1) begin
+      map_left <= map_left - 1;
+    end
+
+    // DFT engine
+    if (dft_start) begin
+      if (dft_busy) begin
+        $display("ERROR %0t: DFT started while busy", $time);
+        errors++;
+      end
+      dft_busy   <= 1'b1;
+      dft_left   <= dft_cycles;
+      transforms  = {transforms, dft_inverse ? "I" : (dft_bypass ? "B" : "F")};
+    end else if (dft_left == 1) begin
+      dft_busy <= 1'b0;
+      dft_done <= 1'b1;
+      dft_left <= 0;
+    end else if (dft_left > 1) begin
+      dft_left <= dft_left - 1;
+    end
+
+    // IFFT: pass one reads the result in 300 cycles, busy for 1,000
+    if (fft_tx_start) begin
+      if (tx_busy_left != 0) begin
+        $display("ERROR %0t: IFFT started while busy", $time);
+        errors++;
+      end
+      tx_symbols   = {tx_symbols, fft_tx_zero ? "0" : "S"};
+      tx_busy_left <= 1_000;
+    end else if (tx_busy_left > 0) begin
+      tx_busy_left <= tx_busy_left - 1;
+      if (tx_busy_left == 700) begin
+        fft_tx_taken <= 1'b1;
+      end
+    end
+
+    // FFT receive: answers within 15 cycles, then pass five and the equalizer
+    if (fft_rx_go || fft_rx_drop) begin
+      rx_hold <= 300;
+      if (fft_rx_go) begin
+        rx_go_count++;
+        eq_left <= 280;
+      end else begin
+        rx_drop_count++;
+      end
+      if (fft_rx_go && fft_rx_pilot) begin
+        pilot_go_count++;
+      end
+    end else if (rx_hold > 0) begin
+      rx_hold <= rx_hold - 1;
+    end
+
+    if (eq_left == 1) begin
+      eq_done <= 1'b1;
+      eq_left <= 0;
+    end else if (eq_left > 1) begin
+      eq_left <= eq_left - 1;
+    end
+
+    if (demap_start) begin
+      demap_left <= 400;
+      demap_count++;
+    end else if (demap_left > 0) begin
+      demap_left <= demap_left - 1;
+    end
+    demap_busy <= demap_start || (demap_left > 1);
+  endtask
+
+  // ==========================================================================
+  // Slot trace
+  // ==========================================================================
+  time rx_enable_rise = 0;
+  time tx_enable_rise = 0;
+  int  late_change = 0;
+
+  always @(posedge slot_rx_enable) begin
+    if (rx_enable_rise == 0) begin
+      rx_enable_rise = $time;
+    end
+  end
+
+  time rx_enable_fall = 0;
+
+  always @(negedge slot_rx_enable) begin
+    if ((rx_enable_fall == 0) && (rx_enable_rise != 0)) begin
+      rx_enable_fall = $time;
+    end
+  end
+
+  always @(posedge slot_tx_enable) begin
+    if (tx_enable_rise == 0) begin
+      tx_enable_rise = $time;
+    end
+  end
+
+  // Shadow changes only at a boundary, or at once while stopped
+  always @(posedge core_clk) begin
+    if (u_slot.cfg_done && !u_slot.boundary && !u_slot.reload && (u_slot.slot_active || u_slot.cfg_enable)) begin
+      late_change++;
+    end
+  end
+
+  task automatic ask_rx(input logic lost);
+    @(posedge core_clk);
+    if (lost) begin
+      fft_rx_lost <= 1'b1;
+    end else begin
+      fft_rx_ask <= 1'b1;
+    end
+    @(posedge core_clk);
+    fft_rx_ask  <= 1'b0;
+    fft_rx_lost <= 1'b0;
+    repeat (20) @(posedge core_clk);
+  endtask
+
+  task automatic check(input string what, input int seen, input int expected);
+    if (seen != expected + skew) begin
+      $display("ERROR: %s %0d, expected %0d", what, seen, expected);
+      errors++;
+    end
+  endtask
+
+  // ==========================================================================
+  // Sequence
+  // ==========================================================================
+  initial begin
+    if ($value$plusargs("skew=%d", skew)) begin
+      $display("NOTE: expectations skewed by %0d on purpose", skew);
+    end
+    #1;
+    core_arst_n = 1'b0;
+    smp_arst_n  = 1'b0;
+    #(5_000);
+    core_arst_n = 1'b1;
+    smp_arst_n  = 1'b1;
+
+    // Enable: four receive symbols, gap of two, four transmit symbols
+    #(20_000);
+    @(posedge ring_clk);
+    pend_enable = 1'b1;
+    cfg_dirty   = 1'b1;
+    wait (slot_rx_enable);
+    pay_symbols = 4'd1;
+
+    // Receive: pilot, data, data while the load memory is taken, data,
+    // and one symbol that the FFT could not collect
+    repeat (400) @(posedge core_clk);
+    ask_rx(1'b0);
+    repeat (1500) @(posedge core_clk);
+    ask_rx(1'b0);
+    repeat (1500) @(posedge core_clk);
+    block_load = 1'b1;
+    ask_rx(1'b0);
+    block_load = 1'b0;
+    repeat (1500) @(posedge core_clk);
+    ask_rx(1'b0);
+    ask_rx(1'b1);
+    check("pilot answers", pilot_go_count, 1);
+    check("receive goes", rx_go_count, 3);
+    check("receive drop answers", rx_drop_count, 1);
+    check("receive drops counted", int'(u_slot.rx_drops), 2);
+
+    // Disable, written during the slot; it must wait for the next boundary
+    @(posedge ring_clk);
+    pend_enable = 1'b0;
+    cfg_dirty   = 1'b1;
+
+    // Transmit: prepared in the gap once the engines drained; one payload
+    // symbol buffered, so two zero symbols follow the pilot and data symbol
+    wait (slot_tx_enable);
+    check("transmit symbols handed over before the slot", int'(tx_symbols.len() >= 1), 1);
+    wait (!slot_tx_enable);
+    repeat (10) @(posedge core_clk);
+    if (tx_symbols != "SS00") begin
+      $display("ERROR: transmit symbols %s, expected SS00", tx_symbols);
+      errors++;
+    end
+    check("transmit underruns", int'(u_slot.tx_underruns), 2);
+    check("transmit starts before the engines drained", undrained_starts, 0);
+    check("demapper starts", demap_count, 2);
+    if (transforms != "IIBF") begin
+      $display("ERROR: transforms %s, expected IIBF", transforms);
+      errors++;
+    end
+
+    // Receive slot of R symbols, transmit slot R + G symbols after it
+    check("receive slot (smp cycles)", int'((rx_enable_fall - rx_enable_rise) / (2 * SMP_HALF)), 4 * 1024);
+    check("receive to transmit slot (smp cycles)", int'((tx_enable_rise - rx_enable_rise) / (2 * SMP_HALF)), 6 * 1024);
+
+    // The frame ends after the second gap and the block stops
+    wait (!slot_running);
+    repeat (10) @(posedge core_clk);
+    check("shadow changes outside a boundary", late_change, 0);
+    check("enabled after stop", int'(cfg_enable), 0);
+    check("sequencer running after stop", int'(u_slot.slot_active), 0);
+
+    // Second frame: the load memory stays taken through the transmit slot,
+    // so all four transmit symbols are skipped and counted
+    @(posedge ring_clk);
+    pend_enable = 1'b1;
+    cfg_dirty   = 1'b1;
+    wait (slot_rx_enable);
+    block_load = 1'b1;
+    @(posedge ring_clk);
+    pend_enable = 1'b0;
+    cfg_dirty   = 1'b1;
+    wait (slot_tx_enable);
+    wait (!slot_tx_enable);
+    repeat (10) @(posedge core_clk);
+    block_load = 1'b0;
+    check("transmit underruns with skipped symbols", int'(u_slot.tx_underruns), 6);
+    if (tx_symbols != "SS00") begin
+      $display("ERROR: transmit symbols %s after the second frame, expected SS00", tx_symbols);
+      errors++;
+    end
+    wait (!slot_running);
+
+    // Third frame: the pilot's DFT outlasts the transmit slot, so its result
+    // is discarded and the other three symbols are skipped
+    dft_cycles = 12_000;
+    @(posedge ring_clk);
+    pend_enable = 1'b1;
+    cfg_dirty   = 1'b1;
+    wait (slot_rx_enable);
+    @(posedge ring_clk);
+    pend_enable = 1'b0;
+    cfg_dirty   = 1'b1;
+    wait (slot_tx_enable);
+    wait (!slot_tx_enable);
+    wait (!dft_busy);
+    repeat (10) @(posedge core_clk);
+    check("transmit underruns with a discarded result", int'(u_slot.tx_underruns), 10);
+    if (tx_symbols != "SS00") begin
+      $display("ERROR: transmit symbols %s after the third frame, expected SS00", tx_symbols);
+      errors++;
+    end
+    wait (!slot_running);
+
+    $display("SLOT receive %0d go, %0d drop; transmit %s; transforms %s", rx_go_count, rx_drop_count, tx_symbols, transforms);
+    if (errors == 0) begin
+      $display("1 passed, 0 failed");
+    end else begin
+      $display("0 passed, 1 failed (%0d errors)", errors);
+    end
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #(400_000_000);
+    $display("ERROR: time-out");
+    $display("0 passed, 1 failed (time-out)");
+    $finish;
+  end
+
+endmodule
