@@ -101,35 +101,49 @@ def correlate(samples, pattern, taps):
 # =============================================================================
 # Window control
 # =============================================================================
+DELTA_BITS = 7
+DELTA_MIN  = -(1 << (DELTA_BITS - 1))
+DELTA_MAX  = (1 << (DELTA_BITS - 1)) - 1
+
+
+def saturate_delta(value):
+    """Signed 7-bit window offset, saturated."""
+    return max(DELTA_MIN, min(DELTA_MAX, int(value)))
+
+
 def slot_samples(cycles):
-    """Converter cycles (valid, word) to the samples of a receive slot.
+    """Converter cycles (valid, word) of a receive slot to its samples.
 
-    The slot opens with the first valid sample after arming; from then on
-    every cycle is a sample, and a cycle without a valid one carries zero.
+    The slot opens on the timeline's first receive cycle, and every cycle of
+    it is a sample: a cycle without a valid one carries zero.
     """
-    started = False
-    samples = []
-    for valid, word in cycles:
-        started = started or bool(valid)
-        if started:
-            samples.append(word if valid else 0)
-    return samples
+    return [word if valid else 0 for valid, word in cycles]
 
 
-def receive_slot(samples, pattern, threshold, search_width, rx_symbols, taps):
+def receive_slot(samples, pattern, threshold, search_width, rx_symbols, taps,
+                 offset=0, origin=0):
     """Symbol starts, search results and the words toward the receive FIFO.
 
-    samples are the slot's samples (slot_samples). The pilot starts at sample
-    0. Boundary k (k >= 1) is searched from nominal + 31 - W to nominal + 31
-    + W, nominal = start[k-1] + 1024. The largest magnitude above the
+    samples[origin] is slot sample 0, the port sample of the timeline's
+    first receive cycle; starts and indices below count from it. The pilot
+    starts at the window offset kept from the last slot (offset, 0 after a
+    sample domain reset or a change of M), which may lie before sample 0.
+    Boundary k (k >= 1) is searched from nominal + 31 - W to nominal + 31 +
+    W, nominal = start[k-1] + 1024. The largest magnitude above the
     threshold wins, the earliest of equal ones, and start[k] = peak - 31, so
     a symbol moves by at most W samples. Without a peak the offset is held:
-    start[k] = nominal. The slot ends after the last symbol's 1024th sample.
+    start[k] = nominal. The words run from the pilot's first sample to the
+    last symbol's 1024th.
 
-    The words carry the flag (bit 32) on each start[k]. With error e < 0 the
-    flag comes -e samples before the open symbol has 1024; those samples
-    belong to both symbols. With e > 0 the e samples after the open symbol's
-    1024th belong to none.
+    Each word is {delta[6:0], flag, sample}: the flag (bit 32) on each
+    start[k], and with it delta[k] = start[k] - start[0] - 1024 k, the
+    window's move since the pilot, saturated to signed 7 bits (0 for the
+    pilot and on words without the flag). The offset kept for the next slot
+    is offset + the last symbol's move, saturated alike.
+
+    With error e < 0 the flag comes -e samples before the open symbol has
+    1024; those samples belong to both symbols. With e > 0 the e samples
+    after the open symbol's 1024th belong to none.
 
     In the RTL each word leaves the delay line LINE_DEPTH samples after it
     entered the correlator, and start[k] is written update_cycles(taps)
@@ -137,8 +151,11 @@ def receive_slot(samples, pattern, threshold, search_width, rx_symbols, taps):
     while 31 + 2W + update cycles <= LINE_DEPTH.
     """
     width = min(search_width, SEARCH_MAX)
+    offset = saturate_delta(offset)
     magnitudes = correlate(samples, pattern, taps)
-    starts = [0]
+    starts = [offset]
+    drift = 0
+    deltas = [0]
     searches = []
     for _ in range(1, rx_symbols):
         nominal = starts[-1] + SYMBOL_SAMPLES
@@ -146,7 +163,7 @@ def receive_slot(samples, pattern, threshold, search_width, rx_symbols, taps):
         high = nominal + HEAD_LAST + width
         best = None
         for index in range(low, high + 1):
-            value = int(magnitudes[index])
+            value = int(magnitudes[origin + index])
             if value > threshold and (best is None or value > best[0]):
                 best = (value, index)
         if best is None:
@@ -156,19 +173,29 @@ def receive_slot(samples, pattern, threshold, search_width, rx_symbols, taps):
             error = best[1] - (nominal + HEAD_LAST)
             found = True
         starts.append(nominal + error)
+        drift += error
+        deltas.append(saturate_delta(drift))
         searches.append({"found": found, "error": error,
                          "peak": None if best is None else best[0]})
     end = starts[-1] + SYMBOL_SAMPLES
-    if end > len(samples):
+    if origin + starts[0] < 0:
+        raise ValueError("stream starts after the pilot's first sample")
+    if origin + end > len(samples):
         raise ValueError("stream ends before the slot's last sample")
-    start_set = set(starts)
-    words = [((1 << 32) if index in start_set else 0) | samples[index]
-             for index in range(end)]
+    flags = dict(zip(starts, deltas))
+    words = []
+    for index in range(starts[0], end):
+        word = samples[origin + index]
+        if index in flags:
+            word |= (1 << 32) | ((flags[index] & 0x7F) << 33)
+        words.append(word)
     return {
         "starts": starts,
+        "deltas": deltas,
         "searches": searches,
         "end": end,
         "words": words,
+        "offset": saturate_delta(offset + drift),
         "magnitudes": magnitudes,
         "update_cycles": update_cycles(taps) if rx_symbols > 1 else 0,
     }
@@ -185,44 +212,57 @@ def timing_status(searches):
 # =============================================================================
 # Transmit
 # =============================================================================
-def transmit_slot(words, empty_mask, tx_symbols, cycles):
+def transmit_slot(words, empty_mask, tx_symbols, cycles, reset_mask=None):
     """Port values of cnv_tx_en, cnv_tx_valid and cnv_tx_data per cycle.
 
-    Cycle 0 is the first armed cycle. In cycle c the FIFO is empty when all
-    words are read or empty_mask[c] is set. Armed, words up to the first
-    start flag are read and dropped. In the slot every cycle sends one
-    sample, a zero when the FIFO is empty (an underrun), until
-    tx_symbols * 1024 FIFO samples are sent. A port value decided in cycle c
-    shows in cycle c + 1; the list holds the decisions.
+    Cycle 0 is the transmit slot's first cycle, and the slot lasts exactly
+    tx_symbols * 1024 cycles. In cycle c the FIFO is empty when all words
+    are read or empty_mask[c] is set. Every slot cycle sends one sample: the
+    head word, or zero and an underrun. A word with the start flag goes out
+    only in a symbol's first cycle and waits at the head elsewhere. A word
+    without it goes out only after its symbol started on time, and is read
+    and dropped otherwise. After the slot (the transmit gap) every word is
+    read and dropped. A cycle with reset_mask[c] set holds the FIFOs in
+    reset: the FIFO is cleared, and the ports stay low without a count until
+    the slot ends. A port value decided in cycle c shows in cycle c + 1; the
+    list holds the decisions. Returns the list, the underrun count and the
+    number of words read.
     """
     total = tx_symbols * SYMBOL_SAMPLES
-    state = "armed"
     pointer = 0
-    remaining = 0
+    started = False
+    quiet = False
     underruns = 0
     out = []
     for cycle in range(cycles):
+        in_reset = bool(reset_mask[cycle]) if reset_mask is not None else False
+        in_slot = cycle < total
+        if in_reset:
+            pointer = len(words)
+        live = in_slot and not in_reset and not quiet
+        quiet = (quiet and in_slot) or in_reset
         empty = pointer >= len(words) or bool(empty_mask[cycle])
-        value = (0, 0, 0)
-        if state == "armed" and not empty:
-            word = words[pointer]
-            pointer += 1
-            if word >> 32:
-                value = (1, 1, word & 0xFFFFFFFF)
-                remaining = total - 1
-                state = "active"
-        elif state == "active":
-            if empty:
-                value = (1, 1, 0)
-                underruns += 1
-            else:
-                value = (1, 1, words[pointer] & 0xFFFFFFFF)
+        head_start = not empty and bool(words[pointer] >> 32)
+        first = cycle % SYMBOL_SAMPLES == 0
+        if not live:
+            out.append((0, 0, 0))
+            if not in_slot and not empty:
                 pointer += 1
-                remaining -= 1
-                if remaining == 0:
-                    state = "idle"
-        out.append(value)
-    return out, underruns
+            elif in_slot and first:
+                started = False
+            continue
+        send = not empty and (head_start if first else (started and not head_start))
+        if first:
+            started = send
+        if send:
+            out.append((1, 1, words[pointer] & 0xFFFFFFFF))
+            pointer += 1
+        else:
+            out.append((1, 1, 0))
+            underruns += 1
+            if not empty and not head_start:
+                pointer += 1
+    return out, underruns, pointer
 
 
 # =============================================================================

@@ -2,11 +2,12 @@
 // cnv_if.sv  Converter port registers, TDD enable and sample gating
 // ============================================================================
 
-module cnv_if
-  import julier_pkg::*;
-(
+module cnv_if (
   input  logic         clk,
   input  logic         rst_n,
+
+  // Low while the FIFOs are held in reset
+  input  logic         fifo_rst_n,
 
   // Converter ports
   input  logic [31:0]  cnv_rx_data,
@@ -15,22 +16,19 @@ module cnv_if
   output logic         cnv_tx_valid,
   output logic         cnv_tx_en,
 
-  // Shadow configuration
+  // Slot timeline
   input  logic         slot_tx_enable,
-  input  logic [7:0]   cfg_tx_symbols,
+  input  logic [1:0]   slot_phase,
 
-  // Receive samples to the correlator and window control
-  input  logic         rx_armed,
-  input  logic         rx_running,
+  // Port samples to the correlator and window control
   output logic [31:0]  rx_data,
-  output logic         rx_valid,
 
   // Delayed receive words from window control
-  input  logic [32:0]  line_word,
+  input  logic [39:0]  line_word,
   input  logic         line_valid,
 
   // u_fifo_rx write side
-  output logic [32:0]  fifo_rx_data,
+  output logic [39:0]  fifo_rx_data,
   output logic         fifo_rx_write,
   input  logic         fifo_rx_full,
 
@@ -42,37 +40,20 @@ module cnv_if
   // Status
   output logic [15:0]  rx_overflows,
   output logic [15:0]  tx_underruns,
-  output logic         tx_active,
   input  logic         fifo_errors_clear
 );
 
   // ==========================================================================
   // Receive
   // ==========================================================================
-  logic [31:0] rx_data_q;
-  logic        rx_valid_q;
-
   // A cycle without a valid sample carries zero
   always_ff @(posedge clk) begin
     if (cnv_rx_valid) begin
-      rx_data_q <= cnv_rx_data;
+      rx_data <= cnv_rx_data;
     end else begin
-      rx_data_q <= '0;
+      rx_data <= '0;
     end
   end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      rx_valid_q <= 1'b0;
-    end else begin
-      rx_valid_q <= cnv_rx_valid;
-    end
-  end
-
-  // The first valid sample after arming opens the slot; from then on every
-  // cycle is a sample until window control closes the slot
-  assign rx_data  = rx_data_q;
-  assign rx_valid = (rx_armed && rx_valid_q) || rx_running;
 
   // Overflow drops the word and counts it
   assign fifo_rx_data  = line_word;
@@ -83,7 +64,7 @@ module cnv_if
       rx_overflows <= '0;
     end else if (fifo_errors_clear) begin
       rx_overflows <= '0;
-    end else if (line_valid && fifo_rx_full && rx_overflows != 16'hFFFF) begin
+    end else if (line_valid && fifo_rx_full && fifo_rst_n && rx_overflows != 16'hFFFF) begin
       rx_overflows <= rx_overflows + 16'd1;
     end
   end
@@ -91,74 +72,59 @@ module cnv_if
   // ==========================================================================
   // Transmit
   // ==========================================================================
-  typedef enum logic [1:0] {
-    TX_IDLE,
-    TX_ARMED,
-    TX_ACTIVE
-  } tx_state_t;
+  // Every cycle of the slot sends one sample. A start flag goes out only in
+  // a symbol's first cycle and waits at the FIFO head anywhere else. Words
+  // of a symbol that did not start on time are read and dropped. Every
+  // cycle that sends no FIFO word sends zero and counts an underrun.
+  localparam logic [1:0] PHASE_RECEIVE      = 2'b00;
+  localparam logic [1:0] PHASE_TRANSMIT_GAP = 2'b10;
 
-  tx_state_t             tx_state;
-  logic                  tx_enable_previous;
-  logic [9:0]            tx_sample;
-  logic [7:0]            tx_symbols_left;
-  logic                  tx_symbol_end;
-  logic                  tx_final;
-  logic                  tx_start_seen;
-  logic                  tx_underrun;
+  logic [9:0] tx_sample;
+  logic       tx_quiet;
+  logic       tx_live;
+  logic       symbol_first;
+  logic       symbol_started;
+  logic       head_valid;
+  logic       head_start;
+  logic       tx_send;
+  logic       tx_discard;
 
-  assign fifo_tx_read  = (tx_state != TX_IDLE) && !fifo_tx_empty;
-  assign tx_start_seen = (tx_state == TX_ARMED) && !fifo_tx_empty && fifo_tx_data[32];
-  assign tx_underrun   = (tx_state == TX_ACTIVE) && fifo_tx_empty;
-  assign tx_active     = tx_state == TX_ACTIVE;
+  // A FIFO reset silences the rest of a transmit slot and counts nothing
+  assign tx_live      = slot_tx_enable && fifo_rst_n && !tx_quiet;
+  assign head_valid   = !fifo_tx_empty;
+  assign head_start   = fifo_tx_data[32];
+  assign symbol_first = tx_sample == 10'd0;
+  assign tx_send      = tx_live && head_valid
+                        && (symbol_first ? head_start : (symbol_started && !head_start));
 
-  // Position in the slot, counted in FIFO samples
-  assign tx_symbol_end = tx_sample == 10'(FFT_POINTS - 1);
-  assign tx_final      = tx_symbol_end && (tx_symbols_left == 8'd1);
+  // Leftovers of a transmit slot are read out until the next receive gap,
+  // where the core starts filling the FIFO for the next transmit slot
+  assign tx_discard   = !slot_tx_enable && head_valid
+                        && ((slot_phase == PHASE_TRANSMIT_GAP) || (slot_phase == PHASE_RECEIVE));
+  assign fifo_tx_read = tx_send || (tx_live && head_valid && !head_start) || tx_discard;
 
+  // Silenced until the slot ends
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tx_state           <= TX_IDLE;
-      tx_enable_previous <= 1'b0;
-      tx_sample          <= '0;
-      tx_symbols_left    <= '0;
+      tx_quiet <= 1'b0;
     end else begin
-      tx_enable_previous <= slot_tx_enable;
+      tx_quiet <= (tx_quiet && slot_tx_enable) || !fifo_rst_n;
+    end
+  end
 
-      case (tx_state)
-        TX_IDLE: begin
-          if (slot_tx_enable && !tx_enable_previous && cfg_tx_symbols != '0) begin
-            tx_state <= TX_ARMED;
-          end
-        end
-
-        // Words before the first start flag are dropped
-        TX_ARMED: begin
-          if (!slot_tx_enable) begin
-            tx_state <= TX_IDLE;
-          end else if (tx_start_seen) begin
-            tx_state        <= TX_ACTIVE;
-            tx_sample       <= 10'd1;
-            tx_symbols_left <= cfg_tx_symbols;
-          end
-        end
-
-        // Zeros fill underruns; the slot ends after its last FIFO sample
-        TX_ACTIVE: begin
-          if (!fifo_tx_empty) begin
-            tx_sample <= tx_sample + 10'd1;
-            if (tx_symbol_end) begin
-              tx_symbols_left <= tx_symbols_left - 8'd1;
-            end
-            if (tx_final) begin
-              tx_state <= TX_IDLE;
-            end
-          end
-        end
-
-        default: begin
-          tx_state <= TX_IDLE;
-        end
-      endcase
+  // Position in the slot
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tx_sample      <= '0;
+      symbol_started <= 1'b0;
+    end else if (slot_tx_enable) begin
+      tx_sample <= tx_sample + 10'd1;
+      if (symbol_first) begin
+        symbol_started <= tx_send;
+      end
+    end else begin
+      tx_sample      <= '0;
+      symbol_started <= 1'b0;
     end
   end
 
@@ -169,9 +135,9 @@ module cnv_if
       cnv_tx_valid <= 1'b0;
       cnv_tx_en    <= 1'b0;
     end else begin
-      cnv_tx_en    <= tx_start_seen || (tx_state == TX_ACTIVE);
-      cnv_tx_valid <= tx_start_seen || (tx_state == TX_ACTIVE);
-      if (tx_start_seen || ((tx_state == TX_ACTIVE) && !fifo_tx_empty)) begin
+      cnv_tx_en    <= tx_live;
+      cnv_tx_valid <= tx_live;
+      if (tx_send) begin
         cnv_tx_data <= fifo_tx_data[31:0];
       end else begin
         cnv_tx_data <= '0;
@@ -184,7 +150,7 @@ module cnv_if
       tx_underruns <= '0;
     end else if (fifo_errors_clear) begin
       tx_underruns <= '0;
-    end else if (tx_underrun && tx_underruns != 16'hFFFF) begin
+    end else if (tx_live && !tx_send && tx_underruns != 16'hFFFF) begin
       tx_underruns <= tx_underruns + 16'd1;
     end
   end

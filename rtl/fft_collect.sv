@@ -13,6 +13,7 @@ module fft_collect (
   // Receive samples
   input  logic [31:0]          frx_data,
   input  logic                 frx_start,
+  input  logic [6:0]           frx_delta,
   input  logic                 frx_valid,
   output logic                 frx_ready,
 
@@ -20,6 +21,7 @@ module fft_collect (
   input  logic                 allocate_ok,
   input  logic [1:0]           allocate_memory,
   output logic                 allocate_take,
+  output logic [6:0]           allocate_delta,
 
   // Memory writes, one per open symbol
   output logic [1:0]           write_valid,
@@ -68,8 +70,9 @@ module fft_collect (
   end
 
   always_ff @(posedge clk) begin
-    sample_data  <= frx_data;
-    sample_start <= frx_start;
+    sample_data    <= frx_data;
+    sample_start   <= frx_start;
+    allocate_delta <= frx_delta;
   end
 
   // --------------------------------------------------------------------------

@@ -32,6 +32,7 @@ module fft_engine (
   // Receive samples from the receive FIFO
   input  logic [31:0]  frx_data,
   input  logic         frx_start,
+  input  logic [6:0]   frx_delta,
   input  logic         frx_valid,
   output logic         frx_ready,
 
@@ -47,6 +48,7 @@ module fft_engine (
   output logic [7:0]   fd_addr,
   output logic [63:0]  fd_data,
   output logic         fd_pilot,
+  output logic [6:0]   fd_delta,
   output logic         fd_last,
 
   // Status
@@ -208,6 +210,9 @@ module fft_engine (
 
   // Collection and drain
   logic               allocate_take;
+  logic [6:0]         allocate_delta;
+  logic [2:0][6:0]    memory_delta;
+  logic [6:0]         symbol_delta;
   logic [1:0]         collect_write_valid;
   logic [1:0][2:0]    collect_write_select;
   logic [1:0][7:0]    collect_write_addr;
@@ -383,6 +388,26 @@ module fft_engine (
         end
       endcase
     end
+  end
+
+  // Window offset of each collected symbol, taken with its start flag
+  for (genvar i = 0; i < 3; i++) begin : g_delta
+    always_ff @(posedge clk) begin
+      if (allocate_take && lowest_free == 2'(i)) begin
+        memory_delta[i] <= allocate_delta;
+      end
+    end
+  end
+
+  // Held from the start of the transform to pass five's last pair
+  always_ff @(posedge clk) begin
+    if (start_receive) begin
+      symbol_delta <= memory_delta[full_index];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fd_delta <= symbol_delta;
   end
 
   // Symbol memories and configuration
@@ -705,11 +730,13 @@ module fft_engine (
     .rst_n           (rst_n),
     .frx_data        (frx_data),
     .frx_start       (frx_start),
+    .frx_delta       (frx_delta),
     .frx_valid       (frx_valid),
     .frx_ready       (frx_ready),
     .allocate_ok     (free_count != 2'd0),
     .allocate_memory (lowest_free),
     .allocate_take   (allocate_take),
+    .allocate_delta  (allocate_delta),
     .write_valid     (collect_write_valid),
     .write_select    (collect_write_select),
     .write_addr      (collect_write_addr),

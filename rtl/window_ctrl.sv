@@ -8,18 +8,17 @@ module window_ctrl
   input  logic         clk,
   input  logic         rst_n,
 
-  // Gated samples from cnv_if
+  // Port samples from cnv_if, one every cycle
   input  logic [31:0]  sample_data,
-  input  logic         sample_valid,
-  output logic         rx_armed,
-  output logic         rx_running,
 
-  // Shadow configuration
+  // Shadow configuration and slot timeline
   input  logic         slot_rx_enable,
   input  logic [7:0]   cfg_rx_symbols,
   input  logic [4:0]   cfg_search_width,
+  input  logic [9:0]   cfg_m,
 
-  // Search tags to the correlator
+  // Samples and search tags to the correlator
+  output logic         corr_valid,
   output logic         tag_window,
   output logic         tag_first,
   output logic         tag_last,
@@ -30,8 +29,8 @@ module window_ctrl
   input  logic         result_found,
   input  logic [5:0]   result_offset,
 
-  // Delayed samples toward u_fifo_rx
-  output logic [32:0]  line_word,
+  // Delayed words toward u_fifo_rx: {delta, start, sample}
+  output logic [39:0]  line_word,
   output logic         line_valid,
 
   // Status
@@ -50,41 +49,85 @@ module window_ctrl
   localparam int SEARCH_MAX     = 16;
   localparam int UPDATE_BUDGET  = 16;
   localparam int INDEX_BITS     = 19;
+  localparam int DRIFT_BITS     = 14;
+  localparam int DELTA_BITS     = 7;
+  localparam int DELTA_MAX      = 2 ** (DELTA_BITS - 1) - 1;
 
   // The flag is attached at the line output. A head that starts SEARCH_MAX
   // early is decided SEARCH_MAX late plus the update time, so the line must
   // hold 31 + 2 * SEARCH_MAX + UPDATE_BUDGET samples.
   localparam int LINE_DEPTH     = HEAD_LAST + 2 * SEARCH_MAX + UPDATE_BUDGET;
-  localparam int FILL_BITS      = $clog2(LINE_DEPTH + 1);
 
-  typedef enum logic [1:0] {
+  // The converter takes a transmit slot's first sample two edges after
+  // slot_tx_enable rises. The receive slot opens two cycles after
+  // slot_rx_enable rises, on the sample that the port register took at the
+  // same point of the timeline. Indices count from 64 samples before slot
+  // sample 0, so that a window that starts before the slot stays positive.
+  localparam int INDEX_BIAS     = 64;
+  localparam int FIRST_BITS     = $clog2(2 * INDEX_BIAS + LINE_DEPTH);
+
+  typedef enum logic {
     IDLE,
-    ARMED,
-    ACTIVE,
-    DRAIN
+    ACTIVE
   } state_t;
+
+  function automatic logic signed [DELTA_BITS-1:0] saturate_delta(input logic signed [DRIFT_BITS-1:0] value);
+    if (value > DRIFT_BITS'(DELTA_MAX)) begin
+      return DELTA_BITS'(DELTA_MAX);
+    end
+    if (value < -DRIFT_BITS'(DELTA_MAX + 1)) begin
+      return DELTA_BITS'(-(DELTA_MAX + 1));
+    end
+    return value[DELTA_BITS-1:0];
+  endfunction
+
+  // ==========================================================================
+  // Slot timeline
+  // ==========================================================================
+  logic enable_previous;
+  logic enable_rise;
+  logic slot_open;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enable_previous <= 1'b0;
+      enable_rise     <= 1'b0;
+      slot_open       <= 1'b0;
+    end else begin
+      enable_previous <= slot_rx_enable;
+      enable_rise     <= slot_rx_enable && !enable_previous;
+      slot_open       <= enable_rise;
+    end
+  end
 
   // ==========================================================================
   // Slot state
   // ==========================================================================
-  state_t                state;
-  logic                  enable_previous;
-  logic                  arm_request;
-  logic [4:0]            search_width;
-  logic [7:0]            symbols;
-  logic [7:0]            boundary;
-  logic [INDEX_BITS-1:0] in_count;
-  logic [INDEX_BITS-1:0] out_count;
-  logic [INDEX_BITS-1:0] end_index;
-  logic                  end_known;
-  logic [FILL_BITS-1:0]  line_fill;
-  logic                  input_done;
-  logic [4:0]            width_limited;
+  state_t                       state;
+  logic                         take_slot;
+  logic [4:0]                   search_width;
+  logic [4:0]                   width_limited;
+  logic [7:0]                   symbols;
+  logic [7:0]                   boundary;
+  logic [INDEX_BITS-1:0]        in_count;
+  logic [FIRST_BITS-1:0]        exit_first;
+  logic [INDEX_BITS-1:0]        exit_end;
+  logic                         end_known;
+  logic                         slot_done;
+  logic [9:0]                   m_seen;
+  logic signed [DELTA_BITS-1:0] offset;
+  logic signed [DELTA_BITS-1:0] slot_offset;
+  logic [INDEX_BITS-1:0]        pilot_start;
 
+  // A slot that opens while the previous one still drains is not taken
+  assign take_slot     = slot_open && (state == IDLE) && (cfg_rx_symbols != '0);
   assign width_limited = (cfg_search_width > 5'(SEARCH_MAX)) ? 5'(SEARCH_MAX) : cfg_search_width;
-  assign input_done    = end_known && (in_count == end_index);
-  assign rx_armed      = state == ARMED;
-  assign rx_running    = (state == ACTIVE) && !input_done;
+  assign slot_done     = end_known && (in_count == exit_end);
+  assign corr_valid    = take_slot || (state == ACTIVE);
+
+  // Offset kept from the last slot, cleared by a change of M
+  assign slot_offset   = (cfg_m == m_seen) ? offset : '0;
+  assign pilot_start   = INDEX_BITS'(INDEX_BIAS) + INDEX_BITS'(slot_offset);
 
   // ==========================================================================
   // Search window
@@ -106,21 +149,25 @@ module window_ctrl
   // ==========================================================================
   // start = low - 31 + (offset, or W without a peak)
   // next low = start + 1024 + 31 - W
-  logic [5:0]            chosen_offset;
-  logic [INDEX_BITS-1:0] symbol_start;
-  logic [INDEX_BITS-1:0] next_window_low;
-  logic signed [6:0]     search_error;
-  logic [INDEX_BITS-1:0] flag_target;
-  logic                  target_valid;
-  logic                  update_running;
-  logic [7:0]            update_count;
-  logic [7:0]            update_cycles;
+  logic [5:0]                   chosen_offset;
+  logic [INDEX_BITS-1:0]        symbol_start;
+  logic [INDEX_BITS-1:0]        next_window_low;
+  logic signed [6:0]            search_error;
+  logic signed [DRIFT_BITS-1:0] drift;
+  logic signed [DRIFT_BITS-1:0] next_drift;
+  logic [INDEX_BITS-1:0]        flag_exit;
+  logic signed [DELTA_BITS-1:0] flag_delta;
+  logic                         target_valid;
+  logic                         update_running;
+  logic [7:0]                   update_count;
+  logic [7:0]                   update_cycles;
 
   assign chosen_offset   = result_found ? result_offset : {1'b0, search_width};
   assign symbol_start    = window_low + INDEX_BITS'(chosen_offset) - INDEX_BITS'(HEAD_LAST);
   assign next_window_low = window_low + INDEX_BITS'(chosen_offset) + INDEX_BITS'(SYMBOL_SAMPLES)
                            - INDEX_BITS'(search_width);
   assign search_error    = result_found ? 7'(signed'({1'b0, result_offset}) - signed'({2'b0, search_width})) : 7'sd0;
+  assign next_drift      = drift + DRIFT_BITS'(search_error);
   assign update_cycles   = update_count + 8'd1;
 
   // ==========================================================================
@@ -131,79 +178,54 @@ module window_ctrl
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state           <= IDLE;
-      enable_previous <= 1'b0;
-      arm_request     <= 1'b0;
-      search_width    <= '0;
-      symbols         <= '0;
-      boundary        <= '0;
-      in_count        <= '0;
-      out_count       <= '0;
-      end_index       <= '0;
-      end_known       <= 1'b0;
-      line_fill       <= '0;
-      searching       <= 1'b0;
-      window_low      <= '0;
-      flag_target     <= '0;
-      target_valid    <= 1'b0;
+      state        <= IDLE;
+      search_width <= '0;
+      symbols      <= '0;
+      boundary     <= '0;
+      in_count     <= '0;
+      exit_first   <= '0;
+      exit_end     <= '0;
+      end_known    <= 1'b0;
+      searching    <= 1'b0;
+      window_low   <= '0;
+      drift        <= '0;
+      flag_exit    <= '0;
+      flag_delta   <= '0;
+      target_valid <= 1'b0;
+      m_seen       <= '0;
+      offset       <= '0;
     end else begin
-      enable_previous <= slot_rx_enable;
-
-      if (slot_rx_enable && !enable_previous) begin
-        arm_request <= 1'b1;
+      // Open: the pilot keeps the last slot's offset
+      if (take_slot) begin
+        state        <= ACTIVE;
+        search_width <= width_limited;
+        symbols      <= cfg_rx_symbols;
+        boundary     <= 8'd1;
+        in_count     <= INDEX_BITS'(INDEX_BIAS + 1);
+        exit_first   <= FIRST_BITS'(pilot_start + INDEX_BITS'(LINE_DEPTH));
+        exit_end     <= pilot_start + INDEX_BITS'(SYMBOL_SAMPLES + LINE_DEPTH);
+        end_known    <= cfg_rx_symbols == 8'd1;
+        searching    <= cfg_rx_symbols != 8'd1;
+        window_low   <= pilot_start + INDEX_BITS'(SYMBOL_SAMPLES + HEAD_LAST) - INDEX_BITS'(width_limited);
+        drift        <= '0;
+        flag_exit    <= pilot_start + INDEX_BITS'(LINE_DEPTH);
+        flag_delta   <= '0;
+        target_valid <= 1'b1;
+        m_seen       <= cfg_m;
+        offset       <= slot_offset;
       end
 
-      // Arm
-      if (state == IDLE && arm_request) begin
-        arm_request <= 1'b0;
-        if (cfg_rx_symbols != '0) begin
-          state        <= ARMED;
-          search_width <= width_limited;
-          symbols      <= cfg_rx_symbols;
-          boundary     <= 8'd1;
-          in_count     <= '0;
-          out_count    <= '0;
-          line_fill    <= '0;
-          flag_target  <= '0;
-          target_valid <= 1'b1;
-          end_index    <= INDEX_BITS'(SYMBOL_SAMPLES);
-          end_known    <= cfg_rx_symbols == 8'd1;
-          searching    <= cfg_rx_symbols != 8'd1;
-          window_low   <= INDEX_BITS'(SYMBOL_SAMPLES + HEAD_LAST) - INDEX_BITS'(width_limited);
-        end
-      end
-
-      // Input count and slot phases
-      if (sample_valid) begin
+      if (state == ACTIVE) begin
         in_count <= in_count + 1'b1;
       end
 
-      if (state == ARMED && sample_valid) begin
-        state <= ACTIVE;
-      end
-
-      if (state == ACTIVE && input_done) begin
-        state <= DRAIN;
-      end
-
-      if (state == DRAIN && line_fill == '0) begin
+      if (state == ACTIVE && slot_done) begin
         state <= IDLE;
       end
 
       // Search input ends with its last sample
-      if (sample_valid && tag_last) begin
+      if (tag_last) begin
         searching <= 1'b0;
-      end
-
-      // Samples in the line and output count
-      if (sample_valid && !line_exit) begin
-        line_fill <= line_fill + 1'b1;
-      end else if (line_exit && !sample_valid) begin
-        line_fill <= line_fill - 1'b1;
-      end
-
-      if (line_exit) begin
-        out_count <= out_count + 1'b1;
       end
 
       if (flag_now) begin
@@ -212,15 +234,18 @@ module window_ctrl
 
       // Offset update
       if (result_valid) begin
-        flag_target  <= symbol_start;
+        flag_exit    <= symbol_start + INDEX_BITS'(LINE_DEPTH);
+        flag_delta   <= saturate_delta(next_drift);
         target_valid <= 1'b1;
+        drift        <= next_drift;
         boundary     <= boundary + 1'b1;
         if (boundary + 8'd1 < symbols) begin
           searching  <= 1'b1;
           window_low <= next_window_low;
         end else begin
           end_known  <= 1'b1;
-          end_index  <= symbol_start + INDEX_BITS'(SYMBOL_SAMPLES);
+          exit_end   <= symbol_start + INDEX_BITS'(SYMBOL_SAMPLES + LINE_DEPTH);
+          offset     <= saturate_delta(DRIFT_BITS'(offset) + next_drift);
         end
       end
     end
@@ -229,15 +254,13 @@ module window_ctrl
   // ==========================================================================
   // Sample delay line
   // ==========================================================================
-  // The line shifts every cycle without an enable: from a slot's first sample
-  // to its last every cycle carries one. Samples fill it from the input end
-  // and, once the input has closed, leave it from the output end, so the
-  // oldest stage holds a sample when the line is full or, after the input
-  // closed, when any sample is left.
+  // The line shifts every cycle without an enable, so it also holds the
+  // samples before the slot that a window moved earlier needs. Words leave
+  // it from the pilot's first sample to the last symbol's 1,024th.
   logic [31:0] line_data [LINE_DEPTH];
 
-  assign line_exit = input_done ? (line_fill != '0) : (line_fill == FILL_BITS'(LINE_DEPTH));
-  assign flag_now  = line_exit && target_valid && (out_count == flag_target);
+  assign line_exit = (state == ACTIVE) && (in_count >= INDEX_BITS'(exit_first)) && !slot_done;
+  assign flag_now  = line_exit && target_valid && (in_count == flag_exit);
 
   always_ff @(posedge clk) begin
     line_data[0] <= sample_data;
@@ -247,7 +270,9 @@ module window_ctrl
   end
 
   always_ff @(posedge clk) begin
-    line_word <= {flag_now, line_data[LINE_DEPTH-1]};
+    line_word[31:0]  <= line_data[LINE_DEPTH-1];
+    line_word[32]    <= flag_now;
+    line_word[39:33] <= flag_now ? flag_delta : '0;
   end
 
   always_ff @(posedge clk) begin
@@ -269,7 +294,7 @@ module window_ctrl
       update_running <= 1'b0;
       update_count   <= '0;
     end else begin
-      if (sample_valid && tag_last) begin
+      if (tag_last) begin
         update_running <= 1'b1;
         update_count   <= 8'd1;
       end else if (update_running && update_count != 8'hFF) begin
@@ -312,7 +337,7 @@ module window_ctrl
     else $error("window_ctrl: symbol start written before the previous flag left the line");
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    result_valid |=> (flag_target >= out_count))
+    result_valid |=> (flag_exit >= in_count))
     else $error("window_ctrl: symbol start written after its sample left the line");
 
 endmodule

@@ -3,10 +3,11 @@
 # =============================================================================
 """Writes the receive stream, transmit DFT results and expected outputs.
 
-python3 make_vectors.py OUTDIR [--corrupt]
+python3 make_vectors.py OUTDIR [--corrupt | --corrupt-delta]
 
---corrupt flips one bit of one expected receive pair, so that the test can be
-seen to fail.
+--corrupt flips one bit of one expected receive pair, and --corrupt-delta
+expects one symbol's window offset one higher, so that the test can be seen
+to fail.
 """
 
 import sys
@@ -22,22 +23,22 @@ import fft  # noqa: E402
 # =============================================================================
 # Receive symbols: M, k0, answer (1 go, 0 drop), pilot, start offset from the
 # nominal boundary (negative: early start flag), amplitude, answer delay in
-# cycles after rx_ask.
+# cycles after rx_ask, window offset since the pilot (with the start flag).
 RX_SYMBOLS = (
-    (480, 1000, 1, 1,   0,  4096,  3),
-    (32,  0,    1, 0,  -8,  4096,  3),
-    (160, 512,  0, 0,   5,  4096,  3),
-    (96,  1020, 1, 0,   0, 20000,  0),
-    (480, 544,  1, 0, -16,  8000, 40),
-    (480, 0,    1, 1,  16,  8000,  1),
+    (480, 1000, 1, 1,   0,  4096,  3,   0),
+    (32,  0,    1, 0,  -8,  4096,  3,  -8),
+    (160, 512,  0, 0,   5,  4096,  3,  -3),
+    (96,  1020, 1, 0,   0, 20000,  0,  63),
+    (480, 544,  1, 0, -16,  8000, 40, -64),
+    (480, 0,    1, 1,  16,  8000,  1,   0),
 )
 
 # Crowded receive starts: three start flags 100 samples apart. The first two
 # symbols are collected at once; the third finds no memory and is lost.
 CROWD_STARTS = (0, 100, 200)
 CROWD_SYMBOLS = (
-    (480, 1000, 1, 0, 0, 8000, 3),
-    (96,  0,    1, 0, 0, 8000, 3),
+    (480, 1000, 1, 0, 0, 8000, 3, 21),
+    (96,  0,    1, 0, 0, 8000, 3, -1),
 )
 
 # Transmit symbols: M, k0, zero symbol, amplitude
@@ -65,7 +66,20 @@ def write_lines(path, values, digits):
             handle.write(f"{value:0{digits}x}\n")
 
 
-def receive_vectors(generator, outdir, corrupt):
+def flag_bits(flags, index):
+    """Start flag (bit 32) and window offset (bits 39:33) of a stream word."""
+    if index not in flags:
+        return 0
+    return (1 << 32) | ((flags[index] & 0x7F) << 33)
+
+
+def symbol_config(symbol):
+    """Offset [36:30], answer delay [29:22], M [21:12], k0 [11:2], go, pilot."""
+    m, k0, go, pilot, delay, delta = symbol[0], symbol[1], symbol[2], symbol[3], symbol[6], symbol[7]
+    return ((delta & 0x7F) << 30) | (delay << 22) | (m << 12) | (k0 << 2) | (go << 1) | pilot
+
+
+def receive_vectors(generator, outdir, corrupt, corrupt_delta):
     starts = []
     position = 0
     for index, symbol in enumerate(RX_SYMBOLS):
@@ -78,24 +92,26 @@ def receive_vectors(generator, outdir, corrupt):
         stream[start:start + fft.POINTS] = random_complex(generator, fft.POINTS, symbol[5])
     # Shared samples of an early start belong to both symbols
     stream_words = []
-    start_set = set(starts)
+    flags = {start: symbol[7] for symbol, start in zip(RX_SYMBOLS, starts)}
     for index in range(length):
         sample = fft.pack_sample(stream[index].real, stream[index].imag)
-        stream_words.append((int(index in start_set) << 32) | sample)
-    write_lines(outdir / "rx_stream.hex", stream_words, 9)
+        stream_words.append(flag_bits(flags, index) | sample)
+    write_lines(outdir / "rx_stream.hex", stream_words, 10)
 
     expect = []
     config = []
     for number, (symbol, start) in enumerate(zip(RX_SYMBOLS, starts)):
-        m, k0, go, pilot, delay = symbol[0], symbol[1], symbol[2], symbol[3], symbol[6]
+        m, k0 = symbol[0], symbol[1]
         bins = fft.fft_rx(stream[start:start + fft.POINTS], m, k0)
         words = fft.pair_words(bins)
         if corrupt and number == 0:
             words[17] ^= 1 << 40
         expect += words + [0] * (256 - len(words))
-        config.append((delay << 22) | (m << 12) | (k0 << 2) | (go << 1) | pilot)
+        config.append(symbol_config(symbol))
+        if corrupt_delta and number == 3:
+            config[-1] = symbol_config(symbol[:7] + (symbol[7] - 1,))
     write_lines(outdir / "rx_expect.hex", expect, 16)
-    write_lines(outdir / "rx_config.hex", config, 8)
+    write_lines(outdir / "rx_config.hex", config, 10)
     return length
 
 
@@ -103,19 +119,21 @@ def crowd_vectors(generator, outdir):
     length = CROWD_STARTS[1] + fft.POINTS + 64
     stream = random_complex(generator, length, 8000)
     stream_words = []
+    flags = {start: symbol[7] for symbol, start in zip(CROWD_SYMBOLS, CROWD_STARTS)}
+    flags[CROWD_STARTS[2]] = 5
     for index in range(length):
         sample = fft.pack_sample(stream[index].real, stream[index].imag)
-        stream_words.append((int(index in CROWD_STARTS) << 32) | sample)
-    write_lines(outdir / "crowd_stream.hex", stream_words, 9)
+        stream_words.append(flag_bits(flags, index) | sample)
+    write_lines(outdir / "crowd_stream.hex", stream_words, 10)
     expect = []
     config = []
     for symbol, start in zip(CROWD_SYMBOLS, CROWD_STARTS):
-        m, k0, go, pilot, delay = symbol[0], symbol[1], symbol[2], symbol[3], symbol[6]
+        m, k0 = symbol[0], symbol[1]
         words = fft.pair_words(fft.fft_rx(stream[start:start + fft.POINTS], m, k0))
         expect += words + [0] * (256 - len(words))
-        config.append((delay << 22) | (m << 12) | (k0 << 2) | (go << 1) | pilot)
+        config.append(symbol_config(symbol))
     write_lines(outdir / "crowd_expect.hex", expect, 16)
-    write_lines(outdir / "crowd_config.hex", config, 8)
+    write_lines(outdir / "crowd_config.hex", config, 10)
     return length
 
 
@@ -143,7 +161,7 @@ def main(arguments):
     corrupt = "--corrupt" in arguments
     outdir.mkdir(parents=True, exist_ok=True)
     generator = np.random.default_rng(2026)
-    length = receive_vectors(generator, outdir, corrupt)
+    length = receive_vectors(generator, outdir, corrupt, "--corrupt-delta" in arguments)
     transmit_vectors(generator, outdir)
     crowd_length = crowd_vectors(generator, outdir)
     with open(outdir / "sizes.vh", "w") as handle:

@@ -13,9 +13,9 @@ module tb_fft;
   // ==========================================================================
   // Vectors
   // ==========================================================================
-  logic [32:0] rx_stream [RX_STREAM_LENGTH];
+  logic [39:0] rx_stream [RX_STREAM_LENGTH];
   logic [63:0] rx_expect [RX_SYMBOL_COUNT * 256];
-  logic [29:0] rx_config [RX_SYMBOL_COUNT];
+  logic [36:0] rx_config [RX_SYMBOL_COUNT];
   logic [63:0] tx_dft    [TX_SYMBOL_COUNT * 256];
   logic [31:0] tx_expect [TX_SYMBOL_COUNT * 1024];
   logic [23:0] tx_config [TX_SYMBOL_COUNT];
@@ -50,6 +50,7 @@ module tb_fft;
   logic         ftx_ready = 1'b0;
   logic [31:0]  frx_data = 32'd0;
   logic         frx_start = 1'b0;
+  logic [6:0]   frx_delta = 7'd0;
   logic         frx_valid = 1'b0;
   logic         frx_ready;
   logic         rx_ask;
@@ -61,6 +62,7 @@ module tb_fft;
   logic [7:0]   fd_addr;
   logic [63:0]  fd_data;
   logic         fd_pilot;
+  logic [6:0]   fd_delta;
   logic         fd_last;
   logic         fft_cycles_clear = 1'b0;
   logic [15:0]  fft_cycles_max;
@@ -87,6 +89,7 @@ module tb_fft;
     .ftx_ready        (ftx_ready),
     .frx_data         (frx_data),
     .frx_start        (frx_start),
+    .frx_delta        (frx_delta),
     .frx_valid        (frx_valid),
     .frx_ready        (frx_ready),
     .rx_ask           (rx_ask),
@@ -98,6 +101,7 @@ module tb_fft;
     .fd_addr          (fd_addr),
     .fd_data          (fd_data),
     .fd_pilot         (fd_pilot),
+    .fd_delta         (fd_delta),
     .fd_last          (fd_last),
     .fft_cycles_clear (fft_cycles_clear),
     .fft_cycles_max   (fft_cycles_max)
@@ -231,6 +235,10 @@ module tb_fft;
       if (fd_pilot !== rx_config[symbol][0]) begin
         fail($sformatf("receive symbol %0d pilot flag %b", symbol, fd_pilot));
       end
+      if (fd_delta !== rx_config[symbol][36:30]) begin
+        fail($sformatf("receive symbol %0d window offset %0d, expected %0d", symbol,
+                       $signed(fd_delta), $signed(rx_config[symbol][36:30])));
+      end
       fd_seen[fd_addr] = 1'b1;
       fd_count++;
       if (fd_last !== (fd_count == half_m)) begin
@@ -331,6 +339,7 @@ module tb_fft;
       frx_valid = 1'b1;
       frx_data  = rx_stream[index][31:0];
       frx_start = rx_stream[index][32];
+      frx_delta = rx_stream[index][39:33];
       while (!frx_ready) begin
         @(negedge clk);
       end
@@ -342,6 +351,7 @@ module tb_fft;
     end
     frx_valid = 1'b0;
     frx_start = 1'b0;
+    frx_delta = 7'd0;
   endtask
 
   task automatic wait_receive(input string what);

@@ -18,16 +18,41 @@ import corr  # noqa: E402
 # =============================================================================
 AMPLITUDE   = 8000
 NOISE       = 500
-EXTRA       = 160
 PARAMS      = 16
 NO_PEAK     = 0xFFFFFF
+LEAD        = 200
+SLOT_GAP    = 1500
+TAIL        = 400
 
-# Symbol length changes after the pilot, in samples (later is positive).
-# FIXED is a stream that starts five samples before the pilot: one
-# correction, then none.
-FIXED       = [5, 0, 0, 0, 0]
-MOVING      = [3, -2, 5, -4, 0, 2, -3]
-EXTREME     = [16, -16, -16, 16, -16, 0]
+# Stimulus word: [31:0] sample, [32] valid, [33] slot_rx_enable,
+# [34] slot_tx_enable, [36:35] slot_phase, [37] second value of M,
+# [38] FIFO reset
+VALID_BIT   = 32
+RX_BIT      = 33
+TX_BIT      = 34
+PHASE_SHIFT = 35
+M_BIT       = 37
+RESET_BIT   = 38
+
+PHASE_RECEIVE      = 0
+PHASE_RECEIVE_GAP  = 1
+PHASE_TRANSMIT     = 3
+PHASE_TRANSMIT_GAP = 2
+
+# Parameter word indices, as in tb_smp.sv
+P_SEARCH       = 1
+P_THRESHOLD    = 2
+P_CYCLES       = 3
+P_WORDS        = 4
+P_PEAKS        = 5
+P_ERROR        = 6
+P_LOCKED       = 7
+P_UPDATE       = 8
+P_FULL_SEED    = 9
+P_TX_WORDS     = 11
+P_TX_UNDERRUNS = 13
+P_MAGNITUDES   = 14
+P_RX_SYMBOLS   = 0
 
 
 def write_hex(path, values, digits):
@@ -37,162 +62,270 @@ def write_hex(path, values, digits):
             handle.write(f"{int(value):0{digits}x}\n")
 
 
-def receive_case(name, taps, deltas, width, threshold, gap_share, full_seed, seed,
-                 corrupt, out):
-    head, tail = corr.unique_words(AMPLITUDE, seed)
-    lengths = [corr.SYMBOL_SAMPLES + d for d in deltas] + [corr.SYMBOL_SAMPLES]
-    rx_symbols = len(lengths)
+# =============================================================================
+# Receive cases
+# =============================================================================
+# A slot is (delay, moves, new_m): its symbols sit delay samples after the
+# timeline (later is positive), move by moves[k] samples at boundary k, and
+# new_m switches M before the slot, which clears the kept offset.
+CASES = {
+    "fixed":    dict(width=8,  threshold=None, gaps=0.0,  seed=10, slots=[(0, [5, 0, 0, 0], False)]),
+    "moving":   dict(width=8,  threshold=None, gaps=0.0,  seed=11, slots=[(0, [3, -2, 5, -4, 0, 2, -3], False)]),
+    "extreme":  dict(width=16, threshold=None, gaps=0.0,  seed=12, slots=[(0, [16, -16, -16, 16, -16, 0], False)]),
+    "nopeak":   dict(width=8,  threshold=NO_PEAK, gaps=0.0, seed=13, slots=[(0, [3, -2, 5, -4, 0, 2, -3], False)]),
+    "gaps":     dict(width=5,  threshold=None, gaps=0.03, seed=14, slots=[(0, [3, -2, 5, -4, 0, 2, -3], False)]),
+    # Kept offset: later, held, earlier than the slot start, cleared by M
+    "carry":    dict(width=16, threshold=None, gaps=0.0,  seed=15,
+                     slots=[(6, [0, 0], False), (6, [0, 0], False), (-5, [0, 0], False),
+                            (-5, [2, 0], False), (-3, [0, 0], True)]),
+    # Moves past the 7-bit range saturate, and so does the kept offset
+    "saturate": dict(width=16, threshold=None, gaps=0.0,  seed=16,
+                     slots=[(0, [16, 16, 16, 16, 16, 0], False), (70, [0, 0, 0, 0, 0, 0], False)]),
+}
 
-    # The pilot carries no unique words: replace its head and tail with data
-    stream = corr.unique_word_stream(lengths, head, tail, AMPLITUDE, NOISE, seed, EXTRA)
-    generator = np.random.default_rng(seed + 1)
+
+def slot_block(moves, head, tail, generator):
+    """Symbols of one slot: a pilot without unique words, then data symbols
+    framed by head and tail; symbol k is 1024 + moves[k] samples long."""
+    lengths = [corr.SYMBOL_SAMPLES + move for move in moves] + [corr.SYMBOL_SAMPLES]
+    seed = int(generator.integers(0, 1 << 30))
+    block = corr.unique_word_stream(lengths, head, tail, AMPLITUDE, NOISE, seed, 0)
     for index in list(range(corr.HEAD_SAMPLES)) + list(range(lengths[0] - corr.HEAD_SAMPLES, lengths[0])):
         bits = generator.integers(0, 2, size=2)
-        stream[index] = corr.join_sample((1 - 2 * bits[0]) * AMPLITUDE, (1 - 2 * bits[1]) * AMPLITUDE)
+        block[index] = corr.join_sample((1 - 2 * bits[0]) * AMPLITUDE, (1 - 2 * bits[1]) * AMPLITUDE)
+    return block
 
-    # Cycles without a valid sample after the first: zeros in the slot
-    generator = np.random.default_rng(seed + 2)
-    cycles = [(1, word) for word in stream]
-    for index in range(1, len(cycles)):
-        if gap_share and generator.random() < gap_share:
-            cycles[index] = (0, int(generator.integers(0, 1 << 32)))
-    stream = corr.slot_samples(cycles)
 
+def receive_case(name, taps, settings, corrupt, out):
+    generator = np.random.default_rng(settings["seed"])
+    head, tail = corr.unique_words(AMPLITUDE, settings["seed"])
     pattern = corr.sign_pattern(corr.boundary_reference(head, tail, taps))
-    result = corr.receive_slot(stream, pattern, threshold, width, rx_symbols, taps)
+    threshold = settings["threshold"] if settings["threshold"] is not None else THRESHOLD[taps]
+    width = settings["width"]
+    slots = settings["slots"]
+    rx_symbols = len(slots[0][1]) + 1
+    if any(len(moves) + 1 != rx_symbols for _, moves, _ in slots):
+        raise SystemExit(f"{name}: every slot needs the same symbol count")
 
-    # The model must see the boundaries that the stream carries
-    if threshold != NO_PEAK:
-        errors = [s["error"] for s in result["searches"]]
-        if errors != list(deltas) or not all(s["found"] for s in result["searches"]):
-            raise SystemExit(f"{name}: model found {errors}, stream has {list(deltas)}")
+    # Timeline: enable rises at rise[s]; slot sample 0 is the next cycle's
+    slot_cycles = rx_symbols * corr.SYMBOL_SAMPLES
+    rises = [LEAD + s * (slot_cycles + SLOT_GAP) for s in range(len(slots))]
+    total = rises[-1] + slot_cycles + SLOT_GAP + TAIL
 
-    words = list(result["words"])
+    # Background data, then each slot's symbols at their delay
+    bits = generator.integers(0, 2, size=(total, 2))
+    background = generator.normal(0.0, NOISE, size=(total, 2))
+    samples = [corr.join_sample(int(np.clip(round((1 - 2 * b[0]) * AMPLITUDE + n[0]), -32768, 32767)),
+                                int(np.clip(round((1 - 2 * b[1]) * AMPLITUDE + n[1]), -32768, 32767)))
+               for b, n in zip(bits, background)]
+    for rise, (delay, moves, _) in zip(rises, slots):
+        block = slot_block(moves, head, tail, generator)
+        first = rise + 1 + delay
+        samples[first:first + len(block)] = block
+
+    # Port valid: cycles without a valid sample carry random words
+    valid = [1] * total
+    if settings["gaps"]:
+        for index in range(total):
+            if generator.random() < settings["gaps"]:
+                valid[index] = 0
+                samples[index] = int(generator.integers(0, 1 << 32))
+    stream = corr.slot_samples(list(zip(valid, samples)))
+
+    # Model, slot by slot, with the offset kept between slots
+    words = []
+    magnitudes = []
+    searches = []
+    offset = 0
+    m_alternate = 0
+    m_select = [0] * total
+    rx_enable = [0] * total
+    for rise, (delay, moves, new_m) in zip(rises, slots):
+        if new_m:
+            m_alternate ^= 1
+            offset = 0
+        for index in range(rise - 100, total):
+            m_select[index] = m_alternate
+        for index in range(rise, rise + slot_cycles):
+            rx_enable[index] = 1
+        origin = rise + 1
+        result = corr.receive_slot(stream, pattern, threshold, width, rx_symbols, taps,
+                                   offset=offset, origin=origin)
+        expected = [delay + k * corr.SYMBOL_SAMPLES + sum(moves[:k]) for k in range(rx_symbols)]
+        expected_starts = [offset] + expected[1:]
+        if threshold != NO_PEAK and result["starts"] != expected_starts:
+            raise SystemExit(f"{name}: model starts {result['starts']}, stream has {expected_starts}")
+        words += result["words"]
+        searches += result["searches"]
+        last = result["end"] + corr.LINE_DEPTH
+        for index in range(last + 1):
+            value = int(result["magnitudes"][origin + index])
+            magnitudes.append(value if value >= 0 else 0xFFFFFFFF)
+        print(f"{name}: origin {origin} starts {result['starts']} deltas {result['deltas']}"
+              f" offset {offset} -> {result['offset']}")
+        offset = result["offset"]
+
     if corrupt:
-        # Expect the second flag one sample late
-        second = result["starts"][1]
-        words[second] &= 0xFFFFFFFF
-        words[second + 1] |= 1 << 32
+        # Expect the second flag's delta one higher
+        flagged = [i for i, w in enumerate(words) if (w >> 32) & 1]
+        words[flagged[1]] ^= 1 << 33
 
-    stimulus = [(valid << 32) | word for valid, word in cycles]
-
-    magnitudes = [int(m) if m >= 0 else 0xFFFFFFFF for m in result["magnitudes"][:result["end"]]]
-    error, peaks, locked = corr.timing_status(result["searches"])
+    stimulus = [(m_select[c] << M_BIT) | (rx_enable[c] << RX_BIT) | (PHASE_RECEIVE << PHASE_SHIFT)
+                | (valid[c] << VALID_BIT) | samples[c] for c in range(total)]
+    error, peaks, locked = corr.timing_status(searches)
 
     params = [0] * PARAMS
-    params[0] = rx_symbols
-    params[1] = width
-    params[2] = threshold
-    params[3] = len(stimulus)
-    params[4] = len(words)
-    params[5] = peaks
-    params[6] = error & 0x7FF
-    params[7] = int(locked)
-    params[8] = result["update_cycles"]
-    params[9] = full_seed
-    params[14] = len(magnitudes)
+    params[P_RX_SYMBOLS] = rx_symbols
+    params[P_SEARCH] = width
+    params[P_THRESHOLD] = threshold
+    params[P_CYCLES] = total
+    params[P_WORDS] = len(words)
+    params[P_PEAKS] = peaks
+    params[P_ERROR] = error & 0x7FF
+    params[P_LOCKED] = int(locked)
+    params[P_UPDATE] = corr.update_cycles(taps)
+    params[P_FULL_SEED] = 99 if settings["gaps"] else 0
+    params[P_MAGNITUDES] = len(magnitudes)
 
     out.mkdir(parents=True, exist_ok=True)
     write_hex(out / "params.hex", params, 8)
     write_hex(out / "pattern.hex", [(pattern >> (32 * r)) & 0xFFFFFFFF for r in range(6)], 8)
-    write_hex(out / "stimulus.hex", stimulus, 9)
-    write_hex(out / "words.hex", words, 9)
+    write_hex(out / "stimulus.hex", stimulus, 10)
+    write_hex(out / "words.hex", words, 10)
     write_hex(out / "magnitudes.hex", magnitudes, 8)
-    print(f"{name}: starts {result['starts']} errors {[s['error'] for s in result['searches']]}"
-          f" peaks {peaks} update {result['update_cycles']}")
+    write_hex(out / "tx_words.hex", [0], 9)
+    write_hex(out / "tx_mask.hex", [0], 1)
+    write_hex(out / "tx_expected.hex", [0], 9)
 
 
 def full_scale_case(name, taps, corrupt, out):
     """Full-scale samples: rounding saturation and the largest sums."""
     generator = np.random.default_rng(21)
-    length = 2 * corr.SYMBOL_SAMPLES + EXTRA
+    rise = LEAD
+    total = rise + 2 * corr.SYMBOL_SAMPLES + SLOT_GAP
     choices = np.array([-32768, -32640, -129, -128, 127, 128, 32639, 32640, 32767])
-    in_phase = generator.choice(choices, size=length)
-    quadrature = generator.choice(choices, size=length)
+    in_phase = generator.choice(choices, size=total)
+    quadrature = generator.choice(choices, size=total)
     # A run that meets every tap at -128 - 128j with every sign negative
-    in_phase[500:500 + 2 * taps] = -32768
-    quadrature[500:500 + 2 * taps] = -32768
+    in_phase[700:700 + 2 * taps] = -32768
+    quadrature[700:700 + 2 * taps] = -32768
     stream = [corr.join_sample(i, q) for i, q in zip(in_phase, quadrature)]
     pattern = (1 << (2 * taps)) - 1
-    result = corr.receive_slot(stream, pattern, NO_PEAK, 4, 2, taps)
+    origin = rise + 1
+    result = corr.receive_slot(stream, pattern, NO_PEAK, 4, 2, taps, origin=origin)
     if int(np.max(result["magnitudes"])) != 256 * taps:
         raise SystemExit(f"{name}: largest magnitude {np.max(result['magnitudes'])}")
 
-    magnitudes = [int(m) if m >= 0 else 0xFFFFFFFF for m in result["magnitudes"][:result["end"]]]
+    last = result["end"] + corr.LINE_DEPTH
+    magnitudes = [int(m) if m >= 0 else 0xFFFFFFFF for m in result["magnitudes"][origin:origin + last + 1]]
     if corrupt:
         magnitudes[600] ^= 1
+    stimulus = [((1 if rise <= c < rise + 2 * corr.SYMBOL_SAMPLES else 0) << RX_BIT)
+                | (1 << VALID_BIT) | stream[c] for c in range(total)]
+
     params = [0] * PARAMS
-    params[0] = 2
-    params[1] = 4
-    params[2] = NO_PEAK
-    params[3] = len(stream)
-    params[4] = len(result["words"])
-    params[8] = result["update_cycles"]
-    params[14] = len(magnitudes)
+    params[P_RX_SYMBOLS] = 2
+    params[P_SEARCH] = 4
+    params[P_THRESHOLD] = NO_PEAK
+    params[P_CYCLES] = total
+    params[P_WORDS] = len(result["words"])
+    params[P_UPDATE] = result["update_cycles"]
+    params[P_MAGNITUDES] = len(magnitudes)
 
     out.mkdir(parents=True, exist_ok=True)
     write_hex(out / "params.hex", params, 8)
     write_hex(out / "pattern.hex", [(pattern >> (32 * r)) & 0xFFFFFFFF for r in range(6)], 8)
-    write_hex(out / "stimulus.hex", [(1 << 32) | w for w in stream], 9)
-    write_hex(out / "words.hex", result["words"], 9)
+    write_hex(out / "stimulus.hex", stimulus, 10)
+    write_hex(out / "words.hex", result["words"], 10)
     write_hex(out / "magnitudes.hex", magnitudes, 8)
+    write_hex(out / "tx_words.hex", [0], 9)
+    write_hex(out / "tx_mask.hex", [0], 1)
+    write_hex(out / "tx_expected.hex", [0], 9)
     print(f"{name}: largest magnitude {256 * taps}")
 
 
-def transmit_case(name, corrupt, out):
+# =============================================================================
+# Transmit case
+# =============================================================================
+def transmit_case(name, corrupt, out, reset_at=None):
+    """Stale words read out in the transmit gap, then a slot of four symbols
+    with underruns inside symbol 0: its leftover words are dropped at the
+    next boundary, symbol 1 waits for the boundary after, and what is left
+    after the slot is read out in the transmit gap that follows. With
+    reset_at, the FIFOs are held in reset for 20 cycles from that slot cycle
+    on, which silences the rest of the slot."""
     generator = np.random.default_rng(7)
-    tx_symbols = 2
+    tx_symbols = 4
     stale = [int(v) for v in generator.integers(0, 1 << 32, size=3)]
-    samples = [int(v) for v in generator.integers(0, 1 << 32, size=tx_symbols * corr.SYMBOL_SAMPLES + 5)]
+    samples = [int(v) for v in generator.integers(0, 1 << 32, size=(tx_symbols + 1) * corr.SYMBOL_SAMPLES)]
     words = list(stale)
     for index, sample in enumerate(samples):
         start = index % corr.SYMBOL_SAMPLES == 0
         words.append(((1 << 32) if start else 0) | sample)
 
-    cycles = tx_symbols * corr.SYMBOL_SAMPLES + 64
-    mask = [0] * cycles
-    for cycle in list(range(100, 105)) + [1500] + list(range(1030, 1033)):
+    # Timeline: transmit gap, receive gap, slot, transmit gap
+    stale_end = 50
+    rise = LEAD
+    slot_cycles = tx_symbols * corr.SYMBOL_SAMPLES
+    total = rise + slot_cycles + 2 * corr.SYMBOL_SAMPLES + 100
+    phase = [PHASE_TRANSMIT_GAP] * stale_end + [PHASE_RECEIVE_GAP] * (rise - stale_end) \
+        + [PHASE_TRANSMIT] * slot_cycles + [PHASE_TRANSMIT_GAP] * (total - rise - slot_cycles)
+    tx_enable = [1 if rise <= c < rise + slot_cycles else 0 for c in range(total)]
+
+    # Empty FIFO: after the stale words until the slot, and inside symbol 0
+    mask = [0] * total
+    for cycle in list(range(len(stale), rise)) + list(range(rise + 100, rise + 105)) + [rise + 700]:
         mask[cycle] = 1
-    expected, underruns = corr.transmit_slot(words, mask, tx_symbols, cycles)
+
+    reset = [0] * total
+    if reset_at is not None:
+        for cycle in range(rise + reset_at, rise + reset_at + 20):
+            reset[cycle] = 1
+    expected, underruns, taken = corr.transmit_slot(words[len(stale):], mask[rise:], tx_symbols,
+                                                    total - rise, reset[rise:])
+    if taken != len(words) - len(stale):
+        raise SystemExit(f"{name}: the model leaves {len(words) - len(stale) - taken} words in the FIFO")
+    expected = [(0, 0, 0)] * rise + expected
     if corrupt:
-        expected[200] = (expected[200][0], expected[200][1], expected[200][2] ^ 1)
+        expected[rise + 200] = (1, 1, expected[rise + 200][2] ^ 1)
+
+    stimulus = [(reset[c] << RESET_BIT) | (phase[c] << PHASE_SHIFT) | (tx_enable[c] << TX_BIT)
+                for c in range(total)]
 
     params = [0] * PARAMS
-    params[10] = tx_symbols
-    params[11] = len(words)
-    params[12] = cycles
-    params[13] = underruns
+    params[P_CYCLES] = total
+    params[P_TX_WORDS] = len(words)
+    params[P_TX_UNDERRUNS] = underruns
 
     out.mkdir(parents=True, exist_ok=True)
     write_hex(out / "params.hex", params, 8)
     write_hex(out / "pattern.hex", [0] * 6, 8)
+    write_hex(out / "stimulus.hex", stimulus, 10)
+    write_hex(out / "words.hex", [0], 10)
+    write_hex(out / "magnitudes.hex", [0], 8)
     write_hex(out / "tx_words.hex", words, 9)
     write_hex(out / "tx_mask.hex", mask, 1)
     write_hex(out / "tx_expected.hex", [(e << 33) | (v << 32) | d for e, v, d in expected], 9)
-    print(f"{name}: {underruns} underruns")
+    print(f"{name}: {underruns} underruns, {len(words)} words read")
+
+
+# Thresholds sit between data-only and head-only correlation
+THRESHOLD = {32: 700, 64: 1300, 96: 1400}
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--taps", type=int, default=64)
+    parser.add_argument("--taps", type=int, default=32)
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--corrupt", action="store_true",
                         help="write one wrong expectation per case")
     arguments = parser.parse_args()
-    taps = arguments.taps
-    out = arguments.out
-    corrupt = arguments.corrupt
 
-    # Thresholds sit between data-only and head-only correlation
-    threshold = {32: 700, 64: 1300, 96: 1400}[taps]
-
-    receive_case("fixed", taps, FIXED, 8, threshold, 0.0, 0, 10, corrupt, out / "fixed")
-    receive_case("moving", taps, MOVING, 8, threshold, 0.0, 0, 11, corrupt, out / "moving")
-    receive_case("extreme", taps, EXTREME, 16, threshold, 0.0, 0, 12, corrupt, out / "extreme")
-    receive_case("nopeak", taps, MOVING, 8, NO_PEAK, 0.0, 0, 13, corrupt, out / "nopeak")
-    receive_case("gaps", taps, MOVING, 5, threshold, 0.03, 99, 14, corrupt, out / "gaps")
-    full_scale_case("fullscale", taps, corrupt, out / "fullscale")
-    transmit_case("transmit", corrupt, out / "transmit")
+    for name, settings in CASES.items():
+        receive_case(name, arguments.taps, settings, arguments.corrupt, arguments.out / name)
+    full_scale_case("fullscale", arguments.taps, arguments.corrupt, arguments.out / "fullscale")
+    transmit_case("transmit", arguments.corrupt, arguments.out / "transmit")
+    transmit_case("transmit_reset", arguments.corrupt, arguments.out / "transmit_reset", reset_at=2500)
 
 
 if __name__ == "__main__":

@@ -2,10 +2,11 @@
 # =============================================================================
 # run.sh  Sample-domain unit tests in Verilator
 # =============================================================================
-# Usage: run.sh [--negative] [TAPS ...]   (default 64)
+# Usage: run.sh [--negative] [TAPS ...]   (default 32, the design value)
 # --negative runs wrong expectations and faulty designs, each of which must
 # fail: every case with one corrupted expected value, a result delayed past
-# the update budget, and a peak hold that keeps the wrong value.
+# the update budget, a peak hold that keeps the wrong value, a window offset
+# that is not kept between slots, and a start flag sent off the timeline.
 set -euo pipefail
 
 NEGATIVE=0
@@ -17,8 +18,8 @@ fi
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
 BUILD=${BUILD:-$ROOT/build/smp}
 JOBS=${JOBS:-2}
-TAPS_LIST=${*:-64}
-CASES="fixed moving extreme nopeak gaps fullscale transmit"
+TAPS_LIST=${*:-32}
+CASES="fixed moving extreme nopeak gaps carry saturate fullscale transmit transmit_reset"
 
 SOURCES=(
   "$ROOT/rtl/julier_pkg.sv"
@@ -80,6 +81,51 @@ if [ "$NEGATIVE" = 1 ]; then
   case $result in
     *"compare-and-hold"*) echo "expected failure peak hold: ${result#FAIL }" ;;
     *) echo "NOT CAUGHT peak hold: $result"; status=1 ;;
+  esac
+
+  # Offset not kept between slots
+  sed 's/assign slot_offset   = (cfg_m == m_seen) ? offset : .0;/assign slot_offset   = '"'"'0;/' \
+    "$ROOT/rtl/window_ctrl.sv" > "$bad_dir/window_ctrl.sv"
+  if cmp -s "$ROOT/rtl/window_ctrl.sv" "$bad_dir/window_ctrl.sv"; then
+    echo "NOT CAUGHT kept offset: the fault could not be placed"
+    exit 1
+  fi
+  faulty=("${SOURCES[@]/$ROOT\/rtl\/window_ctrl.sv/$bad_dir/window_ctrl.sv}")
+  "${VERILATOR[@]}" -GTAPS="$taps" --Mdir "$bad_dir/obj_offset" -o tb_smp "${faulty[@]}" > "$bad_dir/obj_offset.log" 2>&1
+  result=$(run_case "$bad_dir/obj_offset/tb_smp" "$bad_dir/good/carry" "$bad_dir/offset.log")
+  case $result in
+    FAIL*MISMATCH*) echo "expected failure kept offset: ${result#FAIL }" ;;
+    *) echo "NOT CAUGHT kept offset: $result"; status=1 ;;
+  esac
+
+  # Start flag sent in any cycle of the slot
+  sed 's/&& (symbol_first ? head_start : (symbol_started \&\& !head_start));/\&\& (symbol_first ? head_start : (symbol_started || head_start));/' \
+    "$ROOT/rtl/cnv_if.sv" > "$bad_dir/cnv_if.sv"
+  if cmp -s "$ROOT/rtl/cnv_if.sv" "$bad_dir/cnv_if.sv"; then
+    echo "NOT CAUGHT transmit flag: the fault could not be placed"
+    exit 1
+  fi
+  faulty=("${SOURCES[@]/$ROOT\/rtl\/cnv_if.sv/$bad_dir/cnv_if.sv}")
+  "${VERILATOR[@]}" -GTAPS="$taps" --Mdir "$bad_dir/obj_flag" -o tb_smp "${faulty[@]}" > "$bad_dir/obj_flag.log" 2>&1
+  result=$(run_case "$bad_dir/obj_flag/tb_smp" "$bad_dir/good/transmit" "$bad_dir/flag.log")
+  case $result in
+    FAIL*MISMATCH*) echo "expected failure transmit flag: ${result#FAIL }" ;;
+    *) echo "NOT CAUGHT transmit flag: $result"; status=1 ;;
+  esac
+
+  # Transmit slot resumed after a FIFO reset
+  sed 's/assign tx_live      = slot_tx_enable \&\& fifo_rst_n \&\& !tx_quiet;/assign tx_live      = slot_tx_enable \&\& fifo_rst_n;/' \
+    "$ROOT/rtl/cnv_if.sv" > "$bad_dir/cnv_if_quiet.sv"
+  if cmp -s "$ROOT/rtl/cnv_if.sv" "$bad_dir/cnv_if_quiet.sv"; then
+    echo "NOT CAUGHT silenced slot: the fault could not be placed"
+    exit 1
+  fi
+  faulty=("${SOURCES[@]/$ROOT\/rtl\/cnv_if.sv/$bad_dir/cnv_if_quiet.sv}")
+  "${VERILATOR[@]}" -GTAPS="$taps" --Mdir "$bad_dir/obj_quiet" -o tb_smp "${faulty[@]}" > "$bad_dir/obj_quiet.log" 2>&1
+  result=$(run_case "$bad_dir/obj_quiet/tb_smp" "$bad_dir/good/transmit_reset" "$bad_dir/quiet.log")
+  case $result in
+    FAIL*MISMATCH*) echo "expected failure silenced slot: ${result#FAIL }" ;;
+    *) echo "NOT CAUGHT silenced slot: $result"; status=1 ;;
   esac
   exit $status
 fi
