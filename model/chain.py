@@ -33,6 +33,8 @@ LLR_MAX       = 127
 LLR_MIN       = -128
 LLR_PER_BEAT  = 8
 THRESHOLD_MAX = (1 << 24) - 1
+DELTA_MIN     = -64
+DELTA_MAX     = 63
 TRACKING_MIN_M = 480
 
 DFT_SHIFT     = {32: 3, 96: 4, 160: 4, 480: 5}
@@ -267,8 +269,10 @@ class EqStandIn(StandIn):
         return (np.clip(weights.real, -WEIGHT_LIMIT, WEIGHT_LIMIT)
                 + 1j * np.clip(weights.imag, -WEIGHT_LIMIT, WEIGHT_LIMIT))
 
-    def apply(self, weights, bins):
-        return complex_round_saturate(weights * np.asarray(bins))
+    def apply(self, weights, bins, k0=0, delta=0):
+        """W Y, turned back by the window move since the pilot."""
+        ramp = np.exp(-2j * np.pi * subcarrier_bins(len(bins), k0) * delta / FFT_POINTS)
+        return complex_round_saturate(weights * np.asarray(bins) * ramp)
 
 
 class DemapStandIn(StandIn):
@@ -324,20 +328,23 @@ class CorrStandIn(StandIn):
         correlation = np.correlate(padded, reference, mode="valid")
         return np.abs(correlation)
 
-    def window(self, samples, config, symbol_count):
-        """Symbol starts, with the offset held when no peak is found.
+    def window(self, samples, config, symbol_count, offset=0, origin=0):
+        """Symbol starts, errors, window moves since the pilot, next offset.
 
         Boundary k >= 1 is searched over +-W around the nominal position of
         the head's last sample, nominal = start[k-1] + 1024. The pilot has no
-        head and starts at sample 0.
+        head and starts at the offset kept from the last slot. Indices count
+        from samples[origin].
         """
         magnitudes = self.magnitudes(samples, config.pattern)
-        starts = [0]
+        offset = saturate_delta(offset)
+        starts = [offset]
         errors = []
-        for _ in range(1, symbol_count):
+        deltas = [0]
+        for index in range(1, symbol_count):
             expected = starts[-1] + FFT_POINTS + UW_SAMPLES - 1
             low = expected - config.search
-            window = magnitudes[low:expected + config.search + 1]
+            window = magnitudes[origin + low:origin + expected + config.search + 1]
             if window.max() > config.threshold:
                 error = low + int(np.argmax(window)) - expected
                 errors.append(error)
@@ -345,7 +352,14 @@ class CorrStandIn(StandIn):
                 error = 0
                 errors.append(None)
             starts.append(starts[-1] + FFT_POINTS + error)
-        return starts, errors
+            deltas.append(saturate_delta(starts[-1] - offset - FFT_POINTS * index))
+        kept = saturate_delta(starts[-1] - FFT_POINTS * (symbol_count - 1))
+        return starts, errors, deltas, kept
+
+
+def saturate_delta(value):
+    """Window move as sent with the start flag, signed 7 bits, saturated."""
+    return int(np.clip(value, DELTA_MIN, DELTA_MAX))
 
 
 def pattern_values(pattern):
@@ -451,10 +465,10 @@ class EqModel(UnitModel):
         words = self.pack(complex_to_pairs(pilot_bins))
         return self.module.pilot_weights(words, m, sigma2)
 
-    def apply(self, weights, bins):
+    def apply(self, weights, bins, k0=0, delta=0):
         data_words = self.pack(complex_to_pairs(bins))
-        words = [self.module.equalize_word(weight, data)
-                 for weight, data in zip(weights, data_words)]
+        words = [self.module.equalize_word(weight, data, address, k0, delta)
+                 for address, (weight, data) in enumerate(zip(weights, data_words))]
         return pairs_to_complex(self.unpack(words))
 
 
@@ -488,14 +502,17 @@ class CorrModel(UnitModel):
         words = [int(word) for word in pack_samples(samples)]
         return self.module.correlate(words, self.pattern_word(pattern), len(pattern))
 
-    def window(self, samples, config, symbol_count):
+    def window(self, samples, config, symbol_count, offset=0, origin=0):
+        """Starts, errors, window moves since the pilot (the offset sent
+        with each start flag) and the offset kept for the next slot."""
         words = [int(word) for word in pack_samples(samples)]
         slot = self.module.receive_slot(words, self.pattern_word(config.pattern),
                                         config.threshold, config.search,
-                                        symbol_count, len(config.pattern))
+                                        symbol_count, len(config.pattern),
+                                        offset=offset, origin=origin)
         errors = [search["error"] if search["found"] else None
                   for search in slot["searches"]]
-        return slot["starts"], errors
+        return slot["starts"], errors, slot["deltas"], slot["offset"]
 
 
 ADAPTERS = {
@@ -598,6 +615,8 @@ class Chain:
     """
 
     def __init__(self, require_exact=False, float_reference=False):
+        # -1 turns the ramp the wrong way, for the self-test's failing run
+        self.ramp_sign = 1
         if float_reference:
             self.units = {unit: stand_in() for unit, stand_in in STAND_INS.items()}
         else:
@@ -697,23 +716,33 @@ class Chain:
     # -------------------------------------------------------------------------
     # Receive
     # -------------------------------------------------------------------------
-    def receive(self, config, samples, symbol_count):
-        """Converter samples of one slot to LLRs per data symbol."""
+    def receive(self, config, samples, symbol_count, offset=0, origin=0):
+        """Converter samples of one slot to LLRs per data symbol.
+
+        samples[origin] is the slot's first sample. The pilot's window starts
+        at the offset kept from the last slot, each later window where the
+        correlator puts it, and each data symbol is turned back by its
+        window's move since the pilot, as sent with its start flag.
+        """
         config.validate()
         samples = np.asarray(samples, dtype=np.complex128)
-        starts, errors = self.corr.window(samples, config, symbol_count)
+        starts, errors, deltas, kept = self.corr.window(samples, config, symbol_count,
+                                                        offset, origin)
         bins = subcarrier_bins(config.m, config.k0)
         weights = None
-        result = ReceiveResult(starts=starts, timing_errors=errors)
+        result = ReceiveResult(starts=starts, timing_errors=errors, deltas=deltas,
+                               offset=kept)
         for index, start in enumerate(starts):
+            first = origin + start
             window = np.zeros(FFT_POINTS, dtype=np.complex128)
-            piece = samples[max(0, start):start + FFT_POINTS]
-            window[max(0, -start):max(0, -start) + len(piece)] = piece
+            piece = samples[max(0, first):first + FFT_POINTS]
+            window[max(0, -first):max(0, -first) + len(piece)] = piece
             spectrum = self.fft.transform(window, inverse=False)[bins]
             if index == 0:
                 weights = self.eq.weights(spectrum, config.m, config.sigma2)
                 continue
-            equalized = self.eq.apply(weights, spectrum)
+            equalized = self.eq.apply(weights, spectrum, config.k0,
+                                      self.ramp_sign * deltas[index])
             despread = self.dft.transform(equalized, config.m, inverse=True)
             llrs, residual = self.demap.demap(despread, config.m, config.modulation,
                                               config.uw_memory, config.user)
@@ -728,6 +757,8 @@ class Chain:
 class ReceiveResult:
     starts:        list
     timing_errors: list
+    deltas:        list = field(default_factory=list)
+    offset:        int = 0
     llrs:          list = field(default_factory=list)
     symbol_beats:  list = field(default_factory=list)
     residuals:     list = field(default_factory=list)

@@ -2,6 +2,7 @@
 # eq.py  Bit-accurate model of the one-tap MMSE equalizer
 # ============================================================================
 
+from fft import POINTS, twiddle
 from mapper import pn9, pack_pairs, unpack_pairs
 
 # ============================================================================
@@ -144,17 +145,64 @@ def equalize_sample(w, y):
     return zi, zq
 
 
-def equalize_word(weight_word, data_word):
-    """One load word {Z[2w+1], Z[2w]} from its weight and data words."""
+# ============================================================================
+# Window offset ramp
+# ============================================================================
+# A data symbol whose FFT window moved later by delta samples since the
+# pilot's has bin b turned by exp(+2 pi i b delta / 1024) against the
+# pilot's estimate. The equalized bin is turned back by W^e, W =
+# exp(-2 pi i / 1024), e = (b delta) mod 1024, from the FFT's forward
+# twiddle table (1.0 = 16384).
+RAMP_FRACTION = 14
+
+
+def ramp_exponent(k0, index, delta):
+    """e = (b delta) mod 1024 for DFT index m = index on bin b = (k0 + m) mod 1024."""
+    return (((k0 + index) % POINTS) * delta) % POINTS
+
+
+def ramp_twiddle(exponent):
+    """W^e as (re, im), 16-bit with 1.0 = 16384."""
+    real, imag = twiddle(exponent, inverse=False)
+    return int(real), int(imag)
+
+
+def rotate_sample(z, exponent):
+    """Z R with R = W^e, the ramp's one rounding point.
+
+    RI = sat16((ZI TI - ZQ TQ + 2^13) >> 14)
+    RQ = sat16((ZI TQ + ZQ TI + 2^13) >> 14)
+    For e = 0 the twiddle is (16384, 0) and Z passes unchanged. The RTL
+    forms the sums from three exact products, TI (ZI + ZQ), ZI (TQ - TI)
+    and ZQ (TI + TQ), which give the same bits.
+    """
+    ti, tq = ramp_twiddle(exponent)
+    zi, zq = z
+    ri = saturate(round_shift(zi * ti - zq * tq, RAMP_FRACTION), 16)
+    rq = saturate(round_shift(zi * tq + zq * ti, RAMP_FRACTION), 16)
+    return ri, rq
+
+
+def equalize_word(weight_word, data_word, address=0, k0=0, delta=0):
+    """One load word {Z[2w+1], Z[2w]} from its weight and data words.
+
+    address is the word w (DFT indices 2w and 2w + 1), k0 the subcarrier
+    offset of the pilot's slot and delta the symbol's window move since
+    the pilot, signed. delta = 0 gives W Y alone.
+    """
     weights = unpack_pairs([weight_word])
     data = unpack_pairs([data_word])
-    return pack_pairs([equalize_sample(weights[k], data[k]) for k in range(2)])[0]
+    result = []
+    for k in range(2):
+        z = equalize_sample(weights[k], data[k])
+        result.append(rotate_sample(z, ramp_exponent(k0, 2 * address + k, delta)))
+    return pack_pairs(result)[0]
 
 
 # ============================================================================
 # Timing
 # ============================================================================
-DATA_LATENCY = 6
+DATA_LATENCY = 10
 
 
 def weight_cycles(m):
@@ -162,6 +210,7 @@ def weight_cycles(m):
 
     The weight pass reads a word every second cycle and writes it back 21
     cycles after its read. A data word reaches the load port DATA_LATENCY
-    cycles after its fd word, and eq_done follows ld_last by one cycle.
+    cycles after its fd word (six for W Y, four more for the ramp), and
+    eq_done follows ld_last by one cycle.
     """
     return m + 22

@@ -17,13 +17,14 @@ import numpy as np
 import chain
 import schedule
 
-ROOT      = Path(__file__).resolve().parent.parent
-GENERATOR = "model/gen_cases.py"
-SEED      = 1
-TAPS      = 64
-SIGMA2    = 16
-SEARCH    = 8
-SNR_DB    = 30.0
+ROOT       = Path(__file__).resolve().parent.parent
+GENERATOR  = "model/gen_cases.py"
+SEED       = 1
+TAPS       = 64
+SIGMA2     = 16
+SEARCH     = 8
+SNR_DB     = 30.0
+LOOP_DELAY = 4
 
 # =============================================================================
 # Register map
@@ -120,8 +121,12 @@ def sign_errors(result, bits):
 # =============================================================================
 # Cases
 # =============================================================================
-def slot_case(model, out, name, config, seed, rx_symbols, channel, channel_text):
-    """Transmit and receive files of one slot, pilot first."""
+def slot_case(model, out, name, config, seed, rx_symbols, channel, channel_text, delay=0):
+    """Transmit and receive files of one slot, pilot first.
+
+    With a loopback delay the windows after the first found boundary move
+    by the delay, and the equalizer turns those symbols back by it.
+    """
     folder = out / name
     folder.mkdir(parents=True, exist_ok=True)
     data_symbols = rx_symbols - 1
@@ -132,8 +137,10 @@ def slot_case(model, out, name, config, seed, rx_symbols, channel, channel_text)
     wrong = sign_errors(result, bits)
     if any(wrong):
         raise RuntimeError(f"{name}: LLR signs wrong per symbol {wrong}")
-    if any(error not in (None, 0) for error in result.timing_errors):
+    if any(error not in (None, 0, delay) for error in result.timing_errors):
         raise RuntimeError(f"{name}: timing errors {result.timing_errors}")
+    if result.deltas[-1] != delay:
+        raise RuntimeError(f"{name}: window moves {result.deltas}, delay {delay}")
 
     gap = schedule.minimum_gap_symbols(config.m)
     beats = result.beats()
@@ -150,7 +157,7 @@ def slot_case(model, out, name, config, seed, rx_symbols, channel, channel_text)
     write_hex(folder, "m_axis.hex", seed, "LLR beats {tlast, tkeep[7:0], tdata[63:0]}",
               19, m_axis_values(beats))
     write_hex(folder, "llr.hex", seed, "LLRs, serial by serial", 2, llrs)
-    write_text(folder, seed, name, {
+    fields = {
         "m":               config.m,
         "modulation":      f"{config.modulation} ({chain.MOD_NAMES[config.modulation]})",
         "user":            config.user,
@@ -168,7 +175,13 @@ def slot_case(model, out, name, config, seed, rx_symbols, channel, channel_text)
         "sign_errors":     " ".join(str(count) for count in wrong),
         "uw_residual":     " ".join(str(int(value)) for value in result.residuals),
         "units":           "bit-exact model/" + ", model/".join(model.units),
-    })
+    }
+    if delay:
+        fields["timing_errors"] = " ".join("none" if error is None else str(error)
+                                           for error in result.timing_errors)
+        fields["window_moves"] = " ".join(str(value) for value in result.deltas)
+        fields["next_offset"] = result.offset
+    write_text(folder, seed, name, fields)
     return wrong
 
 
@@ -340,6 +353,13 @@ def write_cases(out, seed):
     slot_case(model, out, "sustained_m480_qam64", config, seed, 16, lambda samples: samples,
               "none, receive samples equal the transmit samples")
     print("wrote sustained_m480_qam64", flush=True)
+
+    config = chain.configure(model, 480, 0, user=3, sigma2=SIGMA2, search=SEARCH, taps=TAPS)
+    slot_case(model, out, f"delay{LOOP_DELAY}_m480_qpsk", config, seed, 4,
+              chain.Channel(delay=LOOP_DELAY).apply,
+              f"delay of {LOOP_DELAY} samples, zeros before the slot, pilot window at "
+              "offset 0", delay=LOOP_DELAY)
+    print(f"wrote delay{LOOP_DELAY}_m480_qpsk", flush=True)
 
     for m in chain.M_VALUES:
         for modulation in chain.MODULATIONS:

@@ -12,6 +12,12 @@ import chain
 SNR_DB = 30.0
 SEED   = 7
 
+# Loopback delays at M = 480, which move the windows after the pilot's.
+# At 32 taps the pattern is the head alone, so the first boundary after
+# the pilot is found and every data symbol's window moves.
+DELAYS     = (1, 4, 8)
+DELAY_TAPS = 32
+
 # Despread output of the exact chain against the float chain
 FIXED_POINT_SNR_DB = 30.0
 
@@ -40,10 +46,10 @@ def check_beats(beats, m, modulation, symbols):
     return faults
 
 
-def quantization_snr(reference, config, received, result):
+def quantization_snr(reference, config, received, result, symbols):
     """Despread output against the float chain's, in dB."""
     float_config = configure_like(reference, config)
-    float_result = reference.receive(float_config, received, 3)
+    float_result = reference.receive(float_config, received, symbols)
     if float_result.starts != result.starts:
         return None
     signal = np.concatenate(float_result.despread)
@@ -57,11 +63,14 @@ def configure_like(reference, config):
                            taps=len(config.pattern))
 
 
-def run_case(model, reference, generator, m, modulation, channel_kind, broken):
-    """One slot of a pilot and two data symbols; faults and fixed-point SNR."""
+def run_case(model, reference, generator, m, modulation, channel_kind, delay, broken):
+    """One slot of a pilot and two or three data symbols; faults and
+    fixed-point SNR."""
     config = chain.configure(model, m, modulation,
-                             k0=0 if channel_kind == "fade" else None)
-    payload = chain.random_payload(generator, config, 2)
+                             k0=0 if channel_kind == "fade" else None,
+                             taps=DELAY_TAPS if delay else 64)
+    data_symbols = 3 if delay else 2
+    payload = chain.random_payload(generator, config, data_symbols)
     samples = model.transmit(config, payload)
 
     if channel_kind == "fade":
@@ -69,24 +78,33 @@ def run_case(model, reference, generator, m, modulation, channel_kind, broken):
                                  fade_index=2 * m // 3)
     else:
         gains = chain.ripple_gains(SEED + m)
-    channel = chain.Channel(gains=gains, noise_std=noise_for(samples, SNR_DB),
+    channel = chain.Channel(delay=delay, gains=gains, noise_std=noise_for(samples, SNR_DB),
                             seed=SEED + m + modulation)
     received = channel.apply(samples)
+
+    # The pilot's window stays at offset 0 while the delay moves the later
+    # windows. The delay's first samples repeat the pilot's last ones, so
+    # that the pilot's estimate is whole and holds the full ramp; without
+    # them 64-QAM at a delay of 8 loses about ten signs a symbol to the cut
+    # pilot, whatever the equalizer does.
+    received[:delay] = received[chain.FFT_POINTS:chain.FFT_POINTS + delay]
 
     # Pilot sign inverted, so that every LLR must turn over
     if broken:
         received[:chain.FFT_POINTS] = -received[:chain.FFT_POINTS]
 
-    result = model.receive(config, received, 3)
+    result = model.receive(config, received, data_symbols + 1)
     faults = []
     for index, (llrs, bits) in enumerate(zip(result.llrs, payload)):
         wrong = int(np.sum((llrs <= 0) != (bits == 1)))
         if wrong:
             faults.append(f"symbol {index + 1}: {wrong} of {len(bits)} LLR signs wrong")
-    faults += check_beats(result.beats(), m, modulation, 2)
-    if any(error not in (None, 0) for error in result.timing_errors):
+    faults += check_beats(result.beats(), m, modulation, data_symbols)
+    if any(error not in (None, 0, delay) for error in result.timing_errors):
         faults.append(f"timing errors {result.timing_errors}")
-    snr = quantization_snr(reference, config, received, result)
+    if delay and result.deltas[1:] != [delay] * data_symbols:
+        faults.append(f"window moves {result.deltas}, expected {delay} after the pilot")
+    snr = quantization_snr(reference, config, received, result, data_symbols + 1)
     if snr is None or snr < FIXED_POINT_SNR_DB:
         faults.append(f"fixed-point SNR against the float chain {snr} dB")
     return faults, snr
@@ -96,26 +114,32 @@ def main():
     parser = argparse.ArgumentParser(description="Loopback LLR sign check")
     parser.add_argument("--break-pilot", action="store_true",
                         help="invert the received pilot, which must fail")
+    parser.add_argument("--wrong-ramp-sign", action="store_true",
+                        help="turn the window ramp the wrong way, which must fail")
     parser.add_argument("--require-exact", action="store_true",
                         help="refuse to run on float stand-ins")
     arguments = parser.parse_args()
 
     model = chain.Chain(require_exact=arguments.require_exact)
+    if arguments.wrong_ramp_sign:
+        model.ramp_sign = -1
     reference = chain.Chain(float_reference=True)
     for unit, source in model.describe().items():
         print(f"unit {unit:7s} {source}")
 
     generator = np.random.default_rng(SEED)
-    cases = [(m, modulation, "ripple")
+    cases = [(m, modulation, "ripple", 0)
              for m in chain.M_VALUES for modulation in chain.MODULATIONS]
-    cases.append((480, 0, "fade"))
-    cases.append((480, 1, "fade"))
+    cases.append((480, 0, "fade", 0))
+    cases.append((480, 1, "fade", 0))
+    cases += [(480, modulation, "ripple", delay)
+              for modulation in (0, 2) for delay in DELAYS]
 
     failed = 0
-    for m, modulation, channel_kind in cases:
+    for m, modulation, channel_kind, delay in cases:
         faults, snr = run_case(model, reference, generator, m, modulation,
-                               channel_kind, arguments.break_pilot)
-        name = f"M {m:3d} {chain.MOD_NAMES[modulation]:5s} {channel_kind:6s}"
+                               channel_kind, delay, arguments.break_pilot)
+        name = f"M {m:3d} {chain.MOD_NAMES[modulation]:5s} {channel_kind:6s} delay {delay}"
         if faults:
             failed += 1
             print(f"FAIL {name} " + "; ".join(faults[:3]))

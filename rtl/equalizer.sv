@@ -8,6 +8,7 @@ module equalizer (
   input  logic        test_mode,
 
   input  logic [9:0]  cfg_m,
+  input  logic [9:0]  cfg_k0,
   input  logic [23:0] sigma2,
 
   input  logic        fd_valid,
@@ -15,6 +16,7 @@ module equalizer (
   input  logic [63:0] fd_data,
   input  logic        fd_pilot,
   input  logic        fd_last,
+  input  logic [6:0]  fd_delta,
 
   output logic        ld_valid,
   output logic [7:0]  ld_addr,
@@ -26,7 +28,8 @@ module equalizer (
 );
 
   // eq_done pulses once the weights of a pilot are written, and in the cycle
-  // after the last load word of a data symbol
+  // after the last load word of a data symbol. A load word follows its fd
+  // word by 10 cycles.
 
   // ==========================================================================
   // Input register
@@ -36,6 +39,7 @@ module equalizer (
   logic [63:0] in_data;
   logic        in_pilot;
   logic        in_last;
+  logic [6:0]  in_delta;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -50,6 +54,7 @@ module equalizer (
     in_data  <= fd_data;
     in_pilot <= fd_pilot;
     in_last  <= fd_last;
+    in_delta <= fd_delta;
   end
 
   // ==========================================================================
@@ -63,6 +68,7 @@ module equalizer (
   logic        pass_active;
   logic [8:0]  pass_cycle;
   logic [7:0]  last_word;
+  logic [9:0]  pilot_k0;
   logic        pass_read;
   logic        pass_write;
   logic [7:0]  write_word;
@@ -74,6 +80,13 @@ module equalizer (
   assign data_read   = in_valid && !in_pilot;
   assign pass_start  = store_write && in_last;
   assign pass_read   = pass_active && !pass_cycle[0] && (pass_cycle[8:1] <= last_word);
+
+  // The weights hold for the pilot's bins, so its k0 stays for the slot
+  always_ff @(posedge clk) begin
+    if (pass_start) begin
+      pilot_k0 <= cfg_k0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (pass_start) begin
@@ -540,34 +553,40 @@ module equalizer (
   assign pass_write  = result_valid[WEIGHT_LATENCY-1] && result_high;
 
   // ==========================================================================
-  // Data path: Z = W Y
+  // Data path: Z = W Y, turned back by the window ramp
   // ==========================================================================
-  logic [63:0] data_delay [2];
-  logic [7:0]  addr_delay [5];
-  logic [4:0]  valid_delay;
-  logic [4:0]  last_delay;
+  localparam int LOAD_DELAY = 9;
+
+  logic [63:0]           data_delay [2];
+  logic [7:0]            addr_delay [LOAD_DELAY];
+  logic [LOAD_DELAY-1:0] valid_delay;
+  logic [LOAD_DELAY-1:0] last_delay;
 
   always_ff @(posedge clk) begin
     data_delay[0] <= in_data;
     data_delay[1] <= data_delay[0];
     addr_delay[0] <= in_addr;
-    for (int k = 1; k < 5; k++) begin
+    for (int k = 1; k < LOAD_DELAY; k++) begin
       addr_delay[k] <= addr_delay[k-1];
     end
-    last_delay <= {last_delay[3:0], in_last};
+    last_delay <= {last_delay[LOAD_DELAY-2:0], in_last};
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      valid_delay <= 5'd0;
+      valid_delay <= '0;
     end else begin
-      valid_delay <= {valid_delay[3:0], data_read};
+      valid_delay <= {valid_delay[LOAD_DELAY-2:0], data_read};
     end
   end
 
   logic signed [21:0] sum_i [2];
   logic signed [21:0] sum_q [2];
   logic [31:0]        lane_result [2];
+  logic [31:0]        ramp_result [2];
+  logic [1:0][15:0]   twiddle_re;
+  logic [1:0][15:0]   twiddle_sum;
+  logic [1:0][15:0]   twiddle_diff;
 
   // The sums are kept from bit 12 up, after the rounding constant is added
   function automatic logic [15:0] saturate_sum(input logic signed [21:0] value);
@@ -579,6 +598,27 @@ module equalizer (
       saturate_sum = value[15:0];
     end
   endfunction
+
+  // Ramp sums are kept from bit 14 up, after the rounding constant is added
+  function automatic logic [15:0] saturate_ramp(input logic signed [18:0] value);
+    if (value > 19'sd32767) begin
+      saturate_ramp = 16'h7FFF;
+    end else if (value < -19'sd32768) begin
+      saturate_ramp = 16'h8000;
+    end else begin
+      saturate_ramp = value[15:0];
+    end
+  endfunction
+
+  eq_ramp u_ramp (
+    .clk          (clk),
+    .k0           (pilot_k0),
+    .addr         (in_addr),
+    .delta        (in_delta),
+    .twiddle_re   (twiddle_re),
+    .twiddle_sum  (twiddle_sum),
+    .twiddle_diff (twiddle_diff)
+  );
 
   // Lane l uses multipliers 4l + (II, QQ, IQ, QI) for the pass layout 0 to 3
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
@@ -613,6 +653,58 @@ module equalizer (
     end
 
     assign lane_result[lane] = {saturate_sum(sum_i[lane]), saturate_sum(sum_q[lane])};
+
+    // Window ramp: R = Z T, rounded at 14 bits. T = 16384 for a move of 0,
+    // which passes Z unchanged. Three exact products as in the FFT:
+    // k1 = TI (ZI + ZQ), k2 = ZI (TQ - TI), k3 = ZQ (TI + TQ),
+    // RI = k1 - k3, RQ = k1 + k2.
+    logic signed [15:0] z_i;
+    logic signed [15:0] z_q;
+    logic signed [16:0] z_sum;
+    logic signed [32:0] k1;
+    logic signed [31:0] k2;
+    logic signed [31:0] k3;
+    logic signed [32:0] ramp_full_i;
+    logic signed [32:0] ramp_full_q;
+    logic signed [18:0] ramp_i;
+    logic signed [18:0] ramp_q;
+
+    always_ff @(posedge clk) begin
+      z_i   <= lane_result[lane][31:16];
+      z_q   <= lane_result[lane][15:0];
+      z_sum <= 17'($signed(lane_result[lane][31:16])) + 17'($signed(lane_result[lane][15:0]));
+    end
+
+    eq_mult #(.A_WIDTH(17), .B_WIDTH(16), .LOW_WIDTH(8)) u_ramp_k1 (
+      .clk     (clk),
+      .a       (z_sum),
+      .b       (twiddle_re[lane]),
+      .product (k1)
+    );
+
+    eq_mult #(.A_WIDTH(16), .B_WIDTH(16), .LOW_WIDTH(8)) u_ramp_k2 (
+      .clk     (clk),
+      .a       (z_i),
+      .b       (twiddle_diff[lane]),
+      .product (k2)
+    );
+
+    eq_mult #(.A_WIDTH(16), .B_WIDTH(16), .LOW_WIDTH(8)) u_ramp_k3 (
+      .clk     (clk),
+      .a       (z_q),
+      .b       (twiddle_sum[lane]),
+      .product (k3)
+    );
+
+    assign ramp_full_i = k1 - 33'(k3) + 33'sd8192;
+    assign ramp_full_q = k1 + 33'(k2) + 33'sd8192;
+
+    always_ff @(posedge clk) begin
+      ramp_i <= ramp_full_i[32:14];
+      ramp_q <= ramp_full_q[32:14];
+    end
+
+    assign ramp_result[lane] = {saturate_ramp(ramp_i), saturate_ramp(ramp_q)};
   end
 
   // ==========================================================================
@@ -623,20 +715,20 @@ module equalizer (
       ld_valid <= 1'b0;
       ld_last  <= 1'b0;
     end else begin
-      ld_valid <= valid_delay[4];
-      ld_last  <= valid_delay[4] && last_delay[4];
+      ld_valid <= valid_delay[LOAD_DELAY-1];
+      ld_last  <= valid_delay[LOAD_DELAY-1] && last_delay[LOAD_DELAY-1];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (valid_delay[4]) begin
-      ld_addr <= addr_delay[4];
-      ld_data <= {lane_result[1], lane_result[0]};
+    if (valid_delay[LOAD_DELAY-1]) begin
+      ld_addr <= addr_delay[LOAD_DELAY-1];
+      ld_data <= {ramp_result[1], ramp_result[0]};
     end
   end
 
   // Weight pass or data words on their way
-  assign busy = pass_active || in_valid || (valid_delay != 5'd0) || ld_valid;
+  assign busy = pass_active || in_valid || (valid_delay != '0) || ld_valid;
 
   // ==========================================================================
   // Assertions

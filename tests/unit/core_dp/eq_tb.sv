@@ -7,12 +7,14 @@ module eq_tb;
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
   logic [9:0]  cfg_m;
+  logic [9:0]  cfg_k0;
   logic [23:0] sigma2;
   logic        fd_valid;
   logic [7:0]  fd_addr;
   logic [63:0] fd_data;
   logic        fd_pilot;
   logic        fd_last;
+  logic [6:0]  fd_delta;
   logic        ld_valid;
   logic [7:0]  ld_addr;
   logic [63:0] ld_data;
@@ -27,12 +29,14 @@ module eq_tb;
     .rst_n     (rst_n),
     .test_mode (1'b0),
     .cfg_m     (cfg_m),
+    .cfg_k0    (cfg_k0),
     .sigma2    (sigma2),
     .fd_valid  (fd_valid),
     .fd_addr   (fd_addr),
     .fd_data   (fd_data),
     .fd_pilot  (fd_pilot),
     .fd_last   (fd_last),
+    .fd_delta  (fd_delta),
     .ld_valid  (ld_valid),
     .ld_addr   (ld_addr),
     .ld_data   (ld_data),
@@ -47,8 +51,15 @@ module eq_tb;
   logic [7:0]  expected_addr [$];
   logic [63:0] expected_data [$];
   logic        expected_last [$];
+  int          expected_cycle [$];
   int          failures = 0;
   int          checked = 0;
+  int          cycle = 0;
+  int          latency = -1;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
 
   always @(posedge clk) begin
     if (rst_n && ld_valid) begin
@@ -62,6 +73,13 @@ module eq_tb;
                  ld_data, ld_addr, ld_last, expected_data[0], expected_addr[0], expected_last[0]);
           failures++;
         end
+        // The fd word was taken at the edge after the recorded cycle
+        if (latency >= 0 && cycle - expected_cycle[0] - 1 != latency) begin
+          $error("load word %0d: %0d cycles after its fd word, expected %0d", checked,
+                 cycle - expected_cycle[0] - 1, latency);
+          failures++;
+        end
+        void'(expected_cycle.pop_front());
         void'(expected_addr.pop_front());
         void'(expected_data.pop_front());
         void'(expected_last.pop_front());
@@ -79,6 +97,9 @@ module eq_tb;
     string       line;
     string       kind;
     int          m;
+    int          k0;
+    int          delta;
+    int          block_delta;
     int          level;
     int          count;
     int          address;
@@ -97,7 +118,9 @@ module eq_tb;
     fd_valid = 1'b0;
     fd_pilot = 1'b0;
     fd_last  = 1'b0;
+    fd_delta = 7'd0;
     cfg_m    = 10'd32;
+    cfg_k0   = 10'd0;
     sigma2   = 24'd0;
     repeat (5) @(posedge clk);
     @(negedge clk);
@@ -108,12 +131,15 @@ module eq_tb;
     if (handle == 0) $fatal(1, "missing eq_symbols.txt");
     void'($fgets(line, handle));
     while ($fscanf(handle, "%s", kind) == 1) begin
-      if (kind == "P") begin
-        if ($fscanf(handle, "%d %d %d %d", m, level, count, expected_cycles) != 4) begin
+      if (kind == "L") begin
+        if ($fscanf(handle, "%d", latency) != 1) $fatal(1, "bad latency line");
+      end else if (kind == "P") begin
+        if ($fscanf(handle, "%d %d %d %d %d", m, level, count, expected_cycles, k0) != 5) begin
           $fatal(1, "bad pilot line");
         end
         @(negedge clk);
         cfg_m  = 10'(m);
+        cfg_k0 = 10'(k0);
         sigma2 = 24'(level);
         pilot_addr.delete();
         pilot_data.delete();
@@ -129,6 +155,7 @@ module eq_tb;
           fd_addr  = 8'(address);
           fd_data  = data;
           fd_last  = (w == count - 1);
+          fd_delta = 7'($urandom_range(0, 127));
           @(negedge clk);
           fd_valid = 1'b0;
           fd_last  = 1'b0;
@@ -146,9 +173,12 @@ module eq_tb;
         end
         $display("pilot M %0d sigma2 %0d: weights done %0d cycles after the last word", m, level,
                  cycles);
+        // k0 is taken with the pilot, so a later change must not matter
+        cfg_k0 = 10'($urandom_range(0, 255) * 4);
       end else begin
-        if ($fscanf(handle, "%d", count) != 1) $fatal(1, "bad data line");
+        if ($fscanf(handle, "%d %d", count, delta) != 2) $fatal(1, "bad data line");
         @(negedge clk);
+        block_delta = delta;
         block_addr.delete();
         block_data.delete();
         block_result.delete();
@@ -167,6 +197,8 @@ module eq_tb;
           fd_addr  = 8'(address);
           fd_data  = data;
           fd_last  = (w == count - 1);
+          fd_delta = 7'(delta);
+          expected_cycle.push_back(cycle);
           expected_addr.push_back(8'(address));
           expected_data.push_back(result);
           expected_last.push_back(w == count - 1);
@@ -190,6 +222,7 @@ module eq_tb;
 
     // Reset in the middle of a weight pass, then the last pilot and data
     for (int round = 0; round < 2; round++) begin
+      cfg_k0 = 10'(k0);
       for (int w = 0; w < pilot_addr.size(); w++) begin
         @(negedge clk);
         fd_valid = 1'b1;
@@ -222,6 +255,8 @@ module eq_tb;
       fd_addr  = block_addr[w];
       fd_data  = block_data[w];
       fd_last  = (w == block_addr.size() - 1);
+      fd_delta = 7'(block_delta);
+      expected_cycle.push_back(cycle);
       expected_addr.push_back(block_addr[w]);
       expected_data.push_back(block_result[w]);
       expected_last.push_back(w == block_addr.size() - 1);
@@ -236,8 +271,9 @@ module eq_tb;
     end
 
     if (failures != 0) $fatal(1, "equalizer: %0d failures", failures);
-    $display("equalizer: PASS, %0d words, weights at most %0d cycles after the pilot", checked,
-             worst);
+    if (latency < 0) $fatal(1, "no data latency in the vectors");
+    $display("equalizer: PASS, %0d words, each %0d cycles after its fd word, weights at most %0d cycles after the pilot",
+             checked, latency, worst);
     $finish;
   end
 

@@ -136,27 +136,58 @@ def eq_channel(rng, m):
     return samples
 
 
-def eq_vectors(rng, folder, corrupt):
-    lines = []
-    for m, sigma2 in ((32, 0), (96, 300), (160, 65535), (480, 50), (96, 670000), (32, 16777215)):
+# (M, sigma2, k0, window moves of the data symbols since the pilot)
+EQ_CASES = (
+    (32,  0,        1008, (0, 3, -2)),
+    (96,  300,      976,  (0, 17, -9)),
+    (160, 65535,    944,  (5, 0, -31)),
+    (480, 50,       784,  (0, 1, -1, 4, -4, 8)),
+    (480, 9000,     1020, (63, -64, 0, 37)),
+    (96,  670000,   0,    (-5, 0)),
+    (32,  16777215, 512,  (0, 2)),
+)
+
+
+def eq_vectors(rng, folder, corrupt, wrong_sign=False):
+    """Pilots and data symbols. corrupt flips one bit of a word whose
+    window move is not 0; wrong_sign expects the ramp turned the other way."""
+    lines = [f"L {eq.DATA_LATENCY}"]
+    for m, sigma2, k0, deltas in EQ_CASES:
         pilot = mapper.pack_pairs(eq_channel(rng, m))
         weights = eq.pilot_weights(pilot, m, sigma2)
         order = [int(k) for k in rng.permutation(m // 2)]
-        lines.append(f"P {m} {sigma2} {len(order)} {eq.weight_cycles(m)}")
+        lines.append(f"P {m} {sigma2} {len(order)} {eq.weight_cycles(m)} {k0}")
         for w in order:
             lines.append(f"Y {w:02x} {pilot[w]:016x}")
-        for _ in range(2):
+        for delta in deltas:
             data = mapper.pack_pairs(
                 [(int(rng.integers(-32768, 32768)), int(rng.integers(-32768, 32768)))
                  for _ in range(m)])
             order = [int(k) for k in rng.permutation(m // 2)]
-            lines.append(f"D {len(order)}")
+            lines.append(f"D {len(order)} {delta}")
+            expected_delta = -delta if wrong_sign else delta
             for w in order:
-                z = eq.equalize_word(weights[w], data[w])
-                if corrupt and len(lines) == 300:
-                    z ^= 1
+                z = eq.equalize_word(weights[w], data[w], w, k0, expected_delta)
+                if corrupt and m == 480 and delta == -64 and w == order[7]:
+                    z ^= 1 << 17
                 lines.append(f"Y {w:02x} {data[w]:016x} {z:016x}")
     write_lines(os.path.join(folder, "eq_symbols.txt"), lines)
+
+
+def eq_model_checks():
+    """Model identities: a move of 0 leaves W Y unchanged, and the ramp
+    matches exp(-2 pi i b d / 1024) within its rounding."""
+    rng = np.random.default_rng(5)
+    for _ in range(2000):
+        z = (int(rng.integers(-32768, 32768)), int(rng.integers(-32768, 32768)))
+        if eq.rotate_sample(z, 0) != z:
+            sys.exit(f"ramp of exponent 0 changes {z}")
+        exponent = int(rng.integers(0, 1024))
+        turned = eq.rotate_sample(z, exponent)
+        ideal = complex(*z) * np.exp(-2j * np.pi * exponent / 1024)
+        if abs(ideal.real) < 32767 and abs(ideal.imag) < 32767 \
+                and abs(complex(*turned) - ideal) > 3.0:
+            sys.exit(f"ramp of exponent {exponent} gives {turned} for {z}, ideal {ideal}")
 
 
 # ============================================================================
@@ -222,11 +253,17 @@ def main():
     parser.add_argument("folder")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--corrupt", action="store_true")
+    parser.add_argument("--wrong-sign", action="store_true",
+                        help="equalizer: expect the window ramp turned the other way")
     args = parser.parse_args()
     os.makedirs(args.folder, exist_ok=True)
     rng = np.random.default_rng(args.seed)
+    if args.unit == "eq":
+        eq_model_checks()
+        eq_vectors(rng, args.folder, args.corrupt, args.wrong_sign)
+        return
     generate = {"txbuf": txbuf_vectors, "mapper": mapper_vectors,
-                "eq": eq_vectors, "demap": demap_vectors}[args.unit]
+                "demap": demap_vectors}[args.unit]
     generate(rng, args.folder, args.corrupt)
 
 

@@ -21,7 +21,7 @@ sources() {
   case $1 in
     txbuf)  echo "rtl/txbuf.sv rtl/lib/sram_256x64.sv tb/models/fakeram_256x64.v" ;;
     mapper) echo "rtl/mapper.sv rtl/lib/sram_256x32.sv tb/models/fakeram7_256x32.v" ;;
-    eq)     echo "rtl/equalizer.sv rtl/eq_mult.sv rtl/lib/sram_256x64.sv tb/models/fakeram_256x64.v" ;;
+    eq)     echo "rtl/equalizer.sv rtl/eq_mult.sv rtl/eq_ramp.sv rtl/fft_twiddle_rom.sv rtl/lib/sram_256x64.sv tb/models/fakeram_256x64.v" ;;
     demap*) echo "rtl/demapper.sv rtl/demap_square.sv" ;;
   esac
 }
