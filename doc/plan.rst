@@ -358,8 +358,9 @@ At the end of each slot the pending configuration is copied to the core and
 sample shadows. At the end of a receive slot the core lets the last receive
 symbols drain and then prepares the transmit slot (pilot, then data symbols),
 so that the first samples wait in the transmit FIFO when the slot opens. The
-sample domain pops the transmit FIFO only during a transmit slot, one sample
-a cycle. An empty FIFO in a transmit slot sends a zero sample and counts it
+sample domain pops the transmit FIFO during a transmit slot, one sample a
+cycle, and discards what is left in it between the slot's end and the next
+receive gap. An empty FIFO in a transmit slot sends a zero sample and counts it
 in FIFO_ERRORS. Received samples enter the receive FIFO only during a receive
 slot.
 
@@ -441,7 +442,8 @@ receive slot carries a sample.
 6.4 Flag sequence
 -----------------
 
-The flag marks sample 0 of the slot (the pilot's first) and then each
+The flag marks the pilot's first sample, start[0], which is slot sample 0
+moved by the offset kept from the last slot, and then each
 start[k] = start[k - 1] + 1,024 + e[k], with e[k] from -W to W (0 without a
 peak). When the window moves earlier (e < 0), the next flag arrives -e
 samples before the open symbol holds 1,024. Those samples belong to both
@@ -457,15 +459,34 @@ follow the last symbol's 1,024th sample in a slot.
 6.5 Timing within a slot
 ------------------------
 
-The pilot has no unique words and is taken at the slot's nominal window. A
-later correction lands on the next symbol in the same slot and puts a linear
-phase ramp across the bins of every data symbol after it, which the pilot's
-estimate does not hold. Uncompensated, the bit-accurate model shows sign
-errors at M = 480 for a loopback delay of 1 to 4 samples. Each symbol-start
-flag therefore carries the window offset relative to the slot's pilot
-(signed, in samples), and the equalizer multiplies each bin by the matching
-phase ramp. The compensation widens the receive FIFO word and is not yet in
-the RTL or the model.
+The pilot has no unique words and is taken at the window offset kept from
+the previous receive slot, which is 0 after a sample domain reset or a change
+of M. A later correction lands on the next symbol in the same slot and puts a
+linear phase ramp across the bins of every data symbol after it, which the
+pilot's estimate does not hold. Uncompensated, the bit-accurate model shows
+sign errors at M = 480 for a loopback delay of 1 to 4 samples. Window control
+therefore sends with each symbol-start flag the symbol's window move since
+the pilot, d = start[k] - start[0] - 1,024 k, in samples, saturated to -64
+to +63 and 0 for the pilot. It travels as bits [39:33] of the receive FIFO
+word {d, flag, sample}, and the FFT engine presents it as ``fd_delta``, held
+over the symbol's pass-five pairs.
+
+Over a symbol framed by unique words, a window moved later by d samples is a
+cyclic shift, so each FFT bin b comes out multiplied by exp(+2 pi i b d /
+1024). The equalizer undoes it: for a data symbol with offset d, bin
+b = (k0 + m) mod 1024 is multiplied by exp(-2 pi i b d / 1024) = W^e, with
+W = exp(-2 pi i / 1024) and e = (b d) mod 1024, read from the FFT's forward
+twiddle table (``twiddle(e, inverse=False)`` in model/fft.py, 16,384 for 1,
+the FFT engine's eighth-wave ROM). The pairs arrive in pass-five order, so e
+is formed from ``fd_addr``: e = ((k0 + 2 fd_addr) d) mod 1024 for the even
+bin and e + d for the odd one. The rounding of the product is the
+equalizer's own. The sign was checked with the bit-accurate models on data
+symbols at M = 480, 160 and 96 and d from -16 to +31: the moved window's bins
+equal the nominal ones times exp(+2 pi i b d / 1024) within 0.4% rms at
+M = 480 for d up to 16 (1.7% at d = 31, 7% at M = 160), and with the
+opposite sign they differ by over 40%. In a slot whose pilot was taken at offset 0, a loopback delay of
+1, 4 or 8 samples at M = 480 then gives no wrong LLR sign at QPSK, against
+574 to 1,408 of 2,700 without the compensation.
 
 Below M = 480 the unique word spans only 1 to 5 DFT inputs, its peak is about
 1,024/M samples wide, and data beside it moves the peak by up to 16 samples at
@@ -501,7 +522,7 @@ without clock latency and without a hold check. The crossings follow.
 =================== ============== ============================= ===============================
 crossing            direction      scheme                        content
 =================== ============== ============================= ===============================
-u_fifo_rx           smp to core    Gray FIFO, 16 x 33 flops      samples and start flag
+u_fifo_rx           smp to core    Gray FIFO, 16 x 40 flops      samples, start flag, offset
 u_fifo_tx           core to smp    Gray FIFO, 16 x 33 flops      samples and start flag
 pending set         ring to core   request and acknowledge       configuration at a slot end
 changed flag        ring to core   two-flop synchronizer         pending set written

@@ -7,8 +7,8 @@ package julier_pkg;
   // ==========================================================================
   // Sizes
   // ==========================================================================
-  localparam int SCAN_CHAINS   = 32;
-  localparam int CORR_TAPS     = 64;
+  localparam int SCAN_CHAINS   = 40;
+  localparam int CORR_TAPS     = 32;
   localparam int FFT_POINTS    = 1024;
   localparam int MAX_M         = 480;
   localparam int FIFO_DEPTH    = 16;

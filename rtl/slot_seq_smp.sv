@@ -7,11 +7,14 @@ module slot_seq_smp
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   test_mode,
+  input  logic                   core_arst_n,
 
   // Shadow forwarding from the core domain
   input  logic                   smp_cfg_req,
   output logic                   smp_cfg_ack,
   input  logic                   core_enable,
+  input  logic [9:0]             core_m,
   input  logic [7:0]             core_rx_symbols,
   input  logic [7:0]             core_tx_symbols,
   input  logic [3:0]             core_gap,
@@ -20,6 +23,7 @@ module slot_seq_smp
   input  logic [4:0]             core_search,
 
   // Sample-domain shadow
+  output logic [9:0]             cfg_m,
   output logic [2*CORR_TAPS-1:0] cfg_pattern,
   output logic [23:0]            cfg_threshold,
   output logic [4:0]             cfg_search_width,
@@ -59,6 +63,16 @@ module slot_seq_smp
   logic shadow_take;
   logic shadow_enable;
   logic [3:0] shadow_gap;
+  logic core_seen_rst_n;
+
+  // A core reset stops the timeline here too; the core forwards its
+  // configuration again after the release.
+  rst_sync u_core_rst_seen (
+    .clk       (clk),
+    .rst_in_n  (core_arst_n),
+    .test_mode (test_mode),
+    .rst_n     (core_seen_rst_n)
+  );
 
   req_ack_sink u_shadow_sink (
     .clk    (clk),
@@ -73,14 +87,18 @@ module slot_seq_smp
     if (!rst_n) begin
       shadow_enable    <= 1'b0;
       shadow_gap       <= 4'd4;
+      cfg_m            <= 10'd480;
       cfg_rx_symbols   <= 8'd4;
       cfg_tx_symbols   <= 8'd4;
       cfg_pattern      <= '0;
       cfg_threshold    <= 24'hFF_FFFF;
       cfg_search_width <= 5'd8;
+    end else if (!core_seen_rst_n) begin
+      shadow_enable    <= 1'b0;
     end else if (shadow_take) begin
       shadow_enable    <= core_enable;
       shadow_gap       <= core_gap;
+      cfg_m            <= core_m;
       cfg_rx_symbols   <= core_rx_symbols;
       cfg_tx_symbols   <= core_tx_symbols;
       cfg_pattern      <= core_pattern;
@@ -126,6 +144,10 @@ module slot_seq_smp
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      slot_running <= 1'b0;
+      slot_phase   <= PHASE_TRANSMIT_GAP;
+      phase_cycles <= 18'd0;
+    end else if (!core_seen_rst_n) begin
       slot_running <= 1'b0;
       slot_phase   <= PHASE_TRANSMIT_GAP;
       phase_cycles <= 18'd0;
@@ -215,13 +237,15 @@ module slot_seq_smp
   // ==========================================================================
   // Assertions
   // ==========================================================================
-  // One phase bit at a time, and never with the running flag, except by reset
+  // One phase bit at a time, and never with the running flag, except by a
+  // reset of either domain; the core is in reset while a core reset makes
+  // the phase jump, so it never samples the change.
   logic [2:0] last_code;
   logic       last_in_reset;
 
   always_ff @(posedge clk) begin
     last_code     <= {slot_phase, slot_running};
-    last_in_reset <= !rst_n;
+    last_in_reset <= !rst_n || !core_seen_rst_n;
   end
 
   assert property (@(posedge clk) disable iff (!rst_n || last_in_reset) $countones({slot_phase, slot_running} ^ last_code) <= 1);

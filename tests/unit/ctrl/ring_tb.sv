@@ -307,15 +307,19 @@ module ring_tb;
   slot_seq_smp u_slot_smp (
     .clk                    (smp_clk),
     .rst_n                  (smp_rst_n),
+    .test_mode                (1'b0),
+    .core_arst_n              (core_arst_n),
     .smp_cfg_req            (smp_cfg_req),
     .smp_cfg_ack            (smp_cfg_ack),
     .core_enable            (cfg_enable),
+    .core_m                   (10'd480),
     .core_rx_symbols        (cfg_rx_symbols),
     .core_tx_symbols        (cfg_tx_symbols),
     .core_gap               (cfg_gap),
     .core_pattern           (cfg_pattern),
     .core_threshold         (cfg_threshold),
     .core_search            (cfg_search),
+    .cfg_m                    (),
     .cfg_pattern            (corr_pattern),
     .cfg_threshold          (corr_threshold),
     .cfg_search_width       (window_search),
@@ -533,7 +537,7 @@ module ring_tb;
     // Pending registers, unmapped address
     write_reg(REG_SLOT, 32'h0002_0304, 32'h0002_0304);
     write_reg(REG_CORR_PATTERN0, 32'hDEAD_BEEF, 32'hDEAD_BEEF);
-    write_reg(REG_CORR_PATTERN0 + 8'd3, 32'h8765_4321, 32'h8765_4321);
+    write_reg(REG_CORR_PATTERN0 + 8'd1, 32'h8765_4321, 32'h8765_4321);
     write_reg(REG_CORR_PATTERN0 + 8'd5, 32'hFFFF_FFFF, 32'h0);
     write_reg(REG_CORR_THRESHOLD, 32'hFF12_3456, 32'h0012_3456);
     write_reg(REG_SEARCH, 32'd9, 32'd9);
@@ -549,7 +553,7 @@ module ring_tb;
       $display("ERROR: core shadow not loaded");
       errors++;
     end
-    if ((corr_pattern[31:0] != 32'hDEAD_BEEF) || (corr_pattern[127:96] != 32'h8765_4321) || (corr_threshold != 24'h12_3456)
+    if ((corr_pattern[31:0] != 32'hDEAD_BEEF) || (corr_pattern[63:32] != 32'h8765_4321) || (corr_threshold != 24'h12_3456)
         || (window_search != 5'd9)) begin
       $display("ERROR: sample-domain shadow not loaded");
       errors++;
