@@ -8,6 +8,7 @@ Run from the project root: python3 model/gen_cases.py
 
 import argparse
 import filecmp
+import re
 import sys
 import tempfile
 from pathlib import Path
@@ -18,9 +19,20 @@ import chain
 import schedule
 
 ROOT       = Path(__file__).resolve().parent.parent
+
+
+def package_parameter(name):
+    """A localparam of the design package, so the vectors follow the RTL."""
+    text = (ROOT / "rtl" / "julier_pkg.sv").read_text()
+    found = re.search(rf"localparam\s+int\s+{name}\s*=\s*(\d+)\s*;", text)
+    if found is None:
+        raise SystemExit(f"{name} not found in rtl/julier_pkg.sv")
+    return int(found.group(1))
+
+
 GENERATOR  = "model/gen_cases.py"
 SEED       = 1
-TAPS       = 64
+TAPS       = package_parameter("CORR_TAPS")
 SIGMA2     = 16
 SEARCH     = 8
 SNR_DB     = 30.0
