@@ -1,0 +1,1245 @@
+// ============================================================================
+// julier_bb_tb.sv  Self-checking top-level testbench of julier_bb
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module julier_bb_tb;
+
+  import julier_tb_pkg::*;
+
+  // ==========================================================================
+  // Clocks and reset lengths
+  // ==========================================================================
+  localparam real SMP_PERIOD    = 1.3563;
+  localparam real RING_PERIOD   = 10.0;
+  localparam real SCAN_PERIOD   = 10.0;
+  localparam real SYMBOL_NS     = 1024 * SMP_PERIOD;
+  localparam real RESET_NS      = 2 * RING_PERIOD;
+  localparam int  SCAN_WIDTH    = julier_pkg::SCAN_CHAINS;
+  localparam int  CORR_TAPS     = julier_pkg::CORR_TAPS;
+
+  real core_period;
+  logic core_clk;
+  logic smp_clk;
+  logic ring_clk;
+  logic scan_clk;
+  logic core_rst_n;
+  logic smp_rst_n;
+  logic ring_rst_n;
+
+  // ==========================================================================
+  // Device ports
+  // ==========================================================================
+  logic [SCAN_WIDTH-1:0] scan_in;
+  logic [SCAN_WIDTH-1:0] scan_out;
+  logic [63:0] s_axis_tdata;
+  logic        s_axis_tvalid;
+  logic        s_axis_tready;
+  logic        s_axis_tlast;
+  logic        s_axis_tuser;
+  logic [63:0] m_axis_tdata;
+  logic [7:0]  m_axis_tkeep;
+  logic        m_axis_tvalid;
+  logic        m_axis_tready;
+  logic        m_axis_tlast;
+  logic [31:0] cnv_rx_data;
+  logic        cnv_rx_valid;
+  logic [31:0] cnv_tx_data;
+  logic        cnv_tx_valid;
+  logic        cnv_tx_en;
+  logic [15:0] ring_in_data;
+  logic        ring_in_valid;
+  logic [15:0] ring_master_data;
+  logic        ring_master_valid;
+  logic        ring_master_idle;
+  logic        ring_direct;
+  logic [15:0] ring_direct_data;
+  logic        ring_direct_valid;
+  logic [15:0] ring_out_data;
+  logic        ring_out_valid;
+
+  // ==========================================================================
+  // Bench controls
+  // ==========================================================================
+  logic source_enable;
+  int   source_llrs;
+  int   source_idle;
+  int   source_bad;
+  int   source_ahead;
+  int   loop_data_symbols;
+  int   sink_ready;
+  logic sink_stall;
+  int   loop_delay;
+  int   loop_channel;
+  int   loop_slot_samples;
+  int   loop_frame_samples;
+  logic loop_check;
+
+  string test_name;
+  int    seed;
+
+  // Running configuration
+  int cfg_m;
+  int cfg_k0;
+  int cfg_r;
+  int cfg_t;
+  int cfg_g;
+  int cfg_sigma2;
+
+  // Model vectors: unique-word images and patterns per M, LLRs per case
+  logic [31:0] uw_words      [0:1023];
+  logic [31:0] pattern_words [0:127];
+  logic [7:0]  case_llrs     [0:15 * 2700 - 1];
+
+  // ==========================================================================
+  // Device
+  // ==========================================================================
+  julier_bb dut (
+    .core_clk       (core_clk),
+    .smp_clk        (smp_clk),
+    .ring_clk       (ring_clk),
+    .scan_clk       (scan_clk),
+    .core_rst_n     (core_rst_n),
+    .smp_rst_n      (smp_rst_n),
+    .ring_rst_n     (ring_rst_n),
+    .test_mode      (1'b0),
+    .scan_en        (1'b0),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .s_axis_tdata   (s_axis_tdata),
+    .s_axis_tvalid  (s_axis_tvalid),
+    .s_axis_tready  (s_axis_tready),
+    .s_axis_tlast   (s_axis_tlast),
+    .s_axis_tuser   (s_axis_tuser),
+    .m_axis_tdata   (m_axis_tdata),
+    .m_axis_tkeep   (m_axis_tkeep),
+    .m_axis_tvalid  (m_axis_tvalid),
+    .m_axis_tready  (m_axis_tready),
+    .m_axis_tlast   (m_axis_tlast),
+    .cnv_rx_data    (cnv_rx_data),
+    .cnv_rx_valid   (cnv_rx_valid),
+    .cnv_tx_data    (cnv_tx_data),
+    .cnv_tx_valid   (cnv_tx_valid),
+    .cnv_tx_en      (cnv_tx_en),
+    .ring_in_data   (ring_in_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_out_data  (ring_out_data),
+    .ring_out_valid (ring_out_valid)
+  );
+
+  // ==========================================================================
+  // Bench units
+  // ==========================================================================
+  tb_payload_source u_source (
+    .clk          (core_clk),
+    .rst_n        (core_rst_n),
+    .enable       (source_enable),
+    .llrs         (source_llrs),
+    .idle_percent (source_idle),
+    .bad_frame    (source_bad),
+    .ahead_limit  (source_ahead),
+    .consumed     (loop_data_symbols),
+    .tdata        (s_axis_tdata),
+    .tvalid       (s_axis_tvalid),
+    .tlast        (s_axis_tlast),
+    .tuser        (s_axis_tuser),
+    .tready       (s_axis_tready),
+    .next_serial  (),
+    .busy         (),
+    .frame_kind   ()
+  );
+
+  tb_llr_sink u_sink (
+    .clk           (core_clk),
+    .rst_n         (core_rst_n),
+    .ready_percent (sink_ready),
+    .stall         (sink_stall),
+    .tdata         (m_axis_tdata),
+    .tkeep         (m_axis_tkeep),
+    .tvalid        (m_axis_tvalid),
+    .tlast         (m_axis_tlast),
+    .tready        (m_axis_tready)
+  );
+
+  tb_loopback u_loop (
+    .clk            (smp_clk),
+    .rst_n          (smp_rst_n && core_rst_n),
+    .delay          (loop_delay),
+    .channel        (loop_channel),
+    .slot_samples   (loop_slot_samples),
+    .frame_samples  (loop_frame_samples),
+    .check_timeline (loop_check),
+    .tx_data        (cnv_tx_data),
+    .tx_valid       (cnv_tx_valid),
+    .tx_en          (cnv_tx_en),
+    .rx_data        (cnv_rx_data),
+    .rx_valid       (cnv_rx_valid)
+  );
+
+  tb_ring_master u_master (
+    .clk   (ring_clk),
+    .data  (ring_master_data),
+    .valid (ring_master_valid),
+    .idle  (ring_master_idle)
+  );
+
+  assign loop_data_symbols = u_loop.data_symbols;
+
+  // The bench drives a word itself only right at a ring reset's release
+  assign ring_in_valid = ring_direct ? ring_direct_valid : ring_master_valid;
+  assign ring_in_data  = ring_direct ? ring_direct_data : ring_master_data;
+
+  tb_ring_monitor u_ring (
+    .clk   (ring_clk),
+    .rst_n (ring_rst_n),
+    .data  (ring_out_data),
+    .valid (ring_out_valid)
+  );
+
+  tb_reset_monitor u_resets (
+    .core_clk       (core_clk),
+    .smp_clk        (smp_clk),
+    .ring_clk       (ring_clk),
+    .core_rst_n     (core_rst_n),
+    .smp_rst_n      (smp_rst_n),
+    .ring_rst_n     (ring_rst_n),
+    .s_axis_tready  (s_axis_tready),
+    .m_axis_tvalid  (m_axis_tvalid),
+    .cnv_tx_valid   (cnv_tx_valid),
+    .cnv_tx_en      (cnv_tx_en),
+    .ring_out_valid (ring_out_valid)
+  );
+
+  // ==========================================================================
+  // Clock generation
+  // ==========================================================================
+  // Each clock starts at a phase drawn from the run's seed, so that runs
+  // with other seeds meet the crossings at other alignments.
+  real  core_phase;
+  real  smp_phase;
+  real  ring_phase;
+  logic phases_set = 1'b0;
+
+  initial begin
+    core_clk = 1'b0;
+    wait (phases_set);
+    #(core_phase);
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    smp_clk = 1'b0;
+    wait (phases_set);
+    #(smp_phase);
+    forever begin
+      #(SMP_PERIOD / 2.0);
+      smp_clk = ~smp_clk;
+    end
+  end
+
+  initial begin
+    ring_clk = 1'b0;
+    wait (phases_set);
+    #(ring_phase);
+    forever begin
+      #(RING_PERIOD / 2.0);
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  initial begin
+    scan_clk = 1'b0;
+    forever begin
+      #(SCAN_PERIOD / 2.0);
+      scan_clk = ~scan_clk;
+    end
+  end
+
+  // ==========================================================================
+  // Results
+  // ==========================================================================
+  task automatic finish_bench();
+    $display("summary: symbols %0d matched %0d unmatched %0d bit_errors %0d exact %0d/%0d missing %0d cut %0d",
+             u_sink.symbols, u_sink.matched, u_sink.unmatched, u_sink.bit_errors,
+             u_sink.exact_checked, u_sink.exact_errors, u_sink.missing, u_sink.cut_by_reset);
+    $display("summary: transmit slots %0d zero symbols %0d reset checks %0d",
+             u_loop.slots, u_loop.zero_symbols, u_resets.checks);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish(0);
+  endtask
+
+  task automatic check(bit condition, string message);
+    if (!condition) begin
+      fail(message);
+    end
+  endtask
+
+  // ==========================================================================
+  // Register ring
+  // ==========================================================================
+  task automatic ring_idle(int cycles);
+    repeat (cycles) @(posedge ring_clk);
+  endtask
+
+  function automatic void send_frame(logic [1:0] cmd, logic [5:0] hop, logic [7:0] addr,
+                                     logic [31:0] data, int gap, int idle_after);
+    ring_requests.push_back({1'b0, 8'(gap), 8'(idle_after), cmd, hop, addr, data});
+  endfunction
+
+  task automatic take_frame(output logic [47:0] frame, output bit found, input int timeout);
+    logic [48:0] seen;
+    found = 1'b0;
+    frame = '0;
+    for (int cycle = 0; cycle < timeout && ring_frames.size() == 0; cycle++) begin
+      @(posedge ring_clk);
+    end
+    if (ring_frames.size() != 0) begin
+      seen  = ring_frames.pop_front();
+      frame = seen[47:0];
+      found = 1'b1;
+    end
+  endtask
+
+  // One access at a time: the ring master sends the frame and takes its
+  // response before the next request.
+  task automatic ring_access(logic [1:0] cmd, logic [7:0] addr, logic [31:0] data,
+                             output logic [31:0] value);
+    int target;
+    if (ring_frames.size() != 0) begin
+      fail($sformatf("ring frame %h arrived with no request", ring_frames.pop_front()));
+    end
+    target = ring_accesses_done + 1;
+    ring_requests.push_back({1'b1, 8'd0, 8'd1, cmd, 6'd0, addr, data});
+    while (ring_accesses_done < target) @(posedge ring_clk);
+    value = ring_response;
+  endtask
+
+  task automatic reg_write(logic [7:0] addr, logic [31:0] data, output logic [31:0] value);
+    ring_access(CMD_WRITE, addr, data, value);
+  endtask
+
+  task automatic reg_set(logic [7:0] addr, logic [31:0] data);
+    logic [31:0] value;
+    ring_access(CMD_WRITE, addr, data, value);
+    if (value !== data) begin
+      fail($sformatf("write of %h to register %h answered %h", data, addr, value));
+    end
+  endtask
+
+  task automatic reg_read(logic [7:0] addr, output logic [31:0] value);
+    ring_access(CMD_READ, addr, 32'h0, value);
+  endtask
+
+  task automatic reg_expect(logic [7:0] addr, logic [31:0] expected, string what);
+    logic [31:0] value;
+    reg_read(addr, value);
+    if (value !== expected) begin
+      fail($sformatf("%s: register %h reads %h, %h expected", what, addr, value, expected));
+    end
+  endtask
+
+  // ==========================================================================
+  // Configuration
+  // ==========================================================================
+  function automatic logic [31:0] symbol_value(int m, int modulation, int user, int k0);
+    logic [31:0] value;
+    value        = '0;
+    value[9:0]   = m[9:0];
+    value[13:12] = modulation[1:0];
+    value[17:16] = user[1:0];
+    value[29:20] = k0[9:0];
+    return value;
+  endfunction
+
+  function automatic int table_entry(int mi, int user, int index);
+    return 32 * mi + 8 * user + index;
+  endfunction
+
+  task automatic load_unique_words(int mi, int user);
+    int nuw;
+    logic [31:0] value;
+    nuw = M_VALUES[mi] / 32;
+    for (int tail = 0; tail < 2; tail++) begin
+      reg_set(REG_UW_ADDR, {24'h0, user[1:0], tail[0], 5'd0});
+      for (int index = 0; index < nuw; index++) begin
+        reg_write(REG_UW_DATA, uw_words[256 * mi + 64 * user + 32 * tail + index], value);
+        if (value !== 32'h0) begin
+          fail($sformatf("UW_DATA write answered %h, it reads 0", value));
+        end
+      end
+    end
+    reg_expect(REG_UW_ADDR, {24'h0, user[1:0], 1'b1, 5'(nuw)}, "UW_ADDR after the unique words");
+  endtask
+
+  // The model writes the pattern for the package's tap count, so words
+  // beyond it must be zero; the register file ignores those bits.
+  task automatic write_pattern(int mi, int user);
+    logic [31:0] value;
+    logic [31:0] word;
+    for (int index = 0; index < 6; index++) begin
+      word = pattern_words[table_entry(mi, user, index)];
+      if (index >= CORR_TAPS / 16 && word != 32'h0) begin
+        fail($sformatf("pattern_m%0d.hex holds more taps than CORR_TAPS = %0d", M_VALUES[mi], CORR_TAPS));
+      end
+      reg_write(REG_CORR_PATTERN0 + 8'(index), word, value);
+      if (value !== word) begin
+        fail($sformatf("CORR_PATTERN%0d write of %h answered %h", index, word, value));
+      end
+    end
+  endtask
+
+  // Pending registers of one slot configuration; the unique words of the
+  // user are written first, because they act at once.
+  task automatic configure(int mi, int modulation, int user, int r, int t, int g,
+                           int sigma2, bit track);
+    cfg_m          = M_VALUES[mi];
+    cfg_k0         = pattern_words[table_entry(mi, user, 7)];
+    cfg_r          = r;
+    cfg_t          = t;
+    cfg_g          = g;
+    cfg_sigma2     = sigma2;
+
+    load_unique_words(mi, user);
+    write_pattern(mi, user);
+    // Timing correction only at M = 480, where the unique word is long
+    // enough for a sharp peak
+    reg_set(REG_CORR_THRESHOLD, (track && mi == 3) ? pattern_words[table_entry(mi, user, 6)] : 32'h00FF_FFFF);
+    reg_set(REG_SEARCH, 32'd8);
+    reg_set(REG_SIGMA2, sigma2);
+    reg_set(REG_SLOT, {12'h0, g[3:0], t[7:0], r[7:0]});
+    reg_set(REG_SYMBOL, symbol_value(cfg_m, modulation, user, cfg_k0));
+
+    source_llrs        = symbol_llrs(cfg_m, modulation);
+    loop_delay         = SYMBOL_SAMPLES * (t + g);
+    loop_slot_samples  = SYMBOL_SAMPLES * t;
+    loop_frame_samples = SYMBOL_SAMPLES * (r + t + 2 * g);
+  endtask
+
+  task automatic start_slots();
+    reg_set(REG_CTRL, 32'h1);
+  endtask
+
+  // Payload of a new length follows only once the configuration has
+  // crossed to the core, or its first beats are framed in the old format.
+  task automatic start_traffic();
+    start_slots();
+    wait_symbols(0.25);
+    source_enable = 1'b1;
+  endtask
+
+  // Ends the slot sequence and waits until the engines are idle
+  task automatic stop_slots();
+    logic [31:0] status;
+    real         limit;
+    source_enable = 1'b0;
+    while (u_source.busy) @(posedge core_clk);
+    loop_check = 1'b0;
+    reg_set(REG_CTRL, 32'h0);
+    limit = $realtime + 40 * SYMBOL_NS;
+    status = 32'h1;
+    while (status[0] && $realtime < limit) begin
+      #(SYMBOL_NS / 4);
+      reg_read(REG_STATUS, status);
+    end
+    if (status[0]) begin
+      fail("STATUS[0] still set 40 symbols after CTRL.enable was cleared");
+    end
+  endtask
+
+  // ==========================================================================
+  // Waits
+  // ==========================================================================
+  task automatic wait_symbols(real count);
+    #(count * SYMBOL_NS);
+  endtask
+
+  task automatic wait_matched(int target, real symbols, string what);
+    real limit;
+    limit = $realtime + symbols * SYMBOL_NS;
+    while (u_sink.matched < target && $realtime < limit) begin
+      #(SYMBOL_NS / 8);
+    end
+    if (u_sink.matched < target) begin
+      fail($sformatf("%s: %0d receive symbols matched, %0d expected", what, u_sink.matched, target));
+    end
+  endtask
+
+  task automatic wait_transmit_slot();
+    int slots;
+    slots = u_loop.slots;
+    while (u_loop.slots == slots) @(posedge smp_clk);
+  endtask
+
+  function automatic int named_after(real time_ns);
+    int count;
+    count = 0;
+    for (int index = 0; index < u_sink.symbols && index < MAX_HISTORY; index++) begin
+      if (u_sink.history_serial[index] >= 0 && u_sink.history_time[index] > time_ns) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  task automatic read_counter(logic [7:0] addr, output int value);
+    logic [31:0] word;
+    reg_read(addr, word);
+    value = int'(word);
+  endtask
+
+  task automatic expect_clean(string what, bit signs);
+    int value;
+    read_counter(REG_RX_DROPS, value);
+    check(value == 0, $sformatf("%s: RX_DROPS %0d", what, value));
+    read_counter(REG_FIFO_ERRORS, value);
+    check(value == 0, $sformatf("%s: FIFO_ERRORS %h", what, value));
+    read_counter(REG_FRAME_ERRORS, value);
+    check(value == 0, $sformatf("%s: FRAME_ERRORS %0d", what, value));
+    read_counter(REG_TX_UNDERRUNS, value);
+    check(value == u_loop.zero_symbols,
+          $sformatf("%s: TX_UNDERRUNS %0d, %0d zero symbols seen", what, value, u_loop.zero_symbols));
+    if (signs) begin
+      check(u_sink.bit_errors == 0, $sformatf("%s: %0d LLR sign errors", what, u_sink.bit_errors));
+    end
+    check(u_sink.exact_errors == 0, $sformatf("%s: %0d LLRs differ from the model", what, u_sink.exact_errors));
+    check(u_loop.zero_pilots == 0, $sformatf("%s: %0d pilots sent as zeros", what, u_loop.zero_pilots));
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+  task automatic pulse_resets(bit core, bit smp, bit ring, real length);
+    #($urandom_range(999) * 0.001);
+    if (core) core_rst_n = 1'b0;
+    if (smp)  smp_rst_n  = 1'b0;
+    if (ring) ring_rst_n = 1'b0;
+    #(length);
+    if (core) core_rst_n = 1'b1;
+    if (smp)  smp_rst_n  = 1'b1;
+    if (ring) ring_rst_n = 1'b1;
+  endtask
+
+  // A frame offered in the first ring cycle after the release is dropped
+  // whole, and the next frame is answered.
+  task automatic ring_after_reset();
+    logic [47:0] frame;
+    bit          found;
+    logic [31:0] value;
+    ring_frames.delete();
+    ring_direct_data  = {CMD_READ, 6'd0, REG_ID};
+    ring_direct_valid = 1'b1;
+    ring_direct       = 1'b1;
+    @(posedge ring_clk);
+    ring_direct_data <= 16'h0;
+    @(posedge ring_clk);
+    @(posedge ring_clk);
+    ring_direct_valid <= 1'b0;
+    @(posedge ring_clk);
+    ring_direct = 1'b0;
+    take_frame(frame, found, 40);
+    if (found) begin
+      fail($sformatf("ring answered %h to a frame sent while its node was in reset", frame));
+    end
+    reg_read(REG_ID, value);
+    check(value == 32'h4A42_0001, $sformatf("ID after ring reset reads %h", value));
+  endtask
+
+  // ==========================================================================
+  // Model vectors
+  // ==========================================================================
+  // Expected LLRs of serials 0 to symbols - 1 from one case of the model
+  task automatic use_case_llrs(int symbols, int llrs);
+    bit loaded;
+    loaded = 1'b0;
+    vector_symbols = symbols;
+    vector_llrs    = llrs;
+    vector_data    = new[symbols * llrs];
+    for (int index = 0; index < symbols * llrs; index++) begin
+      vector_data[index] = case_llrs[index];
+      if (case_llrs[index] != 8'h00) begin
+        loaded = 1'b1;
+      end
+    end
+    check(loaded, "model LLR vectors not loaded");
+  endtask
+
+  // ==========================================================================
+  // Test: workload
+  // ==========================================================================
+  // Sustained slots at M = 480 and 64-QAM, compared with the model's LLRs
+  task automatic test_workload();
+    int          fft_worst;
+    int          window_worst;
+    int          value;
+    logic [31:0] status;
+    logic [31:0] timing;
+
+    // Case sustained_m480_qam64 of the model: serials 0 to 14, no channel
+    configure(3, 2, 1, 4, 4, 4, 16, 1'b1);
+    use_case_llrs(15, 2700);
+
+    start_traffic();
+    loop_check = 1'b1;
+
+    fft_worst    = 0;
+    window_worst = 0;
+    while (u_sink.matched < 6 && $realtime < 90_000.0) begin
+      wait_symbols(4);
+      read_counter(REG_FFT_CYCLES, value);
+      fft_worst = (value > fft_worst) ? value : fft_worst;
+      read_counter(REG_WINDOW_CYCLES, value);
+      window_worst = (value > window_worst) ? value : window_worst;
+    end
+    check(u_sink.matched >= 6, $sformatf("workload: %0d symbols matched, 6 expected", u_sink.matched));
+    wait_symbols(1);
+    read_counter(REG_FFT_CYCLES, value);
+    fft_worst = (value > fft_worst) ? value : fft_worst;
+    read_counter(REG_WINDOW_CYCLES, value);
+    window_worst = (value > window_worst) ? value : window_worst;
+
+    $display("FIGURE fft_cycles %0d", fft_worst);
+    $display("FIGURE window_update_cycles %0d", window_worst);
+    check(fft_worst > 0, "FFT_CYCLES never read above 0");
+    check(window_worst > 0, "WINDOW_CYCLES never read above 0");
+
+    reg_read(REG_STATUS, status);
+    check(status[0], "STATUS[0] low during the workload");
+    check(!status[3], "STATUS[3] set with no refused write");
+    reg_read(REG_TIMING, timing);
+    $display("workload: STATUS %h, timing error %0d, %0d peaks", status, $signed(timing[10:0]), timing[31:16]);
+    if (status[2]) begin
+      check(timing[10:0] == 0, $sformatf("timing error %0d with a loopback of exact delay", timing[10:0]));
+    end
+
+    expect_clean("workload", 1'b1);
+    check(u_sink.exact_checked >= 6, $sformatf("only %0d symbols compared with the model", u_sink.exact_checked));
+    check(u_sink.missing == 0, $sformatf("workload: %0d payload symbols missing", u_sink.missing));
+    check(u_sink.first_serial == 0, $sformatf("workload: first symbol received is serial %0d", u_sink.first_serial));
+    check(u_loop.zero_symbols == 0, $sformatf("workload: %0d zero symbols sent", u_loop.zero_symbols));
+    check(u_sink.unmatched <= cfg_r - 1,
+          $sformatf("workload: %0d unnamed receive symbols, only the first slot may have them", u_sink.unmatched));
+    for (int index = 0; index < u_sink.symbols && index < MAX_HISTORY; index++) begin
+      if (index >= cfg_r - 1) begin
+        check(u_sink.history_serial[index] >= 0, $sformatf("workload: receive symbol %0d unnamed", index));
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: every M and modulation at the minimum gap
+  // ==========================================================================
+  task automatic run_mode(int mi, int modulation, int user);
+    int start_count;
+    if (u_source.busy || source_enable) begin
+      stop_slots();
+    end
+    configure(mi, modulation, user, 2, 2, MIN_GAP[mi], 256, 1'b1);
+    start_count = u_sink.matched;
+    start_traffic();
+    wait_transmit_slot();
+    loop_check = 1'b1;
+    wait_matched(start_count + 1, 40, $sformatf("M = %0d modulation %0d", M_VALUES[mi], modulation));
+    check(u_sink.symbols <= MAX_HISTORY, "receive history full");
+    for (int index = u_sink.symbols - 1; index >= 0 && index < MAX_HISTORY; index--) begin
+      if (u_sink.history_serial[index] >= 0) begin
+        check(u_sink.history_llrs[index] == source_llrs,
+              $sformatf("last named symbol has %0d LLRs, the configuration gives %0d", u_sink.history_llrs[index], source_llrs));
+        break;
+      end
+    end
+    $display("mode M %0d modulation %0d user %0d: matched %0d", M_VALUES[mi], modulation, user,
+             u_sink.matched - start_count);
+  endtask
+
+  task automatic test_modes();
+    logic [31:0] value;
+    logic [31:0] old_symbol;
+    int          start_count;
+
+    run_mode(0, 0, 0);
+    run_mode(1, 1, 1);
+    run_mode(2, 2, 2);
+    run_mode(3, 0, 3);
+    run_mode(0, 2, 1);
+    run_mode(1, 0, 2);
+    run_mode(2, 0, 3);
+    run_mode(3, 1, 0);
+    run_mode(0, 1, 2);
+    run_mode(1, 2, 3);
+    run_mode(2, 1, 1);
+
+    // Refused M while running: old value kept and traffic goes on
+    reg_read(REG_SYMBOL, old_symbol);
+    reg_write(REG_SYMBOL, symbol_value(64, 0, 0, 0), value);
+    check(value == old_symbol, $sformatf("refused SYMBOL write answered %h, old value %h", value, old_symbol));
+    reg_expect(REG_SYMBOL, old_symbol, "SYMBOL after a refused M");
+    reg_read(REG_STATUS, value);
+    check(value[3], "STATUS[3] not set by a refused M");
+    check(value[0], "STATUS[0] fell after a refused write");
+    start_count = u_sink.matched;
+    wait_matched(start_count + 2, 30, "traffic after a refused M");
+    expect_clean("modes", 1'b1);
+  endtask
+
+  // ==========================================================================
+  // Test: timing correction
+  // ==========================================================================
+  // Case delay4_m480_qpsk of the model: the loopback is 4 samples longer
+  // than the frame needs, so the window moves at the first timed boundary
+  // of the first slot that carries data and holds for the slots after it.
+  task automatic test_delay();
+    logic [31:0] timing;
+
+    configure(3, 0, 3, 4, 4, 4, 16, 1'b1);
+    use_case_llrs(3, 900);
+    loop_delay    = loop_delay + 4;
+    start_traffic();
+    wait_transmit_slot();
+    loop_check = 1'b1;
+    wait_matched(6, 60, "delayed loopback");
+
+    reg_read(REG_TIMING, timing);
+    $display("delay: %0d symbols compared with the model, %0d LLRs differ, %0d peaks",
+             u_sink.exact_checked, u_sink.exact_errors, timing[31:16]);
+    check(timing[31:16] > 0, "no correlation peak with a delayed loopback");
+    check(u_sink.exact_checked >= 3, $sformatf("only %0d delayed symbols compared with the model", u_sink.exact_checked));
+    expect_clean("delay", 1'b1);
+  endtask
+
+  // ==========================================================================
+  // Test: registers and ring
+  // ==========================================================================
+  task automatic test_registers();
+    logic [31:0] value;
+    logic [47:0] frame;
+    bit          found;
+
+    // Reset values
+    reg_expect(REG_ID, 32'h4A42_0001, "ID");
+    reg_expect(REG_CTRL, 32'h0, "CTRL reset");
+    reg_expect(REG_SYMBOL, 32'h0000_01E0, "SYMBOL reset");
+    reg_expect(REG_SIGMA2, 32'h0, "SIGMA2 reset");
+    for (int index = 0; index < 6; index++) begin
+      reg_expect(REG_CORR_PATTERN0 + 8'(index), 32'h0, "CORR_PATTERN reset");
+    end
+    reg_expect(REG_CORR_THRESHOLD, 32'h00FF_FFFF, "CORR_THRESHOLD reset");
+    reg_expect(REG_SEARCH, 32'h8, "SEARCH reset");
+    reg_expect(REG_SLOT, 32'h0004_0404, "SLOT reset");
+    reg_expect(REG_UW_ADDR, 32'h0, "UW_ADDR reset");
+    reg_expect(REG_UW_DATA, 32'h0, "UW_DATA reads 0");
+    for (int addr = 'h10; addr <= 'h18; addr++) begin
+      reg_expect(8'(addr), 32'h0, "status reset");
+    end
+    reg_expect(8'h0F, 32'h0, "unmapped address 0x0F");
+    reg_expect(8'h19, 32'h0, "unmapped address 0x19");
+    reg_expect(8'hFF, 32'h0, "unmapped address 0xFF");
+
+    // Field widths
+    reg_write(REG_SIGMA2, 32'hFFFF_FFFF, value);
+    check(value == 32'h00FF_FFFF, $sformatf("SIGMA2 write of all ones answered %h", value));
+    reg_write(REG_SLOT, 32'hFFFF_FFFF, value);
+    check(value == 32'h000F_FFFF, $sformatf("SLOT write of all ones answered %h", value));
+    reg_write(REG_CORR_THRESHOLD, 32'hFFFF_FFFF, value);
+    check(value == 32'h00FF_FFFF, $sformatf("CORR_THRESHOLD write of all ones answered %h", value));
+    reg_write(REG_UW_ADDR, 32'hFFFF_FFFF, value);
+    check(value == 32'h0000_00FF, $sformatf("UW_ADDR write of all ones answered %h", value));
+    reg_write(8'h0F, 32'h1234_5678, value);
+    check(value == 32'h0, "write to an unmapped address answered nonzero");
+    for (int index = 0; index < 6; index++) begin
+      reg_write(REG_CORR_PATTERN0 + 8'(index), 32'hA5A5_0000 + index, value);
+    end
+    for (int index = 0; index < 6; index++) begin
+      reg_expect(REG_CORR_PATTERN0 + 8'(index), (index < CORR_TAPS / 16) ? 32'hA5A5_0000 + index : 32'h0,
+                 "CORR_PATTERN read back");
+    end
+
+    // UW_ADDR increments and wraps
+    reg_set(REG_UW_ADDR, 32'hFE);
+    reg_write(REG_UW_DATA, 32'h1111_2222, value);
+    reg_write(REG_UW_DATA, 32'h3333_4444, value);
+    reg_expect(REG_UW_ADDR, 32'h0, "UW_ADDR wraps after 0xFF");
+
+    // Read-only and clearing registers
+    reg_write(REG_ID, 32'h0, value);
+    check(value == 32'h4A42_0001, $sformatf("write to ID answered %h", value));
+    reg_expect(REG_ID, 32'h4A42_0001, "ID after a write");
+    reg_write(REG_RX_DROPS, 32'hFFFF_FFFF, value);
+    check(value == 32'h0, "clearing write to RX_DROPS answered nonzero");
+
+    // Legal SYMBOL values, then refusals
+    reg_set(REG_SYMBOL, symbol_value(96, 1, 2, 8));
+    reg_write(REG_SYMBOL, symbol_value(96, 1, 2, 8) | 32'hC00C_C000, value);
+    check(value == symbol_value(96, 1, 2, 8), $sformatf("SYMBOL unused bits answered %h", value));
+    foreach (M_VALUES[mi]) begin
+      reg_set(REG_SYMBOL, symbol_value(M_VALUES[mi], mi % 3, mi, 4 * mi));
+    end
+    reg_set(REG_SYMBOL, symbol_value(96, 1, 2, 8));
+    reg_expect(REG_STATUS, 32'h0, "STATUS before refusals");
+    begin
+      int bad_m [6] = '{0, 33, 64, 240, 481, 1023};
+      foreach (bad_m[index]) begin
+        reg_write(REG_SYMBOL, symbol_value(bad_m[index], 0, 0, 0), value);
+        check(value == symbol_value(96, 1, 2, 8), $sformatf("SYMBOL with M %0d answered %h", bad_m[index], value));
+      end
+    end
+    reg_write(REG_SYMBOL, symbol_value(480, 3, 0, 0), value);
+    check(value == symbol_value(96, 1, 2, 8), "SYMBOL with modulation 3 not refused");
+    reg_write(REG_SYMBOL, symbol_value(480, 0, 0, 2), value);
+    check(value == symbol_value(96, 1, 2, 8), "SYMBOL with k0 2 not refused");
+    reg_write(REG_SYMBOL, symbol_value(480, 0, 0, 1022), value);
+    check(value == symbol_value(96, 1, 2, 8), "SYMBOL with k0 1022 not refused");
+    reg_expect(REG_SYMBOL, symbol_value(96, 1, 2, 8), "SYMBOL after refusals");
+    reg_read(REG_STATUS, value);
+    check(value[3], "STATUS[3] not set by refused writes");
+    reg_write(REG_STATUS, 32'h0, value);
+    reg_read(REG_STATUS, value);
+    check(!value[3], "STATUS[3] not cleared by a write to STATUS");
+    reg_set(REG_SEARCH, 32'd16);
+    reg_write(REG_SEARCH, 32'd0, value);
+    check(value == 32'd16, "SEARCH of 0 not refused");
+    reg_write(REG_SEARCH, 32'd17, value);
+    check(value == 32'd16, "SEARCH of 17 not refused");
+    reg_set(REG_SEARCH, 32'd1);
+    reg_read(REG_STATUS, value);
+    check(value[3], "STATUS[3] not set by a refused SEARCH");
+
+    // Forwarded frames: hop decremented, responses and reserved unchanged
+    send_frame(CMD_WRITE, 6'd1, REG_SIGMA2, 32'h0000_0777, 0, 1);
+    take_frame(frame, found, 200);
+    check(found && frame == {CMD_WRITE, 6'd0, REG_SIGMA2, 32'h0000_0777},
+          $sformatf("write with hop 1 forwarded as %h", frame));
+    send_frame(CMD_READ, 6'd63, REG_ID, 32'h0, 2, 1);
+    take_frame(frame, found, 200);
+    check(found && frame == {CMD_READ, 6'd62, REG_ID, 32'h0}, $sformatf("read with hop 63 forwarded as %h", frame));
+    send_frame(CMD_RESPONSE, 6'd5, REG_SLOT, 32'hDEAD_BEEF, 1, 1);
+    take_frame(frame, found, 200);
+    check(found && frame == {CMD_RESPONSE, 6'd5, REG_SLOT, 32'hDEAD_BEEF}, $sformatf("response forwarded as %h", frame));
+    send_frame(CMD_RESERVED, 6'd0, REG_CTRL, 32'h0000_0001, 0, 1);
+    take_frame(frame, found, 200);
+    check(found && frame == {CMD_RESERVED, 6'd0, REG_CTRL, 32'h0000_0001}, $sformatf("reserved frame forwarded as %h", frame));
+    reg_expect(REG_SIGMA2, 32'h00FF_FFFF, "SIGMA2 after forwarded frames");
+    reg_expect(REG_CTRL, 32'h0, "CTRL after a reserved frame");
+
+    // Two frames to one register with no idle cycle between them
+    send_frame(CMD_WRITE, 6'd0, REG_SIGMA2, 32'h0000_1111, 0, 0);
+    send_frame(CMD_WRITE, 6'd0, REG_SIGMA2, 32'h0000_2222, 0, 0);
+    send_frame(CMD_READ, 6'd0, REG_SIGMA2, 32'h0, 0, 1);
+    take_frame(frame, found, 200);
+    check(found && frame == {CMD_RESPONSE, 6'd0, REG_SIGMA2, 32'h1111}, $sformatf("first of two writes answered %h", frame));
+    take_frame(frame, found, 200);
+    check(found && frame == {CMD_RESPONSE, 6'd0, REG_SIGMA2, 32'h2222}, $sformatf("second of two writes answered %h", frame));
+    take_frame(frame, found, 200);
+    check(found && frame == {CMD_RESPONSE, 6'd0, REG_SIGMA2, 32'h2222}, $sformatf("read after two writes answered %h", frame));
+
+    // Gapped frame words
+    send_frame(CMD_WRITE, 6'd0, REG_SIGMA2, 32'h0000_3333, 3, 1);
+    take_frame(frame, found, 200);
+    check(found && frame == {CMD_RESPONSE, 6'd0, REG_SIGMA2, 32'h3333}, $sformatf("gapped write answered %h", frame));
+  endtask
+
+  // ==========================================================================
+  // Test: each reset alone, and all together
+  // ==========================================================================
+  // kind 0 core, 1 sample, 2 ring, 3 all. Eight resets at the minimum
+  // length, each one cycle later against the other clock, from seeded
+  // points in running traffic.
+  task automatic test_reset(int kind);
+    logic [31:0] value;
+    int          start_count;
+    int          missing_before;
+    real         first_reset;
+    real         last_reset;
+    int          held_resets;
+    real         settle;
+    real         limit;
+
+    configure(1, 1, 0, 2, 2, 3, 256, 1'b1);
+    start_traffic();
+    wait_transmit_slot();
+    loop_check = 1'b1;
+    wait_matched(1, 40, "traffic before the resets");
+    wait_symbols($urandom_range(1000) * 0.01);
+    missing_before = u_sink.missing;
+    first_reset    = $realtime;
+    held_resets    = 0;
+
+    for (int step = 0; step < 8; step++) begin
+      case (kind)
+        0: begin
+          loop_check = 1'b0;
+          @(posedge smp_clk);
+          repeat (step) @(posedge core_clk);
+          pulse_resets(1'b1, 1'b0, 1'b0, RESET_NS);
+        end
+        1: begin
+          // Reset while an m_axis beat waits, which must be held
+          loop_check = 1'b0;
+          sink_stall = 1'b1;
+          limit = $realtime + 12 * SYMBOL_NS;
+          while (m_axis_tvalid !== 1'b1 && $realtime < limit) @(posedge core_clk);
+          repeat ($urandom_range(40)) @(posedge core_clk);
+          if (m_axis_tvalid === 1'b1) begin
+            held_resets++;
+          end
+          @(posedge core_clk);
+          repeat (step) @(posedge smp_clk);
+          pulse_resets(1'b0, 1'b1, 1'b0, RESET_NS);
+          repeat ($urandom_range(20)) @(posedge core_clk);
+          sink_stall = 1'b0;
+        end
+        2: begin
+          reg_set(REG_SIGMA2, cfg_sigma2 + step);
+          reg_set(REG_UW_ADDR, {24'h0, 2'd3, 1'b0, 5'd31});
+          send_frame(CMD_WRITE, 6'd0, REG_UW_DATA, 32'h0, 0, 1);
+          while (ring_master_idle) @(posedge ring_clk);
+          repeat (3 + step) @(posedge ring_clk);
+          pulse_resets(1'b0, 1'b0, 1'b1, RESET_NS);
+          ring_after_reset();
+          reg_expect(REG_SLOT, 32'h0004_0404, "SLOT after a ring reset");
+          reg_read(REG_STATUS, value);
+          check(value[0], "the block stopped after a ring reset alone");
+          ring_frames.delete();
+        end
+        default: begin
+          loop_check = 1'b0;
+          @(posedge ring_clk);
+          repeat (step) @(posedge core_clk);
+          pulse_resets(1'b1, 1'b1, 1'b1, RESET_NS);
+          ring_after_reset();
+          reg_expect(REG_CTRL, 32'h0, "CTRL after all resets");
+          ring_frames.delete();
+          if (step < 7) begin
+            configure(1, 1, 0, 2, 2, 3, 256, 1'b1);
+            start_slots();
+          end
+        end
+      endcase
+      last_reset = $realtime;
+      wait_symbols(0.2 + $urandom_range(100) * 0.02);
+    end
+
+    if (kind == 3) begin
+      configure(1, 1, 0, 2, 2, 3, 256, 1'b1);
+      start_slots();
+    end
+
+    // A transmit symbol cut by a reset reaches the receiver in part. Sign
+    // errors are allowed only in symbols that arrive before such a symbol
+    // has passed the loopback and the receive path after the last reset.
+    settle = last_reset + (cfg_t + cfg_g + cfg_r + 4) * SYMBOL_NS;
+    wait_transmit_slot();
+    loop_check = 1'b1;
+    limit = $realtime + 40 * SYMBOL_NS;
+    while (named_after(settle) < 2 && $realtime < limit) begin
+      #(SYMBOL_NS / 4);
+    end
+    check(named_after(settle) >= 2, $sformatf("%0d symbols named after the resets settled", named_after(settle)));
+    for (int index = 0; index < u_sink.symbols && index < MAX_HISTORY; index++) begin
+      if (u_sink.history_time[index] < first_reset || u_sink.history_time[index] > settle || kind == 2) begin
+        check(u_sink.history_errors[index] == 0,
+              $sformatf("serial %0d: %0d LLR sign errors", u_sink.history_serial[index], u_sink.history_errors[index]));
+      end
+    end
+    check(u_sink.length_errors == 0, "receive symbols of the wrong length after resets");
+    check(u_loop.zero_pilots == 0, "pilot sent as zeros after resets");
+    read_counter(REG_FIFO_ERRORS, start_count);
+    check(start_count == 0, $sformatf("FIFO_ERRORS %h after resets", start_count));
+    if (kind == 2) begin
+      check(u_sink.missing == missing_before, "payload symbols lost across ring resets");
+      check(u_sink.cut_by_reset == 0, "receive symbol cut by a ring reset");
+    end
+    if (kind == 1) begin
+      check(u_sink.cut_by_reset == 0, "receive symbol cut by a sample domain reset");
+      check(held_resets >= 4, $sformatf("only %0d of 8 sample domain resets met a waiting m_axis beat", held_resets));
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: configuration write in mid-slot
+  // ==========================================================================
+  task automatic test_midslot();
+    real         transmit_start;
+    real         receive_start;
+    real         copy_time;
+    real         next_receive;
+    real         frame_ns;
+    int          old_llrs;
+    int          new_llrs;
+    int          old_seen;
+    int          new_seen;
+    logic [31:0] value;
+
+    configure(2, 0, 0, 3, 3, 3, 256, 1'b1);
+    source_ahead = 4;
+    old_llrs = source_llrs;
+    new_llrs = symbol_llrs(96, 1);
+    load_unique_words(1, 2);
+    start_traffic();
+    wait_transmit_slot();
+    loop_check = 1'b1;
+    wait_matched(2, 40, "traffic before the mid-slot write");
+
+    // Middle of the receive slot that follows the next transmit slot
+    wait_transmit_slot();
+    transmit_start = u_loop.slot_start_time[u_loop.slots - 1];
+    frame_ns       = (cfg_r + cfg_t + 2 * cfg_g) * SYMBOL_NS;
+    receive_start  = transmit_start + (cfg_t + cfg_g) * SYMBOL_NS;
+    copy_time      = receive_start + cfg_r * SYMBOL_NS;
+    next_receive   = receive_start + frame_ns;
+    #(receive_start + 1.2 * SYMBOL_NS - $realtime);
+
+    source_enable = 1'b0;
+    while (u_source.busy) @(posedge core_clk);
+    write_pattern(1, 2);
+    reg_set(REG_CORR_THRESHOLD, pattern_words[table_entry(1, 2, 6)]);
+    reg_set(REG_SIGMA2, 32'd300);
+    reg_set(REG_SYMBOL, symbol_value(96, 1, 2, pattern_words[table_entry(1, 2, 7)]));
+    reg_expect(REG_SYMBOL, symbol_value(96, 1, 2, pattern_words[table_entry(1, 2, 7)]), "SYMBOL reads the pending value");
+    check($realtime < copy_time - 0.2 * SYMBOL_NS, "mid-slot write did not finish inside the slot");
+    reg_read(REG_STATUS, value);
+    check(value[0], "STATUS[0] low after a mid-slot write");
+
+    #(copy_time + 0.25 * SYMBOL_NS - $realtime);
+    while (u_source.busy) @(posedge core_clk);
+    source_ahead  = 0;
+    source_llrs   = new_llrs;
+    source_enable = 1'b1;
+
+    #(next_receive + (cfg_r + 3) * SYMBOL_NS - $realtime);
+    old_seen = 0;
+    new_seen = 0;
+    for (int index = 0; index < u_sink.symbols && index < MAX_HISTORY; index++) begin
+      if (u_sink.history_time[index] > receive_start && u_sink.history_time[index] < next_receive) begin
+        check(u_sink.history_llrs[index] == old_llrs,
+              $sformatf("symbol of the running slot has %0d LLRs, %0d expected", u_sink.history_llrs[index], old_llrs));
+        check(u_sink.history_serial[index] >= 0, "symbol of the running slot unnamed after the mid-slot write");
+        old_seen++;
+      end
+      if (u_sink.history_time[index] > next_receive) begin
+        check(u_sink.history_llrs[index] == new_llrs,
+              $sformatf("symbol after the slot end has %0d LLRs, %0d expected", u_sink.history_llrs[index], new_llrs));
+        if (u_sink.history_serial[index] >= 0) begin
+          new_seen++;
+        end
+      end
+    end
+    check(old_seen == cfg_r - 1, $sformatf("%0d symbols of the running slot, %0d expected", old_seen, cfg_r - 1));
+    check(new_seen == cfg_r - 1, $sformatf("%0d named symbols in the new configuration, %0d expected", new_seen, cfg_r - 1));
+    expect_clean("mid-slot", 1'b1);
+  endtask
+
+  // ==========================================================================
+  // Test: channel with a zero and deep fades
+  // ==========================================================================
+  // Case echo_m480_qpsk of the model: the echo channel from the first
+  // slot on, serials 0 to 5 compared LLR for LLR
+  task automatic test_fade();
+    configure(3, 0, 0, 4, 4, 4, 16, 1'b1);
+    use_case_llrs(6, 900);
+    loop_channel  = 1;
+    start_traffic();
+    wait_transmit_slot();
+    loop_check = 1'b1;
+    wait_matched(6, 60, "echo channel");
+    wait_symbols(1);
+
+    $display("fade: %0d symbols compared with the model, %0d LLRs differ, %0d signs wrong",
+             u_sink.exact_checked, u_sink.exact_errors, u_sink.bit_errors);
+    check(u_sink.exact_checked >= 6, $sformatf("only %0d faded symbols compared with the model", u_sink.exact_checked));
+    expect_clean("fade", 1'b1);
+  endtask
+
+  // ==========================================================================
+  // Test: m_axis backpressure
+  // ==========================================================================
+  task automatic test_backpressure();
+    int drops;
+    int start_count;
+
+    configure(2, 2, 2, 4, 4, 3, 256, 1'b1);
+    sink_ready    = 60;
+    start_traffic();
+    wait_transmit_slot();
+    loop_check = 1'b1;
+    wait_matched(2, 40, "traffic before the stall");
+
+    // Long stall across the output of a whole receive slot
+    wait_transmit_slot();
+    wait_symbols(cfg_t + cfg_g + 1.5);
+    sink_stall = 1'b1;
+    wait_symbols(4.5);
+    sink_stall = 1'b0;
+    sink_ready = 100;
+
+    start_count = u_sink.matched;
+    wait_matched(start_count + 2 * (cfg_r - 1), 60, "traffic after the stall");
+    read_counter(REG_RX_DROPS, drops);
+    $display("backpressure: %0d symbols dropped, %0d serials missing", drops, u_sink.missing);
+    check(drops > 0, "no receive symbol dropped by a stall of 4.5 symbols");
+    check(drops == u_sink.missing,
+          $sformatf("RX_DROPS %0d, but %0d payload symbols are missing", drops, u_sink.missing));
+    check(u_sink.bit_errors == 0, "LLR sign errors with backpressure");
+    check(u_sink.length_errors == 0, "receive symbols of the wrong length with backpressure");
+    read_counter(REG_FIFO_ERRORS, start_count);
+    check(start_count == 0, $sformatf("FIFO_ERRORS %h with backpressure", start_count));
+  endtask
+
+  // ==========================================================================
+  // Test: s_axis starvation and framing errors
+  // ==========================================================================
+  task automatic test_starve();
+    int value;
+    int kinds [4] = '{1, 2, 0, 3};
+
+    configure(1, 2, 1, 3, 3, 3, 256, 1'b1);
+    start_slots();
+    wait_transmit_slot();
+    loop_check = 1'b1;
+
+    // No payload until the last data symbol of the first transmit slot is
+    // on the converter, so every data symbol of that slot is a zero symbol.
+    wait_symbols(cfg_t - 0.5);
+
+    // Serials 0, 1 and 3 break the framing, each in its own way
+    source_enable = 1'b1;
+    foreach (kinds[index]) begin
+      source_bad = kinds[index];
+      while (!(u_source.busy && u_source.next_serial == index)) @(posedge core_clk);
+    end
+    source_bad = 0;
+
+    wait_transmit_slot();
+    wait_transmit_slot();
+    wait_symbols(cfg_t + cfg_g + cfg_r + 2);
+
+    read_counter(REG_TX_UNDERRUNS, value);
+    $display("starve: %0d underruns, %0d zero symbols seen", value, u_loop.zero_symbols);
+    check(value == cfg_t - 1, $sformatf("TX_UNDERRUNS %0d in a transmit slot of %0d data symbols with no payload", value, cfg_t - 1));
+    check(value == u_loop.zero_symbols,
+          $sformatf("TX_UNDERRUNS %0d, %0d zero symbols seen at cnv_tx", value, u_loop.zero_symbols));
+    read_counter(REG_FRAME_ERRORS, value);
+    check(value == 3, $sformatf("FRAME_ERRORS %0d after three broken symbols", value));
+    check(u_sink.first_serial == 2, $sformatf("first received serial %0d, 2 expected", u_sink.first_serial));
+    check(u_sink.missing == 1, $sformatf("%0d serials missing, only the broken serial 3 may be", u_sink.missing));
+    check(u_sink.matched >= 2 * (cfg_t - 1), $sformatf("%0d symbols matched after starvation", u_sink.matched));
+    check(u_sink.bit_errors == 0, "LLR sign errors after starvation");
+    read_counter(REG_FIFO_ERRORS, value);
+    check(value == 0, $sformatf("FIFO_ERRORS %h with starvation", value));
+  endtask
+
+  // ==========================================================================
+  // Sequence
+  // ==========================================================================
+  initial begin
+    // The first clock of the design description is core_clk
+    core_period = 0.8888;
+    if ($value$plusargs("period_ns=%f", core_period)) begin
+      if (core_period < 0.88 || core_period > 0.8977) begin
+        fail($sformatf("+period_ns=%0.4f is not the core_clk period", core_period));
+        core_period = 0.8888;
+      end
+    end
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+    core_phase = $urandom_range(999) * 0.001 * core_period;
+    smp_phase  = $urandom_range(999) * 0.001 * SMP_PERIOD;
+    ring_phase = $urandom_range(999) * 0.001 * RING_PERIOD;
+    phases_set = 1'b1;
+
+    // The model's cases use payload seed 1
+    payload_seed = 1;
+    errors       = 0;
+
+    foreach (M_VALUES[mi]) begin
+      $readmemh($sformatf("tests/cases/unique_words/uw_m%0d.hex", M_VALUES[mi]), uw_words, 256 * mi, 256 * mi + 255);
+      $readmemh($sformatf("tests/cases/unique_words/pattern_m%0d.hex", M_VALUES[mi]), pattern_words, 32 * mi, 32 * mi + 31);
+    end
+    if (test_name == "workload") begin
+      $readmemh("tests/cases/sustained_m480_qam64/llr.hex", case_llrs, 0, 15 * 2700 - 1);
+    end
+    if (test_name == "fade") begin
+      $readmemh("tests/cases/echo_m480_qpsk/llr.hex", case_llrs, 0, 6 * 900 - 1);
+    end
+    if (test_name == "delay") begin
+      $readmemh("tests/cases/delay4_m480_qpsk/llr.hex", case_llrs, 0, 3 * 900 - 1);
+    end
+    if (pattern_words[7] != 32'd1008 || pattern_words[127] != 32'd784) begin
+      fail("tests/cases/unique_words pattern files are missing or short");
+    end
+
+    core_rst_n         = 1'b0;
+    smp_rst_n          = 1'b0;
+    ring_rst_n         = 1'b0;
+    scan_in            = '0;
+    ring_direct        = 1'b0;
+    ring_direct_valid  = 1'b0;
+    ring_direct_data   = '0;
+    source_enable      = 1'b0;
+    source_llrs        = 64;
+    source_idle        = 10;
+    source_bad         = 0;
+    source_ahead       = 0;
+    sink_ready         = 100;
+    sink_stall         = 1'b0;
+    loop_delay         = SYMBOL_SAMPLES;
+    loop_channel       = 0;
+    loop_slot_samples  = 0;
+    loop_frame_samples = 0;
+    loop_check         = 1'b0;
+    vector_symbols     = 0;
+    vector_llrs        = 0;
+
+    $display("test %s seed %0d core period %0.4f ns", test_name, seed, core_period);
+    #(RESET_NS + 1.0);
+    core_rst_n = 1'b1;
+    smp_rst_n  = 1'b1;
+    ring_rst_n = 1'b1;
+    ring_idle(4);
+
+    case (test_name)
+      "workload":     test_workload();
+      "modes":        test_modes();
+      "delay":        test_delay();
+      "registers":    test_registers();
+      "reset_core":   test_reset(0);
+      "reset_smp":    test_reset(1);
+      "reset_ring":   test_reset(2);
+      "reset_all":    test_reset(3);
+      "midslot":      test_midslot();
+      "fade":         test_fade();
+      "backpressure": test_backpressure();
+      "starve":       test_starve();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    check(u_sink.length_errors == 0, $sformatf("%0d receive symbols of a wrong length", u_sink.length_errors));
+    check(u_sink.order_errors == 0, $sformatf("%0d receive symbols out of order", u_sink.order_errors));
+    check(u_loop.timeline_errors == 0, "transmit slot timeline broken");
+    finish_bench();
+  end
+
+  // ==========================================================================
+  // Watchdog
+  // ==========================================================================
+  initial begin
+    wait (phases_set);
+    #((test_name == "modes") ? 700_000.0 : 400_000.0);
+    fail("watchdog: the test did not end in time");
+    finish_bench();
+  end
+
+endmodule

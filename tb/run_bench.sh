@@ -1,0 +1,52 @@
+#!/bin/sh
+# =============================================================================
+# run_bench.sh  Builds the top-level testbench in Verilator and runs it
+# =============================================================================
+# Run from anywhere: tb/run_bench.sh. DESIGN may name other design sources.
+set -u
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+build=${BENCH_BUILD:-build/tb/verilator}
+mkdir -p "$build"
+
+# Design sources
+if [ -z "${DESIGN:-}" ]; then
+  if [ ! -f rtl/julier_bb.sv ]; then
+    echo "rtl/julier_bb.sv does not exist yet" >&2
+    exit 1
+  fi
+  DESIGN="rtl/julier_pkg.sv $(ls rtl/lib/*.sv rtl/*.sv | grep -v julier_pkg.sv | tr '\n' ' ') $(ls tb/models/*.v | tr '\n' ' ')"
+fi
+
+# Build
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 \
+  --top-module julier_bb_tb --Mdir "$build/obj" -o julier_bb_tb \
+  $DESIGN -f tb/files.f > "$build/build.log" 2>&1
+if [ $? -ne 0 ]; then
+  tail -30 "$build/build.log"
+  echo "build failed"
+  exit 1
+fi
+
+# Runs
+failures=0
+total_start=$(date +%s.%N)
+while read -r args; do
+  case "$args" in
+    ""|\#*) continue ;;
+  esac
+  name=$(echo "$args" | tr -d '+' | tr ' ' ',')
+  start=$(date +%s.%N)
+  "$build/obj/julier_bb_tb" $args > "$build/$name.log" 2>&1
+  end=$(date +%s.%N)
+  verdict=$(grep -E '^BENCH (PASS|FAIL)' "$build/$name.log" | tail -1)
+  if [ "$verdict" != "BENCH PASS" ]; then
+    failures=$((failures + 1))
+    [ -n "$verdict" ] || verdict="BENCH FAIL (no verdict)"
+  fi
+  printf '%-36s %-24s %6.2f s\n' "$name" "$verdict" "$(echo "$end - $start" | bc)"
+done < tb/runs.txt
+total_end=$(date +%s.%N)
+printf 'total %.2f s, %d runs failed\n' "$(echo "$total_end - $total_start" | bc)" "$failures"
+[ "$failures" -eq 0 ]

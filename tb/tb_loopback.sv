@@ -1,0 +1,166 @@
+// ============================================================================
+// tb_loopback.sv  Converter loopback channel and transmit slot monitor
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module tb_loopback
+  import julier_tb_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  int          delay,
+  input  int          channel,
+  input  int          slot_samples,
+  input  int          frame_samples,
+  input  logic        check_timeline,
+  input  logic [31:0] tx_data,
+  input  logic        tx_valid,
+  input  logic        tx_en,
+  output logic [31:0] rx_data,
+  output logic        rx_valid
+);
+
+  localparam int DEPTH = 32768;
+  localparam int ECHO  = 4;
+
+  // ==========================================================================
+  // Results
+  // ==========================================================================
+  longint cycle;
+  int     slots;
+  real    slot_start_time [256];
+  int     zero_symbols;
+  int     data_symbols;
+  int     zero_pilots;
+  int     timeline_errors;
+
+  logic [31:0] line [DEPTH];
+  longint      previous_start;
+  longint      position;
+  logic        symbol_zero;
+  logic        previous_en;
+
+  initial begin
+    cycle           = 0;
+    slots           = 0;
+    previous_start  = -1;
+    zero_symbols    = 0;
+    data_symbols    = 0;
+    zero_pilots     = 0;
+    timeline_errors = 0;
+    previous_en     = 1'b0;
+    symbol_zero     = 1'b1;
+    rx_data         = '0;
+    rx_valid        = 1'b1;
+    for (int index = 0; index < DEPTH; index++) begin
+      line[index] = '0;
+    end
+  end
+
+  // ==========================================================================
+  // Channel
+  // ==========================================================================
+  // Channel 1 is (x[n] - x[n-4]) / 2, which has exact zeros on bins 0, 256,
+  // 512 and 768 and deep fades beside them. Its echo stays inside the
+  // 32-sample unique word, so each data symbol still sees a circular channel.
+  function automatic logic [15:0] half_difference(logic [15:0] a, logic [15:0] b);
+    logic signed [16:0] difference;
+    difference = $signed({a[15], a}) - $signed({b[15], b});
+    return 16'((difference + 17'sd1) >>> 1);
+  endfunction
+
+  function automatic logic [31:0] channel_output(longint index);
+    logic [31:0] direct;
+    logic [31:0] echo;
+    direct = line[int'(index % DEPTH)];
+    echo   = line[int'((index - ECHO) % DEPTH)];
+    if (channel == 1) begin
+      return {half_difference(direct[31:16], echo[31:16]),
+              half_difference(direct[15:0], echo[15:0])};
+    end
+    return direct;
+  endfunction
+
+  // ==========================================================================
+  // Delay line
+  // ==========================================================================
+  // The sample taken from cnv_tx_data at edge e is on cnv_rx_data at edge
+  // e + delay, so that a delay of 1024 (T + G) lines each transmit slot up
+  // with the next receive slot.
+  always @(posedge clk) begin
+    line[int'(cycle % DEPTH)] <= tx_valid === 1'b1 ? tx_data : 32'h0;
+    if (cycle + 1 - delay >= ECHO) begin
+      rx_data <= channel_output(cycle + 1 - delay);
+    end else begin
+      rx_data <= '0;
+    end
+    cycle <= cycle + 1;
+  end
+
+  // ==========================================================================
+  // Transmit slot monitor
+  // ==========================================================================
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if ($isunknown({tx_valid, tx_en})) begin
+        fail("cnv_tx_valid or cnv_tx_en is X after reset");
+      end
+      if (tx_valid !== tx_en) begin
+        fail("cnv_tx_valid differs from cnv_tx_en");
+      end
+      if (tx_valid === 1'b1 && $isunknown(tx_data)) begin
+        fail("cnv_tx_data is X in a transmit slot");
+      end
+      if (tx_valid === 1'b0 && tx_data !== 32'h0) begin
+        fail("cnv_tx_data is not zero outside a transmit slot");
+      end
+    end
+
+    if (tx_en === 1'b1 && !previous_en) begin
+      if (check_timeline && previous_start >= 0 && cycle - previous_start != frame_samples) begin
+        timeline_errors++;
+        fail($sformatf("transmit slots %0d samples apart, frame is %0d", cycle - previous_start, frame_samples));
+      end
+      previous_start = check_timeline ? cycle : -1;
+      if (slots < 256) begin
+        slot_start_time[slots] = $realtime;
+      end
+      slots++;
+      position    = 0;
+      symbol_zero = 1'b1;
+    end
+
+    if (tx_en === 1'b1) begin
+      if (tx_data !== 32'h0) begin
+        symbol_zero = 1'b0;
+      end
+      if (position % SYMBOL_SAMPLES == SYMBOL_SAMPLES - 1) begin
+        if (symbol_zero) begin
+          if (position < SYMBOL_SAMPLES) begin
+            zero_pilots++;
+          end else begin
+            zero_symbols++;
+          end
+        end else if (position >= SYMBOL_SAMPLES) begin
+          data_symbols++;
+        end
+        symbol_zero = 1'b1;
+      end
+      position++;
+    end
+
+    if (tx_en !== 1'b1 && previous_en) begin
+      if (check_timeline && position != slot_samples) begin
+        timeline_errors++;
+        fail($sformatf("transmit slot of %0d samples, %0d expected", position, slot_samples));
+      end
+    end
+
+    if (!check_timeline) begin
+      previous_start = -1;
+    end
+    previous_en = (tx_en === 1'b1);
+  end
+
+endmodule
