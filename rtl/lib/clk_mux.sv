@@ -2,10 +2,9 @@
 // clk_mux.sv  Two-input clock multiplexer
 // ============================================================================
 
-// The ASAP7 library has no multiplexer cell, so the mux is plain logic in a
-// module that synthesis must not flatten or restructure. The select is static
-// in each mode, or changes only while both clocks are low.
-(* dont_touch = "true" *)
+// Built from library cells so that case analysis on the select stops the
+// other clock: a synthesized mux adds a hazard term (clk0 AND clk1) that no
+// constant on the select can block, and every register then sees both clocks.
 module clk_mux (
   input  logic clk0,
   input  logic clk1,
@@ -13,6 +12,19 @@ module clk_mux (
   output logic clk_out
 );
 
-  assign clk_out = select ? clk1 : clk0;
+  logic select_n;
+
+  INVx1_ASAP7_75t_R u_select_inv (
+    .A (select),
+    .Y (select_n)
+  );
+
+  AO22x2_ASAP7_75t_R u_mux (
+    .A1 (clk0),
+    .A2 (select_n),
+    .B1 (clk1),
+    .B2 (select),
+    .Y  (clk_out)
+  );
 
 endmodule

@@ -29,7 +29,9 @@ $root/rtl/ring_node.sv
 $root/rtl/reg_file.sv
 $root/rtl/slot_seq.sv
 $root/rtl/slot_seq_smp.sv
-$root/tb/models/ICGx1_ASAP7_75t_R.v"
+$root/tb/models/ICGx1_ASAP7_75t_R.v
+$root/tb/models/INVx1_ASAP7_75t_R.v
+$root/tb/models/AO22x2_ASAP7_75t_R.v"
 
 passed=0
 failed=0

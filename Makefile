@@ -1,0 +1,50 @@
+# ============================================================================
+# Makefile  Julier-BB build, checks and sign-off
+# ============================================================================
+
+SHELL         := /bin/bash
+export FLOW_HOME ?= /opt/orfs/flow
+SIGNOFF_CONFIG = signoff/julier_bb.toml
+
+include flow/flow.mk
+include tools/eqcheck.mk
+
+# ============================================================================
+# Model and unit tests
+# ============================================================================
+model:
+	python3 model/selftest.py --require-exact
+	python3 model/schedule.py
+	python3 model/gen_cases.py --check
+
+unit:
+	tests/unit/smp/run.sh
+	tests/unit/ctrl/run.sh
+	tests/unit/core_dp/run.sh
+	tests/unit/dft/run.sh
+	$(MAKE) -C tests/unit/fft test
+
+# ============================================================================
+# Testbench
+# ============================================================================
+bench:
+	tb/run_bench.sh
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+early: $(FLOW_BUILD)/place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/place.def
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+# Function, the flow through global placement with its own checks, the
+# equivalence of the placed netlist, the early constraint check and the
+# floorplan targets.
+ci: model function place eqcheck early check-floorplan
+
+.PHONY: model unit bench function early ci
