@@ -63,7 +63,7 @@ read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 # ============================================================================
 # Synthesis
 # ============================================================================
-synthesize -effort medium
+synthesize -effort medium -stages $env(SYNTH_STAGES)
 report_results
 report_cell_usage > $env(SYNTH_REPORTS)/cell_usage.rpt
 report_design_area > $env(SYNTH_REPORTS)/area.rpt

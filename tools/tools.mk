@@ -11,9 +11,11 @@ LAYOUT_TOOL  := laypnr
 # synth_run: netlist from RTL_FILES and constraints/flow.sdc
 define synth_run
 	mkdir -p $(FLOW_BUILD)/reports $(FLOW_BUILD)/logs
+	rm -rf $(FLOW_BUILD)/stages
 	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(FLOW_THREADS) \
 	SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=constraints/flow.sdc \
 	SYNTH_REPORTS=$(FLOW_BUILD)/reports SYNTH_NETLIST=$(FLOW_BUILD)/synth.v \
+	SYNTH_STAGES=$(FLOW_BUILD)/stages \
 	$(SYNTH_TOOL) tools/synth.tcl > $(FLOW_BUILD)/logs/synth.log 2>&1 \
 	|| { tail -20 $(FLOW_BUILD)/logs/synth.log; exit 1; }
 endef
@@ -31,3 +33,5 @@ endef
 
 # Tool versions, for the stage hashes
 TOOL_VERSIONS = $(shell $(SYNTH_TOOL) --version 2>&1 | head -1; $(LAYOUT_TOOL) -version 2>&1 | head -1)
+
+include tools/equivalence.mk

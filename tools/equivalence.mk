@@ -1,5 +1,5 @@
 # ============================================================================
-# eqcheck.mk  Equivalence of the flow's last netlist and the RTL
+# equivalence.mk  Equivalence of the flow's last netlist and the RTL
 # ============================================================================
 # Needs FLOW_BUILD, FLOW_THREADS, PLATFORM_DIR and RTL_FILES from flow/flow.mk.
 
@@ -18,7 +18,7 @@ EQCHECK_WALL     ?= 600
 # ============================================================================
 # The netlist is written with the database of its stage; one older than that
 # database belongs to an earlier run and is refused.
-eqcheck: $(EQCHECK_AFTER)
+equivalence: $(EQCHECK_AFTER)
 	@test -f $(EQCHECK_NETLIST) || { echo "eqcheck: FAIL: no netlist $(EQCHECK_NETLIST)"; exit 1; }
 	@test ! $(EQCHECK_AFTER) -nt $(EQCHECK_NETLIST) || \
 	{ echo "eqcheck: FAIL: $(EQCHECK_NETLIST) is older than $(EQCHECK_AFTER)"; exit 1; }
@@ -28,4 +28,4 @@ eqcheck: $(EQCHECK_AFTER)
 	--wall $(EQCHECK_WALL) $(RTL_FILES) \
 	|| { echo "eqcheck: FAIL: $(EQCHECK_NETLIST) is not proved equal to the RTL"; exit 1; }
 
-.PHONY: eqcheck
+.PHONY: equivalence
