@@ -7,7 +7,6 @@ export FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF_CONFIG = signoff/julier_bb.toml
 
 include flow/flow.mk
-include tools/eqcheck.mk
 
 # ============================================================================
 # Model and unit tests
@@ -45,6 +44,6 @@ early: $(FLOW_BUILD)/place.odb
 # Function, the flow through global placement with its own checks, the
 # equivalence of the placed netlist, the early constraint check and the
 # floorplan targets.
-ci: model function place eqcheck early check-floorplan
+ci: model function place equivalence early check-floorplan
 
 .PHONY: model unit bench function early ci

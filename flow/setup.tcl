@@ -68,8 +68,9 @@ proc set_wire_models {} {
 set build_dir $::env(FLOW_BUILD)
 
 proc save_stage {name} {
-    write_db  $::build_dir/$name.odb
-    write_def $::build_dir/$name.def
+    write_db      $::build_dir/$name.odb
+    write_def     $::build_dir/$name.def
+    write_verilog $::build_dir/$name.v
 }
 
 proc load_stage {name} {
