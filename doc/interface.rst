@@ -181,6 +181,16 @@ symbol is never dropped, because it uses neither the DFT nor the LLR path. At
 of a symbol period, and a master that accepts fewer beats than that over a
 sustained run loses symbols.
 
+The transmit slot after a receive slot does not wait for ``m_axis`` either.
+From ``G x 1,562.5 - M/2 - 1,440`` core cycles after the end of the receive
+slot, with M of the transmit slot, every receive symbol of that slot that
+has not started its IDFT is dropped whole and counted in RX_DROPS, and the
+transmit pilot is built while the demapper finishes its symbol. Only a stall
+that holds that symbol in the demapper until less than about
+``M/2 + 1,400`` cycles before the transmit slot still delays the pilot, and
+the transmit slot then begins with zero samples counted in
+FIFO_ERRORS[31:16] (section 4.2).
+
 4. Converter interface
 ======================
 
@@ -493,9 +503,12 @@ Writes to pending registers go into the pending set in the ring domain, and
 reads of them return the pending value. The pending set is copied as a whole
 to the core and sample domain copies at the end of each slot, and the next
 slot runs entirely with it. The symbols of the slot that has just ended finish
-with the configuration that they started with. While CTRL.enable is 0 in the
-core copy, the pending set is copied at once after each write. A copy happens
-only when the pending set has been written since the last one.
+with the configuration that they started with. After a receive slot that
+holds until its last symbol has left the demapper, while the payload buffer
+takes a change of M or modulation at the copy itself (section 2.2). While
+CTRL.enable is 0 in the core copy, the pending set is copied at once after
+each write. A copy happens only when the pending set has been written since
+the last one.
 
 When CTRL.enable becomes 1, the sequence starts with a receive slot at the
 next symbol boundary of the timeline. When it becomes 0 at the end of a slot,

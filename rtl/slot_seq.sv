@@ -42,6 +42,13 @@ module slot_seq
   output logic [7:0]             cfg_tx_symbols,
   output logic [3:0]             cfg_gap,
 
+  // Engine configuration, held until a receive slot has drained
+  output logic [9:0]             engine_m,
+  output logic [1:0]             engine_mod,
+  output logic [1:0]             engine_user,
+  output logic [9:0]             engine_k0,
+  output logic [23:0]            engine_sigma2,
+
   // Sample-domain shadow and slot timeline
   output logic                   smp_cfg_req,
   input  logic                   smp_cfg_ack,
@@ -107,8 +114,8 @@ module slot_seq
   // The slot timeline is counted in the sample domain, which shows its phase
   // here. Each slot end opens a configuration boundary, and the end of a
   // receive slot also starts the transmit preparation once the engines have
-  // drained, so that the first symbol waits in the transmit FIFO when the
-  // transmit slot opens.
+  // drained, or at a deadline before the transmit slot, so that the first
+  // symbol waits in the transmit FIFO when the transmit slot opens.
   //
   // Minimum gap after a receive slot, from the transform schedule at 64-QAM
   // (last receive symbol through FFT, equalizer, IDFT and demapper, then the
@@ -317,15 +324,20 @@ module slot_seq
   logic       dft_receive;
   logic       llr_active;
   logic       demap_started;
-  logic       rx_drop_event;
+  logic       rx_drop_asked;
+  logic [7:0] engine_rx_symbols;
+  logic       rx_yield;
+  logic       rx_yield_drop;
 
   // A receive symbol goes on to pass five only if the DFT load memory is free
   // and no earlier symbol still waits there for the demapper to release the
-  // DFT result. The pilot needs neither.
+  // DFT result. The pilot needs neither. From the transmit deadline no
+  // symbol goes on, and one that waits for the IDFT is dropped.
   assign rx_pilot_next = rx_count == 8'd0;
-  assign rx_room       = dft_load_free && !rx_loaded && (rx_count < cfg_rx_symbols);
-  assign rx_drop_event = (fft_rx_ask && !rx_pilot_next && !rx_room) || fft_rx_lost;
-  assign rx_idft_start = rx_equalized && !dft_busy && !dft_start && !llr_active;
+  assign rx_room       = dft_load_free && !rx_loaded && !rx_yield && (rx_count < engine_rx_symbols);
+  assign rx_drop_asked = fft_rx_ask && !rx_pilot_next && !rx_room;
+  assign rx_idft_start = rx_equalized && !dft_busy && !dft_start && !llr_active && !rx_yield;
+  assign rx_yield_drop = rx_equalized && rx_yield;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -368,7 +380,7 @@ module slot_seq
         end
       end
 
-      if (rx_idft_start) begin
+      if (rx_idft_start || rx_yield_drop) begin
         rx_equalized <= 1'b0;
         rx_loaded    <= 1'b0;
       end
@@ -390,6 +402,51 @@ module slot_seq
       end else if (llr_active && !demap_start && !demap_started && !demap_busy) begin
         llr_active <= 1'b0;
       end
+    end
+  end
+
+  // ==========================================================================
+  // Engine configuration
+  // ==========================================================================
+  // The engines take their configuration when a symbol starts (FFT, DFT,
+  // demapper) or at the pilot's last bin (equalizer), and the last symbols
+  // of a receive slot are still in them for up to two symbols after the
+  // copy at the slot end. The engines therefore get the shadow through a
+  // copy that is held from the start of a receive slot until its symbols
+  // have left the demapper. The transmit transforms start only after that,
+  // so a transmit slot sees the new set throughout, and the payload buffer
+  // and the mapper take the shadow itself.
+  logic rx_hold;
+  logic receive_drained;
+
+  assign receive_drained = fft_idle && !dft_busy && !dft_start && !dft_done && !demap_busy && !llr_active && !demap_start
+                           && !rx_loaded && !rx_equalized && !eq_busy && !eq_pilot_pending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rx_hold <= 1'b0;
+    end else if (receive_begin) begin
+      rx_hold <= 1'b1;
+    end else if (!in_receive && receive_drained) begin
+      rx_hold <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      engine_m          <= 10'd480;
+      engine_mod        <= MOD_QPSK;
+      engine_user       <= 2'd0;
+      engine_k0         <= 10'd0;
+      engine_sigma2     <= 24'd0;
+      engine_rx_symbols <= 8'd4;
+    end else if (!rx_hold) begin
+      engine_m          <= cfg_m;
+      engine_mod        <= cfg_mod;
+      engine_user       <= cfg_user;
+      engine_k0         <= cfg_k0;
+      engine_sigma2     <= cfg_sigma2;
+      engine_rx_symbols <= cfg_rx_symbols;
     end
   end
 
@@ -421,12 +478,78 @@ module slot_seq
   logic [7:0]   tx_skipped;
   logic [7:0]   tx_skipped_count;
   logic         engines_idle;
+  logic         load_side_free;
 
-  assign engines_idle = fft_idle && !dft_busy && !dft_start && !demap_busy && !llr_active && !demap_start
+  // The done cycle of a receive IDFT has dft_busy low and llr_active not yet
+  // set. It must not count as idle, or the transmit pilot's bypass flips the
+  // DFT result memory while the demapper still reads it.
+  assign engines_idle = fft_idle && !dft_busy && !dft_start && !dft_done && !demap_busy && !llr_active && !demap_start
                         && !rx_loaded && !eq_busy && !eq_pilot_pending && (build_state == STAGE_EMPTY) && !result_valid;
 
-  // Transmit preparation runs from the drained end of a receive slot to the
-  // end of the transmit slot. Symbols not queued by then are skipped, and a
+  // Transmit deadline
+  // The transmit pilot must wait in the FIFO when the slot opens, and it
+  // needs its load (M/2 + 3), the bypass, the IFFT (1,359) and the FIFO,
+  // about M/2 + 1,400 cycles. A stalled m_axis can hold the demapper past
+  // that point, so from M/2 + 1,440 cycles before the transmit slot a
+  // receive symbol that still waits for the IDFT is dropped and counted,
+  // and the pilot is loaded while the demapper finishes the last result.
+  // The gap is G x 1,562.5 cycles from the end of the receive slot, and
+  // the deadline is taken only three cycles after the copy at the slot end,
+  // once the new G has passed its two registers.
+  logic [2:0]  gap_settled;
+  logic [15:0] gap_count;
+  logic [15:0] gap_budget;
+  logic [16:0] deadline_margin;
+  logic [15:0] deadline_cycles;
+  logic        deadline_reached;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || receive_end) begin
+      gap_count <= 16'd0;
+    end else if (gap_count != 16'hFFFF) begin
+      gap_count <= gap_count + 16'd1;
+    end
+  end
+
+  assign deadline_margin = {1'b0, gap_budget} - {8'd0, cfg_m[9:1]} - 17'd1440;
+
+  always_ff @(posedge clk) begin
+    gap_budget <= {2'd0, cfg_gap, 10'd0} + {3'd0, cfg_gap, 9'd0} + {8'd0, cfg_gap, 4'd0}
+                + {9'd0, cfg_gap, 3'd0} + {11'd0, cfg_gap, 1'b0} + {13'd0, cfg_gap[3:1]};
+    if (deadline_margin[16]) begin
+      deadline_cycles <= 16'd0;
+    end else begin
+      deadline_cycles <= deadline_margin[15:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || receive_end) begin
+      deadline_reached <= 1'b0;
+    end else begin
+      deadline_reached <= gap_count >= deadline_cycles;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || receive_end) begin
+      gap_settled <= 3'd0;
+    end else begin
+      gap_settled <= {gap_settled[1:0], !boundary && !cfg_req};
+    end
+  end
+
+  assign rx_yield = tx_armed && (cfg_tx_symbols != 8'd0) && deadline_reached && gap_settled[2];
+
+  // The load memory is free once no receive symbol is in pass five, in the
+  // equalizer or waiting for the IDFT
+  assign load_side_free = fft_idle && !rx_loaded && !eq_busy && !eq_pilot_pending
+                          && (build_state == STAGE_EMPTY) && !result_valid;
+
+  // Transmit preparation runs from the drained end of a receive slot, or
+  // from the transmit deadline, to the end of the transmit slot. From the
+  // deadline only the load memory must be free, and the transforms wait
+  // for the demapper's release. Symbols not queued by then are skipped, and a
   // result not yet handed to the IFFT is discarded, so that no late samples
   // reach the FIFO after the slot.
   always_ff @(posedge clk) begin
@@ -438,7 +561,8 @@ module slot_seq
       tx_active <= 1'b0;
     end else if (receive_end) begin
       tx_armed <= 1'b1;
-    end else if (tx_armed && engines_idle && !boundary && !cfg_req) begin
+    end else if (tx_armed && !boundary && !cfg_req
+                 && ((engines_idle && !rx_hold) || (rx_yield && load_side_free))) begin
       tx_armed  <= 1'b0;
       tx_active <= 1'b1;
     end
@@ -447,7 +571,7 @@ module slot_seq
   assign tx_queue           = tx_active && !transmit_end && (tx_queued < cfg_tx_symbols) && (build_state == STAGE_EMPTY) && dft_load_free && !dft_start;
   assign tx_queue_pilot     = tx_queued == 8'd0;
   assign tx_queue_zero      = !tx_queue_pilot && (pay_symbols == 4'd0);
-  assign tx_transform_start = (build_state == STAGE_MAPPED) && !build_zero && !result_valid && !dft_busy && !dft_start;
+  assign tx_transform_start = (build_state == STAGE_MAPPED) && !build_zero && !result_valid && !dft_busy && !dft_start && !rx_hold;
   assign tx_skipped         = ((tx_armed || tx_active) && (tx_queued < cfg_tx_symbols)) ? (cfg_tx_symbols - tx_queued) : 8'd0;
   assign tx_discard         = result_valid && !result_sent && !tx_active;
   assign tx_underrun_event  = (tx_queue && tx_queue_zero) || tx_discard;
@@ -502,7 +626,7 @@ module slot_seq
       // Hand-over to the IFFT
       if (tx_discard) begin
         result_valid <= 1'b0;
-      end else if (result_valid && !result_sent && !fft_busy && !fft_tx_start) begin
+      end else if (result_valid && !result_sent && !fft_busy && !fft_tx_start && !rx_hold) begin
         fft_tx_start <= 1'b1;
         fft_tx_zero  <= result_zero;
         result_sent  <= 1'b1;
@@ -557,18 +681,20 @@ module slot_seq
     .take   (status_take)
   );
 
-  // Events are counted one cycle late. Zero symbols and skipped symbols
-  // both count as transmit underruns.
-  logic rx_drop_seen;
-  logic tx_underrun_seen;
+  // Events are counted one cycle late. A drop at pass five and a symbol
+  // that found no FFT memory can fall in one cycle and count two. Zero
+  // symbols and skipped symbols both count as transmit underruns.
+  logic [1:0]  rx_drop_seen;
+  logic        tx_underrun_seen;
+  logic [16:0] rx_drops_sum;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rx_drop_seen     <= 1'b0;
+      rx_drop_seen     <= 2'd0;
       tx_underrun_seen <= 1'b0;
       tx_skipped_count <= 8'd0;
     end else begin
-      rx_drop_seen     <= rx_drop_event;
+      rx_drop_seen     <= {1'b0, rx_drop_asked} + {1'b0, fft_rx_lost} + {1'b0, rx_yield_drop};
       tx_underrun_seen <= tx_underrun_event;
       if (transmit_end) begin
         tx_skipped_count <= tx_skipped;
@@ -578,6 +704,7 @@ module slot_seq
     end
   end
 
+  assign rx_drops_sum     = {1'b0, rx_drops} + 17'(rx_drop_seen);
   assign tx_underruns_sum = {1'b0, tx_underruns} + 17'(tx_underrun_seen) + 17'(tx_skipped_count);
 
   // Saturating event counters, cleared by a snapshot that carries a clear
@@ -589,8 +716,10 @@ module slot_seq
     end else begin
       if (status_take && clear_rx_drops) begin
         rx_drops <= 16'(rx_drop_seen);
-      end else if (rx_drop_seen && (rx_drops != 16'hFFFF)) begin
-        rx_drops <= rx_drops + 16'd1;
+      end else if (rx_drops_sum[16]) begin
+        rx_drops <= 16'hFFFF;
+      end else begin
+        rx_drops <= rx_drops_sum[15:0];
       end
       if (status_take && clear_tx_underruns) begin
         tx_underruns <= 16'(tx_underrun_seen) + 16'(tx_skipped_count);
@@ -637,5 +766,6 @@ module slot_seq
   assert property (@(posedge clk) disable iff (!rst_n) !(fft_rx_go && fft_rx_drop));
   assert property (@(posedge clk) disable iff (!rst_n) dft_start |-> !dft_busy);
   assert property (@(posedge clk) disable iff (!rst_n) !(rx_idft_start && tx_transform_start));
+  assert property (@(posedge clk) disable iff (!rst_n) dft_start |-> !llr_active);
 
 endmodule

@@ -55,15 +55,20 @@ module txbuf (
   // Flush on a change of M or modulation
   // ==========================================================================
   // Buffered payload of the old format is dropped whole, together with the
-  // reads on their way. Beats still in the skid buffer stay and are framed
-  // in the new format.
+  // reads on their way. The skid buffer is emptied one cycle earlier, at the
+  // first edge after the change, so that every beat taken up to the edge of
+  // the change is dropped and a beat taken at that first edge is framed in
+  // the new format.
   logic [11:0] format_q;
+  logic        format_change;
   logic        flush;
   logic        clear;
 
+  assign format_change = rst_n && ({cfg_m, cfg_mod} != format_q);
+
   always_ff @(posedge clk) begin
     format_q <= {cfg_m, cfg_mod};
-    flush    <= rst_n && ({cfg_m, cfg_mod} != format_q);
+    flush    <= format_change;
   end
 
   assign clear = !rst_n || flush;
@@ -85,7 +90,14 @@ module txbuf (
   logic        skid_pop;
 
   assign skid_push = s_axis_tvalid && s_axis_tready;
-  assign skid_count_next = skid_count + {1'b0, skid_push} - {1'b0, skid_pop};
+
+  always_comb begin
+    if (format_change) begin
+      skid_count_next = {1'b0, skid_push};
+    end else begin
+      skid_count_next = skid_count + {1'b0, skid_push} - {1'b0, skid_pop};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -97,7 +109,9 @@ module txbuf (
       if (skid_push) begin
         skid_tail <= !skid_tail;
       end
-      if (skid_pop) begin
+      if (format_change) begin
+        skid_head <= skid_tail;
+      end else if (skid_pop) begin
         skid_head <= !skid_head;
       end
       skid_count    <= skid_count_next;
@@ -178,6 +192,7 @@ module txbuf (
   // Beats that need no write leave at once
   assign skid_pop = head_valid
                  && !flush
+                 && !format_change
                  && (!beat_write || (write_grant && space_free))
                  && (!beat_commit || symbols_free);
 

@@ -211,6 +211,56 @@ module txbuf_tb;
       $error("frame error counted by the format change");
       failures++;
     end
+    // Beats held in the skid buffer at a format change are dropped too
+    cfg_m   = 10'd96;
+    cfg_mod = 2'd1;
+    repeat (4) @(posedge clk);
+    for (int k = 0; k < 16 * 6 + 1; k++) begin
+      @(negedge clk);
+      s_axis_tvalid = 1'b1;
+      s_axis_tdata  = 64'hDEAD_0000 + 64'(k);
+      s_axis_tuser  = (k % 6 == 0);
+      s_axis_tlast  = (k % 6 == 5);
+      do @(posedge clk); while (!s_axis_tready);
+    end
+    @(negedge clk);
+    s_axis_tvalid = 1'b0;
+    repeat (10) @(posedge clk);
+    if (pay_symbols != 4'd15 || s_axis_tready) begin
+      $error("pay_symbols %0d, tready %0d with the skid full, expected 15 and 0", pay_symbols,
+             s_axis_tready);
+      failures++;
+    end
+    cfg_mod = 2'd2;
+    repeat (4) @(posedge clk);
+    for (int k = 0; k < 9; k++) begin
+      @(negedge clk);
+      s_axis_tvalid = 1'b1;
+      s_axis_tdata  = 64'hBEEF_0000 + 64'(k);
+      s_axis_tuser  = (k == 0);
+      s_axis_tlast  = (k == 8);
+      do @(posedge clk); while (!s_axis_tready);
+    end
+    @(negedge clk);
+    s_axis_tvalid = 1'b0;
+    pay_ready     = 1'b1;
+    for (int k = 0; k < 9; k++) begin
+      do @(posedge clk); while (!pay_valid);
+      if (pay_data !== 64'hBEEF_0000 + 64'(k) || pay_last !== (k == 8)) begin
+        $error("word %0d after the skid flush: got %h last %0d", k, pay_data, pay_last);
+        failures++;
+      end
+    end
+    repeat (20) @(posedge clk);
+    if (pay_valid) begin
+      $error("old payload word %h after the skid flush", pay_data);
+      failures++;
+    end
+    if (frame_errors != errors_expected) begin
+      $error("frame errors %0d after the skid flush, expected %0d", frame_errors, errors_expected);
+      failures++;
+    end
+
     if (failures != 0) $fatal(1, "txbuf: %0d failures", failures);
     $display("txbuf: PASS, %0d beats, %0d words, %0d frame errors", beat_count, word_count,
              errors_expected);

@@ -37,6 +37,9 @@ module slot_tb;
   logic       cfg_ack = 1'b0;
   logic       cfg_dirty = 1'b0;
   logic       pend_enable = 1'b0;
+  logic [9:0] pend_m = 10'd480;
+  logic [7:0] pend_rx_symbols = 8'd4;
+  logic [7:0] pend_tx_symbols = 8'd4;
   logic [1:0] ring_req_seen = 2'b00;
 
   always @(posedge ring_clk) begin
@@ -56,6 +59,7 @@ module slot_tb;
   logic [7:0]             cfg_rx_symbols;
   logic [7:0]             cfg_tx_symbols;
   logic [3:0]             cfg_gap;
+  logic [9:0]             engine_m;
   logic [2*CORR_TAPS-1:0] cfg_pattern;
   logic [23:0]            cfg_threshold;
   logic [4:0]             cfg_search;
@@ -89,6 +93,7 @@ module slot_tb;
   int                     tx_busy_left = 0;
   int                     rx_hold = 0;
   int                     eq_left = 0;
+  logic                   rx_collecting = 1'b0;
 
   slot_seq u_slot (
     .clk                (core_clk),
@@ -100,7 +105,7 @@ module slot_tb;
     .cfg_ack            (cfg_ack),
     .cfg_dirty          (cfg_dirty),
     .pend_enable        (pend_enable),
-    .pend_m             (10'd480),
+    .pend_m             (pend_m),
     .pend_mod           (2'd2),
     .pend_user          (2'd0),
     .pend_k0            (10'd0),
@@ -108,8 +113,8 @@ module slot_tb;
     .pend_pattern       ('0),
     .pend_threshold     (24'd0),
     .pend_search        (5'd4),
-    .pend_rx_symbols    (8'd4),
-    .pend_tx_symbols    (8'd4),
+    .pend_rx_symbols    (pend_rx_symbols),
+    .pend_tx_symbols    (pend_tx_symbols),
     .pend_gap           (4'd2),
     .cfg_enable         (cfg_enable),
     .cfg_m              (),
@@ -123,6 +128,11 @@ module slot_tb;
     .cfg_rx_symbols     (cfg_rx_symbols),
     .cfg_tx_symbols     (cfg_tx_symbols),
     .cfg_gap            (cfg_gap),
+    .engine_m           (engine_m),
+    .engine_mod         (),
+    .engine_user        (),
+    .engine_k0          (),
+    .engine_sigma2      (),
     .smp_cfg_req        (smp_cfg_req),
     .smp_cfg_ack        (smp_cfg_ack),
     .slot_phase         (slot_phase),
@@ -157,7 +167,7 @@ module slot_tb;
     .fft_tx_start       (fft_tx_start),
     .fft_tx_zero        (fft_tx_zero),
     .fft_busy           (tx_busy_left != 0),
-    .fft_idle           ((tx_busy_left == 0) && (rx_hold == 0)),
+    .fft_idle           ((tx_busy_left == 0) && (rx_hold == 0) && !rx_collecting),
     .fft_tx_taken       (fft_tx_taken),
     .fft_rx_ask         (fft_rx_ask),
     .fft_rx_go          (fft_rx_go),
@@ -222,6 +232,7 @@ module slot_tb;
   int    dft_cycles = DFT_CYCLES;
   int    map_left = 0;
   int    demap_left = 0;
+  int    demap_cycles = 400;
   int    errors = 0;
   int    skew = 0;
   int    rx_go_count = 0;
@@ -292,7 +303,9 @@ module slot_tb;
       end
     end
 
-    // FFT receive: answers within 15 cycles, then pass five and the equalizer
+    // FFT receive: answers within 15 cycles, then pass five and the equalizer.
+    // In the fourth frame the FFT also shows a symbol being collected from
+    // the pilot's first sample to the last symbol's question.
     if (fft_rx_go || fft_rx_drop) begin
       rx_hold <= 300;
       if (fft_rx_go) begin
@@ -316,7 +329,7 @@ module slot_tb;
     end
 
     if (demap_start) begin
-      demap_left <= 400;
+      demap_left <= demap_cycles;
       demap_count++;
     end else if (demap_left > 0) begin
       demap_left <= demap_left - 1;
@@ -355,6 +368,42 @@ module slot_tb;
   always @(posedge core_clk) begin
     if (u_slot.cfg_done && !u_slot.boundary && !u_slot.reload && (u_slot.slot_active || u_slot.cfg_enable)) begin
       late_change++;
+    end
+  end
+
+  // Engine configuration at each receive start and at the transmit pilot.
+  // Every receive slot of the sequence runs with M = 480.
+  logic [9:0] slot_m = 10'd480;
+  int         rx_m_errors = 0;
+  int         tx_m_errors = 0;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n) begin
+      if ((fft_rx_go || (dft_start && dft_inverse) || demap_start) && (engine_m != slot_m)) begin
+        $display("ERROR %0t: receive engine start with M %0d, slot M %0d", $time, engine_m, slot_m);
+        rx_m_errors++;
+      end
+      if (map_start && map_pilot && (engine_m != u_slot.cfg_m)) begin
+        $display("ERROR %0t: transmit pilot with engine M %0d, shadow M %0d", $time, engine_m, u_slot.cfg_m);
+        tx_m_errors++;
+      end
+    end
+  end
+
+  // Transmit pilot loaded while the demapper still holds the last result,
+  // and no transform while it does
+  int pilot_beside_demap = 0;
+  int transform_beside_demap = 0;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n) begin
+      if (map_start && map_pilot && demap_busy) begin
+        pilot_beside_demap++;
+      end
+      if (dft_start && demap_busy) begin
+        $display("ERROR %0t: DFT started while the demapper holds the result", $time);
+        transform_beside_demap++;
+      end
     end
   end
 
@@ -417,6 +466,16 @@ module slot_tb;
     check("receive goes", rx_go_count, 3);
     check("receive drop answers", rx_drop_count, 1);
     check("receive drops counted", int'(u_slot.rx_drops), 2);
+
+    // A drop at pass five and a symbol that found no FFT memory in one cycle
+    @(posedge core_clk);
+    fft_rx_ask  <= 1'b1;
+    fft_rx_lost <= 1'b1;
+    @(posedge core_clk);
+    fft_rx_ask  <= 1'b0;
+    fft_rx_lost <= 1'b0;
+    repeat (20) @(posedge core_clk);
+    check("receive drops counted with a drop and a lost symbol together", int'(u_slot.rx_drops), 4);
 
     // Disable, written during the slot; it must wait for the next boundary
     @(posedge ring_clk);
@@ -493,6 +552,108 @@ module slot_tb;
       errors++;
     end
     wait (!slot_running);
+
+    // Fourth frame: M and R written in mid-slot. The last receive symbol
+    // asks after the slot end, when the shadow holds the new set, and its
+    // FFT, IDFT and demapper must still run with the old one.
+    dft_cycles = DFT_CYCLES;
+    @(posedge ring_clk);
+    pend_enable = 1'b1;
+    cfg_dirty   = 1'b1;
+    wait (slot_rx_enable);
+    rx_go_count   = 0;
+    rx_collecting = 1'b1;
+    repeat (200) @(posedge core_clk);
+    @(posedge ring_clk);
+    pend_enable     = 1'b0;
+    pend_m          = 10'd160;
+    pend_rx_symbols = 8'd2;
+    cfg_dirty       = 1'b1;
+    repeat (200) @(posedge core_clk);
+    ask_rx(1'b0);
+    repeat (1500) @(posedge core_clk);
+    ask_rx(1'b0);
+    wait (!slot_rx_enable);
+    repeat (300) @(posedge core_clk);
+    check("shadow M copied at the receive slot end", int'(u_slot.cfg_m), 160);
+    ask_rx(1'b0);
+    rx_collecting = 1'b0;
+    wait (slot_tx_enable);
+    check("receive goes with R written in mid-slot", rx_go_count, 3);
+    check("receive engine starts with another M than the slot's", rx_m_errors, 0);
+    check("transmit pilot with an engine M other than the shadow's", tx_m_errors, 0);
+    check("engine M in the transmit slot", int'(engine_m), 160);
+    wait (!slot_running);
+
+    // Fifth frame: a stalled m_axis holds the demapper for 6,000 cycles
+    // across the gap. The symbol waiting for the IDFT is dropped at the
+    // transmit deadline, and the pilot is loaded beside the demapper.
+    @(posedge ring_clk);
+    pend_enable     = 1'b1;
+    pend_m          = 10'd480;
+    pend_rx_symbols = 8'd4;
+    cfg_dirty       = 1'b1;
+    wait (slot_rx_enable);
+    begin
+      int drops_before;
+      int symbols_before;
+      drops_before   = int'(u_slot.rx_drops);
+      symbols_before = tx_symbols.len();
+      rx_collecting  = 1'b1;
+      demap_cycles   = 6000;
+      @(posedge ring_clk);
+      pend_enable = 1'b0;
+      cfg_dirty   = 1'b1;
+      repeat (400) @(posedge core_clk);
+      ask_rx(1'b0);
+      repeat (1500) @(posedge core_clk);
+      ask_rx(1'b0);
+      repeat (1500) @(posedge core_clk);
+      ask_rx(1'b0);
+      wait (!slot_rx_enable);
+      repeat (300) @(posedge core_clk);
+      ask_rx(1'b0);
+      rx_collecting = 1'b0;
+      wait (slot_tx_enable);
+      check("receive drops with the demapper stalled across the gap", int'(u_slot.rx_drops) - drops_before, 2);
+      check("transmit pilot loaded beside the stalled demapper", pilot_beside_demap, 1);
+      check("transforms while the demapper holds the result", transform_beside_demap, 0);
+      check("pilot handed to the IFFT before the transmit slot", int'(tx_symbols.len() > symbols_before), 1);
+      demap_cycles = 400;
+    end
+    wait (!slot_running);
+
+    // Sixth frame: the same stall without a transmit slot drops nothing at
+    // the deadline
+    @(posedge ring_clk);
+    pend_enable     = 1'b1;
+    pend_tx_symbols = 8'd0;
+    cfg_dirty       = 1'b1;
+    wait (slot_rx_enable);
+    begin
+      int drops_before;
+      drops_before  = int'(u_slot.rx_drops);
+      rx_collecting = 1'b1;
+      demap_cycles  = 6000;
+      @(posedge ring_clk);
+      pend_enable = 1'b0;
+      cfg_dirty   = 1'b1;
+      repeat (400) @(posedge core_clk);
+      ask_rx(1'b0);
+      repeat (1500) @(posedge core_clk);
+      ask_rx(1'b0);
+      repeat (1500) @(posedge core_clk);
+      ask_rx(1'b0);
+      wait (!slot_rx_enable);
+      repeat (300) @(posedge core_clk);
+      ask_rx(1'b0);
+      rx_collecting = 1'b0;
+      wait (!slot_running);
+      wait (!demap_busy && !dft_busy);
+      repeat (10) @(posedge core_clk);
+      check("receive drops with the demapper stalled and no transmit slot", int'(u_slot.rx_drops) - drops_before, 1);
+      demap_cycles = 400;
+    end
 
     $display("SLOT receive %0d go, %0d drop; transmit %s; transforms %s", rx_go_count, rx_drop_count, tx_symbols, transforms);
     if (errors == 0) begin
