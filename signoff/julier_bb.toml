@@ -1,0 +1,50 @@
+# ============================================================================
+# julier_bb.toml  Sign-off configuration of the Julier-BB block
+# ============================================================================
+
+include = "signoff/julier_bb.limits.toml"
+design  = "design.json"
+
+# ============================================================================
+# Files
+# ============================================================================
+[files]
+synth = "build/flow/synth.v"
+def   = "build/flow/final.def"
+gds   = "build/flow/final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/capture.sdc"]
+
+# ============================================================================
+# Scan
+# ============================================================================
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and chains stitched after the floorplan; functional mode holds both test inputs low"
+
+# ============================================================================
+# Macros
+# ============================================================================
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
