@@ -10,8 +10,10 @@ Before design work, the plan was worked through case by case against the
 requirements, with its budgets recomputed: area and pins against the
 floorplan, timing across boundaries and corners, the clock and power plans,
 and the design's own hazards. Each finding below is a case that fails under
-the plan as first written. Rows R1 to R12 come from that work, and rows C1 to
-C4 were found later by reading the specification against the requirements.
+the plan as first written. Rows R1 to R12 come from that work, rows C1 to
+C4 were found later by reading the specification against the requirements,
+and rows C5 to C7 by the bit-accurate model and the top-level testbench on the
+integrated design.
 The table gives the failing case, its severity, the fix now in the
 specification or the reason for none, and the test or run that covers it.
 Bench runs are named as the top-level testbench names them, and an entry
@@ -126,9 +128,9 @@ marked planned names a test or run that does not exist yet.
        pins may add 3,800 cells.
      - minor
      - None. The first synthesis set the taps to 32, the value nearest
-       50,000 cells, and the planned size was corrected to about 95,000
+       50,000 cells, and the planned size was corrected to about 107,000
        cells rather than padded or cut.
-     - planned: first synthesis record in runs/
+     - first synthesis record in runs/ (run 001)
    * - C1
      - The 64-tap peak appears only at head sample 31. After the search
        window and up to 16 update cycles, the head has already passed into
@@ -168,3 +170,30 @@ marked planned names a test or run that does not exist yet.
        ``m_axis_tlast``. Only new symbols are blocked until the FIFOs are
        released.
      - reset_smp with ``m_axis_tready`` low
+   * - C5
+     - A window correction inside a slot moves the data symbols' FFT window
+       but not the pilot's, so the channel estimate lacks the phase ramp of
+       the move. At M = 480 the model gave 574 to 1,408 wrong LLR signs of
+       2,700 for delays of 1 to 8 samples.
+     - serious
+     - The window offset relative to the slot's pilot travels with each
+       symbol-start flag, and the equalizer multiplies bin b by
+       exp(-2 pi i b d / 1024).
+     - equalizer unit test (d from -64 to 63), model self-test with delays
+       1, 4 and 8, delay
+   * - C6
+     - An ``m_axis`` stall that holds the demapper into the gap before a
+       transmit slot delays the transmit pilot, and the whole transmit slot
+       goes out one symbol late as zeros.
+     - moderate
+     - A deadline in the gap drops the receive symbols that have not started
+       their IDFT, and the pilot is loaded while the demapper finishes.
+     - backpressure, slot unit test (stall across the gap)
+   * - C7
+     - The pending set is copied at the end of a receive slot, while its last
+       symbols are still in the engines, so a write in mid-slot reached the
+       old slot's last IDFT and demapping.
+     - moderate
+     - The engines work from a copy that is held until the receive slot has
+       drained.
+     - midslot, slot unit test (configuration held over the drain)

@@ -355,9 +355,22 @@ sees each phase. The core does not time slots itself.
 -----------------
 
 At the end of each slot the pending configuration is copied to the core and
-sample shadows. At the end of a receive slot the core lets the last receive
+sample shadows. The engines work from a second copy, which is held from the
+start of a receive slot until its last symbol has left the demapper, so the
+receive symbols still in the engines during the gap keep their slot's
+configuration. At the end of a receive slot the core lets the last receive
 symbols drain and then prepares the transmit slot (pilot, then data symbols),
-so that the first samples wait in the transmit FIFO when the slot opens. The
+so that the first samples wait in the transmit FIFO when the slot opens.
+
+An m_axis stall can hold the demapper into the gap. So that a stall costs
+receive symbols and not the transmit slot's timing, the core sets a deadline
+of G x 1,562.5 - M/2 - 1,440 core cycles after the receive slot ends (only
+when the frame has a transmit slot). A receive symbol that has not started
+its IDFT by then is dropped and counted in RX_DROPS, and the transmit pilot is
+loaded while the demapper finishes. The transforms still wait for the
+demapper. A stall that holds the demapper until less than about M/2 + 1,400
+cycles before the transmit slot still delays the pilot, and the transmit slot
+then opens with zero samples, counted as FIFO underruns. The
 sample domain pops the transmit FIFO during a transmit slot, one sample a
 cycle, and discards what is left in it between the slot's end and the next
 receive gap. An empty FIFO in a transmit slot sends a zero sample and counts it
