@@ -202,15 +202,15 @@ def equalize_word(weight_word, data_word, address=0, k0=0, delta=0):
 # ============================================================================
 # Timing
 # ============================================================================
-DATA_LATENCY = 10
+DATA_LATENCY = 11
 
 
 def weight_cycles(m):
-    """Core cycles from the pilot's fd_last to eq_done: M + 22.
+    """Core cycles from the pilot's fd_last to eq_done: M + 26.
 
-    The weight pass reads a word every second cycle and writes it back 21
+    The weight pass reads a word every second cycle and writes it back 25
     cycles after its read. A data word reaches the load port DATA_LATENCY
-    cycles after its fd word (six for W Y, four more for the ramp), and
+    cycles after its fd word (seven for W Y, four more for the ramp), and
     eq_done follows ld_last by one cycle.
     """
-    return m + 22
+    return m + 26

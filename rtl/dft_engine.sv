@@ -96,8 +96,11 @@ module dft_engine (
   logic [1:0] pass_shift;
   logic [5:0] span;
   logic [5:0] half_stride;
+  logic [5:0] stride_last;
   logic [7:0] group_step;
   logic [7:0] twiddle_step;
+  logic [8:0] twiddle_twice;
+  logic [8:0] next_twiddle_twice;
   logic       first_pass;
   logic       last_pass;
   logic [7:0] words_last;
@@ -139,29 +142,37 @@ module dft_engine (
   assign next_pass_index = start_transform ? 2'd0 : pass_index + 2'd1;
   assign next_inverse    = start_transform ? inverse : inverse_q;
 
+  // Twice the step, modulo 480, for the first pass's two exponents a word
+  assign next_twiddle_twice = ({next_twiddle_step, 1'b0} >= 9'd480) ? ({next_twiddle_step, 1'b0} - 9'd480)
+                                                                     : {next_twiddle_step, 1'b0};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      radix_code   <= 2'd0;
-      radix_last   <= 3'd1;
-      pass_shift   <= 2'd0;
-      span         <= 6'd1;
-      half_stride  <= 6'd0;
-      group_step   <= 8'd0;
-      twiddle_step <= 8'd0;
-      first_pass   <= 1'b0;
-      last_pass    <= 1'b0;
-      words_last   <= 8'd0;
+      radix_code    <= 2'd0;
+      radix_last    <= 3'd1;
+      pass_shift    <= 2'd0;
+      span          <= 6'd1;
+      half_stride   <= 6'd0;
+      stride_last   <= 6'h3F;
+      group_step    <= 8'd0;
+      twiddle_step  <= 8'd0;
+      twiddle_twice <= 9'd0;
+      first_pass    <= 1'b0;
+      last_pass     <= 1'b0;
+      words_last    <= 8'd0;
     end else if (pass_begin) begin
-      radix_code   <= next_radix_code;
-      radix_last   <= next_radix_last;
-      pass_shift   <= next_inverse ? next_shift_inverse : next_shift_forward;
-      span         <= next_span;
-      half_stride  <= next_half_stride;
-      group_step   <= next_group_step;
-      twiddle_step <= next_twiddle_step;
-      first_pass   <= next_first_pass;
-      last_pass    <= next_last_pass;
-      words_last   <= next_words_last;
+      radix_code    <= next_radix_code;
+      radix_last    <= next_radix_last;
+      pass_shift    <= next_inverse ? next_shift_inverse : next_shift_forward;
+      span          <= next_span;
+      half_stride   <= next_half_stride;
+      stride_last   <= next_half_stride - 6'd1;
+      group_step    <= next_group_step;
+      twiddle_step  <= next_twiddle_step;
+      twiddle_twice <= next_twiddle_twice;
+      first_pass    <= next_first_pass;
+      last_pass     <= next_last_pass;
+      words_last    <= next_words_last;
     end
   end
 
@@ -496,8 +507,10 @@ module dft_engine (
   // {B3, B2}.  Later passes: word k is {B[k], A[k]}.
   logic       emit_active;
   logic [2:0] emit_index;
+  logic       emit_at_last;
   logic [8:0] exponent;
   logic [8:0] step;
+  logic [8:0] step_twice;
   logic [5:0] stride_index;
   logic [7:0] stride_base;
   logic [7:0] emit_address;
@@ -507,9 +520,12 @@ module dft_engine (
   logic [8:0]  exponent_1;
   logic [8:0]  exponent_next;
   logic [8:0]  step_next;
+  logic [8:0]  step_twice_next;
+  logic [8:0]  exponent_add;
   logic [9:0]  exponent_1_sum;
   logic [9:0]  exponent_next_sum;
   logic [9:0]  step_sum;
+  logic [9:0]  step_twice_sum;
 
   always_comb begin
     if (first_pass) begin
@@ -545,26 +561,35 @@ module dft_engine (
     end
   end
 
-  // Exponents modulo 480
+  // Exponents modulo 480. The first pass advances by twice the step, which
+  // step_twice keeps, so that the exponent takes one modular add a cycle.
   assign exponent_1_sum    = 10'(exponent) + 10'(step);
   assign exponent_1        = (exponent_1_sum >= 10'd480) ? 9'(exponent_1_sum - 10'd480) : 9'(exponent_1_sum);
-  assign exponent_next_sum = first_pass ? (10'(exponent_1) + 10'(step)) : exponent_1_sum;
+  assign exponent_add      = first_pass ? step_twice : step;
+  assign exponent_next_sum = 10'(exponent) + 10'(exponent_add);
   assign exponent_next     = (exponent_next_sum >= 10'd480) ? 9'(exponent_next_sum - 10'd480) : 9'(exponent_next_sum);
   assign step_sum          = 10'(step) + 10'(twiddle_step);
   assign step_next         = (step_sum >= 10'd480) ? 9'(step_sum - 10'd480) : 9'(step_sum);
+  assign step_twice_sum    = 10'(step_twice) + 10'(twiddle_twice);
+  assign step_twice_next   = (step_twice_sum >= 10'd480) ? 9'(step_twice_sum - 10'd480) : 9'(step_twice_sum);
 
+  // emit_at_last is emit_index == radix_last, registered ahead so that the
+  // address adders do not wait for the compare. radix_last is never 0.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      emit_active <= 1'b0;
-      emit_index  <= 3'd0;
+      emit_active  <= 1'b0;
+      emit_index   <= 3'd0;
+      emit_at_last <= 1'b0;
     end else if (emit_load) begin
-      emit_active <= 1'b1;
-      emit_index  <= 3'd0;
+      emit_active  <= 1'b1;
+      emit_index   <= 3'd0;
+      emit_at_last <= 1'b0;
     end else if (emit_active) begin
-      if (emit_index == radix_last) begin
+      if (emit_at_last) begin
         emit_active <= 1'b0;
       end
-      emit_index <= emit_index + 3'd1;
+      emit_index   <= emit_index + 3'd1;
+      emit_at_last <= (emit_index + 3'd1 == radix_last);
     end
   end
 
@@ -572,17 +597,20 @@ module dft_engine (
     if (!rst_n || pass_begin) begin
       exponent     <= 9'd0;
       step         <= 9'd0;
+      step_twice   <= 9'd0;
       stride_index <= 6'd0;
       stride_base  <= 8'd0;
       emit_address <= 8'd0;
     end else if (emit_active) begin
-      if (emit_index == radix_last) begin
+      if (emit_at_last) begin
         exponent <= 9'd0;
         if (first_pass) begin
           step         <= step_next;
+          step_twice   <= step_twice_next;
           emit_address <= emit_address + 8'd1;
-        end else if (stride_index == half_stride - 6'd1) begin
+        end else if (stride_index == stride_last) begin
           step         <= step_next;
+          step_twice   <= step_twice_next;
           stride_index <= 6'd0;
           stride_base  <= stride_base + group_step;
           emit_address <= stride_base + group_step;
@@ -593,6 +621,7 @@ module dft_engine (
       end else if (first_pass && (emit_index == 3'd1)) begin
         exponent     <= 9'd0;
         step         <= step_next;
+        step_twice   <= step_twice_next;
         emit_address <= emit_address + 8'd1;
       end else begin
         exponent <= exponent_next;
@@ -707,5 +736,14 @@ module dft_engine (
 
   assert property (@(posedge clk) disable iff (!rst_n) write_valid |-> busy_q)
     else $error("dft_engine: write outside a transform");
+
+  assert property (@(posedge clk) disable iff (!rst_n) step_twice == 9'((10'(step) << 1) % 10'd480))
+    else $error("dft_engine: doubled twiddle step out of step");
+
+  assert property (@(posedge clk) disable iff (!rst_n) emit_active |-> (emit_at_last == (emit_index == radix_last)))
+    else $error("dft_engine: last emission flag out of step");
+
+  assert property (@(posedge clk) disable iff (!rst_n) stride_last == half_stride - 6'd1)
+    else $error("dft_engine: last stride index out of step");
 
 endmodule

@@ -39,8 +39,11 @@ module dft_kernel (
   // ==========================================================================
   // radix_code and shift hold for a whole pass, and the pipeline drains
   // between passes.  Each stage takes its select from its own register to
-  // keep the fan-out of one flop small.
+  // keep the fan-out of one flop small, and the two adder stages have one
+  // copy for each of their six outputs.
   logic [1:0] radix_stage [6];
+  logic [1:0] radix_lane_1 [6];
+  logic [1:0] radix_lane_2 [6];
   logic [1:0] shift_stage;
   logic [4:0] phase_stage;
 
@@ -48,6 +51,10 @@ module dft_kernel (
     radix_stage[0] <= radix_code;
     for (int i = 1; i < 6; i++) begin
       radix_stage[i] <= radix_stage[i - 1];
+    end
+    for (int i = 0; i < 6; i++) begin
+      radix_lane_1[i] <= radix_code;
+      radix_lane_2[i] <= radix_lane_1[i];
     end
     shift_stage <= shift;
     phase_stage <= {phase_stage[3:0], phase_im};
@@ -58,6 +65,10 @@ module dft_kernel (
   // ==========================================================================
   logic signed [15:0] u_in [6];
   logic signed [15:0] v_in [6];
+  logic signed [16:0] s1_radix_2 [6];
+  logic signed [16:0] s1_radix_4 [6];
+  logic signed [16:0] s1_radix_5 [6];
+  logic signed [16:0] s1_radix_6 [6];
   logic signed [16:0] s1 [6];
 
   always_comb begin
@@ -67,54 +78,62 @@ module dft_kernel (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int i = 0; i < 6; i++) begin
-      s1[i] <= '0;
+      s1_radix_2[i] = '0;
+      s1_radix_4[i] = '0;
+      s1_radix_5[i] = '0;
+      s1_radix_6[i] = '0;
     end
 
-    case (radix_stage[0])
-      RADIX_2 : begin
-        // two butterflies: inputs 0, 1 and 2, 3
-        s1[0] <= u_in[0] + u_in[1];
-        s1[1] <= u_in[0] - u_in[1];
-        s1[2] <= u_in[2] + u_in[3];
-        s1[3] <= u_in[2] - u_in[3];
-      end
+    // two butterflies: inputs 0, 1 and 2, 3
+    s1_radix_2[0] = u_in[0] + u_in[1];
+    s1_radix_2[1] = u_in[0] - u_in[1];
+    s1_radix_2[2] = u_in[2] + u_in[3];
+    s1_radix_2[3] = u_in[2] - u_in[3];
 
-      RADIX_4 : begin
-        // U: a0 + a2, a0 - a2, a1 + a3; V: a1 - a3
-        s1[0] <= u_in[0] + u_in[2];
-        s1[1] <= u_in[0] - u_in[2];
-        s1[2] <= u_in[1] + u_in[3];
-        s1[3] <= v_in[1] - v_in[3];
-      end
+    // U: a0 + a2, a0 - a2, a1 + a3; V: a1 - a3
+    s1_radix_4[0] = u_in[0] + u_in[2];
+    s1_radix_4[1] = u_in[0] - u_in[2];
+    s1_radix_4[2] = u_in[1] + u_in[3];
+    s1_radix_4[3] = v_in[1] - v_in[3];
 
-      RADIX_5 : begin
-        // U: a0, t1, t2; V: t3, t4
-        s1[0] <= 17'(u_in[0]);
-        s1[1] <= u_in[1] + u_in[4];
-        s1[2] <= u_in[2] + u_in[3];
-        s1[3] <= v_in[1] - v_in[4];
-        s1[4] <= v_in[2] - v_in[3];
-      end
+    // U: a0, t1, t2; V: t3, t4
+    s1_radix_5[0] = 17'(u_in[0]);
+    s1_radix_5[1] = u_in[1] + u_in[4];
+    s1_radix_5[2] = u_in[2] + u_in[3];
+    s1_radix_5[3] = v_in[1] - v_in[4];
+    s1_radix_5[4] = v_in[2] - v_in[3];
 
-      default : begin
-        // 2x3 prime-factor groups x0, x2, x4 and x3, x5, x1
-        // U: x0, s0, x3, s1; V: d0, d1
-        s1[0] <= 17'(u_in[0]);
-        s1[1] <= u_in[2] + u_in[4];
-        s1[2] <= 17'(u_in[3]);
-        s1[3] <= u_in[5] + u_in[1];
-        s1[4] <= v_in[2] - v_in[4];
-        s1[5] <= v_in[5] - v_in[1];
-      end
-    endcase
+    // 2x3 prime-factor groups x0, x2, x4 and x3, x5, x1
+    // U: x0, s0, x3, s1; V: d0, d1
+    s1_radix_6[0] = 17'(u_in[0]);
+    s1_radix_6[1] = u_in[2] + u_in[4];
+    s1_radix_6[2] = 17'(u_in[3]);
+    s1_radix_6[3] = u_in[5] + u_in[1];
+    s1_radix_6[4] = v_in[2] - v_in[4];
+    s1_radix_6[5] = v_in[5] - v_in[1];
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 6; i++) begin
+      case (radix_lane_1[i])
+        RADIX_2 : s1[i] <= s1_radix_2[i];
+        RADIX_4 : s1[i] <= s1_radix_4[i];
+        RADIX_5 : s1[i] <= s1_radix_5[i];
+        default : s1[i] <= s1_radix_6[i];
+      endcase
+    end
   end
 
   // ==========================================================================
   // Stage 2: second additions, two fraction bits from here
   // ==========================================================================
   logic signed [20:0] w1 [6];
+  logic signed [20:0] s2_radix_2 [6];
+  logic signed [20:0] s2_radix_4 [6];
+  logic signed [20:0] s2_radix_5 [6];
+  logic signed [20:0] s2_radix_6 [6];
   logic signed [20:0] s2 [6];
 
   always_comb begin
@@ -123,46 +142,50 @@ module dft_kernel (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int i = 0; i < 6; i++) begin
-      s2[i] <= '0;
+      s2_radix_2[i] = '0;
+      s2_radix_4[i] = '0;
+      s2_radix_5[i] = '0;
+      s2_radix_6[i] = '0;
     end
 
-    case (radix_stage[1])
-      RADIX_2 : begin
-        for (int i = 0; i < 4; i++) begin
-          s2[i] <= w1[i] <<< 2;
-        end
-      end
+    for (int i = 0; i < 4; i++) begin
+      s2_radix_2[i] = w1[i] <<< 2;
+    end
 
-      RADIX_4 : begin
-        // U0 = y0, U2 = y2, U1 = 4 (a0 - a2), V1 = 4 (a1 - a3)
-        s2[0] <= (w1[0] + w1[2]) <<< 2;
-        s2[1] <= (w1[0] - w1[2]) <<< 2;
-        s2[2] <= w1[1] <<< 2;
-        s2[3] <= w1[3] <<< 2;
-      end
+    // U0 = y0, U2 = y2, U1 = 4 (a0 - a2), V1 = 4 (a1 - a3)
+    s2_radix_4[0] = (w1[0] + w1[2]) <<< 2;
+    s2_radix_4[1] = (w1[0] - w1[2]) <<< 2;
+    s2_radix_4[2] = w1[1] <<< 2;
+    s2_radix_4[3] = w1[3] <<< 2;
 
-      RADIX_5 : begin
-        // U: a0, t5, t1 - t2; V: t3 + t4, t3, t4 (integers)
-        s2[0] <= w1[0];
-        s2[1] <= w1[1] + w1[2];
-        s2[2] <= w1[1] - w1[2];
-        s2[3] <= w1[3] + w1[4];
-        s2[4] <= w1[3];
-        s2[5] <= w1[4];
-      end
+    // U: a0, t5, t1 - t2; V: t3 + t4, t3, t4 (integers)
+    s2_radix_5[0] = w1[0];
+    s2_radix_5[1] = w1[1] + w1[2];
+    s2_radix_5[2] = w1[1] - w1[2];
+    s2_radix_5[3] = w1[3] + w1[4];
+    s2_radix_5[4] = w1[3];
+    s2_radix_5[5] = w1[4];
 
-      default : begin
-        // U: c0 and 4 b0 - 2 s of each group; V: d0, d1 (integers)
-        s2[0] <= (w1[0] + w1[1]) <<< 2;
-        s2[1] <= (w1[0] <<< 2) - (w1[1] <<< 1);
-        s2[2] <= (w1[2] + w1[3]) <<< 2;
-        s2[3] <= (w1[2] <<< 2) - (w1[3] <<< 1);
-        s2[4] <= w1[4];
-        s2[5] <= w1[5];
-      end
-    endcase
+    // U: c0 and 4 b0 - 2 s of each group; V: d0, d1 (integers)
+    s2_radix_6[0] = (w1[0] + w1[1]) <<< 2;
+    s2_radix_6[1] = (w1[0] <<< 2) - (w1[1] <<< 1);
+    s2_radix_6[2] = (w1[2] + w1[3]) <<< 2;
+    s2_radix_6[3] = (w1[2] <<< 2) - (w1[3] <<< 1);
+    s2_radix_6[4] = w1[4];
+    s2_radix_6[5] = w1[5];
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 6; i++) begin
+      case (radix_lane_2[i])
+        RADIX_2 : s2[i] <= s2_radix_2[i];
+        RADIX_4 : s2[i] <= s2_radix_4[i];
+        RADIX_5 : s2[i] <= s2_radix_5[i];
+        default : s2[i] <= s2_radix_6[i];
+      endcase
+    end
   end
 
   // ==========================================================================
@@ -170,7 +193,7 @@ module dft_kernel (
   // ==========================================================================
   logic signed [17:0] mult_in [4];
   logic signed [21:0] product [4];
-  logic               select_six;
+  logic [3:2]         select_six;
 
   // Slot 0: t1 - t2 (radix 5); slots 1 to 3: t3 + t4, t3, t4 (radix 5) or
   // d0, d1 (radix 6, slots 2 and 3).
@@ -181,7 +204,11 @@ module dft_kernel (
     mult_in[3] = 18'(s2[5]);
   end
 
-  assign select_six = (radix_stage[2] == RADIX_6);
+  // One registered radix-6 select for each switched slot
+  always_ff @(posedge clk) begin
+    select_six[2] <= (radix_lane_2[4] == RADIX_6);
+    select_six[3] <= (radix_lane_2[5] == RADIX_6);
+  end
 
   dft_const_mult #(.COEFFICIENT_A(C5_DIFF), .COEFFICIENT_B(C5_DIFF)) u_slot_0 (
     .clk      (clk),
@@ -199,14 +226,14 @@ module dft_kernel (
 
   dft_const_mult #(.COEFFICIENT_A(S5_DIFF), .COEFFICIENT_B(SIN_60)) u_slot_2 (
     .clk      (clk),
-    .select_b (select_six),
+    .select_b (select_six[2]),
     .value    (mult_in[2]),
     .product  (product[2])
   );
 
   dft_const_mult #(.COEFFICIENT_A(S5_SUM), .COEFFICIENT_B(SIN_60)) u_slot_3 (
     .clk      (clk),
-    .select_b (select_six),
+    .select_b (select_six[3]),
     .value    (mult_in[3]),
     .product  (product[3])
   );

@@ -2,7 +2,7 @@
 // eq_ramp.sv  Window ramp twiddles of one equalizer word
 // ============================================================================
 
-// Latency 6 cycles. Lane l belongs to DFT index m = 2 addr + l on bin
+// Latency 7 cycles. Lane l belongs to DFT index m = 2 addr + l on bin
 // b = (k0 + m) mod 1024 and gives W^e, W = exp(-2 pi i / 1024),
 // e = (b delta) mod 1024, from the FFT's table with 1.0 = 16384: the real
 // part, real plus imaginary, and imaginary minus real. The sums fit 16 bits
@@ -105,6 +105,8 @@ module eq_ramp (
     logic [1:0]  quadrant;
     logic [15:0] real_value;
     logic [15:0] imag_value;
+    logic [15:0] real_q;
+    logic [15:0] imag_q;
 
     assign quadrant       = quadrant_qq[lane];
     assign cosine_value   = folded_qq[lane] ? sine_q[lane] : cosine_q[lane];
@@ -118,9 +120,15 @@ module eq_ramp (
     assign imag_value = imag_negative ? (16'd0 - {1'b0, imag_magnitude}) : {1'b0, imag_magnitude};
 
     always_ff @(posedge clk) begin
-      twiddle_re[lane]   <= real_value;
-      twiddle_sum[lane]  <= real_value + imag_value;
-      twiddle_diff[lane] <= imag_value - real_value;
+      real_q <= real_value;
+      imag_q <= imag_value;
+    end
+
+    // Sum and difference
+    always_ff @(posedge clk) begin
+      twiddle_re[lane]   <= real_q;
+      twiddle_sum[lane]  <= real_q + imag_q;
+      twiddle_diff[lane] <= imag_q - real_q;
     end
   end
 

@@ -29,7 +29,7 @@ module equalizer (
 
   // eq_done pulses once the weights of a pilot are written, and in the cycle
   // after the last load word of a data symbol. A load word follows its fd
-  // word by 10 cycles.
+  // word by 11 cycles.
 
   // ==========================================================================
   // Input register
@@ -60,10 +60,13 @@ module equalizer (
   // ==========================================================================
   // Weight pass control
   // ==========================================================================
-  // Words are read on even pass cycles and written on odd ones. The weight
-  // pipeline is 18 cycles long, so a word read at cycle T is written at
-  // T + 21, which is odd.
-  localparam int WEIGHT_LATENCY = 18;
+  // The shared multipliers register their operands first, because the
+  // operand select and a 16x8 partial product did not fit one cycle. Words
+  // are read on even pass cycles and written on odd ones. The weight
+  // pipeline is 22 cycles long, so a word read at cycle T is written at
+  // T + 25, which is odd.
+  localparam int MULT_LATENCY   = 3;
+  localparam int WEIGHT_LATENCY = 10 + 4 * MULT_LATENCY;
 
   logic        pass_active;
   logic [8:0]  pass_cycle;
@@ -250,9 +253,10 @@ module equalizer (
     assign operand_a[k] = pass_active ? pass_a[k] : data_a[k];
     assign operand_b[k] = pass_active ? pass_b[k] : data_b[k];
 
-    eq_mult #(.A_WIDTH(16), .B_WIDTH(16), .LOW_WIDTH(8)) u_mult (
+    eq_mult #(.A_WIDTH(16), .B_WIDTH(16), .LOW_WIDTH(8), .OPERAND_STAGE(1'b1)) u_mult (
       .clk     (clk),
-      .a       (operand_a[k]),
+      .a_low   (operand_a[k]),
+      .a_high  (operand_a[k]),
       .b       (operand_b[k]),
       .product (product[k])
     );
@@ -387,9 +391,12 @@ module equalizer (
   // ==========================================================================
   // Newton step
   // ==========================================================================
-  // r1 = r0 (2 - f r0) with f = mantissa / 2^14, about 2^29 / mantissa
+  // r1 = r0 (2 - f r0) with f = mantissa / 2^14, about 2^29 / mantissa.
+  // The seed waits one multiply and one cycle for the error term.
+  localparam int SEED_DELAY = MULT_LATENCY + 1;
+
   logic [14:0] error_term;
-  logic [14:0] seed_delay [3];
+  logic [14:0] seed_delay [SEED_DELAY];
   logic [14:0] reciprocal;
   logic [30:0] error_full;
   logic [31:0] newton_shifted;
@@ -398,8 +405,9 @@ module equalizer (
 
   always_ff @(posedge clk) begin
     seed_delay[0] <= seed_value;
-    seed_delay[1] <= seed_delay[0];
-    seed_delay[2] <= seed_delay[1];
+    for (int k = 1; k < SEED_DELAY; k++) begin
+      seed_delay[k] <= seed_delay[k-1];
+    end
     error_term    <= error_full[29:15];
   end
 
@@ -417,9 +425,10 @@ module equalizer (
   // ==========================================================================
   // Channel estimate delay
   // ==========================================================================
-  // H waits 13 cycles for the reciprocal, s and the zero flag 10
-  localparam int H_DELAY     = 13;
-  localparam int SHIFT_DELAY = 10;
+  // H waits for the reciprocal (16 cycles), s and the zero flag for the
+  // weight product (13)
+  localparam int H_DELAY     = 7 + 3 * MULT_LATENCY;
+  localparam int SHIFT_DELAY = 4 + 3 * MULT_LATENCY;
 
   logic signed [15:0] h_i_delay [H_DELAY];
   logic signed [15:0] h_q_delay [H_DELAY];
@@ -450,7 +459,7 @@ module equalizer (
   assign pass_b[1] = h_q;
   assign pass_a[2] = $signed({1'b0, seed_mantissa});
   assign pass_b[2] = $signed({1'b0, seed_value});
-  assign pass_a[3] = $signed({1'b0, seed_delay[2]});
+  assign pass_a[3] = $signed({1'b0, seed_delay[SEED_DELAY-1]});
   assign pass_b[3] = $signed({1'b0, error_term});
   assign pass_a[4] = h_i_delay[H_DELAY-1];
   assign pass_b[4] = $signed({1'b0, reciprocal});
@@ -534,7 +543,7 @@ module equalizer (
     end
   end
 
-  // result_valid[17] marks weight_result; the second of each pair is high
+  // The last result_valid marks weight_result; the second of each pair is high
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       result_high <= 1'b0;
@@ -555,7 +564,7 @@ module equalizer (
   // ==========================================================================
   // Data path: Z = W Y, turned back by the window ramp
   // ==========================================================================
-  localparam int LOAD_DELAY = 9;
+  localparam int LOAD_DELAY = 10;
 
   logic [63:0]           data_delay [2];
   logic [7:0]            addr_delay [LOAD_DELAY];
@@ -658,9 +667,9 @@ module equalizer (
     // which passes Z unchanged. Three exact products as in the FFT:
     // k1 = TI (ZI + ZQ), k2 = ZI (TQ - TI), k3 = ZQ (TI + TQ),
     // RI = k1 - k3, RQ = k1 + k2.
-    logic signed [15:0] z_i;
-    logic signed [15:0] z_q;
-    logic signed [16:0] z_sum;
+    logic signed [15:0] z_i [2];
+    logic signed [15:0] z_q [2];
+    logic signed [16:0] z_sum [2];
     logic signed [32:0] k1;
     logic signed [31:0] k2;
     logic signed [31:0] k3;
@@ -669,29 +678,35 @@ module equalizer (
     logic signed [18:0] ramp_i;
     logic signed [18:0] ramp_q;
 
+    // Two copies, one for each partial product
     always_ff @(posedge clk) begin
-      z_i   <= lane_result[lane][31:16];
-      z_q   <= lane_result[lane][15:0];
-      z_sum <= 17'($signed(lane_result[lane][31:16])) + 17'($signed(lane_result[lane][15:0]));
+      for (int copy = 0; copy < 2; copy++) begin
+        z_i[copy]   <= lane_result[lane][31:16];
+        z_q[copy]   <= lane_result[lane][15:0];
+        z_sum[copy] <= 17'($signed(lane_result[lane][31:16])) + 17'($signed(lane_result[lane][15:0]));
+      end
     end
 
     eq_mult #(.A_WIDTH(17), .B_WIDTH(16), .LOW_WIDTH(8)) u_ramp_k1 (
       .clk     (clk),
-      .a       (z_sum),
+      .a_low   (z_sum[0]),
+      .a_high  (z_sum[1]),
       .b       (twiddle_re[lane]),
       .product (k1)
     );
 
     eq_mult #(.A_WIDTH(16), .B_WIDTH(16), .LOW_WIDTH(8)) u_ramp_k2 (
       .clk     (clk),
-      .a       (z_i),
+      .a_low   (z_i[0]),
+      .a_high  (z_i[1]),
       .b       (twiddle_diff[lane]),
       .product (k2)
     );
 
     eq_mult #(.A_WIDTH(16), .B_WIDTH(16), .LOW_WIDTH(8)) u_ramp_k3 (
       .clk     (clk),
-      .a       (z_q),
+      .a_low   (z_q[0]),
+      .a_high  (z_q[1]),
       .b       (twiddle_sum[lane]),
       .product (k3)
     );

@@ -94,7 +94,9 @@ module fft_twiddle (
     logic        imag_negative;
     logic [1:0]  quadrant;
     logic [15:0] real_value;
-    logic [15:0] imag_value;
+    logic [15:0] real_ones;
+    logic [15:0] real_flipped;
+    logic [15:0] imag_ones;
 
     assign quadrant       = quadrant_qq[c];
     assign cosine_value   = folded_qq[c] ? sine_q[c] : cosine_q[c];
@@ -104,13 +106,18 @@ module fft_twiddle (
     assign real_negative  = quadrant[0] ^ quadrant[1];
     assign imag_negative  = (~quadrant[1]) ^ inverse;
 
-    assign real_value = real_negative ? (16'd0 - {1'b0, real_magnitude}) : {1'b0, real_magnitude};
-    assign imag_value = imag_negative ? (16'd0 - {1'b0, imag_magnitude}) : {1'b0, imag_magnitude};
+    // A negative value is the ones' complement plus one, and the ones go in
+    // as carries of the same add, so that sum and difference each take one
+    // carry chain instead of a negation followed by an add.
+    assign real_ones    = {1'b0, real_magnitude} ^ {16{real_negative}};
+    assign real_flipped = {1'b0, real_magnitude} ^ {16{!real_negative}};
+    assign imag_ones    = {1'b0, imag_magnitude} ^ {16{imag_negative}};
+    assign real_value   = real_ones + 16'(real_negative);
 
     always_ff @(posedge clk) begin
       twiddle_re[c]   <= real_value;
-      twiddle_sum[c]  <= real_value + imag_value;
-      twiddle_diff[c] <= imag_value - real_value;
+      twiddle_sum[c]  <= real_ones + imag_ones + 16'(real_negative) + 16'(imag_negative);
+      twiddle_diff[c] <= imag_ones + real_flipped + 16'(imag_negative) + 16'(!real_negative);
     end
   end
 

@@ -137,7 +137,9 @@ module window_ctrl
   logic [INDEX_BITS-1:0] window_relative;
   logic [5:0]            window_span;
 
-  assign window_relative = in_count - window_low;
+  // window_relative is a register that follows in_count - window_low, so
+  // that the tag compares start at a flop instead of behind a 19-bit
+  // subtraction.
   assign window_span     = {search_width, 1'b0};
   assign tag_window      = searching && (window_relative <= INDEX_BITS'(window_span));
   assign tag_first       = tag_window && (window_relative == '0);
@@ -152,6 +154,7 @@ module window_ctrl
   logic [5:0]                   chosen_offset;
   logic [INDEX_BITS-1:0]        symbol_start;
   logic [INDEX_BITS-1:0]        next_window_low;
+  logic [INDEX_BITS-1:0]        window_step;
   logic signed [6:0]            search_error;
   logic signed [DRIFT_BITS-1:0] drift;
   logic signed [DRIFT_BITS-1:0] next_drift;
@@ -164,8 +167,8 @@ module window_ctrl
 
   assign chosen_offset   = result_found ? result_offset : {1'b0, search_width};
   assign symbol_start    = window_low + INDEX_BITS'(chosen_offset) - INDEX_BITS'(HEAD_LAST);
-  assign next_window_low = window_low + INDEX_BITS'(chosen_offset) + INDEX_BITS'(SYMBOL_SAMPLES)
-                           - INDEX_BITS'(search_width);
+  assign window_step     = INDEX_BITS'(chosen_offset) + INDEX_BITS'(SYMBOL_SAMPLES) - INDEX_BITS'(search_width);
+  assign next_window_low = window_low + window_step;
   assign search_error    = result_found ? 7'(signed'({1'b0, result_offset}) - signed'({2'b0, search_width})) : 7'sd0;
   assign next_drift      = drift + DRIFT_BITS'(search_error);
   assign update_cycles   = update_count + 8'd1;
@@ -178,45 +181,49 @@ module window_ctrl
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state        <= IDLE;
-      search_width <= '0;
-      symbols      <= '0;
-      boundary     <= '0;
-      in_count     <= '0;
-      exit_first   <= '0;
-      exit_end     <= '0;
-      end_known    <= 1'b0;
-      searching    <= 1'b0;
-      window_low   <= '0;
-      drift        <= '0;
-      flag_exit    <= '0;
-      flag_delta   <= '0;
-      target_valid <= 1'b0;
-      m_seen       <= '0;
-      offset       <= '0;
+      state           <= IDLE;
+      search_width    <= '0;
+      symbols         <= '0;
+      boundary        <= '0;
+      in_count        <= '0;
+      exit_first      <= '0;
+      exit_end        <= '0;
+      end_known       <= 1'b0;
+      searching       <= 1'b0;
+      window_low      <= '0;
+      window_relative <= '0;
+      drift           <= '0;
+      flag_exit       <= '0;
+      flag_delta      <= '0;
+      target_valid    <= 1'b0;
+      m_seen          <= '0;
+      offset          <= '0;
     end else begin
       // Open: the pilot keeps the last slot's offset
       if (take_slot) begin
-        state        <= ACTIVE;
-        search_width <= width_limited;
-        symbols      <= cfg_rx_symbols;
-        boundary     <= 8'd1;
-        in_count     <= INDEX_BITS'(INDEX_BIAS + 1);
-        exit_first   <= FIRST_BITS'(pilot_start + INDEX_BITS'(LINE_DEPTH));
-        exit_end     <= pilot_start + INDEX_BITS'(SYMBOL_SAMPLES + LINE_DEPTH);
-        end_known    <= cfg_rx_symbols == 8'd1;
-        searching    <= cfg_rx_symbols != 8'd1;
-        window_low   <= pilot_start + INDEX_BITS'(SYMBOL_SAMPLES + HEAD_LAST) - INDEX_BITS'(width_limited);
-        drift        <= '0;
-        flag_exit    <= pilot_start + INDEX_BITS'(LINE_DEPTH);
-        flag_delta   <= '0;
-        target_valid <= 1'b1;
-        m_seen       <= cfg_m;
-        offset       <= slot_offset;
+        state           <= ACTIVE;
+        search_width    <= width_limited;
+        symbols         <= cfg_rx_symbols;
+        boundary        <= 8'd1;
+        in_count        <= INDEX_BITS'(INDEX_BIAS + 1);
+        exit_first      <= FIRST_BITS'(pilot_start + INDEX_BITS'(LINE_DEPTH));
+        exit_end        <= pilot_start + INDEX_BITS'(SYMBOL_SAMPLES + LINE_DEPTH);
+        end_known       <= cfg_rx_symbols == 8'd1;
+        searching       <= cfg_rx_symbols != 8'd1;
+        window_low      <= pilot_start + INDEX_BITS'(SYMBOL_SAMPLES + HEAD_LAST) - INDEX_BITS'(width_limited);
+        window_relative <= INDEX_BITS'(INDEX_BIAS + 1)
+                           - (pilot_start + INDEX_BITS'(SYMBOL_SAMPLES + HEAD_LAST) - INDEX_BITS'(width_limited));
+        drift           <= '0;
+        flag_exit       <= pilot_start + INDEX_BITS'(LINE_DEPTH);
+        flag_delta      <= '0;
+        target_valid    <= 1'b1;
+        m_seen          <= cfg_m;
+        offset          <= slot_offset;
       end
 
       if (state == ACTIVE) begin
-        in_count <= in_count + 1'b1;
+        in_count        <= in_count + 1'b1;
+        window_relative <= window_relative + 1'b1;
       end
 
       if (state == ACTIVE && slot_done) begin
@@ -240,8 +247,9 @@ module window_ctrl
         drift        <= next_drift;
         boundary     <= boundary + 1'b1;
         if (boundary + 8'd1 < symbols) begin
-          searching  <= 1'b1;
-          window_low <= next_window_low;
+          searching       <= 1'b1;
+          window_low      <= next_window_low;
+          window_relative <= window_relative + INDEX_BITS'(state == ACTIVE) - window_step;
         end else begin
           end_known  <= 1'b1;
           exit_end   <= symbol_start + INDEX_BITS'(SYMBOL_SAMPLES + LINE_DEPTH);
@@ -330,6 +338,12 @@ module window_ctrl
   assert property (@(posedge clk) disable iff (!rst_n)
     update_running |-> (update_count < 8'(UPDATE_BUDGET)))
     else $error("window_ctrl: window update exceeded %0d cycles", UPDATE_BUDGET);
+
+  // Slot opens and window updates never meet, so the register follows
+  // the difference exactly.
+  assert property (@(posedge clk) disable iff (!rst_n)
+    window_relative == in_count - window_low)
+    else $error("window_ctrl: window position register out of step");
 
   // The corrected start has not yet left the line when it is written.
   assert property (@(posedge clk) disable iff (!rst_n)
