@@ -26,7 +26,23 @@ module rst_sync (
 
   // Test bypass
   // In test_mode the tester drives the reset directly, so that scan capture
-  // never depends on the synchronizer state.
-  assign rst_n = test_mode ? rst_in_n : sync_stage2;
+  // never depends on the synchronizer state. The mux is built from library
+  // cells: a synthesized one keeps a hazard term (rst_in_n OR sync_stage2)
+  // that case analysis on test_mode cannot block, and functional timing then
+  // sees a path from the reset port past the synchronizer.
+  logic test_mode_n;
+
+  INVx1_ASAP7_75t_R u_bypass_inv (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x2_ASAP7_75t_R u_bypass_mux (
+    .A1 (sync_stage2),
+    .A2 (test_mode_n),
+    .B1 (rst_in_n),
+    .B2 (test_mode),
+    .Y  (rst_n)
+  );
 
 endmodule
