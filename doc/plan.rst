@@ -207,8 +207,8 @@ counted in RX_DROPS. At M = 160 and below, the unload has at least 1,148
 cycles, and a beat every four cycles is enough.
 
 The pilot's weights are ready at most 1,200 cycles after its last FFT word.
-The equalizer takes two cycles a weight word and an 18-cycle pipeline, about
-502 cycles at M = 480, well before the first data symbol's pass five at
+The equalizer takes two cycles a weight word and a 22-cycle pipeline, about
+506 cycles at M = 480, well before the first data symbol's pass five at
 1,562.5 + 1,084 = 2,646.5 cycles after the pilot's FFT start.
 
 3.5 Transmit timeline
