@@ -86,12 +86,17 @@ set_input_delay  {*}$core_ref -min 0      [get_ports core_rst_n]
 set_input_delay  {*}$smp_ref  -min 0      [get_ports smp_rst_n]
 set_input_delay  {*}$scan_ref -min 0      [get_ports ring_rst_n]
 
-# The tester holds each reset while the capture pulses run, and the bypass
-# carries it straight to its domain, so it is bounded by that domain's
-# capture period and has no hold check.
-set_max_delay 888.8  -ignore_clock_latency -from [get_ports core_rst_n]
-set_max_delay 1356.3 -ignore_clock_latency -from [get_ports smp_rst_n]
-set_max_delay 10000  -ignore_clock_latency -from [get_ports ring_rst_n]
+# Asynchronous clears of the reset synchronizers
+set reset_clears [get_pins */RESETN]
+
+# The bypass carries each reset straight into the logic. The tester changes
+# a reset only with a scan load and holds it through the capture pulses, so
+# these paths are bounded by the scan_clk period and have no hold check.
+# The synchronizers' clears keep their own domain's period, counted like
+# the input delay from the clock's mean arrival.
+set_max_delay 10000  -ignore_clock_latency -from [get_ports {core_rst_n smp_rst_n ring_rst_n}]
+set_max_delay [expr {888.8 + [mean_clock_arrival core_clk]}]  -ignore_clock_latency -from [get_ports core_rst_n] -to $reset_clears
+set_max_delay [expr {1356.3 + [mean_clock_arrival smp_clk]}]  -ignore_clock_latency -from [get_ports smp_rst_n]  -to $reset_clears
 # Asynchronous reset inputs, as above
 set_false_path -hold -from [get_ports {core_rst_n smp_rst_n ring_rst_n}]
 

@@ -92,12 +92,24 @@ set_input_delay  {*}$core_ref -min 0      [get_ports core_rst_n]
 set_input_delay  {*}$smp_ref  -min 0      [get_ports smp_rst_n]
 set_input_delay  {*}$ring_ref -min 0      [get_ports ring_rst_n]
 
-# Each reset is asserted asynchronously, and reaches its domain through the
-# release synchronizer or, in test mode, the bypass. It is bounded by that
-# domain's period and has no hold check.
-set_max_delay 888.8  -ignore_clock_latency -from [get_ports core_rst_n]
-set_max_delay 1356.3 -ignore_clock_latency -from [get_ports smp_rst_n]
+# Asynchronous clears of the reset synchronizers
+set reset_clears [get_pins */RESETN]
+
+# Mean clock arrivals at the slow corner, 0 before the tree
+set core_mean [mean_clock_arrival core_clk ss]
+set smp_mean  [mean_clock_arrival smp_clk ss]
+
+# Each reset is asserted asynchronously and released through its domain's
+# two-flop synchronizer. Its input delay counts from the clock's mean
+# arrival, as every port's does, so the clear is bounded by that arrival
+# plus the domain's period.
+set_max_delay [expr {888.8 + $core_mean}]  -ignore_clock_latency -from [get_ports core_rst_n] -to $reset_clears
+set_max_delay [expr {1356.3 + $smp_mean}]  -ignore_clock_latency -from [get_ports smp_rst_n]  -to $reset_clears
 set_max_delay 10000  -ignore_clock_latency -from [get_ports ring_rst_n]
+# In test mode the bypass carries each reset straight into the logic. The
+# tester changes a reset only with a scan load and holds it through the
+# capture pulses, so these paths are bounded by the scan_clk period.
+set_max_delay 10000  -ignore_clock_latency -from [get_ports {core_rst_n smp_rst_n}]
 # Asynchronous reset inputs, as above
 set_false_path -hold -from [get_ports {core_rst_n smp_rst_n ring_rst_n}]
 

@@ -87,9 +87,10 @@ set_input_delay  {*}$ring_ref -min 0      [get_ports ring_rst_n]
 
 # Each reset is asserted asynchronously and released through its domain's
 # two-flop synchronizer, so it is bounded by that domain's period and has
-# no hold check.
-set_max_delay 888.8  -ignore_clock_latency -from [get_ports core_rst_n]
-set_max_delay 1356.3 -ignore_clock_latency -from [get_ports smp_rst_n]
+# no hold check. Its input delay counts from the clock's mean arrival, as
+# every port's does, so the bound adds that arrival.
+set_max_delay [expr {888.8 + [mean_clock_arrival core_clk]}]  -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay [expr {1356.3 + [mean_clock_arrival smp_clk]}]  -ignore_clock_latency -from [get_ports smp_rst_n]
 set_max_delay 10000  -ignore_clock_latency -from [get_ports ring_rst_n]
 # Asynchronous reset inputs, as above
 set_false_path -hold -from [get_ports {core_rst_n smp_rst_n ring_rst_n}]

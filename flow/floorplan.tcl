@@ -6,7 +6,7 @@ source $::env(FLOW_SCRIPTS)/setup.tcl
 
 read_verilog $::env(FLOW_NETLIST)
 link_design julier_bb
-read_sdc $::env(FLOW_SDC)
+read_sdc_checked $::env(FLOW_SDC)
 set_wire_models
 
 set block [ord::get_db_block]

@@ -3,7 +3,8 @@
 # ============================================================================
 
 FLOW_BUILD    ?= $(CURDIR)/build/flow
-FLOW_THREADS  ?= 4
+# Placement and repair results depend on the thread count, so it is fixed
+FLOW_THREADS  := 6
 SHELL         := /bin/bash
 PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
 PACKAGE       ?= rtl/julier_pkg.sv
@@ -20,7 +21,8 @@ FLOW_ENVIRONMENT = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SCRIPTS=$(CURDIR)/flow \
 # ============================================================================
 # Stage inputs
 # ============================================================================
-COMMON_INPUTS    = flow/flow.mk tools/tools.mk flow/setup.tcl constraints/flow.sdc
+COMMON_INPUTS    = flow/flow.mk tools/tools.mk flow/setup.tcl flow/checks.tcl flow/reports.tcl \
+                   constraints/flow.sdc
 INPUTS_synth     = $(RTL_FILES) tools/synth.tcl flow/flow.mk tools/tools.mk constraints/flow.sdc
 INPUTS_floorplan = $(FLOW_BUILD)/synth.v $(COMMON_INPUTS) flow/floorplan.tcl flow/scan_swap.tcl
 INPUTS_pdn       = $(FLOW_BUILD)/floorplan.odb $(COMMON_INPUTS) flow/pdn.tcl
@@ -59,10 +61,18 @@ $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/place.inputs
 $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.inputs
 	$(call layout_run,cts)
 
+# Each sign-off mode's constraints, read on the placed design
+MODES = func shift capture
+
+$(FLOW_BUILD)/place.modes: $(FLOW_BUILD)/place.odb flow/check_mode.tcl flow/checks.tcl \
+                           flow/setup.tcl $(MODES:%=constraints/%.sdc)
+	$(foreach mode,$(MODES),$(call layout_check,$(mode)))
+	touch $@
+
 synth:     $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
 pdn:       $(FLOW_BUILD)/pdn.odb
-place:     $(FLOW_BUILD)/place.odb
+place:     $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/place.modes
 cts:       $(FLOW_BUILD)/cts.odb
 
 # ============================================================================

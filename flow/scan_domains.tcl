@@ -7,8 +7,14 @@
 # the clock muxes' gates. scan_clk reaches every domain and does not count.
 set functional_clocks {core_clk smp_clk ring_clk}
 
+# Sources are kept by net, because every flop of a domain walks the same
+# clock nets, each with thousands of loads.
+set clock_source_cache [dict create]
+
 proc clock_sources {net {depth 0}} {
     if {$net eq "NULL" || $depth > 40} { return {} }
+    set key [$net getName]
+    if {[dict exists $::clock_source_cache $key]} { return [dict get $::clock_source_cache $key] }
     set found {}
     foreach bterm [$net getBTerms] {
         if {[$bterm getIoType] eq "INPUT"} { lappend found [$bterm getName] }
@@ -30,7 +36,9 @@ proc clock_sources {net {depth 0}} {
             lappend found {*}[clock_sources [$input getNet] [expr {$depth + 1}]]
         }
     }
-    return [lsort -unique $found]
+    set found [lsort -unique $found]
+    dict set ::clock_source_cache $key $found
+    return $found
 }
 
 # Domain key: the functional clock and the active edge, such as core_clk/rise

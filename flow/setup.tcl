@@ -75,6 +75,9 @@ proc save_stage {name} {
 
 proc load_stage {name} {
     read_db $::build_dir/$name.odb
-    read_sdc $::env(FLOW_SDC)
+    read_sdc_checked $::env(FLOW_SDC)
     set_wire_models
 }
+
+source $::env(FLOW_SCRIPTS)/checks.tcl
+source $::env(FLOW_SCRIPTS)/reports.tcl
