@@ -31,6 +31,15 @@ define layout_run
 	|| { tail -20 $(FLOW_BUILD)/logs/$(1).log; exit 1; }
 endef
 
+# layout_check MODE: reads constraints/MODE.sdc on the placed design
+define layout_check
+	$(FLOW_ENVIRONMENT) FLOW_MODE=$(1) FLOW_MODE_SDC=$(CURDIR)/constraints/$(1).sdc \
+	$(LAYOUT_TOOL) -exit -no_init -threads $(FLOW_THREADS) \
+	flow/check_mode.tcl > $(FLOW_BUILD)/logs/check_$(1).log 2>&1 \
+	|| { tail -20 $(FLOW_BUILD)/logs/check_$(1).log; exit 1; }
+
+endef
+
 # Tool versions, for the stage hashes
 TOOL_VERSIONS = $(shell $(SYNTH_TOOL) --version 2>&1 | head -1; $(LAYOUT_TOOL) -version 2>&1 | head -1)
 
