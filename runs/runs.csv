@@ -1,0 +1,9 @@
+run,date,state,stage,core_wns_ps,smp_wns_ps,tns_ns,hold_wns_ps,overflow,drc,cells,utilization_pct,notes
+001,2026-12-23,RTL with 64 and 32 taps,synthesis,,,,,,,106730,,first count by unit; correlator set to 32 taps
+002,2026-12-23,2dee1f1 with working tree (RTL of 06:33),placed without timing repair,-30.0,16.9,-259.3,-2.5,0.0987,,,48.6,worst -250.8 ps on reset bypass paths under set_max_delay; cell count not kept
+003,2026-12-23,2dee1f1 with working tree (RTL of 06:53),placed with repair,43.7,163.0,0,6.0,0.0996,,116689,48.7,reset bypass bounded by scan_clk period; slew and load margin 20%; setup repair after legalization
+004,2026-12-23,2dee1f1 with working tree (RTL of 06:57),trial clock tree without repair,-29.2,113.6,-0.03,-59.7,,,116758,48.7,controllers beside their ports: smp_clk func insertion 362 to 241 ps max; SLVT controller cells then core_clk capture 379 to 353 ps max
+005,2026-12-23,2dee1f1 with working tree (RTL of 06:57),checks on bad inputs,,,,,,,,,each flow check stopped the stage once on a bad input
+006,2026-12-23,2dee1f1 with working tree (RTL of 07:06),trial clock tree without repair,6.1,170.0,0,-38.2,0.0983,,115478,48.7,placed core 34.7 smp 182.0 hold 4.8; tree insertion max core 303/339 smp 229/263 ps (func/capture); SLVT 0.45%
+007,2026-12-23,2dee1f1 with working tree (RTL of 07:11),trial clock tree without repair,18.2,147.2,,-19.6,0.0989,,,,port registers beside their pins except those serving input and output ports: s_axis after the tree +41.5 ps (functional view) against +22.6 ps without the move on the same netlist
+008,2026-12-23,2dee1f1 with working tree (RTL of 07:26),trial clock tree without repair,15.3,149.7,0,-39.7,0.0994,,115884,48.9,placed core 31.0 smp 161.6; tree insertion max core 306/341 smp 246/251 ps (func/capture); SLVT 0.51%; make place 80 s; floorplan check 11 min 49 s to 7 s
