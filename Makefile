@@ -39,6 +39,18 @@ early: $(FLOW_BUILD)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/place.def
 
 # ============================================================================
+# Layout picture
+# ============================================================================
+# The committed runs/layout.png is written by this target from the placed DEF.
+PICTURE_DEF ?= $(FLOW_BUILD)/place.def
+
+picture: $(FLOW_BUILD)/place.odb
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(PICTURE_DEF) \
+	PICTURE_PNG=$(FLOW_BUILD)/reports/layout_full.png \
+	openroad -exit -no_init flow/picture.tcl > $(FLOW_BUILD)/logs/picture.log 2>&1
+	convert $(FLOW_BUILD)/reports/layout_full.png -resize 900x -colors 64 runs/layout.png
+
+# ============================================================================
 # Continuous integration
 # ============================================================================
 # Function, the flow through global placement with its own checks, the
@@ -46,4 +58,4 @@ early: $(FLOW_BUILD)/place.odb
 # floorplan targets.
 ci: model function place equivalence early check-floorplan
 
-.PHONY: model unit bench function early ci
+.PHONY: model unit bench function early picture ci
