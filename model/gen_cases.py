@@ -37,6 +37,8 @@ SIGMA2     = 16
 SEARCH     = 8
 SNR_DB     = 30.0
 LOOP_DELAY = 4
+RAMP_DELAY = 2
+LEVEL_GAIN = 3
 
 # =============================================================================
 # Register map
@@ -366,12 +368,25 @@ def write_cases(out, seed):
               "none, receive samples equal the transmit samples")
     print("wrote sustained_m480_qam64", flush=True)
 
-    config = chain.configure(model, 480, 0, user=3, sigma2=SIGMA2, search=SEARCH, taps=TAPS)
-    slot_case(model, out, f"delay{LOOP_DELAY}_m480_qpsk", config, seed, 4,
-              chain.Channel(delay=LOOP_DELAY).apply,
-              f"delay of {LOOP_DELAY} samples, zeros before the slot, pilot window at "
-              "offset 0", delay=LOOP_DELAY)
-    print(f"wrote delay{LOOP_DELAY}_m480_qpsk", flush=True)
+    # 16-QAM shows the window ramp in LLRs that QPSK saturates, and a move
+    # of 2 reaches ramp phases on odd bins that a move of 4 never does
+    for modulation, delay in ((0, LOOP_DELAY), (1, RAMP_DELAY)):
+        config = chain.configure(model, 480, modulation, user=3, sigma2=SIGMA2,
+                                 search=SEARCH, taps=TAPS)
+        name = f"delay{delay}_m480_{chain.MOD_NAMES[modulation]}"
+        slot_case(model, out, name, config, seed, 4,
+                  chain.Channel(delay=delay).apply,
+                  f"delay of {delay} samples, zeros before the slot, pilot window at "
+                  "offset 0", delay=delay)
+        print(f"wrote {name}", flush=True)
+
+    # Three times the transmit level drives the receive FFT into saturation
+    config = chain.configure(model, 480, 2, user=0, sigma2=SIGMA2, search=SEARCH, taps=TAPS)
+    name = f"level{LEVEL_GAIN}_m480_qam64"
+    slot_case(model, out, name, config, seed, 4,
+              lambda samples: chain.complex_round_saturate(np.asarray(samples) * LEVEL_GAIN),
+              f"gain of {LEVEL_GAIN}, saturated to 16 bits")
+    print(f"wrote {name}", flush=True)
 
     for m in chain.M_VALUES:
         for modulation in chain.MODULATIONS:

@@ -79,6 +79,9 @@ module julier_bb_tb;
   string test_name;
   int    seed;
 
+  // Sign errors of earlier model cases of the run, which may have them
+  int sign_base;
+
   // Running configuration
   int cfg_m;
   int cfg_k0;
@@ -508,7 +511,8 @@ module julier_bb_tb;
     check(value == u_loop.zero_symbols,
           $sformatf("%s: TX_UNDERRUNS %0d, %0d zero symbols seen", what, value, u_loop.zero_symbols));
     if (signs) begin
-      check(u_sink.bit_errors == 0, $sformatf("%s: %0d LLR sign errors", what, u_sink.bit_errors));
+      check(u_sink.bit_errors == sign_base,
+            $sformatf("%s: %0d LLR sign errors", what, u_sink.bit_errors - sign_base));
     end
     check(u_sink.exact_errors == 0, $sformatf("%s: %0d LLRs differ from the model", what, u_sink.exact_errors));
     check(u_loop.zero_pilots == 0, $sformatf("%s: %0d pilots sent as zeros", what, u_loop.zero_pilots));
@@ -556,20 +560,33 @@ module julier_bb_tb;
   // ==========================================================================
   // Model vectors
   // ==========================================================================
-  // Expected LLRs of serials 0 to symbols - 1 from one case of the model
-  task automatic use_case_llrs(int symbols, int llrs);
+  // Expected LLRs of serials 0 to symbols - 1 from one case of the model,
+  // which starts at first in the loaded vectors
+  task automatic use_case_llrs(int symbols, int llrs, int first = 0);
     bit loaded;
     loaded = 1'b0;
     vector_symbols = symbols;
     vector_llrs    = llrs;
     vector_data    = new[symbols * llrs];
     for (int index = 0; index < symbols * llrs; index++) begin
-      vector_data[index] = case_llrs[index];
-      if (case_llrs[index] != 8'h00) begin
+      vector_data[index] = case_llrs[first + index];
+      if (case_llrs[first + index] != 8'h00) begin
         loaded = 1'b1;
       end
     end
     check(loaded, "model LLR vectors not loaded");
+  endtask
+
+  // The next model case of a run numbers its payload from serial 0 again.
+  // The loopback is left to run empty first, so that no sample of the
+  // last configuration reaches the next one.
+  task automatic restart_case();
+    stop_slots();
+    wait_symbols(10);
+    u_source.restart();
+    u_sink.restart();
+    loop_channel = 0;
+    sign_base    = u_sink.bit_errors;
   endtask
 
   // ==========================================================================
@@ -713,6 +730,115 @@ module julier_bb_tb;
     check(timing[31:16] > 0, "no correlation peak with a delayed loopback");
     check(u_sink.exact_checked >= 3, $sformatf("only %0d delayed symbols compared with the model", u_sink.exact_checked));
     expect_clean("delay", 1'b1);
+
+    // Case delay2_m480_qam16: a move of 2 at 16-QAM, whose inner LLRs
+    // show the phase ramp's exact value on every bin. A sample domain
+    // reset clears the offset that the first case left, as its pilot must
+    // start at 0.
+    begin
+      int checked;
+      int matched;
+      restart_case();
+      pulse_resets(1'b0, 1'b1, 1'b0, RESET_NS);
+      wait_symbols(1);
+      checked = u_sink.exact_checked;
+      matched = u_sink.matched;
+      configure(3, 1, 3, 4, 4, 4, 16, 1'b1);
+      use_case_llrs(3, 1800, 3 * 900);
+      loop_delay = loop_delay + 2;
+      start_traffic();
+      wait_transmit_slot();
+      loop_check = 1'b1;
+      wait_matched(matched + 3, 60, "delayed loopback at 16-QAM");
+      $display("delay: 16-QAM, %0d symbols compared with the model, %0d LLRs differ",
+               u_sink.exact_checked - checked, u_sink.exact_errors);
+      check(u_sink.exact_checked - checked >= 3,
+            $sformatf("only %0d delayed 16-QAM symbols compared with the model", u_sink.exact_checked - checked));
+      expect_clean("delay at 16-QAM", 1'b1);
+    end
+
+    test_correlation();
+
+    // A loopback 4 samples short moves the window 4 samples earlier, so
+    // that the moved symbol shares its first samples with the symbol before
+    // it and two symbols are open at once. QPSK keeps every sign.
+    begin
+      int          matched;
+      int          missing;
+      restart_case();
+      configure(3, 0, 3, 4, 4, 4, 16, 1'b1);
+      loop_delay = loop_delay - 4;
+      matched    = u_sink.matched;
+      missing    = u_sink.missing;
+      start_traffic();
+      wait_transmit_slot();
+      loop_check = 1'b1;
+      wait_matched(matched + 6, 60, "loopback 4 samples short");
+      $display("delay: loopback 4 samples short, %0d symbols named, %0d serials missing, %0d signs wrong",
+               u_sink.matched - matched, u_sink.missing - missing, u_sink.bit_errors - sign_base);
+      check(u_sink.missing == missing,
+            $sformatf("%0d serials missing with the window moved earlier", u_sink.missing - missing));
+      expect_clean("loopback 4 samples short", 1'b1);
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: correlation value at the threshold
+  // ==========================================================================
+  // Loopback channel 3 puts the crafted unique word at the head of each
+  // data symbol, so that every boundary has the same peak magnitude P,
+  // twice the sum of the amplitudes. A peak counts only above
+  // CORR_THRESHOLD, so P - 1 finds every boundary at a timing error of 0
+  // and P finds none.
+  task automatic test_correlation();
+    logic [31:0] value;
+    logic [31:0] pattern [6];
+    int          peak;
+    int          peaks;
+
+    restart_case();
+    craft_seed = seed;
+    peak       = craft_peak();
+    configure(2, 0, 0, 3, 3, 3, 16, 1'b0);
+    for (int index = 0; index < 6; index++) begin
+      pattern[index] = 32'h0;
+    end
+    for (int tap = 0; tap < CORR_TAPS; tap++) begin
+      pattern[tap / 16][2 * (tap % 16) +: 2] = craft_signs(tap);
+    end
+    for (int index = 0; index < CORR_TAPS / 16; index++) begin
+      reg_set(REG_CORR_PATTERN0 + 8'(index), pattern[index]);
+    end
+    reg_set(REG_CORR_THRESHOLD, 32'(peak - 1));
+    loop_channel = 3;
+    reg_read(REG_TIMING, value);
+    peaks = value[31:16];
+    start_slots();
+
+    // Receive slot that holds the first transmit slot
+    wait_transmit_slot();
+    wait_symbols(cfg_t + cfg_g + cfg_r + 0.5);
+    reg_read(REG_TIMING, value);
+    $display("correlation: peak %0d, %0d peaks at threshold %0d, timing error %0d",
+             peak, value[31:16] - peaks, peak - 1, $signed(value[10:0]));
+    check(value[31:16] - peaks == cfg_r - 1,
+          $sformatf("%0d peaks above a threshold of %0d, %0d boundaries of magnitude %0d",
+                    value[31:16] - peaks, peak - 1, cfg_r - 1, peak));
+    check(value[10:0] == 11'd0, $sformatf("timing error %0d at the crafted boundaries", $signed(value[10:0])));
+    peaks = value[31:16];
+
+    // The threshold at the peak takes effect from the next slot end
+    reg_set(REG_CORR_THRESHOLD, 32'(peak));
+    wait_transmit_slot();
+    reg_read(REG_TIMING, value);
+    peaks = value[31:16];
+    wait_symbols(cfg_t + cfg_g + cfg_r + 0.5);
+    reg_read(REG_TIMING, value);
+    $display("correlation: %0d peaks at threshold %0d", value[31:16] - peaks, peak);
+    check(value[31:16] == peaks,
+          $sformatf("%0d peaks above a threshold of %0d, the boundaries have magnitude %0d",
+                    value[31:16] - peaks, peak, peak));
+    loop_channel = 0;
   endtask
 
   // ==========================================================================
@@ -844,6 +970,46 @@ module julier_bb_tb;
     send_frame(CMD_WRITE, 6'd0, REG_SIGMA2, 32'h0000_3333, 3, 1);
     take_frame(frame, found, 200);
     check(found && frame == {CMD_RESPONSE, 6'd0, REG_SIGMA2, 32'h3333}, $sformatf("gapped write answered %h", frame));
+
+    // With the sequence stopped nothing consumes payload, so the buffer
+    // takes exactly 15 symbols of 6 beats (M = 96, 16-QAM) and then holds
+    // s_axis_tready low
+    fill_payload_buffer(15, "stopped sequence");
+
+    // A core reset alone empties the buffer, and no receive symbol, FFT
+    // or count follows it in an idle block
+    source_enable = 1'b0;
+    pulse_resets(1'b1, 1'b0, 1'b0, RESET_NS);
+    wait_symbols(2);
+    check(u_sink.symbols == 0, $sformatf("%0d receive symbols on m_axis in an idle block", u_sink.symbols));
+    reg_expect(REG_FFT_CYCLES, 32'h0, "FFT_CYCLES after a core reset in an idle block");
+    reg_expect(REG_RX_DROPS, 32'h0, "RX_DROPS after a core reset in an idle block");
+    reg_expect(REG_FIFO_ERRORS, 32'h0, "FIFO_ERRORS after a core reset in an idle block");
+    reg_expect(REG_STATUS, 32'h8, "STATUS after a core reset in an idle block, refusal still recorded");
+    reg_expect(REG_SYMBOL, symbol_value(96, 1, 2, 8), "SYMBOL after a core reset");
+    fill_payload_buffer(30, "core reset");
+  endtask
+
+  // Offers 6-beat symbols until s_axis_tready stays low and checks that
+  // the next serial is the expected total
+  task automatic fill_payload_buffer(int total, string what);
+    int serial;
+    int still;
+    source_llrs   = symbol_llrs(96, 1);
+    source_idle   = 0;
+    source_enable = 1'b1;
+    still         = 0;
+    serial        = u_source.next_serial;
+    for (int cycle = 0; cycle < 20000 && still < 400; cycle++) begin
+      @(posedge core_clk);
+      still  = (u_source.next_serial == serial) ? still + 1 : 0;
+      serial = u_source.next_serial;
+    end
+    check(u_source.next_serial == total,
+          $sformatf("payload buffer after a %s took symbols up to serial %0d, %0d expected", what,
+                    u_source.next_serial, total));
+    check(s_axis_tvalid && !s_axis_tready, $sformatf("s_axis_tready high with a full payload buffer after a %s", what));
+    source_enable = 1'b0;
   endtask
 
   // ==========================================================================
@@ -1035,6 +1201,50 @@ module julier_bb_tb;
     check(old_seen == cfg_r - 1, $sformatf("%0d symbols of the running slot, %0d expected", old_seen, cfg_r - 1));
     check(new_seen == cfg_r - 1, $sformatf("%0d named symbols in the new configuration, %0d expected", new_seen, cfg_r - 1));
     expect_clean("mid-slot", 1'b1);
+
+    test_slot_end_writes();
+  endtask
+
+  // ==========================================================================
+  // Test: pending writes that meet the copy at a slot end
+  // ==========================================================================
+  // Each transmit slot of one symbol writes SLOT with two transmit symbols,
+  // and then SLOT with one again at a point that moves by one ring cycle
+  // from slot to slot across the copy at the slot's end. Whichever copy
+  // takes the second write, the next transmit slot has one symbol.
+  task automatic test_slot_end_writes();
+    logic [31:0] one_symbol;
+    logic [31:0] two_symbols;
+    real         slot_end;
+
+    stop_slots();
+    configure(0, 0, 0, 1, 1, MIN_GAP[0], 256, 1'b0);
+    one_symbol  = {12'h0, 4'(MIN_GAP[0]), 8'd1, 8'd1};
+    two_symbols = {12'h0, 4'(MIN_GAP[0]), 8'd2, 8'd1};
+
+    // The sequence starts with a receive slot at the next symbol boundary,
+    // so the first transmit slot follows within R + G + 1 symbols
+    start_slots();
+    slot_end = $realtime;
+    wait_transmit_slot();
+    check($realtime - slot_end < (cfg_r + cfg_g + 1) * SYMBOL_NS + 500.0,
+          $sformatf("first transmit slot %0.1f ns after CTRL.enable, R + G = %0d symbols", $realtime - slot_end,
+                    cfg_r + cfg_g));
+    while (cnv_tx_en === 1'b1) @(posedge smp_clk);
+
+    for (int attempt = 0; attempt <= 14; attempt++) begin
+      wait_transmit_slot();
+      slot_end = u_loop.slot_start_time[u_loop.slots - 1] + SYMBOL_NS;
+      if (attempt < 14) begin
+        reg_set(REG_SLOT, two_symbols);
+        #(slot_end + (attempt - 8) * RING_PERIOD - $realtime);
+        reg_set(REG_SLOT, one_symbol);
+      end
+      while (cnv_tx_en === 1'b1) @(posedge smp_clk);
+      @(posedge smp_clk);
+      check(u_loop.last_slot_length == SYMBOL_SAMPLES,
+            $sformatf("transmit slot %0d of %0d samples, SLOT asks for one symbol", attempt, u_loop.last_slot_length));
+    end
   endtask
 
   // ==========================================================================
@@ -1056,6 +1266,54 @@ module julier_bb_tb;
              u_sink.exact_checked, u_sink.exact_errors, u_sink.bit_errors);
     check(u_sink.exact_checked >= 6, $sformatf("only %0d faded symbols compared with the model", u_sink.exact_checked));
     expect_clean("fade", 1'b1);
+
+    // Case echo_m160_qam64: 64-QAM LLRs away from saturation, whose
+    // offsets from the constellation's centres are compared value by value.
+    // The echo channel gives that case sign errors, so only the exact
+    // comparison applies.
+    begin
+      int checked;
+      restart_case();
+      checked = u_sink.exact_checked;
+      configure(2, 2, 0, 4, 4, MIN_GAP[2], 16, 1'b1);
+      use_case_llrs(6, 900, 6 * 900);
+      loop_channel = 1;
+      start_traffic();
+      wait_transmit_slot();
+      loop_check = 1'b1;
+      for (int step = 0; step < 8 * 60 && u_sink.exact_checked - checked < 6; step++) begin
+        #(SYMBOL_NS / 8);
+      end
+      wait_symbols(1);
+      $display("fade: M = 160 64-QAM, %0d symbols compared with the model (%0d of them named by their values), %0d LLRs differ",
+               u_sink.exact_checked - checked, u_sink.equal_named, u_sink.exact_errors);
+      check(u_sink.exact_checked - checked >= 6,
+            $sformatf("only %0d symbols at M = 160 64-QAM compared with the model", u_sink.exact_checked - checked));
+      expect_clean("fade at M = 160", 1'b0);
+    end
+
+    // Case level3_m480_qam64: three times the transmit level, saturated
+    // to 16 bits, drives the receive FFT into saturation
+    begin
+      int checked;
+      restart_case();
+      checked = u_sink.exact_checked;
+      configure(3, 2, 0, 4, 4, 4, 16, 1'b1);
+      use_case_llrs(3, 2700, 12 * 900);
+      loop_channel = 2;
+      start_traffic();
+      wait_transmit_slot();
+      loop_check = 1'b1;
+      for (int step = 0; step < 8 * 60 && u_sink.exact_checked - checked < 3; step++) begin
+        #(SYMBOL_NS / 8);
+      end
+      wait_symbols(1);
+      $display("fade: receive level 3, %0d symbols compared with the model, %0d LLRs differ",
+               u_sink.exact_checked - checked, u_sink.exact_errors);
+      check(u_sink.exact_checked - checked >= 3,
+            $sformatf("only %0d symbols at receive level 3 compared with the model", u_sink.exact_checked - checked));
+      expect_clean("fade at receive level 3", 1'b1);
+    end
   endtask
 
   // ==========================================================================
@@ -1134,6 +1392,62 @@ module julier_bb_tb;
     check(u_sink.bit_errors == 0, "LLR sign errors after starvation");
     read_counter(REG_FIFO_ERRORS, value);
     check(value == 0, $sformatf("FIFO_ERRORS %h with starvation", value));
+
+    test_counter_clears();
+  endtask
+
+  // ==========================================================================
+  // Test: counters and their clears
+  // ==========================================================================
+  // A gap of one symbol, below the minimum, starts each transmit slot with
+  // an empty FIFO, which counts transmit underruns in FIFO_ERRORS[31:16].
+  // With the sequence stopped every counter holds, a write to one counter
+  // clears that counter alone, and no read clears FIFO_ERRORS or
+  // TX_UNDERRUNS.
+  task automatic test_counter_clears();
+    int          errors_before;
+    int          underruns_before;
+    int          value;
+    logic [31:0] word;
+
+    stop_slots();
+    configure(1, 2, 1, 3, 3, 1, 256, 1'b0);
+    start_slots();
+    wait_transmit_slot();
+    wait_transmit_slot();
+    stop_slots();
+    wait_symbols(1);
+
+    read_counter(REG_FIFO_ERRORS, errors_before);
+    read_counter(REG_TX_UNDERRUNS, underruns_before);
+    $display("counters: FIFO_ERRORS %h, TX_UNDERRUNS %0d after slots with a gap of one symbol",
+             errors_before, underruns_before);
+    check(errors_before[31:16] > 0, "no transmit FIFO underrun with a gap below the minimum");
+    check(underruns_before > 0, "no zero symbol in transmit slots without payload");
+
+    // Writes to the other registers and reads of every counter
+    reg_set(REG_SIGMA2, 32'd256);
+    reg_write(REG_RX_DROPS, 32'h0, word);
+    reg_write(REG_FRAME_ERRORS, 32'h0, word);
+    reg_write(REG_STATUS, 32'h0, word);
+    for (int addr = 'h10; addr <= 'h18; addr++) begin
+      if (addr != 'h13) begin
+        reg_read(8'(addr), word);
+      end
+    end
+    ring_idle(64);
+    reg_expect(REG_FIFO_ERRORS, 32'(errors_before), "FIFO_ERRORS after writes to other registers");
+    reg_expect(REG_FIFO_ERRORS, 32'(errors_before), "FIFO_ERRORS read twice");
+    reg_expect(REG_TX_UNDERRUNS, 32'(underruns_before), "TX_UNDERRUNS after writes to other registers");
+
+    // Each clear acts on its own counter
+    reg_write(REG_TX_UNDERRUNS, 32'h0, word);
+    reg_expect(REG_TX_UNDERRUNS, 32'h0, "TX_UNDERRUNS after its clear");
+    reg_expect(REG_FIFO_ERRORS, 32'(errors_before), "FIFO_ERRORS after a clear of TX_UNDERRUNS");
+    reg_write(REG_FIFO_ERRORS, 32'h0, word);
+    reg_expect(REG_FIFO_ERRORS, 32'h0, "FIFO_ERRORS after its clear");
+    ring_idle(64);
+    reg_expect(REG_FIFO_ERRORS, 32'h0, "FIFO_ERRORS after its clear has crossed");
   endtask
 
   // ==========================================================================
@@ -1173,9 +1487,12 @@ module julier_bb_tb;
     end
     if (test_name == "fade") begin
       $readmemh("tests/cases/echo_m480_qpsk/llr.hex", case_llrs, 0, 6 * 900 - 1);
+      $readmemh("tests/cases/echo_m160_qam64/llr.hex", case_llrs, 6 * 900, 12 * 900 - 1);
+      $readmemh("tests/cases/level3_m480_qam64/llr.hex", case_llrs, 12 * 900, 12 * 900 + 3 * 2700 - 1);
     end
     if (test_name == "delay") begin
       $readmemh("tests/cases/delay4_m480_qpsk/llr.hex", case_llrs, 0, 3 * 900 - 1);
+      $readmemh("tests/cases/delay2_m480_qam16/llr.hex", case_llrs, 3 * 900, 3 * 900 + 3 * 1800 - 1);
     end
     if (pattern_words[7] != 32'd1008 || pattern_words[127] != 32'd784) begin
       fail("tests/cases/unique_words pattern files are missing or short");
@@ -1202,6 +1519,7 @@ module julier_bb_tb;
     loop_check         = 1'b0;
     vector_symbols     = 0;
     vector_llrs        = 0;
+    sign_base          = 0;
 
     $display("test %s seed %0d core period %0.4f ns", test_name, seed, core_period);
     #(RESET_NS + 1.0);

@@ -112,6 +112,46 @@ package julier_tb_pkg;
   endfunction
 
   // ==========================================================================
+  // Crafted unique word for the correlator
+  // ==========================================================================
+  // Loopback channel 3 replaces each received data symbol's 32-sample head
+  // by samples that carry the signs of the pattern taps that meet them,
+  // with an amplitude of 1 to 127 after the correlator's rounding to 8
+  // bits, and every other sample by zero. At the boundary each tap then
+  // adds twice its amplitude to the real part and nothing to the
+  // imaginary part.
+  int craft_seed;
+
+  function automatic logic [1:0] craft_signs(int tap);
+    logic [31:0] h;
+    h = mix32(craft_seed * 32'h2545_F491 ^ tap * 32'h9E37_79B9);
+    return h[1:0];
+  endfunction
+
+  function automatic int craft_amplitude(int head_index);
+    logic [31:0] h;
+    h = mix32(craft_seed * 32'h27D4_EB2F ^ head_index * 32'h1656_67B1);
+    return 1 + int'(h[15:0] % 127);
+  endfunction
+
+  function automatic logic [31:0] craft_sample(int head_index, int taps);
+    logic [1:0]  signs;
+    logic [15:0] level;
+    signs = craft_signs(taps - 32 + head_index);
+    level = 16'(craft_amplitude(head_index) * 256);
+    return {signs[0] ? -level : level, signs[1] ? -level : level};
+  endfunction
+
+  function automatic int craft_peak();
+    int total;
+    total = 0;
+    for (int index = 0; index < 32; index++) begin
+      total += 2 * craft_amplitude(index);
+    end
+    return total;
+  endfunction
+
+  // ==========================================================================
   // Symbols sent on s_axis
   // ==========================================================================
   // sent_llrs holds the LLR count of each serial accepted whole, 0 for one

@@ -27,6 +27,7 @@ module tb_llr_sink
   int bit_errors;
   int exact_checked;
   int exact_errors;
+  int equal_named;
   int length_errors;
   int order_errors;
   int missing;
@@ -57,6 +58,7 @@ module tb_llr_sink
     bit_errors        = 0;
     exact_checked     = 0;
     exact_errors      = 0;
+    equal_named       = 0;
     length_errors     = 0;
     order_errors      = 0;
     missing           = 0;
@@ -143,6 +145,20 @@ module tb_llr_sink
       end
     end else begin
       unmatched++;
+      // A symbol whose serial tag the channel has turned is still named
+      // when it equals one of the model's symbols value for value
+      for (int vector = 0; vector < vector_symbols && count == vector_llrs; vector++) begin
+        bit same;
+        same = 1'b1;
+        for (int index = 0; index < count && same; index++) begin
+          same = (llr[index] === vector_data[vector * vector_llrs + index]);
+        end
+        if (same) begin
+          exact_checked++;
+          equal_named++;
+          break;
+        end
+      end
     end
 
     if (symbols < MAX_HISTORY) begin
@@ -153,6 +169,11 @@ module tb_llr_sink
     end
     symbols++;
     count = 0;
+  endtask
+
+  // Serials count from 0 again for the next model case of the run
+  task automatic restart();
+    last_serial = -1;
   endtask
 
   // ==========================================================================

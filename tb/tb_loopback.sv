@@ -23,6 +23,8 @@ module tb_loopback
 
   localparam int DEPTH = 32768;
   localparam int ECHO  = 4;
+  localparam int GAIN  = 3;
+  localparam int TAPS  = julier_pkg::CORR_TAPS;
 
   // ==========================================================================
   // Results
@@ -34,8 +36,11 @@ module tb_loopback
   int     data_symbols;
   int     zero_pilots;
   int     timeline_errors;
+  int     last_slot_length;
 
   logic [31:0] line [DEPTH];
+  int          place [DEPTH];
+  int          transmit_place;
   longint      previous_start;
   longint      position;
   logic        symbol_zero;
@@ -49,12 +54,15 @@ module tb_loopback
     data_symbols    = 0;
     zero_pilots     = 0;
     timeline_errors = 0;
+    last_slot_length = 0;
     previous_en     = 1'b0;
     symbol_zero     = 1'b1;
     rx_data         = '0;
     rx_valid        = 1'b1;
+    transmit_place  = -1;
     for (int index = 0; index < DEPTH; index++) begin
-      line[index] = '0;
+      line[index]  = '0;
+      place[index] = -1;
     end
   end
 
@@ -70,14 +78,40 @@ module tb_loopback
     return 16'((difference + 17'sd1) >>> 1);
   endfunction
 
+  // Channel 2 is 3 x[n], saturated to 16 bits, which drives the receive
+  // FFT into saturation. Channel 3 sends the crafted unique word of the
+  // package at the head of each data symbol of a slot and zero elsewhere.
+  function automatic logic [15:0] amplified(logic [15:0] value);
+    int product;
+    product = GAIN * int'($signed(value));
+    if (product > 32767) begin
+      return 16'sh7FFF;
+    end
+    if (product < -32768) begin
+      return 16'sh8000;
+    end
+    return 16'(product);
+  endfunction
+
   function automatic logic [31:0] channel_output(longint index);
     logic [31:0] direct;
     logic [31:0] echo;
-    direct = line[int'(index % DEPTH)];
-    echo   = line[int'((index - ECHO) % DEPTH)];
+    int          slot_place;
+    direct     = line[int'(index % DEPTH)];
+    echo       = line[int'((index - ECHO) % DEPTH)];
+    slot_place = place[int'(index % DEPTH)];
     if (channel == 1) begin
       return {half_difference(direct[31:16], echo[31:16]),
               half_difference(direct[15:0], echo[15:0])};
+    end
+    if (channel == 2) begin
+      return {amplified(direct[31:16]), amplified(direct[15:0])};
+    end
+    if (channel == 3) begin
+      if (slot_place >= SYMBOL_SAMPLES && slot_place % SYMBOL_SAMPLES < 32) begin
+        return craft_sample(slot_place % SYMBOL_SAMPLES, TAPS);
+      end
+      return 32'h0;
     end
     return direct;
   endfunction
@@ -90,6 +124,8 @@ module tb_loopback
   // with the next receive slot.
   always @(posedge clk) begin
     line[int'(cycle % DEPTH)] <= tx_valid === 1'b1 ? tx_data : 32'h0;
+    transmit_place = (tx_en === 1'b1) ? transmit_place + 1 : -1;
+    place[int'(cycle % DEPTH)] <= transmit_place;
     if (cycle + 1 - delay >= ECHO) begin
       rx_data <= channel_output(cycle + 1 - delay);
     end else begin
@@ -151,6 +187,7 @@ module tb_loopback
     end
 
     if (tx_en !== 1'b1 && previous_en) begin
+      last_slot_length = int'(position);
       if (check_timeline && position != slot_samples) begin
         timeline_errors++;
         fail($sformatf("transmit slot of %0d samples, %0d expected", position, slot_samples));

@@ -43,6 +43,18 @@ module tb_payload_source
     tlast  <= (beat == last_index) && (frame_kind != 2) && (frame_kind != 3);
   endtask
 
+  // Serials count from 0 again for the next model case of the run; only
+  // while the master is disabled and idle
+  task automatic restart();
+    if (enable || busy) begin
+      fail("payload source restarted while sending");
+    end
+    next_serial = 0;
+    for (int serial = 0; serial < MAX_SERIALS; serial++) begin
+      sent_llrs[serial] = 0;
+    end
+  endtask
+
   // ==========================================================================
   // Master
   // ==========================================================================
