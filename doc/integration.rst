@@ -32,9 +32,12 @@ scan_clk   100 MHz      tester                   south edge
 
 The block's trees, with their clock controllers, reach every register of
 ``core_clk`` and ``smp_clk`` within 350 ps of the port, with at most 80 ps of
-skew. The chip balances its own tree to the peers of the stream and converter
-ports against the block's insertion delay, which the block's timing model
-carries. In functional mode ``scan_clk`` may be stopped.
+skew. The trial tree of run 008 reached the latest register at 305.7 ps
+(``core_clk``) and 246.1 ps (``smp_clk``) in functional mode and at 340.8 and
+251.3 ps in capture, with 28.0 and 8.8 ps of skew. The chip balances its own
+tree to the peers of the stream and converter ports against the block's
+insertion delay, which the block's timing model carries. In functional mode
+``scan_clk`` may be stopped.
 
 2. Resets
 =========
@@ -79,7 +82,9 @@ response can send it again.
 ================
 
 The PHY's clock macro sits in the notch, 30% of the block's width by 40% of
-its height at the northeast corner. No cell, wire or power strap of the block
+its height at the northeast corner. At commit f7f9a61 the block is
+291.2 x 182.0 um and the notch 87.4 x 72.9 um (30.0% by 40.1%), which stays
+an estimate until RTL freeze. No cell, wire or power strap of the block
 enters the notch. The converter ports sit on the notch's two inner edges,
 facing the PHY, as follows.
 
@@ -151,9 +156,9 @@ comes from the activity of the sustained workload run.
 The block has full scan. The test ports are ``scan_clk``, ``test_mode``,
 ``scan_en``, ``scan_in[K-1:0]`` and ``scan_out[K-1:0]``, on the south edge.
 Each chain stays in one clock domain and holds at most 600 flops. K follows
-from the flop count of each domain and is at least 37 after the first
-synthesis. It is fixed when the chains are stitched, and the RTL declares 32
-until then. The modes follow.
+from the flop count of each domain with room for repair, and the design
+package sets it to 40. Run 008 stitched 23,058 scan flops into the 40
+chains, the longest of 598 flops. The modes follow.
 
 ========= ============ ========== ============================================
 mode      test_mode    scan_en    what runs
@@ -207,7 +212,7 @@ the PHY's clock macro can be placed there.
 
 The block is not yet signed off, and its status is kept in the README. The
 figures that integration depends on and that a later run fixes are the
-outline and pin positions (frozen at RTL freeze), the scan chain count K
-(first synthesis), the insertion delay and skew (trial clock tree), and the
-drop figure with the logic's power (sign-off drop analysis). The hand-off
+outline and pin positions (frozen at RTL freeze), the insertion delay and
+skew of the routed tree, and the drop figure with the logic's power
+(sign-off drop analysis). The block is not yet routed, and the hand-off
 views above are not yet built.

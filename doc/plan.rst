@@ -7,17 +7,19 @@ Julier-BB baseband specification
 =====================================
 
 Julier-BB is the baseband of a unique-word DFT-spread OFDM transceiver for a
-sub-THz test chip, built on ASAP7 as one flat block of about 95,000 cells and
-eight SRAMs. Transmit and receive slots alternate (TDD) and share one DFT
-engine and one FFT engine. The transform core runs at 1.125 GHz, the converter
-side at 737.28 MHz, and both are closed at SS (0.63 V, 100 C) with 5% OCV.
-What is seen at the ports and in the registers is given in *Julier-BB ports
-and registers*. This document gives the inside of the block, its schedule,
-number formats, clocking, test, floorplan and timing budgets.
+sub-THz test chip, built on ASAP7 as one flat block of about 107,000 cells
+(run 001) and eight SRAMs. Transmit and receive slots alternate (TDD) and
+share one DFT engine and one FFT engine. The transform core runs at
+1.125 GHz, the converter side at 737.28 MHz, and both are closed at SS
+(0.63 V, 100 C) with 5% OCV. What is seen at the ports and in the registers
+is given in *Julier-BB ports and registers*. This document gives the inside
+of the block, its schedule, number formats, clocking, test, floorplan and
+timing budgets.
 
 Some figures rest on planning values or on the abstract SRAM models. They
 are called estimates where they appear, together with the run that replaces
-them, which is the first synthesis or RTL freeze.
+them. Measured figures name the run record in ``runs/`` or the commit at
+which the CI flow measured them.
 
 1. Block
 ========
@@ -71,14 +73,17 @@ u_occ_smp      clock controller            smp    shift clock select, two captur
 ============== =========================== ====== =========================================================
 
 The correlator length is the one sizing parameter, from 32 to 96 taps at
-about 100 to 135 cells a tap. The first synthesis (low effort, registers
-kept, 64 taps) gave 99,309 cells with the eight SRAMs, 21,725 of them
-registers, and 21,700 um2 including the SRAMs' own area. The largest units
-are the FFT engine (24,154 cells), the DFT engine (20,195), the demapper
-(12,863), the equalizer (12,192), the correlator (8,387) and window control
-(6,190). The taps were therefore set to 32, the lower end of the range and
+about 150 cells a tap. Counted by unit (low effort, registers kept, run 001),
+the block has 111,500 cells at 64 taps and 106,730 at 32 taps, each with the
+eight SRAMs, and 22,324 registers at 32 taps. The largest units at 32 taps
+are the FFT engine (24,307 cells), the equalizer (21,476), the DFT engine
+(20,516), the demapper (14,332), window control (6,331) and the correlator
+(4,496). The taps were therefore set to 32, the lower end of the range and
 the value nearest the first plan of 50,000 cells, and the planned size is
-corrected to about 95,000 cells. The design is neither padded nor cut.
+corrected to about 107,000 cells before scan and repair. The design is
+neither padded nor cut. The CI flow at commit f7f9a61 synthesizes 106,193
+cells, 23,136 of them registers, and places 116,331 after scan insertion and
+repair.
 
 2. Memories
 ===========
@@ -207,9 +212,15 @@ counted in RX_DROPS. At M = 160 and below, the unload has at least 1,148
 cycles, and a beat every four cycles is enough.
 
 The pilot's weights are ready at most 1,200 cycles after its last FFT word.
-The equalizer takes two cycles a weight word and a 22-cycle pipeline, about
-506 cycles at M = 480, well before the first data symbol's pass five at
-1,562.5 + 1,084 = 2,646.5 cycles after the pilot's FFT start.
+The equalizer takes two cycles a weight word, and the weights are ready
+M + 26 cycles after the pilot's last bin, 506 cycles at M = 480. That is well
+before the first data symbol's pass five at 1,562.5 + 1,084 = 2,646.5 cycles
+after the pilot's FFT start.
+
+The equalizer's data latency is 11 cycles from a bin pair to its word in the
+DFT load memory, and its done flag follows the last word by one cycle. The
+IDFT and the unload of each symbol therefore start about 12 cycles later than
+the table shows, which the margin at the decision covers.
 
 3.5 Transmit timeline
 ---------------------
@@ -404,8 +415,10 @@ the gap after a transmit slot needs no time of its own, and G is set by the
 receive-to-transmit case. A shorter gap is not refused, and the transmit slot
 then starts with zero samples, counted as FIFO underruns. The mapper (4
 cycles), demapper (8 cycles) and FIFO (3 cycles) latencies in these sums are
-estimates, and the margin at M = 32 (79.9 cycles) is the smallest. A bench
-run at the minimum gap replaces the estimates with measured drain times.
+estimates, and the margin at M = 32 (79.9 cycles) is the smallest. The
+equalizer's 12 cycles (section 3.4) are not in the drain, and with them the
+margin at M = 32 is 67.9 cycles. A bench run at the minimum gap replaces the
+estimates with measured drain times.
 
 6. Correlator and window control
 ================================
@@ -597,11 +610,13 @@ All flops are scanned except the clock controllers' flops, which run on the
 free-running master clock, the first stages of synchronizers, and the reset
 synchronizers, whose asynchronous clear has no ASAP7 scan flop. Each chain
 stays in one clock domain (core, smp or ring) and holds at most 600 flops. The
-chain count is K = sum over domains of ceil(flops / 600). The first synthesis
-has 21,725 registers, so K is at least ceil(21,725 / 600) = 37. The design
-package holds 32 until it takes the count of each domain. Scan flops are
-swapped in after the floorplan and stitched by location after the first global
-placement. A full load at ``scan_clk`` takes 600 x 10 ns = 6 us.
+chain count is K = sum over domains of ceil(flops / 600). At 32 taps the
+domains hold about 15,500 core, 4,700 smp and 900 ring scan flops (run 001),
+which need 26, 8 and 2 chains. The design package sets K = 40 to leave room
+for repair, and run 008 stitched 23,058 scan flops into 40 chains, the
+longest of 598 flops. Scan flops are swapped in after the floorplan and
+stitched by location after the first global placement. A full load at
+``scan_clk`` takes 600 x 10 ns = 6 us.
 
 Functional clock gates are ASAP7 ICG cells behind a wrapper, with SE driven
 by ``scan_en``, so that gating is testable, and they drive leaves rather than
@@ -616,20 +631,25 @@ add a level of the tree.
 The outline is a 1.6:1 rectangle with its northeast corner notched, 30% of
 the width by 40% of the height, for the converter PHY's clock macro. The
 notched area is 1.6 H^2 x (1 - 0.3 x 0.4) = 1.408 H^2 for a height H. The
-first synthesis gives 21,700 - 7,224 = 14,477 um2 of cells (the SRAMs' timing
-models count 7,224 um2). With the 7,373.5 um2 of the SRAM outlines and 54%
-starting utilization, the core needs 21,850 / 0.54 = 40,464 um2, which gives
-H = sqrt(40,464 / 1.408) = 169.5 um and a bounding box of 271.2 x 169.5 um.
-The notch is then 81.4 um wide and 67.8 um high, and 189.9 um of width lies
-west of it. The core sits 1.08 um inside the die on each edge, which grows
-the die to 274.4 x 171.5 um. The floorplan script solves the same equation
-from the synthesized area, with each flop counted at the size of its scan
-flop.
+CI flow at commit f7f9a61 synthesizes 22,763 um2 of cells and SRAMs. The
+SRAMs' timing models count 7,224 um2 of it, which leaves 15,540 um2 of
+cells. The floorplan script counts each flop at the size of its scan flop,
+17,221 um2 of cells in all. With the 7,373.5 um2 of the SRAM outlines and
+54% starting utilization, the core needs 24,594 / 0.54 = 45,545 um2. The
+core sits 1.08 um inside the die on each edge, and the script solves
+(1.6 H - 2.16)(H - 2.16) - 0.192 H^2 = 45,545 for H = 181.8 um, rounded up to
+whole rows. At commit f7f9a61 that gives a die of 291.2 x 182.0 um and a
+notch of 87.4 x 72.9 um, 30.0% of the width by 40.1% of the height, because
+the notch's south edge sits on a row boundary. The core has 45,600 um2 and
+201.6 um of width west of the notch. The floorplan check of the same run
+found the placed cells and SRAMs at 54.9% of the notched core, and 55.2%
+with the taps.
 
 The first plan's estimate of 10,000 um2 of cells gave 241.9 x 151.2 um, with
 169.3 um west of the notch, and the design review's floorplan figures refer
-to it. The outline remains an estimate until RTL freeze, because the taps,
-the scan flops and timing repair all change the cell area.
+to it. The outline remains an estimate until RTL
+freeze, because the RTL, the scan flops and timing repair all change the
+cell area.
 
 9.2 SRAM row
 ------------
@@ -647,20 +667,22 @@ end, and each keeps a 2 um halo.
 
 The row needs 5 x 16.72 + 3 x 20 = 143.6 um for channels of 20 um. The
 floorplan script checks that it fits within 70% of the width before the
-outline is frozen. At the estimated outline it has 189.9 - 2 x 1.08 = 187.8 um,
-so each channel is (187.8 - 83.6) / 3 = 34.7 um wide. The row still fits with
-20 um channels down to a die width of (143.6 + 2 x 1.08) / 0.7 = 208 um,
-which is about 5,500 um2 of cells.
+outline is frozen, and it widens the channels up to 24 um. At commit f7f9a61
+the core has 201.6 um west of the notch, so the channels are 24 um, the row
+takes 5 x 16.72 + 3 x 24 = 155.6 um against the notch, and 46.0 um stays free
+west of it. The floorplan check measured 23.8 to 24.1 um in front of each
+macro's pins. The row still fits with 20 um channels down to a die width of
+(143.6 + 2 x 1.08) / 0.7 = 208 um, which is about 5,500 um2 of cells.
 
 9.3 Regions
 -----------
 
-The logic of each unit sits in the band below its memories, 85 um high at the
-estimated outline. The FFT SRAMs sit nearest the notch, so that the FFT
-engine lies between them and the FIFOs at the notch's inner corner. The
+The logic of each unit sits in the band below its memories, 95.8 um high at
+the outline of commit f7f9a61. The FFT SRAMs sit nearest the notch, so that
+the FFT engine lies between them and the FIFOs at the notch's inner corner. The
 channel between the last FFT SRAM and the notch's west edge takes the
 transmit FIFO and the routes to the DAC ports. The smp domain fills the east
-part below the notch, about 81 x 102 um. Nothing is placed in the notch,
+part below the notch, about 86 x 107 um. Nothing is placed in the notch,
 and no wire enters it.
 
 9.4 Pins
@@ -681,8 +703,8 @@ test and scan ports             south, east of core_clk   M5     3 + 2K
 ``smp_rst_n``                   south, below the smp area M5     1
 =============================== ========================= ====== ======
 
-The 143 stream ports share the 83 um of the west edge below the SRAM row,
-one pin per 0.58 um.
+The 143 stream ports share the 93.8 um of the west edge below the SRAM row
+and its halo, one pin per 0.66 um at commit f7f9a61.
 
 9.5 Keep-outs
 -------------
@@ -773,31 +795,62 @@ its domain, the trunk runs on M7, the clock buffers are SLVT, and the SRAM
 clock pins sit at the south end of each macro, facing the logic. A trial tree
 on the placed trial netlist measures insertion delay and skew before the
 outline is frozen. The tree builder is held to 60 ps of skew, which leaves
-20 ps of the limit for routing and variation.
+20 ps of the limit for routing and variation. Each controller's cells are
+placed beside its own clock port, and in the tree stage the controllers'
+muxes and pulse gate take the SLVT flavour, the pulse gate at size x4
+(run 004).
 
-The route lengths follow from the floorplan. From the ``core_clk`` port, the
-farthest core register lies about 265 um away (Manhattan distance), at the
-north end of the channel between the FFT SRAMs and the notch, and the
-farthest SRAM clock pin about 165 um. From ``smp_clk``, the farthest
-sample-domain register lies about 145 um away. The core route is longer
-than the 247 um case of R4 in *Julier-BB design review*, because the outline
-has grown. The insertion delay of each tree is an estimate until the trial
-tree has measured it.
+The route lengths follow from the outline of commit f7f9a61. From the
+``core_clk`` port, the farthest core register can lie about 280 um away
+(Manhattan distance), at the north corners of the core domain, and the
+farthest SRAM clock pin about 175 um. From ``smp_clk``, the farthest corner
+of the sample domain below the notch lies about 150 um away. The core route
+is longer than the 247 um case of R4 in *Julier-BB design review*, because
+the outline has grown.
+
+The trial tree of run 008 gave the insertion delays below, from the clock
+port through the controller to the clock pins of flops and SRAMs. The
+controllers' own flops are not counted.
+
+=================== ========= ========= =========
+clock and mode      mean (ps) max (ps)  skew (ps)
+=================== ========= ========= =========
+core_clk, func      281.8     305.7     28.0
+smp_clk, func       240.9     246.1     8.8
+core_clk, capture   316.8     340.8     28.0
+smp_clk, capture    246.1     251.3     8.8
+=================== ========= ========= =========
+
+Both trees meet the limits in both modes. The routed tree is not yet
+measured.
 
 10.4 Cell flavours
 ------------------
 
-At most 32% of the cells may be SLVT, about 30,000 of a 95,000-cell block.
-Synthesis maps to RVT and LVT, placement repair keeps to the flavours that
-synthesis used, and SLVT is kept for the clock buffers. The share is
-therefore the clock tree's, a few hundred cells, and the rest of it stays in
-reserve for critical core paths after the first placement.
+At most 32% of the cells may be SLVT, about 37,000 of the 116,331 placed
+cells (commit f7f9a61). Synthesis maps to RVT and LVT, placement repair keeps
+to the flavours that synthesis used, and SLVT is kept for the clock buffers
+and the controllers' muxes and pulse gate. The share is therefore the clock
+tree's, 0.51% of the cells in run 008, and the rest of it stays in reserve
+for critical core paths. Placement met timing without it. Placed at SS after
+repair, ``core_clk`` has +35.8 ps and ``smp_clk`` +176.7 ps of setup slack
+(CI flow at commit f7f9a61).
 
 10.5 Exceptions
 ---------------
 
 The only exceptions are the crossings (section 7.2), the asynchronous reset
-inputs and the scan ports. Each reset input is bounded by its domain's period
-without a hold check, because it is asserted asynchronously and released
-through a synchronizer. In functional mode the scan ports are bounded by the
-``scan_clk`` period without a hold check, because ``scan_en`` is held low.
+inputs and the scan ports. Each synchronizer's asynchronous clear is bounded
+by its domain's period from the mean clock arrival, without a hold check,
+because the reset is asserted asynchronously and released through the
+synchronizer, and its input delay counts from that arrival. The test bypass
+paths from ``core_rst_n`` and ``smp_rst_n`` into the logic are bounded by the
+``scan_clk`` period in the flow and capture constraints, because the tester
+changes a reset only with a scan load and holds it through the capture
+pulses. In functional mode the scan ports are bounded by the ``scan_clk``
+period without a hold check, because ``scan_en`` is held low.
+
+The clock mux and the reset synchronizer's bypass mux are built from library
+cells, an INV on the select and an AO22, because synthesis maps a plain mux
+to a hazard-free form whose consensus term case analysis cannot block. Case
+analysis on ``test_mode`` then stops the unselected input.

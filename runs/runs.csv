@@ -7,3 +7,4 @@ run,date,state,stage,core_wns_ps,smp_wns_ps,tns_ns,hold_wns_ps,overflow,drc,cell
 006,2026-12-23,2dee1f1 with working tree (RTL of 07:06),trial clock tree without repair,6.1,170.0,0,-38.2,0.0983,,115478,48.7,placed core 34.7 smp 182.0 hold 4.8; tree insertion max core 303/339 smp 229/263 ps (func/capture); SLVT 0.45%
 007,2026-12-23,2dee1f1 with working tree (RTL of 07:11),trial clock tree without repair,18.2,147.2,,-19.6,0.0989,,,,port registers beside their pins except those serving input and output ports: s_axis after the tree +41.5 ps (functional view) against +22.6 ps without the move on the same netlist
 008,2026-12-23,2dee1f1 with working tree (RTL of 07:26),trial clock tree without repair,15.3,149.7,0,-39.7,0.0994,,115884,48.9,placed core 31.0 smp 161.6; tree insertion max core 306/341 smp 246/251 ps (func/capture); SLVT 0.51%; make place 80 s; floorplan check 11 min 49 s to 7 s
+009,2026-12-23,f7f9a61 (clean checkout; CI),placed with repair,35.8,176.7,0,-2.1,,,116331,54.9,over the notched core (48% over the bounding core as rows 002-008 give it); reset bypass built from cells; CI flow in 8 min 24 s with bench and mutants alongside; equivalence proved; early check passes
