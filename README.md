@@ -77,7 +77,7 @@ Open (in `signoff/pending` where the sign-off command judges it):
 ## Test command
 
 ```
-make ci
+make -j3 ci
 ```
 
 `.ci/run` installs what this needs and calls it. It runs the model checks,
