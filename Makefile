@@ -30,6 +30,22 @@ bench:
 	tb/run_bench.sh
 
 # ============================================================================
+# Gate-level checks
+# ============================================================================
+# Scan shift through every chain, control outputs known after reset, and
+# both clock controllers, on the final netlist; gatesim-faults shows each
+# of them failing on a broken netlist.
+GATE_NETLIST ?= $(FLOW_BUILD)/final.v
+
+gatesim:
+	tools/gate_sim.sh scan $(GATE_NETLIST)
+	tools/gate_sim.sh xcheck $(GATE_NETLIST)
+	tools/gate_sim.sh occ $(GATE_NETLIST)
+
+gatesim-faults:
+	tests/gate/fault_runs.sh $(GATE_NETLIST)
+
+# ============================================================================
 # Sign-off
 # ============================================================================
 function:
@@ -58,4 +74,4 @@ picture: $(FLOW_BUILD)/place.odb
 # floorplan targets.
 ci: model function place equivalence early check-floorplan
 
-.PHONY: model unit bench function early picture ci
+.PHONY: model unit bench gatesim gatesim-faults function early picture ci
