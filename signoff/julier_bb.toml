@@ -2,7 +2,7 @@
 # julier_bb.toml  Sign-off configuration of the Julier-BB block
 # ============================================================================
 
-include = ["signoff/julier_bb.limits.toml", "signoff/power_sources.toml"]
+include = ["signoff/julier_bb.limits.toml", "signoff/power_sources.toml", "signoff/crossings.toml"]
 design  = "design.json"
 
 # ============================================================================
