@@ -121,11 +121,14 @@ whole and counted in FRAME_ERRORS. The cases are:
 ----------------------------
 
 The payload buffer holds 256 words. ``s_axis_tready`` is low while the buffer
-has no free word or holds 15 complete symbols, while ``core_rst_n`` or ``smp_rst_n`` is low, and until both
-FIFOs have left reset (section 5). A transmit data symbol starts only when a
-complete payload symbol is buffered. Otherwise the block sends a zero symbol
-(1,024 samples of value 0 at ``cnv_tx_data`` with ``cnv_tx_valid`` high),
-consumes no payload and adds one to TX_UNDERRUNS. A payload symbol that
+has no free word or holds 15 complete symbols, while ``core_rst_n`` or
+``smp_rst_n`` is low, and until both FIFOs have left reset (section 5). A
+symbol counts as held from the cycle in which its last beat is accepted, until
+the symbol assembler takes that beat, so the buffer accepts exactly 15
+complete symbols while nothing consumes payload. A transmit data symbol starts
+only when a complete payload symbol is buffered. Otherwise the block sends a
+zero symbol (1,024 samples of value 0 at ``cnv_tx_data`` with ``cnv_tx_valid``
+high), consumes no payload and adds one to TX_UNDERRUNS. A payload symbol that
 arrives later is sent in the next transmit data symbol.
 
 A change of M or of the modulation in the core configuration empties the
@@ -287,8 +290,13 @@ follows from the symbol's window move since the pilot, saturated to the range
 -64 to +63 samples. The offset is kept from one receive slot to the next:
 the pilot's window keeps the offset from the timeline that the previous
 slot's last symbol had, saturated to the same range, and a slot without a
-peak leaves it unchanged. A sample domain reset and a change of M clear the
-offset. The unique word is one to five samples long below M = 480, and its
+peak leaves it unchanged. A sample domain reset clears the offset, and so
+does a change of M: a receive slot that opens with another M than the
+previous receive slot had starts from offset 0. Once the block has stopped
+(STATUS[0] = 0), a write of M reaches the sample domain at once (section
+6.4), so M changed while stopped clears the offset at the next start. M
+written back to the previous slot's value before the next receive slot keeps
+the offset. The unique word is one to five samples long below M = 480, and its
 peak is too broad there to time a symbol, so CORR_THRESHOLD is meant to stay
 at 0x00FF_FFFF at those sizes.
 
@@ -357,11 +365,15 @@ smp_rst_n      Every sample domain register returns to its reset value, and
                restarts with a receive slot.
 ring_rst_n     The ring node and every register return to their reset
                values, and a frame in progress is lost. The core and sample
-               domains keep running with their configuration, because the
-               pending set is transferred only after a write. A transfer that
-               the reset cuts is abandoned, and the running configuration
-               stays as it was. Reads then show the reset values, not the
-               running configuration, until the registers are written again.
+               domains keep running with their configuration, because a copy
+               of the pending set carries only the registers written since
+               the previous copy (section 6.4). A transfer that the reset
+               cuts is abandoned, and the running configuration stays as it
+               was. Reads then show the reset values, not the running
+               configuration, until the registers are written again. A
+               register written after the reset reaches the core and sample
+               domains at the next copy, and the others keep their running
+               values.
 ============== ============================================================
 
 The unique-word memory keeps its contents through every reset. A UW_DATA
@@ -500,15 +512,17 @@ write to STATUS, which changes nothing else, or a ring reset.
 -----------------------------------
 
 Writes to pending registers go into the pending set in the ring domain, and
-reads of them return the pending value. The pending set is copied as a whole
-to the core and sample domain copies at the end of each slot, and the next
-slot runs entirely with it. The symbols of the slot that has just ended finish
-with the configuration that they started with. After a receive slot that
-holds until its last symbol has left the demapper, while the payload buffer
-takes a change of M or modulation at the copy itself (section 2.2). While
-CTRL.enable is 0 in the core copy, the pending set is copied at once after
-each write. A copy happens only when the pending set has been written since
-the last one.
+reads of them return the pending value. At the end of each slot, every
+register written since the last copy is copied to the core and sample domain
+copies, all of them together, and the next slot runs entirely with them. A
+register that has not been written keeps its value in those copies. After a
+core reset the reload copies every register. The symbols of the slot that has
+just ended finish with the configuration that they started with. After a
+receive slot that holds until its last symbol has left the demapper, while the
+payload buffer takes a change of M or modulation at the copy itself (section
+2.2). While CTRL.enable is 0 in the core copy, the pending set is copied at
+once after each write. A copy happens only when the pending set has been
+written since the last one.
 
 When CTRL.enable becomes 1, the sequence starts with a receive slot at the
 next symbol boundary of the timeline. When it becomes 0 at the end of a slot,

@@ -137,6 +137,7 @@ module julier_bb
   logic                   cfg_req;
   logic                   cfg_ack;
   logic                   cfg_dirty;
+  logic [11:0]            pend_written;
   logic                   pend_enable;
   logic [9:0]             pend_m;
   logic [1:0]             pend_mod;
@@ -195,6 +196,7 @@ module julier_bb
     .cfg_req                (cfg_req),
     .cfg_ack                (cfg_ack),
     .cfg_dirty              (cfg_dirty),
+    .pend_written           (pend_written),
     .pend_enable            (pend_enable),
     .pend_m                 (pend_m),
     .pend_mod               (pend_mod),
@@ -362,6 +364,7 @@ module julier_bb
     .cfg_req            (cfg_req),
     .cfg_ack            (cfg_ack),
     .cfg_dirty          (cfg_dirty),
+    .pend_written       (pend_written),
     .pend_enable        (pend_enable),
     .pend_m             (pend_m),
     .pend_mod           (pend_mod),
@@ -438,9 +441,20 @@ module julier_bb
     .demap_busy         (demap_busy)
   );
 
+  // Payload port held off until the core sides of both FIFOs leave reset
+  logic core_fifo_rst_n;
+
+  rst_sync u_core_fifo_rst (
+    .clk       (core_root_clk),
+    .rst_in_n  (core_rst_n & smp_rst_n),
+    .test_mode (test_mode),
+    .rst_n     (core_fifo_rst_n)
+  );
+
   txbuf u_txbuf (
     .clk                (core_root_clk),
     .rst_n              (core_sync_rst_n),
+    .fifo_rst_n         (core_fifo_rst_n),
     .test_mode          (test_mode),
     .cfg_m              (cfg_m),
     .cfg_mod            (cfg_mod),

@@ -23,6 +23,7 @@ module reg_file
   input  logic                     cfg_req,
   output logic                     cfg_ack,
   output logic                     cfg_dirty,
+  output logic [11:0]              pend_written,
   output logic                     pend_enable,
   output logic [9:0]               pend_m,
   output logic [1:0]               pend_mod,
@@ -219,8 +220,34 @@ module reg_file
   // high. The set is copied into the payload registers when the request is
   // taken, and they stay unchanged until the next request, so the core reads
   // them stable after it sees the acknowledge.
-  logic cfg_take;
-  logic core_in_reset;
+  //
+  // Each copy marks the registers written since the previous one, bit
+  // address - 1, and the core takes only those. After a ring reset the other
+  // registers hold reset values that were never written, and must not
+  // replace the running configuration. A core reset marks every register
+  // for the full reload.
+  logic        cfg_take;
+  logic        core_in_reset;
+  logic [11:0] written;
+  logic [11:0] write_mask;
+
+  always_comb begin
+    for (int index = 0; index < 12; index++) begin
+      write_mask[index] = pending_write && (reg_addr == 8'(index + 1));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      written <= 12'd0;
+    end else if (core_in_reset) begin
+      written <= 12'hFFF;
+    end else if (cfg_take) begin
+      written <= write_mask;
+    end else begin
+      written <= written | write_mask;
+    end
+  end
 
   req_ack_sink u_cfg_sink (
     .clk    (clk),
@@ -243,6 +270,7 @@ module reg_file
 
   always_ff @(posedge clk) begin
     if (cfg_take) begin
+      pend_written    <= written;
       pend_enable     <= ctrl_enable;
       pend_m          <= symbol_m;
       pend_mod        <= symbol_mod;

@@ -15,6 +15,7 @@ module slot_seq
   output logic                   cfg_req,
   input  logic                   cfg_ack,
   input  logic                   cfg_dirty,
+  input  logic [11:0]            pend_written,
   input  logic                   pend_enable,
   input  logic [9:0]             pend_m,
   input  logic [1:0]             pend_mod,
@@ -250,6 +251,7 @@ module slot_seq
     .peer_in_reset (ring_in_reset)
   );
 
+  // Only the registers written since the last copy are taken
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cfg_enable     <= 1'b0;
@@ -265,18 +267,34 @@ module slot_seq
       cfg_tx_symbols <= 8'd4;
       cfg_gap        <= 4'd4;
     end else if (cfg_done) begin
-      cfg_enable     <= pend_enable;
-      cfg_m          <= pend_m;
-      cfg_mod        <= pend_mod;
-      cfg_user       <= pend_user;
-      cfg_k0         <= pend_k0;
-      cfg_sigma2     <= pend_sigma2;
-      cfg_pattern    <= pend_pattern;
-      cfg_threshold  <= pend_threshold;
-      cfg_search     <= pend_search;
-      cfg_rx_symbols <= pend_rx_symbols;
-      cfg_tx_symbols <= pend_tx_symbols;
-      cfg_gap        <= pend_gap;
+      if (pend_written[REG_CTRL - 8'd1]) begin
+        cfg_enable <= pend_enable;
+      end
+      if (pend_written[REG_SYMBOL - 8'd1]) begin
+        cfg_m    <= pend_m;
+        cfg_mod  <= pend_mod;
+        cfg_user <= pend_user;
+        cfg_k0   <= pend_k0;
+      end
+      if (pend_written[REG_SIGMA2 - 8'd1]) begin
+        cfg_sigma2 <= pend_sigma2;
+      end
+      for (int bit_index = 0; bit_index < 2 * CORR_TAPS; bit_index++) begin
+        if (pend_written[REG_CORR_PATTERN0 - 8'd1 + 8'(bit_index / 32)]) begin
+          cfg_pattern[bit_index] <= pend_pattern[bit_index];
+        end
+      end
+      if (pend_written[REG_CORR_THRESHOLD - 8'd1]) begin
+        cfg_threshold <= pend_threshold;
+      end
+      if (pend_written[REG_SEARCH - 8'd1]) begin
+        cfg_search <= pend_search;
+      end
+      if (pend_written[REG_SLOT - 8'd1]) begin
+        cfg_rx_symbols <= pend_rx_symbols;
+        cfg_tx_symbols <= pend_tx_symbols;
+        cfg_gap        <= pend_gap;
+      end
     end
   end
 

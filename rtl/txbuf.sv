@@ -5,6 +5,7 @@
 module txbuf (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        fifo_rst_n,
   input  logic        test_mode,
 
   input  logic [9:0]  cfg_m,
@@ -78,7 +79,7 @@ module txbuf (
   // ==========================================================================
   // tready is a port register, so two entries absorb the beat that arrives
   // in the cycle after the buffer fills. It falls at the first clock edge
-  // in reset.
+  // in reset, and while the FIFOs are held in reset by either domain.
   logic [63:0] skid_data  [2];
   logic        skid_first [2];
   logic        skid_last  [2];
@@ -88,6 +89,7 @@ module txbuf (
   logic [1:0]  skid_count_next;
   logic        skid_push;
   logic        skid_pop;
+  logic [3:0]  port_symbols_next;
 
   assign skid_push = s_axis_tvalid && s_axis_tready;
 
@@ -115,7 +117,7 @@ module txbuf (
         skid_head <= !skid_head;
       end
       skid_count    <= skid_count_next;
-      s_axis_tready <= (skid_count_next < 2'd2);
+      s_axis_tready <= (skid_count_next < 2'd2) && (port_symbols_next != 4'd15) && fifo_rst_n;
     end
   end
 
@@ -351,6 +353,36 @@ module txbuf (
   end
 
   // ==========================================================================
+  // Complete symbols at the port
+  // ==========================================================================
+  // Counted from the accepted tlast beat, so that a symbol whose last beat
+  // still waits in the skid buffer counts against the limit of 15.
+  logic [3:0] port_symbols;
+  logic       port_last;
+  logic       last_discard;
+
+  assign port_last    = skid_push && s_axis_tlast;
+  assign last_discard = skid_pop && head_last && !beat_commit;
+
+  always_comb begin
+    if (format_change) begin
+      port_symbols_next = {3'd0, port_last};
+    end else if (flush) begin
+      port_symbols_next = port_symbols + {3'd0, port_last};
+    end else begin
+      port_symbols_next = port_symbols + {3'd0, port_last} - {3'd0, symbol_taken} - {3'd0, last_discard};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_symbols <= 4'd0;
+    end else begin
+      port_symbols <= port_symbols_next;
+    end
+  end
+
+  // ==========================================================================
   // Assertions
   // ==========================================================================
   property no_symbol_underflow;
@@ -372,6 +404,22 @@ module txbuf (
     @(posedge clk) disable iff (!rst_n) error_total <= 3'd2;
   endproperty
   assert property (error_pulses_bounded);
+
+  property ready_low_in_fifo_reset;
+    @(posedge clk) !fifo_rst_n |=> !s_axis_tready;
+  endproperty
+  assert property (ready_low_in_fifo_reset);
+
+  property ready_low_at_symbol_limit;
+    @(posedge clk) disable iff (!rst_n) (port_symbols == 4'd15) |-> !s_axis_tready;
+  endproperty
+  assert property (ready_low_at_symbol_limit);
+
+  property port_symbols_match;
+    @(posedge clk) disable iff (!rst_n)
+      !flush |-> port_symbols == pay_symbols + 4'(skid_count != 2'd0 && skid_last[skid_head]) + 4'(skid_count == 2'd2 && skid_last[!skid_head]);
+  endproperty
+  assert property (port_symbols_match);
 
   property ready_low_when_skid_full;
     @(posedge clk) disable iff (!rst_n) (skid_count == 2'd2) |-> !s_axis_tready;

@@ -6,6 +6,7 @@ module txbuf_tb;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
+  logic        fifo_rst_n = 1'b0;
   logic [63:0] s_axis_tdata;
   logic        s_axis_tvalid;
   logic        s_axis_tlast;
@@ -26,6 +27,7 @@ module txbuf_tb;
   txbuf u_dut (
     .clk                (clk),
     .rst_n              (rst_n),
+    .fifo_rst_n         (fifo_rst_n),
     .test_mode          (1'b0),
     .cfg_m              (cfg_m),
     .cfg_mod            (cfg_mod),
@@ -127,7 +129,8 @@ module txbuf_tb;
     pay_ready     = 1'b0;
     repeat (5) @(posedge clk);
     @(negedge clk);
-    rst_n = 1'b1;
+    rst_n      = 1'b1;
+    fifo_rst_n = 1'b1;
 
     fork
       begin
@@ -211,27 +214,29 @@ module txbuf_tb;
       $error("frame error counted by the format change");
       failures++;
     end
-    // Beats held in the skid buffer at a format change are dropped too
-    cfg_m   = 10'd96;
-    cfg_mod = 2'd1;
+    // Beats held in the skid buffer at a format change are dropped too.
+    // Six 43-beat symbols and two beats of the seventh fill the 256 words
+    // and the four prefetched ones, and the next two beats wait.
+    cfg_m   = 10'd480;
+    cfg_mod = 2'd2;
     repeat (4) @(posedge clk);
-    for (int k = 0; k < 16 * 6 + 1; k++) begin
+    for (int k = 0; k < 6 * 43 + 4; k++) begin
       @(negedge clk);
       s_axis_tvalid = 1'b1;
       s_axis_tdata  = 64'hDEAD_0000 + 64'(k);
-      s_axis_tuser  = (k % 6 == 0);
-      s_axis_tlast  = (k % 6 == 5);
+      s_axis_tuser  = (k % 43 == 0);
+      s_axis_tlast  = (k % 43 == 42);
       do @(posedge clk); while (!s_axis_tready);
     end
     @(negedge clk);
     s_axis_tvalid = 1'b0;
     repeat (10) @(posedge clk);
-    if (pay_symbols != 4'd15 || s_axis_tready) begin
-      $error("pay_symbols %0d, tready %0d with the skid full, expected 15 and 0", pay_symbols,
-             s_axis_tready);
+    if (pay_symbols != 4'd6 || s_axis_tready || u_dut.skid_count != 2'd2) begin
+      $error("pay_symbols %0d, tready %0d, skid %0d with the buffer full, expected 6, 0 and 2",
+             pay_symbols, s_axis_tready, u_dut.skid_count);
       failures++;
     end
-    cfg_mod = 2'd2;
+    cfg_m = 10'd96;
     repeat (4) @(posedge clk);
     for (int k = 0; k < 9; k++) begin
       @(negedge clk);
@@ -259,6 +264,77 @@ module txbuf_tb;
     if (frame_errors != errors_expected) begin
       $error("frame errors %0d after the skid flush, expected %0d", frame_errors, errors_expected);
       failures++;
+    end
+
+    // Ready low while the FIFOs are in reset, buffered payload kept
+    pay_ready = 1'b0;
+    for (int k = 0; k < 9; k++) begin
+      @(negedge clk);
+      s_axis_tvalid = 1'b1;
+      s_axis_tdata  = 64'hCAFE_0000 + 64'(k);
+      s_axis_tuser  = (k == 0);
+      s_axis_tlast  = (k == 8);
+      do @(posedge clk); while (!s_axis_tready);
+    end
+    @(negedge clk);
+    s_axis_tvalid = 1'b0;
+    fifo_rst_n    = 1'b0;
+    @(negedge clk);
+    s_axis_tvalid = 1'b1;
+    s_axis_tuser  = 1'b1;
+    s_axis_tlast  = 1'b0;
+    for (int k = 0; k < 20; k++) begin
+      if (s_axis_tready) begin
+        $error("s_axis_tready high %0d cycles into a FIFO reset", k + 1);
+        failures++;
+      end
+      @(negedge clk);
+    end
+    if (pay_symbols != 4'd1 || !pay_valid) begin
+      $error("pay_symbols %0d after a FIFO reset, expected 1 kept", pay_symbols);
+      failures++;
+    end
+    s_axis_tvalid = 1'b0;
+    fifo_rst_n    = 1'b1;
+    repeat (2) @(negedge clk);
+    if (!s_axis_tready) begin
+      $error("s_axis_tready low after the FIFO reset ended");
+      failures++;
+    end
+    pay_ready = 1'b1;
+    for (int k = 0; k < 9; k++) begin
+      do @(posedge clk); while (!pay_valid);
+      if (pay_data !== 64'hCAFE_0000 + 64'(k)) begin
+        $error("word %0d after a FIFO reset: got %h", k, pay_data);
+        failures++;
+      end
+    end
+
+    // At most 15 complete symbols, a last beat in the skid buffer included
+    pay_ready = 1'b0;
+    cfg_mod   = 2'd1;
+    repeat (4) @(posedge clk);
+    begin
+      int accepted;
+      accepted = 0;
+      for (int cycle_index = 0; cycle_index < 400; cycle_index++) begin
+        @(negedge clk);
+        s_axis_tvalid = 1'b1;
+        s_axis_tdata  = 64'hF00D_0000 + 64'(accepted);
+        s_axis_tuser  = (accepted % 6 == 0);
+        s_axis_tlast  = (accepted % 6 == 5);
+        if (s_axis_tready) begin
+          accepted++;
+        end
+      end
+      @(negedge clk);
+      s_axis_tvalid = 1'b0;
+      repeat (4) @(posedge clk);
+      if (accepted != 15 * 6 || s_axis_tready || pay_symbols != 4'd15) begin
+        $error("%0d beats accepted, tready %0d, pay_symbols %0d, expected 90, 0 and 15", accepted,
+               s_axis_tready, pay_symbols);
+        failures++;
+      end
     end
 
     if (failures != 0) $fatal(1, "txbuf: %0d failures", failures);

@@ -63,6 +63,7 @@ module ring_tb;
   logic                   cfg_req;
   logic                   cfg_ack;
   logic                   cfg_dirty;
+  logic [11:0]            pend_written;
   logic                   pend_enable;
   logic [9:0]             pend_m;
   logic [1:0]             pend_mod;
@@ -117,6 +118,7 @@ module ring_tb;
     .cfg_req                (cfg_req),
     .cfg_ack                (cfg_ack),
     .cfg_dirty              (cfg_dirty),
+    .pend_written           (pend_written),
     .pend_enable            (pend_enable),
     .pend_m                 (pend_m),
     .pend_mod               (pend_mod),
@@ -204,6 +206,7 @@ module ring_tb;
     .cfg_req            (cfg_req),
     .cfg_ack            (cfg_ack),
     .cfg_dirty          (cfg_dirty),
+    .pend_written       (pend_written),
     .pend_enable        (pend_enable),
     .pend_m             (pend_m),
     .pend_mod           (pend_mod),
@@ -295,6 +298,7 @@ module ring_tb;
   end
 
   logic [2*CORR_TAPS-1:0] corr_pattern;
+  logic [9:0]             smp_m;
   logic [23:0]            corr_threshold;
   logic [4:0]             window_search;
   logic [7:0]             smp_rx_symbols;
@@ -312,14 +316,14 @@ module ring_tb;
     .smp_cfg_req            (smp_cfg_req),
     .smp_cfg_ack            (smp_cfg_ack),
     .core_enable            (cfg_enable),
-    .core_m                   (10'd480),
+    .core_m                 (cfg_m),
     .core_rx_symbols        (cfg_rx_symbols),
     .core_tx_symbols        (cfg_tx_symbols),
     .core_gap               (cfg_gap),
     .core_pattern           (cfg_pattern),
     .core_threshold         (cfg_threshold),
     .core_search            (cfg_search),
-    .cfg_m                    (),
+    .cfg_m                  (smp_m),
     .cfg_pattern            (corr_pattern),
     .cfg_threshold          (corr_threshold),
     .cfg_search_width       (window_search),
@@ -687,6 +691,23 @@ module ring_tb;
     read_reg(REG_STATUS, 32'h5);
     settle(10);
 
+    // A write after the ring reset carries that register alone, and the
+    // reset values of the others never reach the shadows
+    write_reg(REG_SIGMA2, 32'h0000_0456, 32'h0000_0456);
+    read_reg(REG_SLOT, 32'h0004_0404);
+    settle(2);
+    wait (cfg_sigma2 == 24'h00_0456);
+    settle(10);
+    if (!boundary_change || !cfg_enable || (cfg_m != 10'd96) || (cfg_rx_symbols != 8'd4) || (cfg_tx_symbols != 8'd3)
+        || (cfg_gap != 4'd2) || (cfg_threshold != 24'h12_3456) || (corr_pattern[31:0] != 32'hDEAD_BEEF)
+        || (window_search != 5'd9) || (smp_m != 10'd96)) begin
+      $display("ERROR: a write after a ring reset carried reset values (enable %0d, M %0d, slot %0d/%0d/%0d)",
+               cfg_enable, cfg_m, cfg_rx_symbols, cfg_tx_symbols, cfg_gap);
+      errors++;
+    end
+    read_reg(REG_STATUS, 32'h5);
+    settle(10);
+
     // Words that run through the end of a ring reset are dropped until the
     // first cycle without a valid word
     @(posedge ring_clk);
@@ -706,6 +727,18 @@ module ring_tb;
     idle_ring();
     read_reg(REG_ID, CHIP_ID);
     settle(10);
+
+    // Stopped, a write of M reaches the sample domain at once
+    write_reg(REG_CTRL, 32'd0, 32'd0);
+    settle(2);
+    wait (!u_slot.slot_active);
+    settle(10);
+    write_reg(REG_SYMBOL, 32'd32, 32'd32);
+    settle(10);
+    if ((cfg_m != 10'd32) || (smp_m != 10'd32)) begin
+      $display("ERROR: M written while stopped reached the core as %0d and the sample domain as %0d", cfg_m, smp_m);
+      errors++;
+    end
 
     if (expected_data.size() != 0) begin
       $display("ERROR: %0d expected ring words never seen", expected_data.size());

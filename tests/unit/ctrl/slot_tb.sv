@@ -104,6 +104,7 @@ module slot_tb;
     .cfg_req            (cfg_req),
     .cfg_ack            (cfg_ack),
     .cfg_dirty          (cfg_dirty),
+    .pend_written       (12'hFFF),
     .pend_enable        (pend_enable),
     .pend_m             (pend_m),
     .pend_mod           (2'd2),
