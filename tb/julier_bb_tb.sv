@@ -72,6 +72,7 @@ module julier_bb_tb;
   logic sink_stall;
   int   loop_delay;
   int   loop_channel;
+  int   loop_invalid;
   int   loop_slot_samples;
   int   loop_frame_samples;
   logic loop_check;
@@ -81,6 +82,15 @@ module julier_bb_tb;
 
   // Sign errors of earlier model cases of the run, which may have them
   int sign_base;
+
+  // Head and tail residuals of the model case, and the ring lock
+  localparam real RESIDUAL_WAIT_NS = 450.0;
+  longint case_residuals [0:63];
+  int     residual_count;
+  int     residual_checked;
+  int     residual_late;
+  real    residual_after;
+  bit     ring_lock;
 
   // Running configuration
   int cfg_m;
@@ -170,6 +180,7 @@ module julier_bb_tb;
     .rst_n          (smp_rst_n && core_rst_n),
     .delay          (loop_delay),
     .channel        (loop_channel),
+    .invalid_percent (loop_invalid),
     .slot_samples   (loop_slot_samples),
     .frame_samples  (loop_frame_samples),
     .check_timeline (loop_check),
@@ -313,10 +324,13 @@ module julier_bb_tb;
   endtask
 
   // One access at a time: the ring master sends the frame and takes its
-  // response before the next request.
+  // response before the next request. The residual check shares the ring
+  // with the test, so each access holds the lock until its response.
   task automatic ring_access(logic [1:0] cmd, logic [7:0] addr, logic [31:0] data,
                              output logic [31:0] value);
     int target;
+    while (ring_lock) @(posedge ring_clk);
+    ring_lock = 1'b1;
     if (ring_frames.size() != 0) begin
       fail($sformatf("ring frame %h arrived with no request", ring_frames.pop_front()));
     end
@@ -324,6 +338,7 @@ module julier_bb_tb;
     ring_requests.push_back({1'b1, 8'd0, 8'd1, cmd, 6'd0, addr, data});
     while (ring_accesses_done < target) @(posedge ring_clk);
     value = ring_response;
+    ring_lock = 1'b0;
   endtask
 
   task automatic reg_write(logic [7:0] addr, logic [31:0] data, output logic [31:0] value);
@@ -381,6 +396,27 @@ module julier_bb_tb;
       end
     end
     reg_expect(REG_UW_ADDR, {24'h0, user[1:0], 1'b1, 5'(nuw)}, "UW_ADDR after the unique words");
+  endtask
+
+  // Writes the unique words of one user into another's place while the
+  // slots run, each word first inverted and then right. The reads of the
+  // running user come first at the memory, and every write must still land
+  // in order.
+  task automatic rewrite_unique_words(int mi, int from_user, int to_user);
+    int          nuw;
+    logic [31:0] word;
+    logic [31:0] value;
+    nuw = M_VALUES[mi] / 32;
+    for (int tail = 0; tail < 2; tail++) begin
+      for (int pass = 0; pass < 2; pass++) begin
+        reg_set(REG_UW_ADDR, {24'h0, to_user[1:0], tail[0], 5'd0});
+        for (int index = 0; index < nuw; index++) begin
+          word = uw_words[256 * mi + 64 * from_user + 32 * tail + index];
+          reg_write(REG_UW_DATA, (pass == 0) ? ~word : word, value);
+        end
+      end
+    end
+    ring_idle(16);
   endtask
 
   // The model writes the pattern for the package's tap count, so words
@@ -561,9 +597,11 @@ module julier_bb_tb;
   // Model vectors
   // ==========================================================================
   // Expected LLRs of serials 0 to symbols - 1 from one case of the model,
-  // which starts at first in the loaded vectors
-  task automatic use_case_llrs(int symbols, int llrs, int first = 0);
+  // which starts at first in the loaded vectors, and the head and tail
+  // residual of each serial from the case's description
+  task automatic use_case_llrs(string name, int symbols, int llrs, int first = 0);
     bit loaded;
+    load_residuals(name, symbols);
     loaded = 1'b0;
     vector_symbols = symbols;
     vector_llrs    = llrs;
@@ -577,12 +615,98 @@ module julier_bb_tb;
     check(loaded, "model LLR vectors not loaded");
   endtask
 
+  // The uw_residual line of tests/cases/NAME/case.txt, one value a serial.
+  // The echo cases have none.
+  task automatic load_residuals(string name, int symbols);
+    int     file;
+    string  line;
+    longint value;
+    bit     digits;
+    residual_count = 0;
+    file = $fopen({"tests/cases/", name, "/case.txt"}, "r");
+    if (file == 0) begin
+      fail($sformatf("tests/cases/%s/case.txt does not open", name));
+      return;
+    end
+    while (!$feof(file)) begin
+      line = "";
+      void'($fgets(line, file));
+      if (line.len() > 12 && line.substr(0, 10) == "uw_residual") begin
+        value  = 0;
+        digits = 1'b0;
+        for (int index = 11; index < line.len(); index++) begin
+          if (line[index] >= "0" && line[index] <= "9") begin
+            value  = 10 * value + (line[index] - "0");
+            digits = 1'b1;
+          end else if (digits) begin
+            case_residuals[residual_count] = value;
+            residual_count++;
+            value  = 0;
+            digits = 1'b0;
+          end
+        end
+        if (digits) begin
+          case_residuals[residual_count] = value;
+          residual_count++;
+        end
+      end
+    end
+    $fclose(file);
+    check(residual_count == 0 || residual_count == symbols,
+          $sformatf("tests/cases/%s/case.txt gives %0d residuals, %0d expected", name, residual_count, symbols));
+    residual_checked = 0;
+    residual_late    = 0;
+    residual_after   = 0.0;
+  endtask
+
+  // A named symbol's residual must be on UW_RESIDUAL once its snapshot has
+  // crossed, up to 320 ns after its last beat, and stays there until the
+  // next symbol's tail has been demapped, about a symbol period later. A
+  // read that misses that window for another symbol or a held ring is not
+  // compared.
+  initial begin
+    int          count;
+    int          index;
+    real         finished;
+    logic [31:0] value;
+    forever begin
+      count = u_sink.symbols;
+      @(u_sink.symbols);
+      index    = u_sink.symbols - 1;
+      finished = $realtime;
+      if (residual_count > 0 && u_sink.symbols == count + 1 && index < MAX_HISTORY &&
+          u_sink.history_serial[index] >= 0 && u_sink.history_serial[index] < residual_count &&
+          u_sink.history_llrs[index] == vector_llrs) begin
+        #(RESIDUAL_WAIT_NS);
+        if (u_sink.symbols == count + 1) begin
+          reg_read(REG_UW_RESIDUAL, value);
+          if (u_sink.symbols == count + 1 && $realtime - finished < RESIDUAL_WAIT_NS + 400.0 && residual_count > 0) begin
+            residual_checked++;
+            if (finished > residual_after) begin
+              residual_late++;
+            end
+            check(longint'(value) == case_residuals[u_sink.history_serial[index]],
+                  $sformatf("serial %0d: UW_RESIDUAL %0d, the model gives %0d", u_sink.history_serial[index],
+                            value, case_residuals[u_sink.history_serial[index]]));
+          end
+        end
+      end
+    end
+  end
+
+  task automatic expect_residuals(string what, int minimum);
+    $display("%s: %0d head and tail residuals compared with the model", what, residual_checked);
+    check(residual_checked >= minimum,
+          $sformatf("%s: %0d residuals compared with the model, %0d expected", what, residual_checked, minimum));
+  endtask
+
   // The next model case of a run numbers its payload from serial 0 again.
   // The loopback is left to run empty first, so that no sample of the
   // last configuration reaches the next one.
   task automatic restart_case();
     stop_slots();
     wait_symbols(10);
+    residual_count = 0;
     u_source.restart();
     u_sink.restart();
     loop_channel = 0;
@@ -602,21 +726,28 @@ module julier_bb_tb;
 
     // Case sustained_m480_qam64 of the model: serials 0 to 14, no channel
     configure(3, 2, 1, 4, 4, 4, 16, 1'b1);
-    use_case_llrs(15, 2700);
+    use_case_llrs("sustained_m480_qam64", 15, 2700);
 
     start_traffic();
     loop_check = 1'b1;
 
+    // User 2 takes user 1's unique words while user 1 runs, then the slots
+    // switch to user 2, which must leave every LLR and residual as it was
+    rewrite_unique_words(3, 1, 2);
+    reg_set(REG_SYMBOL, symbol_value(cfg_m, 2, 2, cfg_k0));
+    wait_transmit_slot();
+    residual_after = $realtime + (cfg_t + cfg_g) * SYMBOL_NS;
+
     fft_worst    = 0;
     window_worst = 0;
-    while (u_sink.matched < 6 && $realtime < 90_000.0) begin
+    while ((u_sink.matched < 9 || residual_late < 2) && $realtime < 130_000.0) begin
       wait_symbols(4);
       read_counter(REG_FFT_CYCLES, value);
       fft_worst = (value > fft_worst) ? value : fft_worst;
       read_counter(REG_WINDOW_CYCLES, value);
       window_worst = (value > window_worst) ? value : window_worst;
     end
-    check(u_sink.matched >= 6, $sformatf("workload: %0d symbols matched, 6 expected", u_sink.matched));
+    check(u_sink.matched >= 9, $sformatf("workload: %0d symbols matched, 9 expected", u_sink.matched));
     wait_symbols(1);
     read_counter(REG_FFT_CYCLES, value);
     fft_worst = (value > fft_worst) ? value : fft_worst;
@@ -638,7 +769,9 @@ module julier_bb_tb;
     end
 
     expect_clean("workload", 1'b1);
-    check(u_sink.exact_checked >= 6, $sformatf("only %0d symbols compared with the model", u_sink.exact_checked));
+    expect_residuals("workload", 4);
+    check(residual_late >= 2, $sformatf("workload: %0d residuals compared after the switch to user 2", residual_late));
+    check(u_sink.exact_checked >= 9, $sformatf("only %0d symbols compared with the model", u_sink.exact_checked));
     check(u_sink.missing == 0, $sformatf("workload: %0d payload symbols missing", u_sink.missing));
     check(u_sink.first_serial == 0, $sformatf("workload: first symbol received is serial %0d", u_sink.first_serial));
     check(u_loop.zero_symbols == 0, $sformatf("workload: %0d zero symbols sent", u_loop.zero_symbols));
@@ -716,8 +849,12 @@ module julier_bb_tb;
   task automatic test_delay();
     logic [31:0] timing;
 
+    // Every zero sample, outside the transmit slots, comes at half rate as a
+    // cycle with cnv_rx_valid low and random data. The moved windows take
+    // some of them into the FFT and the correlator, as zeros.
     configure(3, 0, 3, 4, 4, 4, 16, 1'b1);
-    use_case_llrs(3, 900);
+    use_case_llrs("delay4_m480_qpsk", 3, 900);
+    loop_invalid  = 50;
     loop_delay    = loop_delay + 4;
     start_traffic();
     wait_transmit_slot();
@@ -730,6 +867,7 @@ module julier_bb_tb;
     check(timing[31:16] > 0, "no correlation peak with a delayed loopback");
     check(u_sink.exact_checked >= 3, $sformatf("only %0d delayed symbols compared with the model", u_sink.exact_checked));
     expect_clean("delay", 1'b1);
+    expect_residuals("delay", 2);
 
     // Case delay2_m480_qam16: a move of 2 at 16-QAM, whose inner LLRs
     // show the phase ramp's exact value on every bin. A sample domain
@@ -744,7 +882,7 @@ module julier_bb_tb;
       checked = u_sink.exact_checked;
       matched = u_sink.matched;
       configure(3, 1, 3, 4, 4, 4, 16, 1'b1);
-      use_case_llrs(3, 1800, 3 * 900);
+      use_case_llrs("delay2_m480_qam16", 3, 1800, 3 * 900);
       loop_delay = loop_delay + 2;
       start_traffic();
       wait_transmit_slot();
@@ -755,6 +893,7 @@ module julier_bb_tb;
       check(u_sink.exact_checked - checked >= 3,
             $sformatf("only %0d delayed 16-QAM symbols compared with the model", u_sink.exact_checked - checked));
       expect_clean("delay at 16-QAM", 1'b1);
+      expect_residuals("delay at 16-QAM", 2);
     end
 
     test_correlation();
@@ -789,12 +928,15 @@ module julier_bb_tb;
   // data symbol, so that every boundary has the same peak magnitude P,
   // twice the sum of the amplitudes. A peak counts only above
   // CORR_THRESHOLD, so P - 1 finds every boundary at a timing error of 0
-  // and P finds none.
+  // and P finds none. Half of the zero samples come as cycles with
+  // cnv_rx_valid low and random data, which must count as zero, or the
+  // correlation moves off P.
   task automatic test_correlation();
     logic [31:0] value;
     logic [31:0] pattern [6];
     int          peak;
     int          peaks;
+    int          invalid_before;
 
     restart_case();
     craft_seed = seed;
@@ -810,7 +952,9 @@ module julier_bb_tb;
       reg_set(REG_CORR_PATTERN0 + 8'(index), pattern[index]);
     end
     reg_set(REG_CORR_THRESHOLD, 32'(peak - 1));
-    loop_channel = 3;
+    loop_channel   = 3;
+    loop_invalid   = 50;
+    invalid_before = u_loop.invalid_cycles;
     reg_read(REG_TIMING, value);
     peaks = value[31:16];
     start_slots();
@@ -838,6 +982,8 @@ module julier_bb_tb;
     check(value[31:16] == peaks,
           $sformatf("%0d peaks above a threshold of %0d, the boundaries have magnitude %0d",
                     value[31:16] - peaks, peak, peak));
+    check(u_loop.invalid_cycles - invalid_before > 10000,
+          $sformatf("only %0d cycles with cnv_rx_valid low", u_loop.invalid_cycles - invalid_before));
     loop_channel = 0;
   endtask
 
@@ -1254,7 +1400,7 @@ module julier_bb_tb;
   // slot on, serials 0 to 5 compared LLR for LLR
   task automatic test_fade();
     configure(3, 0, 0, 4, 4, 4, 16, 1'b1);
-    use_case_llrs(6, 900);
+    use_case_llrs("echo_m480_qpsk", 6, 900);
     loop_channel  = 1;
     start_traffic();
     wait_transmit_slot();
@@ -1276,7 +1422,7 @@ module julier_bb_tb;
       restart_case();
       checked = u_sink.exact_checked;
       configure(2, 2, 0, 4, 4, MIN_GAP[2], 16, 1'b1);
-      use_case_llrs(6, 900, 6 * 900);
+      use_case_llrs("echo_m160_qam64", 6, 900, 6 * 900);
       loop_channel = 1;
       start_traffic();
       wait_transmit_slot();
@@ -1299,7 +1445,7 @@ module julier_bb_tb;
       restart_case();
       checked = u_sink.exact_checked;
       configure(3, 2, 0, 4, 4, 4, 16, 1'b1);
-      use_case_llrs(3, 2700, 12 * 900);
+      use_case_llrs("level3_m480_qam64", 3, 2700, 12 * 900);
       loop_channel = 2;
       start_traffic();
       wait_transmit_slot();
@@ -1313,6 +1459,7 @@ module julier_bb_tb;
       check(u_sink.exact_checked - checked >= 3,
             $sformatf("only %0d symbols at receive level 3 compared with the model", u_sink.exact_checked - checked));
       expect_clean("fade at receive level 3", 1'b1);
+      expect_residuals("fade at receive level 3", 2);
     end
   endtask
 
@@ -1349,6 +1496,67 @@ module julier_bb_tb;
     check(u_sink.length_errors == 0, "receive symbols of the wrong length with backpressure");
     read_counter(REG_FIFO_ERRORS, start_count);
     check(start_count == 0, $sformatf("FIFO_ERRORS %h with backpressure", start_count));
+
+    test_residual_saturation();
+  endtask
+
+  // ==========================================================================
+  // Test: unique words replaced while their user runs
+  // ==========================================================================
+  // After a transmit slot at M = 480 the running user's unique words are
+  // written negated. The receive slot that follows takes the symbol sent
+  // with the old words against the new ones, whose residual, about 1.6 x
+  // 2^32, must read saturated. The next transmit slot is built with the
+  // new words, and its symbol's residual is small again.
+  function automatic logic [15:0] negated(logic [15:0] value);
+    return (value == 16'h8000) ? 16'h7FFF : 16'(-$signed(value));
+  endfunction
+
+  task automatic read_next_residual(output logic [31:0] value, output bit found);
+    int  count;
+    real limit;
+    count = u_sink.symbols;
+    limit = $realtime + 12 * SYMBOL_NS;
+    while (u_sink.symbols == count && $realtime < limit) @(posedge core_clk);
+    found = (u_sink.symbols == count + 1);
+    #(RESIDUAL_WAIT_NS);
+    found = found && (u_sink.symbols == count + 1);
+    reg_read(REG_UW_RESIDUAL, value);
+  endtask
+
+  task automatic test_residual_saturation();
+    logic [31:0] word;
+    logic [31:0] value;
+    bit          found;
+
+    stop_slots();
+    sink_ready = 100;
+    configure(3, 0, 0, 2, 2, 3, 256, 1'b0);
+    start_traffic();
+    wait_transmit_slot();
+    loop_check = 1'b1;
+    while (cnv_tx_en === 1'b1) @(posedge smp_clk);
+
+    for (int tail = 0; tail < 2; tail++) begin
+      reg_set(REG_UW_ADDR, {24'h0, 2'd0, tail[0], 5'd0});
+      for (int index = 0; index < 15; index++) begin
+        word = uw_words[256 * 3 + 32 * tail + index];
+        reg_write(REG_UW_DATA, {negated(word[31:16]), negated(word[15:0])}, value);
+      end
+    end
+
+    read_next_residual(value, found);
+    $display("residual: %h with the unique words negated after transmission", value);
+    check(found, "no receive symbol after the unique words were negated");
+    check(value == 32'hFFFF_FFFF, $sformatf("UW_RESIDUAL %h against negated unique words, saturation expected", value));
+
+    wait_transmit_slot();
+    while (cnv_tx_en === 1'b1) @(posedge smp_clk);
+    read_next_residual(value, found);
+    $display("residual: %0d with the negated unique words sent and received", value);
+    check(found, "no receive symbol sent with the negated unique words");
+    check(value < 32'h0100_0000, $sformatf("UW_RESIDUAL %h with matching unique words", value));
+    check(u_sink.bit_errors == 0, "LLR sign errors with replaced unique words");
   endtask
 
   // ==========================================================================
@@ -1514,11 +1722,17 @@ module julier_bb_tb;
     sink_stall         = 1'b0;
     loop_delay         = SYMBOL_SAMPLES;
     loop_channel       = 0;
+    loop_invalid       = 0;
     loop_slot_samples  = 0;
     loop_frame_samples = 0;
     loop_check         = 1'b0;
     vector_symbols     = 0;
     vector_llrs        = 0;
+    residual_count     = 0;
+    residual_checked   = 0;
+    residual_late      = 0;
+    residual_after     = 0.0;
+    ring_lock          = 1'b0;
     sign_base          = 0;
 
     $display("test %s seed %0d core period %0.4f ns", test_name, seed, core_period);

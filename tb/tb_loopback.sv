@@ -11,6 +11,7 @@ module tb_loopback
   input  logic        rst_n,
   input  int          delay,
   input  int          channel,
+  input  int          invalid_percent,
   input  int          slot_samples,
   input  int          frame_samples,
   input  logic        check_timeline,
@@ -37,6 +38,7 @@ module tb_loopback
   int     zero_pilots;
   int     timeline_errors;
   int     last_slot_length;
+  int     invalid_cycles;
 
   logic [31:0] line [DEPTH];
   int          place [DEPTH];
@@ -55,6 +57,7 @@ module tb_loopback
     zero_pilots     = 0;
     timeline_errors = 0;
     last_slot_length = 0;
+    invalid_cycles  = 0;
     previous_en     = 1'b0;
     symbol_zero     = 1'b1;
     rx_data         = '0;
@@ -121,15 +124,27 @@ module tb_loopback
   // ==========================================================================
   // The sample taken from cnv_tx_data at edge e is on cnv_rx_data at edge
   // e + delay, so that a delay of 1024 (T + G) lines each transmit slot up
-  // with the next receive slot.
+  // with the next receive slot. A zero sample goes out, at invalid_percent,
+  // as a cycle with cnv_rx_valid low and random data, which the block must
+  // take as zero.
+  logic [31:0] received;
+
   always @(posedge clk) begin
     line[int'(cycle % DEPTH)] <= tx_valid === 1'b1 ? tx_data : 32'h0;
     transmit_place = (tx_en === 1'b1) ? transmit_place + 1 : -1;
     place[int'(cycle % DEPTH)] <= transmit_place;
     if (cycle + 1 - delay >= ECHO) begin
-      rx_data <= channel_output(cycle + 1 - delay);
+      received = channel_output(cycle + 1 - delay);
     end else begin
-      rx_data <= '0;
+      received = '0;
+    end
+    if (invalid_percent > 0 && received == 32'h0 && $urandom_range(99) < invalid_percent) begin
+      rx_data  <= $urandom;
+      rx_valid <= 1'b0;
+      invalid_cycles++;
+    end else begin
+      rx_data  <= received;
+      rx_valid <= 1'b1;
     end
     cycle <= cycle + 1;
   end
