@@ -23,10 +23,10 @@ endef
 # ============================================================================
 # Layout
 # ============================================================================
-# layout_run STAGE: runs flow/STAGE.tcl in a fresh session
+# layout_run STAGE [THREADS]: runs flow/STAGE.tcl in a fresh session
 define layout_run
 	mkdir -p $(FLOW_BUILD)/reports $(FLOW_BUILD)/logs
-	$(FLOW_ENVIRONMENT) $(LAYOUT_TOOL) -exit -no_init -threads $(FLOW_THREADS) \
+	$(FLOW_ENVIRONMENT) $(LAYOUT_TOOL) -exit -no_init -threads $(or $(2),$(FLOW_THREADS)) \
 	flow/$(1).tcl > $(FLOW_BUILD)/logs/$(1).log 2>&1 \
 	|| { tail -20 $(FLOW_BUILD)/logs/$(1).log; exit 1; }
 endef
@@ -38,6 +38,45 @@ define layout_check
 	flow/check_mode.tcl > $(FLOW_BUILD)/logs/check_$(1).log 2>&1 \
 	|| { tail -20 $(FLOW_BUILD)/logs/check_$(1).log; exit 1; }
 
+endef
+
+# check_run NAME: one of the project's checks on CHECK_DB, its report shown
+define check_run
+	mkdir -p $(CHECK_REPORTS)
+	$(FLOW_ENVIRONMENT) CHECK_DB=$(CHECK_DB) CHECK_PARASITICS=$(CHECK_PARASITICS) CHECK_REPORTS=$(CHECK_REPORTS) \
+	$(LAYOUT_TOOL) -exit -no_init -threads $(CHECK_THREADS) \
+	flow/$(1).tcl > $(CHECK_REPORTS)/$(1).log 2>&1; \
+	status=$$?; cat $(CHECK_REPORTS)/$(1).rpt 2>/dev/null || tail -20 $(CHECK_REPORTS)/$(1).log; \
+	exit $$status
+endef
+
+# fault_build FAULT,FROM,TO: a faulty copy of a database for the checks
+define fault_build
+	mkdir -p $(CHECK_FAULTS)/reports
+	$(FLOW_ENVIRONMENT) CHECK_FAULT=$(1) CHECK_FAULT_FROM=$(2) CHECK_FAULT_TO=$(3) \
+	$(LAYOUT_TOOL) -exit -no_init -threads $(CHECK_THREADS) \
+	flow/check_faults.tcl > $(CHECK_FAULTS)/reports/fault_$(1).log 2>&1 \
+	|| { tail -20 $(CHECK_FAULTS)/reports/fault_$(1).log; exit 1; }
+
+endef
+
+# fault_expect NAME,DB,MISS: check NAME must fail on DB with the line MISS
+define fault_expect
+	$(FLOW_ENVIRONMENT) CHECK_DB=$(2) CHECK_PARASITICS=placement CHECK_REPORTS=$(CHECK_FAULTS)/reports \
+	$(LAYOUT_TOOL) -exit -no_init -threads $(CHECK_THREADS) \
+	flow/$(1).tcl > $(CHECK_FAULTS)/reports/$(1).log 2>&1; \
+	test $$? -ne 0 && grep -q '^MISS $(3)' $(CHECK_FAULTS)/reports/$(1).rpt \
+	|| { echo "$(1) did not fail on $(2) with: $(3)"; exit 1; }
+	echo "$(1) fails on $(notdir $(2)) as it must"
+
+endef
+
+# layout_script NAME,ENVIRONMENT: runs flow/NAME.tcl with extra settings
+define layout_script
+	mkdir -p $(FLOW_BUILD)/logs
+	$(FLOW_ENVIRONMENT) $(2) $(LAYOUT_TOOL) -exit -no_init -threads 2 \
+	flow/$(1).tcl > $(FLOW_BUILD)/logs/$(1).log 2>&1 \
+	|| { tail -20 $(FLOW_BUILD)/logs/$(1).log; exit 1; }
 endef
 
 # Tool versions, for the stage hashes
