@@ -49,10 +49,28 @@ gatesim-faults:
 # Sign-off
 # ============================================================================
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
 early: $(FLOW_BUILD)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/place.def
+
+# Sign-off of the whole design from its sources: every stage that is out of
+# date is rebuilt, the sign-off command runs, and then the project's own
+# checks of the targets that it does not measure, each a make target named
+# in SIGNOFF_SCRIPTS. Every part runs even when an earlier one fails.
+# The scripts' make is called through SCRIPT_MAKE, so that make -n only
+# prints this recipe.
+SIGNOFF_SCRIPTS ?= check-routed check-faults gatesim gatesim-faults
+# Three jobs keep a whole run within the memory of a 48 GB machine
+SIGNOFF_JOBS    ?= 3
+SIGNOFF_FLAGS   ?=
+SCRIPT_MAKE      = $(MAKE) --no-print-directory
+
+signoff: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.def $(FLOW_BUILD)/synth.v
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	for script in $(SIGNOFF_SCRIPTS); do $(SCRIPT_MAKE) $$script || status=1; done; \
+	exit $$status
 
 # ============================================================================
 # Layout picture
@@ -74,4 +92,4 @@ picture: $(FLOW_BUILD)/place.odb
 # floorplan targets.
 ci: model function place equivalence early check-floorplan
 
-.PHONY: model unit bench gatesim gatesim-faults function early picture ci
+.PHONY: model unit bench gatesim gatesim-faults function early signoff picture ci

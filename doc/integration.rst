@@ -168,7 +168,11 @@ shift     1            1          every scan flop on ``scan_clk``
 capture   1            0          two pulses of ``core_clk`` and ``smp_clk``
 ========= ============ ========== ============================================
 
-The tester holds ``test_mode`` high for the whole test. The reset
+The tester holds ``test_mode`` high for the whole test, and changes it only
+while ``core_clk`` and ``smp_clk`` are low or stopped: each controller's mode
+mux switches at once, so a change while a clock is high cuts that clock's
+pulse short (a 258 ps pulse of ``smp_clk`` in the four-state simulation of
+the netlist). The reset
 synchronizers are bypassed then, so the tester drives each reset directly and
 holds it high unless a pattern needs it. A shift loads and unloads every chain
 in parallel with up to 600 ``scan_clk`` pulses at 100 MHz. For an at-speed

@@ -647,9 +647,29 @@ with the taps.
 
 The first plan's estimate of 10,000 um2 of cells gave 241.9 x 151.2 um, with
 169.3 um west of the notch, and the design review's floorplan figures refer
-to it. The outline remains an estimate until RTL
-freeze, because the RTL, the scan flops and timing repair all change the
-cell area.
+to it.
+
+9.1.1 Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen, and with it the outline. The frozen RTL synthesizes to
+17,230.5 um2 of cells (flops at the size of their scan flops) and 7,373.5 um2
+of SRAM outlines, for which 54% starting utilization gives 666 core rows,
+the same outline as before:
+
+================================ ==========================================
+figure                           value
+================================ ==========================================
+bounding box                     291.168 x 181.980 um, 52,986.8 um2
+notch (northeast corner)         87.372 x 72.900 um (30.0% x 40.1%), from
+                                 x 203.796 um and y 109.080 um
+die area (bounding box - notch)  46,617.3 um2
+core                             1.08 um inside the die on every edge
+================================ ==========================================
+
+The floorplan script keeps the 666 rows from now on and reports the row
+count that 54% of the cells would need beside it. After freeze, an RTL
+change needs a reason from a report, a review or a failing test.
 
 9.2 SRAM row
 ------------
@@ -664,6 +684,16 @@ three and four, and between column five and the notch. The unique-word SRAM
 sits flush with the south edge below the first column, with its pins in the
 first channel. Each macro is turned so that its clock pin is at its south
 end, and each keeps a 2 um halo.
+
+The SRAM pins lie on M4, which the router reaches only on its tracks, 48 nm
+apart. Each macro therefore sits up to one track pitch below the core's
+north edge, at the position that puts its signal pins on tracks, and the
+lower macro of each stacked pair keeps two tracks (96 nm) from the upper
+one, because their pins and obstructions would otherwise meet at the shared
+edge. Columns without a channel between them abut exactly. The ports lie on
+the tracks of their layer, and those on the notch's inner edges stand two
+tracks inside the die, because the router treats the notch as an
+obstruction.
 
 The row needs 5 x 16.72 + 3 x 20 = 143.6 um for channels of 20 um. The
 floorplan script checks that it fits within 70% of the width before the

@@ -13,6 +13,7 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_256x32} {
 }
 read_def $::env(FLOW_CHECK_DEF)
 source $::env(FLOW_SCRIPTS)/scan_domains.tcl
+source $::env(FLOW_SCRIPTS)/scan_swap.tcl
 
 set block    [ord::get_db_block]
 set dbu      [expr {double([$block getDbUnitsPerMicron])}]
@@ -71,6 +72,9 @@ foreach inst [$block getInsts] {
         set macro_area [expr {$macro_area + $area}]
     } elseif {$kind in {CORE_WELLTAP ENDCAP_PRE ENDCAP_POST ENDCAP}} {
         set tap_area [expr {$tap_area + $area}]
+    } elseif {$kind eq "CORE_SPACER"} {
+        # Fillers and decaps of a finished layout
+        continue
     } else {
         set cell_area [expr {$cell_area + $area}]
     }
@@ -205,7 +209,12 @@ foreach inst $macros {
     if {$master eq "fakeram7_256x32"} {
         judge sram_place [expr {abs($bottom - $core_bottom) < 0.01}] "$name flush south at [format %.2f $bottom]"
     } else {
-        set flush [expr {abs($top - $core_top) < 0.01 || abs($top - ($core_top - 42.0)) < 0.01}]
+        # Flush means within one M4 track pitch below the edge, the step
+        # that puts the pins on their tracks
+        set flush 0
+        foreach edge [list $core_top [expr {$core_top - 42.0}]] {
+            if {$top <= $edge + 0.001 && $top > $edge - 0.048 - 0.001} { set flush 1 }
+        }
         judge sram_place [expr {$flush && $right <= $notch_x}] \
             "$name top at [format %.2f $top], east edge [format %.2f $right] of notch [format %.2f $notch_x]"
     }
@@ -282,6 +291,27 @@ foreach inst [$block getInsts] {
 if {$unchained > 0} { lappend chain_faults "$unchained scan flops on no chain" }
 judge scan_chains [expr {[llength $chain_faults] == 0}] \
     "$chain_count chains, [dict size $chained] flops, longest $longest; [lrange $chain_faults 0 3]"
+
+# Synchronizer first stages and the controllers' flops stay plain and off
+# every chain; each kind must be found, or the rule is not measured.
+set exempt_found [dict create]
+set exempt_faults {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match {*DFF*} $master] && ![string match {SDF*} $master]} continue
+    foreach pattern $scan_exempt {
+        if {![string match $pattern [$inst getName]]} continue
+        dict incr exempt_found $pattern
+        if {[is_scan_flop $inst] || [dict exists $chained [$inst getName]]} {
+            lappend exempt_faults "[$inst getName] ($master) is scanned"
+        }
+    }
+}
+foreach pattern $scan_exempt {
+    if {![dict exists $exempt_found $pattern]} { lappend exempt_faults "no flop matches $pattern" }
+}
+judge scan_exempt [expr {[llength $exempt_faults] == 0}] \
+    "[join [lmap {pattern count} $exempt_found { format "%d %s" $count $pattern }] {, }] flops; [lrange $exempt_faults 0 3]"
 
 # ============================================================================
 # Routing layers

@@ -59,7 +59,12 @@ while {$high - $low > 0.001} {
     set middle [expr {($low + $high) / 2}]
     if {[notched_core_area $middle] < $core_needed} { set low $middle } else { set high $middle }
 }
+# The outline was frozen with the RTL at 666 core rows, the height that 54%
+# gives for the frozen netlist; the solved height is reported beside it.
+set frozen_rows 666
 set core_rows   [expr {int(ceil(($high - 2 * $core_margin) / $row_height))}]
+puts [format "floorplan: 54%% of the cells needs %d core rows, the frozen outline has %d" $core_rows $frozen_rows]
+set core_rows   $frozen_rows
 set die_height  [expr {$core_rows * $row_height + 2 * $core_margin}]
 set die_width   [snap [expr {$aspect * $die_height}] $site_width]
 set notch_x     [snap [expr {(1 - $notch_width_share) * $die_width}] $site_width]
@@ -129,13 +134,45 @@ set row_left [expr {$core_notch_x - 5 * $column_width - 3 * $channel}]
 puts [format "floorplan: SRAM channels %.2f um, row from x %.2f to %.2f um, notch at %.0f%% of the width" \
     $channel $row_left $core_notch_x [expr {100.0 * $notch_x / $die_width}]]
 
+# The pins of a fakeram lie on M4, which the router reaches only on its
+# tracks. A macro flush with the core top would put them between tracks,
+# so each macro moves down to the nearest position, under one track pitch,
+# that puts its first M4 pin on a track.
+proc m4_pin_offset {inst flipped} {
+    set master [$inst getMaster]
+    set dbu    [[ord::get_db_block] getDbUnitsPerMicron]
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[[$box getTechLayer] getName] ne "M4"} continue
+                set centre [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+                if {$flipped} {
+                    return [expr {[$master getHeight] / double($dbu) - $centre}]
+                }
+                return $centre
+            }
+        }
+    }
+    error "floorplan: [$master getName] has no pin on M4"
+}
+
 proc put_macro {inst x y orientation} {
+    set track_offset 0.012
+    set track_pitch  0.048
+    set flipped [expr {$orientation in {R180 MX}}]
+    set pin_y   [expr {$y + [m4_pin_offset $inst $flipped]}]
+    set steps   [expr {floor(($pin_y - $track_offset) / $track_pitch + 1e-6)}]
+    set y       [expr {$y - ($pin_y - ($track_offset + $steps * $track_pitch))}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
 }
 
-# Column edges on the site grid; abutting columns round away from each other
+# Column edges on the site grid, but abutting columns touch exactly: a
+# sliver between their obstructions breaks the spacing rules
 proc next_column {x gap} {
+    if {$gap == 0} {
+        return [expr {$x + $::column_width}]
+    }
     expr {ceil(($x + $::column_width + $gap) / $::site_width - 1e-6) * $::site_width}
 }
 set column_x [list [expr {ceil($row_left / $site_width - 1e-6) * $site_width}]]
@@ -150,10 +187,13 @@ if {$row_left < $core_left || $channel_c < $least_channel} {
     error [format "floorplan: SRAM row from x %.2f leaves %.2f um before the notch" [lindex $column_x 0] $channel_c]
 }
 
+# Stacked macros keep two M4 tracks between them, since their pins and
+# obstructions would otherwise meet at the shared edge
+set stack_gap 0.096
 put_macro [lindex $payload 0]  [lindex $column_x 0] $row_y42 R180
-put_macro [lindex $estimate 0] [lindex $column_x 0] $row_y84 R180
+put_macro [lindex $estimate 0] [lindex $column_x 0] [expr {$row_y84 - $stack_gap}] R180
 put_macro [lindex $dft 0]      [lindex $column_x 1] $row_y42 MX
-put_macro [lindex $dft 1]      [lindex $column_x 1] $row_y84 MX
+put_macro [lindex $dft 1]      [lindex $column_x 1] [expr {$row_y84 - $stack_gap}] MX
 put_macro [lindex $fft 0]      [lindex $column_x 2] $row_y84 R180
 put_macro [lindex $fft 1]      [lindex $column_x 3] $row_y84 MX
 put_macro [lindex $fft 2]      [lindex $column_x 4] $row_y84 R180
@@ -242,6 +282,51 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
+
+# Pins on tracks: M4 pins centred on an M4 track in y, M5 pins on an M5
+# track in x, shapes inside the die. The region outside the notch's inner
+# edges counts as an obstruction, so pins there stand two tracks inside.
+proc pins_on_tracks {} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set offset [expr {round(0.012 * $dbu)}]
+    set pitch  [expr {round(0.048 * $dbu)}]
+    set inset  [expr {round(0.096 * $dbu)}]
+    set notch_x_dbu [expr {round($::notch_x * $dbu)}]
+    set notch_y_dbu [expr {round($::notch_y * $dbu)}]
+    foreach bterm [$block getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                set layer [$box getTechLayer]
+                lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+                set dx 0
+                set dy 0
+                if {[$layer getName] eq "M4"} {
+                    set centre [expr {($y1 + $y2) / 2}]
+                    set dy [expr {$offset + round(($centre - $offset) / double($pitch)) * $pitch - $centre}]
+                } elseif {[$layer getName] eq "M5"} {
+                    set centre [expr {($x1 + $x2) / 2}]
+                    set dx [expr {$offset + round(($centre - $offset) / double($pitch)) * $pitch - $centre}]
+                } else {
+                    error "floorplan: port [$bterm getName] on [$layer getName]"
+                }
+                if {$x2 + $dx >= $notch_x_dbu && $x1 < $notch_x_dbu && $y1 >= $notch_y_dbu} {
+                    set dx [expr {$notch_x_dbu - $inset - $x2}]
+                }
+                if {$y2 + $dy >= $notch_y_dbu && $y1 < $notch_y_dbu && $x1 >= $notch_x_dbu} {
+                    set dy [expr {$notch_y_dbu - $inset - $y2}]
+                }
+                if {$y1 + $dy < 0} { set dy [expr {-$y1}] }
+                if {$x1 + $dx < 0} { set dx [expr {-$x1}] }
+                if {$dx != 0 || $dy != 0} {
+                    odb::dbBox_destroy $box
+                    odb::dbBox_create $bpin $layer [expr {$x1 + $dx}] [expr {$y1 + $dy}] [expr {$x2 + $dx}] [expr {$y2 + $dy}]
+                }
+            }
+        }
+    }
+}
+pins_on_tracks
 
 # ============================================================================
 # Scan flops

@@ -5,6 +5,7 @@
 FLOW_BUILD    ?= $(CURDIR)/build/flow
 # Placement and repair results depend on the thread count, so it is fixed
 FLOW_THREADS  := 6
+ROUTE_THREADS := 8
 SHELL         := /bin/bash
 PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
 PACKAGE       ?= rtl/julier_pkg.sv
@@ -28,7 +29,10 @@ INPUTS_floorplan = $(FLOW_BUILD)/synth.v $(COMMON_INPUTS) flow/floorplan.tcl flo
 INPUTS_pdn       = $(FLOW_BUILD)/floorplan.odb $(COMMON_INPUTS) flow/pdn.tcl
 INPUTS_place     = $(FLOW_BUILD)/pdn.odb $(COMMON_INPUTS) flow/place.tcl flow/scan_stitch.tcl \
                    flow/scan_domains.tcl $(PACKAGE)
-INPUTS_cts       = $(FLOW_BUILD)/place.odb $(COMMON_INPUTS) flow/cts.tcl
+INPUTS_cts       = $(FLOW_BUILD)/place.odb $(COMMON_INPUTS) flow/cts.tcl $(MODES:%=constraints/%.sdc)
+INPUTS_route     = $(FLOW_BUILD)/cts.odb $(COMMON_INPUTS) flow/route.tcl
+INPUTS_finish    = $(FLOW_BUILD)/route.odb $(COMMON_INPUTS) flow/finish.tcl
+INPUTS_gds       = $(FLOW_BUILD)/final.def flow/gds.py flow/flow.mk $(GDS_LEFS) $(GDS_CELLS)
 
 # A stage's stamp holds the hashes of its inputs and is rewritten only when
 # one of them changes, so make restarts from the first stage whose inputs
@@ -42,6 +46,9 @@ $(FLOW_BUILD)/floorplan.inputs: $(FLOW_BUILD)/synth.v
 $(FLOW_BUILD)/pdn.inputs:       $(FLOW_BUILD)/floorplan.odb
 $(FLOW_BUILD)/place.inputs:     $(FLOW_BUILD)/pdn.odb
 $(FLOW_BUILD)/cts.inputs:       $(FLOW_BUILD)/place.odb
+$(FLOW_BUILD)/route.inputs:     $(FLOW_BUILD)/cts.odb
+$(FLOW_BUILD)/finish.inputs:    $(FLOW_BUILD)/route.odb
+$(FLOW_BUILD)/gds.inputs:       $(FLOW_BUILD)/final.def
 
 # ============================================================================
 # Stages
@@ -61,6 +68,45 @@ $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/place.inputs
 $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.inputs
 	$(call layout_run,cts)
 
+# Outputs of a failed routing stage are removed, so that the next call
+# runs it again
+$(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.inputs
+	rm -f $@
+	$(call layout_run,route,$(ROUTE_THREADS))
+
+$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v &: $(FLOW_BUILD)/finish.inputs
+	rm -f $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v
+	$(call layout_run,finish,$(ROUTE_THREADS))
+
+# ============================================================================
+# GDS
+# ============================================================================
+# KLayout streams the DEF and puts in the cells' layouts. The platform
+# ships no layout of its SRAMs, which stay empty cells (black boxes).
+GDS_PYTHON    ?= $(or $(PYTHON_EXE),python3)
+GDS_LEFS       = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                 $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+                 $(foreach macro,$(GDS_BLACK_BOXES),$(PLATFORM_DIR)/lef/$(macro).lef)
+GDS_CELLS      = $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+GDS_BLACK_BOXES = fakeram_256x128 fakeram_256x64 fakeram7_256x32
+
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/gds.inputs
+	rm -f $@
+	$(GDS_PYTHON) flow/gds.py --def $(FLOW_BUILD)/final.def \
+	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(GDS_LEFS) --gds $(GDS_CELLS) \
+	    --black-box $(GDS_BLACK_BOXES) --out $(FLOW_BUILD)/final.tmp.gds \
+	    > $(FLOW_BUILD)/logs/gds.log 2>&1 || { tail -5 $(FLOW_BUILD)/logs/gds.log; exit 1; }
+	mv $(FLOW_BUILD)/final.tmp.gds $@
+
+# ============================================================================
+# Routed layout picture
+# ============================================================================
+$(FLOW_BUILD)/reports/final.png: $(FLOW_BUILD)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(FLOW_BUILD)/final.def \
+	PICTURE_PNG=$(FLOW_BUILD)/reports/final_full.png \
+	openroad -exit -no_init flow/picture.tcl > $(FLOW_BUILD)/logs/picture_final.log 2>&1
+	convert $(FLOW_BUILD)/reports/final_full.png -resize 900x -colors 64 $@
+
 # Each sign-off mode's constraints, read on the placed design
 MODES = func shift capture
 
@@ -74,6 +120,10 @@ floorplan: $(FLOW_BUILD)/floorplan.odb
 pdn:       $(FLOW_BUILD)/pdn.odb
 place:     $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/place.modes
 cts:       $(FLOW_BUILD)/cts.odb
+route:     $(FLOW_BUILD)/route.odb
+finish:    $(FLOW_BUILD)/final.odb
+gds:       $(FLOW_BUILD)/final.gds
+picture-final: $(FLOW_BUILD)/reports/final.png
 
 # ============================================================================
 # Checks
@@ -86,5 +136,62 @@ check-floorplan: $(FLOW_BUILD)/place.odb
 	openroad -exit -no_init flow/check_floorplan.tcl 2>&1 | grep -v '^\[INFO ODB'; \
 	exit $${PIPESTATUS[0]}
 
+# ============================================================================
+# Checks on the routed database
+# ============================================================================
+# Insertion delay and skew, SLVT share and utilization, and the at-speed
+# capture timing of each fast domain, on final.odb with extracted wires
+CHECK_DB         ?= $(FLOW_BUILD)/final.odb
+CHECK_PARASITICS ?= extract
+CHECK_REPORTS    ?= $(FLOW_BUILD)/reports
+CHECK_FAULTS     ?= $(FLOW_BUILD)/faults
+CHECK_THREADS    := 2
+
+check-clocks:
+	$(call check_run,check_clocks)
+
+check-cells:
+	$(call check_run,check_cells)
+
+check-capture:
+	$(call check_run,check_capture)
+
+check-routed: check-clocks check-cells check-capture
+	$(MAKE) check-floorplan FLOW_CHECK_DEF=$(FLOW_BUILD)/final.def
+
+# floorplan_expect FAULT,TEXT: check_floorplan must fail on FAULT.def with TEXT
+define floorplan_expect
+	$(FLOW_ENVIRONMENT) FLOW_CHECK_DEF=$(CHECK_FAULTS)/$(1).def \
+	openroad -exit -no_init flow/check_floorplan.tcl > $(CHECK_FAULTS)/reports/floorplan_$(1).log 2>&1; \
+	test $$? -ne 0 && grep -q '^FAIL scan.*$(2)' $(CHECK_FAULTS)/reports/floorplan_$(1).log \
+	|| { echo "check_floorplan did not fail on $(1).def with: $(2)"; exit 1; }
+	echo "check_floorplan fails on $(1).def as it must"
+
+endef
+
+# Each check must fail on a faulty copy of the placement or the trial tree,
+# timed with placement estimates since neither is routed.
+check-faults: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/cts.odb
+	$(call fault_build,chain,$(FLOW_BUILD)/place.odb,$(CHECK_FAULTS)/chain_over.def)
+	$(call fault_build,sync_scanned,$(FLOW_BUILD)/place.odb,$(CHECK_FAULTS)/sync_scanned.def)
+	$(call fault_build,slvt,$(FLOW_BUILD)/cts.odb,$(CHECK_FAULTS)/slvt.odb)
+	$(call fault_build,clock_delay,$(FLOW_BUILD)/cts.odb,$(CHECK_FAULTS)/clock_delay.odb)
+	$(call fault_build,clock_open,$(FLOW_BUILD)/cts.odb,$(CHECK_FAULTS)/clock_open.odb)
+	$(call floorplan_expect,chain_over,holds 601 flops)
+	$(call floorplan_expect,sync_scanned,is scanned)
+	$(call fault_expect,check_cells,$(CHECK_FAULTS)/slvt.odb,SLVT share)
+	$(call fault_expect,check_clocks,$(CHECK_FAULTS)/clock_delay.odb,func core_clk skew)
+	$(call fault_expect,check_clocks,$(CHECK_FAULTS)/clock_open.odb,1 registers reach no single functional clock)
+	$(call fault_expect,check_capture,$(CHECK_FAULTS)/clock_open.odb,core_clk has 1 unconstrained endpoints)
+
+# ============================================================================
+# Bump feed points
+# ============================================================================
+# signoff/power_sources.toml is generated from the grid of the final
+# database; the target rewrites it, and a changed file must be committed.
+sources: $(FLOW_BUILD)/final.odb flow/bump_sources.tcl
+	$(call layout_script,bump_sources,FLOW_SOURCES_DB=$(FLOW_BUILD)/final.odb FLOW_SOURCES_TOML=$(CURDIR)/signoff/power_sources.toml)
+
 FORCE:
-.PHONY: synth floorplan pdn place cts check-floorplan FORCE
+.PHONY: synth floorplan pdn place cts route finish gds picture-final check-floorplan \
+        check-clocks check-cells check-capture check-routed check-faults sources FORCE

@@ -25,14 +25,21 @@ define_corners ss ff
 
 # Library releases; a later fast-corner copy of SIMPLE stays unread
 set release {SEQ 220123 INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120}
-foreach {corner tag} {ss SS ff FF} {
+proc corner_libraries {tag} {
+    set files {}
     foreach flavour {RVT LVT SLVT} {
         foreach group {SEQ INVBUF SIMPLE AO OA} {
-            read_liberty -corner $corner [glob $lib_dir/asap7sc7p5t_${group}_${flavour}_${tag}_nldm_[dict get $release $group].lib*]
+            lappend files [glob $::lib_dir/asap7sc7p5t_${group}_${flavour}_${tag}_nldm_[dict get $::release $group].lib*]
         }
     }
-    foreach macro $macros {
-        read_liberty -corner $corner $lib_dir/$macro.lib
+    foreach macro $::macros {
+        lappend files $::lib_dir/$macro.lib
+    }
+    return $files
+}
+foreach {corner tag} {ss SS ff FF} {
+    foreach file [corner_libraries $tag] {
+        read_liberty -corner $corner $file
     }
 }
 
@@ -77,6 +84,49 @@ proc load_stage {name} {
     read_db $::build_dir/$name.odb
     read_sdc_checked $::env(FLOW_SDC)
     set_wire_models
+}
+
+# ============================================================================
+# Sign-off modes
+# ============================================================================
+# After the clock tree each sign-off mode is loaded as a mode of its own,
+# with its own case analysis, at both corners: func on the corners' own
+# scenes (ss, ff), the others on scenes named MODE_ss and MODE_ff. Repair
+# and reports then see every mode as sign-off times it. The flow's merged
+# constraints, with test_mode free, would pair a launch through one branch
+# of a clock controller with a capture through the other, about 55 ps of
+# skew that no mode has.
+set mode_scenes {func {ss ff} capture {capture_ss capture_ff} shift {shift_ss shift_ff}}
+
+# Sign-off reads one corner a session, so the mode constraints ask for a
+# clock's mean arrival without naming a corner. With both corners loaded
+# the slow scene of the mode being read is named for them: it bounds the
+# reset paths, which are longest there.
+proc name_slow_scene {call code result operation} {
+    if {[lindex $call end] ne "/opt/signoff/sdc.tcl"} return
+    catch {rename ::any_scene_mean_arrival {}}
+    rename ::mean_clock_arrival ::any_scene_mean_arrival
+    proc ::mean_clock_arrival {clock {corner ""}} {
+        if {$corner eq ""} { set corner $::slow_scene }
+        ::any_scene_mean_arrival $clock $corner
+    }
+}
+
+proc load_modes {} {
+    set constraints [file dirname $::env(FLOW_SDC)]
+    trace add execution source leave name_slow_scene
+    dict for {mode scenes} $::mode_scenes {
+        set_mode $mode
+        if {$mode ne "func"} {
+            lassign $scenes slow fast
+            define_scene $slow -mode $mode -liberty [corner_libraries SS]
+            define_scene $fast -mode $mode -liberty [corner_libraries FF]
+        }
+        set ::slow_scene [lindex $scenes 0]
+        read_sdc_checked $constraints/$mode.sdc
+    }
+    trace remove execution source leave name_slow_scene
+    set_mode func
 }
 
 source $::env(FLOW_SCRIPTS)/checks.tcl
