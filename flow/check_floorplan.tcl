@@ -210,10 +210,11 @@ foreach inst $macros {
         judge sram_place [expr {abs($bottom - $core_bottom) < 0.01}] "$name flush south at [format %.2f $bottom]"
     } else {
         # Flush means within one M4 track pitch below the edge, the step
-        # that puts the pins on their tracks
+        # that puts the pins on their tracks; the lower macro of a stacked
+        # pair stands two more tracks below the upper one
         set flush 0
-        foreach edge [list $core_top [expr {$core_top - 42.0}]] {
-            if {$top <= $edge + 0.001 && $top > $edge - 0.048 - 0.001} { set flush 1 }
+        foreach {edge slack} [list $core_top 0.048 [expr {$core_top - 42.0}] [expr {0.048 + 0.096}]] {
+            if {$top <= $edge + 0.001 && $top > $edge - $slack - 0.001} { set flush 1 }
         }
         judge sram_place [expr {$flush && $right <= $notch_x}] \
             "$name top at [format %.2f $top], east edge [format %.2f $right] of notch [format %.2f $notch_x]"
