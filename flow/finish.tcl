@@ -4,7 +4,7 @@
 
 source $::env(FLOW_SCRIPTS)/setup.tcl
 set ::clock_tree_built 1
-load_stage route
+load_stage route_eco
 load_modes
 set_propagated_clock [all_clocks]
 set reports $::env(FLOW_BUILD)/reports

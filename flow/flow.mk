@@ -31,7 +31,8 @@ INPUTS_place     = $(FLOW_BUILD)/pdn.odb $(COMMON_INPUTS) flow/place.tcl flow/sc
                    flow/scan_domains.tcl $(PACKAGE)
 INPUTS_cts       = $(FLOW_BUILD)/place.odb $(COMMON_INPUTS) flow/cts.tcl $(MODES:%=constraints/%.sdc)
 INPUTS_route     = $(FLOW_BUILD)/cts.odb $(COMMON_INPUTS) flow/route.tcl
-INPUTS_finish    = $(FLOW_BUILD)/route.odb $(COMMON_INPUTS) flow/finish.tcl
+INPUTS_eco       = $(FLOW_BUILD)/route.odb $(COMMON_INPUTS) flow/eco.tcl $(MODES:%=constraints/%.sdc)
+INPUTS_finish    = $(FLOW_BUILD)/route_eco.odb $(COMMON_INPUTS) flow/finish.tcl
 INPUTS_gds       = $(FLOW_BUILD)/final.def flow/gds.py flow/flow.mk $(GDS_LEFS) $(GDS_CELLS)
 
 # A stage's stamp holds the hashes of its inputs and is rewritten only when
@@ -47,7 +48,8 @@ $(FLOW_BUILD)/pdn.inputs:       $(FLOW_BUILD)/floorplan.odb
 $(FLOW_BUILD)/place.inputs:     $(FLOW_BUILD)/pdn.odb
 $(FLOW_BUILD)/cts.inputs:       $(FLOW_BUILD)/place.odb
 $(FLOW_BUILD)/route.inputs:     $(FLOW_BUILD)/cts.odb
-$(FLOW_BUILD)/finish.inputs:    $(FLOW_BUILD)/route.odb
+$(FLOW_BUILD)/eco.inputs:       $(FLOW_BUILD)/route.odb
+$(FLOW_BUILD)/finish.inputs:    $(FLOW_BUILD)/route_eco.odb
 $(FLOW_BUILD)/gds.inputs:       $(FLOW_BUILD)/final.def
 
 # ============================================================================
@@ -73,6 +75,12 @@ $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.inputs
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.inputs
 	rm -f $@
 	$(call layout_run,route,$(ROUTE_THREADS))
+
+# The last setup and hold misses on extracted wires are repaired on the
+# routed database, and only the changed nets are routed again
+$(FLOW_BUILD)/route_eco.odb: $(FLOW_BUILD)/eco.inputs
+	rm -f $@
+	$(call layout_run,eco,$(ROUTE_THREADS))
 
 $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v &: $(FLOW_BUILD)/finish.inputs
 	rm -f $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v
@@ -121,6 +129,7 @@ pdn:       $(FLOW_BUILD)/pdn.odb
 place:     $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/place.modes
 cts:       $(FLOW_BUILD)/cts.odb
 route:     $(FLOW_BUILD)/route.odb
+eco:       $(FLOW_BUILD)/route_eco.odb
 finish:    $(FLOW_BUILD)/final.odb
 gds:       $(FLOW_BUILD)/final.gds
 picture-final: $(FLOW_BUILD)/reports/final.png
@@ -193,5 +202,5 @@ sources: $(FLOW_BUILD)/final.odb flow/bump_sources.tcl
 	$(call layout_script,bump_sources,FLOW_SOURCES_DB=$(FLOW_BUILD)/final.odb FLOW_SOURCES_TOML=$(CURDIR)/signoff/power_sources.toml)
 
 FORCE:
-.PHONY: synth floorplan pdn place cts route finish gds picture-final check-floorplan \
+.PHONY: synth floorplan pdn place cts route eco finish gds picture-final check-floorplan \
         check-clocks check-cells check-capture check-routed check-faults sources FORCE
