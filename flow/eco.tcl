@@ -34,6 +34,21 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 8
 
+# Every input port drives one buffer alone. Repair at placement can move a
+# port's loads onto a new buffer and leave some on the port's own net
+# (smp_rst_n kept two reset synchronizer flops), so such a net gets a
+# buffer of its own ahead of all of its loads.
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+    set net [$bterm getNet]
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    set port [$bterm getName]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$net getName] \
+        -buffer_name port_buffer -net_name port_net
+    puts "eco: $port drove [llength $loads] loads beside its buffer; one buffer inserted"
+}
+
 # Only new and resized cells may move in legalisation
 set changed {}
 foreach inst [$block getInsts] {
