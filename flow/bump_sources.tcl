@@ -5,9 +5,10 @@
 # The chip feeds the grid at bumps on M9, VDD and VSS each on a 40 um pitch
 # with 16 um pads, offset by half a pitch in both directions. One bump row
 # lies over the centre of the SRAM row. Each bump feeds every M9 strap of
-# its net under its pad at three points along the strap. The columns sit
-# midway between two VDD straps, so that every pad covers two straps of its
-# net.
+# its net whose centre line lies under its pad, at three points along the
+# strap. VSS straps sit 5 um from the VDD straps on the same 10 um pitch and
+# VSS bumps 20 um from VDD bumps, so a column 7.5 um east of a VDD strap
+# puts two straps of its net under every pad of either net.
 
 set bump_pitch   40.0
 set pad_size     16.0
@@ -83,9 +84,9 @@ if {$sram_y1 < 0} {
     error "bump_sources: no SRAM in the database"
 }
 
-# Columns midway between the first two VDD straps, pads inside the die
+# Columns 7.5 um east of the first VDD strap, pads inside the die
 set vdd_straps [lsort -real [lmap strap [m9_straps VDD] {expr {([lindex $strap 0] + [lindex $strap 2]) / 2.0}}]]
-set bump_x0 [expr {([lindex $vdd_straps 0] + [lindex $vdd_straps 1]) / 2.0}]
+set bump_x0 [expr {[lindex $vdd_straps 0] + 7.5}]
 while {$bump_x0 < $pad_size / 2.0} {
     set bump_x0 [expr {$bump_x0 + $bump_pitch}]
 }
@@ -130,7 +131,7 @@ foreach net {VDD VSS} {
         foreach strap $straps {
             lassign $strap x0 y0 x1 y1
             set sx [expr {($x0 + $x1) / 2.0}]
-            if {$x0 < $bx - $half || $x1 > $bx + $half} continue
+            if {$sx < $bx - $half || $sx > $bx + $half} continue
             foreach offset $feed_offsets {
                 set fy [expr {$by + $offset}]
                 if {$fy < $y0 || $fy > $y1} continue
