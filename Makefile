@@ -75,10 +75,10 @@ signoff: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.def $(FLOW_BUILD)/synth.v
 # ============================================================================
 # Layout picture
 # ============================================================================
-# The committed runs/layout.png is written by this target from the placed DEF.
-PICTURE_DEF ?= $(FLOW_BUILD)/place.def
+# The committed runs/layout.png is written by this target from the routed DEF.
+PICTURE_DEF ?= $(FLOW_BUILD)/final.def
 
-picture: $(FLOW_BUILD)/place.odb
+picture: $(PICTURE_DEF)
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(PICTURE_DEF) \
 	PICTURE_PNG=$(FLOW_BUILD)/reports/layout_full.png \
 	openroad -exit -no_init flow/picture.tcl > $(FLOW_BUILD)/logs/picture.log 2>&1

@@ -8,71 +8,90 @@ radix-4 FFT engine. The core runs at 1.125 GHz and the converter side at
 737.28 MHz, with a register ring at 100 MHz and full scan with an at-speed
 clock controller in each fast domain.
 
-![Placed layout](runs/layout.png)
+![Routed layout](runs/layout.png)
 
 The specification is in `doc/` (start at `doc/index.rst`), the run records in
 `runs/`, and the open sign-off items in `signoff/pending`.
 
 ## Status
 
-The figures below come from the CI flow at commit f7f9a61 (synthesis to
-global placement at SS, with scan flops, clock gates, 5% OCV and setup
-uncertainty, after repair), from the bench runs of the sign-off command at the
-same commit (the bench and mutant figures come from the bench at commit
-67336bd), and from the trial clock tree of run 008 (`runs/`). Nothing is
-routed yet, so nothing is signed off.
+RTL freeze: the RTL is frozen at commit fb70386, and with it the outline
+(specification, section 9.1.1): a bounding box of 291.168 x 181.980 um
+(52,986.8 um2) with a notch of 87.372 x 72.900 um at the northeast corner
+(30.0% x 40.1%), 46,617.3 um2 of die. After freeze an RTL change needs a
+reason from a report, a review or a failing test.
+
+Nothing is signed off yet. The whole sign-off run (`make signoff` on a clean
+checkout of commit 0a433f0, 89 minutes at three jobs, run 011 in `runs/`)
+ended SIGNOFF FAIL: 22 checks passed, and slack (hold, by 2.0 ps at FF),
+electrical (one unbuffered port), ir (VSS drop 2.69%) and bench (two pending
+rows that no longer fail) failed, with mutants open. The three layout
+misses were answered afterwards, in commits a1ce30c and later: an ECO stage
+on the routed database for hold and the port buffer, and bump feed points
+that take both straps under each pad. These answers are measured by the
+flow's own timing only; no sign-off run has judged them yet, so they stay in
+`signoff/pending`.
+
+The design is flat: one level, timed as a whole from its ports. Flat
+timing across a hierarchy (hardened blocks read with their own parasitics)
+does not apply, because there is no hardened block and no partition.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| FFT cycles per symbol | at most 1,400 | 1,360 | bench workload |
-| window update, smp_clk cycles | at most 16 | 10 | bench workload |
-| placed setup WNS, core_clk | no worse than -44 ps | +35.8 ps | CI flow, placement |
-| placed setup WNS, smp_clk | no worse than -68 ps | +176.7 ps | CI flow, placement |
-| AXI4-Stream port paths (445 ps) | met | +72.2 ps in, +173.3 ps out | CI flow, placement |
-| converter port paths (540 / 610 ps) | met | +506.2 ps in, +419.8 ps out | CI flow, placement |
-| insertion delay with controller, core_clk | at most 350 ps | 306 ps func, 341 ps capture (latest register) | run 008 |
-| insertion delay with controller, smp_clk | at most 350 ps | 246 ps func, 251 ps capture | run 008 |
-| skew, core_clk / smp_clk | at most 80 ps | 28 / 9 ps | run 008 |
-| SLVT share of cells | at most 32% | 0.51% | run 008 |
-| starting utilization over the notched core | 54% | 54.9% (55.2% with taps) | CI floorplan check |
-| outline | 1.6:1, notch 30% x 40% | 291.2 x 182.0 um, notch 30.0% x 40.1% | CI floorplan check |
-| scan chains | one domain, at most 600 flops | 40 chains, longest 598 | CI floorplan check |
-| cells | planned 50,000 | 106,193 synthesized, 116,331 placed | CI flow |
-| bench | every run passes | 10 of 12 pass (delay and registers fail, see below), 11 s of simulation | bench at commit 67336bd |
-| mutants | 26 of 30, 14 of 20 in control | 23 of 30, 18 of 20 on the bench before its two new checks; not run on the final bench | sign-off mutants, measurement copy |
-| equivalence of placed netlist and RTL | proved | equivalent | CI |
-| constraints before routing | early check | sdc, constrained, exceptions pass | sign-off early |
+| FFT cycles per symbol | at most 1,400 | 1,360 | sign-off bench, run 011 |
+| window update, smp_clk cycles | at most 16 | 10 | sign-off bench, run 011 |
+| bench | every run passes | 12 of 12 | sign-off bench, run 011 |
+| coverage | 90% of lines and branches | 98.94% lines, 98.19% branches | sign-off coverage, run 011 |
+| mutants | 26 of 30, 14 of 20 in control | 24 of 30, 17 of 20 | sign-off mutants, run 011 (open) |
+| gate simulation | bench on both netlists | 24 of 24 | sign-off gatesim, run 011 |
+| equivalence, RTL, structure, crossings | pass | pass | sign-off, run 011 |
+| setup slack, every mode, SS | at least 0 | +15.6 ps (capture), +19.2 ps (func) | sign-off slack, run 011 |
+| hold slack, every mode, FF | at least 0 | -2.0 ps (shift), -0.5 ps (capture), -0.2 ps (func) | sign-off slack, run 011 (fail) |
+| hold after the ECO stage | at least 0 | +13.8 ps | flow's own extraction, run 012 |
+| electrical | every port buffered | smp_rst_n unbuffered | sign-off, run 011 (fail; ECO adds it) |
+| static drop | at most 2.5% | VDD passes, VSS 2.69% (18.8 mV) | sign-off ir, run 011 (fail) |
+| power, functional workload | none | 101.5 mW (54.4 mW SRAM) | sign-off power, run 011 |
+| routing, DRC, LVS, placement, grid, macros | clean | 0 router markers, DRC and LVS pass | sign-off, run 011 |
+| insertion with controller, core_clk | at most 350 ps | 285.7 func, 309.9 capture (latest sink) | check-routed, run 011 |
+| insertion with controller, smp_clk | at most 350 ps | 219.5 func, 246.7 capture | check-routed, run 011 |
+| skew, core_clk / smp_clk | at most 80 ps | 23.0 / 7.6 ps | check-routed, run 011 |
+| SLVT share of cells | at most 32% | 0.72% | check-routed, run 011 |
+| utilization over the notched core | 54% at the start | 53.96% synthesized, 56.06% routed | check-routed, run 011 |
+| at-speed capture, per domain | no unconstrained endpoint | 0; core_clk +13.9 ps, smp_clk +142.9 ps | check-routed, run 011 |
+| scan chains | one domain, at most 600 flops | 40 chains, 23,078 flops, longest 598 | check-routed, run 011 |
+| scan shift, known outputs, controllers | pass | pass on the final netlist | make gatesim, run 011 |
+| cells | planned 50,000 | 106,021 synthesized, 114,579 placed | sign-off size, run 011 |
+| die | 1.6:1, notch 30% x 40% | 291.168 x 181.980 um, 52,986.8 um2 bounding box | sign-off placement, run 011 |
 
 Closed: the specification and review table, the bit-accurate model, the RTL
-at full size with its unit tests, the top-level bench, the constraints of the
-three modes, and the flow through placement within the placed timing target,
-with the trial tree inside the insertion and skew budgets.
+(frozen), its unit tests, the bench with coverage, the constraints of the
+three modes and their crossings, and the flow from synthesis to GDS with
+four clock trees, repair after the tree in every mode, routing on M2 to M7,
+an ECO stage, fill and the GDS merge, with the project's own checks on the
+routed database, each seen to fail on a faulty copy (`make check-faults`,
+`make gatesim-faults`).
 
-Open (in `signoff/pending` where the sign-off command judges it):
-- Two bench runs fail on the RTL, by checks added against surviving mutants:
-  in `delay`, `s_axis_tready` stays high during a sample-domain reset alone
-  (u_txbuf sees only the core reset), and in `registers`, `s_axis` accepts a
-  16th complete symbol where the specification lowers `s_axis_tready` at 15.
-  A fix of both in u_txbuf was tried and made `reset_ring` fail (a transmit
-  slot of 4,096 samples where 2,048 are expected), so it was not kept.
-- mutants: the check cannot run while the bench fails. On the bench without
-  the two new checks it caught 23 of 30 over all modules (26 needed) and 18
-  of 20 in control logic. Four survivors are reached by no input inside the
-  specification (an M bit that every supported M sets, a transmit-FIFO
-  pointer bit at the specified clock rates, the converter's quiet flag and a
-  status-crossing ready that only a reset shorter than the minimum shows), and
-  the SRAM test bypass is seen only in test mode.
-- The block is about twice the planned 50,000 cells. The correlator is at the
-  lower end of its range (32 taps), and the transform engines, equalizer and
-  demapper, which carry two samples a cycle, hold about 80,000 cells (run 001).
-  The specification's planned size is corrected to about 107,000 cells.
-- Not yet run: timing repair after the tree, routing, fill, GDS, the full
-  sign-off run in the three modes, the IR-drop check and the project's own
-  scripts on a routed database (scan shift through every chain, four-state
-  control outputs after reset, insertion and skew on the routed tree). The
-  zero-delay simulation of the clock controllers is in `tests/unit/ctrl`.
-- The design is flat, so flat timing across a hierarchy does not apply: there
-  is one level, timed as a whole.
+Open (each in `signoff/pending`):
+- Hold at FF, the port buffer of smp_rst_n and the VSS drop failed the whole
+  run of commit 0a433f0. The ECO stage and the revised feed points answer
+  them, but no sign-off run has judged them yet.
+- mutants: 24 of 30 over all modules (26 needed). Five survivors are
+  reached by no input inside the specification (an M bit that every
+  supported M sets, the converter's quiet flag, a transmit FIFO pointer bit
+  at the specified clock rates, a status crossing's peer_ready that only a
+  reset shorter than the minimum shows, and the SRAM test bypass, seen only
+  in test mode); the sixth, an FFT saturation constant, needs a model case
+  that saturates the third rotation.
+- The block is about twice the planned 50,000 cells (transform engines,
+  equalizer and demapper carry two samples a cycle). The locked ceiling of
+  100,000 cells no longer describes it; sign-off's size check allows 1.5
+  times that, and passes.
+- The sign-off DRC ran on 114 of the die's 570 windows and found no
+  violation; 77,467 markers in rules that stock blocks also break are not
+  judged by it. The SRAMs have no layout in the kit and are black boxes in
+  the GDS.
+- The lock check reads the limits from outside the project and is not
+  applicable in a checkout elsewhere on the machine, as in run 011.
 
 ## Test command
 
@@ -81,7 +100,7 @@ make -j3 ci
 ```
 
 `.ci/run` installs what this needs and calls it. It runs the model checks,
-the sign-off command's lock, design, bench and mutant checks, the layout flow
+the sign-off command's lock, design, bench, coverage and mutant checks, the layout flow
 through global placement (which fails on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected
 supply), the equivalence check of the placed netlist against the RTL, the
@@ -89,7 +108,16 @@ sign-off early check on the placed DEF, and the floorplan and scan check.
 
 Other targets: `make model`, `make unit` (unit tests of every unit),
 `make bench` (the twelve bench runs in Verilator), `make synth floorplan pdn
-place cts` (layout stages, each restarted when its inputs change).
+place cts route eco finish gds` (layout stages, each restarted when the
+content of its inputs changes, with a database saved after each), and
+`make signoff`, which rebuilds everything from a clean checkout, runs the
+whole sign-off command (three jobs) and then the project's own checks:
+`check-routed` (insertion delay and skew with the controllers, SLVT share,
+utilization, at-speed capture timing per domain, floorplan and scan rule on
+the routed database), `check-faults` (each of those seen to fail on a
+faulty copy), `gatesim` (scan shift through every chain, control outputs
+known after reset, both clock controllers, on the final netlist) and
+`gatesim-faults`.
 
 ## Tools
 
@@ -111,7 +139,8 @@ platform of OpenROAD-flow-scripts is read from `$FLOW_HOME`
 | `tests/cases/` | vectors written by `model/gen_cases.py` |
 | `model/` | bit-accurate reference model of the whole chain |
 | `constraints/` | sign-off SDC per mode (func, shift, capture) and the flow SDC |
-| `flow/` | layout flow: floorplan, power grid, placement, scan, clock tree, checks |
+| `flow/` | layout flow: floorplan, power grid, placement, scan, clock tree, routing, ECO, GDS, checks |
+| `tests/gate/` | gate-level scan shift, reset and clock-controller simulations |
 | `tools/` | tool invocations and notes |
 | `signoff/` | sign-off configuration, locked limits, pending list |
 | `doc/` | specification, interface, integration notes, design review |
