@@ -10,4 +10,4 @@ run,date,state,stage,core_wns_ps,smp_wns_ps,tns_ns,hold_wns_ps,overflow,drc,cell
 009,2026-12-23,f7f9a61 (clean checkout; CI),placed with repair,35.8,176.7,0,-2.1,,,116331,54.9,over the notched core (48% over the bounding core as rows 002-008 give it); reset bypass built from cells; CI flow in 8 min 24 s with bench and mutants alongside; equivalence proved; early check passes
 010,2026-12-23,working tree equal to 0a433f0 (RTL fb70386),routed,17.3,142.9,0,-1.8,6,0,114579,56.1,first routed database; earlier attempts stopped on SRAM pins off the M4 tracks and 243 markers at the notch ports; flow 7 min 50 s from the floorplan; overflow is gcell edges after global route
 011,2026-12-23,0a433f0 (clean checkout; make signoff),routed and signed off in three modes,15.6,142.9,0,-2.0,6,0,114579,56.1,whole sign-off run 89 min: 22 pass; hold -2.0 ps at FF; smp_rst_n unbuffered; VSS drop 2.69%; mutants 24 of 30; project's checks pass but the floorplan check (stacked SRAM gap fixed in a later commit)
-012,2026-12-23,a1ce30c and later (working tree),routed with ECO stage,17.3,142.9,0,13.8,,0,,,ECO: 297 hold buffers and 51 resized cells routed again with no marker; smp_rst_n port buffer; bump feed points on two straps a pad (VSS 115 points); not judged by a sign-off run
+012,2026-12-23,a1ce30c and later (working tree),routed with ECO stage,17.3,142.9,0,13.8,,0,,,ECO: 297 hold buffers and 51 resized cells routed again with no marker; smp_rst_n port buffer; sign-off --only slack,electrical passes on it; bump feed points on two straps a pad (VSS 115 points) not yet judged

@@ -28,9 +28,9 @@ electrical (one unbuffered port), ir (VSS drop 2.69%) and bench (two pending
 rows that no longer fail) failed, with mutants open. The three layout
 misses were answered afterwards, in commits a1ce30c and later: an ECO stage
 on the routed database for hold and the port buffer, and bump feed points
-that take both straps under each pad. These answers are measured by the
-flow's own timing only; no sign-off run has judged them yet, so they stay in
-`signoff/pending`.
+that take both straps under each pad. A sign-off run of slack and electrical
+alone on the database with the ECO (run 012) passed both; the drop with the
+new feed points has not been judged yet and stays in `signoff/pending`.
 
 The design is flat: one level, timed as a whole from its ports. Flat
 timing across a hierarchy (hardened blocks read with their own parasitics)
@@ -47,8 +47,8 @@ does not apply, because there is no hardened block and no partition.
 | equivalence, RTL, structure, crossings | pass | pass | sign-off, run 011 |
 | setup slack, every mode, SS | at least 0 | +15.6 ps (capture), +19.2 ps (func) | sign-off slack, run 011 |
 | hold slack, every mode, FF | at least 0 | -2.0 ps (shift), -0.5 ps (capture), -0.2 ps (func) | sign-off slack, run 011 (fail) |
-| hold after the ECO stage | at least 0 | +13.8 ps | flow's own extraction, run 012 |
-| electrical | every port buffered | smp_rst_n unbuffered | sign-off, run 011 (fail; ECO adds it) |
+| hold after the ECO stage | at least 0 | met in every mode and corner (+13.8 ps on the flow's extraction) | sign-off slack alone, run 012 |
+| electrical | every port buffered | smp_rst_n unbuffered in run 011; passes after the ECO | sign-off electrical, runs 011 and 012 |
 | static drop | at most 2.5% | VDD passes, VSS 2.69% (18.8 mV) | sign-off ir, run 011 (fail) |
 | power, functional workload | none | 101.5 mW (54.4 mW SRAM) | sign-off power, run 011 |
 | routing, DRC, LVS, placement, grid, macros | clean | 0 router markers, DRC and LVS pass | sign-off, run 011 |
@@ -73,8 +73,10 @@ routed database, each seen to fail on a faulty copy (`make check-faults`,
 
 Open (each in `signoff/pending`):
 - Hold at FF, the port buffer of smp_rst_n and the VSS drop failed the whole
-  run of commit 0a433f0. The ECO stage and the revised feed points answer
-  them, but no sign-off run has judged them yet.
+  run of commit 0a433f0. With the ECO stage, slack and electrical pass in a
+  sign-off run of those checks alone (run 012); the revised feed points
+  have not been judged, and no whole run has yet been made of the final
+  sources.
 - mutants: 24 of 30 over all modules (26 needed). Five survivors are
   reached by no input inside the specification (an M bit that every
   supported M sets, the converter's quiet flag, a transmit FIFO pointer bit
