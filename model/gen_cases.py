@@ -39,6 +39,7 @@ SNR_DB     = 30.0
 LOOP_DELAY = 4
 RAMP_DELAY = 2
 LEVEL_GAIN = 3
+LEVEL_K0   = 512
 
 # =============================================================================
 # Register map
@@ -383,6 +384,20 @@ def write_cases(out, seed):
     # Three times the transmit level drives the receive FFT into saturation
     config = chain.configure(model, 480, 2, user=0, sigma2=SIGMA2, search=SEARCH, taps=TAPS)
     name = f"level{LEVEL_GAIN}_m480_qam64"
+    slot_case(model, out, name, config, seed, 4,
+              lambda samples: chain.complex_round_saturate(np.asarray(samples) * LEVEL_GAIN),
+              f"gain of {LEVEL_GAIN}, saturated to 16 bits")
+    print(f"wrote {name}", flush=True)
+
+    # The same level with k0 = 512 puts the subcarriers on bins 512 to 991,
+    # so that the last pass also saturates its third butterfly output (bins
+    # 512 to 767), which the centred k0 leaves unused. The correlator
+    # pattern table holds the centred k0 only, so this case keeps the
+    # nominal window (threshold at its maximum).
+    config = chain.configure(model, 480, 1, user=0, k0=LEVEL_K0, sigma2=SIGMA2,
+                             search=SEARCH, taps=TAPS)
+    config.threshold = chain.THRESHOLD_MAX
+    name = f"level{LEVEL_GAIN}_k{LEVEL_K0}_m480_qam16"
     slot_case(model, out, name, config, seed, 4,
               lambda samples: chain.complex_round_saturate(np.asarray(samples) * LEVEL_GAIN),
               f"gain of {LEVEL_GAIN}, saturated to 16 bits")

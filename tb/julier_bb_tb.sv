@@ -1163,7 +1163,11 @@ module julier_bb_tb;
   // ==========================================================================
   // kind 0 core, 1 sample, 2 ring, 3 all. Eight resets at the minimum
   // length, each one cycle later against the other clock, from seeded
-  // points in running traffic.
+  // points in running traffic. The sample domain gets four more inside
+  // transmit slots, while a transmit symbol is being written to the FIFO:
+  // the rest of that symbol is written after the release and discarded, so
+  // the FIFO runs empty at a pointer that is not a symbol boundary, and the
+  // next transmit slot must still open with its pilot.
   task automatic test_reset(int kind);
     logic [31:0] value;
     int          start_count;
@@ -1184,7 +1188,7 @@ module julier_bb_tb;
     first_reset    = $realtime;
     held_resets    = 0;
 
-    for (int step = 0; step < 8; step++) begin
+    for (int step = 0; step < ((kind == 1) ? 12 : 8); step++) begin
       case (kind)
         0: begin
           loop_check = 1'b0;
@@ -1192,7 +1196,16 @@ module julier_bb_tb;
           repeat (step) @(posedge core_clk);
           pulse_resets(1'b1, 1'b0, 1'b0, RESET_NS);
         end
-        1: begin
+        1: if (step >= 8) begin
+          // Reset in a transmit slot, at a different sample each time
+          loop_check = 1'b0;
+          limit = $realtime + 12 * SYMBOL_NS;
+          while (cnv_tx_en !== 1'b1 && $realtime < limit) @(posedge smp_clk);
+          check(cnv_tx_en === 1'b1, "no transmit slot for a sample domain reset");
+          repeat (64 + 211 * (step - 8) + $urandom_range(31)) @(posedge smp_clk);
+          $display("reset_smp: reset %0d at sample %0d of a transmit slot", step, u_loop.transmit_place);
+          pulse_resets(1'b0, 1'b1, 1'b0, RESET_NS);
+        end else begin
           // Reset while an m_axis beat waits, which must be held
           loop_check = 1'b0;
           sink_stall = 1'b1;
@@ -1436,6 +1449,37 @@ module julier_bb_tb;
       check(u_sink.exact_checked - checked >= 6,
             $sformatf("only %0d symbols at M = 160 64-QAM compared with the model", u_sink.exact_checked - checked));
       expect_clean("fade at M = 160", 1'b0);
+    end
+
+    // Case level3_k512_m480_qam16: three times the transmit level with k0 =
+    // 512, which puts the subcarriers on bins 512 to 991, so that the last
+    // FFT pass also saturates its third butterfly output (bins 512 to 767).
+    // The pattern table holds the centred k0 only, so the window is not
+    // corrected. The change of M before it and of the modulation after it
+    // empty the payload buffer between the cases.
+    begin
+      int checked;
+      restart_case();
+      checked = u_sink.exact_checked;
+      configure(3, 1, 0, 4, 4, 4, 16, 1'b0);
+      cfg_k0 = 512;
+      reg_set(REG_SYMBOL, symbol_value(cfg_m, 1, 0, cfg_k0));
+      use_case_llrs("level3_k512_m480_qam16", 3, 1800, 12 * 900 + 3 * 2700);
+      loop_channel = 2;
+      start_traffic();
+      wait_transmit_slot();
+      loop_check = 1'b1;
+      for (int step = 0; step < 8 * 60 && u_sink.exact_checked - checked < 3; step++) begin
+        #(SYMBOL_NS / 8);
+      end
+      wait_symbols(1);
+      $display("fade: receive level 3 at k0 = 512, %0d symbols compared with the model, %0d LLRs differ",
+               u_sink.exact_checked - checked, u_sink.exact_errors);
+      check(u_sink.exact_checked - checked >= 3,
+            $sformatf("only %0d symbols at receive level 3 and k0 = 512 compared with the model",
+                      u_sink.exact_checked - checked));
+      expect_clean("fade at receive level 3 and k0 = 512", 1'b1);
+      expect_residuals("fade at receive level 3 and k0 = 512", 2);
     end
 
     // Case level3_m480_qam64: three times the transmit level, saturated
@@ -1697,6 +1741,7 @@ module julier_bb_tb;
       $readmemh("tests/cases/echo_m480_qpsk/llr.hex", case_llrs, 0, 6 * 900 - 1);
       $readmemh("tests/cases/echo_m160_qam64/llr.hex", case_llrs, 6 * 900, 12 * 900 - 1);
       $readmemh("tests/cases/level3_m480_qam64/llr.hex", case_llrs, 12 * 900, 12 * 900 + 3 * 2700 - 1);
+      $readmemh("tests/cases/level3_k512_m480_qam16/llr.hex", case_llrs, 12 * 900 + 3 * 2700, 12 * 900 + 3 * 2700 + 3 * 1800 - 1);
     end
     if (test_name == "delay") begin
       $readmemh("tests/cases/delay4_m480_qpsk/llr.hex", case_llrs, 0, 3 * 900 - 1);
