@@ -11,3 +11,6 @@ run,date,state,stage,core_wns_ps,smp_wns_ps,tns_ns,hold_wns_ps,overflow,drc,cell
 010,2026-12-23,working tree equal to 0a433f0 (RTL fb70386),routed,17.3,142.9,0,-1.8,6,0,114579,56.1,first routed database; earlier attempts stopped on SRAM pins off the M4 tracks and 243 markers at the notch ports; flow 7 min 50 s from the floorplan; overflow is gcell edges after global route
 011,2026-12-23,0a433f0 (clean checkout; make signoff),routed and signed off in three modes,15.6,142.9,0,-2.0,6,0,114579,56.1,whole sign-off run 89 min: 22 pass; hold -2.0 ps at FF; smp_rst_n unbuffered; VSS drop 2.69%; mutants 24 of 30; project's checks pass but the floorplan check (stacked SRAM gap fixed in a later commit)
 012,2026-12-23,a1ce30c and later (working tree),routed with ECO stage,17.3,142.9,0,13.8,,0,,,ECO: 297 hold buffers and 51 resized cells routed again with no marker; smp_rst_n port buffer; sign-off --only slack,electrical passes on it; bump feed points on two straps a pad (VSS 115 points) not yet judged
+013,2026-12-23,fe5bac9 (clean checkout; make signoff --record),routed with ECO stage and signed off in three modes,,,,,,0,,,whole sign-off run stopped after DRC: every check reached passes; ir fails only on its stale pending row (VDD 2.09% and VSS 2.27% read from its voltage files); mutants not reached
+014,2026-12-23,b529069 (project folder),function checks,,,,,,,,,lock design bench coverage pass; mutants 26 of 30 and 17 of 20 in control meet both bars after a model case at k0 = 512 and sample resets in transmit slots; stale pending row removed
+015,2026-12-23,d321ab7 (project folder; make signoff --record),routed with ECO stage and signed off in three modes,13.8,142.9,0,35.1,,,114877,56.1,whole sign-off run not ended at the session's end: the 22 checks that ended pass (slack in every mode and corner, electrical, ir, routing, gatesim); constrained, clocks, sdc, drc, mutants, levels, goals, faults, record not reached; figures from check-routed on its database
