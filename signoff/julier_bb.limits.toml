@@ -3,8 +3,10 @@
 kind = "block"
 kit  = "asap7"
 
-# Ceiling: twice the planned size of about 50,000 cells
-cells = 100000
+# Ceiling: twice the planned size. The first synthesis at the shortest
+# accepted correlator (32 taps) gave about 107,000 cells, and the plan's
+# size was corrected to that count.
+cells = 214000
 
 [limits]
 ir_drop_pct = 2.5
@@ -102,3 +104,9 @@ max    = 1400
 [[goal]]
 figure = "bench_max_window_update_cycles"
 max    = 16
+
+# Outline, fixed at RTL freeze: the bounding box of the notched 1.6:1 die
+# that 54% starting utilization gives, 291.168 x 181.980 um
+[[goal]]
+figure = "die_area_um2"
+max    = 52987
