@@ -15,6 +15,7 @@ model:
 	python3 model/selftest.py --require-exact
 	python3 model/schedule.py
 	python3 model/gen_cases.py --check
+	python3 model/config.py --check
 
 unit:
 	tests/unit/smp/run.sh

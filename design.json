@@ -5,6 +5,7 @@
     "rtl/lib/clk_gate.sv",
     "rtl/lib/clk_mux.sv",
     "rtl/lib/req_ack_sink.sv",
+    "rtl/lib/peer_rst_sync.sv",
     "rtl/lib/req_ack_source.sv",
     "rtl/lib/rst_sync.sv",
     "rtl/lib/sram_256x128.sv",

@@ -293,8 +293,9 @@ slot's last symbol had, saturated to the same range, and a slot without a
 peak leaves it unchanged. A sample domain reset clears the offset, and so
 does a change of M: a receive slot that opens with another M than the
 previous receive slot had starts from offset 0. Once the block has stopped
-(STATUS[0] = 0), a write of M reaches the sample domain at once (section
-6.4), so M changed while stopped clears the offset at the next start. M
+(STATUS[0] = 0), a write of M reaches the sample domain at once (under a
+hold, at its commit; section 6.4), so M changed while stopped clears the
+offset at the next start. M
 written back to the previous slot's value before the next receive slot keeps
 the offset. The unique word is one to five samples long below M = 480, and its
 peak is too broad there to time a symbol, so CORR_THRESHOLD is meant to stay
@@ -313,24 +314,79 @@ when both domains have left it. The configuration crossings are
 request-and-acknowledge pairs with four phases, so a transfer that a reset
 cuts is either finished after the reset or abandoned as a whole.
 
-No port accepts a transfer while the logic behind it is in reset. From the
-second rising edge of the port's clock after its own domain's reset is
-asserted, or the fourth after the other fast domain's reset is asserted,
-through the whole reset and for at least the first two cycles after the
-release:
+Logic that keeps running never reads another domain's reset directly. Each
+domain sees another domain's reset through a reset synchronizer of its own
+clock, which holds a pulse of any length, followed by a two-flop
+synchronizer, so that every flop that reads it sees the assertion at the same
+rising edge. A side of an asynchronous FIFO sees both domains' resets in the
+same way, its own included. Edges below are rising edges of the reading
+domain's clock, counted from the first one after the reset pin changes as
+edge 1. A view changes at the edge given, and a flop that reads it acts at
+the next edge.
 
-- ``s_axis_tready`` is low while ``core_rst_n`` or ``smp_rst_n`` is low and
-  until both FIFOs have left reset.
-- ``m_axis_tvalid`` is low while ``core_rst_n`` is low. For ``smp_rst_n``
-  alone see section 5.2.
-- ``cnv_tx_valid`` and ``cnv_tx_en`` are low while ``smp_rst_n`` or
-  ``core_rst_n`` is low and until both FIFOs have left reset, and received
-  samples are not taken.
-- ``ring_out_valid`` is low and ``ring_in_valid`` is ignored while
-  ``ring_rst_n`` is low. After the release the ring node starts framing at
-  the first valid word that follows a cycle with ``ring_in_valid`` low, so a
-  frame whose first word arrives before the node has left reset is dropped
-  whole and gets no response.
+=================================== ======================= =====================
+view                                assertion seen at       release seen at
+=================================== ======================= =====================
+peer reset of a four-phase pair     edge 2 or 3             edge 4 or 5
+each side of an asynchronous FIFO   edge 2 or 3             edge 4 or 5
+own domain's reset                  at once (asynchronous)  edge 2 or 3
+=================================== ======================= =====================
+
+A FIFO side's pointer moves under a reset at the earliest at the third rising
+edge of its own clock after the assertion, and the other side synchronizes
+it through three stages. So the other side's reset view falls no later than
+the edge at which the first pointer bit that the reset moved reaches its
+compare, whatever the two clock periods are; in the worst case both change
+at the same edge, and the view gates the read and the freeing of places in
+that same cycle. A side therefore never reads a word or frees a place
+because a pointer jumped back to zero.
+
+The payload of the pending set, of the status snapshots and of the clears
+that travel with a snapshot request is held in registers that no reset
+changes. It is loaded at a take or a launch and held until the next, so a
+reset of either domain while the other takes it never changes the data that
+is being taken. A payload is read only after a take, so its value before the
+first take is never used. The configuration forwarded to the sample domain
+is the core copy itself, which a core reset returns to its reset values: a
+core reset that falls while the sample domain takes it can leave the sample
+copy with a mix of old and reset values. The sample domain's view of the
+core reset stops the slot timeline at edge 3 or 4 and holds it stopped, and
+the reload after the release forwards every field again before the timeline
+can restart; while stopped, no symbol is tagged, so neither the correlator
+nor the window control acts on the mixed copy. A register read returns the ring domain's copy of a status
+value, which has its reset value until the first snapshot after a ring reset
+has crossed.
+
+No port accepts a transfer while the logic behind it is in reset. Each port
+below goes low at the latest at the edge given after a reset pin falls, stays
+low through the reset, and comes back no earlier than the edge given after
+the later of the releases that hold it (edges of the port's own clock,
+counted as above):
+
+======================== ========= ============== ============== =====================
+port                     clock     own reset      other reset    back, after release
+======================== ========= ============== ============== =====================
+``s_axis_tready``        core_clk  core_rst_n:    smp_rst_n:     edge 5 or 6 (when the
+                                   edge 2         edge 4         buffer has room)
+``m_axis_tvalid``        core_clk  core_rst_n:    (section 5.2)  with the next symbol
+                                   edge 2
+``cnv_tx_valid``,        smp_clk   smp_rst_n:     core_rst_n:    not before edge 5,
+``cnv_tx_en``                      edge 2         edge 4         in a transmit slot
+received samples taken   smp_clk   smp_rst_n:     core_rst_n:    not before edge 5
+                                   edge 2         edge 4
+``ring_out_valid``       ring_clk  ring_rst_n:    none           with the next response
+                                   edge 2
+======================== ========= ============== ============== =====================
+
+- ``s_axis_tready`` is low while either FIFO's core side is in reset, so a
+  beat offered in the cycles before the view of ``smp_rst_n`` has fallen is
+  still accepted and goes into the payload buffer, which a sample domain
+  reset keeps (section 5.2).
+- ``m_axis_tvalid`` for ``smp_rst_n`` alone: see section 5.2.
+- ``ring_in_valid`` is ignored while ``ring_rst_n`` is low. After the release
+  the ring node starts framing at the first valid word that follows a cycle
+  with ``ring_in_valid`` low, so a frame whose first word arrives before the
+  node has left reset is dropped whole and gets no response.
 
 5.2 A reset of one domain alone
 -------------------------------
@@ -384,26 +440,27 @@ written again after it.
 5.3 Minimum reset lengths
 -------------------------
 
-Every reset synchronizer is cleared asynchronously, and so is the copy of a
-reset that each crossing keeps in the other domain. A reset is therefore seen
-in full by every domain that it clears, however short it is, and each
-synchronizer holds its domain in reset for two cycles of its own clock after
-the release. The stated minimum covers the two-flop release in the slowest
-domain that the reset must clear. The FIFO sides and the configuration
-crossings then need their own two-cycle releases before a port accepts a
-transfer (section 5.1), and a core or sample domain reset is followed by the
-configuration reload.
+Every reset synchronizer is cleared asynchronously, so a reset is held in
+full by each domain's synchronizer however short it is. Another domain sees
+it through a two-flop synchronizer after that (section 5.1), at edge 2 or 3
+of its clock. The minimum length makes every domain that the reset clears,
+or that keeps a view of it, see the assertion before the release: three
+cycles of the slowest clock that reads the reset, with one cycle of margin.
+The FIFO sides and the four-phase pairs then release at edge 4 or 5 after
+the release (section 5.1), and a core or sample domain reset is followed by
+the configuration reload.
 
-============= ================================== ============= ======================
-reset         domains cleared                    slowest clock minimum
-============= ================================== ============= ======================
-core_rst_n    core, both FIFO sides, crossings   ring_clk      2 ring_clk cycles (20 ns)
-smp_rst_n     smp, both FIFO sides, crossings    ring_clk      2 ring_clk cycles (20 ns)
-ring_rst_n    ring, ring-to-core crossings       ring_clk      2 ring_clk cycles (20 ns)
-all three     every domain                       ring_clk      2 ring_clk cycles (20 ns)
-============= ================================== ============= ======================
+============= ========================================== ============= ========================
+reset         domains cleared or keeping a view          slowest clock minimum
+============= ========================================== ============= ========================
+core_rst_n    core, both FIFO sides, views in smp, ring  ring_clk      4 ring_clk cycles (40 ns)
+smp_rst_n     smp, both FIFO sides, views in core, ring  ring_clk      4 ring_clk cycles (40 ns)
+ring_rst_n    ring, UW FIFO, views in core, smp          ring_clk      4 ring_clk cycles (40 ns)
+all three     every domain                               ring_clk      4 ring_clk cycles (40 ns)
+============= ========================================== ============= ========================
 
-Every clock must run for the whole length.
+Every clock must run from the assertion until the fifth rising edge of that
+clock after the last release.
 
 6. Register ring
 ================
@@ -468,6 +525,7 @@ addr    name             access  reset value   fields
 0x0C    SLOT             RW P    0x0004_0404   [7:0] R, [15:8] T, [19:16] G
 0x0D    UW_ADDR          RW I    0x0000_0000   [7:0] unique-word address
 0x0E    UW_DATA          WO I    --            unique-word sample, reads 0
+0x0F    CFG_COMMIT       RW I    0x0000_0000   [0] hold, [1] commit on write, copy waiting on read
 0x10    STATUS           RO      0x0000_0000   [0] running, [1] transmit slot, [2] timing locked, [3] refused
 0x11    RX_DROPS         RO C    0x0000_0000   dropped receive symbols
 0x12    TX_UNDERRUNS     RO C    0x0000_0000   zero symbols sent
@@ -505,8 +563,13 @@ last read.
 A write of SYMBOL with M outside {32, 96, 160, 480}, a modulation of 3 or a k0
 that is not a multiple of 4 is refused whole. A write of SEARCH with W outside
 1 to 16 is refused likewise. A refused write changes no field, its response
-carries the old value and STATUS[3] is set. STATUS[3] stays set until any
-write to STATUS, which changes nothing else, or a ring reset.
+carries the old value and STATUS[3] is set. A UW_DATA write that finds the
+unique-word FIFO unable to take it is refused too: it is lost, UW_ADDR does
+not advance, and STATUS[3] is set. This happens while that FIFO's ring side
+is held in reset, from edge 2 or 3 after ``core_rst_n`` falls until edge 4
+or 5 after its release (section 5.1), so a UW_DATA write during a core reset
+sets STATUS[3]. STATUS[3] stays set until any write to STATUS, which changes
+nothing else, or a ring reset.
 
 6.4 Pending and immediate registers
 -----------------------------------
@@ -521,8 +584,52 @@ just ended finish with the configuration that they started with. After a
 receive slot that holds until its last symbol has left the demapper, while the
 payload buffer takes a change of M or modulation at the copy itself (section
 2.2). While CTRL.enable is 0 in the core copy, the pending set is copied at
-once after each write. A copy happens only when the pending set has been
-written since the last one.
+once after each write (after each commit while held), and a copy that waits
+when the copy of CTRL.enable = 0 lands is made once the block has stopped. A
+copy happens only when the pending set has been written since the last one.
+
+A set of writes that must reach a slot together, such as a new sign
+pattern in CORR_PATTERN0 and CORR_PATTERN1 with its CORR_THRESHOLD, is written
+under a hold. Every write of CFG_COMMIT sets or clears the hold with bit 0,
+and bit 1 acts only when bit 0 is written 1:
+
+1. write CFG_COMMIT = 0x1 (hold). From then on a copy takes only committed
+   sets. Writes that wait when the hold is set, and every pending write
+   after it, wait for the next commit. A copy that earlier writes had
+   already asked for still happens, at the slot end or at once, and carries
+   no register;
+2. write the registers of the set;
+3. write CFG_COMMIT = 0x3 (commit, hold kept). The registers written since
+   the previous commit (or since the hold, with those that waited when it
+   was set) are marked, and the committed set takes the value of every
+   pending register as it is at this write. The next copy takes the marked
+   registers whole from the committed set, at the next slot end, or at once
+   while CTRL.enable is 0 in the core copy. While the hold stays set, writes
+   after the commit do not reach that copy and wait for the next commit, so
+   the next set can be written at once;
+4. to end the hold, write CFG_COMMIT = 0x0 (0x2 does the same). Every write
+   that still waits, committed or not, then goes with the next copy, as
+   without the hold; while CTRL.enable is 0 in the core copy that copy is
+   made at once.
+
+Two commits before one copy reach that copy together, and for a register
+written before both, the later value. The committed set holds every pending
+register as of the last copy made without the hold, or the last commit. A
+core reset while held therefore reloads every register from the committed
+set, leaves uncommitted writes waiting, and a commit during the core reset or
+its reload reaches the core with the reload or with the copy after it. A ring
+reset clears the hold, the committed set and every waiting write, so a
+committed set that has not been copied is lost, like any pending write. A
+refused SYMBOL or SEARCH write is not a write of the set: it changes nothing,
+asks for no copy, sets STATUS[3] at once and its response carries the
+pending value, held or not.
+
+CFG_COMMIT[1] reads 1 while a copy has been asked for and the core domain
+has not yet taken it: after a pending write without the hold, a commit, the
+end of a hold with writes waiting, or a core reset (so it reads 1 after the
+release of all resets until the reload has been taken). The response to a
+commit shows it set. The sample domain gets the set from the core domain
+with the forwarding that follows the copy.
 
 When CTRL.enable becomes 1, the sequence starts with a receive slot at the
 next symbol boundary of the timeline. When it becomes 0 at the end of a slot,
@@ -557,9 +664,20 @@ case                                       outcome
 two ring frames to one register            executed in arrival order, each response shows the value
                                            after its own access
 two pending writes in one slot             both reach the next slot together, unless the copy at the
-                                           end of the slot falls between them
-pending write just before a slot ends      the order is free: it takes effect at that slot end or at
-                                           the next one, never in mid-slot
+                                           end of the slot falls between them; written under a hold
+                                           and committed together, they always reach one slot
+                                           together (section 6.4)
+slot end between writes of a held set      the copy takes the committed set, if one waits, whole, and
+                                           the writes wait for their commit; with no committed set
+                                           waiting no register is copied
+pending write after a commit, before the   not in that copy while the hold stays set: it waits for the
+copy                                       next commit
+commit or hold write against a slot end    the order is free: the committed set goes whole at that
+                                           slot end or at the next one
+commit against a copy in flight            the copy in flight takes the previous committed set, and
+                                           the new commit waits for the next copy
+commit against a core reset or its reload  reaches the core with the reload or with the copy after it
+ring reset while a committed set waits     the set is lost with every waiting write (section 5.2)
 configuration write in mid-slot            takes effect for the next slot, and the running slot keeps
                                            its configuration
 refused SYMBOL or SEARCH write             no field changes, the response carries the old value,

@@ -530,11 +530,21 @@ asynchronously, released through a two-flop synchronizer in its own domain and
 then used synchronously, because no ASAP7 scan flop has an asynchronous reset.
 In test mode the synchronizer is bypassed, so that the tester controls each
 reset. A reset of one domain alone clears both sides of every FIFO that it
-touches, and each side leaves reset through its own synchronizer only after
-both domain resets have been released. Neither side can then see the other's
-pointer jump. Each side of a request-and-acknowledge pair sees the peer's
-reset through a synchronizer of its own, so that a cut transfer is finished or
-abandoned whole. The outcome of each reset and the minimum lengths are given
+touches, and each side leaves reset only after both domain resets have been
+released. Each side of a request-and-acknowledge pair sees the peer's reset,
+so that a cut transfer is finished or abandoned whole.
+
+Logic that keeps running never reads another domain's reset, or a reset
+that another domain's raw reset clears, directly: each such view is a reset
+synchronizer, which holds a pulse of any length, followed by a two-flop
+synchronizer of the reading clock (peer_rst_sync). Every flop that reads a
+view then sees the assertion at one edge, the second or third after it, and
+the release at the fourth or fifth. Each FIFO side sees both domains' resets
+that way, and the Gray pointers cross through three stages, so a pointer that
+a reset moves reaches the other side no earlier than that side's reset view,
+for any two clock periods. The pending set, the status snapshots and the
+clears that travel with a snapshot request have no reset, so a reset of one
+side never changes a payload that the other side is taking. The outcome of each reset and the minimum lengths are given
 in *Julier-BB ports and registers*, sections 5.2 and 5.3.
 
 7.2 Crossings
@@ -548,16 +558,21 @@ without clock latency and without a hold check. The crossings follow.
 =================== ============== ============================= ===============================
 crossing            direction      scheme                        content
 =================== ============== ============================= ===============================
-u_fifo_rx           smp to core    Gray FIFO, 16 x 40 flops      samples, start flag, offset
-u_fifo_tx           core to smp    Gray FIFO, 16 x 33 flops      samples and start flag
-pending set         ring to core   request and acknowledge       configuration at a slot end
+u_fifo_rx           smp to core    Gray FIFO, 16 x 40 flops,     samples, start flag, offset
+                                   three-stage pointers
+u_fifo_tx           core to smp    Gray FIFO, 16 x 33 flops,     samples and start flag
+                                   three-stage pointers
+pending set         ring to core   request and acknowledge       configuration at a slot end,
+                                                                 or the committed set
+                                                                 (CFG_COMMIT)
 changed flag        ring to core   two-flop synchronizer         pending set written
 sample shadow       core to smp    request and acknowledge       smp part of the configuration
 slot phase          smp to core    two-flop synchronizer, Gray   phase and running flag
 core status         core to ring   request and acknowledge       snapshots, clear requests
 smp status          smp to ring    request and acknowledge       snapshots, clear requests
 unique-word writes  ring to core   Gray FIFO, 4 x 40 flops       address and sample
-peer resets         each pair      reset synchronizer            reload and abandon
+peer resets         each pair,     reset and two-flop            reload and abandon, FIFO
+                    FIFO sides     synchronizers                 side resets
 scan enable         scan to fast   two-flop synchronizer         capture start in each OCC
 =================== ============== ============================= ===============================
 
@@ -865,6 +880,14 @@ tree's, 0.51% of the cells in run 008, and the rest of it stays in reserve
 for critical core paths. Placement met timing without it. Placed at SS after
 repair, ``core_clk`` has +35.8 ps and ``smp_clk`` +176.7 ps of setup slack
 (CI flow at commit f7f9a61).
+
+Every timing and power figure that involves an SRAM is an estimate. The kit's
+SRAM macros have one timing view, typical, for every corner, with no SS or FF
+characterisation. The constraints stand in for the missing corners with a
+derate of 0.90 early and 1.10 late on the SRAMs' cell delays (0.95 and 1.05
+on the characterised cells), so setup and hold slack on paths that start or
+end at an SRAM, the capture slack of those paths, and the SRAM share of the
+power rest on that view and derate, not on characterised data.
 
 10.5 Exceptions
 ---------------

@@ -15,6 +15,7 @@ module async_fifo #(
   input  logic             wr_valid,
   output logic             wr_ready,
   output logic             wr_overflow,
+  output logic             wr_in_reset,
 
   // Read side
   input  logic             rd_clk,
@@ -22,7 +23,8 @@ module async_fifo #(
   output logic [WIDTH-1:0] rd_data,
   output logic             rd_valid,
   input  logic             rd_ready,
-  output logic             rd_underrun
+  output logic             rd_underrun,
+  output logic             rd_in_reset
 );
 
   localparam int DEPTH = 1 << ADDR_BITS;
@@ -31,28 +33,39 @@ module async_fifo #(
   // Side resets
   // ==========================================================================
   // wr_rst_n and rd_rst_n are the asynchronous resets of the two domains.
-  // Either one clears both sides at once, and each side is released through
-  // its own synchronizer only after both have been released, so neither side
-  // ever sees the other's pointer jump back to zero.
+  // Either one resets both sides, and each side sees it through a reset
+  // synchronizer and a two-flop synchronizer of its own clock, so that every
+  // flop of the side, and the logic that reads wr_ready or rd_valid, sees
+  // the assertion at one rising edge: the second or third after it. Each
+  // side is released only after both domains have been released.
+  //
+  // A side's pointer changes under a reset at the earliest at the third
+  // rising edge of its clock after the assertion, and reaches the other
+  // side through three stages. So the other side sees its own reset no
+  // later than the first new pointer bit, whatever the two clock periods
+  // are, and never acts on a pointer that jumps back to zero.
   logic both_rst_n;
   logic wr_side_rst_n;
   logic rd_side_rst_n;
 
   assign both_rst_n = wr_rst_n & rd_rst_n;
 
-  rst_sync u_wr_rst (
+  peer_rst_sync u_wr_rst (
     .clk       (wr_clk),
     .rst_in_n  (both_rst_n),
     .test_mode (test_mode),
     .rst_n     (wr_side_rst_n)
   );
 
-  rst_sync u_rd_rst (
+  peer_rst_sync u_rd_rst (
     .clk       (rd_clk),
     .rst_in_n  (both_rst_n),
     .test_mode (test_mode),
     .rst_n     (rd_side_rst_n)
   );
+
+  assign wr_in_reset = !wr_side_rst_n;
+  assign rd_in_reset = !rd_side_rst_n;
 
   // ==========================================================================
   // Storage
@@ -81,7 +94,8 @@ module async_fifo #(
   logic               full;
 
   sync_2ff #(
-    .WIDTH (ADDR_BITS + 1)
+    .WIDTH  (ADDR_BITS + 1),
+    .STAGES (3)
   ) u_rd_gray_sync (
     .clk   (wr_clk),
     .rst_n (wr_side_rst_n),
@@ -116,7 +130,8 @@ module async_fifo #(
   logic               empty;
 
   sync_2ff #(
-    .WIDTH (ADDR_BITS + 1)
+    .WIDTH  (ADDR_BITS + 1),
+    .STAGES (3)
   ) u_wr_gray_sync (
     .clk   (rd_clk),
     .rst_n (rd_side_rst_n),

@@ -441,15 +441,13 @@ module julier_bb
     .demap_busy         (demap_busy)
   );
 
-  // Payload port held off until the core sides of both FIFOs leave reset
+  // Payload port held off while the core side of either FIFO is in reset.
+  // Both sides' reset views change on core_clk edges alone (async_fifo).
   logic core_fifo_rst_n;
+  logic fifo_tx_wr_in_reset;
+  logic fifo_rx_rd_in_reset;
 
-  rst_sync u_core_fifo_rst (
-    .clk       (core_root_clk),
-    .rst_in_n  (core_rst_n & smp_rst_n),
-    .test_mode (test_mode),
-    .rst_n     (core_fifo_rst_n)
-  );
+  assign core_fifo_rst_n = !fifo_tx_wr_in_reset && !fifo_rx_rd_in_reset;
 
   txbuf u_txbuf (
     .clk                (core_root_clk),
@@ -628,6 +626,8 @@ module julier_bb
   logic        fifo_rx_overflow;
   logic        fifo_rx_underrun;
   logic [39:0] frx_word;
+  logic        fifo_tx_rd_in_reset;
+  logic        fifo_rx_wr_in_reset;
 
   async_fifo #(
     .WIDTH     (33),
@@ -640,12 +640,14 @@ module julier_bb
     .wr_valid    (ftx_valid),
     .wr_ready    (ftx_ready),
     .wr_overflow (fifo_tx_overflow),
+    .wr_in_reset (fifo_tx_wr_in_reset),
     .rd_clk      (smp_root_clk),
     .rd_rst_n    (smp_rst_n),
     .rd_data     (fifo_tx_data),
     .rd_valid    (fifo_tx_valid),
     .rd_ready    (fifo_tx_read),
-    .rd_underrun (fifo_tx_underrun)
+    .rd_underrun (fifo_tx_underrun),
+    .rd_in_reset (fifo_tx_rd_in_reset)
   );
 
   async_fifo #(
@@ -659,12 +661,14 @@ module julier_bb
     .wr_valid    (fifo_rx_write),
     .wr_ready    (fifo_rx_ready),
     .wr_overflow (fifo_rx_overflow),
+    .wr_in_reset (fifo_rx_wr_in_reset),
     .rd_clk      (core_root_clk),
     .rd_rst_n    (core_rst_n),
     .rd_data     (frx_word),
     .rd_valid    (frx_valid),
     .rd_ready    (frx_ready),
-    .rd_underrun (fifo_rx_underrun)
+    .rd_underrun (fifo_rx_underrun),
+    .rd_in_reset (fifo_rx_rd_in_reset)
   );
 
   assign frx_start = frx_word[32];
@@ -749,14 +753,11 @@ module julier_bb
   logic [39:0] line_word;
   logic        line_valid;
 
+  // Converter side held off while the sample side of either FIFO is in
+  // reset; both views change on smp_clk edges alone (async_fifo).
   logic smp_fifo_rst_n;
 
-  rst_sync u_smp_fifo_rst (
-    .clk       (smp_root_clk),
-    .rst_in_n  (core_rst_n & smp_rst_n),
-    .test_mode (test_mode),
-    .rst_n     (smp_fifo_rst_n)
-  );
+  assign smp_fifo_rst_n = !fifo_tx_rd_in_reset && !fifo_rx_wr_in_reset;
 
   cnv_if u_cnv (
     .clk               (smp_root_clk),

@@ -214,6 +214,49 @@ module reg_file
   end
 
   // ==========================================================================
+  // Held sets
+  // ==========================================================================
+  // CFG_COMMIT[0] holds the pending writes back from the copies. While it is
+  // set, a copy takes only the committed set: a write of CFG_COMMIT with
+  // bits 1 and 0 set makes the pending registers as they are then the
+  // committed set, and the writes after it wait for the next commit, so a
+  // slot end can never fall inside a set that software writes in several
+  // accesses. Clearing bit 0 lets every held write go with the next copy,
+  // as without the hold.
+  //
+  // The committed bank holds the set that the core has, or will have at the
+  // next copy: it is loaded at each copy while not held and at each commit.
+  logic                    cfg_hold;
+  logic                    commit_write;
+  logic                    commit_now;
+  logic                    release_now;
+  logic [11:0]             commit_written;
+  logic                    c_enable;
+  logic [9:0]              c_m;
+  logic [1:0]              c_mod;
+  logic [1:0]              c_user;
+  logic [9:0]              c_k0;
+  logic [23:0]             c_sigma2;
+  logic [PATTERN_BITS-1:0] c_pattern;
+  logic [23:0]             c_threshold;
+  logic [4:0]              c_search;
+  logic [7:0]              c_rx_symbols;
+  logic [7:0]              c_tx_symbols;
+  logic [3:0]              c_gap;
+
+  assign commit_write = write_access && (reg_addr == REG_CFG_COMMIT);
+  assign commit_now   = commit_write && reg_wdata[0] && reg_wdata[1];
+  assign release_now  = commit_write && !reg_wdata[0] && cfg_hold;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_hold <= 1'b0;
+    end else if (commit_write) begin
+      cfg_hold <= reg_wdata[0];
+    end
+  end
+
+  // ==========================================================================
   // Pending set crossing
   // ==========================================================================
   // The core asks for the pending set at a slot boundary while cfg_dirty is
@@ -225,7 +268,8 @@ module reg_file
   // address - 1, and the core takes only those. After a ring reset the other
   // registers hold reset values that were never written, and must not
   // replace the running configuration. A core reset marks every register
-  // for the full reload.
+  // for the full reload. While held, the marks are those of the commits
+  // since the previous copy, and the reload takes the committed bank.
   logic        cfg_take;
   logic        core_in_reset;
   logic [11:0] written;
@@ -240,12 +284,63 @@ module reg_file
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       written <= 12'd0;
-    end else if (core_in_reset) begin
+    end else if (core_in_reset && !cfg_hold) begin
       written <= 12'hFFF;
+    end else if (commit_now) begin
+      written <= 12'd0;
+    end else if (release_now) begin
+      written <= written | commit_written;
+    end else if (cfg_hold) begin
+      written <= written | write_mask;
     end else if (cfg_take) begin
       written <= write_mask;
     end else begin
       written <= written | write_mask;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      commit_written <= 12'd0;
+    end else if (release_now) begin
+      commit_written <= 12'd0;
+    end else if (commit_now) begin
+      commit_written <= ((cfg_take && cfg_hold) ? 12'd0 : commit_written) | written
+                        | (core_in_reset ? 12'hFFF : 12'd0);
+    end else if (cfg_hold && core_in_reset) begin
+      commit_written <= 12'hFFF;
+    end else if (cfg_take && cfg_hold) begin
+      commit_written <= 12'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      c_enable     <= 1'b0;
+      c_m          <= 10'd480;
+      c_mod        <= MOD_QPSK;
+      c_user       <= 2'd0;
+      c_k0         <= 10'd0;
+      c_sigma2     <= 24'd0;
+      c_pattern    <= '0;
+      c_threshold  <= 24'hFF_FFFF;
+      c_search     <= 5'd8;
+      c_rx_symbols <= 8'd4;
+      c_tx_symbols <= 8'd4;
+      c_gap        <= 4'd4;
+    end else if (commit_now || (cfg_take && !cfg_hold)) begin
+      c_enable     <= ctrl_enable;
+      c_m          <= symbol_m;
+      c_mod        <= symbol_mod;
+      c_user       <= symbol_user;
+      c_k0         <= symbol_k0;
+      c_sigma2     <= sigma2;
+      c_pattern    <= pattern;
+      c_threshold  <= threshold;
+      c_search     <= search;
+      c_rx_symbols <= slot_rx_symbols;
+      c_tx_symbols <= slot_tx_symbols;
+      c_gap        <= slot_gap;
     end
   end
 
@@ -261,7 +356,8 @@ module reg_file
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cfg_dirty <= 1'b0;
-    end else if (pending_write || core_in_reset) begin
+    end else if (core_in_reset || commit_now || (pending_write && !cfg_hold)
+                 || (release_now && ((written | commit_written) != 12'd0))) begin
       cfg_dirty <= 1'b1;
     end else if (cfg_take) begin
       cfg_dirty <= 1'b0;
@@ -270,19 +366,35 @@ module reg_file
 
   always_ff @(posedge clk) begin
     if (cfg_take) begin
-      pend_written    <= written;
-      pend_enable     <= ctrl_enable;
-      pend_m          <= symbol_m;
-      pend_mod        <= symbol_mod;
-      pend_user       <= symbol_user;
-      pend_k0         <= symbol_k0;
-      pend_sigma2     <= sigma2;
-      pend_pattern    <= pattern;
-      pend_threshold  <= threshold;
-      pend_search     <= search;
-      pend_rx_symbols <= slot_rx_symbols;
-      pend_tx_symbols <= slot_tx_symbols;
-      pend_gap        <= slot_gap;
+      if (cfg_hold) begin
+        pend_written    <= commit_written;
+        pend_enable     <= c_enable;
+        pend_m          <= c_m;
+        pend_mod        <= c_mod;
+        pend_user       <= c_user;
+        pend_k0         <= c_k0;
+        pend_sigma2     <= c_sigma2;
+        pend_pattern    <= c_pattern;
+        pend_threshold  <= c_threshold;
+        pend_search     <= c_search;
+        pend_rx_symbols <= c_rx_symbols;
+        pend_tx_symbols <= c_tx_symbols;
+        pend_gap        <= c_gap;
+      end else begin
+        pend_written    <= written;
+        pend_enable     <= ctrl_enable;
+        pend_m          <= symbol_m;
+        pend_mod        <= symbol_mod;
+        pend_user       <= symbol_user;
+        pend_k0         <= symbol_k0;
+        pend_sigma2     <= sigma2;
+        pend_pattern    <= pattern;
+        pend_threshold  <= threshold;
+        pend_search     <= search;
+        pend_rx_symbols <= slot_rx_symbols;
+        pend_tx_symbols <= slot_tx_symbols;
+        pend_gap        <= slot_gap;
+      end
     end
   end
 
@@ -303,12 +415,14 @@ module reg_file
     .wr_valid    (uw_push),
     .wr_ready    (uw_ready),
     .wr_overflow (),
+    .wr_in_reset (),
     .rd_clk      (core_clk),
     .rd_rst_n    (core_arst_n),
     .rd_data     (uw_fifo_data),
     .rd_valid    (uw_fifo_valid),
     .rd_ready    (1'b1),
-    .rd_underrun ()
+    .rd_underrun (),
+    .rd_in_reset ()
   );
 
   always_ff @(posedge core_clk) begin
@@ -379,18 +493,22 @@ module reg_file
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       core_clear_pending <= 4'd0;
-      clear_rx_drops     <= 1'b0;
-      clear_tx_underruns <= 1'b0;
-      clear_frame_errors <= 1'b0;
-      clear_fft_cycles   <= 1'b0;
     end else if (core_launch) begin
       core_clear_pending <= 4'd0;
+    end else begin
+      core_clear_pending <= core_clear_pending | core_clear_now;
+    end
+  end
+
+  // The clears are the payload of the request and have no reset: they are
+  // set at each launch and held until the next, so a ring reset while the
+  // core domain takes them does not change them.
+  always_ff @(posedge clk) begin
+    if (core_launch) begin
       clear_rx_drops     <= core_clear_pending[0] || core_clear_now[0];
       clear_tx_underruns <= core_clear_pending[1] || core_clear_now[1];
       clear_frame_errors <= core_clear_pending[2] || core_clear_now[2];
       clear_fft_cycles   <= core_clear_pending[3] || core_clear_now[3];
-    end else begin
-      core_clear_pending <= core_clear_pending | core_clear_now;
     end
   end
 
@@ -464,15 +582,19 @@ module reg_file
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      smp_clear_pending   <= 2'd0;
-      clear_fifo_errors   <= 1'b0;
-      clear_window_cycles <= 1'b0;
+      smp_clear_pending <= 2'd0;
     end else if (smp_launch) begin
-      smp_clear_pending   <= 2'd0;
-      clear_fifo_errors   <= smp_clear_pending[0] || smp_clear_now[0];
-      clear_window_cycles <= smp_clear_pending[1] || smp_clear_now[1];
+      smp_clear_pending <= 2'd0;
     end else begin
       smp_clear_pending <= smp_clear_pending | smp_clear_now;
+    end
+  end
+
+  // Request payload without reset, as for the core status crossing
+  always_ff @(posedge clk) begin
+    if (smp_launch) begin
+      clear_fifo_errors   <= smp_clear_pending[0] || smp_clear_now[0];
+      clear_window_cycles <= smp_clear_pending[1] || smp_clear_now[1];
     end
   end
 
@@ -541,6 +663,10 @@ module reg_file
       end
       REG_UW_ADDR: begin
         reg_rdata[7:0] = uw_address;
+      end
+      REG_CFG_COMMIT: begin
+        reg_rdata[0] = cfg_hold;
+        reg_rdata[1] = cfg_dirty;
       end
       REG_STATUS: begin
         reg_rdata[0] = core_stat_running;

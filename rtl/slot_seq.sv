@@ -756,25 +756,24 @@ module slot_seq
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      snap_running      <= 1'b0;
-      snap_transmit     <= 1'b0;
-      snap_rx_drops     <= 16'd0;
-      snap_tx_underruns <= 16'd0;
-      snap_frame_errors <= 16'd0;
-      snap_uw_residual  <= 32'd0;
-      snap_fft_cycles   <= 16'd0;
-      fft_cycles_clear  <= 1'b0;
+      fft_cycles_clear <= 1'b0;
     end else begin
       fft_cycles_clear <= status_take && clear_fft_cycles;
-      if (status_take) begin
-        snap_running      <= slot_active;
-        snap_transmit     <= in_transmit;
-        snap_rx_drops     <= clear_rx_drops ? 16'd0 : rx_drops;
-        snap_tx_underruns <= clear_tx_underruns ? 16'd0 : tx_underruns;
-        snap_frame_errors <= clear_frame_errors ? 16'd0 : frame_errors;
-        snap_uw_residual  <= uw_residual;
-        snap_fft_cycles   <= clear_fft_cycles ? 16'd0 : fft_cycles_max;
-      end
+    end
+  end
+
+  // The snapshot is the payload of the crossing and has no reset: it changes
+  // only at a take, so a core reset while the ring domain reads it after
+  // the acknowledge does not change it.
+  always_ff @(posedge clk) begin
+    if (status_take) begin
+      snap_running      <= slot_active;
+      snap_transmit     <= in_transmit;
+      snap_rx_drops     <= clear_rx_drops ? 16'd0 : rx_drops;
+      snap_tx_underruns <= clear_tx_underruns ? 16'd0 : tx_underruns;
+      snap_frame_errors <= clear_frame_errors ? 16'd0 : frame_errors;
+      snap_uw_residual  <= uw_residual;
+      snap_fft_cycles   <= clear_fft_cycles ? 16'd0 : fft_cycles_max;
     end
   end
 

@@ -67,7 +67,7 @@ module slot_seq_smp
 
   // A core reset stops the timeline here too; the core forwards its
   // configuration again after the release.
-  rst_sync u_core_rst_seen (
+  peer_rst_sync u_core_rst_seen (
     .clk       (clk),
     .rst_in_n  (core_arst_n),
     .test_mode (test_mode),
@@ -212,25 +212,25 @@ module slot_seq_smp
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      snap_locked            <= 1'b0;
-      snap_rx_overflows      <= 16'd0;
-      snap_tx_fifo_underruns <= 16'd0;
-      snap_timing_error      <= 11'd0;
-      snap_peaks             <= 16'd0;
-      snap_window_cycles     <= 16'd0;
-      window_cycles_clear    <= 1'b0;
-      fifo_errors_clear      <= 1'b0;
+      window_cycles_clear <= 1'b0;
+      fifo_errors_clear   <= 1'b0;
     end else begin
       window_cycles_clear <= status_take && clear_window_cycles;
       fifo_errors_clear   <= status_take && clear_fifo_errors;
-      if (status_take) begin
-        snap_locked            <= timing_locked;
-        snap_rx_overflows      <= clear_fifo_errors ? 16'd0 : rx_overflows;
-        snap_tx_fifo_underruns <= clear_fifo_errors ? 16'd0 : tx_underruns;
-        snap_timing_error      <= timing_error;
-        snap_peaks             <= peaks_found;
-        snap_window_cycles     <= clear_window_cycles ? 16'd0 : {8'd0, window_update_cycles_max};
-      end
+    end
+  end
+
+  // The snapshot is the payload of the crossing and has no reset: it changes
+  // only at a take, so a sample-domain reset while the ring domain reads it
+  // after the acknowledge does not change it.
+  always_ff @(posedge clk) begin
+    if (status_take) begin
+      snap_locked            <= timing_locked;
+      snap_rx_overflows      <= clear_fifo_errors ? 16'd0 : rx_overflows;
+      snap_tx_fifo_underruns <= clear_fifo_errors ? 16'd0 : tx_underruns;
+      snap_timing_error      <= timing_error;
+      snap_peaks             <= peaks_found;
+      snap_window_cycles     <= clear_window_cycles ? 16'd0 : {8'd0, window_update_cycles_max};
     end
   end
 

@@ -15,14 +15,32 @@
 scheme = "reset"
 from   = ["core_rst_n", "smp_rst_n", "ring_rst_n"]
 modes  = ["func"]
-reason = "each raw reset clears only rst_sync stages (the domain synchronizers, both sides of each FIFO and each crossing's copy of the peer reset)"
+reason = "each raw reset clears only rst_sync stages: the three domain synchronizers, and the holding stage of each peer_rst_sync, which a two-flop synchronizer of the reading clock follows"
 
-# Reset bypass
-[[crossing]]
-scheme = "other"
-from   = ["core_rst_n", "smp_rst_n", "ring_rst_n"]
-modes  = ["shift", "capture"]
-reason = "in test_mode every rst_sync passes its reset port straight to the logic, so that the tester controls each reset. The tester changes a reset only during a scan load and holds it through the capture pulses."
+# Reset-domain views. Logic that keeps running reads another domain's reset
+# only through a peer_rst_sync: a reset synchronizer that holds a pulse of
+# any length, then a two-flop synchronizer, so that every reading flop sees
+# the assertion at the same edge (Julier-BB interface specification, 5.1).
+# The views and what reads them:
+#   u_slot.u_cfg_source.u_peer_rst      ring reset in core: cfg request, reload
+#   u_slot.u_smp_source.u_peer_rst      smp reset in core: phase hold-off,
+#                                       slot_active, smp_ready, smp_dirty
+#   u_regs.u_core_status.u_peer_rst     core reset in ring: written mask,
+#                                       cfg_dirty, status request
+#   u_regs.u_smp_status.u_peer_rst      smp reset in ring: status request
+#   u_slot_smp.u_core_rst_seen          core reset in smp: shadow enable, timeline
+#   u_fifo_tx.u_wr_rst, u_fifo_tx.u_rd_rst, u_fifo_rx.u_wr_rst,
+#   u_fifo_rx.u_rd_rst                  both resets at each FIFO side: pointers,
+#                                       wr_ready, rd_valid, payload buffer hold-off
+#                                       (s_axis_tready) and converter hold-off
+#   u_regs.u_uw_fifo.u_wr_rst, u_regs.u_uw_fifo.u_rd_rst
+#                                       ring and core resets at the UW FIFO sides
+# Each view is a reset synchronizer and a two-flop synchronizer of one clock,
+# so the path from the holding stage to the first stage lies inside one
+# domain and is no clock-domain crossing; the raw reset's part is the entry
+# above. The sign-off crossing check does not judge reset-domain crossings,
+# and the bench's reset runs test them (Julier-BB interface specification,
+# 5.1 and 5.3).
 
 # ============================================================================
 # Two-flop synchronizers
@@ -36,7 +54,8 @@ from   = ["u_fifo_rx.wr_gray", "u_fifo_rx.rd_gray",
 to     = ["u_fifo_rx.u_wr_gray_sync.sync_stage1", "u_fifo_rx.u_rd_gray_sync.sync_stage1",
           "u_fifo_tx.u_wr_gray_sync.sync_stage1", "u_fifo_tx.u_rd_gray_sync.sync_stage1",
           "u_regs.u_uw_fifo.u_wr_gray_sync.sync_stage1", "u_regs.u_uw_fifo.u_rd_gray_sync.sync_stage1"]
-reason = "Gray-coded FIFO pointers, registered in their own domain, one bit changing per write or read"
+stages = 3
+reason = "Gray-coded FIFO pointers, registered in their own domain, one bit changing per write or read. Three stages, so that a pointer that a reset moves reaches the other side no earlier than that side's two-stage reset view (Julier-BB interface specification, 5.1)"
 
 # Request and acknowledge
 [[crossing]]
@@ -76,7 +95,7 @@ reason = "an entry is written before the Gray write pointer moves past it and is
 scheme = "qualified"
 from   = ["u_regs.pend_*"]
 to     = ["u_slot.cfg_*"]
-reason = "the pending set is copied in the ring domain when the request is taken and held until the next request, and the core shadow takes it on cfg_done, after the acknowledge synchronizer"
+reason = "the pending set, from the live registers or the committed bank, is copied in the ring domain when the request is taken, without reset, and held until the next request, and the core shadow takes it on cfg_done, after the acknowledge synchronizer"
 
 # Shadow forwarding, core to smp
 [[crossing]]
@@ -96,7 +115,7 @@ to     = ["u_slot.rx_drops", "u_slot.tx_underruns", "u_slot.frame_errors", "u_sl
           "u_slot.snap_rx_drops", "u_slot.snap_tx_underruns", "u_slot.snap_frame_errors", "u_slot.snap_fft_cycles",
           "u_slot_smp.fifo_errors_clear", "u_slot_smp.window_cycles_clear",
           "u_slot_smp.snap_rx_overflows", "u_slot_smp.snap_tx_fifo_underruns", "u_slot_smp.snap_window_cycles"]
-reason = "clear levels set in the ring domain with the snapshot request and held until the next one, taken in the source domain only with the synchronized request"
+reason = "clear levels set in the ring domain at the launch of the snapshot request, without reset, and held until the next launch, taken in the source domain only with the synchronized request"
 
 # Status snapshots, core and smp to ring
 [[crossing]]
@@ -106,7 +125,7 @@ from   = ["u_slot.snap_running", "u_slot.snap_transmit", "u_slot.snap_rx_drops",
           "u_slot_smp.snap_locked", "u_slot_smp.snap_rx_overflows", "u_slot_smp.snap_tx_fifo_underruns",
           "u_slot_smp.snap_timing_error", "u_slot_smp.snap_peaks", "u_slot_smp.snap_window_cycles"]
 to     = ["u_regs.core_stat_*", "u_regs.smp_stat_*"]
-reason = "snapshots loaded in the source domain with the acknowledge and held until the next request, taken in the ring domain on the synchronized acknowledge"
+reason = "snapshots loaded in the source domain at the take, without reset, and held until the next take, taken in the ring domain on the synchronized acknowledge"
 
 # ============================================================================
 # Scan chain ends

@@ -21,8 +21,11 @@ module req_ack_source (
 
   // Peer reset
   // The peer's asynchronous reset is seen here for at least two cycles of
-  // this clock after its release, however short the pulse was.
-  rst_sync u_peer_rst (
+  // this clock after its release, however short the pulse was. Its
+  // assertion reaches launch, done and the request through a two-flop
+  // synchronizer of this clock, so that every flop that reads peer_ready
+  // sees it change at the same rising edge.
+  peer_rst_sync u_peer_rst (
     .clk       (clk),
     .rst_in_n  (peer_rst_n),
     .test_mode (test_mode),

@@ -11,7 +11,8 @@ module fifo_tb;
   // ==========================================================================
   localparam int CORE_HALF  = 444;
   localparam int SMP_HALF   = 678;
-  localparam int RESET_MIN  = 300;
+  // Minimum reset length of the interface specification, section 5.3
+  localparam int RESET_MIN  = 40_000;
   localparam int RUN_TIME   = 300_000_000;
 
   logic core_clk = 1'b0;
@@ -45,6 +46,10 @@ module fifo_tb;
   logic        tx_rd_valid;
   logic        tx_rd_ready;
   logic        tx_underrun;
+  logic        rx_wr_in_reset;
+  logic        rx_rd_in_reset;
+  logic        tx_wr_in_reset;
+  logic        tx_rd_in_reset;
 
   async_fifo u_fifo_rx (
     .test_mode   (1'b0),
@@ -54,12 +59,14 @@ module fifo_tb;
     .wr_valid    (rx_wr_valid),
     .wr_ready    (rx_wr_ready),
     .wr_overflow (rx_overflow),
+    .wr_in_reset (rx_wr_in_reset),
     .rd_clk      (core_clk),
     .rd_rst_n    (core_rst_n),
     .rd_data     (rx_rd_data),
     .rd_valid    (rx_rd_valid),
     .rd_ready    (rx_rd_ready),
-    .rd_underrun (rx_underrun)
+    .rd_underrun (rx_underrun),
+    .rd_in_reset (rx_rd_in_reset)
   );
 
   async_fifo u_fifo_tx (
@@ -70,19 +77,24 @@ module fifo_tb;
     .wr_valid    (tx_wr_valid),
     .wr_ready    (tx_wr_ready),
     .wr_overflow (tx_overflow),
+    .wr_in_reset (tx_wr_in_reset),
     .rd_clk      (smp_clk),
     .rd_rst_n    (smp_rst_n),
     .rd_data     (tx_rd_data),
     .rd_valid    (tx_rd_valid),
     .rd_ready    (tx_rd_ready),
-    .rd_underrun (tx_underrun)
+    .rd_underrun (tx_underrun),
+    .rd_in_reset (tx_rd_in_reset)
   );
 
   // ==========================================================================
   // Scoreboards
   // ==========================================================================
-  // Either reset clears both FIFOs, so the words accepted before it are
-  // forgotten at its assertion. The data carry a running sequence number.
+  // Either reset clears both FIFOs. Each side sees a reset at the second or
+  // third rising edge of its own clock after the pin falls (interface
+  // specification, section 5.1), so words may still move in those cycles:
+  // a read then returns the oldest word, and the words accepted before the
+  // reset are forgotten once both sides of a FIFO have been seen in reset.
   logic [32:0] rx_expected [$];
   logic [32:0] tx_expected [$];
   int          rx_moved = 0;
@@ -94,25 +106,72 @@ module fifo_tb;
   logic [31:0] tx_sequence = 0;
   logic        rx_fresh = 1'b0;
   logic        tx_fresh = 1'b0;
+  logic [1:0]  rx_seen_in_reset = 2'b11;
+  logic [1:0]  tx_seen_in_reset = 2'b11;
+  int          core_edges = 0;
+  int          smp_edges  = 0;
+  // The views of a reset are unknown for the first edges after power-up,
+  // while every side is in reset, so traffic starts after the first release
+  logic        traffic_on = 1'b0;
 
   always @(negedge core_rst_n or negedge smp_rst_n) begin
-    rx_expected.delete();
-    tx_expected.delete();
     resets++;
+    rx_seen_in_reset = 2'b00;
+    tx_seen_in_reset = 2'b00;
+    core_edges = 0;
+    smp_edges  = 0;
+  end
+
+  always @(posedge core_clk) begin
+    core_edges++;
+    if (rx_rd_in_reset) rx_seen_in_reset[1] = 1'b1;
+    if (tx_wr_in_reset) tx_seen_in_reset[0] = 1'b1;
+  end
+
+  always @(posedge smp_clk) begin
+    smp_edges++;
+    if (rx_wr_in_reset) rx_seen_in_reset[0] = 1'b1;
+    if (tx_rd_in_reset) tx_seen_in_reset[1] = 1'b1;
+  end
+
+  // Forgotten once, at the edge at which the second side is seen in reset
+  logic rx_cleared = 1'b1;
+  logic tx_cleared = 1'b1;
+
+  always @(negedge core_rst_n or negedge smp_rst_n) begin
+    rx_cleared = 1'b0;
+    tx_cleared = 1'b0;
+  end
+
+  always @(posedge core_clk or posedge smp_clk) begin
     #1;
-    if (rx_wr_ready || rx_rd_valid || tx_wr_ready || tx_rd_valid) begin
-      $display("ERROR %0t: a port is ready at reset assertion", $time);
+    if (rx_seen_in_reset == 2'b11 && !rx_cleared) begin
+      rx_expected.delete();
+      rx_cleared = 1'b1;
+    end
+    if (tx_seen_in_reset == 2'b11 && !tx_cleared) begin
+      tx_expected.delete();
+      tx_cleared = 1'b1;
+    end
+  end
+
+  // Ports not ready in reset, from the third rising edge of the port's own
+  // clock after a reset pin falls (the view falls at edge 2 or 3)
+  always @(posedge core_clk) begin
+    #2;  // reset pins change at odd times, so never in this step
+    if ((!core_rst_n || !smp_rst_n) && core_edges >= 3 && (rx_rd_valid || tx_wr_ready)) begin
+      $display("ERROR %0t: a core_clk port is ready while a reset is asserted (core_rst_n %b, smp_rst_n %b, edge %0d, rx_rd_valid %b, tx_wr_ready %b)",
+               $time, core_rst_n, smp_rst_n, core_edges, rx_rd_valid, tx_wr_ready);
       errors++;
     end
   end
 
-  // Ports not ready in reset
-  always @(posedge core_clk or posedge smp_clk) begin
-    if (!core_rst_n || !smp_rst_n) begin
-      if (rx_wr_ready || rx_rd_valid || tx_wr_ready || tx_rd_valid) begin
-        $display("ERROR %0t: a port is ready while a reset is asserted", $time);
-        errors++;
-      end
+  always @(posedge smp_clk) begin
+    #2;  // reset pins change at odd times, so never in this step
+    if ((!core_rst_n || !smp_rst_n) && smp_edges >= 3 && (rx_wr_ready || tx_rd_valid)) begin
+      $display("ERROR %0t: an smp_clk port is ready while a reset is asserted (core_rst_n %b, smp_rst_n %b, edge %0d, rx_wr_ready %b, tx_rd_valid %b)",
+               $time, core_rst_n, smp_rst_n, smp_edges, rx_wr_ready, tx_rd_valid);
+      errors++;
     end
   end
 
@@ -131,7 +190,7 @@ module fifo_tb;
     if (!core_rst_n || !smp_rst_n) begin
       rx_fresh <= 1'b1;
     end
-    rx_wr_valid <= ($urandom_range(0, 9) < 7) || !core_rst_n || !smp_rst_n || (rx_fresh && !rx_wr_ready);
+    rx_wr_valid <= traffic_on && (($urandom_range(0, 9) < 7) || !core_rst_n || !smp_rst_n || (rx_fresh && !rx_wr_ready));
   end
 
   assign rx_wr_data = {rx_sequence[0], rx_sequence};
@@ -151,7 +210,7 @@ module fifo_tb;
         rx_moved++;
       end
     end
-    rx_rd_ready <= ($urandom_range(0, 9) < 8);
+    rx_rd_ready <= traffic_on && ($urandom_range(0, 9) < 8);
   end
 
   // tx write side, core_clk
@@ -167,7 +226,7 @@ module fifo_tb;
     if (!core_rst_n || !smp_rst_n) begin
       tx_fresh <= 1'b1;
     end
-    tx_wr_valid <= ($urandom_range(0, 9) < 5) || !core_rst_n || !smp_rst_n || (tx_fresh && !tx_wr_ready);
+    tx_wr_valid <= traffic_on && (($urandom_range(0, 9) < 5) || !core_rst_n || !smp_rst_n || (tx_fresh && !tx_wr_ready));
   end
 
   assign tx_wr_data = {tx_sequence[1], tx_sequence};
@@ -187,22 +246,41 @@ module fifo_tb;
         tx_moved++;
       end
     end
-    tx_rd_ready <= ($urandom_range(0, 9) < 9);
+    tx_rd_ready <= traffic_on && ($urandom_range(0, 9) < 9);
   end
 
   // ==========================================================================
   // Release
   // ==========================================================================
-  // After both resets are released each port must become ready within three
-  // cycles of its own clock, since both FIFOs are empty then.
+  // After both resets are released each side's view rises at edge 4 or 5 of
+  // its own clock, so each write port must be ready after the fifth, since
+  // both FIFOs are empty then, and not before the fourth.
   task automatic check_release();
-    repeat (3) @(posedge smp_clk);
+    fork
+      begin
+        repeat (3) @(posedge smp_clk);
+        #1;
+        if (rx_wr_ready || tx_rd_valid) begin
+          $display("ERROR %0t: an smp_clk port is ready before edge 4 after the release", $time);
+          errors++;
+        end
+      end
+      begin
+        repeat (3) @(posedge core_clk);
+        #1;
+        if (tx_wr_ready || rx_rd_valid) begin
+          $display("ERROR %0t: a core_clk port is ready before edge 4 after the release", $time);
+          errors++;
+        end
+      end
+    join
+    repeat (2) @(posedge smp_clk);
     #1;
     if (!rx_wr_ready) begin
       $display("ERROR %0t: rx write port not ready after release", $time);
       errors++;
     end
-    repeat (3) @(posedge core_clk);
+    repeat (2) @(posedge core_clk);
     #1;
     if (!tx_wr_ready && (tx_expected.size() < 16)) begin
       $display("ERROR %0t: tx write port not ready after release", $time);
@@ -264,6 +342,7 @@ module fifo_tb;
     core_rst_n = 1'b1;
     smp_rst_n  = 1'b1;
     check_release();
+    traffic_on = 1'b1;
 
     while ($time < RUN_TIME) begin
       // Traffic, then a reset at a random phase of both clocks
@@ -272,9 +351,9 @@ module fifo_tb;
         0: pulse_reset(0, RESET_MIN);
         1: pulse_reset(1, RESET_MIN);
         2: pulse_reset(2, RESET_MIN);
-        3: pulse_reset(0, $urandom_range(RESET_MIN, 20_000));
-        4: pulse_reset(1, $urandom_range(RESET_MIN, 20_000));
-        default: pulse_reset(2, $urandom_range(RESET_MIN, 20_000));
+        3: pulse_reset(0, $urandom_range(RESET_MIN, 80_000));
+        4: pulse_reset(1, $urandom_range(RESET_MIN, 80_000));
+        default: pulse_reset(2, $urandom_range(RESET_MIN, 80_000));
       endcase
       check_release();
     end

@@ -19,6 +19,7 @@ done
 sources="$root/rtl/julier_pkg.sv
 $root/rtl/lib/sync_2ff.sv
 $root/rtl/lib/rst_sync.sv
+$root/rtl/lib/peer_rst_sync.sv
 $root/rtl/lib/clk_mux.sv
 $root/rtl/lib/clk_gate.sv
 $root/rtl/lib/req_ack_source.sv
