@@ -7,15 +7,17 @@
 # ============================================================================
 # The mode constraints ask for the mean clock arrival without naming a
 # corner, which fails once a tree exists in a session of two corners. The
-# checks therefore load the slow corner alone.
+# checks therefore load one corner alone, the slow one unless CHECK_CORNER
+# names ff. A library that does not read stops the check below.
+set check_corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "ss"}]
 rename define_corners check_define_corners
 rename read_liberty   check_read_liberty
-proc define_corners {args} { check_define_corners ss }
+proc define_corners {args} { check_define_corners $::check_corner }
 proc read_liberty {args} {
-    if {[lindex $args 0] eq "-corner" && [lindex $args 1] ne "ss"} return
+    if {[lindex $args 0] eq "-corner" && [lindex $args 1] ne $::check_corner} return
     check_read_liberty {*}$args
 }
-source $::env(FLOW_SCRIPTS)/setup.tcl
+set check_setup_failed [catch {source $::env(FLOW_SCRIPTS)/setup.tcl} check_setup_message]
 rename define_corners {}
 rename read_liberty   {}
 rename check_define_corners define_corners
@@ -155,4 +157,11 @@ proc check_verdict {name} {
 proc check_abort {text} {
     lappend ::check_misses "could not measure: $text"
     check_verdict $::check_name
+}
+
+if {$check_corner ni {ss ff}} {
+    check_abort "CHECK_CORNER is $check_corner, not ss or ff"
+}
+if {$check_setup_failed} {
+    check_abort "the cell and macro views did not load in the $check_corner session: $check_setup_message"
 }

@@ -168,6 +168,18 @@ check-capture:
 check-routed: check-clocks check-cells check-capture
 	$(MAKE) check-floorplan FLOW_CHECK_DEF=$(FLOW_BUILD)/final.def
 
+# Worst setup paths at ss and hold paths at ff of each domain in each
+# mode, one session for each mode and corner, joined into paths.rpt
+CHECK_CONSTRAINTS ?= $(CURDIR)/constraints
+PATHS_CORNERS      = ss ff
+PATHS_PARTS        = $(foreach mode,$(MODES),$(foreach corner,$(PATHS_CORNERS),$(CHECK_REPORTS)/paths_$(mode)_$(corner).rpt))
+
+paths:
+	rm -f $(CHECK_REPORTS)/paths.rpt $(PATHS_PARTS)
+	$(foreach mode,$(MODES),$(foreach corner,$(PATHS_CORNERS),$(call paths_run,$(mode),$(corner))))
+	PATHS_PARTS="$(PATHS_PARTS)" PATHS_REPORT=$(CHECK_REPORTS)/paths.rpt tclsh flow/report_paths.tcl
+	cat $(CHECK_REPORTS)/paths.rpt
+
 # floorplan_expect FAULT,TEXT: check_floorplan must fail on FAULT.def with TEXT
 define floorplan_expect
 	$(FLOW_ENVIRONMENT) FLOW_CHECK_DEF=$(CHECK_FAULTS)/$(1).def \
@@ -203,4 +215,4 @@ sources: $(FLOW_BUILD)/final.odb flow/bump_sources.tcl
 
 FORCE:
 .PHONY: synth floorplan pdn place cts route eco finish gds picture-final check-floorplan \
-        check-clocks check-cells check-capture check-routed check-faults sources FORCE
+        check-clocks check-cells check-capture check-routed check-faults paths sources FORCE
