@@ -50,6 +50,18 @@ define check_run
 	exit $$status
 endef
 
+# paths_run MODE,CORNER: worst paths of one mode at one corner on CHECK_DB
+define paths_run
+	mkdir -p $(CHECK_REPORTS)
+	$(FLOW_ENVIRONMENT) CHECK_DB=$(CHECK_DB) CHECK_PARASITICS=$(CHECK_PARASITICS) CHECK_REPORTS=$(CHECK_REPORTS) \
+	CHECK_CONSTRAINTS=$(CHECK_CONSTRAINTS) CHECK_MODE=$(1) CHECK_CORNER=$(2) \
+	$(LAYOUT_TOOL) -exit -no_init -threads $(CHECK_THREADS) \
+	flow/report_paths.tcl > $(CHECK_REPORTS)/paths_$(1)_$(2).log 2>&1; \
+	status=$$?; grep '^MISS' $(CHECK_REPORTS)/paths_$(1)_$(2).log; tail -1 $(CHECK_REPORTS)/paths_$(1)_$(2).log; \
+	exit $$status
+
+endef
+
 # fault_build FAULT,FROM,TO: a faulty copy of a database for the checks
 define fault_build
 	mkdir -p $(CHECK_FAULTS)/reports
