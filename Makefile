@@ -34,8 +34,8 @@ bench:
 # Gate-level checks
 # ============================================================================
 # Scan shift through every chain, control outputs known after reset, and
-# both clock controllers, on the final netlist; gatesim-faults shows each
-# of them failing on a broken netlist.
+# both clock controllers with the ring domain's clock, on the final netlist;
+# gatesim-faults shows each of them failing on a broken netlist.
 GATE_NETLIST ?= $(FLOW_BUILD)/final.v
 
 gatesim:

@@ -148,7 +148,12 @@ fakeram7_256x32    1     2 mW          2 mW
 ================== ===== ============= ===========
 
 These are figures at full rate, not characterised data. The logic's power
-comes from the activity of the sustained workload run.
+comes from the activity of the sustained workload run. Every power figure
+with an SRAM share, and every setup, hold or capture slack on a path that
+starts or ends at an SRAM, is therefore an estimate: the SRAMs have one
+typical timing view for every corner, and the constraints stand in for the
+missing corners with a derate of 0.90 early and 1.10 late on their cell
+delays (*Julier-BB baseband specification*, section 10.4).
 
 7. Test
 =======
@@ -169,10 +174,16 @@ capture   1            0          two pulses of ``core_clk`` and ``smp_clk``
 ========= ============ ========== ============================================
 
 The tester holds ``test_mode`` high for the whole test, and changes it only
-while ``core_clk`` and ``smp_clk`` are low or stopped: each controller's mode
-mux switches at once, so a change while a clock is high cuts that clock's
-pulse short (a 258 ps pulse of ``smp_clk`` in the four-state simulation of
-the netlist). The reset
+while ``core_clk``, ``smp_clk``, ``ring_clk`` and ``scan_clk`` are all low or
+stopped: each controller's mode mux, and the ring domain's clock mux between
+``ring_clk`` and ``scan_clk``, switch at once, so a change while a clock is
+high cuts that clock's pulse short (a 258 ps pulse of ``smp_clk`` in the
+four-state simulation of the netlist) or gives the ring domain a stray edge
+(dropping ``test_mode`` while ``ring_clk`` is high clocked every ring domain
+flop in a probe of the synthesized netlist). The zero-delay simulation of the
+clock controllers checks that, with this rule kept, the ring domain takes
+only ``scan_clk`` edges in shift and capture (one edge per capture, after the
+fast pulses) and only ``ring_clk`` edges in functional mode. The reset
 synchronizers are bypassed then, so the tester drives each reset directly and
 holds it high unless a pattern needs it. A shift loads and unloads every chain
 in parallel with up to 600 ``scan_clk`` pulses at 100 MHz. For an at-speed

@@ -12,6 +12,7 @@ cd "$root"
 netlist=${1:-build/flow/final.v}
 faults=${GATESIM_BUILD:-build/gatesim}/faults
 mkdir -p "$faults"
+faults=$(cd "$faults" && pwd)
 
 unexpected=0
 
@@ -40,17 +41,17 @@ edit() {
 # ============================================================================
 # Scan faults
 # ============================================================================
-# Link broken: one flop of chain 7 takes its scan input from a constant
+# Link broken: one chain flop takes its scan input from a constant
 edit scan_link '\u_demap.axis_value[2][15]$_DFFE_PP_' SI "1'b0"
 expect_fail scan_link scan "$faults/scan_link.v"
 
 # Chains crossed between the core and sample domains
 python3 tests/gate/netlist_edit.py "$netlist" "$faults/scan_cross.v" \
-  --swap '\u_demap.cap_x[22]$_DFFE_PP_' '\u_window.window_low[16]$_SDFFE_PP0P_' SI \
+  --swap '\u_demap.cap_x[22]$_DFFE_PP_' '\u_window.window_low[16]$_DFFE_PP_' SI \
   > "$faults/scan_cross.edit" 2>&1 || { cat "$faults/scan_cross.edit"; exit 1; }
 expect_fail scan_cross scan "$faults/scan_cross.v"
 
-# One flop of chain 12 clocked straight from core_clk
+# One core chain flop clocked straight from core_clk
 edit scan_clock '\u_demap.cap_x[22]$_DFFE_PP_' CLK core_clk
 expect_fail scan_clock scan "$faults/scan_clock.v"
 
@@ -66,7 +67,7 @@ expect_fail scan_smp_pulse scan "$faults/scan_smp_pulse.v"
 GATESIM_BUILD=$faults/trace tools/gate_sim.sh scan "$netlist" > /dev/null 2>&1
 sed 's/^\(localparam int CHAIN_LENGTH \[TRACED_CHAINS\] = .{[0-9]*, [0-9]*, [0-9]*, \)\([0-9]*\)/\1\2+1/' \
   "$faults/trace/scan_chains.svh" > "$faults/scan_table.svh"
-CHAIN_TABLE=$root/$faults/scan_table.svh expect_fail scan_table scan "$netlist"
+CHAIN_TABLE=$faults/scan_table.svh expect_fail scan_table scan "$netlist"
 
 # ============================================================================
 # Reset faults
@@ -76,7 +77,7 @@ edit x_tvalid '\u_demap.m_axis_tvalid$_SDFFE_PP0P_' D =QN
 expect_fail x_tvalid xcheck "$faults/x_tvalid.v"
 
 # cnv_tx_en register likewise
-edit x_tx_en '\u_cnv.cnv_tx_en$_SDFF_PP0_' D =QN
+edit x_tx_en '\u_cnv.cnv_tx_en$_DFF_P_' D =QN
 expect_fail x_tx_en xcheck "$faults/x_tx_en.v"
 
 # ============================================================================
@@ -89,6 +90,36 @@ expect_fail occ_core_open occ "$faults/occ_core_open.v"
 # Sample pulse gate never opens
 edit occ_smp_shut '\u_occ_smp.u_pulse_gate.u_icg' ENA "1'b0"
 expect_fail occ_smp_shut occ "$faults/occ_smp_shut.v"
+
+# ============================================================================
+# Ring clock faults
+# ============================================================================
+# Ring clock mux select held low: ring_clk alone clocks the ring domain in
+# test mode
+python3 tests/gate/netlist_edit.py "$netlist" "$faults/ring_select.v" \
+  --connect '\u_ring_clk_mux.u_mux' A2 "1'b1" --connect '\u_ring_clk_mux.u_mux' B2 "1'b0" \
+  > "$faults/ring_select.edit" 2>&1 || { cat "$faults/ring_select.edit"; exit 1; }
+expect_fail ring_select occ "$faults/ring_select.v"
+
+# ring_clk side of the mux always open: both clocks reach the ring domain in
+# test mode
+edit ring_leak '\u_ring_clk_mux.u_mux' A2 "1'b1"
+expect_fail ring_leak occ "$faults/ring_leak.v"
+
+# Ring clock mux select held high: scan_clk clocks the ring domain in
+# functional mode
+python3 tests/gate/netlist_edit.py "$netlist" "$faults/ring_scan.v" \
+  --connect '\u_ring_clk_mux.u_mux' A2 "1'b0" --connect '\u_ring_clk_mux.u_mux' B2 "1'b1" \
+  > "$faults/ring_scan.edit" 2>&1 || { cat "$faults/ring_scan.edit"; exit 1; }
+expect_fail ring_scan occ "$faults/ring_scan.v"
+
+# One ring node flop clocked straight from ring_clk
+edit ring_flop '\u_ring.pipe1_valid$_SDFF_PP0_' CLK ring_clk
+expect_fail ring_flop occ "$faults/ring_flop.v"
+
+# Ring clock tree reaches a data pin, which the clock trace refuses
+edit ring_data '\u_ring.pipe1_valid$_SDFF_PP0_' D =CLK
+expect_fail ring_data occ "$faults/ring_data.v"
 
 # ============================================================================
 # Missing input

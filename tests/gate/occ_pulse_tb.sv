@@ -1,21 +1,24 @@
 // ============================================================================
-// occ_pulse_tb.sv  Both clock controllers of the netlist in all modes
+// occ_pulse_tb.sv  Clock controllers and ring clock of the netlist
 // ============================================================================
 
 `timescale 1ps / 1ps
 
 module occ_pulse_tb;
 
+  `include "ring_clock.svh"
+
   // ==========================================================================
   // Clocks
   // ==========================================================================
-  localparam int CHAINS    = 40;
-  localparam int CORE_HALF = 444;
-  localparam int SMP_HALF  = 678;
-  localparam int RING_HALF = 5_000;
-  localparam int SCAN_HALF = 5_000;
-  localparam int CAPTURES  = 24;
-  localparam int CYCLES    = 100;
+  localparam int CHAINS      = 40;
+  localparam int CORE_HALF   = 444;
+  localparam int SMP_HALF    = 678;
+  localparam int RING_HALF   = 5_000;
+  localparam int RING_OFFSET = 2_500;
+  localparam int SCAN_HALF   = 5_000;
+  localparam int CAPTURES    = 24;
+  localparam int CYCLES      = 100;
 
   logic core_clk  = 1'b0;
   logic smp_clk   = 1'b0;
@@ -27,10 +30,36 @@ module occ_pulse_tb;
 
   always #(CORE_HALF) core_clk = !core_clk;
   always #(SMP_HALF)  smp_clk  = !smp_clk;
-  always #(RING_HALF) ring_clk = !ring_clk;
+
+  // Rising edges of ring_clk and scan_clk are stamped before the clock
+  // moves, so that a flop edge in the same time step finds its source's
+  // stamp whatever the order of processes.
+  longint ring_rise_time = -1;
+  longint scan_rise_time = -1;
+  int     ring_rises     = 0;
+  int     scan_rises     = 0;
+
+  // ring_clk edges fall on odd multiples of 2,500 ps and scan_clk edges on
+  // multiples of 5,000 ps, so the two never coincide and ring_clk leaking
+  // into test mode shows as an edge of its own.
+  initial begin
+    #(RING_OFFSET);
+    forever begin
+      #(RING_HALF);
+      ring_rise_time = $time;
+      ring_rises++;
+      ring_clk = 1'b1;
+      #(RING_HALF);
+      ring_clk = 1'b0;
+    end
+  end
 
   always begin
     #(SCAN_HALF);
+    if (scan_run) begin
+      scan_rise_time = $time;
+      scan_rises++;
+    end
     scan_clk = scan_run;
     #(SCAN_HALF);
     scan_clk = 1'b0;
@@ -100,6 +129,7 @@ module occ_pulse_tb;
   int fast_pulses [2];
   int slow_pulses [2];
   int all_pulses [2];
+  int widths [2][$];
 
   for (genvar unit = 0; unit < 2; unit++) begin : g_monitor
     time rise_time  = 0;
@@ -114,6 +144,7 @@ module occ_pulse_tb;
     always @(negedge clock_out[unit]) begin
       if (rise_seen) begin
         all_pulses[unit]++;
+        widths[unit].push_back(int'($time - rise_time));
         if ($time - rise_time == HALF[unit]) begin
           if (test_mode && fast_pulses[unit] > 0 && rise_time - last_fast != 2 * HALF[unit]) begin
             $display("ERROR %0t: %s capture pulses not on consecutive cycles", $time, NAME[unit]);
@@ -143,6 +174,8 @@ module occ_pulse_tb;
   task automatic clear_counts();
     fast_pulses = '{0, 0};
     slow_pulses = '{0, 0};
+    widths[0].delete();
+    widths[1].delete();
   endtask
 
   task automatic expect_counts(input string phase, input int fast, input int slow);
@@ -156,10 +189,92 @@ module occ_pulse_tb;
   endtask
 
   // ==========================================================================
+  // Ring domain monitor
+  // ==========================================================================
+  // Every clock pin of a ring domain flop is watched. A rising edge must
+  // coincide with one of scan_clk in test mode and with one of ring_clk in
+  // functional mode. Each window checks that every pin saw every edge of
+  // its mode's clock.
+  localparam string MODE [3] = '{"functional", "shift", "capture"};
+  int leaf_edges [RING_LEAVES];
+  int stray_edges [3];
+  int mode_windows [3];
+  int mode_scan_rises [3];
+  int mode_ring_rises [3];
+  int mode_fewest [3];
+  int mode_most [3];
+  int window_scan;
+  int window_ring;
+  int window_edges;
+
+  function automatic int mode_now();
+    if (!test_mode) begin
+      return 0;
+    end
+    return scan_en ? 1 : 2;
+  endfunction
+
+  for (genvar leaf = 0; leaf < RING_LEAVES; leaf++) begin : g_ring_leaf
+    always @(posedge ring_leaf_clk[leaf]) begin
+      leaf_edges[leaf]++;
+      if (test_mode ? scan_rise_time != $time : ring_rise_time != $time) begin
+        if (stray_edges.sum() < 10) begin
+          $display("ERROR %0t: ring clock pin %0d rose in %s with no %s edge", $time, leaf,
+                   MODE[mode_now()], test_mode ? "scan_clk" : "ring_clk");
+        end
+        stray_edges[mode_now()]++;
+        errors++;
+      end
+    end
+  end
+
+  task automatic ring_window_start();
+    leaf_edges  = '{default: 0};
+    window_scan = scan_rises;
+    window_ring = ring_rises;
+  endtask
+
+  task automatic ring_window_check(input int mode);
+    int expected;
+    int fewest;
+    int most;
+    expected = mode == 0 ? ring_rises - window_ring : scan_rises - window_scan;
+    fewest   = leaf_edges[0];
+    most     = leaf_edges[0];
+    foreach (leaf_edges[leaf]) begin
+      if (leaf_edges[leaf] < fewest) fewest = leaf_edges[leaf];
+      if (leaf_edges[leaf] > most)   most   = leaf_edges[leaf];
+    end
+    if (expected == 0 || fewest != expected || most != expected) begin
+      $display("ERROR %0t: ring clock pins saw %0d to %0d rising edges in %s, %s gave %0d",
+               $time, fewest, most, MODE[mode], mode == 0 ? "ring_clk" : "scan_clk", expected);
+      errors++;
+    end
+    mode_windows[mode]++;
+    mode_scan_rises[mode] += scan_rises - window_scan;
+    mode_ring_rises[mode] += ring_rises - window_ring;
+    mode_fewest[mode]     += fewest;
+    mode_most[mode]       += most;
+    window_edges           = most;
+  endtask
+
+  // ==========================================================================
+  // Capture log
+  // ==========================================================================
+  function automatic string pulse_list(input int unit);
+    string text = $sformatf("%0d/%0d", fast_pulses[unit], slow_pulses[unit]);
+    foreach (widths[unit][pulse]) begin
+      text = $sformatf("%s %0d", text, widths[unit][pulse]);
+    end
+    return text;
+  endfunction
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
-  int counted [2];
-  int shift_cycles;
+  int    counted [2];
+  int    shift_cycles;
+  string shift_log;
 
   task automatic functional_window(input string phase);
     counted = all_pulses;
@@ -174,26 +289,31 @@ module occ_pulse_tb;
     end
   endtask
 
-  // test_mode is static in use; it changes here only while both masters
-  // are low, because the mode mux is a plain AO22 and cuts a high phase.
-  task automatic both_low();
+  // test_mode is static in use; it changes here only while every clock is
+  // low, because each mode mux is a plain AO22 and cuts a high phase.
+  task automatic all_low();
     forever begin
       @(negedge smp_clk);
       #1;
-      if (!core_clk) break;
+      if (!core_clk && !ring_clk && !scan_clk) break;
     end
   endtask
 
   initial begin
     // Functional, after the unknown start has settled
     #(50_000);
+    ring_window_start();
     functional_window("functional");
+    ring_window_check(0);
 
-    // Shift and capture from random phases of both masters
-    both_low();
+    // Shift and capture from random phases of the masters
+    all_low();
     test_mode = 1'b1;
-    for (int capture = 0; capture < CAPTURES; capture++) begin
+    $display("CAPTURE  no  shift  core shift  smp shift  ring shift  core capture               smp capture               ring capture");
+    $display("CAPTURE             fast/scan   fast/scan  edges       fast/scan widths (ps)     fast/scan widths (ps)     edges");
+    for (int capture = 1; capture <= CAPTURES; capture++) begin
       clear_counts();
+      ring_window_start();
       scan_en = 1'b1;
       #(3 * SCAN_HALF);
       shift_cycles = $urandom_range(3, 12);
@@ -202,26 +322,51 @@ module occ_pulse_tb;
       scan_run = 1'b0;
       #(2 * SCAN_HALF);
       expect_counts("shift", 0, shift_cycles);
+      ring_window_check(1);
+      shift_log = $sformatf("%-10s  %-9s  %-10d", $sformatf("%0d/%0d", fast_pulses[0], slow_pulses[0]),
+                            $sformatf("%0d/%0d", fast_pulses[1], slow_pulses[1]), window_edges);
 
+      // The ring domain captures on one scan_clk pulse after the fast ones
       clear_counts();
+      ring_window_start();
       #($urandom_range(1, 2 * SMP_HALF));
       scan_en = 1'b0;
-      #(8 * SCAN_HALF);
+      #(4 * SCAN_HALF);
+      scan_run = 1'b1;
+      @(negedge scan_clk);
+      scan_run = 1'b0;
+      #(2 * SCAN_HALF);
       expect_counts("capture", 2, 0);
+      ring_window_check(2);
+      $display("CAPTURE  %2d  %5d  %s  %-25s  %-24s  %0d", capture, shift_cycles, shift_log,
+               pulse_list(0), pulse_list(1), window_edges);
     end
 
-    // Back to functional
+    // Back to functional, with scan_clk left running
     clear_counts();
     scan_en = 1'b1;
     #(3 * SCAN_HALF);
-    both_low();
+    all_low();
     test_mode = 1'b0;
     scan_en   = 1'b0;
+    scan_run  = 1'b1;
     #(10 * SCAN_HALF);
+    ring_window_start();
     functional_window("functional after test");
+    ring_window_check(0);
+    scan_run = 1'b0;
+
+    $display("RING  mode        windows  scan_clk rises  ring_clk rises  edges at each pin  stray edges  pins (traced)");
+    for (int mode = 0; mode < 3; mode++) begin
+      $display("RING  %-10s  %7d  %14d  %14d  %17s  %11d  %0d (%0d)", MODE[mode], mode_windows[mode],
+               mode_scan_rises[mode], mode_ring_rises[mode],
+               $sformatf("%0d..%0d", mode_fewest[mode], mode_most[mode]),
+               stray_edges[mode], RING_LEAVES, RING_TRACED);
+    end
 
     if (errors == 0) begin
-      $display("GATESIM PASS occ: both controllers, %0d captures of two pulses, no fast pulse in shift", CAPTURES);
+      $display("GATESIM PASS occ: both controllers, %0d captures of two pulses, no fast pulse in shift, ring domain on scan_clk in test mode and ring_clk in functional mode at %0d clock pins",
+               CAPTURES, RING_LEAVES);
     end else begin
       $display("GATESIM FAIL occ: %0d errors", errors);
       $fatal(1, "clock controller check failed");
