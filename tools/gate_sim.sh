@@ -59,6 +59,12 @@ if [ "$check" = scan ]; then
     || fail "chain trace, see $build/scan_chains.txt"
   [ -n "${CHAIN_TABLE:-}" ] && cp "$CHAIN_TABLE" "$build/scan_chains.svh"
 fi
+if [ "$check" = occ ]; then
+  python3 tests/gate/clock_trace.py "$work_netlist" --root '\u_ring_clk_mux.u_mux' \
+    --also '\u_ring.' --also '\u_ring_rst_sync.' --name ring \
+    --include "$build/ring_clock.svh" --report "$build/ring_clock.txt" \
+    || fail "ring clock trace, see $build/ring_clock.txt"
+fi
 
 # ============================================================================
 # Simulation
@@ -78,7 +84,7 @@ timeout "${GATESIM_TIMEOUT:-1200}" \
   +incdir+"$build" -f "$files" --top "$bench" --seed 1 > "$log" 2>&1
 code=$?
 end=$(date +%s)
-grep -E "^(NOTE|ERROR|CHAIN|OUTPUT|CAPTURE)" "$log" | head -120
+grep -E "^(NOTE|ERROR|CHAIN|OUTPUT|CAPTURE|RING)" "$log" | head -120
 echo "run time $((end - begin)) s, exit $code, log $log"
 [ "$code" -eq 124 ] && fail "time-out"
 [ "$code" -eq 0 ] || fail "simulator exit $code"
