@@ -367,7 +367,9 @@ counted as above):
 port                     clock     own reset      other reset    back, after release
 ======================== ========= ============== ============== =====================
 ``s_axis_tready``        core_clk  core_rst_n:    smp_rst_n:     edge 5 or 6 (when the
-                                   edge 2         edge 4         buffer has room)
+                                   edge 2         edge 4         buffer has room); after
+                                                                 a core reset, once the
+                                                                 reload has landed
 ``m_axis_tvalid``        core_clk  core_rst_n:    (section 5.2)  with the next symbol
                                    edge 2
 ``cnv_tx_valid``,        smp_clk   smp_rst_n:     core_rst_n:    not before edge 5,
@@ -378,6 +380,11 @@ received samples taken   smp_clk   smp_rst_n:     core_rst_n:    not before edge
                                    edge 2
 ======================== ========= ============== ============== =====================
 
+- ``s_axis_tready`` stays low after a core reset until the configuration
+  reload has reached the core copy (a few ``ring_clk`` cycles after the
+  release, while CFG_COMMIT[1] reads 1), so that no payload symbol is framed
+  with the reset values of M and the modulation. A ring reset that cancels
+  the reload opens the port with the core copy as it is.
 - ``s_axis_tready`` is low while either FIFO's core side is in reset, so a
   beat offered in the cycles before the view of ``smp_rst_n`` has fallen is
   still accepted and goes into the payload buffer, which a sample domain

@@ -254,6 +254,7 @@ module julier_bb
   logic [7:0]             cfg_rx_symbols;
   logic [7:0]             cfg_tx_symbols;
   logic [3:0]             cfg_gap;
+  logic                   cfg_reloading;
 
   // Engine copy of the shadow, held until a receive slot has drained
   logic [9:0]             engine_m;
@@ -416,6 +417,7 @@ module julier_bb
     .fft_cycles_max     (fft_cycles_max),
     .fft_cycles_clear   (fft_cycles_clear),
     .pay_symbols        (pay_symbols),
+    .cfg_reloading      (cfg_reloading),
     .map_start          (map_start),
     .map_pilot          (map_pilot),
     .map_done           (map_done),
@@ -447,7 +449,9 @@ module julier_bb
   logic fifo_tx_wr_in_reset;
   logic fifo_rx_rd_in_reset;
 
-  assign core_fifo_rst_n = !fifo_tx_wr_in_reset && !fifo_rx_rd_in_reset;
+  // and, after a core reset, until the configuration reload has landed
+
+  assign core_fifo_rst_n = !fifo_tx_wr_in_reset && !fifo_rx_rd_in_reset && !cfg_reloading;
 
   txbuf u_txbuf (
     .clk                (core_root_clk),

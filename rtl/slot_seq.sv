@@ -77,6 +77,7 @@ module slot_seq
 
   // Payload buffer
   input  logic [3:0]             pay_symbols,
+  output logic                   cfg_reloading,
 
   // Symbol assembler
   output logic                   map_start,
@@ -236,6 +237,10 @@ module slot_seq
   // sample domain in reset does not hold the core back.
   assign smp_ready = (smp_idle && !smp_dirty) || smp_in_reset;
   assign cfg_start = dirty_seen && smp_ready && (boundary || reload || (!slot_active && !cfg_enable));
+
+  // The payload port stays closed after a core reset until the reload has
+  // replaced the reset values, so that no symbol is framed with them
+  assign cfg_reloading = reload;
 
   req_ack_source u_cfg_source (
     .clk           (clk),
