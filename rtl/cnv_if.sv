@@ -155,4 +155,14 @@ module cnv_if (
     end
   end
 
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+  // A FIFO reset of the minimum length outlasts the transmit slot that it
+  // falls in: the timeline stops before the FIFO sides are released, so
+  // the quiet flag never silences a cycle that the FIFO reset view does
+  // not; checked on every bench run
+  assert property (@(posedge clk) disable iff (!rst_n)
+    tx_quiet |-> !(slot_tx_enable && fifo_rst_n));
+
 endmodule

@@ -844,4 +844,10 @@ module fft_engine (
   assert property (@(posedge clk) disable iff (!rst_n)
     result_write |-> (target_memory != source_memory));
 
+  // Every symbol takes a supported M (the register file refuses others),
+  // so bit 5 of symbol_m is 1 in every symbol; checked on every bench run
+  assert property (@(posedge clk) disable iff (!rst_n)
+    (start_receive || start_transmit) |->
+      ((cfg_m == 10'd32) || (cfg_m == 10'd96) || (cfg_m == 10'd160) || (cfg_m == 10'd480)));
+
 endmodule
