@@ -15,7 +15,8 @@ module julier_bb_tb;
   localparam real RING_PERIOD   = 10.0;
   localparam real SCAN_PERIOD   = 10.0;
   localparam real SYMBOL_NS     = 1024 * SMP_PERIOD;
-  localparam real RESET_NS      = 2 * RING_PERIOD;
+  // Minimum reset length of the interface specification, section 5.3
+  localparam real RESET_NS      = 4 * RING_PERIOD;
   localparam int  SCAN_WIDTH    = julier_pkg::SCAN_CHAINS;
   localparam int  CORR_TAPS     = julier_pkg::CORR_TAPS;
 
@@ -937,6 +938,7 @@ module julier_bb_tb;
     int          peak;
     int          peaks;
     int          invalid_before;
+    logic [31:0] hold_word;
 
     restart_case();
     craft_seed = seed;
@@ -984,7 +986,55 @@ module julier_bb_tb;
                     value[31:16] - peaks, peak, peak));
     check(u_loop.invalid_cycles - invalid_before > 10000,
           $sformatf("only %0d cycles with cnv_rx_valid low", u_loop.invalid_cycles - invalid_before));
+
+    // A held set across slot ends (interface specification, 6.4 and 7).
+    // The whole pattern negated gives the same magnitude at every boundary,
+    // and half of it negated gives no peak, so a receive slot that counts
+    // every boundary ran wholly on one pattern. First the threshold P - 1
+    // again, then, under a hold, CORR_PATTERN0 negated, slot ends, and
+    // only then CORR_PATTERN1 negated and the commit.
+    reg_set(REG_CORR_THRESHOLD, 32'(peak - 1));
+    count_slot_peaks(peaks);
+    check(peaks == cfg_r - 1, $sformatf("%0d peaks with the threshold at P - 1 again, %0d boundaries", peaks, cfg_r - 1));
+    // +no_hold leaves the hold out, to see this check fail on a mixed slot
+    hold_word = $test$plusargs("no_hold") ? 32'h0 : 32'h1;
+    reg_write(REG_CFG_COMMIT, hold_word, value);
+    check(value == hold_word, $sformatf("CFG_COMMIT hold answered %h, expected %h", value, hold_word));
+    reg_set(REG_CORR_PATTERN0, ~pattern[0]);
+    count_slot_peaks(peaks);
+    $display("correlation: %0d peaks in the receive slot after a slot end between two held pattern writes", peaks);
+    check(peaks == cfg_r - 1,
+          $sformatf("%0d peaks, not %0d, in the slot after a slot end between two held pattern writes: the slot ran on a mixed pattern",
+                    peaks, cfg_r - 1));
+    reg_set(REG_CORR_PATTERN0 + 8'd1, ~pattern[1]);
+    reg_write(REG_CFG_COMMIT, 32'h3, value);
+    check(value == 32'h3, $sformatf("CFG_COMMIT commit answered %h, expected 3", value));
+    // A write after the commit must stay out of its copy
+    reg_set(REG_CORR_THRESHOLD, 32'h00FF_FFFF);
+    count_slot_peaks(peaks);
+    $display("correlation: %0d peaks on the committed negated pattern", peaks);
+    check(peaks == cfg_r - 1,
+          $sformatf("%0d peaks, not %0d, on the committed negated pattern with the threshold written after the commit",
+                    peaks, cfg_r - 1));
+    // Ending the hold lets the waiting threshold go with the next copy
+    reg_write(REG_CFG_COMMIT, 32'h0, value);
+    check(value == 32'h2, $sformatf("CFG_COMMIT end of the hold answered %h, expected 2 (the waiting write asks for a copy)", value));
+    count_slot_peaks(peaks);
+    check(peaks == 0, $sformatf("%0d peaks after the hold ended with the threshold at its maximum waiting", peaks));
     loop_channel = 0;
+  endtask
+
+  // Peaks counted in the receive slot after the next transmit slot, so that
+  // at least one slot end has passed since the last write
+  task automatic count_slot_peaks(output int count);
+    logic [31:0] value;
+    int          peaks_start;
+    wait_transmit_slot();
+    reg_read(REG_TIMING, value);
+    peaks_start = value[31:16];
+    wait_symbols(cfg_t + cfg_g + cfg_r + 0.5);
+    reg_read(REG_TIMING, value);
+    count = int'(value[31:16]) - peaks_start;
   endtask
 
   // ==========================================================================
@@ -1011,7 +1061,7 @@ module julier_bb_tb;
     for (int addr = 'h10; addr <= 'h18; addr++) begin
       reg_expect(8'(addr), 32'h0, "status reset");
     end
-    reg_expect(8'h0F, 32'h0, "unmapped address 0x0F");
+    reg_expect(REG_CFG_COMMIT, 32'h0, "CFG_COMMIT reset, no copy waiting");
     reg_expect(8'h19, 32'h0, "unmapped address 0x19");
     reg_expect(8'hFF, 32'h0, "unmapped address 0xFF");
 
@@ -1024,8 +1074,27 @@ module julier_bb_tb;
     check(value == 32'h00FF_FFFF, $sformatf("CORR_THRESHOLD write of all ones answered %h", value));
     reg_write(REG_UW_ADDR, 32'hFFFF_FFFF, value);
     check(value == 32'h0000_00FF, $sformatf("UW_ADDR write of all ones answered %h", value));
-    reg_write(8'h0F, 32'h1234_5678, value);
+    reg_write(8'h19, 32'h1234_5678, value);
     check(value == 32'h0, "write to an unmapped address answered nonzero");
+    reg_expect(8'h19, 32'h0, "unmapped address 0x19 after a write");
+
+    // CFG_COMMIT (interface specification, 6.4), with the block stopped,
+    // so that every copy is made at once: a held write asks for no copy,
+    // a commit does until the core domain has taken it, and bit 1 written
+    // with bit 0 clear ends the hold like 0x0
+    reg_write(REG_CFG_COMMIT, 32'hFFFF_FFFD, value);
+    check(value == 32'h1, $sformatf("CFG_COMMIT hold answered %h, expected 1", value));
+    reg_write(REG_SIGMA2, 32'h0000_0123, value);
+    ring_idle(64);
+    reg_expect(REG_CFG_COMMIT, 32'h1, "CFG_COMMIT after a held write: no copy asked for");
+    reg_write(REG_CFG_COMMIT, 32'h3, value);
+    check(value == 32'h3, $sformatf("CFG_COMMIT commit answered %h, expected 3 (copy waiting)", value));
+    ring_idle(64);
+    reg_expect(REG_CFG_COMMIT, 32'h1, "CFG_COMMIT once the committed set was taken");
+    reg_write(REG_CFG_COMMIT, 32'h2, value);
+    check(value == 32'h0, $sformatf("CFG_COMMIT write of 2 answered %h, expected the hold ended", value));
+    reg_write(REG_SIGMA2, 32'h00FF_FFFF, value);
+    reg_expect(REG_SIGMA2, 32'h00FF_FFFF, "SIGMA2 written after the hold ended");
     for (int index = 0; index < 6; index++) begin
       reg_write(REG_CORR_PATTERN0 + 8'(index), 32'hA5A5_0000 + index, value);
     end
@@ -1163,8 +1232,9 @@ module julier_bb_tb;
   // ==========================================================================
   // kind 0 core, 1 sample, 2 ring, 3 all. Eight resets at the minimum
   // length, each one cycle later against the other clock, from seeded
-  // points in running traffic. The sample domain gets four more inside
-  // transmit slots, while a transmit symbol is being written to the FIFO:
+  // points in running traffic. The sample domain gets twelve more inside
+  // transmit slots, at samples spread over the slot, while a transmit
+  // symbol is being written to the FIFO:
   // the rest of that symbol is written after the release and discarded, so
   // the FIFO runs empty at a pointer that is not a symbol boundary, and the
   // next transmit slot must still open with its pilot.
@@ -1188,7 +1258,7 @@ module julier_bb_tb;
     first_reset    = $realtime;
     held_resets    = 0;
 
-    for (int step = 0; step < ((kind == 1) ? 12 : 8); step++) begin
+    for (int step = 0; step < ((kind == 1) ? 20 : 8); step++) begin
       case (kind)
         0: begin
           loop_check = 1'b0;
@@ -1202,7 +1272,7 @@ module julier_bb_tb;
           limit = $realtime + 12 * SYMBOL_NS;
           while (cnv_tx_en !== 1'b1 && $realtime < limit) @(posedge smp_clk);
           check(cnv_tx_en === 1'b1, "no transmit slot for a sample domain reset");
-          repeat (64 + 211 * (step - 8) + $urandom_range(31)) @(posedge smp_clk);
+          repeat (64 + 71 * (step - 8) + $urandom_range(31)) @(posedge smp_clk);
           $display("reset_smp: reset %0d at sample %0d of a transmit slot", step, u_loop.transmit_place);
           pulse_resets(1'b0, 1'b1, 1'b0, RESET_NS);
         end else begin

@@ -28,6 +28,7 @@ package julier_tb_pkg;
   localparam logic [7:0] REG_SLOT           = 8'h0C;
   localparam logic [7:0] REG_UW_ADDR        = 8'h0D;
   localparam logic [7:0] REG_UW_DATA        = 8'h0E;
+  localparam logic [7:0] REG_CFG_COMMIT     = 8'h0F;
   localparam logic [7:0] REG_STATUS         = 8'h10;
   localparam logic [7:0] REG_RX_DROPS       = 8'h11;
   localparam logic [7:0] REG_TX_UNDERRUNS   = 8'h12;
