@@ -22,6 +22,7 @@ unit:
 	tests/unit/ctrl/run.sh
 	tests/unit/core_dp/run.sh
 	tests/unit/dft/run.sh
+	tests/unit/sram/run.sh
 	$(MAKE) -C tests/unit/fft test
 
 # ============================================================================
