@@ -13,7 +13,13 @@ and the design's own hazards. Each finding below is a case that fails under
 the plan as first written. Rows R1 to R12 come from that work, rows C1 to
 C4 were found later by reading the specification against the requirements,
 and rows C5 to C7 by the bit-accurate model and the top-level testbench on the
-integrated design.
+integrated design. Rows C8 to C10 come from a second reading of the plan and
+of the frozen design, and C8 and C9 changed the RTL after its freeze; C11
+was found by a trial bench sweep of resets across an open payload symbol and
+also changed the RTL. Rows S1
+to S12 come from a reading of the changed part of the specification (reset
+rules and the hold and commit of the pending set) against the requirements
+alone, without the RTL, before those two changes were built.
 The table gives the failing case, its severity, the fix now in the
 specification or the reason for none, and the test or run that covers it.
 Bench runs are named as the top-level testbench names them, and an entry
@@ -197,3 +203,160 @@ marked planned names a test or run that does not exist yet.
      - The engines work from a copy that is held until the receive slot has
        drained.
      - midslot, slot unit test (configuration held over the drain)
+   * - C8
+     - A configuration crossing keeps a copy of the other domain's reset that
+       the other domain's raw reset clears asynchronously, and logic that
+       keeps running reads it: in the core, the sample reset's copy feeds the
+       phase hold-off, slot_active (so in_receive and in_transmit),
+       smp_ready and smp_dirty; in the ring, the core reset's copy feeds the
+       written mask and cfg_dirty; each FIFO side is cleared at once by the
+       other domain's reset while wr_ready and rd_valid feed running logic.
+       At an arbitrary phase a reading flop can go metastable, and two
+       flops can see the assertion in different cycles, so that one unit
+       starts a slot that another treats as stopped.
+     - serious
+     - Every such view is a reset synchronizer followed by a two-flop
+       synchronizer of the reading clock (peer_rst_sync), so all readers see
+       the assertion at one edge: edge 2 or 3, release at edge 4 or 5. Each
+       FIFO side sees both resets that way, and its pointer synchronizers
+       have three stages, so a pointer moved by a reset never reaches the
+       other side before its reset view. The snapshot, clear and pending set
+       payloads have no reset. Interface specification, 5.1 and 5.3; the
+       views are listed in the crossing list.
+     - reset_core, reset_smp, reset_ring, reset_all at the minimum length
+       of 40 ns, each reset stepped one cycle against the other clock, and
+       twelve sample resets spread over transmit slots; FIFO unit test
+       (both resets at random phases at the minimum length, words in order,
+       ports held off from edge 3 and back by edge 5)
+   * - C9
+     - A new 32-tap sign pattern needs CORR_PATTERN0 and CORR_PATTERN1, and
+       with its threshold three writes. While slots run, a slot end can fall
+       between them, and the correlator then runs a whole slot on half of the
+       old pattern and half of the new one, with a false peak possible.
+       Software has no way to mark a set complete.
+     - moderate
+     - CFG_COMMIT (0x0F): with its hold set, a copy takes only the set made
+       by the last commit, and writes after the commit wait for the next
+       one. Interface specification, 6.4 and 7; the copy rule is in the
+       model (config.py).
+     - delay (the correlation case: CORR_PATTERN0 negated under a hold,
+       slot ends, then CORR_PATTERN1 and the commit; the negated whole
+       pattern finds every boundary and a half-negated one none, so the
+       peak count through TIMING shows each slot ran on one whole pattern;
+       a threshold written after the commit stays out of its copy),
+       registers (CFG_COMMIT fields and answers), model config check
+   * - C10
+     - In at-speed capture the fast domains take two pulses of their own
+       clocks from the clock controllers. The ring domain has no controller,
+       and a ring_clk edge during capture would clock its flops at a time the
+       tester does not control.
+     - moderate
+     - The ring domain runs from scan_clk in both test modes, through its
+       clock mux, and takes no ring_clk edge.
+     - gate-level clock-controller simulation (make gatesim, occ step: ring
+       domain edges counted against scan_clk and ring_clk in shift, capture
+       and functional mode; fault run with the ring mux select forced)
+   * - C11
+     - After a core reset ``s_axis_tready`` rose before the configuration
+       reload reached the core, so a symbol offered at once was framed with
+       the reset values (M = 480, QPSK), discarded and counted in
+       FRAME_ERRORS, against section 7 ("``s_axis`` beat in or just after a
+       reset: not accepted"). Found with core_rst_n low for 20 ns and a
+       six-beat symbol at M = 96 offered at the first ready cycle.
+     - moderate
+     - ``s_axis_tready`` stays low after a core reset until the reload has
+       landed (u_slot's reload flag closes the port). Interface
+       specification, 5.1.
+     - planned: a reset_core case that offers a symbol at the first ready
+       cycle after each core reset and reads FRAME_ERRORS. The sweep that
+       found it also read the core copy inside the design, which the bench
+       may not do, and was not kept.
+   * - S1
+     - The minimum reset lengths said that each crossing's copy of a reset
+       is cleared asynchronously, against the new two-flop views.
+     - moderate
+     - Section 5.3 rewritten with the new latencies.
+     - specification text
+   * - S2
+     - At the old minimum of 2 ring_clk cycles (20 ns) a core reset can end
+       before the ring domain's view of it has fallen (edge 3, up to 30 ns),
+       so the ring half of a pair is cleared after the core has restarted.
+     - serious
+     - Minimum 4 ring_clk cycles (40 ns) for every reset, and every clock
+       runs until edge 5 after the last release. Section 5.3.
+     - reset runs at the minimum length
+   * - S3
+     - The port hold-off rules gave no latest edge to go low after another
+       domain's reset, no edge to come back, and left "seen at" undefined.
+     - moderate
+     - Section 5.1 defines the edge count and gives a table per port: low
+       from, and back after the release.
+     - tb_reset_monitor in every reset run
+   * - S4
+     - Status payloads without reset seemed to make reads before the first
+       snapshot unknown.
+     - minor
+     - Section 5.1 states that a read returns the ring domain's copy, which
+       has its reset value until the first snapshot crosses, and that a
+       payload is read only after a take.
+     - registers (reset values after each reset)
+   * - S5
+     - "Bit 1 written with bit 0 clear does nothing" contradicted the end of
+       the hold by a write with bit 0 clear.
+     - moderate
+     - Every write sets or clears the hold with bit 0; bit 1 acts only with
+       bit 0 set. Section 6.4.
+     - registers
+   * - S6
+     - "Never reach that copy" for writes after a commit conflicted with the
+       end of the hold before the copy; the copy at once while stopped after
+       the end of a hold was not stated.
+     - moderate
+     - Stated as "while the hold stays set", the end of the hold sends every
+       waiting write with the next copy, at once while stopped. Sections 6.4
+       and 7.
+     - registers, model config check
+   * - S7
+     - Setting the hold while writes already wait was undefined.
+     - moderate
+     - They wait for the next commit; a copy already asked for still happens
+       and carries no register. Section 6.4.
+     - model config check
+   * - S8
+     - The content of the committed set and of a reload under a hold, a
+       commit during a core reset, and a ring reset with a set waiting were
+       undefined.
+     - moderate
+     - The committed set holds every register as of the last unheld copy or
+       commit; a core reset under a hold reloads from it; a commit during a
+       reset reaches the core with the reload or the copy after it; a ring
+       reset loses the waiting set. Section 6.4.
+     - model config check
+   * - S9
+     - A commit written while the copy of CTRL.enable = 0 is in flight
+       seemed to wait for ever for a slot end.
+     - moderate
+     - A copy that waits when CTRL.enable = 0 lands is made once the block
+       has stopped. Sections 4.3 and 6.4.
+     - specification text (the copy while stopped is the existing rule)
+   * - S10
+     - CFG_COMMIT[1] after the release of all resets, in the response to a
+       commit, and for refused writes was undefined.
+     - minor
+     - Section 6.4 states each case.
+     - registers
+   * - S11
+     - Section 7 lacked rows for a commit against a slot end, a copy in
+       flight, a core reset, and a ring reset with a set waiting.
+     - minor
+     - Rows added to section 7.
+     - specification text
+   * - S12
+     - The reset section carried revision history, and the added FIFO cycle
+       might move the deadline and gap figures.
+     - minor
+     - History removed. The figures are kept: the added cycle is one
+       smp_clk cycle of FIFO latency against gaps of whole symbols, and the
+       bench runs that run at the minimum gap and the transmit deadline pass
+       with it.
+     - workload, backpressure, starve
