@@ -42,6 +42,13 @@ reason = "each raw reset clears only rst_sync stages: the three domain synchroni
 # and the bench's reset runs test them (Julier-BB interface specification,
 # 5.1 and 5.3).
 
+# Reset bypass
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "smp_rst_n", "ring_rst_n"]
+modes  = ["shift", "capture"]
+reason = "in test_mode every rst_sync passes its reset port straight to the logic, so that the tester controls each reset, and each peer_rst_sync's two stages then follow that port. The tester changes a reset only during a scan load and holds it through the capture pulses."
+
 # ============================================================================
 # Two-flop synchronizers
 # ============================================================================
