@@ -16,3 +16,4 @@ run,date,state,stage,core_wns_ps,smp_wns_ps,tns_ns,hold_wns_ps,overflow,drc,cell
 015,2026-12-23,d321ab7 (project folder; make signoff --record),routed with ECO stage and signed off in three modes,13.8,142.9,0,35.1,,,114877,56.1,whole sign-off run not ended at the session's end: the 22 checks that ended pass (slack in every mode and corner, electrical, ir, routing, gatesim); constrained, clocks, sdc, drc, mutants, levels, goals, faults, record not reached; figures from check-routed on its database
 016,2026-12-23,01d4c9e RTL with ba681d5 layout sources (project folder; make gds check-routed paths),routed with ECO stage,36.9,165.0,0,14.1,,0,114313,55.9,reset views and CFG_COMMIT: first synthesis needed 41 scan chains (forwarding bank of 124 core flops) and was taken back; check-routed passes (insertion 276.0/310.8 and 247.5/246.0 ps; skew 16.9/9.3 ps; SLVT 0.57%; utilization 53.89%); slack figures are the flow's; mutants 25 of 30 with the bench of ba681d5
 017,2026-12-24,8eea259 (project folder; --only lock design bench mutants),function checks,,,,,,,,,mutants 26 of 30 and 18 of 20 in control meet both bars; survivor 17 caught by twelve sample resets over transmit slots
+018,2026-12-24,023ec9d (clean checkout; make signoff --record),routed with ECO stage and signed off in three modes,39.2,,0,13.3,,,114568,55.9,whole sign-off run stopped at the landing after 2 h 23 min: the 21 checks that ended pass (slack 66 of 66; gatesim 24 of 24; crossings after the reset bypass entry was restored in a first attempt); drc mutants clocks sdc constrained exceptions levels goals faults record not ended; project's scripts pass on its database
