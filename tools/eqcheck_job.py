@@ -5,6 +5,7 @@
 
 import argparse
 import glob
+import hashlib
 import os
 import re
 import shutil
@@ -23,7 +24,7 @@ LIBRARY_RELEASES = {"SEQ": "220123", "INVBUF": "220122", "SIMPLE": "211120", "AO
 FLAVOURS = ["RVT", "LVT", "SLVT"]
 MACROS = ["fakeram_256x128", "fakeram_256x64", "fakeram7_256x32"]
 
-OUTPUTS = ["job.yaml", "ref.log", "run.log", "eqcheck.log", "report.json", "difference.vcd"]
+OUTPUTS = ["job.yaml", "ref.log", "run.log", "eqcheck.log", "report.json", "difference.vcd", "proved.sha256"]
 
 EXIT_MEANINGS = {
     0: "equivalent",
@@ -77,9 +78,7 @@ def library_files(platform_dir):
 # The RTL ties the scan outputs low and the layout connects them to the
 # chains, so both sides lose them. Each port becomes a wire in the copy, which
 # keeps every driver in place.
-def strip_scan_outputs(source, destination):
-    with open(source) as file:
-        text = file.read()
+def strip_scan_outputs(source, text, destination):
     header = re.search(rf"\bmodule\s+{TOP}\s*\((.*?)\);", text, re.S)
     if header is None:
         fail(f"no module {TOP} in {source}")
@@ -171,7 +170,11 @@ def main():
 
     started = time.monotonic()
     shutil.copytree(os.path.realpath(arguments.stages), os.path.join(inputs, "stages"))
-    strip_scan_outputs(arguments.netlist, os.path.join(inputs, "netlist.v"))
+    # The netlist is read once, and its hash is kept as proved on a pass
+    with open(arguments.netlist, "rb") as file:
+        netlist_bytes = file.read()
+    netlist_sha256 = hashlib.sha256(netlist_bytes).hexdigest()
+    strip_scan_outputs(arguments.netlist, netlist_bytes.decode(), os.path.join(inputs, "netlist.v"))
 
     # Reference
     reference = [
@@ -203,7 +206,9 @@ def main():
     summary = f"exit {result}, {meaning}; reference {reference_seconds:.0f} s, proof {proof_seconds:.0f} s; log {work}/eqcheck.log"
     if result != 0:
         fail(summary)
-    print(f"eqcheck: PASS: {summary}")
+    with open(os.path.join(work, "proved.sha256"), "w") as file:
+        file.write(f"{netlist_sha256}  {os.path.abspath(arguments.netlist)}\n")
+    print(f"eqcheck: PASS: {summary}; netlist sha256 {netlist_sha256}")
 
 
 if __name__ == "__main__":
