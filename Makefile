@@ -7,6 +7,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF_CONFIG = signoff/julier_bb.toml
 
 include flow/flow.mk
+include flow/views.mk
 
 # ============================================================================
 # Model and unit tests

@@ -155,3 +155,19 @@ foreach net {VDD VSS} {
     puts $output "\]"
 }
 close $output
+
+# ============================================================================
+# Bump centres
+# ============================================================================
+# Written only when FLOW_SOURCES_BUMPS names a file: the abstract's supply
+# pins are drawn under these pads.
+if {[info exists ::env(FLOW_SOURCES_BUMPS)]} {
+    set output [open $::env(FLOW_SOURCES_BUMPS) w]
+    puts $output "# net x y pad (um)"
+    foreach net {VDD VSS} {
+        foreach bump [dict get $bumps $net] {
+            puts $output [format "%s %.3f %.3f %.1f" $net {*}$bump $pad_size]
+        }
+    }
+    close $output
+}
