@@ -87,6 +87,34 @@ picture: $(PICTURE_DEF)
 	openroad -exit -no_init flow/picture.tcl > $(FLOW_BUILD)/logs/picture.log 2>&1
 	convert $(FLOW_BUILD)/reports/layout_full.png -resize 900x -colors 64 runs/layout.png
 
+# Cells coloured by unit, SRAMs outlined and port groups on the edges,
+# drawn from the routed DEF with the cell and SRAM abstracts
+PICTURE_LEFS = $(GDS_LEFS)
+
+picture-units: $(PICTURE_DEF)
+	mkdir -p $(FLOW_BUILD)/reports
+	python3 flow/picture_units.py --def $(PICTURE_DEF) --lef $(PICTURE_LEFS) \
+	    --mvg $(FLOW_BUILD)/reports/layout_units.mvg --raster $(FLOW_BUILD)/reports/layout_units.ppm
+	convert mvg:$(FLOW_BUILD)/reports/layout_units.mvg -depth 8 -colors 128 runs/layout_units.png
+
+# ============================================================================
+# Generated document tables
+# ============================================================================
+# doc/pins.rst and doc/scan_chains.rst are written from the routed DEF and
+# netlist and committed; doc-check fails where either differs from them.
+DOC_DEF     ?= $(FLOW_BUILD)/final.def
+DOC_NETLIST ?= $(FLOW_BUILD)/final.v
+
+pins: $(DOC_DEF)
+	python3 doc/gen_pins.py $(DOC_DEF) --out doc/pins.rst
+
+chains: $(DOC_NETLIST)
+	python3 doc/gen_chains.py $(DOC_NETLIST) --out doc/scan_chains.rst
+
+doc-check: $(DOC_DEF) $(DOC_NETLIST)
+	python3 doc/gen_pins.py $(DOC_DEF) --out doc/pins.rst --check
+	python3 doc/gen_chains.py $(DOC_NETLIST) --out doc/scan_chains.rst --check
+
 # ============================================================================
 # Continuous integration
 # ============================================================================
@@ -95,4 +123,5 @@ picture: $(PICTURE_DEF)
 # floorplan targets.
 ci: model function place equivalence early check-floorplan
 
-.PHONY: model unit bench gatesim gatesim-faults function early signoff picture ci
+.PHONY: model unit bench gatesim gatesim-faults function early signoff picture picture-units \
+        pins chains doc-check ci

@@ -17,5 +17,7 @@ sample clocks. Its documents are listed below in reading order.
    registers, the resets and every case in which two requests meet.
 3. *Julier-BB design review*: the failing cases found in the plan, their
    fixes and the tests and runs that cover them.
-4. *Julier-BB integration notes*: clocks, resets, ring, converter and stream
-   budgets, power, test and hand-off views for the chip.
+4. *Julier-BB integration notes*: the datasheet for the chip, with the
+   outline and pin map, supply and bump feed points, clocks and resets, port
+   budgets by mode, power, the scan protocol, the hand-off views and what was
+   not checked.
