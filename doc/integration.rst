@@ -365,6 +365,33 @@ run or stop. A pattern runs as follows:
    rises again. The next shift unloads the captured state while it loads the
    next pattern.
 
+In step 3 the fall of ``scan_en`` must reach the scan enable of every flop
+of a fast domain one setup time before the domain's first pulse reaches that
+flop. That pulse comes three periods of the functional clock after the edge
+at which the controller's first synchronizer stage takes the fall (section
+6.4). The controller and the scan flops take ``scan_en`` from the same port,
+so the chip's delay up to the port does not reduce the margin. The margin of
+each scan enable is::
+
+    margin = 3 periods - setup - hold + offset - (fall at SE - fall at synchronizer)
+
+with the latest arrival of the fall at the scan enable, the earliest at the
+synchronizer's data pin, the flop's SE setup time, the synchronizer's hold
+time (0 where it is negative) and the offset of the capture clock, which is
+its earliest arrival at the flop less its latest arrival at the
+synchronizer. The offset is negative in both domains, since the controller's
+flops and the domain's flops have about the same insertion delay and the
+offset sets a late arrival against an early one. The table below gives the worst scan enable of
+each domain in ps, at SS with 5% OCV, on the database of run 016,
+development run of make views (``reports/scan_enable_ss.rpt``, section 8).
+
+======== ============ ========== ==================== ===== ===== ====== ======= =======
+domain   scan enables fall at SE fall at synchronizer setup hold  offset bound   margin
+======== ============ ========== ==================== ===== ===== ====== ======= =======
+core_clk 17,353       1,782.0    607.3                79.5  11.3  -26.3  2,549.3 1,374.6
+smp_clk  4,928        1,126.7    806.9                80.0  12.1  -52.1  3,924.7 3,604.9
+======== ============ ========== ==================== ===== ===== ====== ======= =======
+
 The gate-level simulation of the clock controllers uses this sequence, with
 ``scan_en`` low for 20 ns before the ring domain's pulse and high for 15 ns
 before the first shift pulse (``make gatesim`` on the final netlist, run
@@ -460,7 +487,9 @@ SDC         the sign-off constraints, unchanged                     func, shift,
 reports     at-speed capture timing of ``core_clk`` and             domain and check
             ``smp_clk`` (setup at SS, hold at SS and FF) with
             the count of unconstrained endpoints, which must
-            be 0
+            be 0, and the margin of the fall of ``scan_en`` at
+            every scan enable of both domains at SS (section
+            6.3), which must not be negative
 manifest    every file with its source stage, corner, mode and      block
             SHA-256
 =========== ======================================================= ===================
@@ -507,11 +536,15 @@ The following was not checked, or rests on an estimate:
 - Insertion delay and skew were measured by the project's own check on the
   routed database of run 018, not by the sign-off clocks check, which had
   not ended.
-- Scan enable at speed. The fall of ``scan_en`` must reach the scan enable of
-  every flop before the first capture pulse, at least three periods of the
-  functional clock after the fall (2.67 ns in the core domain). Capture mode
-  holds ``scan_en`` constant, and the flow times the scan enable against
-  ``scan_clk`` only, so this margin was not measured.
+- Scan enable at speed. Every sign-off mode holds ``scan_en`` constant, so
+  the sign-off timing does not see the margin of section 6.3. The project's
+  own report measures it at SS alone, with the capture constraints and the
+  case analysis on ``scan_en`` lifted, on the database of run 016,
+  development run of make views, and not on that of run 018. It removes no
+  common clock path pessimism between the flop and the synchronizer, so the
+  margin it reports is pessimistic. The ring domain's scan enables are
+  captured by ``scan_clk`` at least 10 ns after the fall and are not bounded
+  by it.
 - The flow's own sessions with both corners pass by the A-to-Y arcs of
   XNOR2x2 and XOR2x2 in the FF view. The sign-off timing loads each corner
   itself and is not affected.

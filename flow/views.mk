@@ -22,7 +22,8 @@ include tools/views.mk
 VIEWS_MODELS  = $(foreach mode,func capture,$(foreach corner,$(VIEWS_CORNERS),julier_bb_$(mode)_$(corner).lib))
 views_corner  = $(lastword $(subst _, ,$(basename $(1))))
 VIEWS_REPORTS = $(foreach clock,core_clk smp_clk,capture_$(clock)_setup_ss.rpt capture_$(clock)_hold_ss.rpt \
-                capture_$(clock)_hold_ff.rpt) $(foreach corner,$(VIEWS_CORNERS),capture_$(corner).rpt)
+                capture_$(clock)_hold_ff.rpt) $(foreach corner,$(VIEWS_CORNERS),capture_$(corner).rpt) \
+                scan_enable_ss.rpt
 
 # Manifest rows: file, source stage, corner, mode
 VIEWS_ENTRIES = \
@@ -71,10 +72,11 @@ views: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(F
 	$(foreach file,$(VIEWS_MODELS),$(call views_run,views_timing,VIEWS_MODE=$(word 3,$(subst _, ,$(file))) \
 	    CHECK_CORNER=$(call views_corner,$(file)),$(basename $(file))))
 
-# At-speed capture reports, setup and hold at ss and hold at ff
+# At-speed capture reports, setup and hold at ss and hold at ff, and the
+# scan enable margin at ss
 	$(foreach corner,$(VIEWS_CORNERS),$(call views_run,views_reports,CHECK_CORNER=$(corner) \
 	    CHECK_REPORTS=$(VIEWS_BUILD)/reports,capture_$(corner)))
-	cat $(VIEWS_CORNERS:%=$(VIEWS_BUILD)/reports/capture_%.rpt)
+	cat $(VIEWS_CORNERS:%=$(VIEWS_BUILD)/reports/capture_%.rpt) $(VIEWS_BUILD)/reports/scan_enable_ss.rpt
 
 # Constraints and manifest
 	cp $(MODES:%=constraints/%.sdc) $(VIEWS_BUILD)/
