@@ -14,8 +14,9 @@ bumps on M9. This datasheet gives what the chip needs around the block. The
 ports and registers are specified in *Julier-BB ports and registers*, and
 the inside of the block in *Julier-BB baseband specification*.
 
-Every measured figure below names the run that made it. The block is not
-signed off yet, and section 9 says what the runs so far did not check.
+Every measured figure below names the run that made it. The block is
+signed off by run 019, a whole sign-off run of commit 00dd790 that ended in
+SIGNOFF PASS, and section 9 says what the checks left out.
 
 1. Outline and pins
 ===================
@@ -63,10 +64,9 @@ the notch as an obstruction. The supply ports are the M9 straps.
 
 .. include:: pins.rst
 
-The tables above were generated from the routed database of run 016, built
-from the RTL of commit 01d4c9e with the same layout sources as run 018. The
-two RTL changes made after it (commits 8bf98ba and 7c72529) add no port, and
-the pins are placed by script, so the pin map is expected to stand.
+The tables above were first generated from the routed database of run 016
+and written again from that of the closing run 019 (run 020), which gave
+them unchanged.
 ``make doc-check`` compares both generated tables of this datasheet with the
 database that is built, and fails where they differ.
 
@@ -91,8 +91,8 @@ and VSS bumps each sit on a 40 um pitch with 16 um pads, in rows that
 alternate between VDD and VSS every 20 um, with a VDD row over the centre of
 the SRAM row. Each pad covers two M9 straps of its net and feeds each of
 them at three points. The static drop analysis uses these points as its
-sources, 144 on VDD and 115 on VSS (note of the sign-off ir check, run 013),
-and run 018 used the same points. Only pads over the core's rows count.
+sources, 144 on VDD and 115 on VSS (note of the sign-off ir check, run
+019). Only pads over the core's rows count.
 Pads over the SRAMs and over the notch, and points that fall off the end of
 a strap, are left out, so the analysis does without the current that bumps
 over the SRAMs would add.
@@ -106,14 +106,14 @@ block, or the drop figures below no longer hold.
 The static drop inside the block, from the feed points to the cell pins,
 must stay within 2.5% of each rail. The drop in the package and the bumps
 adds to it, and the chip shares the budget between the two levels. The
-figures of run 018 follow, read from its voltage files at the workload's
+figures of run 019 follow, read from its voltage files at the workload's
 power and a 0.7 V supply.
 
 ======= ========== ========= ======== ==================================
 rail    drop (mV)  drop (%)  limit    source
 ======= ========== ========= ======== ==================================
-VDD     14.8       2.11      2.5%     sign-off ir, run 018
-VSS     16.7       2.38      2.5%     sign-off ir, run 018
+VDD     14.8       2.11      2.5%     sign-off ir, run 019
+VSS     16.7       2.38      2.5%     sign-off ir, run 019
 ======= ========== ========= ======== ==================================
 
 The drop rests on the workload's power, which holds the SRAM figures of
@@ -142,7 +142,7 @@ scan_clk   100 MHz      tester                   south edge, beside ``core_clk``
 In functional mode ``scan_clk`` may be stopped. ``core_clk`` and ``smp_clk``
 reach every register of their domains through the block's clock controller
 and tree within 350 ps of the pin, with at most 80 ps of skew. The figures
-of run 018 follow, measured on its routed database with extracted wires
+of run 019 follow, measured on its routed database with extracted wires
 (``make check-routed``), from the clock pin through the controller to the
 latest register or SRAM clock pin.
 
@@ -279,20 +279,25 @@ fakeram_256x64     4     3 mW          12 mW
 fakeram7_256x32    1     2 mW          2 mW
 ================== ===== ============= ===========
 
-The latest run record with the power figure is run 011 (commit 0a433f0), on
-the database before the ECO stage and before the RTL changes after freeze.
-Runs 013 to 018 passed the power check but did not record its figure.
+The figures of the closing run 019 (commit 00dd790) follow, from its
+report. The SRAM share is what the sign-off power check counts for the
+macros from what their Liberty views and the fixed figures above state.
 
 =============================== ============ ====================================
 figure                          value        source
 =============================== ============ ====================================
-total power, workload           101.5 mW     sign-off power, run 011 (estimate)
-of which the SRAMs' figures     29 mW        specification, added to each SRAM
+total power, workload           101.2 mW     sign-off power, run 019 (estimate)
+of which in the SRAMs           54.4 mW      sign-off power, run 019 (estimate)
+internal                        58.9 mW      sign-off power, run 019
+switching                       12.3 mW      sign-off power, run 019
+leakage                         1.1 mW       sign-off power, run 019
+of which in the clock network   12.5 mW      sign-off power, run 019
 =============================== ============ ====================================
 
-The figure is an estimate. The SRAM share is the specification's fixed
-figure, not characterised data, and the SRAMs have one typical timing view
-for every corner.
+The figures are estimates. The SRAM figures are not characterised data, the
+SRAMs have one typical timing view for every corner, and the activity
+comes from a run without cell delays, so glitch power is left out. Run 011
+gave 101.5 mW on the database before the ECO stage.
 
 6. Test
 =======
@@ -330,11 +335,10 @@ clock domain and holds at most 600 flops. Chain ``i`` runs from
 
 .. include:: scan_chains.rst
 
-The tables above come from the database of run 016 (section 1.2). Run 018
-gives the same totals on its own database: 40 chains, 23,294 flops,
-the longest of 599 (floorplan and scan check, ``make check-routed``), and its
-gate-level shift simulation passed every chain in 1,877 shift cycles (``make
-gatesim``).
+The tables above come from the database of run 019, the closing run
+(section 1.2). Its floorplan and scan check gives the same totals (``make
+check-routed``), and its gate-level shift simulation passed every chain in
+1,877 shift cycles (``make gatesim``).
 
 6.3 Shift and capture sequence
 ------------------------------
@@ -382,14 +386,14 @@ its earliest arrival at the flop less its latest arrival at the
 synchronizer. The offset is negative in both domains, since the controller's
 flops and the domain's flops have about the same insertion delay and the
 offset sets a late arrival against an early one. The table below gives the worst scan enable of
-each domain in ps, at SS with 5% OCV, on the database of run 016,
-development run of make views (``reports/scan_enable_ss.rpt``, section 8).
+each domain in ps, at SS with 5% OCV, on the database of run 019 (``make
+views``, run 020; ``reports/scan_enable_ss.rpt``, section 8).
 
 ======== ============ ========== ==================== ===== ===== ====== ======= =======
 domain   scan enables fall at SE fall at synchronizer setup hold  offset bound   margin
 ======== ============ ========== ==================== ===== ===== ====== ======= =======
-core_clk 17,353       1,782.0    607.3                79.5  11.3  -26.3  2,549.3 1,374.6
-smp_clk  4,928        1,126.7    806.9                80.0  12.1  -52.1  3,924.7 3,604.9
+core_clk 17,353       1,306.0    851.4                73.5  11.9  -40.2  2,540.8 2,086.3
+smp_clk  4,928        1,305.6    669.3                73.0  10.7  -22.0  3,963.2 3,326.9
 ======== ============ ========== ==================== ===== ===== ====== ======= =======
 
 The gate-level simulation of the clock controllers uses this sequence, with
@@ -419,7 +423,8 @@ pulses per capture in each fast domain, of 444 ps and 678 ps at the
 simulated periods, over 24 captures from random phases, no fast pulse in
 shift, the functional clock unchanged in functional mode, and only
 ``scan_clk`` edges at the 1,030 clock pins of the ring domain in test mode
-(``make gatesim`` on the final netlist, run 018).
+(``make gatesim`` on the final netlist, run 019; the pulse table is in the
+record of run 020).
 
 6.5 Changes of ``test_mode``
 ----------------------------
@@ -431,24 +436,27 @@ change while a clock is high cuts that clock's pulse short or gives the ring
 domain a stray edge. In the same way ``scan_en`` changes only while
 ``scan_clk`` is low, because it selects the controllers' shift muxes.
 
-7. Figures of run 018
-=====================
+7. Figures of the closing run
+=============================
 
-Run 018 is the whole sign-off run of commit 023ec9d, stopped after 2 hours
-23 minutes with no verdict. Every check that had ended passed. Its figures
+Run 019 is the whole sign-off run of commit 00dd790 (``make signoff
+SIGNOFF_FLAGS=--record`` on a clean checkout), which ended in SIGNOFF PASS,
+and the project's own checks on the same database, all passing. Its figures
 that concern integration follow (estimate where a path starts or ends at an
 SRAM).
 
 ====================================== =============================== ======================
-figure                                 run 018                         source
+figure                                 run 019                         source
 ====================================== =============================== ======================
 setup slack at SS, func                +41.2 ps                        sign-off slack
 setup slack at SS, capture             +39.2 ps                        sign-off slack
 setup slack at SS, shift               +437.1 ps                       sign-off slack
 hold slack at FF, every mode           +13.3 ps                        sign-off slack
 electrical (slew, capacitance, fanout) pass, 19 of 19 items            sign-off electrical
-LVS, routing, placement, grid, macros  pass                            sign-off
+DRC, LVS, routing, placement, grid,    pass                            sign-off
+macros
 at-speed capture setup, core / smp     +33.4 / +195.2 ps               ``make check-routed``
+at-speed capture hold at FF            +13.8 / +14.6 ps                ``make views`` (run 020)
 unconstrained capture endpoints        0                               ``make check-routed``
 cells placed with the ECO stage        114,568                         sign-off size
 utilization over the notched core      53.95% at the start, 55.88%     ``make check-routed``
@@ -510,37 +518,29 @@ and are not standalone.
 The following was not checked, or rests on an estimate:
 
 - DRC. The sign-off DRC check runs the kit's deck on a sample of the die's
-  windows (114 of 570 in run 011). In run 018 it had done 44 of its 114
-  windows when the run was stopped, so the final database has no DRC
-  result. The last DRC pass was run 013, on commit fe5bac9, before the RTL
-  changes after freeze.
+  windows, 114 of 570 in run 019, and passed there; other windows were not
+  checked. It leaves out 77,423 markers in 16 rules that stock blocks of
+  the kit break too (note of the check).
 - SRAM layout. The kit ships no layout of its SRAMs, so they are black boxes
   in the GDS. DRC and LVS see only their abstracts.
 - SRAM timing. The SRAMs have one typical timing view for every corner. The
   constraints stand in for the missing SS and FF corners with a derate of
   0.90 early and 1.10 late, so slack on every path that starts or ends at an
   SRAM, and the at-speed capture slack of those paths, are estimates.
-- Power. The figure of section 5 is from run 011, before the ECO stage and
-  the RTL changes after freeze, and its SRAM share is the specification's
-  fixed figure.
+- Power. The SRAM share of section 5 is not characterised, and the
+  activity has no glitches.
 - Static drop. The drop is static, with ideal supplies at the feed points
-  (note of the sign-off ir check, run 013). Dynamic drop, the package and
+  (note of the sign-off ir check, run 019). Dynamic drop, the package and
   the bumps were not analysed.
-- Checks that had not ended in run 018: DRC, mutants, clocks, sdc,
-  constrained, exceptions, levels, goals, faults and record. Run 013 passed
-  clocks, sdc, constrained and DRC on commit fe5bac9, before the RTL changes
-  after freeze, and run 017 met both mutant bars on the same bench and RTL
-  as run 018.
+- LVS. The kit has no LVS deck: the sign-off check traces the GDS's metal
+  and vias to the cells' pins and extracts no device.
 - Antennas. The kit has no antenna rules, so the sign-off antenna check had
-  nothing to judge (not applicable in run 018).
-- Insertion delay and skew were measured by the project's own check on the
-  routed database of run 018, not by the sign-off clocks check, which had
-  not ended.
+  nothing to judge (not applicable in run 019).
 - Scan enable at speed. Every sign-off mode holds ``scan_en`` constant, so
   the sign-off timing does not see the margin of section 6.3. The project's
   own report measures it at SS alone, with the capture constraints and the
-  case analysis on ``scan_en`` lifted, on the database of run 016,
-  development run of make views, and not on that of run 018. It removes no
+  case analysis on ``scan_en`` lifted (run 020 on the database of run 019).
+  It removes no
   common clock path pessimism between the flop and the synchronizer, so the
   margin it reports is pessimistic. The ring domain's scan enables are
   captured by ``scan_clk`` at least 10 ns after the fall and are not bounded
@@ -548,5 +548,3 @@ The following was not checked, or rests on an estimate:
 - The flow's own sessions with both corners pass by the A-to-Y arcs of
   XNOR2x2 and XOR2x2 in the FF view. The sign-off timing loads each corner
   itself and is not affected.
-- The generated pin and chain tables (sections 1.2 and 6.2) come from the
-  database of run 016, not from that of run 018 (section 1.2).

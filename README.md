@@ -1,101 +1,95 @@
 # Julier-BB
 
 Julier-BB is the baseband of a unique-word DFT-spread OFDM transceiver for a
-sub-THz test chip, implemented on ASAP7 as one flat block of about 105,000
-synthesized cells (the corrected plan of about 107,000; ceiling 214,000)
-and eight SRAMs. Transmit and receive slots alternate (TDD) and share an
-M-point mixed-radix DFT engine (M = 32, 96, 160, 480) and a 1024-point
-radix-4 FFT engine. The core runs at 1.125 GHz and the converter side at
-737.28 MHz, with a register ring at 100 MHz and full scan with an at-speed
-clock controller in each fast domain.
+sub-THz test chip, implemented on ASAP7 as one flat hard block of about
+105,600 synthesized cells (the corrected plan of about 107,000; ceiling
+214,000) and eight SRAMs, in a notched outline of 291.168 x 181.980 um.
+Transmit and receive slots alternate (TDD) and share an M-point mixed-radix
+DFT engine (M = 32, 96, 160, 480) and a 1024-point radix-4 FFT engine. The
+core runs at 1.125 GHz and the converter side at 737.28 MHz, with a register
+ring at 100 MHz and full scan with an at-speed clock controller in each fast
+domain. It is signed off in three modes: functional, scan shift and at-speed
+capture.
 
-![Routed layout](runs/layout.png)
+![Routed block, standard cells coloured by unit; the SRAM row along the north edge with logic channels between its columns, the notch at the northeast corner, port groups marked on their edges](runs/layout_units.png)
 
-The specification is in `doc/` (start at `doc/index.rst`), the run records in
-`runs/`, and the open sign-off items in `signoff/pending`.
+The picture is drawn from the routed DEF of run 019 by `make
+picture-units`; the routing view is `runs/layout.png` (`make picture`).
+The specification is in `doc/` (start at `doc/index.rst`; the datasheet for
+chip integration is *Julier-BB integration notes*), the run records in
+`runs/`, and the open sign-off items in `signoff/pending` (empty).
 
-## Status
+## Targets and measured results
 
-The RTL was frozen at commit fb70386 and changed after freeze at 01d4c9e,
-8bf98ba and 7c72529, each for a finding recorded in the design review
-(reset views, held register sets, the payload port after a core reset, and
-assertions for two mutant survivors). The outline is unchanged: a bounding
-box of 291.168 x 181.980 um (52,986.8 um2) with a notch of 87.372 x 72.900
-um at the northeast corner, 46,617.3 um2 of die.
-
-Nothing is signed off yet. The closing run 018, `make signoff
-SIGNOFF_FLAGS=--record` on a clean checkout of 023ec9d with an empty pending
-list, had run 2 hours 23 minutes when the session had to land, and every
-check that had ended had passed: lock, size, design, structure, crossings,
-LVS, placement, equivalence, RTL, coverage, power, bench, grid, electrical,
-parasitics, slack (66 of 66 items), corners, ir, routing, macros and gatesim
-(24 of 24), with frozen, rebuilt and antenna not applicable. DRC (44 of 114
-windows done), mutants, clocks, sdc, constrained, exceptions, levels, goals,
-faults and record had not ended, so the run has no verdict and
-`runs/signoff.csv` still holds run 011's figures. Run 017 met both mutant
-bars on the same bench and RTL. The project's own checks ran on run 018's
-database and all pass (runs/018).
+Run 019 is `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of
+commit 00dd790, which ended in **SIGNOFF PASS** (28 checks passed; frozen,
+antenna, rebuilt, levels, faults and record not applicable), followed by the
+project's own checks on the same database, all passing. `runs/signoff.csv`
+is that run's. Run 020 is `make views` on run 019's database with the
+scripts of commit 7e7b211. Later commits change no input of a layout stage
+or of the sign-off configuration.
 
 Figures that rest on the SRAMs are estimates: the kit's SRAM macros have one
 typical timing view for every corner, and the constraints stand in for the
 missing SS and FF corners with a derate of 0.90 early and 1.10 late on their
 cell delays (0.95 and 1.05 on the characterised cells). Setup, hold and
-capture slack on paths that start or end at an SRAM, and the SRAM share of
-the power, are marked "estimate" below.
+capture slack on paths that start or end at an SRAM, the power and the
+static drop are marked "estimate" below.
 
-The design is flat: one level, timed as a whole from its ports. Flat
-timing across a hierarchy does not apply, because there is no hardened
-block and no partition.
-
-| target | limit | measured | source |
+| target | limit | measured | run, commit |
 |---|---|---|---|
-| FFT cycles per symbol | at most 1,400 | 1,360 | sign-off bench, run 017 |
-| window update, smp_clk cycles | at most 16 | 10 | sign-off bench, run 017 |
-| bench | every run passes | 12 of 12 (24.8 s in Verilator) | sign-off bench, runs 017 and 018 |
-| coverage | 90% of lines and branches | pass | sign-off coverage, run 018 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | sign-off mutants, run 017; not reached in run 018 by the landing |
-| gate simulation | bench on both netlists | 24 of 24 | sign-off gatesim, run 018 |
-| equivalence, RTL, structure, crossings | pass | pass | sign-off, run 018 |
-| setup slack, every mode, SS | at least 0 | +41.2 ps func, +39.2 ps capture, +437 ps shift (estimate on SRAM paths) | sign-off slack, run 018 (66 of 66 items) |
-| hold slack, every mode, FF | at least 0 | +13.3 ps func, shift and capture (estimate on SRAM paths) | sign-off slack, run 018 |
-| electrical | clean | pass (19 of 19) | sign-off electrical, run 018 |
-| static drop | at most 2.5% | VDD 2.11% (14.8 mV), VSS 2.38% (16.7 mV) | sign-off ir, run 018 (read from its voltage files) |
-| power, functional workload | none | passed (6 of 6); the figure is recorded only when a run ends (SRAM share an estimate) | sign-off power, run 018 |
-| routing, DRC, LVS, placement, grid, macros | clean | routing, placement, grid, macros, LVS pass; DRC not ended at the landing (44 of 114 windows) | sign-off, run 018 |
-| insertion with controller, core_clk | at most 350 ps | 275.9 func, 303.1 capture (latest sink) | check-routed, run 018's database |
-| insertion with controller, smp_clk | at most 350 ps | 224.7 func, 259.6 capture | check-routed, run 018's database |
-| skew, core_clk / smp_clk | at most 80 ps | 16.3 / 11.1 ps | check-routed, run 018's database |
-| SLVT share of cells | at most 32% | 0.59% | check-routed, run 018's database |
-| utilization over the notched core | 54% at the start | 53.95% synthesized, 55.88% with the ECO stage | check-routed, run 018's database |
-| at-speed capture, per domain | no unconstrained endpoint | 0; core_clk +33.4 ps, smp_clk +195.2 ps (hold +38.4, +41.3 ps), estimate on SRAM paths | check-routed, run 018's database |
-| scan chains | one domain, at most 600 flops | 40 chains, 23,294 flops, longest 599 | check-routed, run 018's database |
-| scan shift, known outputs, controllers, ring clock | pass | pass on the final netlist; 18 of 18 faults caught | make gatesim and gatesim-faults, run 018's database |
-| cells | at most 214,000 (twice the corrected plan of about 107,000) | 105,651 synthesized, 114,568 placed with the ECO stage (size passes) | sign-off size, run 018 |
-| die area | at most 52,987 um2 | 52,986.8 um2 bounding box (frozen outline) | sign-off placement, run 018; the goals check was not reached |
-
-All figures of run 018 come from commit 023ec9d, those of run 017 from 8eea259 (the same sources but for the crossing list).
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 of 28 checks that apply | sign-off, run 019, 00dd790 |
+| FFT cycles per symbol | at most 1,400 | 1,360 | sign-off bench, run 019, 00dd790 |
+| window update, smp_clk cycles | at most 16 | 10 | sign-off bench, run 019, 00dd790 |
+| bench | every run passes | 12 of 12 (29.7 s in Verilator) | sign-off bench, run 019, 00dd790 |
+| coverage | 90% of lines and branches | 98.9% of lines, 98.2% of branches | sign-off coverage, run 019, 00dd790 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | sign-off mutants, run 019, 00dd790 |
+| gate simulation | bench on both netlists | 24 of 24 | sign-off gatesim, run 019, 00dd790 |
+| equivalence, RTL, structure, crossings | pass | pass | sign-off, run 019, 00dd790 |
+| setup slack, every mode, SS | at least 0 | +41.2 ps func, +39.2 ps capture, +437.1 ps shift (estimate on SRAM paths) | sign-off slack, run 019, 00dd790 |
+| hold slack, every mode, FF | at least 0 | +13.3 ps func, shift and capture (estimate on SRAM paths) | sign-off slack, run 019, 00dd790 |
+| electrical | clean | pass (19 of 19) | sign-off electrical, run 019, 00dd790 |
+| static drop | at most 2.5% | VDD 2.11% (14.8 mV), VSS 2.38% (16.7 mV) (estimate) | sign-off ir, run 019, 00dd790 |
+| power, functional workload | none | 101.2 mW at TT, of which 54.4 mW in the SRAMs (estimate) | sign-off power, run 019, 00dd790 |
+| routing, DRC, LVS | clean | 0 router violations; 0 judged DRC markers on 114 of 570 windows; LVS by tracing, SRAMs as black boxes | sign-off, run 019, 00dd790 |
+| die area | at most 52,987 um2 | 52,986.8 um2 bounding box (frozen outline) | sign-off goals, run 019, 00dd790 |
+| cells | at most 214,000 | 105,643 synthesized (sign-off count), 114,568 placed with the ECO stage | sign-off size, run 019, 00dd790 |
+| insertion with controller, core_clk | at most 350 ps | 275.9 func, 303.1 capture (latest sink) | check-routed, run 019, 00dd790 |
+| insertion with controller, smp_clk | at most 350 ps | 224.7 func, 259.6 capture | check-routed, run 019, 00dd790 |
+| skew, core_clk / smp_clk | at most 80 ps | 16.3 / 11.1 ps | check-routed, run 019, 00dd790 |
+| SLVT share of cells | at most 32% | 0.59% | check-routed, run 019, 00dd790 |
+| utilization over the notched core | 54% at the start | 53.95% synthesized, 55.88% with the ECO stage | check-routed, run 019, 00dd790 |
+| at-speed capture, per domain | no unconstrained endpoint | 0; setup core_clk +33.4 ps, smp_clk +195.2 ps; hold SS +38.4 / +41.3 ps, FF +13.8 / +14.6 ps (estimate on SRAM paths) | check-routed, run 019, 00dd790; views reports, run 020, 7e7b211 |
+| scan enable at speed | margin at least 0 | +2,086.3 ps core_clk, +3,326.9 ps smp_clk | views reports, run 020, 7e7b211 |
+| scan chains | one domain, at most 600 flops | 40 chains, 23,294 flops, longest 599 | check-routed, run 019, 00dd790 |
+| scan shift, known outputs, controllers, ring clock | pass | pass on the final netlist; two full-width pulses per capture in each fast domain; every fault caught | make gatesim and gatesim-faults, run 019, 00dd790 |
+| hand-off views | built by make, netlist proved | 21 files with SHA-256; final.v proved equal to the RTL | make views, run 020, 7e7b211 |
 
 ## Closed and open
 
-Closed: the specification and review table, the bit-accurate model with the
-copy rule of the pending set, the RTL with the reset views and the
-configuration commit, its unit tests, the bench with coverage and the mutant
-bars, the constraints of the three modes and their crossings, and the flow
-from synthesis to GDS with four clock trees, repair after the tree in every
-mode, routing on M2 to M7, an ECO stage, fill and the GDS merge, with the
+Closed: the block is signed off (run 019). Also closed: the specification
+and review table, the bit-accurate model, the RTL with its unit tests, the
+bench with coverage and the mutant bars, the constraints of the three modes
+and their crossings, the flow from synthesis to GDS with an ECO stage, the
 project's own checks on the routed database, each seen to fail on a faulty
-copy (`make check-faults`, `make gatesim-faults`), and the worst-path report
-(`make paths`, run 016).
+copy (`make check-faults`, `make gatesim-faults`), the worst-path report
+(`make paths`), the hand-off views (`make views`) with the at-speed capture
+and scan-enable reports, and the integration notes with generated pin and
+chain tables (`make pins chains doc-check`).
 
-Open (`signoff/pending` is empty):
-- Mutant survivors within both bars (runs 016 and 017): two are answered by
-  assertions checked on every bench run (u_fft takes only a supported M;
-  u_cnv's quiet flag is redundant at the minimum reset length), one by the
-  SRAM wrapper unit test, which the sign-off count does not credit because
-  the top-level bench runs in functional mode only; survivor 19 (a status
-  launch toward a sample domain in reset) and control survivor 90 (u_fft's
-  answered a cycle early) rest on a reading, not a proof; control survivor
-  101 (the enable of the demapper's l1_last) is not explained.
+Open (`signoff/pending` is empty; none of these is a sign-off miss):
+- Release 1.0 is not cut: its views are to be built in a clean checkout of
+  the release commit, and the release run (`signoff run
+  signoff/julier_bb.toml --release`) and `doc/release.rst` are to follow.
+- Mutant survivors within both bars (runs 017 and 019: 11, 13, 19, 20, 90,
+  101): two are answered by assertions checked on every bench run (u_fft
+  takes only a supported M; u_cnv's quiet flag is redundant at the minimum
+  reset length), one by the SRAM wrapper unit test, which the sign-off count
+  does not credit because the top-level bench runs in functional mode only;
+  survivor 19 (a status launch toward a sample domain in reset) and control
+  survivor 90 (u_fft's answered a cycle early) rest on a reading, not a
+  proof; control survivor 101 (the enable of the demapper's l1_last) is not
+  explained.
 - The correlator does not time symbols below M = 480: the unique word is
   one to five samples long there, and CORR_THRESHOLD stays at its maximum
   (baseband specification, section 6.5).
@@ -114,14 +108,20 @@ Open (`signoff/pending` is empty):
   transmit slots; a finer sweep across every phase of the other clocks during
   each kind of transfer was tried but read the design's inside, which the
   bench may not, and was not kept. The bench case for the payload port after
-  a core reset (review row C11) is planned.
-- The sign-off DRC runs on a sample of the die's windows, and the SRAMs have
-  no layout in the kit and are black boxes in the GDS. Timing and power that
-  involve the SRAMs are estimates (see above).
+  a core reset (review row C11) is still planned; the fix is in the RTL and
+  signed off, the case that would show it at the ports is not written.
+- The sign-off DRC runs on 114 of the die's 570 windows, the SRAMs have no
+  layout in the kit and are black boxes in the GDS and LVS, and LVS traces
+  metal to pins without device extraction. Timing, power and drop that
+  involve the SRAMs are estimates (see above). The drop is static.
+- The hand-off abstract blocks every routing layer over the notch, so the
+  converter PHY meets the notch-edge ports by abutment; the timing models
+  leave out the exceptions with `-to` or `-through` points and are tighter
+  there; one SPEF serves both corners, because the kit's extraction rules
+  hold one model (integration notes, section 8).
 - The flow's own two-corner sessions warn that the FF view's XNOR2x2 and
   XOR2x2 A-to-Y arcs are passed by; the project's checks and the worst-path
   report load one corner a session, and sign-off times both corners itself.
-- Hand-off views, test deliverables and the release are not built yet.
 
 ## Test command
 
@@ -144,7 +144,8 @@ Verilator), `make synth floorplan pdn place cts route eco finish gds`
 a database saved after each), `make paths` (worst setup paths at SS and hold
 paths at FF of each domain and mode, one corner a session), and `make
 signoff`, which rebuilds everything from a clean checkout, runs the whole
-sign-off command (three jobs) and then the project's own checks:
+sign-off command (three jobs by default; run 019 used `SIGNOFF_JOBS=4`)
+and then the project's own checks:
 `check-routed` (insertion delay and skew with the controllers, SLVT share,
 utilization, at-speed capture timing per domain, floorplan and scan rule on
 the routed database), `check-faults` (each of those seen to fail on a
@@ -152,10 +153,21 @@ faulty copy), `gatesim` (scan shift through every chain, control outputs
 known after reset, both clock controllers and the ring domain's clock in
 test mode, on the final netlist) and `gatesim-faults`.
 
+Hand-off: `make views` proves the routed netlist equal to the RTL and then
+builds into `build/views/` the GDS, the abstract LEF, Liberty models of the
+functional and capture modes at SS and FF, the netlist with and without
+supply pins, the SPEF, the three sign-off SDCs, the at-speed capture and
+scan-enable reports and a manifest with each file's SHA-256
+(`tools/README.rst`, section Views). `make pins chains` writes the
+integration notes' pin and chain tables from the routed database, and
+`make doc-check` fails where they differ from it. `make picture-units`
+draws the picture above.
+
 ## Tools
 
 The project needs the `signoff` command (sign-off checks; only SIGNOFF PASS
-is signed off), Verilator, OpenROAD, Python 3 with NumPy, and the
+is signed off), Verilator, OpenROAD, Python 3 with NumPy,
+KLayout's Python module (the GDS steps), ImageMagick (the pictures), and the
 synthesis, layout, simulation and equivalence tools named in
 `tools/README.rst`, which also says which tool runs each step. Everything
 that names those tools or holds their commands is in `tools/`. The ASAP7
