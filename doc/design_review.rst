@@ -267,10 +267,12 @@ marked planned names a test or run that does not exist yet.
      - ``s_axis_tready`` stays low after a core reset until the reload has
        landed (u_slot's reload flag closes the port). Interface
        specification, 5.1.
-     - planned: a reset_core case that offers a symbol at the first ready
-       cycle after each core reset and reads FRAME_ERRORS. The sweep that
-       found it also read the core copy inside the design, which the bench
-       may not do, and was not kept.
+     - reset_core (after each of the eight core resets at the minimum
+       length, a symbol of six beats at M = 96 and 16-QAM waits at
+       ``s_axis`` from the release, is taken whole from the first ready
+       cycle and leaves FRAME_ERRORS at 0, and the one after the last reset
+       is received with its 360 LLRs). The reload is seen at the ports only
+       through the framing.
    * - S1
      - The minimum reset lengths said that each crossing's copy of a reset
        is cleared asynchronously, against the new two-flop views.

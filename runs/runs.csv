@@ -19,3 +19,4 @@ run,date,state,stage,core_wns_ps,smp_wns_ps,tns_ns,hold_wns_ps,overflow,drc,cell
 018,2026-12-24,023ec9d (clean checkout; make signoff --record),routed with ECO stage and signed off in three modes,39.2,,0,13.3,,,114568,55.9,whole sign-off run stopped at the landing after 2 h 23 min: the 21 checks that ended pass (slack 66 of 66; gatesim 24 of 24; crossings after the reset bypass entry was restored in a first attempt); drc mutants clocks sdc constrained exceptions levels goals faults record not ended; project's scripts pass on its database
 019,2026-12-24,00dd790 (clean checkout; make signoff --record SIGNOFF_JOBS=4),routed with ECO stage and signed off in three modes,39.2,,0,13.3,,0,114568,55.9,SIGNOFF PASS: 28 checks passed (frozen antenna rebuilt levels faults record not applicable) in 3 h 2 min after an 18 min rebuild identical to run 018's; mutants 26 of 30 and 18 of 20; DRC 0 judged markers on 114 windows; power 101.2 mW; project's scripts pass; runs/signoff.csv written
 020,2026-12-24,7e7b211 views scripts on run 019's database (make views),hand-off views,33.4,195.2,0,13.8,,,114568,55.9,make views passes: final.v proved equal to the RTL and copied; GDS LEF Liberty (func capture x SS FF) netlists SPEF SDC and capture reports with 0 unconstrained endpoints; scan-enable margin +2086.3 ps core_clk and +3326.9 ps smp_clk; pin and chain tables unchanged
+021,2026-12-24,C11 bench case on the sources of run 019 (project folder; --only lock design bench coverage mutants),function checks,,,,,,,,,C11 case in reset_core passes (first symbol after each core reset taken whole with the running configuration; FRAME_ERRORS 0); mutants 26 of 30 and 18 of 20 with the same survivors; gatesim not run on the new bench

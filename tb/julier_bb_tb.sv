@@ -95,6 +95,7 @@ module julier_bb_tb;
 
   // Running configuration
   int cfg_m;
+  int cfg_modulation;
   int cfg_k0;
   int cfg_r;
   int cfg_t;
@@ -225,6 +226,49 @@ module julier_bb_tb;
     .cnv_tx_en      (cnv_tx_en),
     .ring_out_valid (ring_out_valid)
   );
+
+  // ==========================================================================
+  // First payload symbol after a core reset
+  // ==========================================================================
+  // Armed while core_rst_n is low. From the release it finds the first
+  // cycle with s_axis_tready high and follows the symbol whose first beat
+  // is taken there until its last beat.
+  typedef enum {OPENING_IDLE, OPENING_WAIT, OPENING_SYMBOL, OPENING_DONE} opening_state_t;
+  opening_state_t opening_state = OPENING_IDLE;
+  bit opening_offered;
+  int opening_wait;
+  int opening_cycles;
+  int opening_beats;
+  int opening_serial;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      opening_state   = OPENING_WAIT;
+      opening_offered = 1'b0;
+      opening_wait    = 0;
+      opening_cycles  = 0;
+      opening_beats   = 0;
+      opening_serial  = -1;
+    end else if (opening_state == OPENING_WAIT) begin
+      opening_wait++;
+      if (s_axis_tready === 1'b1) begin
+        opening_offered = (s_axis_tvalid === 1'b1) && (s_axis_tuser === 1'b1) &&
+                          (s_axis_tdata[31:16] === ~s_axis_tdata[15:0]);
+        opening_serial  = opening_offered ? int'(s_axis_tdata[15:0]) : -1;
+        opening_cycles  = 1;
+        opening_beats   = opening_offered ? 1 : 0;
+        opening_state   = (opening_offered && s_axis_tlast !== 1'b1) ? OPENING_SYMBOL : OPENING_DONE;
+      end
+    end else if (opening_state == OPENING_SYMBOL) begin
+      opening_cycles++;
+      if (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1) begin
+        opening_beats++;
+        if (s_axis_tlast !== 1'b0) begin
+          opening_state = OPENING_DONE;
+        end
+      end
+    end
+  end
 
   // ==========================================================================
   // Clock generation
@@ -442,6 +486,7 @@ module julier_bb_tb;
   task automatic configure(int mi, int modulation, int user, int r, int t, int g,
                            int sigma2, bit track);
     cfg_m          = M_VALUES[mi];
+    cfg_modulation = modulation;
     cfg_k0         = pattern_words[table_entry(mi, user, 7)];
     cfg_r          = r;
     cfg_t          = t;
@@ -1227,6 +1272,44 @@ module julier_bb_tb;
     source_enable = 1'b0;
   endtask
 
+  // The first payload symbol after a core reset waits at s_axis from the
+  // release, so its first beat is taken in the first cycle with
+  // s_axis_tready high. The port must stay low until the reload of the
+  // running configuration has reached the core (interface specification,
+  // 5.1 and 7), so the symbol is framed with that configuration: it is taken
+  // whole on consecutive cycles into the emptied buffer, and FRAME_ERRORS
+  // stays 0. Framed with the reset values (M = 480, QPSK, 15 beats), a
+  // symbol of any other length is discarded and counted.
+  task automatic opening_symbol(int reset_index, output int serial);
+    int  beats;
+    int  value;
+    real limit;
+
+    beats = payload_beats(symbol_llrs(cfg_m, cfg_modulation));
+    limit = $realtime + 2000.0;
+    while (opening_state != OPENING_DONE && $realtime < limit) @(posedge core_clk);
+    serial = opening_serial;
+    if (opening_state != OPENING_DONE) begin
+      fail($sformatf("core reset %0d: first symbol after the release not taken within 2 us", reset_index));
+      return;
+    end
+    check(opening_offered,
+          $sformatf("core reset %0d: no first beat waiting in the first cycle with s_axis_tready high", reset_index));
+    check(opening_beats == beats,
+          $sformatf("core reset %0d: first symbol after the release taken in %0d beats, M = %0d modulation %0d has %0d",
+                    reset_index, opening_beats, cfg_m, cfg_modulation, beats));
+    check(opening_cycles == opening_beats,
+          $sformatf("core reset %0d: first symbol after the release took %0d cycles for %0d beats into an empty buffer",
+                    reset_index, opening_cycles, opening_beats));
+
+    // A status snapshot is at most 320 ns old in a response
+    #(400.0);
+    read_counter(REG_FRAME_ERRORS, value);
+    check(value == 0, $sformatf("core reset %0d: FRAME_ERRORS %0d after the first symbol since the release", reset_index, value));
+    $display("reset_core: reset %0d, s_axis_tready high %0d cycles after the release, serial %0d taken in %0d beats, FRAME_ERRORS %0d",
+             reset_index, opening_wait, serial, opening_beats, value);
+  endtask
+
   // ==========================================================================
   // Test: each reset alone, and all together
   // ==========================================================================
@@ -1237,7 +1320,9 @@ module julier_bb_tb;
   // symbol is being written to the FIFO:
   // the rest of that symbol is written after the release and discarded, so
   // the FIFO runs empty at a pointer that is not a symbol boundary, and the
-  // next transmit slot must still open with its pilot.
+  // next transmit slot must still open with its pilot. After each core
+  // reset alone the first payload symbol is followed through the port
+  // (opening_symbol), and the one after the last reset must be received.
   task automatic test_reset(int kind);
     logic [31:0] value;
     int          start_count;
@@ -1247,6 +1332,9 @@ module julier_bb_tb;
     int          held_resets;
     real         settle;
     real         limit;
+    int          idle_before;
+    int          opening;
+    bit          found;
 
     configure(1, 1, 0, 2, 2, 3, 256, 1'b1);
     start_traffic();
@@ -1264,7 +1352,11 @@ module julier_bb_tb;
           loop_check = 1'b0;
           @(posedge smp_clk);
           repeat (step) @(posedge core_clk);
+          idle_before = source_idle;
+          source_idle = 0;
           pulse_resets(1'b1, 1'b0, 1'b0, RESET_NS);
+          opening_symbol(step, opening);
+          source_idle = idle_before;
         end
         1: if (step >= 8) begin
           // Reset in a transmit slot, at a different sample each time
@@ -1351,6 +1443,18 @@ module julier_bb_tb;
     if (kind == 2) begin
       check(u_sink.missing == missing_before, "payload symbols lost across ring resets");
       check(u_sink.cut_by_reset == 0, "receive symbol cut by a ring reset");
+    end
+    if (kind == 0) begin
+      found = 1'b0;
+      for (int index = 0; index < u_sink.symbols && index < MAX_HISTORY; index++) begin
+        if (u_sink.history_serial[index] == opening) begin
+          found = 1'b1;
+          check(u_sink.history_llrs[index] == symbol_llrs(cfg_m, cfg_modulation) && u_sink.history_errors[index] == 0,
+                $sformatf("serial %0d, the first symbol after the last core reset, received with %0d LLRs and %0d sign errors",
+                          opening, u_sink.history_llrs[index], u_sink.history_errors[index]));
+        end
+      end
+      check(found, $sformatf("serial %0d, the first symbol after the last core reset, never received", opening));
     end
     if (kind == 1) begin
       check(u_sink.cut_by_reset == 0, "receive symbol cut by a sample domain reset");

@@ -107,9 +107,12 @@ Open (`signoff/pending` is empty; none of these is a sign-off miss):
   stepped one cycle against the other clock, and twelve sample resets over
   transmit slots; a finer sweep across every phase of the other clocks during
   each kind of transfer was tried but read the design's inside, which the
-  bench may not, and was not kept. The bench case for the payload port after
-  a core reset (review row C11) is still planned; the fix is in the RTL and
-  signed off, the case that would show it at the ports is not written.
+  bench may not, and was not kept. The case for the payload port after a
+  core reset (review row C11) was added to the bench after run 019 and
+  passes in run 021 (function checks); the release run is the first whole
+  sign-off run with it. It sees the reload only through the framing at the
+  ports, and covers one configuration (M = 96, 16-QAM) at the minimum reset
+  length.
 - The sign-off DRC runs on 114 of the die's 570 windows, the SRAMs have no
   layout in the kit and are black boxes in the GDS and LVS, and LVS traces
   metal to pins without device extraction. Timing, power and drop that
