@@ -26,8 +26,10 @@ commit 00dd790, which ended in **SIGNOFF PASS** (28 checks passed; frozen,
 antenna, rebuilt, levels, faults and record not applicable), followed by the
 project's own checks on the same database, all passing. `runs/signoff.csv`
 is that run's. Run 020 is `make views` on run 019's database with the
-scripts of commit 7e7b211. Later commits change no input of a layout stage
-or of the sign-off configuration.
+scripts of commit 7e7b211. Later commits change no input of a layout
+stage; the bench gained the case of review row C11 in commit e597dd6, whose
+function checks pass (run 021), and the release run is the first whole run
+with it.
 
 Figures that rest on the SRAMs are estimates: the kit's SRAM macros have one
 typical timing view for every corner, and the constraints stand in for the
