@@ -20,3 +20,4 @@ run,date,state,stage,core_wns_ps,smp_wns_ps,tns_ns,hold_wns_ps,overflow,drc,cell
 019,2026-12-24,00dd790 (clean checkout; make signoff --record SIGNOFF_JOBS=4),routed with ECO stage and signed off in three modes,39.2,,0,13.3,,0,114568,55.9,SIGNOFF PASS: 28 checks passed (frozen antenna rebuilt levels faults record not applicable) in 3 h 2 min after an 18 min rebuild identical to run 018's; mutants 26 of 30 and 18 of 20; DRC 0 judged markers on 114 windows; power 101.2 mW; project's scripts pass; runs/signoff.csv written
 020,2026-12-24,7e7b211 views scripts on run 019's database (make views),hand-off views,33.4,195.2,0,13.8,,,114568,55.9,make views passes: final.v proved equal to the RTL and copied; GDS LEF Liberty (func capture x SS FF) netlists SPEF SDC and capture reports with 0 unconstrained endpoints; scan-enable margin +2086.3 ps core_clk and +3326.9 ps smp_clk; pin and chain tables unchanged
 021,2026-12-24,C11 bench case on the sources of run 019 (project folder; --only lock design bench coverage mutants),function checks,,,,,,,,,C11 case in reset_core passes (first symbol after each core reset taken whole with the running configuration; FRAME_ERRORS 0); mutants 26 of 30 and 18 of 20 with the same survivors; gatesim not run on the new bench
+022,2026-12-24,89568a0 (clean checkout; make views then make signoff --release SIGNOFF_JOBS=4),release 1.0: views and release sign-off,39.2,,0,13.3,,0,114568,55.9,SIGNOFF PASS under the release bars: 29 checks passed (frozen antenna rebuilt levels faults not applicable; record 17 of 17 against runs/signoff.csv) in 2 h 35 min after a 17 min rebuild identical to runs 018 and 019; first whole run with the C11 bench case; make views 21 files with final.v proved; project scripts pass
