@@ -21,3 +21,6 @@ sample clocks. Its documents are listed below in reading order.
    outline and pin map, supply and bump feed points, clocks and resets, port
    budgets by mode, power, the scan protocol, the hand-off views and what was
    not checked.
+5. *Julier-BB release 1.0*: what the release contains (the commit of its
+   sources, the release sign-off run and its verdict, the hand-off views
+   with their checksums), its open items and how to rebuild it.

@@ -16,7 +16,10 @@ the inside of the block in *Julier-BB baseband specification*.
 
 Every measured figure below names the run that made it. The block is
 signed off by run 019, a whole sign-off run of commit 00dd790 that ended in
-SIGNOFF PASS, and section 9 says what the checks left out.
+SIGNOFF PASS, and again by run 022, the release run of release 1.0 (commit
+89568a0, SIGNOFF PASS under the release bars), on a database identical
+byte for byte and with the same figures. Section 9 says what the checks
+left out.
 
 1. Outline and pins
 ===================
@@ -441,9 +444,10 @@ domain a stray edge. In the same way ``scan_en`` changes only while
 
 Run 019 is the whole sign-off run of commit 00dd790 (``make signoff
 SIGNOFF_FLAGS=--record`` on a clean checkout), which ended in SIGNOFF PASS,
-and the project's own checks on the same database, all passing. Its figures
-that concern integration follow (estimate where a path starts or ends at an
-SRAM).
+and the project's own checks on the same database, all passing. The release
+run 022 (*Julier-BB release 1.0*) gave the same figures on the same
+database. The figures that concern integration follow (estimate where a
+path starts or ends at an SRAM).
 
 ====================================== =============================== ======================
 figure                                 run 019                         source

@@ -13,23 +13,28 @@ capture.
 
 ![Routed block, standard cells coloured by unit; the SRAM row along the north edge with logic channels between its columns, the notch at the northeast corner, port groups marked on their edges](runs/layout_units.png)
 
-The picture is drawn from the routed DEF of run 019 by `make
-picture-units`; the routing view is `runs/layout.png` (`make picture`).
+The picture is drawn from the routed DEF of run 019 (the same, byte for
+byte, in the release run 022) by `make picture-units`; the routing view is
+`runs/layout.png` (`make picture`).
 The specification is in `doc/` (start at `doc/index.rst`; the datasheet for
 chip integration is *Julier-BB integration notes*), the run records in
-`runs/`, and the open sign-off items in `signoff/pending` (empty).
+`runs/`, and the open sign-off items in `signoff/pending` (empty). Release
+1.0 is tagged `v1.0`; `doc/release.rst` (*Julier-BB release 1.0*) says what
+it contains and how to rebuild it.
 
 ## Targets and measured results
 
-Run 019 is `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of
-commit 00dd790, which ended in **SIGNOFF PASS** (28 checks passed; frozen,
-antenna, rebuilt, levels, faults and record not applicable), followed by the
-project's own checks on the same database, all passing. `runs/signoff.csv`
-is that run's. Run 020 is `make views` on run 019's database with the
-scripts of commit 7e7b211. Later commits change no input of a layout
-stage; the bench gained the case of review row C11 in commit e597dd6, whose
-function checks pass (run 021), and the release run is the first whole run
-with it.
+Run 022 is the release run: on a clean checkout of commit 89568a0, `make
+views` and then `make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=4`, whose
+`signoff run --release` ended in **SIGNOFF PASS** under the release bars
+(29 checks passed; frozen, antenna, rebuilt, levels and faults not
+applicable), followed by the project's own checks on the same database, all
+passing. Its rebuilt DEF and netlist are byte for byte those of run 019 (the
+closing run of 00dd790, also SIGNOFF PASS), and every figure below is the
+same in both runs; `runs/signoff.csv` was written by run 019 and the
+release run's record check found its figures equal. Commit 89568a0 differs
+from 00dd790 in the bench (the case of review row C11), the views scripts
+and documents, and no input of a layout stage.
 
 Figures that rest on the SRAMs are estimates: the kit's SRAM macros have one
 typical timing view for every corner, and the constraints stand in for the
@@ -40,37 +45,38 @@ static drop are marked "estimate" below.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 of 28 checks that apply | sign-off, run 019, 00dd790 |
-| FFT cycles per symbol | at most 1,400 | 1,360 | sign-off bench, run 019, 00dd790 |
-| window update, smp_clk cycles | at most 16 | 10 | sign-off bench, run 019, 00dd790 |
-| bench | every run passes | 12 of 12 (29.7 s in Verilator) | sign-off bench, run 019, 00dd790 |
-| coverage | 90% of lines and branches | 98.9% of lines, 98.2% of branches | sign-off coverage, run 019, 00dd790 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | sign-off mutants, run 019, 00dd790 |
-| gate simulation | bench on both netlists | 24 of 24 | sign-off gatesim, run 019, 00dd790 |
-| equivalence, RTL, structure, crossings | pass | pass | sign-off, run 019, 00dd790 |
-| setup slack, every mode, SS | at least 0 | +41.2 ps func, +39.2 ps capture, +437.1 ps shift (estimate on SRAM paths) | sign-off slack, run 019, 00dd790 |
-| hold slack, every mode, FF | at least 0 | +13.3 ps func, shift and capture (estimate on SRAM paths) | sign-off slack, run 019, 00dd790 |
-| electrical | clean | pass (19 of 19) | sign-off electrical, run 019, 00dd790 |
-| static drop | at most 2.5% | VDD 2.11% (14.8 mV), VSS 2.38% (16.7 mV) (estimate) | sign-off ir, run 019, 00dd790 |
-| power, functional workload | none | 101.2 mW at TT, of which 54.4 mW in the SRAMs (estimate) | sign-off power, run 019, 00dd790 |
-| routing, DRC, LVS | clean | 0 router violations; 0 judged DRC markers on 114 of 570 windows; LVS by tracing, SRAMs as black boxes | sign-off, run 019, 00dd790 |
-| die area | at most 52,987 um2 | 52,986.8 um2 bounding box (frozen outline) | sign-off goals, run 019, 00dd790 |
-| cells | at most 214,000 | 105,643 synthesized (sign-off count), 114,568 placed with the ECO stage | sign-off size, run 019, 00dd790 |
-| insertion with controller, core_clk | at most 350 ps | 275.9 func, 303.1 capture (latest sink) | check-routed, run 019, 00dd790 |
-| insertion with controller, smp_clk | at most 350 ps | 224.7 func, 259.6 capture | check-routed, run 019, 00dd790 |
-| skew, core_clk / smp_clk | at most 80 ps | 16.3 / 11.1 ps | check-routed, run 019, 00dd790 |
-| SLVT share of cells | at most 32% | 0.59% | check-routed, run 019, 00dd790 |
-| utilization over the notched core | 54% at the start | 53.95% synthesized, 55.88% with the ECO stage | check-routed, run 019, 00dd790 |
-| at-speed capture, per domain | no unconstrained endpoint | 0; setup core_clk +33.4 ps, smp_clk +195.2 ps; hold SS +38.4 / +41.3 ps, FF +13.8 / +14.6 ps (estimate on SRAM paths) | check-routed, run 019, 00dd790; views reports, run 020, 7e7b211 |
-| scan enable at speed | margin at least 0 | +2,086.3 ps core_clk, +3,326.9 ps smp_clk | views reports, run 020, 7e7b211 |
-| scan chains | one domain, at most 600 flops | 40 chains, 23,294 flops, longest 599 | check-routed, run 019, 00dd790 |
-| scan shift, known outputs, controllers, ring clock | pass | pass on the final netlist; two full-width pulses per capture in each fast domain; every fault caught | make gatesim and gatesim-faults, run 019, 00dd790 |
-| hand-off views | built by make, netlist proved | 21 files with SHA-256; final.v proved equal to the RTL | make views, run 020, 7e7b211 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 29 of 29 checks that apply | sign-off, run 022, 89568a0 |
+| FFT cycles per symbol | at most 1,400 | 1,360 | sign-off bench, run 022, 89568a0 |
+| window update, smp_clk cycles | at most 16 | 10 | sign-off bench, run 022, 89568a0 |
+| bench | every run passes | 12 of 12 (25.5 s in Verilator) | sign-off bench, run 022, 89568a0 |
+| coverage | 90% of lines and branches | 98.9% of lines, 98.2% of branches | sign-off coverage, run 022, 89568a0 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | sign-off mutants, run 022, 89568a0 |
+| gate simulation | bench on both netlists | 24 of 24 | sign-off gatesim, run 022, 89568a0 |
+| equivalence, RTL, structure, crossings | pass | pass | sign-off, run 022, 89568a0 |
+| setup slack, every mode, SS | at least 0 | +41.2 ps func, +39.2 ps capture, +437.1 ps shift (estimate on SRAM paths) | sign-off slack, run 022, 89568a0 |
+| hold slack, every mode, FF | at least 0 | +13.3 ps func, shift and capture (estimate on SRAM paths) | sign-off slack, run 022, 89568a0 |
+| electrical | clean | pass (19 of 19) | sign-off electrical, run 022, 89568a0 |
+| static drop | at most 2.5% | VDD 2.11% (14.8 mV), VSS 2.38% (16.7 mV) (estimate) | sign-off ir, run 022, 89568a0 |
+| power, functional workload | none | 101.2 mW at TT, of which 54.4 mW in the SRAMs (estimate) | sign-off power, run 022, 89568a0 |
+| routing, DRC, LVS | clean | 0 router violations; 0 judged DRC markers on 114 of 570 windows; LVS by tracing, SRAMs as black boxes | sign-off, run 022, 89568a0 |
+| die area | at most 52,987 um2 | 52,986.8 um2 bounding box (frozen outline) | sign-off goals, run 022, 89568a0 |
+| cells | at most 214,000 | 105,643 synthesized (sign-off count), 114,568 placed with the ECO stage | sign-off size, run 022, 89568a0 |
+| insertion with controller, core_clk | at most 350 ps | 275.9 func, 303.1 capture (latest sink) | check-routed, run 022, 89568a0 |
+| insertion with controller, smp_clk | at most 350 ps | 224.7 func, 259.6 capture | check-routed, run 022, 89568a0 |
+| skew, core_clk / smp_clk | at most 80 ps | 16.3 / 11.1 ps | check-routed, run 022, 89568a0 |
+| SLVT share of cells | at most 32% | 0.59% | check-routed, run 022, 89568a0 |
+| utilization over the notched core | 54% at the start | 53.95% synthesized, 55.88% with the ECO stage | check-routed, run 022, 89568a0 |
+| at-speed capture, per domain | no unconstrained endpoint | 0; setup core_clk +33.4 ps, smp_clk +195.2 ps; hold SS +38.4 / +41.3 ps, FF +13.8 / +14.6 ps (estimate on SRAM paths) | check-routed and views reports, run 022, 89568a0 |
+| scan enable at speed | margin at least 0 | +2,086.3 ps core_clk, +3,326.9 ps smp_clk | views reports, run 022, 89568a0 |
+| scan chains | one domain, at most 600 flops | 40 chains, 23,294 flops, longest 599 | check-routed, run 022, 89568a0 |
+| scan shift, known outputs, controllers, ring clock | pass | pass on the final netlist; two full-width pulses per capture in each fast domain; every fault caught | make gatesim and gatesim-faults, run 022, 89568a0 |
+| hand-off views | built by make, netlist proved | 21 files with SHA-256; final.v proved equal to the RTL | make views, run 022, 89568a0 |
 
 ## Closed and open
 
-Closed: the block is signed off (run 019). Also closed: the specification
-and review table, the bit-accurate model, the RTL with its unit tests, the
+Closed: the block is signed off under the release bars (run 022, and run
+019 before it), and release 1.0 is tagged `v1.0` (`doc/release.rst`).
+Also closed: the specification and review table, the bit-accurate model, the RTL with its unit tests, the
 bench with coverage and the mutant bars, the constraints of the three modes
 and their crossings, the flow from synthesis to GDS with an ECO stage, the
 project's own checks on the routed database, each seen to fail on a faulty
@@ -80,11 +86,8 @@ and scan-enable reports, and the integration notes with generated pin and
 chain tables (`make pins chains doc-check`).
 
 Open (`signoff/pending` is empty; none of these is a sign-off miss):
-- Release 1.0 is not cut: its views are to be built in a clean checkout of
-  the release commit, and the release run (`signoff run
-  signoff/julier_bb.toml --release`) and `doc/release.rst` are to follow.
-- Mutant survivors within both bars (runs 017 and 019: 11, 13, 19, 20, 90,
-  101): two are answered by assertions checked on every bench run (u_fft
+- Mutant survivors within both bars (runs 017, 019 and 022: 11, 13, 19,
+  20, 90, 101): two are answered by assertions checked on every bench run (u_fft
   takes only a supported M; u_cnv's quiet flag is redundant at the minimum
   reset length), one by the SRAM wrapper unit test, which the sign-off count
   does not credit because the top-level bench runs in functional mode only;
@@ -110,11 +113,11 @@ Open (`signoff/pending` is empty; none of these is a sign-off miss):
   transmit slots; a finer sweep across every phase of the other clocks during
   each kind of transfer was tried but read the design's inside, which the
   bench may not, and was not kept. The case for the payload port after a
-  core reset (review row C11) was added to the bench after run 019 and
-  passes in run 021 (function checks); the release run is the first whole
-  sign-off run with it. It sees the reload only through the framing at the
-  ports, and covers one configuration (M = 96, 16-QAM) at the minimum reset
-  length.
+  core reset (review row C11) was added to the bench after run 019; it
+  passes in run 021 (function checks) and in the release run 022, whose
+  gate-level simulations ran it on both netlists. It sees the reload only
+  through the framing at the ports, and covers one configuration (M = 96,
+  16-QAM) at the minimum reset length.
 - The sign-off DRC runs on 114 of the die's 570 windows, the SRAMs have no
   layout in the kit and are black boxes in the GDS and LVS, and LVS traces
   metal to pins without device extraction. Timing, power and drop that
@@ -149,7 +152,8 @@ Verilator), `make synth floorplan pdn place cts route eco finish gds`
 a database saved after each), `make paths` (worst setup paths at SS and hold
 paths at FF of each domain and mode, one corner a session), and `make
 signoff`, which rebuilds everything from a clean checkout, runs the whole
-sign-off command (three jobs by default; run 019 used `SIGNOFF_JOBS=4`)
+sign-off command (three jobs by default; runs 019 and 022 used
+`SIGNOFF_JOBS=4`)
 and then the project's own checks:
 `check-routed` (insertion delay and skew with the controllers, SLVT share,
 utilization, at-speed capture timing per domain, floorplan and scan rule on
