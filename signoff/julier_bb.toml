@@ -3,7 +3,12 @@
 # ============================================================================
 
 include = ["signoff/julier_bb.limits.toml", "signoff/power_sources.toml", "signoff/crossings.toml"]
-design  = "design.json"
+design  = "$design"
+
+# The 1.125 GHz block is the default; another speed grade is named with
+# -D design=FILE (its design description, with its core_clk period)
+[vars]
+design = "design.json"
 
 # ============================================================================
 # Files
