@@ -26,11 +26,14 @@ and the sign-off configuration with the locked limits. The release run and
 the release views (sections 2 and 3) were built from a clean checkout of
 that commit.
 
-The annotated tag ``v1.0`` stands on the commit that adds this document,
-after the one that adds the release run's record. The commits after
-89568a0 up to the tag change only documents, run records and the README; no
-RTL, bench, model, constraint, flow script, tool invocation or sign-off
-file differs, so a checkout of the tag rebuilds the same block.
+Release 1.0 is named by two commits. Its sources are those of commit
+89568a09b89e6a20a24dcd7c26dba1b980ca6275 (89568a0), and its documents
+those of commit fccf9ec644d3b44615457c6caf472da3c730757a (fccf9ec), which
+adds this document after the one that adds the release run's record. The
+commits from 89568a0 to fccf9ec change only documents, run records and the
+README; no RTL, bench, model, constraint, flow script, tool invocation or
+sign-off file differs, so a checkout of either commit rebuilds the same
+block. No document depends on a tag.
 
 2. Release sign-off run
 =======================
@@ -147,14 +150,15 @@ end at an SRAM is an estimate (section 5).
 4. How to rebuild
 =================
 
-From a checkout of the tag, with the tools named in the README (the
+From a clone of the repository, with the tools named in the README (the
 ``signoff`` command, OpenROAD, Verilator, Python 3 with NumPy, KLayout's
 Python module, ImageMagick, and those of ``tools/README.rst``) and the
-ASAP7 platform of OpenROAD-flow-scripts under ``$FLOW_HOME``:
+ASAP7 platform of OpenROAD-flow-scripts under ``$FLOW_HOME``, the sources
+of the release are checked out by commit:
 
 .. code-block:: text
 
-   git checkout v1.0
+   git checkout 89568a09b89e6a20a24dcd7c26dba1b980ca6275
    make signoff SIGNOFF_JOBS=4                 # rebuild and sign off; add SIGNOFF_FLAGS=--release for the release bars
    make views                                  # hand-off views into build/views/
 

@@ -19,8 +19,9 @@ byte, in the release run 022) by `make picture-units`; the routing view is
 The specification is in `doc/` (start at `doc/index.rst`; the datasheet for
 chip integration is *Julier-BB integration notes*), the run records in
 `runs/`, and the open sign-off items in `signoff/pending` (empty). Release
-1.0 is tagged `v1.0`; `doc/release.rst` (*Julier-BB release 1.0*) says what
-it contains and how to rebuild it.
+1.0 is named by the commit of its sources, 89568a0, and of its documents,
+fccf9ec; `doc/release.rst` (*Julier-BB release 1.0*) says what it contains
+and how to rebuild it from that commit.
 
 ## Targets and measured results
 
@@ -75,7 +76,8 @@ static drop are marked "estimate" below.
 ## Closed and open
 
 Closed: the block is signed off under the release bars (run 022, and run
-019 before it), and release 1.0 is tagged `v1.0` (`doc/release.rst`).
+019 before it), and release 1.0 is named by its sources' commit 89568a0
+(`doc/release.rst`).
 Also closed: the specification and review table, the bit-accurate model, the RTL with its unit tests, the
 bench with coverage and the mutant bars, the constraints of the three modes
 and their crossings, the flow from synthesis to GDS with an ECO stage, the
