@@ -105,7 +105,7 @@ def run_case(model, reference, generator, m, modulation, channel_kind, delay, br
     if delay and result.deltas[1:] != [delay] * data_symbols:
         faults.append(f"window moves {result.deltas}, expected {delay} after the pilot")
     snr = quantization_snr(reference, config, received, result, data_symbols + 1)
-    if snr is None or snr < FIXED_POINT_SNR_DB:
+    if snr is None or not np.isfinite(snr) or snr < FIXED_POINT_SNR_DB:
         faults.append(f"fixed-point SNR against the float chain {snr} dB")
     return faults, snr
 
@@ -116,11 +116,16 @@ def main():
                         help="invert the received pilot, which must fail")
     parser.add_argument("--wrong-ramp-sign", action="store_true",
                         help="turn the window ramp the wrong way, which must fail")
+    parser.add_argument("--float-as-model", action="store_true",
+                        help="run the float chain as the model, whose SNR is infinite, which must fail")
     parser.add_argument("--require-exact", action="store_true",
                         help="refuse to run on float stand-ins")
     arguments = parser.parse_args()
 
-    model = chain.Chain(require_exact=arguments.require_exact)
+    if arguments.float_as_model:
+        model = chain.Chain(float_reference=True)
+    else:
+        model = chain.Chain(require_exact=arguments.require_exact)
     if arguments.wrong_ramp_sign:
         model.ramp_sign = -1
     reference = chain.Chain(float_reference=True)
