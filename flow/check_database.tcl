@@ -48,10 +48,11 @@ proc check_database_file {} {
 proc load_check_database {} {
     set file [check_database_file]
     switch -- [file extension $file] {
-        .odb    { read_db $file }
-        .def    { read_def $file }
+        .odb    { set failed [catch {read_db $file} message] }
+        .def    { set failed [catch {read_def $file} message] }
         default { check_abort "$file is neither .odb nor .def" }
     }
+    if {$failed} { check_abort "$file did not read: $message" }
     if {[ord::get_db_block] eq "NULL"} {
         check_abort "$file holds no block"
     }
@@ -157,6 +158,48 @@ proc check_verdict {name} {
 proc check_abort {text} {
     lappend ::check_misses "could not measure: $text"
     check_verdict $::check_name
+}
+
+# ============================================================================
+# Figures
+# ============================================================================
+# Every figure taken from the timer, the database or a file must be a finite
+# number. The timer gives INF or -INF where nothing arrives, and Tcl takes
+# both, and NaN, as doubles, so string is double alone lets them through.
+# A magnitude of 1e20 or more is an infinity written out: no time in ps,
+# area in um2 or count of this block comes near it.
+proc is_figure {value} {
+    if {![string is double -strict $value]} { return 0 }
+    if {[catch {expr {abs(double($value))}} size]} { return 0 }
+    expr {$size < 1e20}
+}
+
+# A value as the tool wrote it, for a miss
+proc shown {value} {
+    if {$value eq ""} { return empty }
+    return $value
+}
+
+# VALUE as a double; anything else stops the check, naming WHAT
+proc figure {value what} {
+    if {![is_figure $value]} {
+        check_abort "$what is [shown $value], not a finite number"
+    }
+    expr {double($value)}
+}
+
+# PART of WHOLE in percent; a whole of zero gives INF or NaN and stops
+# the check
+proc percent {part whole what} {
+    set part  [figure $part "$what, its part"]
+    set whole [figure $whole "$what, its whole"]
+    if {$whole == 0} {
+        set value INF
+        if {$part == 0} { set value NaN }
+        if {$part < 0}  { set value -INF }
+        check_abort [format "%s is %s (%g of %g), not a finite number" $what $value $part $whole]
+    }
+    figure [expr {100.0 * $part / $whole}] $what
 }
 
 if {$check_corner ni {ss ff}} {
