@@ -13,9 +13,13 @@ set clocks          {core_clk smp_clk}
 load_check_database
 load_check_parasitics
 
-set constraints [file dirname $::env(FLOW_SDC)]
+# CHECK_CONSTRAINTS moves the mode constraints, as for a faulty copy
+set constraints [expr {[info exists ::env(CHECK_CONSTRAINTS)] && $::env(CHECK_CONSTRAINTS) ne ""
+    ? $::env(CHECK_CONSTRAINTS) : [file dirname $::env(FLOW_SDC)]}]
+set sdc $constraints/func.sdc
+if {![file readable $sdc]} { check_abort "no constraints at $sdc" }
 set ::clock_tree_built 1
-read_sdc_checked $constraints/func.sdc
+if {[catch {read_sdc_checked $sdc} message]} { check_abort $message }
 set_propagated_clock [all_clocks]
 
 # ============================================================================
@@ -75,19 +79,27 @@ proc measure_mode {mode} {
         }
         set arrivals {}
         set untimed {}
+        set unmeasured {}
         foreach entry [dict get $sinks $clock] {
             lassign $entry pin edge
             set reaching [lmap found [get_property $pin clocks] { get_name $found }]
-            set arrival [get_property $pin arrival_max_$edge]
-            if {$reaching ne $clock || ![string is double -strict $arrival]} {
+            if {$reaching ne $clock} {
                 lappend untimed "[get_full_name $pin] ([expr {[llength $reaching] ? $reaching : "no clock"}])"
                 continue
             }
-            lappend arrivals [list $arrival [get_full_name $pin]]
+            set arrival [get_property $pin arrival_max_$edge]
+            if {![is_figure $arrival]} {
+                lappend unmeasured "[get_full_name $pin] ($edge [shown $arrival])"
+                continue
+            }
+            lappend arrivals [list [expr {double($arrival)}] [get_full_name $pin]]
         }
         set count [llength [dict get $sinks $clock]]
         if {[llength $untimed]} {
             check_miss "$mode $clock: [llength $untimed] of $count sinks not timed by $clock alone: [lrange $untimed 0 2]"
+        }
+        if {[llength $unmeasured]} {
+            check_miss "$mode $clock: [llength $unmeasured] of $count sinks have no finite arrival: [lrange $unmeasured 0 2]"
         }
         if {![llength $arrivals]} {
             check_miss "$mode $clock: no sink has an arrival"
