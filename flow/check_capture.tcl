@@ -11,9 +11,13 @@ set clocks {core_clk smp_clk}
 load_check_database
 load_check_parasitics
 
-set constraints [file dirname $::env(FLOW_SDC)]
+# CHECK_CONSTRAINTS moves the mode constraints, as for a faulty copy
+set constraints [expr {[info exists ::env(CHECK_CONSTRAINTS)] && $::env(CHECK_CONSTRAINTS) ne ""
+    ? $::env(CHECK_CONSTRAINTS) : [file dirname $::env(FLOW_SDC)]}]
+set sdc $constraints/capture.sdc
+if {![file readable $sdc]} { check_abort "no constraints at $sdc" }
 set ::clock_tree_built 1
-read_sdc_checked $constraints/capture.sdc
+if {[catch {read_sdc_checked $sdc} message]} { check_abort $message }
 set_propagated_clock [all_clocks]
 
 # ============================================================================
@@ -61,14 +65,17 @@ if {$listed != $stated} {
 # ============================================================================
 # Setup and hold at ss in capture mode, each domain's path group holding
 # its registers, SRAMs and ports. Slack is reported here and judged by
-# sign-off; this check fails on an unconstrained endpoint or an empty
-# domain.
+# sign-off; this check fails on an unconstrained endpoint, an empty
+# domain or a slack that is not a finite number.
 proc path_line {rank path} {
     lassign [path_ends $path] start end
-    format "%-4d %8.1f %5d  %-16s %-16s  %s -> %s" $rank [get_property $path slack] [logic_depth $path] \
+    set slack [get_property $path slack]
+    if {[is_figure $slack]} { set slack [format %.1f $slack] }
+    format "%-4d %8s %5d  %-16s %-16s  %s -> %s" $rank [shown $slack] [logic_depth $path] \
         [unit_of $start] [unit_of $end] $start $end
 }
 
+set pin_counts [dict create]
 set summary [format "%-9s %9s %8s %10s %9s %9s %13s" clock endpoints "wns ps" "tns ps" violating "hold ps" unconstrained]
 check_line $summary
 check_line [string repeat - [string length $summary]]
@@ -84,20 +91,66 @@ foreach clock $clocks {
     }
     set tns 0.0
     set violating 0
+    set slacks {}
+    set unmeasured {}
     foreach path $paths {
         set slack [get_property $path slack]
+        if {![is_figure $slack]} {
+            lappend unmeasured "[get_full_name [get_property $path endpoint]] ([shown $slack])"
+            continue
+        }
+        lappend slacks $slack
         if {$slack < 0} {
             set tns [expr {$tns + $slack}]
             incr violating
         }
     }
-    set wns [get_property [lindex $paths 0] slack]
-    set hold_slack [expr {[llength $hold] ? [format %.1f [get_property [lindex $hold 0] slack]] : "none"}]
+    if {[llength $unmeasured]} {
+        check_miss "$clock: [llength $unmeasured] of [llength $paths] paths have no finite slack: [lrange $unmeasured 0 2]"
+    }
+
+    # The path search keeps slacks up to 1e9 ps, so an endpoint whose setup
+    # check is lost (slack INF) is found only at the data pins. A pin that
+    # no data reaches is held by case analysis or tied, and has no check.
+    set arriving 0
+    set held 0
+    set lost {}
+    foreach pin [all_registers -clock $clock -data_pins] {
+        set rise [get_property $pin arrival_max_rise]
+        set fall [get_property $pin arrival_max_fall]
+        if {$rise eq "-INF" && $fall eq "-INF"} {
+            incr held
+            continue
+        }
+        incr arriving
+        set slack [get_property $pin slack_max]
+        if {!([is_figure $rise] || [is_figure $fall]) || ![is_figure $slack]} {
+            lappend lost "[get_full_name $pin] ([shown $slack])"
+        }
+    }
+    dict set pin_counts $clock [list $arriving [llength $lost] $held]
+    if {[llength $lost]} {
+        check_miss "$clock: [llength $lost] of $arriving data pins with an arrival have no finite setup slack: [lrange $lost 0 2]"
+    }
+
+    if {![llength $slacks]} {
+        check_miss "$clock has no finite setup slack in capture mode"
+        continue
+    }
+    set wns [tcl::mathfunc::min {*}$slacks]
+    set hold_slack none
+    if {![llength $hold]} {
+        check_miss "$clock has no hold path in capture mode"
+    } elseif {![is_figure [get_property [lindex $hold 0] slack]]} {
+        check_miss "$clock: hold slack [shown [get_property [lindex $hold 0] slack]] is not a finite number"
+    } else {
+        set hold_slack [format %.1f [get_property [lindex $hold 0] slack]]
+    }
     set row [format "%-9s %9d %8.1f %10.1f %9d %9s %13d" $clock [llength $paths] $wns $tns $violating $hold_slack $open]
     check_line $row
 
     set channel [open $check_reports/check_capture_$clock.rpt w]
-    puts $channel "At-speed capture timing of $clock, ss, constraints/capture.sdc"
+    puts $channel "At-speed capture timing of $clock, ss, $sdc"
     puts $channel "parasitics $::check_parasitics"
     puts $channel ""
     puts $channel $summary
@@ -122,4 +175,8 @@ foreach domain {port other} {
 }
 check_line ""
 check_line "unconstrained endpoints in capture mode: $listed (listed in [file tail $listing])"
+dict for {clock counts} $pin_counts {
+    check_line [format "%s register data pins: %d with an arrival (%d without a finite setup slack), %d that no data reaches" \
+        $clock {*}$counts]
+}
 check_verdict $check_name
