@@ -51,16 +51,17 @@ foreach inst [$block getInsts] {
 }
 if {[llength $unknown]} { check_abort "cells of no known flavour: [lrange $unknown 0 4]" }
 set cells [tcl::mathop::+ {*}[dict values $flavours]]
-if {$cells == 0} { check_abort "no standard cells in $check_file" }
 
+# A database without logic cells gives a share of 0 in 0, which stops here
+set slvt_share [percent [dict get $flavours SL] $cells "SLVT share of logic cells"]
 check_line [format "%-24s %8s %8s" flavour cells share]
 foreach {flavour label} {R RVT L LVT SL SLVT} {
-    check_line [format "%-24s %8d %7.2f%%" $label [dict get $flavours $flavour] [expr {100.0 * [dict get $flavours $flavour] / $cells}]]
+    check_line [format "%-24s %8d %7.2f%%" $label [dict get $flavours $flavour] \
+        [percent [dict get $flavours $flavour] $cells "$label share of logic cells"]]
 }
 check_line [format "%-24s %8d" "logic cells" $cells]
 check_line [format "%-24s %8d" "taps, fillers, decaps" $physical]
 check_line [format "%-24s %8d" "SRAMs" $macros]
-set slvt_share [expr {100.0 * [dict get $flavours SL] / $cells}]
 if {$slvt_share > $slvt_limit} {
     check_miss [format "SLVT share %.2f%% of %d cells over %.0f%%" $slvt_share $cells $slvt_limit]
 }
@@ -88,6 +89,9 @@ set core_area  [expr {[$core_box dx] * double([$core_box dy]) / ($dbu * $dbu) - 
 if {[llength $die_points] != 6 || $notch_area <= 0} {
     check_abort "die polygon of [llength $die_points] corners leaves no notch"
 }
+if {[figure $core_area "notched core area in um2"] <= 0} {
+    check_abort [format "the notched core holds %.1f um2" $core_area]
+}
 
 # ============================================================================
 # Utilization
@@ -101,7 +105,9 @@ set channel [open $netlist]
 set start_area  0.0
 set start_cells 0
 set start_found 0
+set statements  0
 while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*\);\s*$} $line]} { incr statements }
     if {![regexp {^\s+([A-Za-z][A-Za-z0-9_]*)\s+\\?(\S+)\s*\($} $line -> type name]} continue
     set master [[ord::get_db] findMaster $type]
     if {$master eq "NULL"} { check_abort "netlist cell $type of $name has no LEF master" }
@@ -119,15 +125,22 @@ while {[gets $channel line] >= 0} {
 close $channel
 if {$start_cells == 0} { check_abort "no cell instances read from $netlist" }
 
-set start_share  [expr {100.0 * $start_area / $core_area}]
-set routed_share [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+# Each cell statement ends on a line of its own, so a statement that the
+# pattern above does not read is counted here
+if {$statements != $start_cells} {
+    check_abort "$netlist closes $statements cell statements and $start_cells were read"
+}
+
+set start_share  [percent $start_area $core_area "starting utilization"]
+set routed_share [percent [expr {$cell_area + $macro_area}] $core_area "utilization of this database"]
 check_line ""
 check_line [format "%-24s %12s %12s %10s" utilization "cells um2" "core um2" share]
 check_line [format "%-24s %12.1f %12.1f %9.2f%%" "start (synthesis)" $start_area $core_area $start_share]
 check_line [format "%-24s %12.1f %12.1f %9.2f%%" "this database" [expr {$cell_area + $macro_area}] $core_area $routed_share]
 check_line [format "%-24s %12.1f %12s" "notch taken off" $notch_area ""]
 check_line [format "%-24s %12d %12s" "netlist cells" $start_cells [file tail $netlist]]
-check_line [format "%-24s %12d %11.1f%%" "of these in database" $start_found [expr {100.0 * $start_found / $start_cells}]]
+check_line [format "%-24s %12d %11.1f%%" "of these in database" $start_found \
+    [percent $start_found $start_cells "netlist cells found in the database"]]
 # A netlist of another run would give another start, so nine in ten of
 # its cells must still be found by name.
 if {$start_found < 0.9 * $start_cells} {
