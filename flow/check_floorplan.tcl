@@ -26,6 +26,25 @@ proc judge {name passed detail} {
 
 proc um {value} { expr {$value / $::dbu} }
 
+# Every figure judged below must be a finite number. One that is INF, NaN
+# or empty stops the check at once, under the name of its judgement.
+proc figure {name what value} {
+    if {[string is double -strict $value] && ![catch {expr {abs(double($value))}} size] && $size < 1e20} {
+        return [expr {double($value)}]
+    }
+    if {$value eq ""} { set value empty }
+    puts [format "%-4s %-22s %s" FAIL $name "$what is $value, not a finite number"]
+    puts "check_floorplan: [incr ::failures] failed"
+    exit 1
+}
+
+# PART over WHOLE; a whole of zero gives INF or NaN, which figure stops
+proc ratio {part whole} {
+    if {$whole != 0} { return [expr {double($part) / $whole}] }
+    if {$part == 0} { return NaN }
+    return INF
+}
+
 # ============================================================================
 # Outline and notch
 # ============================================================================
@@ -45,14 +64,15 @@ set xs [lsort -real -unique [lmap point $die_points { lindex $point 0 }]]
 set ys [lsort -real -unique [lmap point $die_points { lindex $point 1 }]]
 judge outline [expr {[llength $die_points] == 6 && [llength $xs] == 3 && [llength $ys] == 3}] \
     "die polygon of [llength $die_points] corners"
-set notch_x [lindex $xs 1]
-set notch_y [lindex $ys 1]
-judge aspect [expr {abs($die_width / $die_height - 1.6) < 0.01}] \
-    [format "%.2f x %.2f um, %.3f to 1" $die_width $die_height [expr {$die_width / $die_height}]]
-judge notch_size [expr {abs(($die_width - $notch_x) / $die_width - 0.30) < 0.005
-                        && abs(($die_height - $notch_y) / $die_height - 0.40) < 0.005}] \
-    [format "%.1f%% of the width, %.1f%% of the height" \
-        [expr {100 * ($die_width - $notch_x) / $die_width}] [expr {100 * ($die_height - $notch_y) / $die_height}]]
+set aspect [figure aspect "die width over height" [ratio $die_width $die_height]]
+judge aspect [expr {abs($aspect - 1.6) < 0.01}] \
+    [format "%.2f x %.2f um, %.3f to 1" $die_width $die_height $aspect]
+set notch_x [figure notch_size "notch corner x" [lindex $xs 1]]
+set notch_y [figure notch_size "notch corner y" [lindex $ys 1]]
+set notch_width  [figure notch_size "notch share of the width" [ratio [expr {$die_width - $notch_x}] $die_width]]
+set notch_height [figure notch_size "notch share of the height" [ratio [expr {$die_height - $notch_y}] $die_height]]
+judge notch_size [expr {abs($notch_width - 0.30) < 0.005 && abs($notch_height - 0.40) < 0.005}] \
+    [format "%.1f%% of the width, %.1f%% of the height" [expr {100 * $notch_width}] [expr {100 * $notch_height}]]
 
 # ============================================================================
 # Cells in the notch
@@ -102,8 +122,8 @@ set core_top    [um [$core yMax]]
 set margin [expr {$core_left}]
 set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)
                      - ($die_width - $notch_x) * ($die_height - $notch_y)}]
-set logic_share [expr {($cell_area + $macro_area) / $core_area}]
-set total_share [expr {($cell_area + $tap_area + $macro_area) / $core_area}]
+set logic_share [figure utilization "cell and macro share of the core" [ratio [expr {$cell_area + $macro_area}] $core_area]]
+set total_share [figure utilization "share of the core with taps" [ratio [expr {$cell_area + $tap_area + $macro_area}] $core_area]]
 judge utilization [expr {$logic_share >= 0.52 && $logic_share <= 0.58}] \
     [format "cells and macros %.1f%% of %.0f um2 (target 54%%), with taps %.1f%%" \
         [expr {100 * $logic_share}] $core_area [expr {100 * $total_share}]]
@@ -143,6 +163,10 @@ foreach bterm [$block getBTerms] {
     foreach {pattern edge} $pin_edges {
         if {$wanted eq "" && [string match $pattern $name]} { set wanted $edge }
     }
+    if {![llength [$bterm getBPins]]} {
+        lappend misplaced "$name (no pin shape)"
+        continue
+    }
     set box [[lindex [$bterm getBPins] 0] getBBox]
     set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
     set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -155,10 +179,13 @@ foreach bterm [$block getBTerms] {
 }
 judge pin_sides [expr {[llength $misplaced] == 0}] "[llength $misplaced] misplaced [lrange $misplaced 0 3]"
 
-lassign [dict get $pin_centres smp_clk] x y
+foreach port {smp_clk core_clk} {
+    if {![dict exists $pin_centres $port]} { dict set pin_centres $port {"" ""} }
+}
+set x [figure smp_clk_place "smp_clk pin x" [lindex [dict get $pin_centres smp_clk] 0]]
 judge smp_clk_place [expr {abs($x - ($notch_x + $die_width) / 2) < 0.1 * ($die_width - $notch_x)}] \
     [format "x %.1f um, notch edge %.1f to %.1f um" $x $notch_x $die_width]
-lassign [dict get $pin_centres core_clk] x y
+set x [figure core_clk_place "core_clk pin x" [lindex [dict get $pin_centres core_clk] 0]]
 judge core_clk_place [expr {abs($x - $notch_x / 2) < 0.15 * $notch_x}] \
     [format "x %.1f um, core domain 0 to %.1f um" $x $notch_x]
 
