@@ -10,6 +10,25 @@
 # session's report holds its summary header and rule on lines 4 and 5,
 # its rows up to the next blank line, then its tables.
 if {[info exists ::env(PATHS_PARTS)]} {
+    # Each time of a row is a number with one decimal as the session writes
+    # it, or a dash where the term does not apply; INF, NaN or an empty
+    # column stops the join. COLUMNS holds word index, name and whether a
+    # dash may stand.
+    proc check_row {part line columns} {
+        set words [regexp -all -inline {\S+} $line]
+        foreach {index name dash} $columns {
+            set word [lindex $words $index]
+            if {[regexp {^-?[0-9]+(\.[0-9])?$} $word] || ($dash && $word eq "-")} continue
+            if {$word eq ""} { set word empty }
+            puts stderr "report_paths: $part: $name is $word, not a number: [string trim $line]"
+            exit 1
+        }
+    }
+    set summary_columns {4 slack 0  5 depth 0  6 cells 0  7 nets 0  8 c2q 0  9 check 0
+                         10 launch 1  11 capture 1  12 skew 1}
+    set path_columns    {1 slack 0  2 depth 0  3 cells 0  4 nets 0  5 c2q 0  6 check 0
+                         7 launch 1  8 capture 1  9 skew 1  10 crpr 0}
+
     set summary {}
     set tables  {}
     set sources {}
@@ -34,8 +53,14 @@ if {[info exists ::env(PATHS_PARTS)]} {
         }
         lappend sources "database [lrange [lindex $lines 0] 2 end]" [lindex $lines 1]
         if {![llength $summary]} { lappend summary $header [lindex $lines 4] }
-        lappend summary {*}[lrange $lines 5 [expr {$blank - 1}]]
-        lappend tables {*}[lrange $lines $blank end-1]
+        foreach row [lrange $lines 5 [expr {$blank - 1}]] {
+            check_row $part $row $summary_columns
+            lappend summary $row
+        }
+        foreach row [lrange $lines $blank end-1] {
+            if {[regexp {^[0-9]+ } $row]} { check_row $part $row $path_columns }
+            lappend tables $row
+        }
     }
     set sources [lsort -unique $sources]
     if {[llength $sources] != 2} {
@@ -195,8 +220,9 @@ proc path_terms {path clock delay} {
     set start_pin [get_property [lindex $points 0] pin]
     set end_pin   [get_property [lindex $points end] pin]
 
-    set period [get_property [get_clocks $clock] period]
-    set edge   [expr {[$path target_clk_time] * 1e12}]
+    set end_name [get_full_name $end_pin]
+    set period [figure [get_property [get_clocks $clock] period] "the period of $clock"]
+    set edge   [expr {[figure [$path target_clk_time] "the capture edge of the path to $end_name"] * 1e12}]
     set single [expr {$delay eq "max" ? $period : 0.0}]
     if {abs($edge - $single) > 0.01} {
         check_abort [format "the %s path to %s is captured at %.1f ps, not at %.1f ps" \
@@ -210,7 +236,7 @@ proc path_terms {path clock delay} {
     set last_owner   ""
     set last_arrival ""
     foreach point $points {
-        set arrival [get_property $point arrival]
+        set arrival [figure [get_property $point arrival] "the arrival at [get_full_name [get_property $point pin]]"]
         set owner   [owner_of [get_property $point pin]]
         if {$last_arrival ne "" && $owner ne "" && $owner eq $last_owner} {
             set cells [expr {$cells + $arrival - $last_arrival}]
@@ -224,7 +250,7 @@ proc path_terms {path clock delay} {
 
     # Launch at the start's clock pin, the latest arrival for setup and
     # the earliest for hold
-    set start_arrival [get_property [lindex $points 0] arrival]
+    set start_arrival [figure [get_property [lindex $points 0] arrival] "the arrival at [get_full_name $start_pin]"]
     if {[get_property $start_pin is_port]} {
         set launch "-"
         set c2q $start_arrival
@@ -237,7 +263,8 @@ proc path_terms {path clock delay} {
         if {$reaching ne $clock} {
             check_abort "[get_full_name $clock_pin] is reached by [expr {[llength $reaching] ? $reaching : "no clock"}], not $clock alone"
         }
-        set launch [get_property $clock_pin arrival_${delay}_rise]
+        set launch [figure [get_property $clock_pin arrival_${delay}_rise] \
+            "the $delay rise arrival at [get_full_name $clock_pin]"]
         set c2q [expr {$start_arrival - $launch}]
     }
 
@@ -246,7 +273,7 @@ proc path_terms {path clock delay} {
         set capture "-"
         set skew "-"
     } else {
-        set capture [expr {[$path target_clk_delay] * 1e12}]
+        set capture [expr {[figure [$path target_clk_delay] "the capture clock arrival at $end_name"] * 1e12}]
         set skew [expr {$launch eq "-" ? "-" : $capture - $launch}]
     }
 
@@ -258,9 +285,11 @@ proc path_terms {path clock delay} {
 
     set start_unit [expr {$start_cell eq "port" ? "port" : [unit_of [get_full_name $start_pin]]}]
     set end_unit   [expr {$end_cell eq "port" ? "port" : [unit_of [get_full_name $end_pin]]}]
-    list [get_property $path slack] $depth $cells $nets $c2q [expr {[$path margin] * 1e12}] \
-        $launch $capture $skew [expr {[$path check_crpr] * 1e12}] $sram \
-        $start_unit $end_unit [get_full_name $start_pin] [get_full_name $end_pin]
+    set slack  [figure [get_property $path slack] "the slack of the path to $end_name"]
+    set margin [expr {[figure [$path margin] "the check time at $end_name"] * 1e12}]
+    set crpr   [expr {[figure [$path check_crpr] "the pessimism removed at $end_name"] * 1e12}]
+    list $slack $depth $cells $nets $c2q $margin $launch $capture $skew $crpr $sram \
+        $start_unit $end_unit [get_full_name $start_pin] $end_name
 }
 
 # A time in ps, or a dash where the term does not apply
