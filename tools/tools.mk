@@ -62,7 +62,8 @@ define paths_run
 
 endef
 
-# fault_build FAULT,FROM,TO: a faulty copy of a database for the checks
+# fault_build FAULT,FROM,TO: a faulty copy of a database, of the mode
+# constraints or of a report, for the checks
 define fault_build
 	mkdir -p $(CHECK_FAULTS)/reports
 	$(FLOW_ENVIRONMENT) CHECK_FAULT=$(1) CHECK_FAULT_FROM=$(2) CHECK_FAULT_TO=$(3) \
@@ -72,10 +73,22 @@ define fault_build
 
 endef
 
-# fault_expect NAME,DB,MISS: check NAME must fail on DB with the line MISS
+# fault_check NAME,DB,ENVIRONMENT: check NAME must pass on DB, for a fault
+# made from its report
+define fault_check
+	mkdir -p $(CHECK_FAULTS)/reports
+	$(FLOW_ENVIRONMENT) CHECK_DB=$(2) CHECK_PARASITICS=placement CHECK_REPORTS=$(CHECK_FAULTS)/reports $(3) \
+	$(LAYOUT_TOOL) -exit -no_init -threads $(CHECK_THREADS) \
+	flow/$(1).tcl > $(CHECK_FAULTS)/reports/$(1).log 2>&1 \
+	|| { tail -20 $(CHECK_FAULTS)/reports/$(1).log; exit 1; }
+
+endef
+
+# fault_expect NAME,DB,MISS[,CONSTRAINTS]: check NAME must fail on DB, with
+# the mode constraints of the folder CONSTRAINTS if given, with the line MISS
 define fault_expect
 	$(FLOW_ENVIRONMENT) CHECK_DB=$(2) CHECK_PARASITICS=placement CHECK_REPORTS=$(CHECK_FAULTS)/reports \
-	$(LAYOUT_TOOL) -exit -no_init -threads $(CHECK_THREADS) \
+	$(if $(4),CHECK_CONSTRAINTS=$(4)) $(LAYOUT_TOOL) -exit -no_init -threads $(CHECK_THREADS) \
 	flow/$(1).tcl > $(CHECK_FAULTS)/reports/$(1).log 2>&1; \
 	test $$? -ne 0 && grep -q '^MISS $(3)' $(CHECK_FAULTS)/reports/$(1).rpt \
 	|| { echo "$(1) did not fail on $(2) with: $(3)"; exit 1; }
