@@ -3,7 +3,29 @@
 # ============================================================================
 
 # CHECK_FAULT names the fault, CHECK_FAULT_FROM the database it starts
-# from and CHECK_FAULT_TO the copy written (.odb or .def).
+# from and CHECK_FAULT_TO the copy written (.odb or .def), or the folder of
+# a faulty copy of the mode constraints.
+
+# ============================================================================
+# Session report with a slack of INF
+# ============================================================================
+# A copy of one session's worst-path report whose first summary row gives
+# its slack as INF; the join of the sessions' reports reads it as text.
+if {$::env(CHECK_FAULT) eq "paths_inf"} {
+    set channel [open $::env(CHECK_FAULT_FROM)]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    if {![regsub {^(\S+\s+\S+\s+\S+\s+\S+\s+)\S+} [lindex $lines 5] {\1INF} row]} {
+        error "check_faults: no summary row in $::env(CHECK_FAULT_FROM)"
+    }
+    file mkdir [file dirname $::env(CHECK_FAULT_TO)]
+    set channel [open $::env(CHECK_FAULT_TO) w]
+    puts -nonewline $channel [join [lreplace $lines 5 5 $row] "\n"]
+    close $channel
+    puts "check_faults: $row"
+    exit 0
+}
+
 source $::env(FLOW_SCRIPTS)/setup.tcl
 source $::env(FLOW_SCRIPTS)/scan_domains.tcl
 
@@ -11,6 +33,22 @@ read_db $::env(CHECK_FAULT_FROM)
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set fault $::env(CHECK_FAULT)
+
+# A copy of the constraints of MODES in CHECK_FAULT_TO, each with
+# LINES added at its end
+proc constraints_copy {modes lines} {
+    set folder $::env(CHECK_FAULT_TO)
+    file mkdir $folder
+    foreach mode $modes {
+        file copy -force [file dirname $::env(FLOW_SDC)]/$mode.sdc $folder/$mode.sdc
+        set channel [open $folder/$mode.sdc a]
+        puts $channel ""
+        puts $channel "# Fault for the project's checks"
+        puts $channel [join $lines "\n"]
+        close $channel
+    }
+    puts "check_faults: [join $lines {; }] in $folder"
+}
 
 proc connect_pin {iterm net} {
     if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
@@ -159,6 +197,54 @@ switch -- $fault {
         [$flop findITerm CLK] disconnect
         puts "check_faults: [$flop getName] has no clock"
     }
+    clock_edge {
+        # ====================================================================
+        # Leaf clock passing one edge
+        # ====================================================================
+        # Case analysis lets only the falling edge through the leaf buffer
+        # of one register, so core_clk still reaches its sinks but no rising
+        # edge arrives there: their rise arrival is -INF.
+        set flop [core_register]
+        set leaf {}
+        foreach iterm [[[$flop findITerm CLK] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} { lappend leaf "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+        }
+        if {[llength $leaf] != 1} { error "check_faults: no single driver of the clock of [$flop getName]" }
+        constraints_copy func [list "set_case_analysis falling \[get_pins {$leaf}\]"]
+        exit 0
+    }
+    setup_lost {
+        # ====================================================================
+        # Register without a setup check
+        # ====================================================================
+        # A false path to one register's data input takes its setup check
+        # away, so its setup slack is INF while data still arrives.
+        set flop [core_register]
+        constraints_copy capture [list "set_false_path -setup -to \[get_pins {[$flop getName]/D}\]"]
+        exit 0
+    }
+    no_cells {
+        # ====================================================================
+        # No logic cells
+        # ====================================================================
+        # Every standard cell is taken out and the SRAMs stay, so the
+        # share of SLVT is 0 of 0 cells.
+        set removed 0
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock]} continue
+            odb::dbInst_destroy $inst
+            incr removed
+        }
+        puts "check_faults: $removed cells taken out"
+    }
+    no_die {
+        # ====================================================================
+        # DEF without a die area
+        # ====================================================================
+        # The DIEAREA statement is left out of the written DEF, which the
+        # reader takes as a die of zero size.
+        if {[file extension $::env(CHECK_FAULT_TO)] ne ".def"} { error "check_faults: no_die writes a DEF" }
+    }
     default {
         error "check_faults: unknown fault $fault"
     }
@@ -169,4 +255,15 @@ if {[file extension $::env(CHECK_FAULT_TO)] eq ".def"} {
     write_def $::env(CHECK_FAULT_TO)
 } else {
     write_db $::env(CHECK_FAULT_TO)
+}
+
+if {$fault eq "no_die"} {
+    set channel [open $::env(CHECK_FAULT_TO)]
+    set text [read $channel]
+    close $channel
+    if {![regsub -line {^DIEAREA .*\n} $text "" text]} { error "check_faults: no DIEAREA in $::env(CHECK_FAULT_TO)" }
+    set channel [open $::env(CHECK_FAULT_TO) w]
+    puts -nonewline $channel $text
+    close $channel
+    puts "check_faults: DIEAREA left out of $::env(CHECK_FAULT_TO)"
 }

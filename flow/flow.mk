@@ -180,30 +180,55 @@ paths:
 	PATHS_PARTS="$(PATHS_PARTS)" PATHS_REPORT=$(CHECK_REPORTS)/paths.rpt tclsh flow/report_paths.tcl
 	cat $(CHECK_REPORTS)/paths.rpt
 
-# floorplan_expect FAULT,TEXT: check_floorplan must fail on FAULT.def with TEXT
+# floorplan_expect FAULT,TEXT: check_floorplan must fail on FAULT.def with
+# the line FAIL TEXT
 define floorplan_expect
 	$(FLOW_ENVIRONMENT) FLOW_CHECK_DEF=$(CHECK_FAULTS)/$(1).def \
 	openroad -exit -no_init flow/check_floorplan.tcl > $(CHECK_FAULTS)/reports/floorplan_$(1).log 2>&1; \
-	test $$? -ne 0 && grep -q '^FAIL scan.*$(2)' $(CHECK_FAULTS)/reports/floorplan_$(1).log \
+	test $$? -ne 0 && grep -q '^FAIL $(2)' $(CHECK_FAULTS)/reports/floorplan_$(1).log \
 	|| { echo "check_floorplan did not fail on $(1).def with: $(2)"; exit 1; }
 	echo "check_floorplan fails on $(1).def as it must"
 
 endef
 
-# Each check must fail on a faulty copy of the placement or the trial tree,
-# timed with placement estimates since neither is routed.
+# paths_expect PART,TEXT: the join of the worst-path report must fail on the
+# session report PART with TEXT
+define paths_expect
+	PATHS_PARTS=$(1) PATHS_REPORT=$(CHECK_FAULTS)/reports/paths_join.rpt \
+	tclsh flow/report_paths.tcl > $(CHECK_FAULTS)/reports/paths_join.log 2>&1; \
+	test $$? -ne 0 && grep -q '^report_paths: .*$(2)' $(CHECK_FAULTS)/reports/paths_join.log \
+	|| { echo "the worst-path report did not fail on $(1) with: $(2)"; exit 1; }
+	echo "the worst-path report fails on $(notdir $(1)) as it must"
+
+endef
+
+# Each check must fail on a faulty copy of the placement, the trial tree,
+# the mode constraints or a session report, timed with placement estimates
+# since neither database is routed. no_die, no_cells, clock_edge,
+# setup_lost and paths_inf each drive one figure of a check to INF or NaN.
 check-faults: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/cts.odb
 	$(call fault_build,chain,$(FLOW_BUILD)/place.odb,$(CHECK_FAULTS)/chain_over.def)
 	$(call fault_build,sync_scanned,$(FLOW_BUILD)/place.odb,$(CHECK_FAULTS)/sync_scanned.def)
+	$(call fault_build,no_die,$(FLOW_BUILD)/place.odb,$(CHECK_FAULTS)/no_die.def)
 	$(call fault_build,slvt,$(FLOW_BUILD)/cts.odb,$(CHECK_FAULTS)/slvt.odb)
+	$(call fault_build,no_cells,$(FLOW_BUILD)/cts.odb,$(CHECK_FAULTS)/no_cells.odb)
 	$(call fault_build,clock_delay,$(FLOW_BUILD)/cts.odb,$(CHECK_FAULTS)/clock_delay.odb)
 	$(call fault_build,clock_open,$(FLOW_BUILD)/cts.odb,$(CHECK_FAULTS)/clock_open.odb)
-	$(call floorplan_expect,chain_over,holds 601 flops)
-	$(call floorplan_expect,sync_scanned,is scanned)
+	$(call fault_build,clock_edge,$(FLOW_BUILD)/cts.odb,$(CHECK_FAULTS)/clock_edge)
+	$(call fault_build,setup_lost,$(FLOW_BUILD)/cts.odb,$(CHECK_FAULTS)/setup_lost)
+	$(call fault_check,report_paths,$(FLOW_BUILD)/cts.odb,CHECK_MODE=func CHECK_CORNER=ss)
+	$(call fault_build,paths_inf,$(CHECK_FAULTS)/reports/paths_func_ss.rpt,$(CHECK_FAULTS)/paths_inf/paths_func_ss.rpt)
+	$(call floorplan_expect,chain_over,scan_chains.*holds 601 flops)
+	$(call floorplan_expect,sync_scanned,scan_exempt.*is scanned)
+	$(call floorplan_expect,no_die,aspect .*die width over height is NaN)
 	$(call fault_expect,check_cells,$(CHECK_FAULTS)/slvt.odb,SLVT share)
+	$(call fault_expect,check_cells,$(CHECK_FAULTS)/no_cells.odb,could not measure: SLVT share of logic cells is NaN)
 	$(call fault_expect,check_clocks,$(CHECK_FAULTS)/clock_delay.odb,func core_clk skew)
 	$(call fault_expect,check_clocks,$(CHECK_FAULTS)/clock_open.odb,1 registers reach no single functional clock)
+	$(call fault_expect,check_clocks,$(FLOW_BUILD)/cts.odb,func core_clk: [0-9]* of [0-9]* sinks have no finite arrival,$(CHECK_FAULTS)/clock_edge)
 	$(call fault_expect,check_capture,$(CHECK_FAULTS)/clock_open.odb,core_clk has 1 unconstrained endpoints)
+	$(call fault_expect,check_capture,$(FLOW_BUILD)/cts.odb,core_clk: 1 of [0-9]* data pins with an arrival have no finite setup slack,$(CHECK_FAULTS)/setup_lost)
+	$(call paths_expect,$(CHECK_FAULTS)/paths_inf/paths_func_ss.rpt,slack is INF)
 
 # ============================================================================
 # Bump feed points
