@@ -92,7 +92,7 @@ define fault_expect
 	flow/$(1).tcl > $(CHECK_FAULTS)/reports/$(1).log 2>&1; \
 	test $$? -ne 0 && grep -q '^MISS $(3)' $(CHECK_FAULTS)/reports/$(1).rpt \
 	|| { echo "$(1) did not fail on $(2) with: $(3)"; exit 1; }
-	echo "$(1) fails on $(notdir $(2)) as it must"
+	echo "$(1) fails on $(notdir $(2))$(if $(4), with the constraints of $(notdir $(4))) as it must"
 
 endef
 
