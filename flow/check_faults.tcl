@@ -1,5 +1,5 @@
 # ============================================================================
-# check_faults.tcl  Faulty database copies that each check must fail
+# check_faults.tcl  Faulty database, constraint and report copies for the checks
 # ============================================================================
 
 # CHECK_FAULT names the fault, CHECK_FAULT_FROM the database it starts
