@@ -44,8 +44,7 @@ views: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(F
 	mkdir -p $(VIEWS_WORK) $(VIEWS_BUILD)/logs $(VIEWS_BUILD)/reports
 
 # Netlist proved equal to the RTL
-	$(VIEWS_MAKE) equivalence -o $(FLOW_BUILD)/final.odb EQCHECK_AFTER=$(FLOW_BUILD)/final.odb \
-	    EQCHECK_NETLIST=$(FLOW_BUILD)/final.v EQCHECK_BUILD=$(VIEWS_WORK)/eqcheck
+	$(call views_prove,$(FLOW_BUILD)/final.v)
 	cp $(FLOW_BUILD)/final.v $(VIEWS_BUILD)/julier_bb.v
 
 # GDS
@@ -81,6 +80,6 @@ views: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(F
 # Constraints and manifest
 	cp $(MODES:%=constraints/%.sdc) $(VIEWS_BUILD)/
 	python3 flow/views_manifest.py --root $(VIEWS_BUILD) --out $(VIEWS_BUILD)/MANIFEST.tsv \
-	    $(VIEWS_ENTRIES) --proved julier_bb.v=$(VIEWS_WORK)/eqcheck/proved.sha256
+	    $(VIEWS_ENTRIES) --proved julier_bb.v=$(VIEWS_PROOF)
 
 .PHONY: views
