@@ -24,3 +24,9 @@ define views_prove
 	$(VIEWS_MAKE) equivalence -o $(VIEWS_DB) EQCHECK_AFTER=$(VIEWS_DB) \
 	    EQCHECK_NETLIST=$(1) EQCHECK_BUILD=$(VIEWS_EQUIVALENCE)
 endef
+
+# views_fault_run SCRIPT,ENVIRONMENT: the command of flow/SCRIPT.tcl on the
+# final database with its reports in VIEWS_FAULTS, for a faulty input
+views_fault_run = $(FLOW_ENVIRONMENT) VIEWS_DB=$(VIEWS_DB) VIEWS_BUILD=$(VIEWS_FAULTS) VIEWS_WORK=$(VIEWS_FAULTS) \
+    CHECK_DB=$(VIEWS_DB) CHECK_PARASITICS=extract CHECK_REPORTS=$(VIEWS_FAULTS) $(2) \
+    $(LAYOUT_TOOL) -exit -no_init -threads $(VIEWS_THREADS) flow/$(1).tcl
