@@ -106,7 +106,12 @@ def main():
         if index is None or top.begin_shapes_rec(index).at_end():
             fail(f"no shape on {name} ({number}/0): the vias were not streamed")
 
-    layout.write(arguments.out)
+    # No write date in the library and structure records, so that the same
+    # layout gives the same file
+    save_options = db.SaveLayoutOptions()
+    save_options.format = "GDS2"
+    save_options.gds2_write_timestamps = False
+    layout.write(arguments.out, save_options)
     print(f"gds: {arguments.out}: top {top.name}, {len(found)} cells from GDS, "
           f"{len(black_boxes & set(masters))} black boxes ({', '.join(sorted(black_boxes & set(masters)))})")
 

@@ -113,7 +113,12 @@ def main():
     if empty:
         fail(f"cells still empty: {', '.join(empty)}")
 
-    layout.write(arguments.out)
+    # No write date in the library and structure records, so that the same
+    # layout gives the same file
+    save_options = db.SaveLayoutOptions()
+    save_options.format = "GDS2"
+    save_options.gds2_write_timestamps = False
+    layout.write(arguments.out, save_options)
     print(f"views_gds: {arguments.out}: top {top.name}, {len(placed)} cells placed, "
           f"{fillers} filler instances, SRAM abstracts {'; '.join(drawn)}")
 

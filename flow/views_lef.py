@@ -14,6 +14,7 @@ notch. Any statement that the script does not know stops it.
 """
 
 import argparse
+import os
 import re
 import sys
 
@@ -337,7 +338,9 @@ def main():
     if PAD_LAYER in obstructions:
         obstructions[PAD_LAYER] = [notch]
 
-    write_lef(arguments.out, header, macro, size, signals, supply_ports, obstructions, arguments.lef)
+    # The view names its source without the build folder
+    write_lef(arguments.out, header, macro, size, signals, supply_ports, obstructions,
+              os.path.basename(arguments.lef))
 
     for (edge, layer), names in sorted(sides.items()):
         print(f"views_lef: {len(names):4d} pins on the {edge} on {layer}")

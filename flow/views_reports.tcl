@@ -12,6 +12,9 @@ set checks [dict get {ss {setup hold} ff {hold}} $check_corner]
 load_check_database
 load_check_parasitics
 
+# The reports are views, so they name files without their folders
+set ::check_file [file tail $::check_file]
+
 # CHECK_CONSTRAINTS moves the mode constraints, as for a faulty copy
 set constraints [expr {[info exists ::env(CHECK_CONSTRAINTS)] ? $::env(CHECK_CONSTRAINTS) : [file dirname $::env(FLOW_SDC)]}]
 set sdc $constraints/capture.sdc
@@ -107,7 +110,7 @@ foreach clock $clocks {
         puts $channel "At-speed capture timing of $clock, $check at $check_corner"
         puts $channel "database $::check_file"
         puts $channel "parasitics $::check_parasitics"
-        puts $channel "constraints $sdc, [llength [get_libs -quiet *]] libraries of $check_corner, clocks propagated"
+        puts $channel "constraints [file tail $sdc], [llength [get_libs -quiet *]] libraries of $check_corner, clocks propagated"
         puts $channel ""
         puts $channel "Times in ps. Slack is reported here and judged by sign-off. Unconstrained"
         puts $channel "counts the domain's endpoints that check_setup lists in this session."
@@ -138,7 +141,7 @@ foreach domain {port other} {
     }
 }
 check_line ""
-check_line "[file tail $sdc] at $check_corner; unconstrained endpoints in capture mode: $listed (listed in $listing)"
+check_line "[file tail $sdc] at $check_corner; unconstrained endpoints in capture mode: $listed (listed in [file tail $listing])"
 
 # The scan enable figure is taken at ss alone
 if {$check_corner ne "ss"} {
