@@ -67,6 +67,11 @@ views: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(F
 	    > $(VIEWS_BUILD)/logs/lef.log 2>&1 || { cat $(VIEWS_BUILD)/logs/lef.log; exit 1; }
 	cat $(VIEWS_BUILD)/logs/lef.log
 
+# Every feed point of the static drop inside a supply pin of its net
+	python3 flow/views_feed_points.py --lef $(VIEWS_BUILD)/julier_bb.lef --sources signoff/power_sources.toml \
+	    > $(VIEWS_BUILD)/logs/feed_points.log 2>&1 || { cat $(VIEWS_BUILD)/logs/feed_points.log; exit 1; }
+	cat $(VIEWS_BUILD)/logs/feed_points.log
+
 # Timing models, one corner and mode a session
 	$(foreach file,$(VIEWS_MODELS),$(call views_run,views_timing,VIEWS_MODE=$(word 3,$(subst _, ,$(file))) \
 	    CHECK_CORNER=$(call views_corner,$(file)),$(basename $(file))))
