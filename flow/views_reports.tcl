@@ -23,6 +23,14 @@ set ::clock_tree_built 1
 if {[catch {read_sdc_checked $sdc} message]} { check_abort $message }
 set_propagated_clock [all_clocks]
 
+# A figure is judged only when it is a finite number. INF, NaN and any
+# text that is not a number count as not measured.
+proc finite {value} {
+    if {![string is double -strict $value]} { return 0 }
+    if {[catch {expr {abs($value) < 1e20}} inside]} { return 0 }
+    return $inside
+}
+
 # ============================================================================
 # Unconstrained endpoints
 # ============================================================================
@@ -68,6 +76,32 @@ proc unconstrained_in {domain} {
 }
 
 # ============================================================================
+# Untimed endpoints
+# ============================================================================
+# An exception can take an endpoint out of every path group, with an
+# infinite slack, and check_setup does not list it. Every data pin of a
+# domain's registers and SRAMs that has an arrival must therefore have a
+# finite slack. Pins without an arrival are held constant (scan_en, tied
+# inputs). At hold, the first stages of the synchronizers (sync_stage1)
+# take only crossings, whose hold check the constraints remove.
+proc untimed_pins {clock check} {
+    set delay [dict get {setup max hold min} $check]
+    set untimed {}
+    set cut {}
+    foreach pin [all_registers -clock $clock -data_pins] {
+        if {[finite [get_property $pin slack_$delay]]} continue
+        if {![finite [get_property $pin arrival_${delay}_rise]] && ![finite [get_property $pin arrival_${delay}_fall]]} continue
+        set name [get_full_name $pin]
+        if {$check eq "hold" && [string match {*.sync_stage1*/D} $name]} {
+            lappend cut $name
+        } else {
+            lappend untimed $name
+        }
+    }
+    list $untimed $cut
+}
+
+# ============================================================================
 # Domain reports
 # ============================================================================
 # Every endpoint of a domain's path group, one path each, worst first
@@ -77,7 +111,7 @@ proc endpoint_line {rank path} {
         [unit_of $start] [unit_of $end] $start $end
 }
 
-set summary [format "%-9s %-9s %9s %8s %10s %9s %13s" clock check endpoints "wns ps" "tns ps" violating unconstrained]
+set summary [format "%-9s %-9s %9s %8s %10s %9s %13s %8s" clock check endpoints "wns ps" "tns ps" violating unconstrained untimed]
 check_line $summary
 check_line [string repeat - [string length $summary]]
 foreach clock $clocks {
@@ -91,18 +125,31 @@ foreach clock $clocks {
             check_miss "$clock has no $check endpoint in capture mode at $check_corner"
             continue
         }
+        lassign [untimed_pins $clock $check] untimed cut
+        if {[llength $untimed]} {
+            check_miss "$clock has [llength $untimed] endpoints with an arrival and no finite $check slack at $check_corner: [lrange $untimed 0 4]"
+        }
         set tns 0.0
         set violating 0
+        set unmeasured {}
         foreach path $paths {
             set slack [get_property $path slack]
+            if {![finite $slack]} {
+                lappend unmeasured [lindex [path_ends $path] 1]
+                continue
+            }
             if {$slack < 0} {
                 set tns [expr {$tns + $slack}]
                 incr violating
             }
         }
+        if {[llength $unmeasured]} {
+            check_miss "could not measure: $clock has [llength $unmeasured] $check slacks at $check_corner that are not finite numbers: [lrange $unmeasured 0 4]"
+            continue
+        }
         set wns [get_property [lindex $paths 0] slack]
-        set row [format "%-9s %-9s %9d %8.1f %10.1f %9d %13d" $clock "$check $check_corner" \
-            [llength $paths] $wns $tns $violating $open]
+        set row [format "%-9s %-9s %9d %8.1f %10.1f %9d %13d %8d" $clock "$check $check_corner" \
+            [llength $paths] $wns $tns $violating $open [llength $untimed]]
         check_line $row
 
         set report $check_reports/capture_${clock}_${check}_${check_corner}.rpt
@@ -113,7 +160,12 @@ foreach clock $clocks {
         puts $channel "constraints [file tail $sdc], [llength [get_libs -quiet *]] libraries of $check_corner, clocks propagated"
         puts $channel ""
         puts $channel "Times in ps. Slack is reported here and judged by sign-off. Unconstrained"
-        puts $channel "counts the domain's endpoints that check_setup lists in this session."
+        puts $channel "counts the domain's endpoints that check_setup lists in this session, untimed"
+        puts $channel "the data pins of its registers and SRAMs that have an arrival and no finite"
+        puts $channel "$check slack. Either fails the session, as does a slack that is not a number."
+        if {[llength $cut]} {
+            puts $channel "[llength $cut] first synchronizer stages have no hold check, as the crossings' exceptions state."
+        }
         puts $channel ""
         puts $channel $summary
         puts $channel $row
@@ -160,10 +212,6 @@ if {$check_corner ne "ss"} {
 set pulse_periods 3
 set enable_report $check_reports/scan_enable_$check_corner.rpt
 set misses_before [llength $check_misses]
-
-proc finite {value} {
-    expr {[string is double -strict $value] && abs($value) < 1e20}
-}
 
 # Largest setup or hold margin of the check arcs from CLK to a pin, for one
 # transition at the pin
@@ -308,6 +356,10 @@ set details [dict create]
 foreach clock $clocks {
     if {![dict exists $sync_clocks $clock]} continue
     set period [get_property [get_clocks $clock] period]
+    if {![finite $period] || $period <= 0} {
+        check_miss "could not measure: $clock has a period of $period"
+        continue
+    }
     lassign [lindex [dict get $synchronizers $clock] 0] sync edge inverted
     set sync_transition [expr {$inverted ? "rise" : "fall"}]
     set controller [get_property [get_pins $sync/D] arrival_min_$sync_transition]
@@ -336,10 +388,15 @@ foreach clock $clocks {
         }
         set offset [expr {$capture_clock - $sync_clock}]
         set bound  [expr {$pulse_periods * $period - $setup - $hold + $offset}]
-        lappend margins [list [expr {$bound - ($arrival - $controller)}] $name $arrival $setup $offset $bound]
+        set margin [expr {$bound - ($arrival - $controller)}]
+        if {![finite $margin]} {
+            lappend unmeasured $name
+            continue
+        }
+        lappend margins [list $margin $name $arrival $setup $offset $bound]
     }
     if {[llength $unmeasured]} {
-        check_miss "$clock: [llength $unmeasured] scan enables without an arrival of scan_en or a setup arc: [lrange $unmeasured 0 4]"
+        check_miss "$clock: [llength $unmeasured] scan enables without a finite margin (no arrival of scan_en, no setup arc or a figure that is not a number): [lrange $unmeasured 0 4]"
     }
     if {![llength $margins]} {
         check_miss "$clock: no scan enable of the domain could be measured"
