@@ -87,4 +87,18 @@ views: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(F
 	python3 flow/views_manifest.py --root $(VIEWS_BUILD) --out $(VIEWS_BUILD)/MANIFEST.tsv \
 	    $(VIEWS_ENTRIES) --proved julier_bb.v=$(VIEWS_PROOF)
 
-.PHONY: views
+# ============================================================================
+# Committed manifest
+# ============================================================================
+# doc/views_manifest.tsv holds the views of the committed sources, written
+# by views-manifest; views-check builds the views again and fails on any
+# file that differs from it, is missing or is not listed.
+VIEWS_MANIFEST ?= doc/views_manifest.tsv
+
+views-manifest: views
+	python3 flow/views_check.py write --root $(VIEWS_BUILD) --out $(VIEWS_MANIFEST)
+
+views-check: views
+	python3 flow/views_check.py compare --root $(VIEWS_BUILD) --manifest $(VIEWS_MANIFEST)
+
+.PHONY: views views-manifest views-check
