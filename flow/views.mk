@@ -101,4 +101,67 @@ views-manifest: views
 views-check: views
 	python3 flow/views_check.py compare --root $(VIEWS_BUILD) --manifest $(VIEWS_MANIFEST)
 
-.PHONY: views views-manifest views-check
+# ============================================================================
+# Faulty inputs
+# ============================================================================
+# Each check of the views must fail on a bad input made from the built
+# views, the feed points or the capture constraints.
+VIEWS_FAULTS ?= $(dir $(FLOW_BUILD))views_faults
+
+# views_expect COMMAND,NAME,TEXT: COMMAND must fail and print TEXT, with
+# its output in VIEWS_FAULTS/NAME.log
+define views_expect
+	$(1) > $(VIEWS_FAULTS)/$(2).log 2>&1; test $$? -ne 0 && grep -qF '$(3)' $(VIEWS_FAULTS)/$(2).log \
+	    || { tail -20 $(VIEWS_FAULTS)/$(2).log; echo "views-faults: $(2) does not fail with: $(3)"; exit 1; }
+	grep -F '$(3)' $(VIEWS_FAULTS)/$(2).log
+	echo "views-faults: $(2) fails as it must"
+
+endef
+
+# The worst capture setup endpoint of core_clk in run 022, taken out of
+# every path group by a false path
+VIEWS_UNTIMED = u_eq.g_lane[1].u_ramp_k3.partial_high[22]$$_DFF_P_/D
+
+views-faults:
+	rm -rf $(VIEWS_FAULTS)
+	mkdir -p $(VIEWS_FAULTS)/untimed
+
+# A feed point over the SRAM row, between the first two FFT SRAMs, moved
+# 4 um north, off its bump's pad but still on its strap
+	sed 's/^    \["M9", 138.580, 136.984\],$$/    ["M9", 138.580, 140.984],/' signoff/power_sources.toml \
+	    > $(VIEWS_FAULTS)/power_sources_moved.toml
+	! cmp -s signoff/power_sources.toml $(VIEWS_FAULTS)/power_sources_moved.toml
+	$(call views_expect,python3 flow/views_feed_points.py --lef $(VIEWS_BUILD)/julier_bb.lef \
+	    --sources $(VIEWS_FAULTS)/power_sources_moved.toml,feed_points_moved,lies in no M9 pin shape of VDD)
+
+# The committed manifest with the LEF one byte longer
+	awk -F '\t' -v OFS='\t' '$$1 == "julier_bb.lef" { $$5 = $$5 + 1 } { print }' $(VIEWS_MANIFEST) \
+	    > $(VIEWS_FAULTS)/manifest_row.tsv
+	! cmp -s $(VIEWS_MANIFEST) $(VIEWS_FAULTS)/manifest_row.tsv
+	$(call views_expect,python3 flow/views_check.py compare --root $(VIEWS_BUILD) \
+	    --manifest $(VIEWS_FAULTS)/manifest_row.tsv,manifest_row,changed: julier_bb.lef: bytes)
+
+# The committed manifest without the netlist with supplies, which is then
+# an extra file of the build
+	grep -v -P '^julier_bb\.pg\.v\t' $(VIEWS_MANIFEST) > $(VIEWS_FAULTS)/manifest_extra.tsv
+	! cmp -s $(VIEWS_MANIFEST) $(VIEWS_FAULTS)/manifest_extra.tsv
+	$(call views_expect,python3 flow/views_check.py compare --root $(VIEWS_BUILD) \
+	    --manifest $(VIEWS_FAULTS)/manifest_extra.tsv,manifest_extra,extra: julier_bb.pg.v)
+
+# A copy of the built views, as links, with one byte of a report changed
+# and one timing model gone
+	cp -rs $(abspath $(VIEWS_BUILD)) $(VIEWS_FAULTS)/built
+	rm $(VIEWS_FAULTS)/built/reports/capture_ff.rpt $(VIEWS_FAULTS)/built/julier_bb_func_ff.lib
+	sed '1s/^c/C/' $(VIEWS_BUILD)/reports/capture_ff.rpt > $(VIEWS_FAULTS)/built/reports/capture_ff.rpt
+	! cmp -s $(VIEWS_BUILD)/reports/capture_ff.rpt $(VIEWS_FAULTS)/built/reports/capture_ff.rpt
+	$(call views_expect,python3 flow/views_check.py compare --root $(VIEWS_FAULTS)/built \
+	    --manifest $(VIEWS_MANIFEST),manifest_built,changed: reports/capture_ff.rpt: sha256)
+	grep -F 'missing: julier_bb_func_ff.lib' $(VIEWS_FAULTS)/manifest_built.log
+
+# Capture reports at ss with a judged slack made infinite
+	{ cat constraints/capture.sdc; echo 'set_false_path -setup -to [get_pins {$(VIEWS_UNTIMED)}]'; } \
+	    > $(VIEWS_FAULTS)/untimed/capture.sdc
+	$(call views_expect,$(call views_fault_run,views_reports,CHECK_CORNER=ss \
+	    CHECK_CONSTRAINTS=$(VIEWS_FAULTS)/untimed),untimed_ss,MISS core_clk has 1 endpoints with an arrival and no finite setup slack at ss)
+
+.PHONY: views views-manifest views-check views-faults
