@@ -6,7 +6,7 @@
 
     python3 flow/views_manifest.py --root build/views --out build/views/MANIFEST.tsv \
         --entry 'julier_bb.v|finish (final.v)|-|all' ... \
-        --proved julier_bb.v=build/views/work/eqcheck/proved.sha256
+        --proved julier_bb.v=PROOF_RECORD
 
 Each entry is a path under the root with its source stage, corner and mode,
 separated by '|'. A listed file that is missing or empty fails the script,
