@@ -20,7 +20,12 @@ module julier_bb_tb;
   localparam int  SCAN_WIDTH    = julier_pkg::SCAN_CHAINS;
   localparam int  CORR_TAPS     = julier_pkg::CORR_TAPS;
 
+  // core_clk periods of the 1.125 and 1.25 GHz grades, each taken within 1%
+  localparam real CORE_GRADES [2] = '{0.8888, 0.800};
+
   real core_period;
+  real symbol_cycles;
+  int  min_gaps [4];
   logic core_clk;
   logic smp_clk;
   logic ring_clk;
@@ -317,6 +322,49 @@ module julier_bb_tb;
       scan_clk = ~scan_clk;
     end
   end
+
+  // ==========================================================================
+  // Core period
+  // ==========================================================================
+  function automatic bit core_grade(real period);
+    foreach (CORE_GRADES[grade]) begin
+      if (period >= 0.99 * CORE_GRADES[grade] && period <= 1.01 * CORE_GRADES[grade]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Minimum gap of the baseband specification, section 5.3: the drain of
+  // the last receive symbol and the preparation of the first transmit
+  // symbol at 64-QAM, in core cycles, over the symbol period in core
+  // cycles, rounded up. The delay line and the transmit FIFO count samples,
+  // so their share grows as the core period shrinks.
+  function automatic int dft_cycles(int m);
+    case (m)
+      32:      return 117;
+      96:      return 219;
+      160:     return 414;
+      default: return 1060;
+    endcase
+  endfunction
+
+  function automatic int min_gap(int m, real period);
+    real sample_cycles;
+    real drain;
+    real prepare;
+    sample_cycles = SMP_PERIOD / period;
+    drain   = 81 * sample_cycles + 3 + 1360 + dft_cycles(m) + (symbol_llrs(m, 2) + 7) / 8 + 8;
+    prepare = m / 2 + 4 + 1 + 1359 + 18 * sample_cycles + 3;
+    return int'($ceil((drain + prepare) / (SYMBOL_SAMPLES * sample_cycles)));
+  endfunction
+
+  // Resets stepped one cycle at a time against another clock
+  function automatic int cycles_across(real other_period, real stepped_period);
+    int cycles;
+    cycles = int'($ceil(other_period / stepped_period));
+    return (cycles > 8) ? cycles : 8;
+  endfunction
 
   // ==========================================================================
   // Results
@@ -803,6 +851,13 @@ module julier_bb_tb;
     $display("FIGURE fft_cycles %0d", fft_worst);
     $display("FIGURE window_update_cycles %0d", window_worst);
     check(fft_worst > 0, "FFT_CYCLES never read above 0");
+
+    // The FFT counts core cycles and must end inside the symbol period
+    $display("workload: FFT %0d core cycles, %0.1f ns of the %0.1f ns symbol (%0.1f core cycles)",
+             fft_worst, fft_worst * core_period, SYMBOL_NS, symbol_cycles);
+    check(fft_worst * core_period < SYMBOL_NS,
+          $sformatf("FFT of %0d cycles at %0.4f ns takes %0.1f ns, longer than the %0.1f ns symbol",
+                    fft_worst, core_period, fft_worst * core_period, SYMBOL_NS));
     check(window_worst > 0, "WINDOW_CYCLES never read above 0");
 
     reg_read(REG_STATUS, status);
@@ -838,7 +893,7 @@ module julier_bb_tb;
     if (u_source.busy || source_enable) begin
       stop_slots();
     end
-    configure(mi, modulation, user, 2, 2, MIN_GAP[mi], 256, 1'b1);
+    configure(mi, modulation, user, 2, 2, min_gaps[mi], 256, 1'b1);
     start_count = u_sink.matched;
     start_traffic();
     wait_transmit_slot();
@@ -1313,9 +1368,12 @@ module julier_bb_tb;
   // ==========================================================================
   // Test: each reset alone, and all together
   // ==========================================================================
-  // kind 0 core, 1 sample, 2 ring, 3 all. Eight resets at the minimum
-  // length, each one cycle later against the other clock, from seeded
-  // points in running traffic. The sample domain gets twelve more inside
+  // kind 0 core, 1 sample, 2 ring, 3 all. Resets at the minimum length,
+  // each one cycle later against the other clock, from seeded points in
+  // running traffic: eight, or as many as one cycle of the other clock
+  // holds cycles of the stepped one, so that the steps cross it whole (all
+  // resets together step core cycles against ring_clk, 12 of them at
+  // 0.8888 ns and 13 at 0.800 ns). The sample domain gets twelve more inside
   // transmit slots, at samples spread over the slot, while a transmit
   // symbol is being written to the FIFO:
   // the rest of that symbol is written after the release and discarded, so
@@ -1330,6 +1388,7 @@ module julier_bb_tb;
     real         first_reset;
     real         last_reset;
     int          held_resets;
+    int          stepped;
     real         settle;
     real         limit;
     int          idle_before;
@@ -1346,7 +1405,15 @@ module julier_bb_tb;
     first_reset    = $realtime;
     held_resets    = 0;
 
-    for (int step = 0; step < ((kind == 1) ? 20 : 8); step++) begin
+    case (kind)
+      0:       stepped = cycles_across(SMP_PERIOD, core_period);
+      1:       stepped = cycles_across(core_period, SMP_PERIOD);
+      2:       stepped = 8;
+      default: stepped = cycles_across(RING_PERIOD, core_period);
+    endcase
+    $display("reset: %0d resets stepped against the other clock", stepped);
+
+    for (int step = 0; step < ((kind == 1) ? stepped + 12 : stepped); step++) begin
       case (kind)
         0: begin
           loop_check = 1'b0;
@@ -1358,13 +1425,13 @@ module julier_bb_tb;
           opening_symbol(step, opening);
           source_idle = idle_before;
         end
-        1: if (step >= 8) begin
+        1: if (step >= stepped) begin
           // Reset in a transmit slot, at a different sample each time
           loop_check = 1'b0;
           limit = $realtime + 12 * SYMBOL_NS;
           while (cnv_tx_en !== 1'b1 && $realtime < limit) @(posedge smp_clk);
           check(cnv_tx_en === 1'b1, "no transmit slot for a sample domain reset");
-          repeat (64 + 71 * (step - 8) + $urandom_range(31)) @(posedge smp_clk);
+          repeat (64 + 71 * (step - stepped) + $urandom_range(31)) @(posedge smp_clk);
           $display("reset_smp: reset %0d at sample %0d of a transmit slot", step, u_loop.transmit_place);
           pulse_resets(1'b0, 1'b1, 1'b0, RESET_NS);
         end else begin
@@ -1404,7 +1471,7 @@ module julier_bb_tb;
           ring_after_reset();
           reg_expect(REG_CTRL, 32'h0, "CTRL after all resets");
           ring_frames.delete();
-          if (step < 7) begin
+          if (step < stepped - 1) begin
             configure(1, 1, 0, 2, 2, 3, 256, 1'b1);
             start_slots();
           end
@@ -1458,7 +1525,8 @@ module julier_bb_tb;
     end
     if (kind == 1) begin
       check(u_sink.cut_by_reset == 0, "receive symbol cut by a sample domain reset");
-      check(held_resets >= 4, $sformatf("only %0d of 8 sample domain resets met a waiting m_axis beat", held_resets));
+      check(held_resets >= stepped / 2,
+            $sformatf("only %0d of %0d sample domain resets met a waiting m_axis beat", held_resets, stepped));
     end
   endtask
 
@@ -1551,9 +1619,9 @@ module julier_bb_tb;
     real         slot_end;
 
     stop_slots();
-    configure(0, 0, 0, 1, 1, MIN_GAP[0], 256, 1'b0);
-    one_symbol  = {12'h0, 4'(MIN_GAP[0]), 8'd1, 8'd1};
-    two_symbols = {12'h0, 4'(MIN_GAP[0]), 8'd2, 8'd1};
+    configure(0, 0, 0, 1, 1, min_gaps[0], 256, 1'b0);
+    one_symbol  = {12'h0, 4'(min_gaps[0]), 8'd1, 8'd1};
+    two_symbols = {12'h0, 4'(min_gaps[0]), 8'd2, 8'd1};
 
     // The sequence starts with a receive slot at the next symbol boundary,
     // so the first transmit slot follows within R + G + 1 symbols
@@ -1608,7 +1676,7 @@ module julier_bb_tb;
       int checked;
       restart_case();
       checked = u_sink.exact_checked;
-      configure(2, 2, 0, 4, 4, MIN_GAP[2], 16, 1'b1);
+      configure(2, 2, 0, 4, 4, min_gaps[2], 16, 1'b1);
       use_case_llrs("echo_m160_qam64", 6, 900, 6 * 900);
       loop_channel = 1;
       start_traffic();
@@ -1837,6 +1905,7 @@ module julier_bb_tb;
     logic [31:0] word;
 
     stop_slots();
+    check(1 < min_gaps[1], $sformatf("a gap of one symbol is not below the minimum of %0d at M = 96", min_gaps[1]));
     configure(1, 2, 1, 3, 3, 1, 256, 1'b0);
     start_slots();
     wait_transmit_slot();
@@ -1880,13 +1949,21 @@ module julier_bb_tb;
   // Sequence
   // ==========================================================================
   initial begin
-    // The first clock of the design description is core_clk
-    core_period = 0.8888;
-    if ($value$plusargs("period_ns=%f", core_period)) begin
-      if (core_period < 0.88 || core_period > 0.8977) begin
-        fail($sformatf("+period_ns=%0.4f is not the core_clk period", core_period));
-        core_period = 0.8888;
-      end
+    errors = 0;
+
+    // The first clock of the design description is core_clk, and a run at
+    // any other period than a grade's ends here
+    core_period = CORE_GRADES[0];
+    if ($value$plusargs("period_ns=%f", core_period) && !core_grade(core_period)) begin
+      fail($sformatf("+period_ns=%0.4f is not the core_clk period of a grade (0.8888 or 0.8000 ns within 1%%)",
+                     core_period));
+      finish_bench();
+      // The simulator may end the run only at the next wait
+      #1;
+    end
+    symbol_cycles = SYMBOL_NS / core_period;
+    foreach (min_gaps[mi]) begin
+      min_gaps[mi] = min_gap(M_VALUES[mi], core_period);
     end
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
@@ -1902,7 +1979,6 @@ module julier_bb_tb;
 
     // The model's cases use payload seed 1
     payload_seed = 1;
-    errors       = 0;
 
     foreach (M_VALUES[mi]) begin
       $readmemh($sformatf("tests/cases/unique_words/uw_m%0d.hex", M_VALUES[mi]), uw_words, 256 * mi, 256 * mi + 255);
@@ -1954,7 +2030,8 @@ module julier_bb_tb;
     ring_lock          = 1'b0;
     sign_base          = 0;
 
-    $display("test %s seed %0d core period %0.4f ns", test_name, seed, core_period);
+    $display("test %s seed %0d core period %0.4f ns, symbol %0.1f core cycles, minimum gaps %0d %0d %0d %0d",
+             test_name, seed, core_period, symbol_cycles, min_gaps[0], min_gaps[1], min_gaps[2], min_gaps[3]);
     #(RESET_NS + 1.0);
     core_rst_n = 1'b1;
     smp_rst_n  = 1'b1;

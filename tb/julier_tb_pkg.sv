@@ -11,7 +11,6 @@ package julier_tb_pkg;
   // ==========================================================================
   localparam int M_VALUES [4] = '{32, 96, 160, 480};
   localparam int MOD_BITS [3] = '{2, 4, 6};
-  localparam int MIN_GAP  [4] = '{2, 3, 3, 3};
   localparam int SYMBOL_SAMPLES = 1024;
   localparam int MAX_SERIALS    = 65536;
   localparam int MAX_LLRS       = 2700;

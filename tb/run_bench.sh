@@ -2,7 +2,10 @@
 # =============================================================================
 # run_bench.sh  Builds the top-level testbench in Verilator and runs it
 # =============================================================================
-# Run from anywhere: tb/run_bench.sh. DESIGN may name other design sources.
+# Run from anywhere: tb/run_bench.sh. DESIGN may name other design sources,
+# and BENCH_PERIOD_NS the core_clk period in ns (the bench's default, the
+# 1.125 GHz grade, if unset), added last to every run as the sign-off
+# command does.
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -30,6 +33,11 @@ if [ $? -ne 0 ]; then
 fi
 
 # Runs
+period=""
+if [ -n "${BENCH_PERIOD_NS:-}" ]; then
+  period="+period_ns=$BENCH_PERIOD_NS"
+  echo "core_clk period $BENCH_PERIOD_NS ns"
+fi
 failures=0
 total_start=$(date +%s.%N)
 while read -r args; do
@@ -38,7 +46,7 @@ while read -r args; do
   esac
   name=$(echo "$args" | tr -d '+' | tr ' ' ',')
   start=$(date +%s.%N)
-  "$build/obj/julier_bb_tb" $args > "$build/$name.log" 2>&1
+  "$build/obj/julier_bb_tb" $args $period > "$build/$name.log" 2>&1
   end=$(date +%s.%N)
   verdict=$(grep -E '^BENCH (PASS|FAIL)' "$build/$name.log" | tail -1)
   if [ "$verdict" != "BENCH PASS" ]; then
