@@ -2,7 +2,7 @@
 // occ_pulse_tb.sv  Clock controllers and ring clock of the netlist
 // ============================================================================
 
-`timescale 1ps / 1ps
+`timescale 1ps / 100fs
 
 module occ_pulse_tb;
 
@@ -12,7 +12,6 @@ module occ_pulse_tb;
   // Clocks
   // ==========================================================================
   localparam int CHAINS      = 40;
-  localparam int CORE_HALF   = 444;
   localparam int SMP_HALF    = 678;
   localparam int RING_HALF   = 5_000;
   localparam int RING_OFFSET = 2_500;
@@ -20,7 +19,8 @@ module occ_pulse_tb;
   localparam int CAPTURES    = 24;
   localparam int CYCLES      = 100;
 
-  logic core_clk  = 1'b0;
+  `include "core_clock.svh"
+
   logic smp_clk   = 1'b0;
   logic ring_clk  = 1'b0;
   logic scan_clk  = 1'b0;
@@ -28,14 +28,13 @@ module occ_pulse_tb;
   logic test_mode = 1'b0;
   logic scan_en   = 1'b0;
 
-  always #(CORE_HALF) core_clk = !core_clk;
   always #(SMP_HALF)  smp_clk  = !smp_clk;
 
   // Rising edges of ring_clk and scan_clk are stamped before the clock
   // moves, so that a flop edge in the same time step finds its source's
   // stamp whatever the order of processes.
-  longint ring_rise_time = -1;
-  longint scan_rise_time = -1;
+  realtime ring_rise_time = -1;
+  realtime scan_rise_time = -1;
   int     ring_rises     = 0;
   int     scan_rises     = 0;
 
@@ -46,7 +45,7 @@ module occ_pulse_tb;
     #(RING_OFFSET);
     forever begin
       #(RING_HALF);
-      ring_rise_time = $time;
+      ring_rise_time = $realtime;
       ring_rises++;
       ring_clk = 1'b1;
       #(RING_HALF);
@@ -57,7 +56,7 @@ module occ_pulse_tb;
   always begin
     #(SCAN_HALF);
     if (scan_run) begin
-      scan_rise_time = $time;
+      scan_rise_time = $realtime;
       scan_rises++;
     end
     scan_clk = scan_run;
@@ -116,7 +115,16 @@ module occ_pulse_tb;
   // Controller outputs, taken at the mode mux cells of the netlist
   wire [1:0] clock_out = {dut.\u_occ_smp.u_mode_mux.u_mux .Y, dut.\u_occ_core.u_mode_mux.u_mux .Y};
   wire [1:0] master    = {smp_clk, core_clk};
-  localparam int HALF [2] = '{CORE_HALF, SMP_HALF};
+
+  // Half periods of the masters; times hold whole 100 fs steps, so a
+  // width within 0.05 ps of one is that width
+  function automatic real half_period(input int unit);
+    return (unit == 0) ? core_half : SMP_HALF;
+  endfunction
+
+  function automatic bit same_time(input real first, input real second);
+    return (first - second < 0.05) && (second - first < 0.05);
+  endfunction
   localparam string NAME [2] = '{"u_occ_core", "u_occ_smp"};
 
   // ==========================================================================
@@ -129,33 +137,33 @@ module occ_pulse_tb;
   int fast_pulses [2];
   int slow_pulses [2];
   int all_pulses [2];
-  int widths [2][$];
+  real widths [2][$];
 
   for (genvar unit = 0; unit < 2; unit++) begin : g_monitor
-    time rise_time  = 0;
-    time last_fast  = 0;
+    realtime rise_time = 0;
+    realtime last_fast = 0;
     bit  rise_seen  = 1'b0;
 
     always @(posedge clock_out[unit]) begin
-      rise_time = $time;
+      rise_time = $realtime;
       rise_seen = 1'b1;
     end
 
     always @(negedge clock_out[unit]) begin
       if (rise_seen) begin
         all_pulses[unit]++;
-        widths[unit].push_back(int'($time - rise_time));
-        if ($time - rise_time == HALF[unit]) begin
-          if (test_mode && fast_pulses[unit] > 0 && rise_time - last_fast != 2 * HALF[unit]) begin
+        widths[unit].push_back($realtime - rise_time);
+        if (same_time($realtime - rise_time, half_period(unit))) begin
+          if (test_mode && fast_pulses[unit] > 0 && !same_time(rise_time - last_fast, 2 * half_period(unit))) begin
             $display("ERROR %0t: %s capture pulses not on consecutive cycles", $time, NAME[unit]);
             errors++;
           end
           fast_pulses[unit]++;
           last_fast = rise_time;
-        end else if ($time - rise_time == SCAN_HALF) begin
+        end else if (same_time($realtime - rise_time, SCAN_HALF)) begin
           slow_pulses[unit]++;
         end else begin
-          $display("ERROR %0t: %s pulse of %0d ps", $time, NAME[unit], $time - rise_time);
+          $display("ERROR %0t: %s pulse of %0.1f ps", $time, NAME[unit], $realtime - rise_time);
           errors++;
         end
       end
@@ -217,7 +225,7 @@ module occ_pulse_tb;
   for (genvar leaf = 0; leaf < RING_LEAVES; leaf++) begin : g_ring_leaf
     always @(posedge ring_leaf_clk[leaf]) begin
       leaf_edges[leaf]++;
-      if (test_mode ? scan_rise_time != $time : ring_rise_time != $time) begin
+      if (!same_time($realtime, test_mode ? scan_rise_time : ring_rise_time)) begin
         if (stray_edges.sum() < 10) begin
           $display("ERROR %0t: ring clock pin %0d rose in %s with no %s edge", $time, leaf,
                    MODE[mode_now()], test_mode ? "scan_clk" : "ring_clk");
@@ -264,7 +272,7 @@ module occ_pulse_tb;
   function automatic string pulse_list(input int unit);
     string text = $sformatf("%0d/%0d", fast_pulses[unit], slow_pulses[unit]);
     foreach (widths[unit][pulse]) begin
-      text = $sformatf("%s %0d", text, widths[unit][pulse]);
+      text = $sformatf("%s %0.1f", text, widths[unit][pulse]);
     end
     return text;
   endfunction
@@ -277,13 +285,14 @@ module occ_pulse_tb;
   string shift_log;
 
   task automatic functional_window(input string phase);
+    int fewest;
     counted = all_pulses;
-    #(CYCLES * 2 * CORE_HALF * 3);
+    #(CYCLES * 3 * core_period_ps);
     for (int unit = 0; unit < 2; unit++) begin
-      if (all_pulses[unit] - counted[unit] < CYCLES * 3 * CORE_HALF / HALF[unit] ||
-          all_pulses[unit] - counted[unit] > CYCLES * 3 * CORE_HALF / HALF[unit] + 1) begin
-        $display("ERROR %s: %s gave %0d pulses in %0d ps", phase, NAME[unit],
-                 all_pulses[unit] - counted[unit], CYCLES * 2 * CORE_HALF * 3);
+      fewest = int'($floor(CYCLES * 3 * core_half / half_period(unit) + 0.001));
+      if (all_pulses[unit] - counted[unit] < fewest || all_pulses[unit] - counted[unit] > fewest + 1) begin
+        $display("ERROR %s: %s gave %0d pulses in %0.1f ps", phase, NAME[unit],
+                 all_pulses[unit] - counted[unit], CYCLES * 3 * core_period_ps);
         errors++;
       end
     end

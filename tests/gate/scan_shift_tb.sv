@@ -2,7 +2,7 @@
 // scan_shift_tb.sv  Shift and capture through every scan chain
 // ============================================================================
 
-`timescale 1ps / 1ps
+`timescale 1ps / 100fs
 
 module scan_shift_tb;
 
@@ -12,17 +12,16 @@ module scan_shift_tb;
   // Clocks
   // ==========================================================================
   localparam int CHAINS    = 40;
-  localparam int CORE_HALF = 444;
   localparam int SMP_HALF  = 678;
   localparam int RING_HALF = 5_000;
   localparam int SCAN_HALF = 5_000;
 
-  logic core_clk = 1'b0;
+  `include "core_clock.svh"
+
   logic smp_clk  = 1'b0;
   logic ring_clk = 1'b0;
   logic scan_clk = 1'b0;
 
-  always #(CORE_HALF) core_clk = !core_clk;
   always #(SMP_HALF)  smp_clk  = !smp_clk;
   always #(RING_HALF) ring_clk = !ring_clk;
 
