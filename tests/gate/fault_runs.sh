@@ -122,6 +122,13 @@ edit ring_data '\u_ring.pipe1_valid$_SDFF_PP0_' D =CLK
 expect_fail ring_data occ "$faults/ring_data.v"
 
 # ============================================================================
+# Core period
+# ============================================================================
+# A period of neither grade, and one that is not a number
+GATE_CORE_PERIOD_PS=850 expect_fail period_other occ "$netlist"
+GATE_CORE_PERIOD_PS=inf expect_fail period_text occ "$netlist"
+
+# ============================================================================
 # Missing input
 # ============================================================================
 expect_fail missing_netlist scan "$faults/absent.v"
