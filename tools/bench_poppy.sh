@@ -5,7 +5,8 @@
 # Four-state runs of every line of tb/runs.txt. The reset runs start the
 # design from a random two-state image (poppy --two-state=random:SEED), the
 # others from X, so that no control output may stay unknown after reset.
-# DESIGN may name other design sources.
+# DESIGN may name other design sources, and BENCH_PERIOD_NS the core_clk
+# period in ns (the bench's default, the 1.125 GHz grade, if unset).
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -25,6 +26,11 @@ for file in $DESIGN; do
 done > "$build/files.f"
 cat tb/files.f >> "$build/files.f"
 
+period=""
+if [ -n "${BENCH_PERIOD_NS:-}" ]; then
+  period="+period_ns=$BENCH_PERIOD_NS"
+  echo "core_clk period $BENCH_PERIOD_NS ns"
+fi
 failures=0
 while read -r args; do
   case "$args" in
@@ -37,7 +43,7 @@ while read -r args; do
     *test=reset_*) start_state="--two-state=random:$seed --two-state-module dut" ;;
   esac
   begin=$(date +%s.%N)
-  poppy sim --threads 2 --build-threads 2 -f "$build/files.f" --top julier_bb_tb --seed "$seed" $start_state $args \
+  poppy sim --threads 2 --build-threads 2 -f "$build/files.f" --top julier_bb_tb --seed "$seed" $start_state $args $period \
     > "$build/$name.log" 2>&1
   code=$?
   end=$(date +%s.%N)
