@@ -51,11 +51,15 @@ gatesim-faults:
 # ============================================================================
 # Sign-off
 # ============================================================================
+# Each grade's sign-off arguments (design description and grade) stand in
+# flow/grade_$(GRADE).mk
+SIGNOFF_ARGS = $(GRADE_SIGNOFF_ARGS)
+
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --only lock,design,bench,coverage,mutants
 
 early: $(FLOW_BUILD)/place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/place.def
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --early $(FLOW_BUILD)/place.def
 
 # Sign-off of the whole design from its sources: every stage that is out of
 # date is rebuilt, the sign-off command runs, and then the project's own
@@ -69,9 +73,16 @@ SIGNOFF_JOBS    ?= 3
 SIGNOFF_FLAGS   ?=
 SCRIPT_MAKE      = $(MAKE) --no-print-directory
 
+# A grade without a locked limits file is refused before anything is built
+ifneq ($(GRADE_SIGNOFF_REFUSAL),)
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+$(error make signoff GRADE=$(GRADE) is refused: $(GRADE_SIGNOFF_REFUSAL))
+endif
+endif
+
 signoff: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.def $(FLOW_BUILD)/synth.v
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	for script in $(SIGNOFF_SCRIPTS); do $(SCRIPT_MAKE) $$script || status=1; done; \
 	exit $$status
 

@@ -7,8 +7,8 @@ source $::env(FLOW_SCRIPTS)/check_database.tcl
 source $::env(FLOW_SCRIPTS)/scan_swap.tcl
 
 set slvt_limit         32.0
-set target_utilization 54.0
-set utilization_margin 0.5
+set target_utilization $::env(FLOW_UTILIZATION_TARGET)
+set utilization_margin $::env(FLOW_UTILIZATION_MARGIN)
 
 load_check_database
 

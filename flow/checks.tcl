@@ -35,13 +35,20 @@ proc checked_query {command args} {
     return $found
 }
 
+# The grade's file, which sets the core_clk period, is read first.
 proc read_sdc_checked {file} {
+    if {![info exists ::env(FLOW_GRADE_SDC)] || ![file readable $::env(FLOW_GRADE_SDC)]} {
+        error "checks: no grade constraints to read before $file (FLOW_GRADE_SDC)"
+    }
     set ::sdc_unmatched {}
     foreach command $::sdc_queries {
         rename ::$command ::builtin_$command
         proc ::$command {args} "uplevel 1 \[list checked_query $command {*}\$args\]"
     }
-    set failed [catch {read_sdc $file} message]
+    set failed [catch {
+        read_sdc $::env(FLOW_GRADE_SDC)
+        read_sdc $file
+    } message]
     foreach command $::sdc_queries {
         rename ::$command {}
         rename ::builtin_$command ::$command

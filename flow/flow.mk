@@ -2,7 +2,15 @@
 # flow.mk  Layout stages, each restarted when its inputs change
 # ============================================================================
 
-FLOW_BUILD    ?= $(CURDIR)/build/flow
+# Speed grade: its build folder, design description, core_clk period,
+# utilization band and sign-off call stand in flow/grade_$(GRADE).mk
+GRADE         ?= 1125
+GRADES         = $(patsubst flow/grade_%.mk,%,$(wildcard flow/grade_*.mk))
+ifneq ($(words $(GRADE)) $(filter $(GRADE),$(GRADES)),1 $(GRADE))
+$(error GRADE is '$(GRADE)', not one of the grades $(GRADES) (flow/grade_GRADE.mk))
+endif
+include flow/grade_$(GRADE).mk
+
 # Placement and repair results depend on the thread count, so it is fixed
 FLOW_THREADS  := 6
 ROUTE_THREADS := 8
@@ -14,17 +22,22 @@ RTL_FILES     ?= $(PACKAGE) $(sort $(wildcard rtl/lib/*.sv)) \
 
 include tools/tools.mk
 
+# Every reader of an SDC reads the grade's file first, synthesis too
+export FLOW_GRADE_SDC = $(CURDIR)/$(GRADE_SDC)
+
 FLOW_ENVIRONMENT = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SCRIPTS=$(CURDIR)/flow \
                    FLOW_BUILD=$(FLOW_BUILD) FLOW_NETLIST=$(FLOW_BUILD)/synth.v \
-                   FLOW_SDC=$(CURDIR)/constraints/flow.sdc \
+                   FLOW_SDC=$(CURDIR)/constraints/flow.sdc FLOW_GRADE_SDC=$(FLOW_GRADE_SDC) \
+                   FLOW_UTILIZATION_TARGET=$(GRADE_UTILIZATION) \
+                   FLOW_UTILIZATION_MARGIN=$(GRADE_UTILIZATION_MARGIN) \
                    FLOW_PACKAGE=$(abspath $(PACKAGE))
 
 # ============================================================================
 # Stage inputs
 # ============================================================================
 COMMON_INPUTS    = flow/flow.mk tools/tools.mk flow/setup.tcl flow/checks.tcl flow/reports.tcl \
-                   constraints/flow.sdc
-INPUTS_synth     = $(RTL_FILES) tools/synth.tcl flow/flow.mk tools/tools.mk constraints/flow.sdc
+                   $(GRADE_SDC) constraints/flow.sdc
+INPUTS_synth     = $(RTL_FILES) tools/synth.tcl flow/flow.mk tools/tools.mk $(GRADE_SDC) constraints/flow.sdc
 INPUTS_floorplan = $(FLOW_BUILD)/synth.v $(COMMON_INPUTS) flow/floorplan.tcl flow/scan_swap.tcl
 INPUTS_pdn       = $(FLOW_BUILD)/floorplan.odb $(COMMON_INPUTS) flow/pdn.tcl
 INPUTS_place     = $(FLOW_BUILD)/pdn.odb $(COMMON_INPUTS) flow/place.tcl flow/scan_stitch.tcl \
@@ -119,7 +132,7 @@ $(FLOW_BUILD)/reports/final.png: $(FLOW_BUILD)/final.def flow/picture.tcl
 MODES = func shift capture
 
 $(FLOW_BUILD)/place.modes: $(FLOW_BUILD)/place.odb flow/check_mode.tcl flow/checks.tcl \
-                           flow/setup.tcl $(MODES:%=constraints/%.sdc)
+                           flow/setup.tcl $(GRADE_SDC) $(MODES:%=constraints/%.sdc)
 	$(foreach mode,$(MODES),$(call layout_check,$(mode)))
 	touch $@
 
