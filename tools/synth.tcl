@@ -58,7 +58,24 @@ link_design julier_bb
 # Clock gates and clock muxes stay as instantiated
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
+# The grade's file sets the core_clk period that the constraints derive
+# their figures from. It is sourced into the script, because a file of
+# read_sdc sets no variable beyond itself.
+if {![info exists env(FLOW_GRADE_SDC)] || ![file readable $env(FLOW_GRADE_SDC)]} {
+    error "synth: no grade constraints to read before $env(SYNTH_SDC) (FLOW_GRADE_SDC)"
+}
+source $env(FLOW_GRADE_SDC)
+if {![info exists ::core_clk_period]} {
+    error "synth: $env(FLOW_GRADE_SDC) sets no core_clk_period"
+}
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
+
+# A command that fails in a file of read_sdc only warns, so the clock that
+# it must have made is checked here
+set core_clock [get_clocks core_clk]
+if {[llength $core_clock] != 1 || abs([get_property $core_clock period] - $::core_clk_period) > 0.001} {
+    error "synth: $env(SYNTH_SDC) did not create core_clk with the grade's period of $::core_clk_period ps"
+}
 
 # ============================================================================
 # Synthesis
