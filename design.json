@@ -129,6 +129,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
+      "constraints/grade_1125.sdc",
       "constraints/flow.sdc"
     ]
   },

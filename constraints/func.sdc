@@ -5,7 +5,14 @@
 # ============================================================================
 # Clocks
 # ============================================================================
-create_clock -name core_clk -period 888.8  [get_ports core_clk]
+# The grade's constraints set the core_clk period (ps) and are read first.
+# Every core_clk figure below is derived from it.
+if {![info exists ::core_clk_period] || ![string is double -strict $::core_clk_period]} {
+    error "func.sdc: ::core_clk_period is not set; read the grade's constraints (constraints/grade_*.sdc) first"
+}
+set core_period $::core_clk_period
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name smp_clk  -period 1356.3 [get_ports smp_clk]
 create_clock -name ring_clk -period 10000  [get_ports ring_clk]
 create_clock -name scan_clk -period 10000  [get_ports scan_clk]
@@ -78,7 +85,7 @@ set_output_delay {*}$scan_ref -min 0    [get_ports scan_out*]
 # Resets
 # ============================================================================
 # Reset inputs, half their domain's period
-set_input_delay  {*}$core_ref -max 444.4  [get_ports core_rst_n]
+set_input_delay  {*}$core_ref -max [expr {$core_period / 2}] [get_ports core_rst_n]
 set_input_delay  {*}$smp_ref  -max 678.15 [get_ports smp_rst_n]
 set_input_delay  {*}$ring_ref -max 5000   [get_ports ring_rst_n]
 set_input_delay  {*}$core_ref -min 0      [get_ports core_rst_n]
@@ -89,7 +96,7 @@ set_input_delay  {*}$ring_ref -min 0      [get_ports ring_rst_n]
 # two-flop synchronizer, so it is bounded by that domain's period and has
 # no hold check. Its input delay counts from the clock's mean arrival, as
 # every port's does, so the bound adds that arrival.
-set_max_delay [expr {888.8 + [mean_clock_arrival core_clk]}]  -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay [expr {$core_period + [mean_clock_arrival core_clk]}]  -ignore_clock_latency -from [get_ports core_rst_n]
 set_max_delay [expr {1356.3 + [mean_clock_arrival smp_clk]}]  -ignore_clock_latency -from [get_ports smp_rst_n]
 set_max_delay 10000  -ignore_clock_latency -from [get_ports ring_rst_n]
 # Asynchronous reset inputs, as above
@@ -102,10 +109,10 @@ set_false_path -hold -from [get_ports {core_rst_n smp_rst_n ring_rst_n}]
 # runs through a Gray-pointer FIFO, a two-flop synchronizer (first stage
 # sync_stage1) or a request and acknowledge pair, so each path between two
 # of them is bounded by the faster clock's period and has no hold check.
-set_max_delay 888.8  -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks smp_clk]
-set_max_delay 888.8  -ignore_clock_latency -from [get_clocks smp_clk]  -to [get_clocks core_clk]
-set_max_delay 888.8  -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
-set_max_delay 888.8  -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks smp_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks smp_clk]  -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_max_delay 1356.3 -ignore_clock_latency -from [get_clocks smp_clk]  -to [get_clocks ring_clk]
 set_max_delay 1356.3 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks smp_clk]
 # Asynchronous clocks, as above

@@ -5,7 +5,14 @@
 # ============================================================================
 # Clocks
 # ============================================================================
-create_clock -name core_clk -period 888.8  [get_ports core_clk]
+# The grade's constraints set the core_clk period (ps) and are read first.
+# Every core_clk figure below is derived from it.
+if {![info exists ::core_clk_period] || ![string is double -strict $::core_clk_period]} {
+    error "shift.sdc: ::core_clk_period is not set; read the grade's constraints (constraints/grade_*.sdc) first"
+}
+set core_period $::core_clk_period
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name smp_clk  -period 1356.3 [get_ports smp_clk]
 create_clock -name ring_clk -period 10000  [get_ports ring_clk]
 create_clock -name scan_clk -period 10000  [get_ports scan_clk]

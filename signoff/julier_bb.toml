@@ -6,9 +6,11 @@ include = ["signoff/julier_bb.limits.toml", "signoff/power_sources.toml", "signo
 design  = "$design"
 
 # The 1.125 GHz block is the default; another speed grade is named with
-# -D design=FILE (its design description, with its core_clk period)
+# -D design=FILE (its design description, with its core_clk period) and
+# -D grade=GRADE (its constraints file, with the same period)
 [vars]
 design = "design.json"
+grade  = "1125"
 
 # ============================================================================
 # Files
@@ -23,15 +25,15 @@ gds   = "build/flow/final.gds"
 # ============================================================================
 [[mode]]
 name = "func"
-sdc  = ["constraints/func.sdc"]
+sdc  = ["constraints/grade_$grade.sdc", "constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/shift.sdc"]
+sdc  = ["constraints/grade_$grade.sdc", "constraints/shift.sdc"]
 
 [[mode]]
 name = "capture"
-sdc  = ["constraints/capture.sdc"]
+sdc  = ["constraints/grade_$grade.sdc", "constraints/capture.sdc"]
 
 # ============================================================================
 # Scan
