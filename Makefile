@@ -130,9 +130,9 @@ doc-check: $(DOC_DEF) $(DOC_NETLIST)
 # Continuous integration
 # ============================================================================
 # Function, the flow through global placement with its own checks, the
-# equivalence of the placed netlist, the early constraint check and the
-# floorplan targets.
-ci: model function place equivalence early check-floorplan
+# equivalence of the placed netlist, the early constraint check, the
+# floorplan targets and the grades' periods.
+ci: model function place equivalence early check-floorplan check-grades
 
 .PHONY: model unit bench gatesim gatesim-faults function early signoff picture picture-units \
         pins chains doc-check ci

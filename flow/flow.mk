@@ -219,6 +219,18 @@ check-faults: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/cts.odb
 	$(call fault_expect,check_capture,$(CHECK_FAULTS)/clock_open.odb,core_clk has 1 unconstrained endpoints)
 
 # ============================================================================
+# Grades
+# ============================================================================
+# Each grade's constraints give core_clk the period and target of its design
+# description, which its sign-off call reads too
+check-grades:
+	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory check-grade GRADE=$(grade) &&) true
+
+check-grade:
+	python3 flow/check_grade.py --grade $(GRADE) --sdc $(GRADE_SDC) --design $(GRADE_DESIGN) \
+	    --signoff $(SIGNOFF_CONFIG) --signoff-args "$(GRADE_SIGNOFF_ARGS)"
+
+# ============================================================================
 # Bump feed points
 # ============================================================================
 # signoff/power_sources.toml is generated from the grid of the final
@@ -228,4 +240,5 @@ sources: $(FLOW_BUILD)/final.odb flow/bump_sources.tcl
 
 FORCE:
 .PHONY: synth floorplan pdn place cts route eco finish gds picture-final check-floorplan \
-        check-clocks check-cells check-capture check-routed check-faults paths sources FORCE
+        check-clocks check-cells check-capture check-routed check-faults paths check-grades \
+        check-grade sources FORCE
