@@ -231,6 +231,33 @@ check-grade:
 	    --signoff $(SIGNOFF_CONFIG) --signoff-args "$(GRADE_SIGNOFF_ARGS)"
 
 # ============================================================================
+# Constraints dump
+# ============================================================================
+# The constraints of each mode and of the flow, for each grade, as the
+# timer reads them on CHECK_DB, written sorted into
+# CONSTRAINTS_DUMP/GRADE/MODE.sdc, so that two dumps compare line by line.
+# DUMP_CONSTRAINTS moves the mode files, and the grade none reads them
+# without a grade file, as files written before the grades were.
+CONSTRAINTS_DUMP ?= $(FLOW_BUILD)/constraints_dump
+DUMP_CONSTRAINTS ?= $(CURDIR)/constraints
+DUMP_GRADES      ?= $(GRADES)
+DUMP_MODES       ?= $(MODES) flow
+
+# dump_run MODE,GRADE: one session a mode, the log kept beside its dump
+define dump_run
+	mkdir -p $(CONSTRAINTS_DUMP)/$(2)
+	$(call layout_script,constraints_dump,CHECK_DB=$(CHECK_DB) CHECK_PARASITICS=$(CHECK_PARASITICS) \
+	    CHECK_REPORTS=$(CONSTRAINTS_DUMP)/$(2) DUMP_MODE=$(1) DUMP_GRADE=$(2) \
+	    DUMP_SDC="$(if $(filter none,$(2)),,$(CURDIR)/constraints/grade_$(2).sdc) $(DUMP_CONSTRAINTS)/$(1).sdc" \
+	    DUMP_OUT=$(CONSTRAINTS_DUMP)/$(2)/$(1).sdc)
+	cp $(FLOW_BUILD)/logs/constraints_dump.log $(CONSTRAINTS_DUMP)/$(2)/$(1).log
+
+endef
+
+constraints-dump:
+	$(foreach grade,$(DUMP_GRADES),$(foreach mode,$(DUMP_MODES),$(call dump_run,$(mode),$(grade))))
+
+# ============================================================================
 # Bump feed points
 # ============================================================================
 # signoff/power_sources.toml is generated from the grid of the final
@@ -241,4 +268,4 @@ sources: $(FLOW_BUILD)/final.odb flow/bump_sources.tcl
 FORCE:
 .PHONY: synth floorplan pdn place cts route eco finish gds picture-final check-floorplan \
         check-clocks check-cells check-capture check-routed check-faults paths check-grades \
-        check-grade sources FORCE
+        check-grade constraints-dump sources FORCE
