@@ -2,7 +2,15 @@
 # flow.mk  Layout stages, each restarted when its inputs change
 # ============================================================================
 
-FLOW_BUILD    ?= $(CURDIR)/build/flow
+# Speed grade: its build folder, design description, core_clk period,
+# utilization band and sign-off call stand in flow/grade_$(GRADE).mk
+GRADE         ?= 1125
+GRADES         = $(patsubst flow/grade_%.mk,%,$(wildcard flow/grade_*.mk))
+ifneq ($(words $(GRADE)) $(filter $(GRADE),$(GRADES)),1 $(GRADE))
+$(error GRADE is '$(GRADE)', not one of the grades $(GRADES) (flow/grade_GRADE.mk))
+endif
+include flow/grade_$(GRADE).mk
+
 # Placement and repair results depend on the thread count, so it is fixed
 FLOW_THREADS  := 6
 ROUTE_THREADS := 8
@@ -14,17 +22,22 @@ RTL_FILES     ?= $(PACKAGE) $(sort $(wildcard rtl/lib/*.sv)) \
 
 include tools/tools.mk
 
+# Every reader of an SDC reads the grade's file first, synthesis too
+export FLOW_GRADE_SDC = $(CURDIR)/$(GRADE_SDC)
+
 FLOW_ENVIRONMENT = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SCRIPTS=$(CURDIR)/flow \
                    FLOW_BUILD=$(FLOW_BUILD) FLOW_NETLIST=$(FLOW_BUILD)/synth.v \
-                   FLOW_SDC=$(CURDIR)/constraints/flow.sdc \
+                   FLOW_SDC=$(CURDIR)/constraints/flow.sdc FLOW_GRADE_SDC=$(FLOW_GRADE_SDC) \
+                   FLOW_UTILIZATION_TARGET=$(GRADE_UTILIZATION) \
+                   FLOW_UTILIZATION_MARGIN=$(GRADE_UTILIZATION_MARGIN) \
                    FLOW_PACKAGE=$(abspath $(PACKAGE))
 
 # ============================================================================
 # Stage inputs
 # ============================================================================
 COMMON_INPUTS    = flow/flow.mk tools/tools.mk flow/setup.tcl flow/checks.tcl flow/reports.tcl \
-                   constraints/flow.sdc
-INPUTS_synth     = $(RTL_FILES) tools/synth.tcl flow/flow.mk tools/tools.mk constraints/flow.sdc
+                   $(GRADE_SDC) constraints/flow.sdc
+INPUTS_synth     = $(RTL_FILES) tools/synth.tcl flow/flow.mk tools/tools.mk $(GRADE_SDC) constraints/flow.sdc
 INPUTS_floorplan = $(FLOW_BUILD)/synth.v $(COMMON_INPUTS) flow/floorplan.tcl flow/scan_swap.tcl
 INPUTS_pdn       = $(FLOW_BUILD)/floorplan.odb $(COMMON_INPUTS) flow/pdn.tcl
 INPUTS_place     = $(FLOW_BUILD)/pdn.odb $(COMMON_INPUTS) flow/place.tcl flow/scan_stitch.tcl \
@@ -119,7 +132,7 @@ $(FLOW_BUILD)/reports/final.png: $(FLOW_BUILD)/final.def flow/picture.tcl
 MODES = func shift capture
 
 $(FLOW_BUILD)/place.modes: $(FLOW_BUILD)/place.odb flow/check_mode.tcl flow/checks.tcl \
-                           flow/setup.tcl $(MODES:%=constraints/%.sdc)
+                           flow/setup.tcl $(GRADE_SDC) $(MODES:%=constraints/%.sdc)
 	$(foreach mode,$(MODES),$(call layout_check,$(mode)))
 	touch $@
 
@@ -231,6 +244,45 @@ check-faults: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/cts.odb
 	$(call paths_expect,$(CHECK_FAULTS)/paths_inf/paths_func_ss.rpt,slack is INF)
 
 # ============================================================================
+# Grades
+# ============================================================================
+# Each grade's constraints give core_clk the period and target of its design
+# description, which its sign-off call reads too
+check-grades:
+	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory check-grade GRADE=$(grade) &&) true
+
+check-grade:
+	python3 flow/check_grade.py --grade $(GRADE) --sdc $(GRADE_SDC) --design $(GRADE_DESIGN) \
+	    --signoff $(SIGNOFF_CONFIG) --signoff-args "$(GRADE_SIGNOFF_ARGS)"
+
+# ============================================================================
+# Constraints dump
+# ============================================================================
+# The constraints of each mode and of the flow, for each grade, as the
+# timer reads them on CHECK_DB, written sorted into
+# CONSTRAINTS_DUMP/GRADE/MODE.sdc, so that two dumps compare line by line.
+# DUMP_CONSTRAINTS moves the mode files, and the grade none reads them
+# without a grade file, as files written before the grades were.
+CONSTRAINTS_DUMP ?= $(FLOW_BUILD)/constraints_dump
+DUMP_CONSTRAINTS ?= $(CURDIR)/constraints
+DUMP_GRADES      ?= $(GRADES)
+DUMP_MODES       ?= $(MODES) flow
+
+# dump_run MODE,GRADE: one session a mode, the log kept beside its dump
+define dump_run
+	mkdir -p $(CONSTRAINTS_DUMP)/$(2)
+	$(call layout_script,constraints_dump,CHECK_DB=$(CHECK_DB) CHECK_PARASITICS=$(CHECK_PARASITICS) \
+	    CHECK_REPORTS=$(CONSTRAINTS_DUMP)/$(2) DUMP_MODE=$(1) DUMP_GRADE=$(2) \
+	    DUMP_SDC="$(if $(filter none,$(2)),,$(CURDIR)/constraints/grade_$(2).sdc) $(DUMP_CONSTRAINTS)/$(1).sdc" \
+	    DUMP_OUT=$(CONSTRAINTS_DUMP)/$(2)/$(1).sdc)
+	cp $(FLOW_BUILD)/logs/constraints_dump.log $(CONSTRAINTS_DUMP)/$(2)/$(1).log
+
+endef
+
+constraints-dump:
+	$(foreach grade,$(DUMP_GRADES),$(foreach mode,$(DUMP_MODES),$(call dump_run,$(mode),$(grade))))
+
+# ============================================================================
 # Bump feed points
 # ============================================================================
 # signoff/power_sources.toml is generated from the grid of the final
@@ -240,4 +292,5 @@ sources: $(FLOW_BUILD)/final.odb flow/bump_sources.tcl
 
 FORCE:
 .PHONY: synth floorplan pdn place cts route eco finish gds picture-final check-floorplan \
-        check-clocks check-cells check-capture check-routed check-faults paths sources FORCE
+        check-clocks check-cells check-capture check-routed check-faults paths check-grades \
+        check-grade constraints-dump sources FORCE
