@@ -50,10 +50,12 @@ INPUTS_gds       = $(FLOW_BUILD)/final.def flow/gds.py flow/flow.mk $(GDS_LEFS) 
 
 # A stage's stamp holds the hashes of its inputs and is rewritten only when
 # one of them changes, so make restarts from the first stage whose inputs
-# differ in content, whatever their dates.
+# differ in content, whatever their dates. The build folder is written as
+# FLOW_BUILD, so that a checkout in another folder finds its stages current.
 $(FLOW_BUILD)/%.inputs: FORCE
 	@mkdir -p $(@D)
-	@{ echo "$(TOOL_VERSIONS)"; echo "$(RTL_FILES)"; sha256sum $(INPUTS_$*); } > $@.new
+	@set -o pipefail; { echo "$(TOOL_VERSIONS)"; echo "$(RTL_FILES)"; \
+	    sha256sum $(INPUTS_$*) | sed 's|  $(FLOW_BUILD)/|  FLOW_BUILD/|'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$* inputs changed"; fi
 
 $(FLOW_BUILD)/floorplan.inputs: $(FLOW_BUILD)/synth.v
