@@ -33,7 +33,7 @@ VIEWS_ENTRIES = \
     --entry 'julier_bb.pg.v|finish: final.odb, with supply pins|-|-' \
     --entry 'julier_bb.spef|finish: final.odb, one extraction model for all corners|ss ff|-' \
     $(foreach file,$(VIEWS_MODELS),--entry '$(file)|finish: final.odb, extracted|$(call views_corner,$(file))|$(word 3,$(subst _, ,$(file)))') \
-    $(foreach mode,$(MODES),--entry '$(mode).sdc|constraints/$(mode).sdc, unchanged|-|$(mode)') \
+    $(foreach mode,$(MODES),--entry '$(mode).sdc|$(GRADE_SDC) and constraints/$(mode).sdc|-|$(mode)') \
     $(foreach file,$(VIEWS_REPORTS),--entry 'reports/$(file)|finish: final.odb, extracted|$(call views_corner,$(file))|capture')
 
 # The flow's final files are brought up to date first, so the equivalence
@@ -83,7 +83,8 @@ views: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(F
 	cat $(VIEWS_CORNERS:%=$(VIEWS_BUILD)/reports/capture_%.rpt) $(VIEWS_BUILD)/reports/scan_enable_ss.rpt
 
 # Constraints and manifest
-	cp $(MODES:%=constraints/%.sdc) $(VIEWS_BUILD)/
+	$(foreach mode,$(MODES),{ echo "# $(mode).sdc of the $(GRADE) grade: $(GRADE_SDC) and constraints/$(mode).sdc, joined by make views"; \
+	    cat $(GRADE_SDC) constraints/$(mode).sdc; } > $(VIEWS_BUILD)/$(mode).sdc;)
 	python3 flow/views_manifest.py --root $(VIEWS_BUILD) --out $(VIEWS_BUILD)/MANIFEST.tsv \
 	    $(VIEWS_ENTRIES) --proved julier_bb.v=$(VIEWS_PROOF)
 
