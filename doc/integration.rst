@@ -98,7 +98,9 @@ sources, 144 on VDD and 115 on VSS (note of the sign-off ir check, run
 019). Only pads over the core's rows count.
 Pads over the SRAMs and over the notch, and points that fall off the end of
 a strap, are left out, so the analysis does without the current that bumps
-over the SRAMs would add.
+over the SRAMs would add. Every one of these points lies inside one of the
+LEF's supply pins of its net (24 VDD and 20 VSS bump ports, run 025), so
+the chip feeds the block only where the analysis fed it.
 
 The chip's bump map must keep this pitch, these rows and their offset on the
 block, or the drop figures below no longer hold.
@@ -495,7 +497,8 @@ netlist     routed Verilog with the scan chains, once without       block
             by its SHA-256) and once with them (not proved)
 SPEF        extracted parasitics; the kit's extraction rules        one file for SS
             hold one model, so one file serves both corners         and FF
-SDC         the sign-off constraints, unchanged                     func, shift, capture
+SDC         the sign-off constraints: the grade's file, which sets  func, shift, capture
+            the ``core_clk`` period, followed by the mode's
 reports     at-speed capture timing of ``core_clk`` and             domain and check
             ``smp_clk`` (setup at SS, hold at SS and FF) with
             the count of unconstrained endpoints, which must
@@ -505,6 +508,13 @@ reports     at-speed capture timing of ``core_clk`` and             domain and c
 manifest    every file with its source stage, corner, mode and      block
             SHA-256
 =========== ======================================================= ===================
+
+No view holds a date or a build folder, so a rebuilt view can be checked
+against the release by its SHA-256. The manifest of the release stands in
+``doc/views_manifest.tsv``, and ``make views-check`` builds the views again
+and fails on any file that differs from it. Every feed point of the static
+drop (section 2) lies inside a supply pin of its net in the LEF, and ``make
+views`` fails otherwise.
 
 The LEF's obstruction keeps the chip's router out of the notch, so the
 converter PHY meets the ports on the notch's edges by abutment. The PHY's
