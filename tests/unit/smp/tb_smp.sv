@@ -51,6 +51,7 @@ module tb_smp;
   logic [32:0] tx_words    [MAX_CYCLES];
   logic [0:0]  tx_mask     [MAX_CYCLES];
   logic [33:0] tx_expected [MAX_CYCLES];
+  logic        reset_in_slot = 1'b0;
 
   string directory;
 
@@ -298,6 +299,20 @@ module tb_smp;
       $readmemh({directory, "/tx_words.hex"}, tx_words, 0, params[P_TX_WORDS] - 1);
       $readmemh({directory, "/tx_mask.hex"}, tx_mask, 0, params[P_CYCLES] - 1);
       $readmemh({directory, "/tx_expected.hex"}, tx_expected, 0, params[P_CYCLES] - 1);
+    end
+
+    // A FIFO reset inside a transmit slot tests the quiet flag on its own.
+    // The block never makes one, because its minimum reset outlasts the
+    // slot, and u_cnv asserts that on every bench run, so its assertion is
+    // off in such a case.
+    for (int index = 0; index < int'(params[P_CYCLES]); index++) begin
+      if (stimulus[index][S_RESET] && stimulus[index][S_TX]) begin
+        reset_in_slot = 1'b1;
+      end
+    end
+    if (reset_in_slot) begin
+      $display("case holds a FIFO reset inside a transmit slot: u_cnv's assertion is off");
+      $assertoff(0, u_cnv);
     end
 
     errors           = 0;
