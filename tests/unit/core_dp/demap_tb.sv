@@ -79,10 +79,6 @@ module demap_tb #(
   assign rd_valid = rd_pipe_valid[READ_LATENCY-1];
   assign uwr_data = uw_pipe[1];
 
-  always @(negedge clk) begin
-    m_axis_tready = backpressure ? ($urandom_range(0, 3) == 0) : 1'b1;
-  end
-
   // ==========================================================================
   // Output check
   // ==========================================================================
@@ -111,6 +107,20 @@ module demap_tb #(
         void'(expected_last.pop_front());
         beats++;
       end
+    end
+  end
+
+  // m_axis_tready: always, one stall of 16 cycles from the middle beat of a
+  // symbol, which holds the LLR pipeline with words in it, or at random
+  int stall_at = 0;
+  int stall_left = 0;
+
+  always @(negedge clk) begin
+    if (stall_left > 0 && beats >= stall_at) begin
+      m_axis_tready = 1'b0;
+      stall_left--;
+    end else begin
+      m_axis_tready = backpressure ? ($urandom_range(0, 3) == 0) : 1'b1;
     end
   end
 
@@ -178,13 +188,17 @@ module demap_tb #(
         symbol_keep.push_back(8'(keep));
         symbol_last.push_back(last[0]);
       end
-      for (int pass = 0; pass < 2; pass++) begin
+      for (int pass = 0; pass < 3; pass++) begin
         for (int b = 0; b < count; b++) begin
           expected_data.push_back(symbol_data[b]);
           expected_keep.push_back(symbol_keep[b]);
           expected_last.push_back(symbol_last[b]);
         end
-        backpressure = (pass == 1);
+        backpressure = (pass == 2);
+        if (pass == 1) begin
+          stall_at   = beats + count / 2;
+          stall_left = 16;
+        end
         @(negedge clk);
         cfg_m    = 10'(m);
         cfg_mod  = 2'(modulation);
@@ -212,7 +226,7 @@ module demap_tb #(
           $error("symbol %0d: residual %h, expected %h", symbols, uw_residual, residual);
           failures++;
         end
-        $display("symbol %0d: M %0d modulation %0d backpressure %0d, %0d beats in %0d cycles",
+        $display("symbol %0d: M %0d modulation %0d pass %0d, %0d beats in %0d cycles",
                  symbols, m, modulation, pass, count, cycles);
       end
       symbols++;
