@@ -24,6 +24,8 @@ import fft  # noqa: E402
 # Receive symbols: M, k0, answer (1 go, 0 drop), pilot, start offset from the
 # nominal boundary (negative: early start flag), amplitude, answer delay in
 # cycles after rx_ask, window offset since the pilot (with the start flag).
+# The last two answers come late and differ from the answer before them:
+# the engine must wait for each, and never act on the one before.
 RX_SYMBOLS = (
     (480, 1000, 1, 1,   0,  4096,  3,   0),
     (32,  0,    1, 0,  -8,  4096,  3,  -8),
@@ -31,6 +33,8 @@ RX_SYMBOLS = (
     (96,  1020, 1, 0,   0, 20000,  0,  63),
     (480, 544,  1, 0, -16,  8000, 40, -64),
     (480, 0,    1, 1,  16,  8000,  1,   0),
+    (96,  4,    0, 0,   0,  8000, 40,   0),
+    (160, 8,    1, 1,   0,  8000, 40,   0),
 )
 
 # Crowded receive starts: three start flags 100 samples apart. The first two
