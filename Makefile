@@ -25,6 +25,13 @@ unit:
 	tests/unit/dft/run.sh
 	tests/unit/sram/run.sh
 	$(MAKE) -C tests/unit/fft test
+	tests/unit/mutants/run.sh
+
+# Proofs on the surviving mutants of the sign-off mutant check and on the
+# context they need; a changed design is seen to fail in the same flow
+.PHONY: proofs
+proofs:
+	tests/formal/run.sh
 
 # ============================================================================
 # Testbench
