@@ -362,3 +362,145 @@ marked planned names a test or run that does not exist yet.
        bench runs that run at the minimum gap and the transmit deadline pass
        with it.
      - workload, backpressure, starve
+
+Hand-off review of release 1.0
+==============================
+
+Release 1.0 was read as a chip team reads a hand-off, and the work that
+prepares a 1.25 GHz grade of the same RTL and outline was read against
+the bench, the constraints and the flow. Rows H1 to H7 come from the
+hand-off, rows G1 to G4 from the grade, and rows C12 and C13 were found by
+the tests that answer the mutant survivors (row H6). The rows use the same
+columns as the table above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - H1
+     - The release document named the release by a tag that the landed
+       repository does not hold, and its rebuild began with ``git checkout
+       v1.0``, which fails in a new clone.
+     - moderate
+     - Each release is named by the commit of its sources and of its
+       documents, and is rebuilt by commit. No document depends on a tag.
+     - checkout of 89568a0 by its full hash in a new clone without tags
+   * - H2
+     - The GDS carried its write date and the abstract and reports printed
+       their build folders, so a rebuilt view could not be checked against
+       the release by checksum.
+     - moderate
+     - The GDS is written with its dates at 0, no view names a build
+       folder, the release's view manifest is committed, and ``make
+       views-check`` rebuilds the views and compares them with it.
+     - run 025 (three builds with equal SHA-256 for all 21 views;
+       views-check fails on a changed view), ``make views-faults``
+   * - H3
+     - check_clocks took an arrival of INF as a number and failed on the
+       skew it gave, not on the arrival; check_capture and the worst-path
+       report passed an endpoint whose slack was INF.
+     - moderate
+     - Every figure that a project check reads must be a finite number,
+       or the check fails with the figure named.
+     - run 026, ``make check-faults`` (one fault for each check that reads
+       figures)
+   * - H4
+     - The views' make file named the equivalence tool's variables and
+       build folder outside ``tools/``.
+     - minor
+     - The views' equivalence run is one call in the tool include.
+     - run 025 (``make -n views`` prints the same commands)
+   * - H5
+     - The abstract's supply pins lie under bumps over the core rows, while
+       the static drop was computed from the points of the committed feed
+       point list. A feed point outside every pin would feed the grid where
+       the chip cannot.
+     - moderate
+     - Compared point by point: each of the 259 feed points (144 VDD, 115
+       VSS) lies inside a supply pin of its net, and each of the 44 bump
+       ports holds at least one. The drop stands as computed. ``make views``
+       fails on any other outcome.
+     - run 025, the feed point step of ``make views``, ``make views-faults``
+   * - H6
+     - Mutant survivors 19 (a status launch toward a sample domain in
+       reset) and 90 (u_fft's answered a cycle early) rested on a reading,
+       and 101 (the enable of the demapper's l1_last) had no explanation.
+     - moderate
+     - 19 and 101 each have a unit test that passes on the RTL and fails on
+       the mutant. 90 is proved to change no output while every pass-five
+       question is answered in the next cycle, and the FFT unit test fails
+       on it. The design is not changed.
+     - run 027, ``make unit``, ``make proofs``
+   * - H7
+     - ``make unit`` failed on the sample-domain case transmit_reset since
+       the assertion that answers survivor 13 was added: the case holds a
+       FIFO reset inside a transmit slot, which the assertion states the
+       block never makes.
+     - minor
+     - The unit bench turns that assertion off only in a case whose
+       stimulus holds such a reset.
+     - ``make unit`` (sample-domain tests and their negative runs)
+   * - G1
+     - The bench took core_clk only near 0.8888 ns. A run at another
+       period printed an error, cleared its error count and ran at
+       0.8888 ns, so it ended in BENCH PASS.
+     - serious
+     - The bench takes 0.8888 and 0.800 ns, each within 1%, ends in BENCH
+       FAIL on any other period, and derives its period rules (minimum
+       gaps, reset steps, the FFT inside the symbol) from the period.
+     - run 024 (whole bench with coverage and gate-level simulations at
+       both periods; failures at 0.85, 0.70, 0.7919, 0.8978 ns, NaN, INF)
+   * - G2
+     - The core_clk period was a literal in every mode's SDC and the flow
+       SDC, with derived figures (core_rst_n input delay and bound, the
+       crossing bounds with core_clk as the faster clock) that a change of
+       the clock alone would leave at 888.8 ps.
+     - serious
+     - One file per grade sets the period, every derived figure is
+       computed from it, and a mode file read without it stops.
+     - run 023 (constraints of every mode as the timer reads them: release
+       1.0 and grade 1125 equal line for line; grade 1250 differs only in
+       the derived figures), ``make check-grades``
+   * - G3
+     - The bench and the SDC files are inputs of the release run, so the
+       1.0 sign-off did not cover the sources that now build the block, and
+       the views would hand over constraints that no sign-off read.
+     - serious
+     - ``GRADE`` selects a grade's settings, build folder and design
+       description, with the 1.125 GHz block the default, and the block is
+       signed off again on the final sources.
+     - rebuild of 1.0 with the grade flow (DEF and netlist byte for byte
+       those of run 022); planned: release run of 1.0.1
+   * - G4
+     - u_slot counts the transmit deadline as G x 1,562.5 - M/2 - 1,440
+       core cycles, the 1.125 GHz symbol in core cycles. At 800 ps the
+       deadline falls G x 139 ns earlier than intended, so a stalled
+       ``m_axis`` loses receive symbols sooner. No bench case times it.
+     - moderate
+     - Open for the grade's own work: the specification's figures in core
+       cycles are 1.125 GHz figures and the grade needs its own.
+     - none yet
+   * - C12
+     - u_slot never answers a pass-five question asked in the first cycle
+       of a receive slot, and u_fft then waits for ever: the receive path
+       stops until a core reset. A sample reset that ends on that cycle
+       causes it.
+     - serious
+     - Open. The fix is an RTL change in u_slot, which release 1.0.1 does
+       not make.
+     - ``make proofs`` (slot_every_question fails with a counterexample in
+       frame 8), run 027
+   * - C13
+     - *Julier-BB ports and registers*, section 5.2, says that FIFO_ERRORS
+       reads 0 once the next snapshot after a sample reset has crossed.
+       With R = 0 and G = 0, underruns count before a clear lands, so the
+       first snapshot reads about 19.
+     - minor
+     - Open. Inferred from the timing of run 027's simulations, not run
+       as a case.
+     - none yet
