@@ -23,6 +23,16 @@ chip integration is *Julier-BB integration notes*), the run records in
 fccf9ec; `doc/release.rst` (*Julier-BB release 1.0*) says what it contains
 and how to rebuild it from that commit.
 
+Release 1.0.1 is in preparation. It corrects the 1.0 hand-off (release
+named by commit, views reproducible by checksum against a committed
+manifest, checks that fail on INF and NaN, the abstract's supply pins
+compared with the drop's feed points, answers to three mutant survivors)
+and makes the bench, constraints and flow ready for a 1.25 GHz grade of the
+same RTL and outline (`GRADE=1250`). No RTL file changes. Because the bench
+and the constraints are inputs of the sign-off, the 1.125 GHz block is
+signed off again in a release run of the 1.0.1 sources, which has not been
+made yet; until then the sign-off figures below are those of release 1.0.
+
 ## Targets and measured results
 
 Run 022 is the release run: on a clean checkout of commit 89568a0, `make
@@ -73,6 +83,19 @@ static drop are marked "estimate" below.
 | scan shift, known outputs, controllers, ring clock | pass | pass on the final netlist; two full-width pulses per capture in each fast domain; every fault caught | make gatesim and gatesim-faults, run 022, 89568a0 |
 | hand-off views | built by make, netlist proved | 21 files with SHA-256; final.v proved equal to the RTL | make views, run 022, 89568a0 |
 
+Since run 022 (figures of the runs named):
+
+| item | result | run |
+|---|---|---|
+| rebuild of the 1.125 GHz block with the grade flow | DEF and netlist byte for byte those of run 022 (be2e9f78..., f84e9f4a...) | runs 023 and 028 |
+| bench with coverage at 0.8888 and 0.800 ns | pass at both, 1,360 FFT cycles and 10 window cycles, 98.9% lines, 98.2% branches at both; BENCH FAIL at any other period | run 024 |
+| gate-level scan, reset and controller simulations at 888.8 and 800 ps | pass at both; gatesim-faults 20 of 20 caught at both | run 024 |
+| constraints as the timer reads them | grade 1125 equal to release 1.0 line for line in every mode | run 023 |
+| views | 21 files with equal SHA-256 in three builds; `make views-check` passes against `doc/views_manifest.tsv` | runs 025 and 028 |
+| feed points against the abstract's supply pins | 259 of 259 inside a pin of their net | run 025 |
+| project checks on the rebuilt database | check-routed with run 022's figures; check-faults, each check failing as it must | runs 026 and 028 |
+| 1.0 database timed at 800 ps | baseline for the grade, not closed | run 023 |
+
 ## Closed and open
 
 Closed: the block is signed off under the release bars (run 022, and run
@@ -88,15 +111,31 @@ and scan-enable reports, and the integration notes with generated pin and
 chain tables (`make pins chains doc-check`).
 
 Open (`signoff/pending` is empty; none of these is a sign-off miss):
+- The release run of the 1.0.1 sources has not been made; the sign-off
+  figures above are release 1.0's (run 022).
 - Mutant survivors within both bars (runs 017, 019 and 022: 11, 13, 19,
-  20, 90, 101): two are answered by assertions checked on every bench run (u_fft
-  takes only a supported M; u_cnv's quiet flag is redundant at the minimum
-  reset length), one by the SRAM wrapper unit test, which the sign-off count
-  does not credit because the top-level bench runs in functional mode only;
-  survivor 19 (a status launch toward a sample domain in reset) and control
-  survivor 90 (u_fft's answered a cycle early) rest on a reading, not a
-  proof; control survivor 101 (the enable of the demapper's l1_last) is not
-  explained.
+  20, 90, 101). 11 and 13 are answered by assertions checked on every bench
+  run (u_fft takes only a supported M; u_cnv's quiet flag is redundant at
+  the minimum reset length), 20 by the SRAM wrapper unit test, 19 and 101
+  by unit tests that pass on the RTL and fail on the mutant, and 90 by a
+  proof that it changes no output while every pass-five question is
+  answered in the next cycle, and by the FFT unit test (run 027, `make
+  unit`, `make proofs`). The sign-off count credits none of these, because
+  it runs only the top-level bench. A port-level bench case for each of 19
+  and 101 is described in run 027 and not yet written.
+- Design fault found by the proof for survivor 90 (review row C12): u_slot
+  never answers a pass-five question asked in the first cycle of a receive
+  slot, and the FFT engine then waits until a core reset, which stops the
+  receive path. A sample reset that ends on that cycle causes it. `make
+  proofs` fails on it (slot_every_question) and stays failing as a listed
+  miss; the fix is an RTL change, which release 1.0.1 does not make.
+- FIFO_ERRORS after a sample reset with R = 0 and G = 0 can read about 19
+  in the first snapshot, against the specification's 0 (review row C13;
+  inferred from run 027's timing, not run as a case).
+- For the 1.25 GHz grade: the transmit deadline is counted in 1.125 GHz
+  core cycles and falls G x 139 ns early at 800 ps (review row G4); the
+  1.0 database misses setup at 800 ps (run 023); the grade has no locked
+  limits file, so `make signoff GRADE=1250` is refused.
 - The correlator does not time symbols below M = 480: the unique word is
   one to five samples long there, and CORR_THRESHOLD stays at its maximum
   (baseband specification, section 6.5).
@@ -129,6 +168,14 @@ Open (`signoff/pending` is empty; none of these is a sign-off miss):
   leave out the exceptions with `-to` or `-through` points and are tighter
   there; one SPEF serves both corners, because the kit's extraction rules
   hold one model (integration notes, section 8).
+- Some guards are read, not seen to fail on a figure that the timer
+  made: the per-path slack guards of check_capture and the worst-path
+  report (the timer refused every INF or NaN input tried; the report's
+  fault edits a report file), and the NaN branches of the views' capture
+  report (run 026, run 025). The GDS dates are written as 0, which some
+  readers may warn about.
+- The gate-level reset bench holds each reset for 20 ns, below the
+  specification's 40 ns minimum (run 024).
 - The flow's own two-corner sessions warn that the FF view's XNOR2x2 and
   XOR2x2 A-to-Y arcs are passed by; the project's checks and the worst-path
   report load one corner a session, and sign-off times both corners itself.
@@ -148,8 +195,10 @@ RTL, the sign-off early check on the placed DEF, and the floorplan and scan
 check.
 
 Other targets: `make model`, `make unit` (unit tests of every unit, the SRAM
-wrappers' test bypass among them), `make bench` (the twelve bench runs in
-Verilator), `make synth floorplan pdn place cts route eco finish gds`
+wrappers' test bypass among them, and the tests of mutant survivors 19, 90
+and 101), `make proofs` (the proofs for survivor 90; it fails on review row
+C12 until the RTL is fixed), `make bench` (the twelve bench runs in
+Verilator; `BENCH_PERIOD_NS` sets the core_clk period), `make synth floorplan pdn place cts route eco finish gds`
 (layout stages, each restarted when the content of its inputs changes, with
 a database saved after each), `make paths` (worst setup paths at SS and hold
 paths at FF of each domain and mode, one corner a session), and `make
@@ -162,14 +211,28 @@ utilization, at-speed capture timing per domain, floorplan and scan rule on
 the routed database), `check-faults` (each of those seen to fail on a
 faulty copy), `gatesim` (scan shift through every chain, control outputs
 known after reset, both clock controllers and the ring domain's clock in
-test mode, on the final netlist) and `gatesim-faults`.
+test mode, on the final netlist; `GATE_CORE_PERIOD_PS` sets the core_clk
+period) and `gatesim-faults`.
+
+Speed grades: `GRADE` selects a grade, 1125 (the default, the 1.125 GHz
+block in `build/flow`) or 1250 (core_clk at 800 ps, in
+`build/grade_1250/flow`). Each grade's settings stand in
+`flow/grade_GRADE.mk`, its core_clk period in `constraints/grade_GRADE.sdc`
+and its design description in `design.json` or `design_1250.json`. `make
+check-grades` compares each grade's period with its design description, and
+`make constraints-dump` writes every mode's constraints of each grade as
+the timer reads them. `make function GRADE=1250` runs the bench, coverage
+and mutant checks at 800 ps.
 
 Hand-off: `make views` proves the routed netlist equal to the RTL and then
 builds into `build/views/` the GDS, the abstract LEF, Liberty models of the
 functional and capture modes at SS and FF, the netlist with and without
 supply pins, the SPEF, the three sign-off SDCs, the at-speed capture and
 scan-enable reports and a manifest with each file's SHA-256
-(`tools/README.rst`, section Views). `make pins chains` writes the
+(`tools/README.rst`, section Views). `make views-manifest` writes that
+manifest into `doc/views_manifest.tsv`, `make views-check` builds the views
+again and fails on any file that differs from it, and `make views-faults`
+shows the views' own checks failing on faulty inputs. `make pins chains` writes the
 integration notes' pin and chain tables from the routed database, and
 `make doc-check` fails where they differ from it. `make picture-units`
 draws the picture above.
