@@ -94,6 +94,26 @@ signoff: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.def $(FLOW_BUILD)/synth.v
 	exit $$status
 
 # ============================================================================
+# Timing by unit
+# ============================================================================
+# Failing setup and hold endpoints by unit, with worst and total negative
+# slack, of each mode at SS and FF on CHECK_DB, one session for each
+UNITS_REPORTS ?= $(CHECK_REPORTS)/units
+
+define units_run
+	$(FLOW_ENVIRONMENT) CHECK_DB=$(CHECK_DB) CHECK_PARASITICS=$(CHECK_PARASITICS) CHECK_REPORTS=$(UNITS_REPORTS) \
+	CHECK_MODE=$(1) CHECK_CORNER=$(2) $(LAYOUT_TOOL) -exit -no_init -threads $(CHECK_THREADS) \
+	flow/timing_units.tcl > $(UNITS_REPORTS)/units_$(1)_$(2).log 2>&1 \
+	|| { tail -20 $(UNITS_REPORTS)/units_$(1)_$(2).log; exit 1; }
+
+endef
+
+units:
+	mkdir -p $(UNITS_REPORTS)
+	$(foreach mode,$(MODES),$(foreach corner,$(PATHS_CORNERS),$(call units_run,$(mode),$(corner))))
+	grep -h '^SUMMARY\|^UNIT' $(MODES:%=$(UNITS_REPORTS)/units_%_ss.rpt) $(MODES:%=$(UNITS_REPORTS)/units_%_ff.rpt)
+
+# ============================================================================
 # Layout picture
 # ============================================================================
 # The committed runs/layout.png is written by this target from the routed DEF.
@@ -141,5 +161,5 @@ doc-check: $(DOC_DEF) $(DOC_NETLIST)
 # floorplan targets and the grades' periods.
 ci: model function place equivalence early check-floorplan check-grades
 
-.PHONY: model unit bench gatesim gatesim-faults function early signoff picture picture-units \
+.PHONY: units model unit bench gatesim gatesim-faults function early signoff picture picture-units \
         pins chains doc-check ci

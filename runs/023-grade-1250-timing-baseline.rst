@@ -58,10 +58,12 @@ Each mode at SS and at FF in a session of its own, with one corner's
 libraries, the wires extracted as in the project's checks
 (``rcx_patterns.rules``), clocks propagated and the mode file read after
 ``constraints/grade_1250.sdc``. ``make paths GRADE=1250`` with ``CHECK_DB``
-naming the database gave the worst paths of each domain. A short session
-script kept outside the project listed every failing endpoint, setup and
-hold, at both corners, with its unit (the top-level instance of the
-endpoint).
+naming the database gave the worst paths of each domain. A session script
+listed every failing endpoint, setup and hold, at both corners, with its
+unit (the top-level instance of the endpoint). It was first run from the
+working folder and is now ``flow/timing_units.tcl``, run by ``make units
+GRADE=1250 CHECK_DB=...``, which gave the same figures line for line on the
+rebuilt database of run 028 (1 min 39 s for the six sessions).
 
 With the grade 1125 the same sessions give ``core_clk`` setup +33.4 ps at
 SS in func and capture and hold +38.4 ps at SS and +13.8 ps at FF, the
