@@ -124,9 +124,17 @@ set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)
                      - ($die_width - $notch_x) * ($die_height - $notch_y)}]
 set logic_share [figure utilization "cell and macro share of the core" [ratio [expr {$cell_area + $macro_area}] $core_area]]
 set total_share [figure utilization "share of the core with taps" [ratio [expr {$cell_area + $tap_area + $macro_area}] $core_area]]
-judge utilization [expr {$logic_share >= 0.52 && $logic_share <= 0.58}] \
-    [format "cells and macros %.1f%% of %.0f um2 (target 54%%), with taps %.1f%%" \
-        [expr {100 * $logic_share}] $core_area [expr {100 * $total_share}]]
+# The grade's starting target, with 2 points below it and 4 above for the
+# buffers and resized cells of repair, the tree and the ECO stage
+if {![info exists ::env(FLOW_UTILIZATION_TARGET)]} {
+    puts [format "%-4s %-22s %s" FAIL utilization "FLOW_UTILIZATION_TARGET is not set"]
+    exit 1
+}
+set target [figure utilization "the grade's starting utilization" $::env(FLOW_UTILIZATION_TARGET)]
+judge utilization [expr {100 * $logic_share >= $target - 2 && 100 * $logic_share <= $target + 4}] \
+    [format "cells and macros %.1f%% of %.0f um2 (target %.1f%%, %.1f%% to %.1f%%), with taps %.1f%%" \
+        [expr {100 * $logic_share}] $core_area $target [expr {$target - 2}] [expr {$target + 4}] \
+        [expr {100 * $total_share}]]
 
 # ============================================================================
 # Pins by edge
