@@ -21,6 +21,7 @@ run,date,state,stage,core_wns_ps,smp_wns_ps,tns_ns,hold_wns_ps,overflow,drc,cell
 020,2026-12-24,7e7b211 views scripts on run 019's database (make views),hand-off views,33.4,195.2,0,13.8,,,114568,55.9,make views passes: final.v proved equal to the RTL and copied; GDS LEF Liberty (func capture x SS FF) netlists SPEF SDC and capture reports with 0 unconstrained endpoints; scan-enable margin +2086.3 ps core_clk and +3326.9 ps smp_clk; pin and chain tables unchanged
 021,2026-12-24,C11 bench case on the sources of run 019 (project folder; --only lock design bench coverage mutants),function checks,,,,,,,,,C11 case in reset_core passes (first symbol after each core reset taken whole with the running configuration; FRAME_ERRORS 0); mutants 26 of 30 and 18 of 20 with the same survivors; gatesim not run on the new bench
 022,2026-12-24,89568a0 (clean checkout; make views then make signoff --release SIGNOFF_JOBS=4),release 1.0: views and release sign-off,39.2,,0,13.3,,0,114568,55.9,SIGNOFF PASS under the release bars: 29 checks passed (frozen antenna rebuilt levels faults not applicable; record 17 of 17 against runs/signoff.csv) in 2 h 35 min after a 17 min rebuild identical to runs 018 and 019; first whole run with the C11 bench case; make views 21 files with final.v proved; project scripts pass
+023,2026-12-24,database of run 022 with the constraints of ce7bf21 at grade 1250 (timing sessions only; make units and constraints-dump),timing baseline at 800 ps,-55.4,,-18.8,13.8,,,114568,55.9,not closed: func SS setup -55.4 ps TNS -18752.5 ps 903 failing endpoints (u_eq 302 u_fft 222 u_dft 152 u_demap 90 u_mapper 68 u_txbuf 58 u_slot 11); capture SS -55.4 ps; FF setup positive; hold +38.4 SS +13.8 FF no misses; grade 1125 constraints equal to release 1.0 line for line
 024,2026-12-24,bench of a45806b at both grades (signoff --only bench coverage with and without -D design=design_1250.json; make bench; make gatesim and gatesim-faults on the run 022 netlist at 888.8 and 800 ps),function checks at both periods,,,,,,,,,"bench 18 of 18 items and coverage 98.9% lines 98.2% branches at 0.8888 and 0.800 ns; FFT 1360 cycles, window 10; gate scan xcheck occ pass at both; gatesim-faults 20 of 20 at both; BENCH FAIL at 0.85 0.70 0.7919 0.8978 nan inf; before: a wrong period was reported and the run passed at 0.8888 ns"
 025,2026-12-24,views scripts of 83783ee on a copy of run 022's database (make views-manifest; views-check; views-faults),hand-off views reproducible,33.4,195.2,0,13.8,,,114568,55.9,"three builds with equal SHA-256 for all 21 views; GDS dates 0; no build path in any view; 259 of 259 feed points in supply pins of their net; each new check fails on its faulty input"
 026,2026-12-24,checks of the commit that records this run on the database of run 022 (project folder; make check-clocks check-cells check-capture check-floorplan check-faults paths with -o on the stage files),checks on bad inputs,,,,,,,,,each check that reads figures fails on one driven to INF or NaN (clock_edge setup_lost no_cells no_die paths_inf); before: capture check and paths join passed and floorplan check ended on a Tcl error; release figures unchanged (insertion 275.9/303.1 ps core_clk; skew 16.3/11.1 ps; SLVT 0.59%; start 53.95%)

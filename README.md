@@ -201,7 +201,10 @@ C12 until the RTL is fixed), `make bench` (the twelve bench runs in
 Verilator; `BENCH_PERIOD_NS` sets the core_clk period), `make synth floorplan pdn place cts route eco finish gds`
 (layout stages, each restarted when the content of its inputs changes, with
 a database saved after each), `make paths` (worst setup paths at SS and hold
-paths at FF of each domain and mode, one corner a session), and `make
+paths at FF of each domain and mode, one corner a session), `make units`
+(failing setup and hold endpoints by unit with worst and total negative
+slack, each mode at SS and FF, one session each; run 023's figures with
+`GRADE=1250`), and `make
 signoff`, which rebuilds everything from a clean checkout, runs the whole
 sign-off command (three jobs by default; runs 019 and 022 used
 `SIGNOFF_JOBS=4`)
