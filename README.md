@@ -203,8 +203,8 @@ Verilator; `BENCH_PERIOD_NS` sets the core_clk period), `make synth floorplan pd
 a database saved after each), `make paths` (worst setup paths at SS and hold
 paths at FF of each domain and mode, one corner a session), `make units`
 (failing setup and hold endpoints by unit with worst and total negative
-slack, each mode at SS and FF, one session each; run 023's figures with
-`GRADE=1250`), and `make
+slack, each mode at SS and FF, one session each, on `CHECK_DB`; with
+`GRADE=1250` and the 1.0 database it gives run 023's figures), and `make
 signoff`, which rebuilds everything from a clean checkout, runs the whole
 sign-off command (three jobs by default; runs 019 and 022 used
 `SIGNOFF_JOBS=4`)
