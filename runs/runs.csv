@@ -27,3 +27,4 @@ run,date,state,stage,core_wns_ps,smp_wns_ps,tns_ns,hold_wns_ps,overflow,drc,cell
 026,2026-12-24,checks of the commit that records this run on the database of run 022 (project folder; make check-clocks check-cells check-capture check-floorplan check-faults paths with -o on the stage files),checks on bad inputs,,,,,,,,,each check that reads figures fails on one driven to INF or NaN (clock_edge setup_lost no_cells no_die paths_inf); before: capture check and paths join passed and floorplan check ended on a Tcl error; release figures unchanged (insertion 275.9/303.1 ps core_clk; skew 16.3/11.1 ps; SLVT 0.59%; start 53.95%)
 027,2026-12-24,unit tests and proofs for mutant survivors 19 90 101 on the RTL of 0f4f50b (make unit; make proofs),mutant survivors,,,,,,,,,"19 and 101: unit tests pass on the RTL and fail on the mutant; 90: proved in context (PDR 47 s) and FFT unit test fails on it; proof seen to fail twice on changed miters; slot_every_question fails: design fault C12 (open)"
 028,2026-12-24,fa8e65f (empty build folder; make gds; check-routed; check-faults; views-manifest; views-check; views-faults; make unit),rebuild of the 1.125 GHz block with the 1.0.1 sources,33.4,195.2,0,13.8,,,114568,55.9,"DEF and netlist byte for byte those of run 022 in 22 min 48 s; check-routed with run 022 figures; check-faults pass; views-check 21 of 21 equal to doc/views_manifest.tsv; views-faults pass"
+029,2026-12-24,af9a7b9 (clean checkout; make signoff --release SIGNOFF_JOBS=4 then make views-check),release 1.0.1: release sign-off and views,39.2,,0,13.3,,0,114568,55.9,SIGNOFF PASS under the release bars: 29 checks passed (frozen antenna rebuilt levels faults not applicable; record 17 of 17 equal to runs/signoff.csv) in 2 h 5 min after an 18 min 49 s rebuild whose DEF and netlist are those of run 022 byte for byte; project checks pass; views-check 21 of 21 equal to doc/views_manifest.tsv; floorplan band from the grade seen to fail at a target of 50%
