@@ -10,10 +10,10 @@ run,date,state,stage,core_wns_ps,smp_wns_ps,tns_ns,hold_wns_ps,overflow,drc,cell
 009,2026-12-23,f7f9a61 (clean checkout; CI),placed with repair,35.8,176.7,0,-2.1,,,116331,54.9,over the notched core (48% over the bounding core as rows 002-008 give it); reset bypass built from cells; CI flow in 8 min 24 s with bench and mutants alongside; equivalence proved; early check passes
 010,2026-12-23,working tree equal to 0a433f0 (RTL fb70386),routed,17.3,142.9,0,-1.8,6,0,114579,56.1,first routed database; earlier attempts stopped on SRAM pins off the M4 tracks and 243 markers at the notch ports; flow 7 min 50 s from the floorplan; overflow is gcell edges after global route
 011,2026-12-23,0a433f0 (clean checkout; make signoff),routed and signed off in three modes,15.6,142.9,0,-2.0,6,0,114579,56.1,whole sign-off run 89 min: 22 pass; hold -2.0 ps at FF; smp_rst_n unbuffered; VSS drop 2.69%; mutants 24 of 30; project's checks pass but the floorplan check (stacked SRAM gap fixed in a later commit)
-012,2026-12-23,a1ce30c and later (working tree),routed with ECO stage,17.3,142.9,0,13.8,,0,,,ECO: 297 hold buffers and 51 resized cells routed again with no marker; smp_rst_n port buffer; sign-off --only slack,electrical passes on it; bump feed points on two straps a pad (VSS 115 points) not yet judged
+012,2026-12-23,a1ce30c and later (working tree),routed with ECO stage,17.3,142.9,0,13.8,,0,,,ECO: 297 hold buffers and 51 resized cells routed again with no marker; smp_rst_n port buffer; sign-off --only slack electrical passes on it; bump feed points on two straps a pad (VSS 115 points) not yet judged
 013,2026-12-23,fe5bac9 (clean checkout; make signoff --record),routed with ECO stage and signed off in three modes,,,,,,0,,,whole sign-off run stopped after DRC: every check reached passes; ir fails only on its stale pending row (VDD 2.09% and VSS 2.27% read from its voltage files); mutants not reached
 014,2026-12-23,b529069 (project folder),function checks,,,,,,,,,lock design bench coverage pass; mutants 26 of 30 and 17 of 20 in control meet both bars after a model case at k0 = 512 and sample resets in transmit slots; stale pending row removed
-015,2026-12-23,d321ab7 (project folder; make signoff --record),routed with ECO stage and signed off in three modes,13.8,142.9,0,35.1,,,114877,56.1,whole sign-off run not ended at the session's end: the 22 checks that ended pass (slack in every mode and corner, electrical, ir, routing, gatesim); constrained, clocks, sdc, drc, mutants, levels, goals, faults, record not reached; figures from check-routed on its database
+015,2026-12-23,d321ab7 (project folder; make signoff --record),routed with ECO stage and signed off in three modes,13.8,142.9,0,35.1,,,114877,56.1,"whole sign-off run not ended at the session's end: the 22 checks that ended pass (slack in every mode and corner, electrical, ir, routing, gatesim); constrained, clocks, sdc, drc, mutants, levels, goals, faults, record not reached; figures from check-routed on its database"
 016,2026-12-23,01d4c9e RTL with ba681d5 layout sources (project folder; make gds check-routed paths),routed with ECO stage,36.9,165.0,0,14.1,,0,114313,55.9,reset views and CFG_COMMIT: first synthesis needed 41 scan chains (forwarding bank of 124 core flops) and was taken back; check-routed passes (insertion 276.0/310.8 and 247.5/246.0 ps; skew 16.9/9.3 ps; SLVT 0.57%; utilization 53.89%); slack figures are the flow's; mutants 25 of 30 with the bench of ba681d5
 017,2026-12-24,8eea259 (project folder; --only lock design bench mutants),function checks,,,,,,,,,mutants 26 of 30 and 18 of 20 in control meet both bars; survivor 17 caught by twelve sample resets over transmit slots
 018,2026-12-24,023ec9d (clean checkout; make signoff --record),routed with ECO stage and signed off in three modes,39.2,,0,13.3,,,114568,55.9,whole sign-off run stopped at the landing after 2 h 23 min: the 21 checks that ended pass (slack 66 of 66; gatesim 24 of 24; crossings after the reset bypass entry was restored in a first attempt); drc mutants clocks sdc constrained exceptions levels goals faults record not ended; project's scripts pass on its database
