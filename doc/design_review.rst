@@ -472,10 +472,14 @@ columns as the table above.
        the views would hand over constraints that no sign-off read.
      - serious
      - ``GRADE`` selects a grade's settings, build folder and design
-       description, with the 1.125 GHz block the default, and the block is
-       signed off again on the final sources.
-     - rebuild of 1.0 with the grade flow (DEF and netlist byte for byte
-       those of run 022); planned: release run of 1.0.1
+       description, with the 1.125 GHz block the default; the
+       starting-utilization band of the flow and of the floorplan check
+       come from the grade's settings; and the block is signed off again
+       on the final sources.
+     - runs 028 and 029 (DEF and netlist byte for byte those of run 022);
+       run 029, the release run of the 1.0.1 sources (af9a7b9): SIGNOFF
+       PASS under the release bars, the project's checks and views-check
+       passing
    * - G4
      - u_slot counts the transmit deadline as G x 1,562.5 - M/2 - 1,440
        core cycles, the 1.125 GHz symbol in core cycles. At 800 ps the

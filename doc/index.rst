@@ -24,3 +24,8 @@ sample clocks. Its documents are listed below in reading order.
 5. *Julier-BB release 1.0*: what the release contains (the commit of its
    sources, the release sign-off run and its verdict, the hand-off views
    with their checksums), its open items and how to rebuild it.
+6. *Julier-BB release 1.0.1*: release 1.0's block with its hand-off
+   corrected and the bench, constraints and flow ready for a 1.25 GHz
+   grade: the commits of its sources and documents, the changes since 1.0,
+   the release sign-off run and its verdict, the views against the
+   committed manifest, its open items and how to rebuild it.

@@ -14,38 +14,38 @@ capture.
 ![Routed block, standard cells coloured by unit; the SRAM row along the north edge with logic channels between its columns, the notch at the northeast corner, port groups marked on their edges](runs/layout_units.png)
 
 The picture is drawn from the routed DEF of run 019 (the same, byte for
-byte, in the release run 022) by `make picture-units`; the routing view is
+byte, in the release runs 022 and 029) by `make picture-units`; the routing view is
 `runs/layout.png` (`make picture`).
 The specification is in `doc/` (start at `doc/index.rst`; the datasheet for
 chip integration is *Julier-BB integration notes*), the run records in
-`runs/`, and the open sign-off items in `signoff/pending` (empty). Release
-1.0 is named by the commit of its sources, 89568a0, and of its documents,
-fccf9ec; `doc/release.rst` (*Julier-BB release 1.0*) says what it contains
-and how to rebuild it from that commit.
+`runs/`, and the open sign-off items in `signoff/pending` (empty).
 
-Release 1.0.1 is in preparation. It corrects the 1.0 hand-off (release
-named by commit, views reproducible by checksum against a committed
-manifest, checks that fail on INF and NaN, the abstract's supply pins
-compared with the drop's feed points, answers to three mutant survivors)
-and makes the bench, constraints and flow ready for a 1.25 GHz grade of the
-same RTL and outline (`GRADE=1250`). No RTL file changes. Because the bench
-and the constraints are inputs of the sign-off, the 1.125 GHz block is
-signed off again in a release run of the 1.0.1 sources, which has not been
-made yet; until then the sign-off figures below are those of release 1.0.
+The current release is 1.0.1, named by the commit of its sources,
+af9a7b9 (af9a7b90e94df7a1f5e5781122f8dce6511f622e), and of its documents,
+named in *Julier-BB release 1.0.1* (`doc/release_1_0_1.rst`), which says
+what changed since 1.0, what the release contains and how to rebuild it
+from that commit. It corrects the 1.0 hand-off (release named by commit,
+views reproducible by checksum against the committed manifest
+`doc/views_manifest.tsv`, checks that fail on INF and NaN, the abstract's
+supply pins compared with the drop's feed points, answers to three mutant
+survivors) and makes the bench, constraints and flow ready for a 1.25 GHz
+grade of the same RTL and outline (`GRADE=1250`). No RTL file changed, and
+the routed block is release 1.0's byte for byte. Release 1.0 (sources
+89568a0, documents fccf9ec) is described in `doc/release.rst`.
 
 ## Targets and measured results
 
-Run 022 is the release run: on a clean checkout of commit 89568a0, `make
-views` and then `make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=4`, whose
-`signoff run --release` ended in **SIGNOFF PASS** under the release bars
-(29 checks passed; frozen, antenna, rebuilt, levels and faults not
-applicable), followed by the project's own checks on the same database, all
-passing. Its rebuilt DEF and netlist are byte for byte those of run 019 (the
-closing run of 00dd790, also SIGNOFF PASS), and every figure below is the
-same in both runs; `runs/signoff.csv` was written by run 019 and the
-release run's record check found its figures equal. Commit 89568a0 differs
-from 00dd790 in the bench (the case of review row C11), the views scripts
-and documents, and no input of a layout stage.
+Run 029 is the release run of 1.0.1: on a clean checkout of commit
+af9a7b9 with an empty build folder, `make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_JOBS=4` rebuilt the block and its `signoff run --release` ended in
+**SIGNOFF PASS** under the release bars (29 checks passed; frozen, antenna,
+rebuilt, levels and faults not applicable), followed by the project's own
+checks on the same database, all passing, and `make views-check`, which
+found the 21 views equal to the committed manifest. Its rebuilt DEF and
+netlist are byte for byte those of release 1.0's run 022 and of run 019
+(the closing run of 00dd790), and every figure below is the same in the
+three runs; `runs/signoff.csv` was written by run 019 and run 029's record
+check found its 17 figures equal, so it was not renewed.
 
 Figures that rest on the SRAMs are estimates: the kit's SRAM macros have one
 typical timing view for every corner, and the constraints stand in for the
@@ -56,51 +56,54 @@ static drop are marked "estimate" below.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 29 of 29 checks that apply | sign-off, run 022, 89568a0 |
-| FFT cycles per symbol | at most 1,400 | 1,360 | sign-off bench, run 022, 89568a0 |
-| window update, smp_clk cycles | at most 16 | 10 | sign-off bench, run 022, 89568a0 |
-| bench | every run passes | 12 of 12 (25.5 s in Verilator) | sign-off bench, run 022, 89568a0 |
-| coverage | 90% of lines and branches | 98.9% of lines, 98.2% of branches | sign-off coverage, run 022, 89568a0 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | sign-off mutants, run 022, 89568a0 |
-| gate simulation | bench on both netlists | 24 of 24 | sign-off gatesim, run 022, 89568a0 |
-| equivalence, RTL, structure, crossings | pass | pass | sign-off, run 022, 89568a0 |
-| setup slack, every mode, SS | at least 0 | +41.2 ps func, +39.2 ps capture, +437.1 ps shift (estimate on SRAM paths) | sign-off slack, run 022, 89568a0 |
-| hold slack, every mode, FF | at least 0 | +13.3 ps func, shift and capture (estimate on SRAM paths) | sign-off slack, run 022, 89568a0 |
-| electrical | clean | pass (19 of 19) | sign-off electrical, run 022, 89568a0 |
-| static drop | at most 2.5% | VDD 2.11% (14.8 mV), VSS 2.38% (16.7 mV) (estimate) | sign-off ir, run 022, 89568a0 |
-| power, functional workload | none | 101.2 mW at TT, of which 54.4 mW in the SRAMs (estimate) | sign-off power, run 022, 89568a0 |
-| routing, DRC, LVS | clean | 0 router violations; 0 judged DRC markers on 114 of 570 windows; LVS by tracing, SRAMs as black boxes | sign-off, run 022, 89568a0 |
-| die area | at most 52,987 um2 | 52,986.8 um2 bounding box (frozen outline) | sign-off goals, run 022, 89568a0 |
-| cells | at most 214,000 | 105,643 synthesized (sign-off count), 114,568 placed with the ECO stage | sign-off size, run 022, 89568a0 |
-| insertion with controller, core_clk | at most 350 ps | 275.9 func, 303.1 capture (latest sink) | check-routed, run 022, 89568a0 |
-| insertion with controller, smp_clk | at most 350 ps | 224.7 func, 259.6 capture | check-routed, run 022, 89568a0 |
-| skew, core_clk / smp_clk | at most 80 ps | 16.3 / 11.1 ps | check-routed, run 022, 89568a0 |
-| SLVT share of cells | at most 32% | 0.59% | check-routed, run 022, 89568a0 |
-| utilization over the notched core | 54% at the start | 53.95% synthesized, 55.88% with the ECO stage | check-routed, run 022, 89568a0 |
-| at-speed capture, per domain | no unconstrained endpoint | 0; setup core_clk +33.4 ps, smp_clk +195.2 ps; hold SS +38.4 / +41.3 ps, FF +13.8 / +14.6 ps (estimate on SRAM paths) | check-routed and views reports, run 022, 89568a0 |
-| scan enable at speed | margin at least 0 | +2,086.3 ps core_clk, +3,326.9 ps smp_clk | views reports, run 022, 89568a0 |
-| scan chains | one domain, at most 600 flops | 40 chains, 23,294 flops, longest 599 | check-routed, run 022, 89568a0 |
-| scan shift, known outputs, controllers, ring clock | pass | pass on the final netlist; two full-width pulses per capture in each fast domain; every fault caught | make gatesim and gatesim-faults, run 022, 89568a0 |
-| hand-off views | built by make, netlist proved | 21 files with SHA-256; final.v proved equal to the RTL | make views, run 022, 89568a0 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 29 of 29 checks that apply | sign-off, run 029, af9a7b9 |
+| FFT cycles per symbol | at most 1,400 | 1,360 | sign-off bench, run 029, af9a7b9 |
+| window update, smp_clk cycles | at most 16 | 10 | sign-off bench, run 029, af9a7b9 |
+| bench | every run passes | 12 of 12 (23.5 s in Verilator) | sign-off bench, run 029, af9a7b9 |
+| coverage | 90% of lines and branches | 98.9% of lines, 98.2% of branches | sign-off coverage, run 029, af9a7b9 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | sign-off mutants, run 029, af9a7b9 |
+| gate simulation | bench on both netlists | 24 of 24 | sign-off gatesim, run 029, af9a7b9 |
+| equivalence, RTL, structure, crossings | pass | pass | sign-off, run 029, af9a7b9 |
+| setup slack, every mode, SS | at least 0 | +41.2 ps func, +39.2 ps capture, +437.1 ps shift (estimate on SRAM paths) | sign-off slack, run 029, af9a7b9 |
+| hold slack, every mode, FF | at least 0 | +13.3 ps func, shift and capture (estimate on SRAM paths) | sign-off slack, run 029, af9a7b9 |
+| electrical | clean | pass (19 of 19) | sign-off electrical, run 029, af9a7b9 |
+| static drop | at most 2.5% | VDD 2.11% (14.8 mV), VSS 2.38% (16.7 mV) (estimate) | sign-off ir, run 029, af9a7b9 |
+| power, functional workload | none | 101.2 mW at TT, of which 54.4 mW in the SRAMs (estimate) | sign-off power, run 029, af9a7b9 |
+| routing, DRC, LVS | clean | 0 router violations; 0 judged DRC markers on 114 of 570 windows; LVS by tracing, SRAMs as black boxes | sign-off, run 029, af9a7b9 |
+| die area | at most 52,987 um2 | 52,986.8 um2 bounding box (frozen outline) | sign-off goals, run 029, af9a7b9 |
+| cells | at most 214,000 | 105,643 synthesized (sign-off count), 114,568 placed with the ECO stage | sign-off size, run 029, af9a7b9 |
+| insertion with controller, core_clk | at most 350 ps | 275.9 func, 303.1 capture (latest sink) | check-routed, run 029, af9a7b9 |
+| insertion with controller, smp_clk | at most 350 ps | 224.7 func, 259.6 capture | check-routed, run 029, af9a7b9 |
+| skew, core_clk / smp_clk | at most 80 ps | 16.3 / 11.1 ps | check-routed, run 029, af9a7b9 |
+| SLVT share of cells | at most 32% | 0.59% | check-routed, run 029, af9a7b9 |
+| utilization over the notched core | 54% at the start | 53.95% synthesized, 55.88% with the ECO stage | check-routed, run 029, af9a7b9 |
+| at-speed capture, per domain | no unconstrained endpoint | 0; setup core_clk +33.4 ps, smp_clk +195.2 ps; hold SS +38.4 / +41.3 ps, FF +13.8 / +14.6 ps (estimate on SRAM paths) | check-routed and views reports, run 029, af9a7b9 |
+| scan enable at speed | margin at least 0 | +2,086.3 ps core_clk, +3,326.9 ps smp_clk | views reports, run 029, af9a7b9 |
+| scan chains | one domain, at most 600 flops | 40 chains, 23,294 flops, longest 599 | check-routed, run 029, af9a7b9 |
+| scan shift, known outputs, controllers, ring clock | pass | pass on the final netlist; two full-width pulses per capture in each fast domain; every fault caught | make gatesim and gatesim-faults, run 029, af9a7b9 |
+| hand-off views | built by make, netlist proved | 21 files equal to `doc/views_manifest.tsv` by SHA-256; final.v proved equal to the RTL | make views-check, run 029, af9a7b9 |
 
-Since run 022 (figures of the runs named):
+Changes of 1.0.1 since release 1.0, and the runs that show them:
 
 | item | result | run |
 |---|---|---|
-| rebuild of the 1.125 GHz block with the grade flow | DEF and netlist byte for byte those of run 022 (be2e9f78..., f84e9f4a...) | runs 023 and 028 |
+| rebuild of the 1.125 GHz block with the grade flow | DEF and netlist byte for byte those of run 022 (be2e9f78..., f84e9f4a...) | runs 028 and 029 |
 | bench with coverage at 0.8888 and 0.800 ns | pass at both, 1,360 FFT cycles and 10 window cycles, 98.9% lines, 98.2% branches at both; BENCH FAIL at any other period | run 024 |
 | gate-level scan, reset and controller simulations at 888.8 and 800 ps | pass at both; gatesim-faults 20 of 20 caught at both | run 024 |
 | constraints as the timer reads them | grade 1125 equal to release 1.0 line for line in every mode | run 023 |
-| views | 21 files with equal SHA-256 in three builds; `make views-check` passes against `doc/views_manifest.tsv` | runs 025 and 028 |
-| feed points against the abstract's supply pins | 259 of 259 inside a pin of their net | run 025 |
-| project checks on the rebuilt database | check-routed with run 022's figures; check-faults, each check failing as it must | runs 026 and 028 |
+| views | 21 files with equal SHA-256 in three builds; `make views-check` passes against `doc/views_manifest.tsv` | runs 025, 028 and 029 |
+| feed points against the abstract's supply pins | 259 of 259 inside a pin of their net | runs 025 and 029 |
+| project checks on the rebuilt database | check-routed with run 022's figures; check-faults, each check failing as it must | runs 026, 028 and 029 |
+| floorplan check's utilization band from the grade's starting target | 52% to 58% for the 1.125 GHz block as before; fails with a target of 50% and with none | run 029 |
+| release run of the 1.0.1 sources | SIGNOFF PASS under the release bars, figures equal to run 022's | run 029 |
 | 1.0 database timed at 800 ps | baseline for the grade, not closed | run 023 |
 
 ## Closed and open
 
-Closed: the block is signed off under the release bars (run 022, and run
-019 before it), and release 1.0 is named by its sources' commit 89568a0
-(`doc/release.rst`).
+Closed: the block is signed off under the release bars on the 1.0.1
+sources (run 029; runs 022 and 019 before it on the 1.0 sources), and
+release 1.0.1 is named by its sources' commit af9a7b9
+(`doc/release_1_0_1.rst`), release 1.0 by 89568a0 (`doc/release.rst`).
 Also closed: the specification and review table, the bit-accurate model, the RTL with its unit tests, the
 bench with coverage and the mutant bars, the constraints of the three modes
 and their crossings, the flow from synthesis to GDS with an ECO stage, the
@@ -111,10 +114,8 @@ and scan-enable reports, and the integration notes with generated pin and
 chain tables (`make pins chains doc-check`).
 
 Open (`signoff/pending` is empty; none of these is a sign-off miss):
-- The release run of the 1.0.1 sources has not been made; the sign-off
-  figures above are release 1.0's (run 022).
-- Mutant survivors within both bars (runs 017, 019 and 022: 11, 13, 19,
-  20, 90, 101). 11 and 13 are answered by assertions checked on every bench
+- Mutant survivors within both bars (runs 017, 019, 022 and 029: 11, 13,
+  19, 20, 90, 101). 11 and 13 are answered by assertions checked on every bench
   run (u_fft takes only a supported M; u_cnv's quiet flag is redundant at
   the minimum reset length), 20 by the SRAM wrapper unit test, 19 and 101
   by unit tests that pass on the RTL and fail on the mutant, and 90 by a
@@ -176,6 +177,9 @@ Open (`signoff/pending` is empty; none of these is a sign-off miss):
   readers may warn about.
 - The gate-level reset bench holds each reset for 20 ns, below the
   specification's 40 ns minimum (run 024).
+- The floorplan script reports the core rows that 54% would need from its
+  own figure of 54%, beside the frozen outline that it keeps; the report
+  line alone reads it, and no judged band or layout step does.
 - The flow's own two-corner sessions warn that the FF view's XNOR2x2 and
   XOR2x2 A-to-Y arcs are passed by; the project's checks and the worst-path
   report load one corner a session, and sign-off times both corners itself.
