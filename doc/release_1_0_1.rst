@@ -25,9 +25,14 @@ three modes and of both grades, the layout flow with its ECO stage, the
 project's own checks, and the sign-off configuration with the locked
 limits. The release run and the release views (sections 3 and 4) were
 built from a clean clone of that commit. Its documents are those of
-@DOCS@, the commit that adds this document; the commits after af9a7b9
-change only documents, run records and the README, so a checkout of either
-commit rebuilds the same block. No document depends on a tag.
+commit 61207a55f0261c1c249fbacccbe9678c3ba91f02 (61207a5), which adds this
+document after the one that adds the release run's record; the next commit
+only writes that name here and in the README and adds a README note on the
+mutant numbering of the function checks. The commits from af9a7b9 to
+61207a5 change only documents, run records and the README; no RTL, bench,
+model, constraint, flow script, tool invocation or sign-off file differs,
+so a checkout of either commit rebuilds the same block. No document
+depends on a tag.
 
 2. Changes since release 1.0
 ============================

@@ -22,7 +22,7 @@ chip integration is *Julier-BB integration notes*), the run records in
 
 The current release is 1.0.1, named by the commit of its sources,
 af9a7b9 (af9a7b90e94df7a1f5e5781122f8dce6511f622e), and of its documents,
-named in *Julier-BB release 1.0.1* (`doc/release_1_0_1.rst`), which says
+61207a5; *Julier-BB release 1.0.1* (`doc/release_1_0_1.rst`) says
 what changed since 1.0, what the release contains and how to rebuild it
 from that commit. It corrects the 1.0 hand-off (release named by commit,
 views reproducible by checksum against the committed manifest
@@ -115,7 +115,10 @@ chain tables (`make pins chains doc-check`).
 
 Open (`signoff/pending` is empty; none of these is a sign-off miss):
 - Mutant survivors within both bars (runs 017, 019, 022 and 029: 11, 13,
-  19, 20, 90, 101). 11 and 13 are answered by assertions checked on every bench
+  19, 20, 90, 101). The function checks of `make ci`, which run the
+  mutant check without the layout, number the demapper's l1_last survivor
+  102; it is the same mutant (rtl/demapper.sv, line 519), with the same
+  counts. 11 and 13 are answered by assertions checked on every bench
   run (u_fft takes only a supported M; u_cnv's quiet flag is redundant at
   the minimum reset length), 20 by the SRAM wrapper unit test, 19 and 101
   by unit tests that pass on the RTL and fail on the mutant, and 90 by a
