@@ -68,7 +68,8 @@ pair of signed 16-bit two's complement values.
 The four clocks are asynchronous to each other. Every clock must run while a
 reset of its domain is asserted, because each reset acts on the clock edge
 after its synchronizer. The symbol period is 1,024 ``smp_clk`` cycles
-(1.389 us), which is 1,562.5 ``core_clk`` cycles.
+(1.389 us), which is 1,562.5 ``core_clk`` cycles of 888.8 ps, and 1,736.1
+cycles of 800 ps in the 1.25 GHz grade.
 
 ======== ============ ====================================================
 clock    period       logic
@@ -181,13 +182,15 @@ it. A symbol on ``m_axis`` is therefore complete with its ``m_axis_tlast`` or
 absent, and symbols leave in the order that they were received. The pilot
 symbol is never dropped, because it uses neither the DFT nor the LLR path. At
 64-QAM and M = 480 a symbol's 338 beats take 338 of the 1,562.5 core cycles
-of a symbol period, and a master that accepts fewer beats than that over a
-sustained run loses symbols.
+of a symbol period (1,736.1 at 1.25 GHz), and a master that accepts fewer
+beats than that over a sustained run loses symbols.
 
 The transmit slot after a receive slot does not wait for ``m_axis`` either.
 From ``G x 1,562.5 - M/2 - 1,440`` core cycles after the end of the receive
-slot, with M of the transmit slot, every receive symbol of that slot that
-has not started its IDFT is dropped whole and counted in RX_DROPS, and the
+slot at 1.125 GHz, and ``G x 1,736 - M/2 - 1,440`` at 1.25 GHz (the gap term
+rounded down, as in *Julier-BB baseband specification*, section 3.1), with M
+of the transmit slot, every receive symbol of that slot that has not started
+its IDFT is dropped whole and counted in RX_DROPS, and the
 transmit pilot is built while the demapper finishes its symbol. Only a stall
 that holds that symbol in the demapper until less than about
 ``M/2 + 1,400`` cycles before the transmit slot still delays the pilot, and
@@ -213,16 +216,17 @@ receive slot with a timing error of 0.
 
 A slot count of 0 leaves that slot out, and its gap still runs. The gap must
 cover the time in which the engines drain from one direction and fill for the
-other. The minimum gaps follow.
+other. The minimum gaps of each grade follow.
 
-======= ====================
-M       minimum gap G
-======= ====================
-32      2 symbols
-96      3 symbols
-160     3 symbols
-480     3 symbols
-======= ====================
+======= ==================== ====================
+M       minimum gap G,       minimum gap G,
+        1.125 GHz            1.25 GHz
+======= ==================== ====================
+32      2 symbols            2 symbols
+96      3 symbols            2 symbols
+160     3 symbols            3 symbols
+480     3 symbols            3 symbols
+======= ==================== ====================
 
 These figures follow from the transform schedule at 64-QAM, as derived in
 *Julier-BB baseband specification*, section 5.3. A shorter gap is neither
@@ -414,18 +418,30 @@ core_rst_n     Every core register returns to its reset value, the payload
                release the core asks the register file for a full reload of
                the configuration, and, with CTRL.enable set, the sequence
                restarts with a receive slot.
-smp_rst_n      Every sample domain register returns to its reset value, and
-               FIFO_ERRORS, TIMING and WINDOW_CYCLES read 0 once the next
-               snapshot has crossed. The timing offset is cleared. Both FIFOs
-               are cleared and the slot sequence stops. The beat on ``m_axis``
+smp_rst_n      Every sample domain register returns to its reset value, so
+               FIFO_ERRORS, TIMING and WINDOW_CYCLES count again from 0,
+               and the first snapshot that crosses after the release holds
+               only what was counted after the release. TIMING and
+               WINDOW_CYCLES read 0 in it, because it is taken within a few
+               ``ring_clk`` cycles of the release, and the first search
+               window of the restarted sequence ends more than a symbol
+               after it. FIFO_ERRORS reads 0 in it unless a FIFO error has
+               already happened since the release. With R = 0 and G = 0
+               such errors are certain. The restarted sequence then opens
+               its transmit slot about ten ``smp_clk`` cycles after it
+               starts, long before the first transmit symbol can reach the
+               transmit FIFO, and every cycle of that slot without a FIFO
+               word sends a zero sample and adds one to FIFO_ERRORS[31:16]
+               (section 4.2). The timing offset is cleared. Both FIFOs are
+               cleared and the slot sequence stops. The beat on ``m_axis``
                that is pending in the core domain is held until it is
                accepted, and the symbol already in the DFT and LLR path
                finishes with ``m_axis_tlast``. Only new symbols are blocked
                until the FIFOs are released. Transmit symbols not yet sent
-               are discarded with the payload that they took, and the payload
-               still buffered stays. After the release the sample domain
-               reloads its configuration from the core, and the sequence
-               restarts with a receive slot.
+               are discarded with the payload that they took, and the
+               payload still buffered stays. After the release the sample
+               domain reloads its configuration from the core, and the
+               sequence restarts with a receive slot.
 ring_rst_n     The ring node and every register return to their reset
                values, and a frame in progress is lost. The core and sample
                domains keep running with their configuration, because a copy

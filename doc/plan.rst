@@ -120,8 +120,56 @@ The SRAM area is 3 x 1,404.5 + 4 x 702.2 + 351.1 = 7,373.5 um2.
 -----------------
 
 A symbol is 1,024 samples at 737.28 Msps, 1.389 us. In core cycles that is
-1,024 x 1,125 / 737.28 = 1,562.5 cycles, against which the engine budgets
-below are set.
+1,024 x 1,125 / 737.28 = 1,562.5 cycles at 1.125 GHz (``core_clk`` period
+0.8888 ns), against which the engine budgets below are set. The 1.25 GHz
+grade (0.800 ns) runs the same RTL, and its symbol is 1,736.1 cycles. The
+sample domain counts its timeline in ``smp_clk`` cycles, 1,024 a symbol, at
+both grades.
+
+The RTL counts one figure in core cycles of the symbol, the gap term of the
+transmit deadline (section 5.2). It is G x JULIER_TWO_SYMBOL_CYCLES / 2,
+rounded down, where the define JULIER_TWO_SYMBOL_CYCLES is the length of two
+symbols in core cycles, rounded down. Each grade's design description sets
+the define, and a build without it gets 3,125. The figures at both grades
+follow.
+
+======================================= ========================== ==========================
+figure                                  1.125 GHz (0.8888 ns)      1.25 GHz (0.800 ns)
+======================================= ========================== ==========================
+JULIER_TWO_SYMBOL_CYCLES                3,125 (default)            3,472
+gap term of G symbols, in core cycles   G x 1,562.5, rounded down  G x 1,736
+transmit deadline after a receive slot  G x 1,562.5 - M/2 - 1,440  G x 1,736 - M/2 - 1,440
+deadline at M = 480 and G = 3           3,007 cycles (2,672.6 ns)  3,528 cycles (2,822.4 ns)
+======================================= ========================== ==========================
+
+At both grades the deadline therefore falls about M/2 + 1,440 core cycles
+before the transmit slot opens, which is the time that the pilot needs. At
+1.25 GHz the gap term is about 0.1 cycle a symbol short of the exact
+1,736.1, so the deadline comes at most 1.7 cycles early (G = 15).
+
+The other cycle counts of the RTL are processing times and budgets, and
+they are the same number of core cycles at both grades: the FFT's limits of
+280 cycles a pass and 1,400 a symbol, its 1,359 and 1,360 cycles a symbol,
+the DFT cycle counts of section 3.3, the M/2 + 1,440 cycles of the deadline,
+the answer to the pass-five question in the next cycle (section 3.4) and the
+phase hold-off of four cycles after a sample domain reset. Their margin
+against the symbol grows at 1.25 GHz. The figures of this specification
+that follow from the symbol in core cycles, which the RTL does not count,
+follow at both grades.
+
+=============================================== ======== =========== ===========
+figure                                          section  1.125 GHz   1.25 GHz
+=============================================== ======== =========== ===========
+symbol period, core cycles                      3.1      1,562.5     1,736.1
+FFT spare time a symbol, cycles                 3.2      202.5       376.1
+DFT load and unload time at M = 480, cycles     3.3      502.5       676.1
+receive spare at M = 480 and 64-QAM, cycles     3.3      156.5       330.1
+transmit spare at M = 480, cycles               3.3      227.5       401.1
+margin at the drop decision, cycles             3.4      226.5       400.1
+sustained ``m_axis`` rate at M = 480, 64-QAM    3.4      1 beat in   1 beat in
+                                                         1.46 cycles 1.98 cycles
+minimum gap at M = 32, 96, 160, 480, symbols    5.3      2, 3, 3, 3  2, 2, 3, 3
+=============================================== ======== =========== ===========
 
 3.2 FFT engine
 --------------
@@ -202,6 +250,17 @@ is counted in RX_DROPS, and its FFT memories are released on time. The FFT
 does not wait for ``m_axis``. The pilot needs neither memory and is never
 dropped. With ``m_axis_tready`` high there is 226.5 cycles of margin at the
 decision and 156.5 at the IDFT start.
+
+Every receive symbol is transformed or dropped and counted. At the end of
+pass four the FFT engine asks u_slot for the decision and waits for the
+answer, go or drop, which u_slot gives in the next cycle to every question.
+u_slot counts the questions of a receive slot from the first core cycle in
+which it sees the slot, that cycle included. A question asked in that cycle
+is therefore the slot's first, and its symbol goes on as the pilot. Such a
+question occurs when a sample domain reset ends so that the restarted
+receive slot begins in the cycle of a question. An unanswered question
+would hold the FFT engine in its answer state and stop the receive path
+until a core reset.
 
 The IDFT and the unload of a symbol both hold the DFT memories, and over many
 symbols the two must fit in one symbol period. At M = 480 the unload may take
@@ -375,10 +434,11 @@ so that the first samples wait in the transmit FIFO when the slot opens.
 
 An m_axis stall can hold the demapper into the gap. So that a stall costs
 receive symbols and not the transmit slot's timing, the core sets a deadline
-of G x 1,562.5 - M/2 - 1,440 core cycles after the receive slot ends (only
-when the frame has a transmit slot). A receive symbol that has not started
-its IDFT by then is dropped and counted in RX_DROPS, and the transmit pilot is
-loaded while the demapper finishes. The transforms still wait for the
+of G symbols less M/2 + 1,440 core cycles after the receive slot ends (only
+when the frame has a transmit slot), G x 1,562.5 - M/2 - 1,440 cycles at
+1.125 GHz and G x 1,736 - M/2 - 1,440 at 1.25 GHz (section 3.1). A receive
+symbol that has not started its IDFT by then is dropped and counted in
+RX_DROPS, and the transmit pilot is loaded while the demapper finishes. The transforms still wait for the
 demapper. A stall that holds the demapper until less than about M/2 + 1,400
 cycles before the transmit slot still delays the pilot, and the transmit slot
 then opens with zero samples, counted as FIFO underruns. The
@@ -398,8 +458,8 @@ registers and the 79-sample delay line (81 samples, 123.6 cycles, plus 3 for
 the FIFO synchronizer), the FFT (1,360), the IDFT and the unload at 64-QAM.
 The preparation is the pilot load (M/2 + 4), its one-cycle bypass, the IFFT
 (1,359) and the transmit FIFO and port registers (18 samples, 27.5 cycles,
-plus 3). The sums follow, in core cycles, and the gap is the sum divided by
-1,562.5 and rounded up.
+plus 3). The sums at 1.125 GHz follow, in core cycles, and the gap is the
+sum divided by 1,562.5 and rounded up.
 
 ==== =========== ========== ========== ========= ===========
 M    drain       prepare    sum        symbols   spare
@@ -408,6 +468,19 @@ M    drain       prepare    sum        symbols   spare
 96   1,781.6     1,442.5    3,224.1    3         1,463.4
 160  2,021.6     1,474.5    3,496.1    3         1,191.4
 480  2,892.6     1,634.5    4,527.1    3         160.4
+==== =========== ========== ========== ========= ===========
+
+At 1.25 GHz the engine times stay the same in core cycles, the sample parts
+take 137.3 + 3 and 30.5 + 3 cycles, and the symbol is 1,736.1 cycles. The
+sums and gaps of that grade follow.
+
+==== =========== ========== ========== ========= ===========
+M    drain       prepare    sum        symbols   spare
+==== =========== ========== ========== ========= ===========
+32   1,648.3     1,413.5    3,061.8    2         410.4
+96   1,795.3     1,445.5    3,240.8    2         231.4
+160  2,035.3     1,477.5    3,512.8    3         1,695.5
+480  2,906.3     1,637.5    4,543.8    3         664.5
 ==== =========== ========== ========== ========= ===========
 
 A transmit slot leaves the engines idle once its last sample has left, so
