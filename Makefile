@@ -8,6 +8,7 @@ SIGNOFF_CONFIG = signoff/julier_bb.toml
 
 include flow/flow.mk
 include flow/views.mk
+include eco/eco.mk
 
 # ============================================================================
 # Model and unit tests
@@ -63,7 +64,8 @@ gatesim-faults:
 SIGNOFF_ARGS = $(GRADE_SIGNOFF_ARGS)
 
 function:
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --only lock,design,bench,coverage,mutants
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --only lock,design,bench
+	$(MAKE) --no-print-directory eco-function
 
 early: $(FLOW_BUILD)/place.odb
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --early $(FLOW_BUILD)/place.def
@@ -87,10 +89,16 @@ $(error make signoff GRADE=$(GRADE) is refused: $(GRADE_SIGNOFF_REFUSAL))
 endif
 endif
 
+# The 1.0.1 block and the release 1.1 ECO on it; either runs alone
+SIGNOFF_BLOCKS  ?= julier_bb julier_bb_eco
+
 signoff: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.def $(FLOW_BUILD)/synth.v
 	status=0; \
+	if [ -n "$(filter julier_bb,$(SIGNOFF_BLOCKS))" ]; then \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	for script in $(SIGNOFF_SCRIPTS); do $(SCRIPT_MAKE) $$script || status=1; done; \
+	fi; \
+	if [ -n "$(filter julier_bb_eco,$(SIGNOFF_BLOCKS))" ]; then $(SCRIPT_MAKE) eco-signoff || status=1; fi; \
 	exit $$status
 
 # ============================================================================
