@@ -112,6 +112,13 @@ ECO_SIGNOFF_ARGS ?=
 eco-function: $(ECO_BUILD)/source.stamp
 	signoff run $(ECO_CONFIG) $(ECO_SIGNOFF_ARGS) --only design,bench,coverage,mutants
 
+# The copy's bench and coverage at the 1.25 GHz grade, core_clk at 800 ps
+# with that grade's define. It fails in backpressure (review row C15), and
+# stands in signoff/pending.
+eco-function-1250: $(ECO_BUILD)/source.stamp
+	signoff run $(ECO_CONFIG) -D design=eco/design_1250.json -D grade=1250 --only design,bench,coverage \
+	    --out build/signoff/julier_bb_eco_1250
+
 # ============================================================================
 # Checks of the ECO database
 # ============================================================================
@@ -134,6 +141,7 @@ define eco_paths_run
 
 endef
 
+eco-paths: private FLOW_BUILD := $(ECO_BUILD)
 eco-paths: $(ECO_BUILD)/final.gds
 	$(ECO_CHECK) paths
 	$(foreach mode,$(MODES),$(foreach corner,$(PATHS_CORNERS),$(call eco_paths_run,$(mode),$(corner))))
@@ -155,7 +163,7 @@ eco-gatesim-faults: $(ECO_BUILD)/final.gds $(ECO_BUILD)/source.stamp
 # ============================================================================
 # The sign-off command on the ECO's configuration, then the project's own
 # checks of the ECO's database. Every part runs even when one fails.
-ECO_SIGNOFF_SCRIPTS ?= eco-check-routed eco-paths check-faults eco-gatesim eco-gatesim-faults
+ECO_SIGNOFF_SCRIPTS ?= eco-check-routed eco-paths check-faults eco-gatesim eco-gatesim-faults eco-unit eco-proofs
 
 eco-signoff: $(ECO_BUILD)/final.gds $(ECO_BUILD)/synth.v $(ECO_BUILD)/source.stamp
 	status=0; \
@@ -192,7 +200,8 @@ eco-views-manifest: $(ECO_BUILD)/final.gds
 eco-views-check: $(ECO_BUILD)/final.gds
 	$(ECO_VIEWS) views-check
 
-.PHONY: eco-source eco-synth eco-layout eco eco-equivalence eco-unit eco-proofs eco-function eco-check-routed \
+.PHONY: eco-source eco-synth eco-layout eco eco-equivalence eco-unit eco-proofs eco-function \
+        eco-function-1250 eco-check-routed \
         eco-paths eco-gatesim eco-gatesim-faults eco-signoff eco-picture eco-views eco-views-manifest eco-views-check
 
 endif

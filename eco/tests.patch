@@ -94,6 +94,20 @@ index 2466e59..331e293 100644
  module slot_answer_check #(
    parameter bit WHOLE = 1'b0
  ) (
+diff --git a/tests/gate/reset_x_tb.sv b/tests/gate/reset_x_tb.sv
+index 4664b2a..316ed6a 100644
+--- a/tests/gate/reset_x_tb.sv
++++ b/tests/gate/reset_x_tb.sv
+@@ -14,7 +14,8 @@ module reset_x_tb;
+   localparam int RING_HALF    = 5_000;
+   localparam int SCAN_HALF    = 5_000;
+   localparam int RESET_START  = 100_000;
+-  localparam int RESET_LENGTH = 20_000;
++  // Minimum reset length of the interface specification, section 5.3
++  localparam int RESET_LENGTH = 40_000;
+   localparam int RUN_LENGTH   = 4_000_000;
+ 
+   `include "core_clock.svh"
 diff --git a/tests/unit/ctrl/slot_tb.sv b/tests/unit/ctrl/slot_tb.sv
 index 67346f6..29a032b 100644
 --- a/tests/unit/ctrl/slot_tb.sv
