@@ -27,8 +27,15 @@ gds   = "build/eco/final.gds"
 [frozen]
 start  = "build/flow/final.def"
 keep   = ["logic", "clock_tree", "placement", "pins", "pin_order", "outline", "ports"]
-except = []
-reason = "the ECO changes the next state of the registers that answer a pass-five question in the first cycle of a receive slot, and takes out the fillers where its cells go"
+except = [
+    "u_slot.rx_count[0]",       # 1, the count after the slot's first question
+    "u_slot.fft_rx_pilot",      # 1, the first question is the pilot
+    "u_slot.fft_rx_go",         # 1, the pilot always goes on
+    "u_slot.eq_pilot_pending",  # 1, the pilot's weights are awaited
+    "u_slot.rx_drop_seen[0]",   # the pilot adds no drop to the count
+    "u_slot.rx_drop_seen[1]",
+]
+reason = "C12: in the first cycle of a receive slot the fixed RTL answers a pass-five question as the slot's first, so these registers take another next state in that cycle, and only there"
 
 # ECO targets, set from its estimate before the layout: 17 logic cells,
 # up to four fillers removed under each and some put back beside it, 17
