@@ -673,7 +673,10 @@ snapshot is at most 32 ``ring_clk`` cycles (320 ns) old when a response that
 carries it leaves the node. A clearing write or read is carried to the source
 domain, and a count that ends between the snapshot and the clear is counted
 in neither read. After the response to a clearing write, no read returns a
-count from before the clear.
+count from before the clear. A clear made while the source domain is held
+in reset waits in the ring domain and goes with the first snapshot request
+after the release, so that snapshot reads 0 for the cleared counter and
+later snapshots count from it.
 
 7. Requests that meet
 =====================
