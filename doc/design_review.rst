@@ -486,25 +486,175 @@ columns as the table above.
        deadline falls G x 139 ns earlier than intended, so a stalled
        ``m_axis`` loses receive symbols sooner. No bench case times it.
      - moderate
-     - Open for the grade's own work: the specification's figures in core
-       cycles are 1.125 GHz figures and the grade needs its own.
-     - none yet
+     - The gap term is G x JULIER_TWO_SYMBOL_CYCLES / 2, rounded down, with
+       the define 3,125 by default and 3,472 in the 1.25 GHz design
+       description, in the RTL patch of release 1.1. At the default it
+       equals the released term for every G from 0 to 15, so the 1.125 GHz
+       logic is unchanged. It is the only figure that the RTL counts in
+       core cycles of the symbol. The specification lists it and the
+       figures that follow from the symbol at both grades (*Julier-BB
+       baseband specification*, section 3.1), with the minimum gaps of
+       each grade (*Julier-BB ports and registers*, section 4.1).
+     - the ECO's equiv check against the patched RTL resynthesized at the
+       default (run 030); bench run starve times the deadline with a
+       stalled ``m_axis`` at 0.8888 and 0.800 ns and fails with the other
+       grade's value at each (run 031)
    * - C12
      - u_slot never answers a pass-five question asked in the first cycle
        of a receive slot, and u_fft then waits for ever: the receive path
        stops until a core reset. A sample reset that ends on that cycle
-       causes it.
+       causes it. The lost question can also count in RX_DROPS without an
+       answer, when the count of the slot before is still standing.
      - serious
-     - Open. The fix is an RTL change in u_slot, which release 1.0.1 does
-       not make.
-     - ``make proofs`` (slot_every_question fails with a counterexample in
-       frame 8), run 027
+     - Fixed in release 1.1: u_slot counts the questions of a receive slot
+       from its first cycle, that cycle included, so a question in it is
+       answered as the slot's first (pilot, go) (*Julier-BB baseband
+       specification*, section 3.4). The routed block was changed by a
+       functional ECO of 17 cells.
+     - ``make proofs``: slot_every_question proved without a bound, and
+       fails in frame 8 on the released sequencer; ``make unit``: slot_tb
+       fails on the released sequencer; bench run reset_smp, 49 sample
+       resets released over a receive slot's start, fails on the 1.0.1 RTL
+       and passes on the patched RTL (runs 030 and 031)
    * - C13
-     - *Julier-BB ports and registers*, section 5.2, says that FIFO_ERRORS
+     - *Julier-BB ports and registers*, section 5.2, said that FIFO_ERRORS
        reads 0 once the next snapshot after a sample reset has crossed.
-       With R = 0 and G = 0, underruns count before a clear lands, so the
-       first snapshot reads about 19.
+       With R = 0 and G = 0 the first snapshot read 21 transmit underruns.
      - minor
-     - Open. Inferred from the timing of run 027's simulations, not run
-       as a case.
-     - none yet
+     - The specification was wrong, not the RTL. The reset clears the
+       counters, and the restarted sequence opens its transmit slot about
+       ten ``smp_clk`` cycles after the release with the transmit FIFO
+       empty, so each count is a zero sample that was sent after the
+       release. Section 5.2 now says so, and section 6.5 that a clear made
+       during the reset goes with the first snapshot after it. No RTL
+       change.
+     - bench run starve: R = 0, G = 0, FIFO_ERRORS read back to back over
+       the release; the first snapshot after it reads 21 underruns, fewer
+       than the 62 zero samples seen on ``cnv_tx`` before that read (runs
+       030 and 031)
+
+Review of release 1.1
+=====================
+
+Release 1.1 fixes C12 by a functional ECO on the routed 1.0.1 block, and
+adds the bench cases that the 1.25 GHz grade will be held to. The plan of
+the ECO was checked before the work against the cases in rows E1 to E7,
+and rows P1, P2, C14 and C15 come from the bench and proofs of this
+release. The rows use the same columns as the tables above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - P1
+     - Mutant survivors 19 (a status launch toward a sample domain in
+       reset) and 101 (the demapper's l1_last held at 1 in a stall) were
+       answered by unit tests alone; no port-level bench case caught them.
+     - minor
+     - Bench run starve clears FIFO_ERRORS during a sample reset and reads
+       the first snapshot after it (0 on the RTL, 21 underruns from before
+       the clear's arrival with mutant 19), and runs QPSK at M = 96 with
+       ``m_axis_tready`` random at 50%, checking every symbol's length,
+       ``tkeep`` and ``tlast`` (mutant 101 ends symbols early).
+     - the sign-off mutant check of run 031 (19 and 101 caught by
+       test=starve); each mutant applied alone to the whole bench fails
+       starve only
+   * - P2
+     - The gate-level reset bench held each reset for 20 ns, below the
+       specification's 40 ns minimum.
+     - minor
+     - Each reset is held 40 ns.
+     - ``make eco-gatesim`` at 888.8 and 800 ps (run 031)
+   * - E1
+     - An ECO rule kept in a stage input of the flow would change that
+       input's hash and restart the 1.0.1 block from synthesis, with a
+       database that is no longer run 022's.
+     - serious
+     - The ECO's rules stand in ``eco/eco.mk`` and its scripts in files
+       that no stage lists; the Makefile gains its include and recipe
+       lines. The base's stage inputs, RTL, bench, tests, constraints,
+       design description and sign-off configuration are those of
+       af9a7b9, and ``make`` stops unless the base's DEF and netlist have
+       run 022's hashes.
+     - ``git diff af9a7b9`` over those paths is empty; the base check of
+       runs 030 and 031
+   * - E2
+     - A base cell resized by timing repair and legalized again moves, and
+       the frozen placement fails.
+     - moderate
+     - The ECO places its own cells on free sites and runs no legalizer or
+       repair; it stops if a base cell moved or changed its master.
+     - frozen placement, cells_moved 0 and cells_resized 0 (runs 030 and
+       031)
+   * - E3
+     - An added register changes the clock tree and a scan chain, and the
+       register and its chain neighbour fail the frozen check unless
+       listed.
+     - moderate
+     - The fix adds no register, so no chain changes and the clock tree is
+       kept whole. Only the six registers whose next state changes are
+       excepted.
+     - frozen clock_tree and logic (run 031); 40 chains, longest 599 flops
+       (``make eco-check-routed``)
+   * - E4
+     - A new case that fails inside one of the twelve runs fails that run,
+       and with it coverage, mutants and gate simulation.
+     - serious
+     - A case joined a run only after it passed on the patched copy. The
+       existing run backpressure fails at 800 ps with the 1.25 GHz define
+       (row C15); it fails only the target ``eco-function-1250``, which
+       stands in ``signoff/pending``.
+     - run 031 (bench, coverage and mutants at 0.8888 ns)
+   * - E5
+     - CI with the patched copy's bench, coverage and mutants besides the
+       base's checks could run far past 20 minutes.
+     - moderate
+     - CI keeps the base's lock, design and bench checks and runs coverage
+       and mutants on the patched copy in place of the base's.
+     - local ``make -j3 ci`` on a clean clone (run 031)
+   * - E6
+     - A grade's value given as a parameter could only be set by the bench,
+       which may not override one, or by editing the RTL.
+     - moderate
+     - JULIER_TWO_SYMBOL_CYCLES is a define with the 1.125 GHz value as
+       its default, set in each grade's design description (``defines``).
+     - bench run starve fails with the other grade's value (run 031)
+   * - E7
+     - A change that is not metal-only needs cells on free sites and the
+       removal of fillers there.
+     - minor
+     - The block carries no spare cells. The ECO took 60 fillers out under
+       its 17 cells and put 4 back beside them; the next implementation
+       should carry spare cells (*Julier-BB release 1.1*).
+     - run 030
+   * - C14
+     - After a sample reset the FFT engine still holds the symbols of the
+       cut slot. A question asked in the first cycle of the new receive
+       slot is answered as its pilot (row C12), so the old slot's data
+       symbol becomes the new slot's pilot and the new pilot is taken as
+       data. The counts balance, but the channel estimate of that slot is
+       wrong.
+     - moderate
+     - Open. The sample reset does not reach the FFT engine; a fix would
+       flush or mark the symbols of a cut slot, an RTL change.
+     - none yet (found by reading the RTL in this release's proofs and
+       bench)
+   * - C15
+     - The transmit deadline drops receive symbols that have not started
+       their IDFT M/2 + 1,440 cycles before the transmit slot. A symbol
+       whose IDFT starts just before the deadline still holds the DFT and
+       the demapper, and the transmit pilot misses the slot's start: at 800
+       ps with the 1.25 GHz define, bench run backpressure sees the transmit
+       slot open with 1,024 zero samples and 4 payload symbols missing
+       against RX_DROPS 1. At 1.125 GHz its stall ends after the deadline
+       and the run passes, but the same window exists there.
+     - serious
+     - Open. The deadline must also leave room for a receive IDFT and its
+       unload, an RTL change in u_slot. The 1.25 GHz grade cannot pass its
+       bench until then.
+     - ``make eco-function-1250`` fails (``signoff/pending``)
