@@ -52,6 +52,20 @@ $(ECO_BUILD)/base.checked: $(ECO_BUILD)/base.inputs
 	    || { echo "eco: the rebuilt 1.0.1 block is not run 022's (eco/base.sha256)"; exit 1; }
 	touch $@
 
+# Every source of the 1.0.1 block is that of its release commit: each
+# stage's inputs in the flow, the RTL, bench, tests, constraints, design
+# description and sign-off configuration with its includes
+ECO_BASE_COMMIT  ?= af9a7b90e94df7a1f5e5781122f8dce6511f622e
+ECO_BASE_SOURCES  = $(sort $(filter-out /%,$(foreach stage,synth floorplan pdn place cts route eco finish gds, \
+                    $(INPUTS_$(stage)))) rtl tb tests constraints design.json tools/equivalence.mk \
+                    signoff/julier_bb.toml signoff/julier_bb.limits.toml signoff/power_sources.toml \
+                    signoff/crossings.toml)
+
+eco-base-sources:
+	git diff --exit-code --stat $(ECO_BASE_COMMIT) -- $(ECO_BASE_SOURCES) \
+	    || { echo "eco: the 1.0.1 block's sources differ from $(ECO_BASE_COMMIT)"; exit 1; }
+	@echo "eco: $(words $(ECO_BASE_SOURCES)) paths of the 1.0.1 block equal to $(ECO_BASE_COMMIT)"
+
 # ============================================================================
 # Patched copy
 # ============================================================================
@@ -163,7 +177,7 @@ eco-gatesim-faults: $(ECO_BUILD)/final.gds $(ECO_BUILD)/source.stamp
 # ============================================================================
 # The sign-off command on the ECO's configuration, then the project's own
 # checks of the ECO's database. Every part runs even when one fails.
-ECO_SIGNOFF_SCRIPTS ?= eco-check-routed eco-paths check-faults eco-gatesim eco-gatesim-faults eco-unit eco-proofs
+ECO_SIGNOFF_SCRIPTS ?= eco-base-sources eco-check-routed eco-paths check-faults eco-gatesim eco-gatesim-faults eco-unit eco-proofs
 
 eco-signoff: $(ECO_BUILD)/final.gds $(ECO_BUILD)/synth.v $(ECO_BUILD)/source.stamp
 	status=0; \
@@ -200,7 +214,7 @@ eco-views-manifest: $(ECO_BUILD)/final.gds
 eco-views-check: $(ECO_BUILD)/final.gds
 	$(ECO_VIEWS) views-check
 
-.PHONY: eco-source eco-synth eco-layout eco eco-equivalence eco-unit eco-proofs eco-function \
+.PHONY: eco-base-sources eco-source eco-synth eco-layout eco eco-equivalence eco-unit eco-proofs eco-function \
         eco-function-1250 eco-check-routed \
         eco-paths eco-gatesim eco-gatesim-faults eco-signoff eco-picture eco-views eco-views-manifest eco-views-check
 
