@@ -28,3 +28,5 @@ run,date,state,stage,core_wns_ps,smp_wns_ps,tns_ns,hold_wns_ps,overflow,drc,cell
 027,2026-12-24,unit tests and proofs for mutant survivors 19 90 101 on the RTL of 0f4f50b (make unit; make proofs),mutant survivors,,,,,,,,,"19 and 101: unit tests pass on the RTL and fail on the mutant; 90: proved in context (PDR 47 s) and FFT unit test fails on it; proof seen to fail twice on changed miters; slot_every_question fails: design fault C12 (open)"
 028,2026-12-24,fa8e65f (empty build folder; make gds; check-routed; check-faults; views-manifest; views-check; views-faults; make unit),rebuild of the 1.125 GHz block with the 1.0.1 sources,33.4,195.2,0,13.8,,,114568,55.9,"DEF and netlist byte for byte those of run 022 in 22 min 48 s; check-routed with run 022 figures; check-faults pass; views-check 21 of 21 equal to doc/views_manifest.tsv; views-faults pass"
 029,2026-12-24,af9a7b9 (clean checkout; make signoff --release SIGNOFF_JOBS=4 then make views-check),release 1.0.1: release sign-off and views,39.2,,0,13.3,,0,114568,55.9,SIGNOFF PASS under the release bars: 29 checks passed (frozen antenna rebuilt levels faults not applicable; record 17 of 17 equal to runs/signoff.csv) in 2 h 5 min after an 18 min 49 s rebuild whose DEF and netlist are those of run 022 byte for byte; project checks pass; views-check 21 of 21 equal to doc/views_manifest.tsv; floorplan band from the grade seen to fail at a target of 50%
+030,2026-12-24,6ddb746 and working tree (make eco on the run 029 base; eco-equivalence; frozen equiv rtl trial; eco-check-routed; eco-paths; eco-views-manifest),release 1.1 functional ECO for C12 on the routed 1.0.1 block,33.4,195.2,0,13.8,,0,114585,55.9,"17 cells added on free sites, 60 fillers out and 4 back, 40 nets rerouted, no base cell moved; a first layout that gated rx_count's loads missed setup by 138.6 ps and was not kept; final.v proved equal to the patched RTL; frozen logic names exactly the 6 registers the fix changes"
+031,2026-12-25,346e285 (make signoff SIGNOFF_BLOCKS=julier_bb_eco SIGNOFF_FLAGS=--record SIGNOFF_JOBS=4),sign-off of the release 1.1 ECO database,39.6,,0,13.3,,0,114585,55.9,"SIGNOFF PASS julier_bb_eco: 29 passed; frozen 8 of 8 with 6 excepted registers; mutants 27 of 30 and 19 of 20; coverage 98.96/98.21; project checks, gate-level runs at 888.8 and 800 ps, unit tests and proofs pass; 2 h 26 min; not a release run"

@@ -14,3 +14,18 @@ julier_bb,setup_slack_ns,0.03922
 julier_bb,synth_cells,105643
 julier_bb,timed_endpoints,142704
 julier_bb,wire_length_um,689342
+julier_bb_eco,bench_fft_cycles,1360
+julier_bb_eco,bench_window_update_cycles,10
+julier_bb_eco,cell_area_um2,18108.5
+julier_bb_eco,core_area_um2,51969.4
+julier_bb_eco,die_area_um2,52986.8
+julier_bb_eco,excepted_endpoints,8696
+julier_bb_eco,exceptions,40
+julier_bb_eco,hold_slack_ns,0.013329
+julier_bb_eco,max_delays_ns,17.6959
+julier_bb_eco,period_ns,0.8888
+julier_bb_eco,power_mw,101.212
+julier_bb_eco,setup_slack_ns,0.039599
+julier_bb_eco,synth_cells,105319
+julier_bb_eco,timed_endpoints,142704
+julier_bb_eco,wire_length_um,689451
