@@ -630,7 +630,7 @@ release. The rows use the same columns as the tables above.
      - minor
      - The block carries no spare cells. The ECO took 60 fillers out under
        its 17 cells and put 4 back beside them; the next implementation
-       should carry spare cells (*Julier-BB release 1.1*).
+       should carry spare cells in each control unit (run 030).
      - run 030
    * - C14
      - After a sample reset the FFT engine still holds the symbols of the

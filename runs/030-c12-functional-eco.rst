@@ -68,6 +68,21 @@ router violations, and found no base cell moved or resized. The stage took
 7 min, the finish 2 min (0 markers of the router's rule check) and the GDS
 2 min.
 
+Why not metal-only
+------------------
+
+The 1.0.1 block carries no spare cells, so a fix can only add cells on
+free sites and take out the fillers there. The next implementation should
+carry spare cells beside each control unit (the slot sequencers of both
+domains, the FFT and DFT engines' control, the register file, the
+converter interface and the window control), placed after global
+placement with their inputs tied and kept by dont_touch: in each group four
+INVx1, four AND2x2, four OR2x2, two NAND2x1, two NOR2x1, two AO21x1, two
+AO22x1, one AND4x1 and one OR4x1, 22 cells, 154 over the seven units
+(0.13% of the logic cells), and two free scan flops in each domain's
+chains, which the tree builder must be able to reach. This fix needed 17
+cells of these kinds (its OR5x1 can be an OR4x1 and an OR2x2).
+
 Results
 -------
 

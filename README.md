@@ -18,7 +18,8 @@ byte, in the release runs 022 and 029) by `make picture-units`; the routing view
 `runs/layout.png` (`make picture`).
 The specification is in `doc/` (start at `doc/index.rst`; the datasheet for
 chip integration is *Julier-BB integration notes*), the run records in
-`runs/`, and the open sign-off items in `signoff/pending` (empty).
+`runs/`, and the open items in `signoff/pending` (one row, the 1.25 GHz
+grade's bench, below).
 
 The current release is 1.0.1, named by the commit of its sources,
 af9a7b9 (af9a7b90e94df7a1f5e5781122f8dce6511f622e), and of its documents,
@@ -32,6 +33,56 @@ survivors) and makes the bench, constraints and flow ready for a 1.25 GHz
 grade of the same RTL and outline (`GRADE=1250`). No RTL file changed, and
 the routed block is release 1.0's byte for byte. Release 1.0 (sources
 89568a0, documents fccf9ec) is described in `doc/release.rst`.
+
+Release 1.1 is in preparation: a functional ECO on the routed 1.0.1 block
+that fixes design fault C12, with the bench cases that the 1.25 GHz grade
+will be held to (next section). Its sign-off configuration
+(`signoff/julier_bb_eco.toml`) ended in **SIGNOFF PASS** in run 031 on the
+sources of commit 346e285. Its release run, on a clean clone of the final
+sources, and the document *Julier-BB release 1.1* have not been made yet,
+so 1.0.1 stays the current release.
+
+## Release 1.1: functional ECO for C12
+
+u_slot never answered a pass-five question asked in the first cycle of a
+receive slot, and the receive path then stopped until a core reset (review
+row C12). The fix is an RTL patch (`eco/rtl.patch`): such a question is the
+slot's first. The 1.0.1 sources stay as they are, and `make` rebuilds the
+1.0.1 block from them and stops unless its DEF and netlist are run 022's.
+`eco/eco.mk` then copies the sources into `build/eco/source`, applies the
+patches of `eco/` (RTL, bench and tests), synthesizes the patched RTL with
+the flow's own step, and runs the scripted ECO stage `flow/eco_c12.tcl` on
+the routed 1.0.1 database: 17 cells on free sites beside the slot
+sequencer's registers, 60 fillers taken out under them, the 40 nets on
+them routed again, and no base cell moved or resized (runs 030 and 031).
+The block carries no spare cells, so the change could not be metal-only.
+
+![The ECO's 17 cells (red) over the base's cells and fillers, with the wires of the 40 nets that touch them, by layer](runs/layout_eco.png)
+
+The picture is drawn from the ECO's DEF by `make eco-picture`. Run 031
+signed off the ECO database with the patched copy's bench; the 1.0.1
+block's own figures in the next section are unchanged.
+
+| target | limit | measured | run, commit |
+|---|---|---|---|
+| sign-off of the ECO | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (antenna, rebuilt, levels, faults, record not applicable) | sign-off, run 031, 346e285 |
+| frozen base | logic, clock tree, placement, pins, pin order, outline, ports kept | 8 of 8 items; logic changes only in the 6 excepted registers | sign-off frozen, run 031, 346e285 |
+| ECO goals | cells added at most 50, removed at most 70, moved 0, nets rerouted at most 60 | 17 added, 0 removed, 0 resized, 0 moved, 40 nets rerouted | sign-off goals, run 031, 346e285 |
+| equivalence | the ECO netlist equal to the patched RTL resynthesized | pass (equiv and rtl); eqcheck of final.v: equivalent | sign-off and `make eco-equivalence`, runs 030 and 031 |
+| bench of the patched copy | every run passes, under 40 s | 12 of 12 at 0.8888 ns (20.9 s in Verilator) | sign-off bench, run 031, 346e285 |
+| coverage | 90% of lines and branches | 98.96% of lines, 98.21% of branches | sign-off coverage, run 031, 346e285 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20; survivors 11, 13, 20, 90 | sign-off mutants, run 031, 346e285 |
+| gate simulation | bench on both netlists | 24 of 24 | sign-off gatesim, run 031, 346e285 |
+| setup slack, SS | at least 0 | +41.2 ps func, +39.6 ps capture, +437.1 ps shift; +118.3 ps through the ECO's cells | sign-off slack and `make eco-paths`, run 031, 346e285 |
+| hold slack, FF | at least 0 | +13.3 ps in every mode; +52.8 ps through the ECO's cells | sign-off slack and `make eco-paths`, run 031, 346e285 |
+| static drop | at most 2.5% | 2.38% (16.7 mV) (estimate) | sign-off ir, run 031, 346e285 |
+| power | none | 101.2 mW at TT (estimate) | sign-off power, run 031, 346e285 |
+| routing, DRC, LVS | clean | 0 router violations; 0 judged DRC markers on 114 of 570 windows; LVS by tracing | sign-off, run 031, 346e285 |
+| clock, cells, capture, scan | as for 1.0.1 | the 1.0.1 figures: insertion 275.9 / 224.7 ps, skew 16.3 / 11.1 ps, SLVT 0.59%, 114,585 logic cells, 40 chains with the longest at 599 | `make eco-check-routed`, run 031 |
+| hand-off views of the ECO database | built by make, netlist proved | 21 files in `doc/views_manifest_1_1.tsv`; the LEF and SDCs equal 1.0.1's | `make eco-views-manifest`, run 030 |
+
+Run 031 also ran the project's checks on the ECO database and on the
+patched copy: see `runs/031-eco-signoff.rst` for each and its result.
 
 ## Targets and measured results
 
@@ -113,33 +164,49 @@ copy (`make check-faults`, `make gatesim-faults`), the worst-path report
 and scan-enable reports, and the integration notes with generated pin and
 chain tables (`make pins chains doc-check`).
 
-Open (`signoff/pending` is empty; none of these is a sign-off miss):
-- Mutant survivors within both bars (runs 017, 019, 022 and 029: 11, 13,
-  19, 20, 90, 101). The function checks of `make ci`, which run the
-  mutant check without the layout, number the demapper's l1_last survivor
-  102; it is the same mutant (rtl/demapper.sv, line 519), with the same
-  counts. 11 and 13 are answered by assertions checked on every bench
-  run (u_fft takes only a supported M; u_cnv's quiet flag is redundant at
-  the minimum reset length), 20 by the SRAM wrapper unit test, 19 and 101
-  by unit tests that pass on the RTL and fail on the mutant, and 90 by a
-  proof that it changes no output while every pass-five question is
-  answered in the next cycle, and by the FFT unit test (run 027, `make
-  unit`, `make proofs`). The sign-off count credits none of these, because
-  it runs only the top-level bench. A port-level bench case for each of 19
-  and 101 is described in run 027 and not yet written.
-- Design fault found by the proof for survivor 90 (review row C12): u_slot
-  never answers a pass-five question asked in the first cycle of a receive
-  slot, and the FFT engine then waits until a core reset, which stops the
-  receive path. A sample reset that ends on that cycle causes it. `make
-  proofs` fails on it (slot_every_question) and stays failing as a listed
-  miss; the fix is an RTL change, which release 1.0.1 does not make.
-- FIFO_ERRORS after a sample reset with R = 0 and G = 0 can read about 19
-  in the first snapshot, against the specification's 0 (review row C13;
-  inferred from run 027's timing, not run as a case).
-- For the 1.25 GHz grade: the transmit deadline is counted in 1.125 GHz
-  core cycles and falls G x 139 ns early at 800 ps (review row G4); the
-  1.0 database misses setup at 800 ps (run 023); the grade has no locked
-  limits file, so `make signoff GRADE=1250` is refused.
+Closed in release 1.1 (runs 030 and 031, not yet released): design fault
+C12, fixed by the ECO above and proved (`make eco-proofs`:
+slot_every_question proved without a bound, and failing on the 1.0.1
+sequencer), with a unit test and the bench run reset_smp, both failing on
+the 1.0.1 RTL; C13, where the specification was wrong (the first snapshot
+after a sample reset with R = 0 and G = 0 reads real underruns, 21 in the
+bench); G4, the transmit deadline's symbol length set per grade by the
+define JULIER_TWO_SYMBOL_CYCLES in the grade's design description
+(`eco/design_1125.json`, `eco/design_1250.json`), timed by the bench at
+both periods; port-level bench cases for mutant survivors 19 and 101,
+both now caught by the sign-off mutant check; the gate-level reset bench
+at the 40 ns minimum.
+
+Open (`signoff/pending` holds one row, the 1.25 GHz grade's bench; none of
+the 1.125 GHz block):
+- Release 1.1 itself: its release run (a whole sign-off with the release
+  bars on a clean clone of the final sources, in a session's first hour),
+  `make eco-views-check` against `doc/views_manifest_1_1.tsv` on that
+  build, and the document *Julier-BB release 1.1*.
+- Review row C15: the transmit deadline drops receive symbols that have
+  not started their IDFT M/2 + 1,440 cycles before the transmit slot, but a
+  symbol whose IDFT starts just before it still delays the transmit pilot.
+  At 800 ps with the 1.25 GHz define, the bench run backpressure fails
+  (the transmit slot opens with 1,024 zero samples, RX_DROPS 1 against 4
+  payload symbols missing); `make eco-function-1250` fails and stands in
+  `signoff/pending`. At 1.125 GHz that run's stall ends after the deadline
+  and passes, but the same window exists. The fix is an RTL change.
+- Review row C14: after a sample reset the FFT engine still holds the cut
+  slot's symbols, so a question in the new slot's first cycle makes the old
+  slot's data symbol its pilot. The counts balance; the slot's channel
+  estimate is wrong. Open, an RTL change.
+- Mutant survivors within both bars: 11, 13, 20 and 90 in run 031 (runs
+  017 to 029 also had 19 and 101, which the new bench cases catch). 11 and
+  13 are answered by assertions checked on every bench run (u_fft takes
+  only a supported M; u_cnv's quiet flag is redundant at the minimum reset
+  length), 20 by the SRAM wrapper unit test, and 90 by two proofs: it
+  changes no output while every pass-five question is answered in the next
+  cycle (fft_answered), and with the fix u_slot answers every question in
+  the next cycle (slot_every_question). The sign-off count credits none of
+  these, because it runs only the top-level bench.
+- For the 1.25 GHz grade: the 1.0 database misses setup at 800 ps (run
+  023); the grade has no locked limits file, so `make signoff GRADE=1250`
+  is refused; C15 above.
 - The correlator does not time symbols below M = 480: the unique word is
   one to five samples long there, and CORR_THRESHOLD stays at its maximum
   (baseband specification, section 6.5).
@@ -178,8 +245,10 @@ Open (`signoff/pending` is empty; none of these is a sign-off miss):
   fault edits a report file), and the NaN branches of the views' capture
   report (run 026, run 025). The GDS dates are written as 0, which some
   readers may warn about.
-- The gate-level reset bench holds each reset for 20 ns, below the
-  specification's 40 ns minimum (run 024).
+- The bench's C12 case places its 49 sample resets in a window that a
+  probe of the design's inside located once (a probe copy, not kept); the
+  committed bench reads only the ports, and the window has about 11 core
+  cycles of margin on each side.
 - The floorplan script reports the core rows that 54% would need from its
   own figure of 54%, beside the frozen outline that it keeps; the report
   line alone reads it, and no judged band or layout step does.
@@ -194,8 +263,10 @@ make -j3 ci
 ```
 
 `.ci/run` installs what this needs and calls it. It runs the model checks,
-the sign-off command's lock, design, bench, coverage and mutant checks, the
-layout flow through global placement (which fails on an unconstrained
+the sign-off command's lock, design and bench checks of the 1.0.1 block,
+its design, bench, coverage and mutant checks of the release 1.1 patched
+copy (the 1.0.1 RTL and bench are frozen, so their coverage and mutant
+results cannot change), the layout flow through global placement (which fails on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), the equivalence check of the placed netlist against the
 RTL, the sign-off early check on the placed DEF, and the floorplan and scan
@@ -203,8 +274,8 @@ check.
 
 Other targets: `make model`, `make unit` (unit tests of every unit, the SRAM
 wrappers' test bypass among them, and the tests of mutant survivors 19, 90
-and 101), `make proofs` (the proofs for survivor 90; it fails on review row
-C12 until the RTL is fixed), `make bench` (the twelve bench runs in
+and 101), `make proofs` (the proofs for survivor 90 on the 1.0.1 RTL; it fails on
+review row C12, which release 1.1 fixes), `make bench` (the twelve bench runs in
 Verilator; `BENCH_PERIOD_NS` sets the core_clk period), `make synth floorplan pdn place cts route eco finish gds`
 (layout stages, each restarted when the content of its inputs changes, with
 a database saved after each), `make paths` (worst setup paths at SS and hold
@@ -223,6 +294,17 @@ faulty copy), `gatesim` (scan shift through every chain, control outputs
 known after reset, both clock controllers and the ring domain's clock in
 test mode, on the final netlist; `GATE_CORE_PERIOD_PS` sets the core_clk
 period) and `gatesim-faults`.
+
+Release 1.1 ECO (`eco/eco.mk`, `tools/README.rst`): `make eco` (the patched
+copy, its synthesis, the ECO stage on the routed 1.0.1 block, finish and
+GDS in `build/eco`), `make eco-equivalence`, `make eco-unit eco-proofs`
+(the copy's unit tests and proofs), `make eco-function` (bench, coverage
+and mutants of the copy), `make eco-function-1250` (the same at 800 ps;
+fails, review row C15), `make eco-check-routed eco-paths eco-gatesim
+eco-gatesim-faults`, `make eco-views-check` (against
+`doc/views_manifest_1_1.tsv`) and `make eco-picture`. `make signoff` signs
+off both configurations, the 1.0.1 block and the ECO, each followed by its
+project checks; `SIGNOFF_BLOCKS=julier_bb` or `julier_bb_eco` runs one.
 
 Speed grades: `GRADE` selects a grade, 1125 (the default, the 1.125 GHz
 block in `build/flow`) or 1250 (core_clk at 800 ps, in
