@@ -29,3 +29,9 @@ sample clocks. Its documents are listed below in reading order.
    grade: the commits of its sources and documents, the changes since 1.0,
    the release sign-off run and its verdict, the views against the
    committed manifest, its open items and how to rebuild it.
+7. *Julier-BB release 1.1*: the 1.0.1 block with design fault C12 fixed by a
+   functional ECO on its routed database: the commits of its sources and
+   documents, the changes since 1.0.1, the ECO's change list and frozen
+   figures, the release sign-off run and its verdict, the views against the
+   committed manifest, its open items and how to rebuild 1.0.1 and 1.1 by
+   commit.

@@ -21,26 +21,27 @@ chip integration is *Julier-BB integration notes*), the run records in
 `runs/`, and the open items in `signoff/pending` (one row, the 1.25 GHz
 grade's bench, below).
 
-The current release is 1.0.1, named by the commit of its sources,
-af9a7b9 (af9a7b90e94df7a1f5e5781122f8dce6511f622e), and of its documents,
-61207a5; *Julier-BB release 1.0.1* (`doc/release_1_0_1.rst`) says
-what changed since 1.0, what the release contains and how to rebuild it
-from that commit. It corrects the 1.0 hand-off (release named by commit,
-views reproducible by checksum against the committed manifest
+The current release is 1.1, named by the commit of its sources, 13bb988
+(13bb98804b88910eee34ecf0d6fee7fe8d54b58e), and of its documents,
+@DOCS@; *Julier-BB release 1.1* (`doc/release_1_1.rst`) says what changed
+since 1.0.1, what the release contains, the ECO's change list and frozen
+figures, its open items and how to rebuild 1.0.1 and 1.1 by commit. It is
+the 1.0.1 block with design fault C12 fixed by a functional ECO on its
+routed database (next section), with the bench cases that the 1.25 GHz
+grade will be held to. Its release run 032, on a clean clone of 13bb988,
+ended in **SIGNOFF PASS julier_bb_eco** under the release bars, and `make
+eco-views-check` found its 21 views equal to `doc/views_manifest_1_1.tsv`.
+
+Release 1.0.1 (sources af9a7b9, documents 61207a5, *Julier-BB release
+1.0.1*, `doc/release_1_0_1.rst`) corrected the 1.0 hand-off (release named
+by commit, views reproducible by checksum against the committed manifest
 `doc/views_manifest.tsv`, checks that fail on INF and NaN, the abstract's
 supply pins compared with the drop's feed points, answers to three mutant
-survivors) and makes the bench, constraints and flow ready for a 1.25 GHz
-grade of the same RTL and outline (`GRADE=1250`). No RTL file changed, and
-the routed block is release 1.0's byte for byte. Release 1.0 (sources
-89568a0, documents fccf9ec) is described in `doc/release.rst`.
-
-Release 1.1 is in preparation: a functional ECO on the routed 1.0.1 block
-that fixes design fault C12, with the bench cases that the 1.25 GHz grade
-will be held to (next section). Its sign-off configuration
-(`signoff/julier_bb_eco.toml`) ended in **SIGNOFF PASS** in run 031 on the
-sources of commit 346e285. Its release run, on a clean clone of the final
-sources, and the document *Julier-BB release 1.1* have not been made yet,
-so 1.0.1 stays the current release.
+survivors) and made the bench, constraints and flow ready for a 1.25 GHz
+grade of the same RTL and outline (`GRADE=1250`), with the routed block of
+release 1.0 byte for byte. Its sources are unchanged in 1.1, and its
+release run 029 stands for the base of 1.1. Release 1.0 (sources 89568a0,
+documents fccf9ec) is described in `doc/release.rst`.
 
 ## Release 1.1: functional ECO for C12
 
@@ -59,30 +60,36 @@ The block carries no spare cells, so the change could not be metal-only.
 
 ![The ECO's 17 cells (red) over the base's cells and fillers, with the wires of the 40 nets that touch them, by layer](runs/layout_eco.png)
 
-The picture is drawn from the ECO's DEF by `make eco-picture`. Run 031
-signed off the ECO database with the patched copy's bench; the 1.0.1
-block's own figures in the next section are unchanged.
+The picture is drawn from the ECO's DEF by `make eco-picture` (run 030;
+the DEF of runs 031 and 032 is the same, byte for byte). Run 031 signed off
+the ECO database with `--record`, and run 032, the release run, on a clean
+clone of 13bb988 with an empty build folder, rebuilt the 1.0.1 block and
+the ECO and signed it off with the release bars; every figure below is the
+same in both runs. The 1.0.1 block's own figures in the next section are
+unchanged.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| sign-off of the ECO | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (antenna, rebuilt, levels, faults, record not applicable) | sign-off, run 031, 346e285 |
-| frozen base | logic, clock tree, placement, pins, pin order, outline, ports kept | 8 of 8 items; logic changes only in the 6 excepted registers | sign-off frozen, run 031, 346e285 |
-| ECO goals | cells added at most 50, removed at most 70, moved 0, nets rerouted at most 60 | 17 added, 0 removed, 0 resized, 0 moved, 40 nets rerouted | sign-off goals, run 031, 346e285 |
-| equivalence | the ECO netlist equal to the patched RTL resynthesized | pass (equiv and rtl); eqcheck of final.v: equivalent | sign-off and `make eco-equivalence`, runs 030 and 031 |
-| bench of the patched copy | every run passes, under 40 s | 12 of 12 at 0.8888 ns (20.9 s in Verilator) | sign-off bench, run 031, 346e285 |
-| coverage | 90% of lines and branches | 98.96% of lines, 98.21% of branches | sign-off coverage, run 031, 346e285 |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20; survivors 11, 13, 20, 90 | sign-off mutants, run 031, 346e285 |
-| gate simulation | bench on both netlists | 24 of 24 | sign-off gatesim, run 031, 346e285 |
-| setup slack, SS | at least 0 | +41.2 ps func, +39.6 ps capture, +437.1 ps shift; +118.3 ps through the ECO's cells | sign-off slack and `make eco-paths`, run 031, 346e285 |
-| hold slack, FF | at least 0 | +13.3 ps in every mode; +52.8 ps through the ECO's cells | sign-off slack and `make eco-paths`, run 031, 346e285 |
-| static drop | at most 2.5% | 2.38% (16.7 mV) (estimate) | sign-off ir, run 031, 346e285 |
-| power | none | 101.2 mW at TT (estimate) | sign-off power, run 031, 346e285 |
-| routing, DRC, LVS | clean | 0 router violations; 0 judged DRC markers on 114 of 570 windows; LVS by tracing | sign-off, run 031, 346e285 |
-| clock, cells, capture, scan | as for 1.0.1 | the 1.0.1 figures: insertion 275.9 / 224.7 ps, skew 16.3 / 11.1 ps, SLVT 0.59%, 114,585 logic cells, 40 chains with the longest at 599 | `make eco-check-routed`, run 031 |
-| hand-off views of the ECO database | built by make, netlist proved | 21 files in `doc/views_manifest_1_1.tsv`; the LEF and SDCs equal 1.0.1's | `make eco-views-manifest`, run 030 |
+| sign-off of the ECO | SIGNOFF PASS | SIGNOFF PASS under the release bars, 30 checks passed (antenna, rebuilt, levels, faults not applicable); record 17 of 17 equal to run 031's | sign-off, run 032, 13bb988 |
+| frozen base | logic, clock tree, placement, pins, pin order, outline, ports kept | 8 of 8 items; logic changes only in the 6 excepted registers | sign-off frozen, run 032, 13bb988 |
+| ECO goals | cells added at most 50, removed at most 70, moved 0, nets rerouted at most 60 | 17 added, 0 removed, 0 resized, 0 moved, 40 nets rerouted | sign-off goals, run 032, 13bb988 |
+| equivalence | the ECO netlist equal to the patched RTL resynthesized | pass (equiv and rtl); eqcheck of final.v: equivalent | sign-off and `make eco-equivalence`, runs 030 to 032 |
+| bench of the patched copy | every run passes, under 40 s | 12 of 12 at 0.8888 ns (20.9 s in Verilator in run 031; 35.2 s in run 032 with other checks running beside it under `-j 4`) | sign-off bench, runs 031 and 032 |
+| coverage | 90% of lines and branches | 98.96% of lines, 98.21% of branches | sign-off coverage, run 032, 13bb988 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20; survivors 11, 13, 20, 90 | sign-off mutants, run 032, 13bb988 |
+| gate simulation | bench on both netlists | 24 of 24 | sign-off gatesim, run 032, 13bb988 |
+| setup slack, SS | at least 0 | +41.2 ps func, +39.6 ps capture, +437.1 ps shift; +118.3 ps through the ECO's cells | sign-off slack and `make eco-paths`, run 032, 13bb988 |
+| hold slack, FF | at least 0 | +13.3 ps in every mode; +52.8 ps through the ECO's cells | sign-off slack and `make eco-paths`, run 032, 13bb988 |
+| static drop | at most 2.5% | 2.38% (16.7 mV) (estimate) | sign-off ir, run 032, 13bb988 |
+| power | none | 101.2 mW at TT (estimate) | sign-off power, run 032, 13bb988 |
+| routing, DRC, LVS | clean | 0 router violations; 0 judged DRC markers on 114 of 570 windows; LVS by tracing | sign-off, run 032, 13bb988 |
+| clock, cells, capture, scan | as for 1.0.1 | the 1.0.1 figures: insertion 275.9 / 224.7 ps, skew 16.3 / 11.1 ps, SLVT 0.59%, 114,585 logic cells, 40 chains with the longest at 599 | `make eco-check-routed`, run 032, 13bb988 |
+| hand-off views of the ECO database | built by make, netlist proved | 21 files equal to `doc/views_manifest_1_1.tsv` by SHA-256; final.v proved equal to the patched RTL; the LEF and SDCs equal 1.0.1's | `make eco-views-manifest`, run 030; `make eco-views-check`, run 032, 13bb988 |
+| base of the ECO | the 1.0.1 sources unchanged, the 1.0.1 block rebuilt byte for byte | 76 source paths equal to af9a7b9 (`make eco-base-sources`); DEF and netlist run 022's | runs 031 and 032 |
 
-Run 031 also ran the project's checks on the ECO database and on the
-patched copy: see `runs/031-eco-signoff.rst` for each and its result.
+Runs 031 and 032 also ran the project's checks on the ECO database and on
+the patched copy, every one passing: see `runs/031-eco-signoff.rst` and
+`runs/032-release-1.1.rst` for each and its result.
 
 ## Targets and measured results
 
@@ -164,7 +171,8 @@ copy (`make check-faults`, `make gatesim-faults`), the worst-path report
 and scan-enable reports, and the integration notes with generated pin and
 chain tables (`make pins chains doc-check`).
 
-Closed in release 1.1 (runs 030 and 031, not yet released): design fault
+Closed in release 1.1 (runs 030 to 032; release run 032 on a clean clone
+of 13bb988, SIGNOFF PASS under the release bars): design fault
 C12, fixed by the ECO above and proved (`make eco-proofs`:
 slot_every_question proved without a bound, and failing on the 1.0.1
 sequencer), with a unit test and the bench run reset_smp, both failing on
@@ -179,10 +187,6 @@ at the 40 ns minimum.
 
 Open (`signoff/pending` holds one row, the 1.25 GHz grade's bench; none of
 the 1.125 GHz block):
-- Release 1.1 itself: its release run (a whole sign-off with the release
-  bars on a clean clone of the final sources, in a session's first hour),
-  `make eco-views-check` against `doc/views_manifest_1_1.tsv` on that
-  build, and the document *Julier-BB release 1.1*.
 - Review row C15: the transmit deadline drops receive symbols that have
   not started their IDFT M/2 + 1,440 cycles before the transmit slot, but a
   symbol whose IDFT starts just before it still delays the transmit pilot.
