@@ -30,19 +30,22 @@ scripts (``flow/eco_c12.tcl``, ``flow/eco_c12_paths.tcl``,
 (``runs/signoff.csv``) and its views manifest
 (``doc/views_manifest_1_1.tsv``). The release run and the release views
 (sections 5 and 6) were built from a clean clone of that commit. Its
-documents are those of commit @DOCS@, which adds this document after the
-one that adds the release run's record. The commits from 13bb988 to the
-documents' commit change only documents, run records and the README; no
-RTL, patch, bench, model, constraint, flow script, tool invocation or
-sign-off file differs, so a checkout of either commit rebuilds the same
-block. No document depends on a tag.
+documents are those of commit f3894f5683e546b2abb9edd8da9e7a7ea757868f
+(f3894f5), which adds this document after the one that adds the release
+run's record; the next commit writes that name here and in the README and
+adds a clause to section 2.
+The commits from 13bb988 to the documents' commit change only documents,
+run records and the README; no RTL, patch, bench, model, constraint, flow
+script, tool invocation or sign-off file differs, so a checkout of either
+commit rebuilds the same block. No document depends on a tag.
 
 2. Changes since release 1.0.1
 ==============================
 
 Release 1.0.1 is sources af9a7b9 and documents 61207a5 (*Julier-BB release
 1.0.1*). Its RTL, bench, tests, constraints, design description, layout
-flow and sign-off configuration are unchanged in 1.1 (section 3). The
+flow and sign-off configuration are unchanged in 1.1 (section 3), and the
+ECO's files stand beside them. The
 changes, with the rows of *Julier-BB design review* (sections "Hand-off
 review of release 1.0" and "Review of release 1.1") and the runs that show
 them:

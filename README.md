@@ -23,7 +23,7 @@ grade's bench, below).
 
 The current release is 1.1, named by the commit of its sources, 13bb988
 (13bb98804b88910eee34ecf0d6fee7fe8d54b58e), and of its documents,
-@DOCS@; *Julier-BB release 1.1* (`doc/release_1_1.rst`) says what changed
+f3894f5; *Julier-BB release 1.1* (`doc/release_1_1.rst`) says what changed
 since 1.0.1, what the release contains, the ECO's change list and frozen
 figures, its open items and how to rebuild 1.0.1 and 1.1 by commit. It is
 the 1.0.1 block with design fault C12 fixed by a functional ECO on its
