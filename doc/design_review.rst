@@ -581,16 +581,17 @@ release. The rows use the same columns as the tables above.
        design description and sign-off configuration are those of
        af9a7b9, and ``make`` stops unless the base's DEF and netlist have
        run 022's hashes.
-     - ``git diff af9a7b9`` over those paths is empty; the base check of
-       runs 030 and 031
+     - ``git diff af9a7b9`` over those paths is empty (``make
+       eco-base-sources``, release run 032); the base check of runs 030 to
+       032
    * - E2
      - A base cell resized by timing repair and legalized again moves, and
        the frozen placement fails.
      - moderate
      - The ECO places its own cells on free sites and runs no legalizer or
        repair; it stops if a base cell moved or changed its master.
-     - frozen placement, cells_moved 0 and cells_resized 0 (runs 030 and
-       031)
+     - frozen placement, cells_moved 0 and cells_resized 0 (runs 030 to
+       032)
    * - E3
      - An added register changes the clock tree and a scan chain, and the
        register and its chain neighbour fail the frozen check unless
@@ -599,8 +600,8 @@ release. The rows use the same columns as the tables above.
      - The fix adds no register, so no chain changes and the clock tree is
        kept whole. Only the six registers whose next state changes are
        excepted.
-     - frozen clock_tree and logic (run 031); 40 chains, longest 599 flops
-       (``make eco-check-routed``)
+     - frozen clock_tree and logic (runs 031 and 032); 40 chains, longest
+       599 flops (``make eco-check-routed``)
    * - E4
      - A new case that fails inside one of the twelve runs fails that run,
        and with it coverage, mutants and gate simulation.
