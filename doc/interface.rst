@@ -186,15 +186,36 @@ of a symbol period (1,736.1 at 1.25 GHz), and a master that accepts fewer
 beats than that over a sustained run loses symbols.
 
 The transmit slot after a receive slot does not wait for ``m_axis`` either.
-From ``G x 1,562.5 - M/2 - 1,440`` core cycles after the end of the receive
-slot at 1.125 GHz, and ``G x 1,736 - M/2 - 1,440`` at 1.25 GHz (the gap term
-rounded down, as in *Julier-BB baseband specification*, section 3.1), with M
-of the transmit slot, every receive symbol of that slot that has not started
-its IDFT is dropped whole and counted in RX_DROPS, and the
-transmit pilot is built while the demapper finishes its symbol. Only a stall
-that holds that symbol in the demapper until less than about
-``M/2 + 1,400`` cycles before the transmit slot still delays the pilot, and
-the transmit slot then begins with zero samples counted in
+From ``G x 1,562.5 - M/2 - 1,440 - D`` core cycles after the end of the
+receive slot at 1.125 GHz, and ``G x 1,736 - M/2 - 1,440 - D`` at 1.25 GHz
+(the gap term rounded down, as in *Julier-BB baseband specification*,
+section 3.1), every receive symbol of that slot that has not started its
+IDFT is dropped whole and counted in RX_DROPS, and the transmit pilot is
+built while the demapper finishes its symbol. M is the transmit slot's, and
+D is the receive drain time of the receive slot's M and modulation, the
+cycles of an IDFT and its unload at full rate (150 to 1,435; the table is
+in *Julier-BB baseband specification*, section 5.2):
+
+======= ============== ==============
+M       QPSK, 16-QAM   64-QAM
+======= ============== ==============
+32      150            158
+96      284            307
+160     512            549
+480     1,328          1,435
+======= ============== ==============
+
+With ``m_axis_tready`` held high no receive symbol delays the transmit
+pilot, for every supported M and modulation and every gap at or above the
+minimum (*Julier-BB baseband specification*, section 5.3). The pilot is late
+when a stall holds the demapper's release of the last receive symbol past
+1,373 core cycles before the gap ends at 1.125 GHz (``G x 1,562.5``
+rounded down after the receive slot end) or 1,376 at 1.25 GHz
+(``G x 1,736``); the clock crossing moves this edge by up to 3 cycles. At
+64-QAM, where each stalled cycle in the unload delays the release by one, a
+symbol that started its IDFT k cycles before the deadline absorbs a stall
+of ``M/2 + 67 + k`` cycles at 1.125 GHz and ``M/2 + 64 + k`` at 1.25 GHz.
+A longer stall makes the transmit slot begin with zero samples counted in
 FIFO_ERRORS[31:16] (section 4.2).
 
 4. Converter interface
@@ -436,7 +457,12 @@ smp_rst_n      Every sample domain register returns to its reset value, so
                cleared and the slot sequence stops. The beat on ``m_axis``
                that is pending in the core domain is held until it is
                accepted, and the symbol already in the DFT and LLR path
-               finishes with ``m_axis_tlast``. Only new symbols are blocked
+               finishes with ``m_axis_tlast``. The cut receive slot's
+               symbols that the FFT engine holds and that have not been
+               answered at pass five (full, in their passes, or still being
+               collected) are dropped whole and counted in RX_DROPS, and
+               none of them is taken into the next slot, whose pilot and
+               data are its own. Only new symbols are blocked
                until the FIFOs are released. Transmit symbols not yet sent
                are discarded with the payload that they took, and the
                payload still buffered stays. After the release the sample

@@ -139,18 +139,23 @@ figure                                  1.125 GHz (0.8888 ns)      1.25 GHz (0.8
 JULIER_TWO_SYMBOL_CYCLES                3,125 (default)            3,472
 gap term of G symbols, in core cycles   G x 1,562.5, rounded down  G x 1,736
 transmit deadline after a receive slot  G x 1,562.5 - M/2 - 1,440  G x 1,736 - M/2 - 1,440
-deadline at M = 480 and G = 3           3,007 cycles (2,672.6 ns)  3,528 cycles (2,822.4 ns)
+                                        - D                        - D
+deadline at M = 480, 64-QAM and G = 3   1,572 cycles (1,397.2 ns)  2,093 cycles (1,674.4 ns)
 ======================================= ========================== ==========================
 
-At both grades the deadline therefore falls about M/2 + 1,440 core cycles
-before the transmit slot opens, which is the time that the pilot needs. At
-1.25 GHz the gap term is about 0.1 cycle a symbol short of the exact
-1,736.1, so the deadline comes at most 1.7 cycles early (G = 15).
+M is the transmit slot's, and D is the receive drain time of the receive
+slot's M and modulation (section 5.2), 1,435 cycles at M = 480 and 64-QAM.
+At both grades the deadline therefore falls M/2 + 1,440 + D core cycles
+before the transmit slot opens: D for the last receive symbol's IDFT and
+unload, and M/2 + 1,440 for the pilot. At 1.25 GHz the gap term is about
+0.1 cycle a symbol short of the exact 1,736.1, so the deadline comes at
+most 1.7 cycles early (G = 15).
 
 The other cycle counts of the RTL are processing times and budgets, and
 they are the same number of core cycles at both grades: the FFT's limits of
 280 cycles a pass and 1,400 a symbol, its 1,359 and 1,360 cycles a symbol,
-the DFT cycle counts of section 3.3, the M/2 + 1,440 cycles of the deadline,
+the DFT cycle counts of section 3.3, the M/2 + 1,440 cycles of the deadline
+and its receive drain times D (section 5.2),
 the answer to the pass-five question in the next cycle (section 3.4) and the
 phase hold-off of four cycles after a sample domain reset. Their margin
 against the symbol grows at 1.25 GHz. The figures of this specification
@@ -258,7 +263,19 @@ u_slot counts the questions of a receive slot from the first core cycle in
 which it sees the slot, that cycle included. A question asked in that cycle
 is therefore the slot's first, and its symbol goes on as the pilot. Such a
 question occurs when a sample domain reset ends so that the restarted
-receive slot begins in the cycle of a question. An unanswered question
+receive slot begins in the cycle of a question.
+
+A sample domain reset cuts the receive slot in progress, and the FFT
+engine may still hold that slot's symbols: full, in passes one to four, or
+still being collected, which the first samples after the release complete.
+None of them is taken into the next slot. u_slot counts the receive
+symbols whose collection has started and that have not asked yet, and
+every question asked during a sample domain reset, and the questions of
+the symbols started before it, are answered with a drop and counted in
+RX_DROPS, without counting as the next slot's questions. The next slot's
+pilot is therefore its own, and its data symbols are equalized with its own
+estimate. A symbol of the cut slot that was answered before the reset goes
+on with its own slot's estimate and leaves ``m_axis`` whole. An unanswered question
 would hold the FFT engine in its answer state and stop the receive path
 until a core reset.
 
@@ -432,16 +449,69 @@ configuration. At the end of a receive slot the core lets the last receive
 symbols drain and then prepares the transmit slot (pilot, then data symbols),
 so that the first samples wait in the transmit FIFO when the slot opens.
 
-An m_axis stall can hold the demapper into the gap. So that a stall costs
-receive symbols and not the transmit slot's timing, the core sets a deadline
-of G symbols less M/2 + 1,440 core cycles after the receive slot ends (only
-when the frame has a transmit slot), G x 1,562.5 - M/2 - 1,440 cycles at
-1.125 GHz and G x 1,736 - M/2 - 1,440 at 1.25 GHz (section 3.1). A receive
-symbol that has not started its IDFT by then is dropped and counted in
-RX_DROPS, and the transmit pilot is loaded while the demapper finishes. The transforms still wait for the
-demapper. A stall that holds the demapper until less than about M/2 + 1,400
-cycles before the transmit slot still delays the pilot, and the transmit slot
-then opens with zero samples, counted as FIFO underruns. The
+The last receive symbols and the transmit pilot share the DFT engine and
+its memories: a receive symbol holds them from its IDFT start until the
+demapper releases the DFT result after its unload, and the pilot's
+transform starts only after that release. An m_axis stall lengthens the
+unload. So that neither a receive symbol nor a stall delays the transmit
+pilot with ``m_axis_tready`` high, and a stall costs receive symbols rather
+than the transmit slot's timing, the core sets a transmit deadline (only
+when the frame has a transmit slot) of
+
+    G x JULIER_TWO_SYMBOL_CYCLES / 2 - M/2 - 1,440 - D
+
+core cycles after the receive slot ends, G x 1,562.5 - M/2 - 1,440 - D at
+1.125 GHz and G x 1,736 - M/2 - 1,440 - D at 1.25 GHz (section 3.1). M is
+the transmit slot's, which the copy at the receive slot's end has put in
+the shadow, and M/2 + 1,440 is the pilot's load, bypass, IFFT and FIFO.
+D is the receive drain time: the core cycles from a receive symbol's IDFT
+start to the demapper's release of the DFT result with ``m_axis_tready``
+high, for the M and modulation of the receive slot, which the engines hold
+until its last symbol has drained. The IDFT takes the counts of section
+3.3, and the unload reads one DFT word a cycle at QPSK and 16-QAM and
+sends one beat a cycle at 64-QAM. D is the same number of core cycles at
+both grades.
+
+==== ============== ========
+M    QPSK, 16-QAM   64-QAM
+==== ============== ========
+32   150            158
+96   284            307
+160  512            549
+480  1,328          1,435
+==== ============== ========
+
+From the deadline no receive symbol goes on to pass five or starts its
+IDFT: a symbol whose question comes later, or that waits in the DFT load
+memory for the IDFT, is dropped whole and counted in RX_DROPS. The
+transmit pilot is loaded while the demapper finishes the last symbol. A
+receive symbol that starts its IDFT in the deadline's cycle or before it
+releases the DFT result, at full rate, no later than G x
+JULIER_TWO_SYMBOL_CYCLES / 2 - M/2 - 1,440 cycles after the receive slot
+end, so with ``m_axis_tready`` held high no receive symbol delays the
+pilot, for every supported M and modulation of either slot and every gap
+at or above the minimum of section 5.3 (which the deadline leaves
+unchanged, section 5.3).
+
+Against release 1.1, whose deadline was G symbols less M/2 + 1,440
+cycles, the deadline falls D cycles earlier. With ``m_axis_tready`` high
+at or above the minimum gap this changes no drop count. In a stall, the
+symbols whose IDFT would have started in those D cycles are now dropped
+and counted, where release 1.1 started them and delayed the pilot.
+
+The pilot is on time when its transform can start at the latest 1,373
+core cycles before the gap ends at 1.125 GHz (G x 1,562.5 rounded down
+after the receive slot end) and 1,376 at 1.25 GHz (G x 1,736). The
+clock crossing into the sample domain moves this edge by up to 3 cycles,
+and the bench measured it between 1,370 and 1,373 cycles at 1.125 GHz and
+between 1,375 and 1,376 at 1.25 GHz. A stall therefore delays the pilot
+when it holds the demapper's release of the last receive symbol past that
+point. At 64-QAM, where every cycle with ``m_axis_tvalid`` high and
+``m_axis_tready`` low during an unload delays the release by one cycle, a
+symbol whose IDFT started k cycles before the deadline absorbs a stall of
+M/2 + 67 + k cycles at 1.125 GHz and M/2 + 64 + k at 1.25 GHz (M of the
+transmit slot), and a longer one makes the pilot late. A late pilot makes
+the transmit slot open with zero samples, counted as FIFO underruns. The
 sample domain pops the transmit FIFO during a transmit slot, one sample a
 cycle, and discards what is left in it between the slot's end and the next
 receive gap. An empty FIFO in a transmit slot sends a zero sample and counts it
@@ -482,6 +552,16 @@ M    drain       prepare    sum        symbols   spare
 160  2,035.3     1,477.5    3,512.8    3         1,695.5
 480  2,906.3     1,637.5    4,543.8    3         664.5
 ==== =========== ========== ========== ========= ===========
+
+The transmit deadline of section 5.2 holds the drain's IDFT and unload
+to its measured time D, and it leaves these gaps unchanged: at each
+minimum gap above, with ``m_axis_tready`` high, the last receive symbol
+starts its IDFT before the deadline and is not dropped. The bench measured
+its IDFT start about 1,500 cycles after the receive slot end at 1.125 GHz,
+against a deadline 11 cycles later at M = 32 and 64-QAM (G = 2) and 69
+cycles later at M = 480 and 64-QAM (G = 3), the two smallest margins. With
+different M in the two slots, the gap must hold the receive slot's drain
+and the transmit slot's preparation, and the same deadline applies.
 
 A transmit slot leaves the engines idle once its last sample has left, so
 the gap after a transmit slot needs no time of its own, and G is set by the
