@@ -315,7 +315,7 @@ its own corner, so the FF model carries FF delays.
      - SIGNOFF PASS julier_bb under the release bars
    * - 030
      - the ECO stage, its equivalence, trial frozen check and views
-     - eqcheck equivalent; frozen logic named exactly the six registers
+     - final.v proved equivalent; frozen logic named exactly the six registers
        that are now excepted
    * - 031
      - sign-off of the ECO with ``--record`` (sources 346e285)

@@ -8,7 +8,7 @@ Run 020: hand-off views and test deliverables of the closing database
 ``make views`` with the views scripts of commit 7e7b211, on the routed
 database of run 019 (``FLOW_BUILD`` pointed at that run's build folder, and
 make told with ``-o`` not to remake its final files), with
-``EQCHECK_THREADS=2``, from 05:34 to 05:43 beside run 019. This was a
+two threads for the equivalence proof, from 05:34 to 05:43 beside run 019. This was a
 working run: the views of release 1.0 are to be built by make in a clean
 checkout of the release commit. The layout inputs of 7e7b211 are those of
 run 019's commit 00dd790.

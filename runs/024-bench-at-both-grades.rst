@@ -164,7 +164,7 @@ Not run, and open
 
 Not run at either period: the mutant check, the sign-off gatesim check (the
 bench on the synthesized and routed netlists), the power workload and the
-four-state bench of ``tools/bench_poppy.sh``, which passes no period and
+four-state bench (its script in ``tools/``), which passes no period and
 runs at the bench's default of 0.8888 ns. The gate-level checks ran on the
 netlist of release 1.0, not on a netlist closed at 800 ps.
 

@@ -56,7 +56,7 @@ endpoint) each failed with the expected line.
 which turns u_cnv's assertion off in the case with a FIFO reset inside a
 transmit slot (review row H7), and the tests of mutant survivors 19, 90 and
 101. The four-state bench in the simulator
-(``tools/bench_poppy.sh`` with ``BENCH_PERIOD_NS=0.800``) passed 12 of 12.
+(its script in ``tools/``, with ``BENCH_PERIOD_NS=0.800``) passed 12 of 12.
 
 Not run here: the sign-off command (the release run of 1.0.1 comes next),
 the gate-level simulations (the netlist is run 024's byte for byte), and

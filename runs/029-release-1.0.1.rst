@@ -155,8 +155,8 @@ each of its 20 faults.
 Views
 -----
 
-``make views-check`` proved ``final.v`` equal to the RTL (eqcheck
-EQUIVALENT, exit 0), found all 259 feed points of
+``make views-check`` proved ``final.v`` equal to the RTL (the equivalence
+checker found them equivalent, exit 0), found all 259 feed points of
 ``signoff/power_sources.toml`` inside a supply pin of their net in the
 abstract (VDD 144 in 24 ports, VSS 115 in 20 ports), wrote the capture and
 scan-enable reports (every one passing), and compared the 21 files with

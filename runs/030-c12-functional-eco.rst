@@ -88,7 +88,7 @@ Results
 
 .. code-block:: text
 
-   eqcheck: PASS: exit 0, equivalent; reference 2 s, proof 119 s   (make eco-equivalence, final.v)
+   equivalence of final.v: pass, equivalent; reference 2 s, proof 119 s   (make eco-equivalence)
    PASS  equiv        6 of 6 items passed, 365 s
    FAIL  frozen       6 of 7 items passed, 533 s
          fail logic: 6 changes: u_slot.eq_pilot_pending, u_slot.fft_rx_go,
