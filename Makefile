@@ -9,6 +9,7 @@ SIGNOFF_CONFIG = signoff/julier_bb.toml
 include flow/flow.mk
 include flow/views.mk
 include eco/eco.mk
+include eco/1_2/eco.mk
 
 # ============================================================================
 # Model and unit tests
@@ -89,16 +90,20 @@ $(error make signoff GRADE=$(GRADE) is refused: $(GRADE_SIGNOFF_REFUSAL))
 endif
 endif
 
-# The 1.0.1 block and the release 1.1 ECO on it; either runs alone
-SIGNOFF_BLOCKS  ?= julier_bb julier_bb_eco
+# The 1.0.1 block, the release 1.1 ECO on it and the release 1.2 ECO on
+# that are all rebuilt, each base checked against its hashes, and the
+# current release's configuration is signed off; SIGNOFF_BLOCKS names any
+# other, or all three
+SIGNOFF_BLOCKS  ?= julier_bb_eco_1_2
 
-signoff: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.def $(FLOW_BUILD)/synth.v
+signoff: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.def $(FLOW_BUILD)/synth.v $(ECO12_BUILD)/final.gds
 	status=0; \
 	if [ -n "$(filter julier_bb,$(SIGNOFF_BLOCKS))" ]; then \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	for script in $(SIGNOFF_SCRIPTS); do $(SCRIPT_MAKE) $$script || status=1; done; \
 	fi; \
 	if [ -n "$(filter julier_bb_eco,$(SIGNOFF_BLOCKS))" ]; then $(SCRIPT_MAKE) eco-signoff || status=1; fi; \
+	if [ -n "$(filter julier_bb_eco_1_2,$(SIGNOFF_BLOCKS))" ]; then $(SCRIPT_MAKE) eco12-signoff || status=1; fi; \
 	exit $$status
 
 # ============================================================================

@@ -22,10 +22,10 @@ POINT = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
 # ============================================================================
 # Wires of the changed nets
 # ============================================================================
-# Segments of the ROUTED and NEW parts of each net that touches a cell of
-# PREFIX, as (layer, x0, y0, x1, y1) in DEF units. Vias and patches are
+# Segments of the ROUTED and NEW parts of each net that touches a cell
+# named with one of PREFIXES, as (layer, x0, y0, x1, y1) in DEF units. Vias and patches are
 # left out.
-def read_wires(path, prefix):
+def read_wires(path, prefixes):
     wires = {}
     with open(path) as handle:
         lines = iter(handle)
@@ -43,7 +43,7 @@ def read_wires(path, prefix):
             text = read_statement(lines, line)
             name = text.split()[1]
             head = text.split(" + ")[0]
-            if f"( {prefix}" not in head:
+            if not any(f"( {prefix}" in head for prefix in prefixes):
                 continue
             segments = []
             for part in re.split(r"\+\s+ROUTED|\bNEW\b", text)[1:]:
@@ -70,7 +70,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--prefix", required=True, help="name prefix of the ECO's cells")
+    parser.add_argument("--prefix", nargs="+", required=True, help="name prefixes of the ECO's cells")
     parser.add_argument("--margin", type=float, default=3.0, help="um around the ECO's cells")
     parser.add_argument("--scale", type=float, default=40.0, help="pixels per um")
     parser.add_argument("--title", required=True)
@@ -80,9 +80,10 @@ def main():
     design = read_def(args.def_file)
     sizes = read_sizes(args.lef)
     units = design["units"]
-    new = [cell for cell in design["components"] if cell[0].startswith(args.prefix)]
+    prefixes = tuple(args.prefix)
+    new = [cell for cell in design["components"] if cell[0].startswith(prefixes)]
     if not new:
-        raise PictureError(f"no cell named {args.prefix}* in {args.def_file}")
+        raise PictureError(f"no cell named {'*, '.join(prefixes)}* in {args.def_file}")
     for name, master, *_ in design["components"]:
         if master not in sizes:
             raise PictureError(f"no LEF size of {master} ({name})")
@@ -100,7 +101,7 @@ def main():
     def point(x, y):
         return (x - low_x) * scale, height - (y - low_y) * scale + banner
 
-    wires = read_wires(args.def_file, args.prefix)
+    wires = read_wires(args.def_file, prefixes)
     drawing = [f"viewbox 0 0 {width} {height + banner}", "font 'DejaVu-Sans'", "fill white",
                f"rectangle 0 0 {width} {height + banner}"]
 
@@ -111,7 +112,7 @@ def main():
             continue
         left, top = point(x, y + cell_height)
         right, bottom = point(x + cell_width, y)
-        if name.startswith(args.prefix):
+        if name.startswith(prefixes):
             fill, stroke = "#d62728", "#7f0000"
         elif FILLER.match(master):
             fill, stroke = "#f2f2f2", "#e0e0e0"
