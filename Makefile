@@ -66,7 +66,7 @@ SIGNOFF_ARGS = $(GRADE_SIGNOFF_ARGS)
 
 function:
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --only lock,design,bench
-	$(MAKE) --no-print-directory eco-function
+	$(MAKE) --no-print-directory eco12-function
 
 early: $(FLOW_BUILD)/place.odb
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --early $(FLOW_BUILD)/place.def
