@@ -641,8 +641,8 @@ release. The rows use the same columns as the tables above.
        data. The counts balance, but the channel estimate of that slot is
        wrong.
      - moderate
-     - Open. The sample reset does not reach the FFT engine; a fix would
-       flush or mark the symbols of a cut slot, an RTL change.
+     - Open in release 1.1; fixed in release 1.2 (row C14 of the next
+       table).
      - none yet (found by reading the RTL in this release's proofs and
        bench)
    * - C15
@@ -655,7 +655,151 @@ release. The rows use the same columns as the tables above.
        against RX_DROPS 1. At 1.125 GHz its stall ends after the deadline
        and the run passes, but the same window exists there.
      - serious
-     - Open. The deadline must also leave room for a receive IDFT and its
-       unload, an RTL change in u_slot. The 1.25 GHz grade cannot pass its
-       bench until then.
+     - Open in release 1.1; fixed in release 1.2 (row C15 of the next
+       table).
      - ``make eco-function-1250`` fails (``signoff/pending``)
+
+Review of release 1.2
+=====================
+
+Release 1.2 fixes C15 and C14 by a second functional ECO, on the release
+1.1 database. Its plan was checked before the work against the cases in
+rows F1 to F5. Rows B1 to B6 are its bench cases, and R1 the ECO. The rows
+use the same columns as the tables above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - C14
+     - After a sample reset the FFT engine still holds the symbols of the
+       cut slot, and a question in the new slot's first cycle made the old
+       slot's data symbol its pilot (release 1.1).
+     - moderate
+     - u_fft shows u_slot each receive symbol that its collector starts;
+       u_slot counts those not yet asked and, from a sample domain reset,
+       answers their questions with a drop counted in RX_DROPS, without
+       counting them as the next slot's (baseband specification, section
+       3.4; ports and registers, section 5.2). The ECO adds four
+       registers.
+     - bench run reset_smp (case B6), unit test and proofs
+       slot_stale_drop, slot_first_pilot and slot_unasked (run 033); the
+       ECO database (run 034)
+   * - C15
+     - The transmit deadline left no room for a receive IDFT started just
+       before it, and the pilot missed the slot's start (release 1.1;
+       bench run backpressure at 800 ps).
+     - serious
+     - The deadline is G symbols less M/2 + 1,440 less D, the receive
+       slot's drain time for the M and modulation that the engines hold
+       (baseband specification, section 5.2, with the pilot's latest start
+       and the stall it absorbs). No minimum gap changes.
+     - bench runs backpressure and starve (cases B1 to B5), unit test and
+       proof slot_deadline (run 033); ``make eco12-function-1250`` (run
+       034)
+   * - B1
+     - Case (a): the last IDFT start 3 cycles before and after the new
+       deadline, at M = 32 with QPSK (run starve) and M = 480 with 64-QAM
+       (run backpressure), at 0.8888 and 0.800 ns.
+     - serious
+     - Checks every receive symbol out or counted and the next transmit
+       slot opening with its pilot. The placements after the deadline fail
+       on the 1.1 RTL (RX_DROPS rose by 0, 1 expected).
+     - run 033
+   * - B2
+     - Case (b): placements 30 and 100 cycles before the 1.1 deadline, in
+       the band that release 1.1 left open.
+     - serious
+     - Fails on the 1.1 RTL with a zero pilot and 1,024 transmit
+       underruns; passes on the patched RTL.
+     - run 033
+   * - B3
+     - Case (c): a receive slot at M = 480 with 64-QAM before a transmit
+       slot at M = 32 with QPSK, the new M and modulation written during
+       the receive slot.
+     - serious
+     - The term is the receive slot's (D = 1,435), not the shadow's; fails
+       on the 1.1 RTL, passes on the patched RTL. The unit test and a copy
+       that takes D from the shadow fail the same way.
+     - run 033
+   * - B4
+     - Case (d): a stall on the last receive symbol 8 cycles shorter and
+       longer than the stated M/2 + 67 + k (M/2 + 64 + k at 1.25 GHz).
+     - moderate
+     - The shorter stall leaves the pilot on time, the longer makes one
+       zero pilot and 1,024 underruns. The fault of 1.1 does not reach
+       this case.
+     - run 033
+   * - B5
+     - The starve run's deadline case of release 1.1 expected a second
+       data symbol after a stall ending 40 cycles before the 1.1 deadline,
+       which the new rule drops.
+     - moderate
+     - Derived again from the new rule, with the stall ending 40 cycles
+       before and after the new deadline; it fails on the 1.1 RTL and with
+       the other grade's define in both directions.
+     - run 033
+   * - B6
+     - C14 case: a receive slot cut by a sample reset with its last symbol
+       in the FFT engine, released so that its question meets the new
+       slot's first cycle.
+     - moderate
+     - The loopback delay and channel are set so that the new slot
+       receives a whole earlier transmit slot from its pilot under another
+       channel, and restored after it. The new slot's LLRs equal the
+       model's; fails on the 1.1 RTL (0 of 2 data symbols equal).
+     - run 033
+   * - R1
+     - The ECO changes an arithmetic term and adds registers, which a
+       change of single gates like release 1.1's cannot do.
+     - moderate
+     - The deadline term's cone is taken from the flow's synthesis of the
+       1.2 RTL (106 cells, 20 more from repair of new cells only) and the
+       old term's 51 cells are removed and listed; C14 adds 35 gates and
+       four scan flops in chains 19 and 20, now 600 flops each. No base
+       cell moved or resized.
+     - run 034; frozen 8 of 8 with the except list of
+       ``signoff/julier_bb_eco_1_2.toml``
+   * - F1
+     - Pointing the 1.1 target ``eco-function-1250`` at the 1.2 copy would
+       hide the fault of 1.1 that it shows.
+     - minor
+     - It reads 1.1's copy and still fails; its pending row calls it a
+       fault of 1.1 that 1.2 closes, and ``eco12-function-1250`` runs the
+       1.2 copy.
+     - run 034
+   * - F2
+     - A sweep placed around the 1.1 deadline would miss the new edge, D
+       cycles earlier.
+     - serious
+     - Cases B1 straddle the new deadline, and B2 sits in the band before
+       the old one.
+     - run 033
+   * - F3
+     - The bench's loopback delay is a whole number of slots and does not
+       fit the C14 release point (about 793 samples at 0.8888 ns, 722 at
+       0.800 ns).
+     - moderate
+     - Case B6 sets the delay for its slot and restores it.
+     - run 033
+   * - F4
+     - The bench time of runs 031 and 032 was measured under -j 4 with
+       other checks beside it, so it is no budget for new cases.
+     - moderate
+     - The 1.1 bench was measured alone (34.6 s) and the new cases kept
+       within 1.13 times that; the 1.2 bench was measured alone the same
+       way.
+     - run 033
+   * - F5
+     - Taking the drain term from the transmit slot's M and modulation,
+       which the copy at the slot end has put in the shadow, gives the
+       wrong deadline after a change of M.
+     - serious
+     - The term uses the engines' copy, held until the receive slot
+       drains.
+     - case B3, unit test, proof slot_deadline (run 033)

@@ -29,3 +29,16 @@ julier_bb_eco,setup_slack_ns,0.039599
 julier_bb_eco,synth_cells,105319
 julier_bb_eco,timed_endpoints,142704
 julier_bb_eco,wire_length_um,689451
+julier_bb_eco_1_2,cell_area_um2,18120.6
+julier_bb_eco_1_2,core_area_um2,51969.4
+julier_bb_eco_1_2,die_area_um2,52986.8
+julier_bb_eco_1_2,excepted_endpoints,8704
+julier_bb_eco_1_2,exceptions,40
+julier_bb_eco_1_2,hold_slack_ns,0.013329
+julier_bb_eco_1_2,max_delays_ns,17.6959
+julier_bb_eco_1_2,period_ns,0.8888
+julier_bb_eco_1_2,power_mw,101.22
+julier_bb_eco_1_2,setup_slack_ns,0.038884
+julier_bb_eco_1_2,synth_cells,105112
+julier_bb_eco_1_2,timed_endpoints,142728
+julier_bb_eco_1_2,wire_length_um,691365
