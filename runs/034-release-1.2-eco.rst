@@ -81,7 +81,29 @@ resized 0, moved 0, nets rerouted at most 400) passed. The whole design's
 worst paths are those of release 1.1: core_clk setup +33.4 ps in u_eq,
 hold +13.8 ps in u_fft.
 
-Not done here: ``eco12-gatesim-faults``, ``check-faults``, the views of the
-1.2 database and their manifest, and a whole sign-off run in one piece;
+The function part, after the bench cases were final (``signoff run
+signoff/julier_bb_eco_1_2.toml -j 4 --record --only
+design,bench,coverage,mutants,gatesim,goals``, 45 min, with a local CI run
+beside it):
+
+.. code-block:: text
+
+   PASS  bench        18 of 18 items passed, 282 s     (rtl_simulation_s 34.2 under load)
+   PASS  coverage     3 of 3 items passed, 298 s       (98.97% lines, 98.23% branches)
+   PASS  gatesim      24 of 24 items passed, 2331 s
+   PASS  mutants      2 of 2 items passed, 2717 s      (27 of 30, 19 of 20; survivors 11, 13, 20, 90)
+   ERROR goals        2 of 8 items passed, 0 s         (the layout figures, not measured in this part)
+
+``make eco12-function-1250`` (bench, coverage and mutants at 0.800 ns with
+the 1.25 GHz define) passed: 18 of 18, 98.97% and 98.23%, 27 of 30 and
+19 of 20 with the same survivors, so no new survivor needs an answer.
+``make eco12-unit eco12-proofs`` passed on the copy, and ``make
+eco12-views-manifest`` built the 21 views of the 1.2 database, proved its
+``final.v`` equal to the 1.2 RTL and wrote ``doc/views_manifest_1_2.tsv``.
+``make eco12-base-sources`` found the 76 paths of the 1.0.1 block equal to
+af9a7b9 and the 9 files of the 1.1 ECO equal to 13bb988.
+
+Not done here: ``eco12-gatesim-faults``, ``check-faults``, and a whole
+sign-off run in one piece;
 the stage's own check that no base cell moved was not seen to fail on a bad
 input.

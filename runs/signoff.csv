@@ -29,6 +29,8 @@ julier_bb_eco,setup_slack_ns,0.039599
 julier_bb_eco,synth_cells,105319
 julier_bb_eco,timed_endpoints,142704
 julier_bb_eco,wire_length_um,689451
+julier_bb_eco_1_2,bench_fft_cycles,1360
+julier_bb_eco_1_2,bench_window_update_cycles,10
 julier_bb_eco_1_2,cell_area_um2,18120.6
 julier_bb_eco_1_2,core_area_um2,51969.4
 julier_bb_eco_1_2,die_area_um2,52986.8

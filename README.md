@@ -30,9 +30,10 @@ functional ECO on the release 1.1 database (`eco/1_2/`), with the rules in
 *Julier-BB baseband specification*, sections 3.4 and 5.2. Its RTL patch,
 unit tests, proofs and bench cases are done (run 033), and so is the ECO
 stage with its equivalence and path checks (run 034). The sign-off command
-has judged the 1.2 database in two parts with `--record` (run 034); the
-release run on a clean clone, the views and their manifest, and
-*Julier-BB release 1.2* are still to come, so 1.2 is not signed off.
+has judged the 1.2 database in two parts with `--record` (run 034), every
+check passing except the goals that each part could not measure. The
+release run on a clean clone and *Julier-BB release 1.2* are still to
+come, so 1.2 is not signed off.
 
 ## Targets and measured results
 
@@ -69,7 +70,9 @@ The 1.2 database so far (run 034, not a release run): frozen 8 of 8 with
 its except list, equivalence pass, setup +38.9 ps and hold +13.3 ps
 overall, +37.5 ps and +23.3 ps through the 165 new cells, drop and DRC
 passing; 51 cells removed, none moved or resized; chains 19 and 20 at 600
-flops.
+flops; bench 12 of 12, coverage 98.97% and 98.23%, mutants 27 of 30 and
+19 of 20 at 0.8888 ns, and the same at 0.800 ns with the 1.25 GHz define
+(`make eco12-function-1250`); views in `doc/views_manifest_1_2.tsv`.
 
 ## Closed and open
 
@@ -84,7 +87,7 @@ Open:
 - C15 and C14 in release 1.1 (review table); fixed in the 1.2 sources,
   not yet released. `make eco-function-1250`, which reads the 1.1 copy,
   fails and stands in `signoff/pending` as a fault of 1.1.
-- Release 1.2: its release run, views and release document.
+- Release 1.2: its release run and release document.
 - The 1.25 GHz grade has no locked limits file, so `make signoff
   GRADE=1250` is refused, and the 1.0 database misses setup at 800 ps
   (run 023).
