@@ -103,7 +103,9 @@ eco12-views-manifest`` built the 21 views of the 1.2 database, proved its
 ``make eco12-base-sources`` found the 76 paths of the 1.0.1 block equal to
 af9a7b9 and the 9 files of the 1.1 ECO equal to 13bb988.
 
-Not done here: ``eco12-gatesim-faults``, ``check-faults``, and a whole
-sign-off run in one piece;
+``make eco12-gatesim-faults`` then caught every fault at 888.8 and 800 ps
+(20 at each period, 0 not caught), and ``make check-faults`` saw each
+check fail on its faulty copy. Not done here: a whole sign-off run in one
+piece;
 the stage's own check that no base cell moved was not seen to fail on a bad
 input.
