@@ -8,8 +8,6 @@ SIGNOFF_CONFIG = signoff/julier_bb.toml
 
 include flow/flow.mk
 include flow/views.mk
-include eco/eco.mk
-include eco/1_2/eco.mk
 
 # ============================================================================
 # Model and unit tests
@@ -66,7 +64,12 @@ SIGNOFF_ARGS = $(GRADE_SIGNOFF_ARGS)
 
 function:
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --only lock,design,bench
-	$(MAKE) --no-print-directory eco12-function
+
+# The RTL's function at the 1.25 GHz grade: bench, coverage and mutants at
+# 800 ps with that grade's define, in a sign-off folder of its own
+function-1250:
+	signoff run $(SIGNOFF_CONFIG) -D design=design_1250.json -D grade=1250 \
+	    --only design,bench,coverage,mutants --out build/signoff/julier_bb_1250
 
 early: $(FLOW_BUILD)/place.odb
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --early $(FLOW_BUILD)/place.def
@@ -90,20 +93,10 @@ $(error make signoff GRADE=$(GRADE) is refused: $(GRADE_SIGNOFF_REFUSAL))
 endif
 endif
 
-# The 1.0.1 block, the release 1.1 ECO on it and the release 1.2 ECO on
-# that are all rebuilt, each base checked against its hashes, and the
-# current release's configuration is signed off; SIGNOFF_BLOCKS names any
-# other, or all three
-SIGNOFF_BLOCKS  ?= julier_bb_eco_1_2
-
-signoff: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.def $(FLOW_BUILD)/synth.v $(ECO12_BUILD)/final.gds
+signoff: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.def $(FLOW_BUILD)/synth.v
 	status=0; \
-	if [ -n "$(filter julier_bb,$(SIGNOFF_BLOCKS))" ]; then \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	for script in $(SIGNOFF_SCRIPTS); do $(SCRIPT_MAKE) $$script || status=1; done; \
-	fi; \
-	if [ -n "$(filter julier_bb_eco,$(SIGNOFF_BLOCKS))" ]; then $(SCRIPT_MAKE) eco-signoff || status=1; fi; \
-	if [ -n "$(filter julier_bb_eco_1_2,$(SIGNOFF_BLOCKS))" ]; then $(SCRIPT_MAKE) eco12-signoff || status=1; fi; \
 	exit $$status
 
 # ============================================================================
@@ -174,5 +167,5 @@ doc-check: $(DOC_DEF) $(DOC_NETLIST)
 # floorplan targets and the grades' periods.
 ci: model function place equivalence early check-floorplan check-grades
 
-.PHONY: units model unit bench gatesim gatesim-faults function early signoff picture picture-units \
+.PHONY: units model unit bench gatesim gatesim-faults function function-1250 early signoff picture picture-units \
         pins chains doc-check ci

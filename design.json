@@ -47,6 +47,9 @@
     "rtl/window_ctrl.sv"
   ],
   "inc": [],
+  "defines": {
+    "JULIER_TWO_SYMBOL_CYCLES": "3125"
+  },
   "clocks": [
     {
       "port": "core_clk",

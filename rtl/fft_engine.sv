@@ -42,6 +42,7 @@ module fft_engine (
   input  logic         rx_drop,
   input  logic         rx_pilot,
   output logic         rx_lost,
+  output logic         rx_started,
 
   // Demapped bins to the equalizer
   output logic         fd_valid,
@@ -442,6 +443,10 @@ module fft_engine (
 
   assign busy = tx_pending || (state != STATE_IDLE);
   assign idle = !busy && (free_count == 2'd3);
+
+  // A receive symbol's collection starts in a free memory; u_slot counts
+  // the started symbols that have not asked the pass-five question yet
+  assign rx_started = allocate_take;
 
   // Pass five question
   always_ff @(posedge clk) begin

@@ -300,6 +300,7 @@ module julier_bb
   logic        fft_rx_drop;
   logic        fft_rx_pilot;
   logic        fft_rx_lost;
+  logic        fft_rx_started;
   logic        eq_busy;
   logic        eq_done;
   logic        demap_start;
@@ -437,6 +438,7 @@ module julier_bb
     .fft_rx_drop        (fft_rx_drop),
     .fft_rx_pilot       (fft_rx_pilot),
     .fft_rx_lost        (fft_rx_lost),
+    .fft_rx_started     (fft_rx_started),
     .eq_busy            (eq_busy),
     .eq_done            (eq_done),
     .demap_start        (demap_start),
@@ -561,6 +563,7 @@ module julier_bb
     .rx_drop          (fft_rx_drop),
     .rx_pilot         (fft_rx_pilot),
     .rx_lost          (fft_rx_lost),
+    .rx_started       (fft_rx_started),
     .fd_valid         (fd_valid),
     .fd_addr          (fd_addr),
     .fd_data          (fd_data),

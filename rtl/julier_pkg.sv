@@ -14,6 +14,17 @@ package julier_pkg;
   localparam int FIFO_DEPTH    = 16;
 
   // ==========================================================================
+  // Speed grade
+  // ==========================================================================
+  // Core cycles in two symbols of 1,024 samples, rounded down: 3,125 at
+  // 1.125 GHz and 3,472 at 1.25 GHz. Each grade's design description sets
+  // the define, and a build without it gets the 1.125 GHz value.
+`ifndef JULIER_TWO_SYMBOL_CYCLES
+`define JULIER_TWO_SYMBOL_CYCLES 3125
+`endif
+  localparam int TWO_SYMBOL_CYCLES = `JULIER_TWO_SYMBOL_CYCLES;
+
+  // ==========================================================================
   // Modulation codes
   // ==========================================================================
   localparam logic [1:0] MOD_QPSK  = 2'd0;

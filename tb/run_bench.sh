@@ -3,9 +3,10 @@
 # run_bench.sh  Builds the top-level testbench in Verilator and runs it
 # =============================================================================
 # Run from anywhere: tb/run_bench.sh. DESIGN may name other design sources,
-# and BENCH_PERIOD_NS the core_clk period in ns (the bench's default, the
-# 1.125 GHz grade, if unset), added last to every run as the sign-off
-# command does.
+# BENCH_DEFINES the design's defines as NAME=VALUE words (a grade's, as its
+# design description gives them), and BENCH_PERIOD_NS the core_clk period
+# in ns (the bench's default, the 1.125 GHz grade, if unset), added last to
+# every run as the sign-off command does.
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -23,8 +24,13 @@ if [ -z "${DESIGN:-}" ]; then
 fi
 
 # Build
+defines=""
+for define in ${BENCH_DEFINES:-}; do
+  defines="$defines -D$define"
+done
+[ -z "$defines" ] || echo "defines$defines"
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 \
-  --top-module julier_bb_tb --Mdir "$build/obj" -o julier_bb_tb \
+  --top-module julier_bb_tb --Mdir "$build/obj" -o julier_bb_tb $defines \
   $DESIGN -f tb/files.f > "$build/build.log" 2>&1
 if [ $? -ne 0 ]; then
   tail -30 "$build/build.log"

@@ -33,6 +33,7 @@ module tb_loopback
   longint cycle;
   int     slots;
   real    slot_start_time [256];
+  longint slot_start_cycle [256];
   int     zero_symbols;
   int     data_symbols;
   int     zero_pilots;
@@ -175,7 +176,8 @@ module tb_loopback
       end
       previous_start = check_timeline ? cycle : -1;
       if (slots < 256) begin
-        slot_start_time[slots] = $realtime;
+        slot_start_time[slots]  = $realtime;
+        slot_start_cycle[slots] = cycle;
       end
       slots++;
       position    = 0;

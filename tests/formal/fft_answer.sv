@@ -7,7 +7,7 @@
 // the first cycle of a receive slot, which it never answers). With WITHHELD
 // set, an answer may be left out, as that question is. fd_pilot is compared
 // only with fd_valid, because the equalizer registers it and reads it only
-// then.
+// then. rx_started is left out of the comparison.
 module fft_answer_view #(
   parameter bit MUTANT   = 1'b0,
   parameter bit WITHHELD = 1'b0
@@ -53,6 +53,7 @@ module fft_answer_view #(
   logic rx_go;
   logic rx_drop;
   logic fd_pilot;
+  logic rx_started;
 
   // Answer
   always_ff @(posedge clk) begin

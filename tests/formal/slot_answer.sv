@@ -3,15 +3,17 @@
 // ============================================================================
 
 // Every other input of the sequencer is left open, and so free in every
-// cycle. receive_begin is the sequencer's own net, made a port by the proof
-// script. With WHOLE set, every question must be answered in the next cycle;
-// otherwise a question in the first cycle of a receive slot is excepted.
+// cycle, fft_rx_started included. receive_begin is the sequencer's own net,
+// made a port by the proof script. With WHOLE set, every question must be
+// answered in the next cycle; otherwise a question in the first cycle of a
+// receive slot is excepted and must go unanswered.
 module slot_answer_check #(
   parameter bit WHOLE = 1'b0
 ) (
   input  logic clk,
   input  logic rst_n,
-  input  logic fft_rx_ask
+  input  logic fft_rx_ask,
+  input  logic fft_rx_started
 );
 
   logic receive_begin;
@@ -21,12 +23,13 @@ module slot_answer_check #(
   logic started;
 
   slot_seq u_slot (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .fft_rx_ask    (fft_rx_ask),
-    .fft_rx_go     (fft_rx_go),
-    .fft_rx_drop   (fft_rx_drop),
-    .receive_begin (receive_begin)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .fft_rx_ask     (fft_rx_ask),
+    .fft_rx_started (fft_rx_started),
+    .fft_rx_go      (fft_rx_go),
+    .fft_rx_drop    (fft_rx_drop),
+    .receive_begin  (receive_begin)
   );
 
   // Question of the last cycle

@@ -14,7 +14,8 @@ module reset_x_tb;
   localparam int RING_HALF    = 5_000;
   localparam int SCAN_HALF    = 5_000;
   localparam int RESET_START  = 100_000;
-  localparam int RESET_LENGTH = 20_000;
+  // Minimum reset length of the interface specification, section 5.3
+  localparam int RESET_LENGTH = 40_000;
   localparam int RUN_LENGTH   = 4_000_000;
 
   `include "core_clock.svh"

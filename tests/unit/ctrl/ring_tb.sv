@@ -272,6 +272,7 @@ module ring_tb;
     .fft_rx_drop        (fft_rx_drop),
     .fft_rx_pilot       (fft_rx_pilot),
     .fft_rx_lost        (1'b0),
+    .fft_rx_started     (1'b0),
     .eq_busy            (1'b0),
     .eq_done            (1'b0),
     .demap_start        (demap_start),

@@ -38,8 +38,10 @@ module slot_tb;
   logic       cfg_dirty = 1'b0;
   logic       pend_enable = 1'b0;
   logic [9:0] pend_m = 10'd480;
+  logic [1:0] pend_mod = MOD_QAM64;
   logic [7:0] pend_rx_symbols = 8'd4;
   logic [7:0] pend_tx_symbols = 8'd4;
+  logic [3:0] pend_gap = 4'd2;
   logic [1:0] ring_req_seen = 2'b00;
 
   always @(posedge ring_clk) begin
@@ -59,7 +61,10 @@ module slot_tb;
   logic [7:0]             cfg_rx_symbols;
   logic [7:0]             cfg_tx_symbols;
   logic [3:0]             cfg_gap;
+  logic [9:0]             cfg_m;
+  logic [1:0]             cfg_mod;
   logic [9:0]             engine_m;
+  logic [1:0]             engine_mod;
   logic [2*CORR_TAPS-1:0] cfg_pattern;
   logic [23:0]            cfg_threshold;
   logic [4:0]             cfg_search;
@@ -83,10 +88,15 @@ module slot_tb;
   logic                   fft_tx_zero;
   logic                   fft_tx_taken = 1'b0;
   logic                   fft_rx_ask = 1'b0;
+  logic                   rx_ask;
   logic                   fft_rx_go;
   logic                   fft_rx_drop;
   logic                   fft_rx_pilot;
   logic                   fft_rx_lost = 1'b0;
+  logic                   fft_rx_started = 1'b0;
+  logic                   status_req = 1'b0;
+  logic                   status_ack;
+  logic [15:0]            snap_rx_drops;
   logic                   eq_done = 1'b0;
   logic                   demap_start;
   logic                   demap_busy = 1'b0;
@@ -107,7 +117,7 @@ module slot_tb;
     .pend_written       (12'hFFF),
     .pend_enable        (pend_enable),
     .pend_m             (pend_m),
-    .pend_mod           (2'd2),
+    .pend_mod           (pend_mod),
     .pend_user          (2'd0),
     .pend_k0            (10'd0),
     .pend_sigma2        (16'd0),
@@ -116,10 +126,10 @@ module slot_tb;
     .pend_search        (5'd4),
     .pend_rx_symbols    (pend_rx_symbols),
     .pend_tx_symbols    (pend_tx_symbols),
-    .pend_gap           (4'd2),
+    .pend_gap           (pend_gap),
     .cfg_enable         (cfg_enable),
-    .cfg_m              (),
-    .cfg_mod            (),
+    .cfg_m              (cfg_m),
+    .cfg_mod            (cfg_mod),
     .cfg_user           (),
     .cfg_k0             (),
     .cfg_sigma2         (),
@@ -130,7 +140,7 @@ module slot_tb;
     .cfg_tx_symbols     (cfg_tx_symbols),
     .cfg_gap            (cfg_gap),
     .engine_m           (engine_m),
-    .engine_mod         (),
+    .engine_mod         (engine_mod),
     .engine_user        (),
     .engine_k0          (),
     .engine_sigma2      (),
@@ -138,15 +148,15 @@ module slot_tb;
     .smp_cfg_ack        (smp_cfg_ack),
     .slot_phase         (slot_phase),
     .slot_running       (slot_running),
-    .core_status_req    (1'b0),
-    .core_status_ack    (),
+    .core_status_req    (status_req),
+    .core_status_ack    (status_ack),
     .clear_rx_drops     (1'b0),
     .clear_tx_underruns (1'b0),
     .clear_frame_errors (1'b0),
     .clear_fft_cycles   (1'b0),
     .snap_running       (),
     .snap_transmit      (),
-    .snap_rx_drops      (),
+    .snap_rx_drops      (snap_rx_drops),
     .snap_tx_underruns  (),
     .snap_frame_errors  (),
     .snap_uw_residual   (),
@@ -170,11 +180,12 @@ module slot_tb;
     .fft_busy           (tx_busy_left != 0),
     .fft_idle           ((tx_busy_left == 0) && (rx_hold == 0) && !rx_collecting),
     .fft_tx_taken       (fft_tx_taken),
-    .fft_rx_ask         (fft_rx_ask),
+    .fft_rx_ask         (rx_ask),
     .fft_rx_go          (fft_rx_go),
     .fft_rx_drop        (fft_rx_drop),
     .fft_rx_pilot       (fft_rx_pilot),
     .fft_rx_lost        (fft_rx_lost),
+    .fft_rx_started     (fft_rx_started),
     .eq_busy            (eq_left != 0),
     .eq_done            (eq_done),
     .demap_start        (demap_start),
@@ -234,6 +245,8 @@ module slot_tb;
   int    map_left = 0;
   int    demap_left = 0;
   int    demap_cycles = 400;
+  logic  demap_stall = 1'b0;
+  longint demap_release = -1;
   int    errors = 0;
   int    skew = 0;
   int    rx_go_count = 0;
@@ -335,8 +348,15 @@ module slot_tb;
     end else if (demap_left > 0) begin
       demap_left <= demap_left - 1;
     end
-    demap_busy <= demap_start || (demap_left > 1);
+    demap_busy <= demap_start || (demap_left > 1) || (demap_busy && demap_stall);
   endtask
+
+  // A stalled unload ends in the cycle after demap_release
+  always @(posedge core_clk) begin
+    if (cycle == demap_release) begin
+      demap_stall <= 1'b0;
+    end
+  end
 
   // ==========================================================================
   // Slot trace
@@ -372,8 +392,10 @@ module slot_tb;
     end
   end
 
-  // Engine configuration at each receive start and at the transmit pilot.
-  // Every receive slot of the sequence runs with M = 480.
+  // Engine configuration at each receive start and at the transmit pilot's
+  // transform. The mapper takes the shadow itself, so the pilot's mapping
+  // may start at the deadline while the engines still hold the receive
+  // slot's set.
   logic [9:0] slot_m = 10'd480;
   int         rx_m_errors = 0;
   int         tx_m_errors = 0;
@@ -384,8 +406,8 @@ module slot_tb;
         $display("ERROR %0t: receive engine start with M %0d, slot M %0d", $time, engine_m, slot_m);
         rx_m_errors++;
       end
-      if (map_start && map_pilot && (engine_m != u_slot.cfg_m)) begin
-        $display("ERROR %0t: transmit pilot with engine M %0d, shadow M %0d", $time, engine_m, u_slot.cfg_m);
+      if (dft_start && dft_bypass && (engine_m != u_slot.cfg_m)) begin
+        $display("ERROR %0t: transmit pilot transformed with engine M %0d, shadow M %0d", $time, engine_m, u_slot.cfg_m);
         tx_m_errors++;
       end
     end
@@ -408,16 +430,72 @@ module slot_tb;
     end
   end
 
+  // Question in the first cycle of a receive slot
+  // Once armed, the FFT asks in the cycle in which u_slot sees the slot
+  // begin, and the answer in the next cycle must be go with the pilot flag,
+  // or a drop for a symbol of a slot that a sample domain reset cut.
+  logic begin_armed = 1'b0;
+  logic begin_stale = 1'b0;
+  logic begin_ask;
+  logic begin_asked = 1'b0;
+  int   questions = 0;
+  int   begin_pilot_answers = 0;
+  int   begin_drop_answers = 0;
+
+  assign begin_ask = begin_armed && u_slot.receive_begin;
+  assign rx_ask    = fft_rx_ask || begin_ask;
+
+  always @(posedge core_clk) begin
+    begin_asked <= core_rst_n && begin_ask;
+    if (core_rst_n && rx_ask) begin
+      questions++;
+    end
+    if (begin_ask) begin
+      begin_armed <= 1'b0;
+    end
+    if (begin_asked && begin_stale) begin
+      if (fft_rx_drop && !fft_rx_go) begin
+        begin_drop_answers++;
+      end else begin
+        $display("ERROR %0t: stale question in the first cycle of a receive slot answered go %0b, drop %0b, pilot %0b",
+                 $time, fft_rx_go, fft_rx_drop, fft_rx_pilot);
+        errors++;
+      end
+    end else if (begin_asked) begin
+      if (fft_rx_go && fft_rx_pilot && !fft_rx_drop) begin
+        begin_pilot_answers++;
+      end else begin
+        $display("ERROR %0t: question in the first cycle of a receive slot answered go %0b, drop %0b, pilot %0b",
+                 $time, fft_rx_go, fft_rx_drop, fft_rx_pilot);
+        errors++;
+      end
+    end
+  end
+
+  // Collection start of a receive symbol
+  task automatic start_rx();
+    @(posedge core_clk);
+    fft_rx_started <= 1'b1;
+    @(posedge core_clk);
+    fft_rx_started <= 1'b0;
+  endtask
+
+  // Outside a sample domain reset only the order of starts and questions
+  // matters to u_slot, so a symbol's start is shown in the cycle before its
+  // question. A symbol that found no FFT memory never started.
   task automatic ask_rx(input logic lost);
     @(posedge core_clk);
     if (lost) begin
       fft_rx_lost <= 1'b1;
     end else begin
-      fft_rx_ask <= 1'b1;
+      fft_rx_started <= 1'b1;
     end
     @(posedge core_clk);
-    fft_rx_ask  <= 1'b0;
-    fft_rx_lost <= 1'b0;
+    fft_rx_started <= 1'b0;
+    fft_rx_lost    <= 1'b0;
+    fft_rx_ask     <= !lost;
+    @(posedge core_clk);
+    fft_rx_ask <= 1'b0;
     repeat (20) @(posedge core_clk);
   endtask
 
@@ -426,6 +504,346 @@ module slot_tb;
       $display("ERROR: %s %0d, expected %0d", what, seen, expected);
       errors++;
     end
+  endtask
+
+  // ==========================================================================
+  // Answers, IDFT starts and drops by core cycle
+  // ==========================================================================
+  longint      cycle = 0;
+  longint      end_cycle = 0;
+  longint      idft_cycle = 0;
+  longint      drop_cycle = 0;
+  int          idft_count = 0;
+  int          answer_count = 0;
+  logic [2:0]  last_answer = 3'b000;
+  logic [15:0] drops_seen = 16'd0;
+
+  always @(posedge core_clk) begin
+    cycle <= cycle + 1;
+    if (core_rst_n) begin
+      if (u_slot.receive_end) begin
+        end_cycle <= cycle;
+      end
+      if (dft_start && dft_inverse) begin
+        idft_cycle <= cycle;
+        idft_count <= idft_count + 1;
+      end
+      if (fft_rx_go || fft_rx_drop) begin
+        answer_count <= answer_count + 1;
+        last_answer  <= {fft_rx_go, fft_rx_drop, fft_rx_pilot};
+      end
+      drops_seen <= u_slot.rx_drops;
+      if (u_slot.rx_drops != drops_seen) begin
+        drop_cycle <= cycle;
+      end
+    end
+  end
+
+  // Status snapshot through the four-phase crossing, as the ring side takes it
+  task automatic snapshot_rx_drops(output int value);
+    @(posedge ring_clk);
+    status_req <= 1'b1;
+    wait (status_ack);
+    @(posedge ring_clk);
+    value = int'(snap_rx_drops);
+    status_req <= 1'b0;
+    wait (!status_ack);
+  endtask
+
+  // One question and its answer in the next cycle
+  typedef enum int {
+    EXPECT_DROP,
+    EXPECT_PILOT,
+    EXPECT_DATA
+  } expect_t;
+
+  task automatic ask_expect(input string what, input logic start, input expect_t expected);
+    int   answers_before;
+    logic pilot_before;
+
+    if (start) begin
+      start_rx();
+    end
+    @(posedge core_clk);
+    answers_before = answer_count;
+    pilot_before   = fft_rx_pilot;
+    fft_rx_ask <= 1'b1;
+    @(posedge core_clk);
+    fft_rx_ask <= 1'b0;
+    repeat (3) @(posedge core_clk);
+    if (answer_count != answers_before + 1) begin
+      $display("ERROR %0t: %s: %0d answers, expected 1", $time, what, answer_count - answers_before);
+      errors++;
+    end else if ((expected == EXPECT_DROP) && (last_answer[2:1] != 2'b01 || last_answer[0] != pilot_before)) begin
+      $display("ERROR %0t: %s answered go %0b, drop %0b, pilot %0b (before %0b), expected a drop with the pilot flag held",
+               $time, what, last_answer[2], last_answer[1], last_answer[0], pilot_before);
+      errors++;
+    end else if ((expected == EXPECT_PILOT) && (last_answer != 3'b101)) begin
+      $display("ERROR %0t: %s answered go %0b, drop %0b, pilot %0b, expected go as the pilot",
+               $time, what, last_answer[2], last_answer[1], last_answer[0]);
+      errors++;
+    end else if ((expected == EXPECT_DATA) && (last_answer != 3'b100)) begin
+      $display("ERROR %0t: %s answered go %0b, drop %0b, pilot %0b, expected go as data",
+               $time, what, last_answer[2], last_answer[1], last_answer[0]);
+      errors++;
+    end
+    repeat (16) @(posedge core_clk);
+  endtask
+
+  // Receive drain time D of the receive slot's M and modulation, the IDFT and
+  // its unload at full m_axis rate, in core cycles
+  function automatic int drain_cycles(input int m, input logic [1:0] modulation);
+    int qam64;
+    qam64 = (modulation == MOD_QAM64);
+    case (m)
+      32:      return qam64 ? 158 : 150;
+      96:      return qam64 ? 307 : 284;
+      160:     return qam64 ? 549 : 512;
+      default: return qam64 ? 1435 : 1328;
+    endcase
+  endfunction
+
+  function automatic string modulation_name(input logic [1:0] modulation);
+    case (modulation)
+      MOD_QPSK:  return "QPSK";
+      MOD_QAM16: return "16-QAM";
+      default:   return "64-QAM";
+    endcase
+  endfunction
+
+  // A receive slot of four symbols whose first question falls in its first
+  // cycle. The slot is disabled after that question, so the frame ends.
+  // Every question is answered, the first as the pilot, and each of the
+  // other three symbols goes through the IDFT and the demapper or is
+  // dropped and counted.
+  task automatic first_question_slot(input string what);
+    int questions_before;
+    int answers_before;
+    int goes_before;
+    int pilots_before;
+    int drop_answers_before;
+    int drops_before;
+    int demaps_before;
+    int begin_before;
+    int data_goes;
+    int drops;
+
+    wait (begin_asked);
+    questions_before    = questions - 1;
+    answers_before      = rx_go_count + rx_drop_count;
+    goes_before         = rx_go_count;
+    pilots_before       = pilot_go_count;
+    drop_answers_before = rx_drop_count;
+    drops_before        = int'(u_slot.rx_drops);
+    demaps_before       = demap_count;
+    begin_before        = begin_pilot_answers;
+    @(posedge ring_clk);
+    pend_enable = 1'b0;
+    cfg_dirty   = 1'b1;
+
+    repeat (1500) @(posedge core_clk);
+    ask_rx(1'b0);
+    repeat (1500) @(posedge core_clk);
+    ask_rx(1'b0);
+    repeat (1500) @(posedge core_clk);
+    ask_rx(1'b0);
+    wait (!slot_running);
+    wait (!demap_busy && !dft_busy && (eq_left == 0) && (rx_hold == 0));
+    repeat (10) @(posedge core_clk);
+
+    data_goes = (rx_go_count - goes_before) - (pilot_go_count - pilots_before);
+    drops     = int'(u_slot.rx_drops) - drops_before;
+    check({what, ": questions"}, questions - questions_before, 4);
+    check({what, ": answers"}, rx_go_count + rx_drop_count - answers_before, 4);
+    check({what, ": first question answered as the pilot"}, begin_pilot_answers - begin_before, 1);
+    check({what, ": pilot answers"}, pilot_go_count - pilots_before, 1);
+    check({what, ": data symbols transformed or dropped and counted"}, data_goes + drops, 3);
+    check({what, ": drops counted against drop answers"}, drops, rx_drop_count - drop_answers_before);
+    check({what, ": data symbols through the demapper"}, demap_count - demaps_before, data_goes);
+  endtask
+
+  // Transmit deadline after a receive slot
+  // The copy at the receive slot end puts the transmit slot's M and
+  // modulation in the shadow, while the engines keep the receive slot's.
+  // The first data symbol's unload is stalled, so the second waits for its
+  // IDFT, and the stall ends so that the IDFT start decision falls in the
+  // last cycle before the deadline, or in the deadline's cycle. The
+  // deadline's cycle is the first in which u_slot refuses the IDFT. Its gap
+  // count is 0 in the cycle after the one in which it sees the slot end, and
+  // the comparison is registered, so the deadline's cycle comes
+  // G x TWO_SYMBOL_CYCLES / 2 - M/2 - 1,440 - D + 2 cycles after that one.
+  task automatic deadline_frame(input int rx_m, input logic [1:0] rx_mod, input int tx_m, input logic [1:0] tx_mod,
+                                input int gap, input logic late);
+    string  what;
+    string  decision;
+    int     deadline;
+    int     snap_before;
+    int     snap_after;
+    int     idfts_before;
+    int     drops_before;
+    int     m_errors_before;
+    longint end_before;
+    longint deadline_cycle;
+
+    decision = "one cycle before the deadline";
+    if (late) begin
+      decision = "in the deadline's cycle";
+    end
+    what = $sformatf("deadline after M %0d %s with M %0d %s next, G %0d, IDFT decision %s",
+                     rx_m, modulation_name(rx_mod), tx_m, modulation_name(tx_mod), gap, decision);
+    deadline = gap * TWO_SYMBOL_CYCLES / 2 - tx_m / 2 - 1440 - drain_cycles(rx_m, rx_mod);
+
+    @(posedge ring_clk);
+    pend_m          = 10'(rx_m);
+    pend_mod        = rx_mod;
+    pend_gap        = 4'(gap);
+    pend_rx_symbols = 8'd4;
+    pend_tx_symbols = 8'd4;
+    pend_enable     = 1'b1;
+    cfg_dirty       = 1'b1;
+    wait (slot_rx_enable);
+    slot_m          = 10'(rx_m);
+    m_errors_before = rx_m_errors;
+    rx_collecting   = 1'b1;
+    demap_cycles    = 20;
+    snapshot_rx_drops(snap_before);
+    @(posedge ring_clk);
+    pend_m      = 10'(tx_m);
+    pend_mod    = tx_mod;
+    pend_enable = 1'b0;
+    cfg_dirty   = 1'b1;
+
+    repeat (400) @(posedge core_clk);
+    ask_expect({what, ": pilot"}, 1'b1, EXPECT_PILOT);
+    repeat (1500) @(posedge core_clk);
+    demap_stall = 1'b1;
+    ask_expect({what, ": first data symbol"}, 1'b1, EXPECT_DATA);
+    repeat (1500) @(posedge core_clk);
+    ask_expect({what, ": second data symbol"}, 1'b1, EXPECT_DATA);
+    idfts_before = idft_count;
+    drops_before = int'(u_slot.rx_drops);
+
+    // The stall ends after cycle demap_release. demap_busy falls in the next
+    // cycle, and u_slot frees the DFT result and decides the IDFT start in
+    // the one after that.
+    end_before = end_cycle;
+    wait (end_cycle != end_before);
+    deadline_cycle = end_cycle + deadline + 2;
+    demap_release  = deadline_cycle - (late ? 3 : 4);
+    wait (cycle > demap_release + 1);
+    rx_collecting = 1'b0;
+    check({what, ": engine M at the deadline"}, int'(engine_m), rx_m);
+    check({what, ": engine modulation at the deadline"}, int'(engine_mod), int'(rx_mod));
+    check({what, ": shadow M at the deadline"}, int'(cfg_m), tx_m);
+    check({what, ": shadow modulation at the deadline"}, int'(cfg_mod), int'(tx_mod));
+
+    wait (slot_tx_enable);
+    wait (!slot_running);
+    wait (!demap_busy && !dft_busy && (eq_left == 0) && (rx_hold == 0));
+    repeat (10) @(posedge core_clk);
+    snapshot_rx_drops(snap_after);
+
+    check({what, ": IDFT starts after the slot end"}, idft_count - idfts_before, late ? 0 : 1);
+    check({what, ": RX_DROPS added"}, snap_after - snap_before, late ? 1 : 0);
+    check({what, ": drops counted in u_slot"}, int'(u_slot.rx_drops) - drops_before, late ? 1 : 0);
+    if (late && (int'(u_slot.rx_drops) != drops_before)) begin
+      check({what, ": cycles from the deadline to the drop count"}, int'(drop_cycle - deadline_cycle), 2);
+    end else if (!late) begin
+      check({what, ": cycles from the deadline to the IDFT start"}, int'(idft_cycle - deadline_cycle), 0);
+    end
+    check({what, ": receive engine starts with another M"}, rx_m_errors - m_errors_before, 0);
+    $display("DEADLINE %s: %0d cycles, IDFT starts %0d, RX_DROPS %0d to %0d", what, deadline,
+             idft_count - idfts_before, snap_before, snap_after);
+    demap_cycles = 400;
+  endtask
+
+  // Sample domain reset with receive symbols in the FFT
+  // Symbols A and B start before the reset and C during it. A asks during
+  // the reset, B in the first cycle of the restarted receive slot and C
+  // after that. All three are dropped and counted, and the restarted slot's
+  // first symbol of its own goes on as its pilot.
+  task automatic reset_cut_frame();
+    string what;
+    time   reset_start;
+    int    snap_before;
+    int    snap_after;
+    int    answers_before;
+    int    goes_before;
+    int    pilots_before;
+    int    begin_drops_before;
+    int    idfts_before;
+    int    demaps_before;
+
+    what = "sample reset with symbols in the FFT";
+    @(posedge ring_clk);
+    pend_m          = 10'd480;
+    pend_mod        = MOD_QAM64;
+    pend_gap        = 4'd2;
+    pend_rx_symbols = 8'd4;
+    pend_tx_symbols = 8'd4;
+    pend_enable     = 1'b1;
+    cfg_dirty       = 1'b1;
+    wait (slot_rx_enable);
+    slot_m        = 10'd480;
+    rx_collecting = 1'b1;
+    snapshot_rx_drops(snap_before);
+
+    // Cut slot: its pilot goes, A and B start
+    repeat (400) @(posedge core_clk);
+    ask_expect({what, ": pilot of the cut slot"}, 1'b1, EXPECT_PILOT);
+    answers_before     = answer_count;
+    goes_before        = rx_go_count;
+    pilots_before      = pilot_go_count;
+    begin_drops_before = begin_drop_answers;
+    idfts_before       = idft_count;
+    demaps_before      = demap_count;
+    start_rx();
+    repeat (700) @(posedge core_clk);
+    start_rx();
+    repeat (300) @(posedge core_clk);
+
+    // Reset of 100 ns: C starts and A asks while u_slot sees it
+    reset_start = $time;
+    smp_arst_n  = 1'b0;
+    wait (u_slot.smp_in_reset);
+    start_rx();
+    ask_expect({what, ": question during the reset"}, 1'b0, EXPECT_DROP);
+    if ($time < reset_start + 100_000) begin
+      #(reset_start + 100_000 - $time);
+    end
+    begin_stale = 1'b1;
+    smp_arst_n  = 1'b1;
+    wait (!u_slot.smp_in_reset);
+    begin_armed = 1'b1;
+
+    // Restarted slot: B asks in its first cycle, then C, then its own
+    // symbols D and E
+    wait (begin_asked);
+    repeat (3) @(posedge core_clk);
+    begin_stale = 1'b0;
+    repeat (300) @(posedge core_clk);
+    ask_expect({what, ": symbol started during the reset, asking after it"}, 1'b0, EXPECT_DROP);
+    repeat (300) @(posedge core_clk);
+    ask_expect({what, ": first symbol started after the reset"}, 1'b1, EXPECT_PILOT);
+    repeat (1500) @(posedge core_clk);
+    ask_expect({what, ": second symbol started after the reset"}, 1'b1, EXPECT_DATA);
+    @(posedge ring_clk);
+    pend_enable = 1'b0;
+    cfg_dirty   = 1'b1;
+    wait (!slot_rx_enable);
+    rx_collecting = 1'b0;
+    wait (!slot_running);
+    wait (!demap_busy && !dft_busy && (eq_left == 0) && (rx_hold == 0));
+    repeat (10) @(posedge core_clk);
+    snapshot_rx_drops(snap_after);
+
+    check({what, ": answers"}, answer_count - answers_before, 5);
+    check({what, ": first-cycle questions answered with a drop"}, begin_drop_answers - begin_drops_before, 1);
+    check({what, ": goes"}, rx_go_count - goes_before, 2);
+    check({what, ": pilot goes"}, pilot_go_count - pilots_before, 1);
+    check({what, ": RX_DROPS added"}, snap_after - snap_before, 3);
+    check({what, ": IDFT starts"}, idft_count - idfts_before, 1);
+    check({what, ": data symbols through the demapper"}, demap_count - demaps_before, 1);
   endtask
 
   // ==========================================================================
@@ -469,7 +887,7 @@ module slot_tb;
     check("receive drops counted", int'(u_slot.rx_drops), 2);
 
     // A drop at pass five and a symbol that found no FFT memory in one cycle
-    @(posedge core_clk);
+    start_rx();
     fft_rx_ask  <= 1'b1;
     fft_rx_lost <= 1'b1;
     @(posedge core_clk);
@@ -575,7 +993,7 @@ module slot_tb;
     repeat (1500) @(posedge core_clk);
     ask_rx(1'b0);
     wait (!slot_rx_enable);
-    repeat (300) @(posedge core_clk);
+    repeat (100) @(posedge core_clk);
     check("shadow M copied at the receive slot end", int'(u_slot.cfg_m), 160);
     ask_rx(1'b0);
     rx_collecting = 1'b0;
@@ -655,6 +1073,44 @@ module slot_tb;
       check("receive drops with the demapper stalled and no transmit slot", int'(u_slot.rx_drops) - drops_before, 1);
       demap_cycles = 400;
     end
+
+    // Seventh frame: the FFT asks in the first cycle of the first receive
+    // slot after the start
+    start_rx();
+    begin_armed = 1'b1;
+    @(posedge ring_clk);
+    pend_enable = 1'b1;
+    cfg_dirty   = 1'b1;
+    first_question_slot("first cycle of a receive slot after a start");
+
+    // Eighth frame: a sample domain reset of 40 ns in mid-slot restarts the
+    // slot sequence, and the FFT asks in the first cycle of the new slot.
+    // No symbol has started before the reset, and the asking symbol starts
+    // once u_slot no longer sees the reset, so it is the new slot's own.
+    @(posedge ring_clk);
+    pend_enable = 1'b1;
+    cfg_dirty   = 1'b1;
+    wait (slot_rx_enable);
+    repeat (1000) @(posedge core_clk);
+    #(123);
+    smp_arst_n = 1'b0;
+    #(40_000);
+    smp_arst_n = 1'b1;
+    wait (u_slot.smp_in_reset);
+    wait (!u_slot.smp_in_reset);
+    start_rx();
+    begin_armed = 1'b1;
+    first_question_slot("first cycle of a receive slot after a sample reset");
+
+    // Transmit deadline with the receive slot's drain time, the symbol that
+    // waits for its IDFT going on one cycle before it and dropped from it
+    deadline_frame(480, MOD_QAM64, 32, MOD_QPSK, 2, 1'b0);
+    deadline_frame(480, MOD_QAM64, 32, MOD_QPSK, 2, 1'b1);
+    deadline_frame(160, MOD_QPSK, 96, MOD_QAM16, 3, 1'b0);
+    deadline_frame(160, MOD_QPSK, 96, MOD_QAM16, 3, 1'b1);
+
+    // Symbols that a sample domain reset cuts from their slot
+    reset_cut_frame();
 
     $display("SLOT receive %0d go, %0d drop; transmit %s; transforms %s", rx_go_count, rx_drop_count, tx_symbols, transforms);
     if (errors == 0) begin

@@ -75,19 +75,244 @@ STATUS_INSTANCE = (
     "  req_ack_source_smp u_smp_status (\n",
 )
 
+# The slot sequencer of release 1.1, for the failing runs of the unit tests
+# and proofs of the transmit deadline's drain term and of the symbols that a
+# sample domain reset cuts. The edits undo both fixes and keep the
+# fft_rx_started port, unused, so that the benches build; apart from that
+# line the copy is release 1.1's file byte for byte.
+SLOT_1_1 = [
+    (
+        "rtl/slot_seq.sv",
+        "  logic       rx_yield_drop;\n"
+        "  logic [1:0] rx_unasked;\n"
+        "  logic [1:0] rx_unasked_next;\n"
+        "  logic [1:0] rx_stale;\n"
+        "  logic       rx_stale_ask;\n",
+        "  logic       rx_yield_drop;\n",
+    ),
+    (
+        "rtl/slot_seq.sv",
+        "  assign rx_drop_asked = rx_stale_ask || (fft_rx_ask && !rx_pilot_next && !rx_room);\n",
+        "  assign rx_drop_asked = fft_rx_ask && !rx_pilot_next && !rx_room;\n",
+    ),
+    (
+        "rtl/slot_seq.sv",
+        "      if (rx_stale_ask) begin\n"
+        "        fft_rx_drop <= 1'b1;\n"
+        "      end\n"
+        "\n"
+        "      if (fft_rx_ask && !rx_stale_ask) begin\n",
+        "      if (fft_rx_ask) begin\n",
+    ),
+    (
+        "rtl/slot_seq.sv",
+        "  // Symbols of a slot that a sample domain reset cuts\n"
+        "  // The FFT collector starts a receive symbol when its start flag finds a\n"
+        "  // free memory, and the symbol asks the pass-five question once it has\n"
+        "  // 1,024 samples and four passes. rx_unasked counts the started symbols\n"
+        "  // that have not asked yet: at most three, two open collections and a\n"
+        "  // full memory. Every symbol started before or during a sample domain\n"
+        "  // reset belongs to the slot that the reset cut, whether it was full,\n"
+        "  // in its passes or still open (an open one is completed by the samples\n"
+        "  // that follow the release). rx_stale holds how many of those have yet to\n"
+        "  // ask, and their questions, and every question during the reset, are\n"
+        "  // answered with a drop and counted in RX_DROPS, without counting as\n"
+        "  // questions of the next slot, so no such symbol becomes that slot's\n"
+        "  // pilot or data.\n"
+        "  assign rx_unasked_next = rx_unasked + {1'b0, fft_rx_started} - {1'b0, fft_rx_ask};\n"
+        "  assign rx_stale_ask    = fft_rx_ask && (smp_in_reset || (rx_stale != 2'd0));\n"
+        "\n"
+        "  always_ff @(posedge clk) begin\n"
+        "    if (!rst_n) begin\n"
+        "      rx_unasked <= 2'd0;\n"
+        "      rx_stale   <= 2'd0;\n"
+        "    end else begin\n"
+        "      rx_unasked <= rx_unasked_next;\n"
+        "      if (smp_in_reset) begin\n"
+        "        rx_stale <= rx_unasked_next;\n"
+        "      end else if (rx_stale_ask) begin\n"
+        "        rx_stale <= rx_stale - 2'd1;\n"
+        "      end\n"
+        "    end\n"
+        "  end\n"
+        "\n",
+        "",
+    ),
+    (
+        "rtl/slot_seq.sv",
+        "  // about M/2 + 1,400 cycles, so its load may start M/2 + 1,440 cycles\n"
+        "  // before the transmit slot. A receive symbol's IDFT and unload hold the\n"
+        "  // DFT memories and the demapper, and at full m_axis rate they take\n"
+        "  // rx_drain_cycles from the IDFT start to the release of the DFT result,\n"
+        "  // for the M and modulation of the receive slot, which the engines hold\n"
+        "  // until it has drained (the shadow already holds the transmit slot's).\n"
+        "  // The deadline is therefore M/2 + 1,440 + rx_drain_cycles before the\n"
+        "  // transmit slot: from it no receive symbol starts its IDFT or goes on to\n"
+        "  // pass five, one that waits for the IDFT is dropped and counted, and the\n"
+        "  // pilot is loaded while the demapper finishes. With m_axis_tready high\n"
+        "  // the last IDFT started before the deadline has released the DFT result\n"
+        "  // when the pilot's load may start, and only a stall delays the pilot.\n",
+        "  // about M/2 + 1,400 cycles. A stalled m_axis can hold the demapper past\n"
+        "  // that point, so from M/2 + 1,440 cycles before the transmit slot a\n"
+        "  // receive symbol that still waits for the IDFT is dropped and counted,\n"
+        "  // and the pilot is loaded while the demapper finishes the last result.\n",
+    ),
+    (
+        "rtl/slot_seq.sv",
+        "  logic [16:0] deadline_margin;\n"
+        "  logic [10:0] rx_drain_cycles;\n",
+        "  logic [16:0] deadline_margin;\n",
+    ),
+    (
+        "rtl/slot_seq.sv",
+        "  // Cycles from the IDFT start decision to the demapper's release of the\n"
+        "  // DFT result with m_axis_tready high: the IDFT (section 3.3 of the\n"
+        "  // baseband specification) and the unload, which reads one word a cycle\n"
+        "  // at QPSK and 16-QAM and sends one beat a cycle at 64-QAM. An M outside\n"
+        "  // the four takes 480's figures, and the reserved modulation code 64-QAM's.\n"
+        "  always_comb begin\n"
+        "    case (engine_m)\n"
+        "      10'd32:  rx_drain_cycles = engine_mod[1] ? 11'd158 : 11'd150;\n"
+        "      10'd96:  rx_drain_cycles = engine_mod[1] ? 11'd307 : 11'd284;\n"
+        "      10'd160: rx_drain_cycles = engine_mod[1] ? 11'd549 : 11'd512;\n"
+        "      default: rx_drain_cycles = engine_mod[1] ? 11'd1435 : 11'd1328;\n"
+        "    endcase\n"
+        "  end\n"
+        "\n"
+        "  assign deadline_margin = {1'b0, gap_budget} - {8'd0, cfg_m[9:1]} - 17'd1440 - {6'd0, rx_drain_cycles};\n",
+        "  assign deadline_margin = {1'b0, gap_budget} - {8'd0, cfg_m[9:1]} - 17'd1440;\n",
+    ),
+    (
+        "rtl/slot_seq.sv",
+        "  assert property (@(posedge clk) disable iff (!rst_n) fft_rx_ask |-> (rx_unasked != 2'd0 || fft_rx_started));\n"
+        "  assert property (@(posedge clk) disable iff (!rst_n) fft_rx_started |-> (rx_unasked != 2'd3 || fft_rx_ask));\n",
+        "",
+    ),
+]
+
+# The drain time read from the shadow, which after the copy at the receive
+# slot end holds the transmit slot's M and modulation
+DRAIN_SHADOW = (
+    "rtl/slot_seq.sv",
+    "    case (engine_m)\n"
+    "      10'd32:  rx_drain_cycles = engine_mod[1] ? 11'd158 : 11'd150;\n"
+    "      10'd96:  rx_drain_cycles = engine_mod[1] ? 11'd307 : 11'd284;\n"
+    "      10'd160: rx_drain_cycles = engine_mod[1] ? 11'd549 : 11'd512;\n"
+    "      default: rx_drain_cycles = engine_mod[1] ? 11'd1435 : 11'd1328;\n",
+    "    case (cfg_m)\n"
+    "      10'd32:  rx_drain_cycles = cfg_mod[1] ? 11'd158 : 11'd150;\n"
+    "      10'd96:  rx_drain_cycles = cfg_mod[1] ? 11'd307 : 11'd284;\n"
+    "      10'd160: rx_drain_cycles = cfg_mod[1] ? 11'd549 : 11'd512;\n"
+    "      default: rx_drain_cycles = cfg_mod[1] ? 11'd1435 : 11'd1328;\n",
+)
+
+# The transmit deadline one cycle early
+DEADLINE_EARLY = (
+    "rtl/slot_seq.sv",
+    " - 17'd1440 - {6'd0, rx_drain_cycles};\n",
+    " - 17'd1440 - {6'd0, rx_drain_cycles} - 17'd1;\n",
+)
+
+# A start shown for every start flag taken in, including one that finds no
+# free memory and is lost
+FFT_STARTED_FLAG = (
+    "rtl/fft_engine.sv",
+    "  assign rx_started = allocate_take;\n",
+    "  assign rx_started = frx_start && frx_valid && frx_ready;\n",
+)
+
+# The cut symbols counted from the open count before the cycle's start and
+# question, so that a start or a question in the last cycle of a sample
+# domain reset is lost
+STALE_LATE = (
+    "rtl/slot_seq.sv",
+    "        rx_stale <= rx_unasked_next;\n",
+    "        rx_stale <= rx_unasked;\n",
+)
+
+# The slot sequencer as released in 1.0.1, for the failing runs of the
+# proof and the unit test of a question in a receive slot's first cycle.
+# The edits follow SLOT_1_1 and undo the first-question fix and the
+# deadline's symbol define, so that apart from the unused fft_rx_started
+# port the copy is the released file byte for byte.
+RELEASED_SLOT = SLOT_1_1 + [
+    (
+        "rtl/slot_seq.sv",
+        "  logic [7:0] rx_count;\n"
+        "  logic [7:0] rx_count_now;\n",
+        "  logic [7:0] rx_count;\n",
+    ),
+    (
+        "rtl/slot_seq.sv",
+        "  // symbol goes on, and one that waits for the IDFT is dropped. A question\n"
+        "  // in the first cycle of a receive slot is the first of that slot.\n"
+        "  assign rx_count_now  = receive_begin ? 8'd0 : rx_count;\n"
+        "  assign rx_pilot_next = rx_count_now == 8'd0;\n"
+        "  assign rx_room       = dft_load_free && !rx_loaded && !rx_yield && (rx_count_now < engine_rx_symbols);\n",
+        "  // symbol goes on, and one that waits for the IDFT is dropped.\n"
+        "  assign rx_pilot_next = rx_count == 8'd0;\n"
+        "  assign rx_room       = dft_load_free && !rx_loaded && !rx_yield && (rx_count < engine_rx_symbols);\n",
+    ),
+    (
+        "rtl/slot_seq.sv",
+        "      if (fft_rx_ask) begin\n"
+        "        if (rx_count_now != 8'hFF) begin\n"
+        "          rx_count <= rx_count_now + 8'd1;\n",
+        "      if (receive_begin) begin\n"
+        "        rx_count <= 8'd0;\n"
+        "      end else if (fft_rx_ask) begin\n"
+        "        if (rx_count != 8'hFF) begin\n"
+        "          rx_count <= rx_count + 8'd1;\n",
+    ),
+    (
+        "rtl/slot_seq.sv",
+        "          rx_loaded <= 1'b1;\n"
+        "        end\n"
+        "      end else if (receive_begin) begin\n"
+        "        rx_count <= 8'd0;\n"
+        "      end\n",
+        "          rx_loaded <= 1'b1;\n"
+        "        end\n"
+        "      end\n",
+    ),
+    (
+        "rtl/slot_seq.sv",
+        "  // The gap is G symbols from the end of the receive slot, G x 1,562.5\n"
+        "  // core cycles at 1.125 GHz, and the deadline is taken only three cycles\n"
+        "  // after the copy at the slot end, once the new G has passed its two\n"
+        "  // registers.\n",
+        "  // The gap is G x 1,562.5 cycles from the end of the receive slot, and\n"
+        "  // the deadline is taken only three cycles after the copy at the slot end,\n"
+        "  // once the new G has passed its two registers.\n",
+    ),
+    (
+        "rtl/slot_seq.sv",
+        "    gap_budget <= 16'((20'(cfg_gap) * 20'(TWO_SYMBOL_CYCLES)) >> 1);\n",
+        "    gap_budget <= {2'd0, cfg_gap, 10'd0} + {3'd0, cfg_gap, 9'd0} + {8'd0, cfg_gap, 4'd0}\n"
+        "                + {9'd0, cfg_gap, 3'd0} + {11'd0, cfg_gap, 1'b0} + {13'd0, cfg_gap[3:1]};\n",
+    ),
+]
+
 MUTANTS = {
     "19": {"edits": [STATUS_INSTANCE], "added": [(STATUS_LAUNCH, "req_ack_source_smp")]},
     "90": {"edits": [FFT_ANSWERED], "added": []},
     "101": {"edits": [DEMAP_HOLD], "added": []},
     "fft_idle": {"edits": [FFT_IDLE], "added": []},
+    "fft_started_flag": {"edits": [FFT_STARTED_FLAG], "added": []},
+    "slot_1_1": {"edits": SLOT_1_1, "added": []},
+    "slot_drain_shadow": {"edits": [DRAIN_SHADOW], "added": []},
+    "slot_deadline_early": {"edits": [DEADLINE_EARLY], "added": []},
+    "slot_stale_late": {"edits": [STALE_LATE], "added": []},
+    "slot_released": {"edits": RELEASED_SLOT, "added": []},
 }
 
 
 # An edit must match exactly once, so that a change of the RTL stops the
-# script instead of leaving a copy unmutated
-def apply(edit):
+# script instead of leaving a copy unmutated. Edits of one file apply in turn.
+def apply(edit, text=None):
     path, old, new = edit
-    text = (ROOT / path).read_text()
+    if text is None:
+        text = (ROOT / path).read_text()
     if text.count(old) != 1:
         sys.exit(f"mutate.py: the text to change is found {text.count(old)} times in {path}")
     return text.replace(old, new)
@@ -108,13 +333,16 @@ def main():
     folder.mkdir(parents=True, exist_ok=True)
     mutant = MUTANTS[args.mutant]
 
+    changed = {}
     for edit in mutant["edits"]:
-        text = apply(edit)
+        changed[edit[0]] = apply(edit, changed.get(edit[0]))
+
+    for path, text in changed.items():
         if args.suffix:
             text = rename_modules(text, args.suffix)
-        copy = folder / Path(edit[0]).name
+        copy = folder / Path(path).name
         copy.write_text(text)
-        print(f"replace {edit[0]} {copy}")
+        print(f"replace {path} {copy}")
 
     for edit, module in mutant["added"]:
         text = apply(edit)
