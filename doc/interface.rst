@@ -111,8 +111,8 @@ first beat is accepted. A symbol whose framing does not match it is discarded
 whole and counted in FRAME_ERRORS. The cases are:
 
 - ``s_axis_tlast`` before beat B, or no ``s_axis_tlast`` on beat B: the symbol
-  is discarded, and beats are then discarded until the next
-  ``s_axis_tuser``.
+  is discarded, and beats are then discarded, without a further count,
+  until the next ``s_axis_tuser``.
 - ``s_axis_tuser`` inside an open symbol: the open symbol is discarded and
   counted, and the beat starts a new symbol.
 - beats while no symbol is open and without ``s_axis_tuser``: discarded, and
@@ -121,12 +121,13 @@ whole and counted in FRAME_ERRORS. The cases are:
 2.2 Buffering and starvation
 ----------------------------
 
-The payload buffer holds 256 words. ``s_axis_tready`` is low while the buffer
-has no free word or holds 15 complete symbols, while ``core_rst_n`` or
+``s_axis_tready`` is low while the payload buffer and its input and read
+stages have no free word or hold 15 complete symbols, while ``core_rst_n`` or
 ``smp_rst_n`` is low, and until both FIFOs have left reset (section 5). A
-symbol counts as held from the cycle in which its last beat is accepted, until
-the symbol assembler takes that beat, so the buffer accepts exactly 15
-complete symbols while nothing consumes payload. A transmit data symbol starts
+symbol counts as held from the cycle in which its last beat is accepted until
+the symbol assembler takes that beat. While nothing consumes payload,
+``s_axis`` takes up to 262 words (256 in the buffer and 6 in its input and
+read stages) and at most 15 complete symbols. A transmit data symbol starts
 only when a complete payload symbol is buffered. Otherwise the block sends a
 zero symbol (1,024 samples of value 0 at ``cnv_tx_data`` with ``cnv_tx_valid``
 high), consumes no payload and adds one to TX_UNDERRUNS. A payload symbol that
@@ -134,11 +135,12 @@ arrives later is sent in the next transmit data symbol.
 
 A change of M or of the modulation in the core configuration empties the
 payload buffer, every beat already accepted included, because the buffered
-symbols have the old length. The discarded symbols are not counted. A master that changes either one stops
-sending at a symbol boundary before the write and sends payload of the new
-length once the slot that uses the change has begun. Beats of a symbol that
-straddles the change are framed in the new format and can count as framing
-errors.
+symbols have the old length. The discarded symbols are not counted. A master
+that changes either one stops sending at a symbol boundary before the write
+and sends payload of the new
+length once the slot that uses the change has begun. At the change the open
+symbol is closed without a count, and its beats that follow count once as a
+run of beats outside a symbol (section 2.1).
 
 3. Receive LLR stream
 =====================
@@ -598,7 +600,9 @@ samples are addressed as ``{user[1:0], tail, index[4:0]}``, with tail 0 for
 the head and 1 for the tail, and index 0 to ``M/32 - 1``. UW_ADDR increments by
 one, modulo 256, after each UW_DATA write.
 
-The timing error in TIMING[10:0] is signed, in samples, positive when the
+STATUS[2] is 1 when the last search window found a peak above
+CORR_THRESHOLD. TIMING[10:0] holds the error of the last search window, 0 for
+a window without a peak. The error is signed, in samples, positive when the
 peak comes late. TIMING[31:16] counts peaks and stops at 0xFFFF. FFT_CYCLES
 counts ``core_clk`` cycles from the start of pass one to the last word of pass
 five, for every FFT and IFFT. WINDOW_CYCLES counts ``smp_clk`` cycles from the

@@ -399,9 +399,10 @@ H = 8192 at unit channel gain. The MMSE weight is
 
 stored as signed 16-bit I and Q with 12 fraction bits (Q3.12), two to a word
 at word m/2. The reciprocal is a 64-entry seed and one Newton step on a
-normalized 32-bit denominator. W is 0 where the denominator is 0, and it
-saturates at 8 in magnitude. A fade deeper than about 18 dB is therefore not
-fully inverted. The equalized bin is Z = W Y with rounding at 12 bits.
+normalized 32-bit denominator. W is 0 where the denominator is 0, and each of
+its I and Q saturates to the Q3.12 range, -8 to 8 - 2^-12. A fade deeper than
+about 18 dB is therefore not fully inverted. The equalized bin is Z = W Y
+with rounding at 12 bits.
 
 SIGMA2 is 24 bits and abs(H)^2 is about 2^26 at unit gain, so SIGMA2 covers
 signal-to-noise ratios per subcarrier down to 2^26/2^24, 6 dB. A 16-bit field
