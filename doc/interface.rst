@@ -182,7 +182,12 @@ reaches the last FFT pass while the DFT load memory or the LLR path is still
 held by an earlier symbol, the new symbol is dropped whole and RX_DROPS counts
 it. A symbol on ``m_axis`` is therefore complete with its ``m_axis_tlast`` or
 absent, and symbols leave in the order that they were received. The pilot
-symbol is never dropped, because it uses neither the DFT nor the LLR path. At
+symbol is never dropped at the last FFT pass, because it uses neither the DFT
+nor the LLR path. A pilot whose first sample finds no free FFT memory is
+lost and counted in RX_DROPS, and then every data symbol of its slot is
+dropped whole and counted too, so that no data symbol is equalized with
+another slot's estimate. This happens only when the gap is below the minimum
+or after a reset, when earlier symbols still hold all three FFT memories. At
 64-QAM and M = 480 a symbol's 338 beats take 338 of the 1,562.5 core cycles
 of a symbol period (1,736.1 at 1.25 GHz), and a master that accepts fewer
 beats than that over a sustained run loses symbols.
@@ -237,7 +242,9 @@ edge ``t0 + 1024 (R + G)``, and the next receive slot starts at edge
 ``1024 (T + G)`` cycles therefore places each transmit slot on the next
 receive slot with a timing error of 0.
 
-A slot count of 0 leaves that slot out, and its gap still runs. The gap must
+A slot count of 0 leaves that slot out, and its gap still runs, and a gap of
+0 leaves both gaps out, so the frame is 1,024 (R + T + 2G) cycles for every
+R, T and G. The gap must
 cover the time in which the engines drain from one direction and fill for the
 other. The minimum gaps of each grade follow.
 
@@ -437,10 +444,12 @@ core_rst_n     Every core register returns to its reset value, the payload
                accepted is withdrawn, and a symbol cut short ends without
                ``m_axis_tlast``, so the receiver discards it. Both FIFOs are
                cleared and the slot sequence stops. The sample domain keeps
-               its counters and counts no FIFO error for the reset. After the
+               its counters and counts no FIFO error for the reset. A
+               receive slot in progress ends at once in the sample domain,
+               and none of its symbols reaches the core. After the
                release the core asks the register file for a full reload of
                the configuration, and, with CTRL.enable set, the sequence
-               restarts with a receive slot.
+               restarts with a receive slot, whose symbols are all its own.
 smp_rst_n      Every sample domain register returns to its reset value, so
                FIFO_ERRORS, TIMING and WINDOW_CYCLES count again from 0,
                and the first snapshot that crosses after the release holds
@@ -464,7 +473,11 @@ smp_rst_n      Every sample domain register returns to its reset value, so
                answered at pass five (full, in their passes, or still being
                collected) are dropped whole and counted in RX_DROPS, and
                none of them is taken into the next slot, whose pilot and
-               data are its own. Only new symbols are blocked
+               data are its own. While the FFT engine still holds the cut
+               slot's symbols, the next slot's pilot can find no free FFT
+               memory. It is then lost, and the data symbols of that slot
+               are dropped whole and counted in RX_DROPS with it. Only new
+               symbols are blocked
                until the FIFOs are released. Transmit symbols not yet sent
                are discarded with the payload that they took, and the
                payload still buffered stays. After the release the sample
@@ -603,7 +616,12 @@ one, modulo 256, after each UW_DATA write.
 STATUS[2] is 1 when the last search window found a peak above
 CORR_THRESHOLD. TIMING[10:0] holds the error of the last search window, 0 for
 a window without a peak. The error is signed, in samples, positive when the
-peak comes late. TIMING[31:16] counts peaks and stops at 0xFFFF. FFT_CYCLES
+peak comes late. TIMING[31:16] counts peaks and stops at 0xFFFF.
+TX_UNDERRUNS counts each zero symbol when it is handed to the IFFT, and
+nothing else. A transmit symbol that is not prepared by the end of its slot,
+or a prepared one that a reset or the slot's end discards, sends no samples
+of its own and is not counted there, and the cycles in which the converter
+finds the transmit FIFO empty count in FIFO_ERRORS[31:16]. FFT_CYCLES
 counts ``core_clk`` cycles from the start of pass one to the last word of pass
 five, for every FFT and IFFT. WINDOW_CYCLES counts ``smp_clk`` cycles from the
 last sample of a search window to the new FFT window offset. Both are cleared
@@ -687,7 +705,12 @@ with the forwarding that follows the copy.
 When CTRL.enable becomes 1, the sequence starts with a receive slot at the
 next symbol boundary of the timeline. When it becomes 0 at the end of a slot,
 no new slot starts, the symbols in flight finish, and STATUS[0] falls when
-the engines are idle.
+the engines are idle. A 0 copied at the end of a receive slot stops the
+sequence at the end of the gap that follows, so no transmit slot runs and no
+payload is taken for one. With G = 0 the copy reaches the sample domain only
+after the transmit slot has opened. That slot then runs, and, because the
+core prepares no symbol for it, it sends zero samples counted in
+FIFO_ERRORS[31:16].
 
 UW_ADDR and UW_DATA act at once. A UW_DATA write reaches the unique-word memory
 within 16 ``ring_clk`` cycles of its response, in the order written. The

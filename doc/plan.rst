@@ -253,17 +253,25 @@ earlier symbol still waits in the load memory for the demapper to release
 the previous result. Otherwise pass five's output is discarded, the symbol
 is counted in RX_DROPS, and its FFT memories are released on time. The FFT
 does not wait for ``m_axis``. The pilot needs neither memory and is never
-dropped. With ``m_axis_tready`` high there is 226.5 cycles of margin at the
+dropped at the decision. With ``m_axis_tready`` high there is 226.5 cycles of margin at the
 decision and 156.5 at the IDFT start.
 
 Every receive symbol is transformed or dropped and counted. At the end of
 pass four the FFT engine asks u_slot for the decision and waits for the
 answer, go or drop, which u_slot gives in the next cycle to every question.
-u_slot counts the questions of a receive slot from the first core cycle in
-which it sees the slot, that cycle included. A question asked in that cycle
-is therefore the slot's first, and its symbol goes on as the pilot. Such a
-question occurs when a sample domain reset ends so that the restarted
-receive slot begins in the cycle of a question.
+The window controller numbers its receive slots modulo 4 and marks each
+slot's first symbol, and both travel with the symbol's start flag through
+the receive FIFO and with its question. A marked question is the slot's
+pilot. It always goes on, and its estimate replaces the one held, with its
+slot number. A data symbol goes on only while the estimate held is that of
+its own slot. A pilot whose start flag finds no free FFT memory is lost and
+counted in RX_DROPS and ends an estimate of the same slot number, so every
+data symbol of its slot is dropped and counted, and none is equalized with
+another slot's estimate. A pilot is lost in this way only when earlier
+symbols hold all three FFT memories, which happens with a gap below the
+minimum or after a sample domain reset. A core reset ends the window
+controller's slot at once, so none of the cut slot's samples reaches the
+core after the release, and the restarted slot's symbols are all its own.
 
 A sample domain reset cuts the receive slot in progress, and the FFT
 engine may still hold that slot's symbols: full, in passes one to four, or
@@ -433,11 +441,26 @@ repeated while the sample shadow's enable is set. A symbol is 1,024
 enable becomes 1, and the port timing that follows from it is given in
 *Julier-BB ports and registers*, section 4.1.
 
+Each part of the frame lasts exactly its number of symbols, and a part of 0
+symbols takes no time, so the frame is always 1,024 (R + T + 2G) cycles. The
+enable is read where the frame would enter a transmit or a receive part. A
+disable copied at the end of a receive slot therefore stops the frame at the
+end of its gap, before the transmit slot, and one copied at the end of a
+transmit slot stops it at the end of the second gap. When every part has 0
+symbols, each part lasts four cycles, so that slot ends still come and a new
+SLOT can be copied.
+
 The timer shows its phase to the core as a Gray-coded pair with a running
-flag (receive 00, receive gap 01, transmit 11, transmit gap 10). Each value
-changes one bit at a time and is held for at least four ``smp_clk`` cycles,
-which is longer than the core's two-flop synchronizer needs, and the core
-sees each phase. The core does not time slots itself.
+flag (receive 00, receive gap 01, transmit 11, transmit gap 10), and the
+code changes one bit at a time. While the running flag is set, each part's
+code is held for the whole part, and a part of 0 symbols is shown for four
+``smp_clk`` cycles taken from the start of the part after it, so the core
+sees every slot end a few cycles late and never misses one. Four cycles are
+longer than the core's two-flop synchronizer needs. When the frame stops,
+the running flag falls first and the code then steps to the transmit gap, one
+value a cycle. At a start the code steps to receive, one value a cycle, and
+receive without the running flag lasts one cycle before the flag rises. The
+core does not time slots itself.
 
 5.2 Core reaction
 -----------------

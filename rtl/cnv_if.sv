@@ -24,11 +24,11 @@ module cnv_if (
   output logic [31:0]  rx_data,
 
   // Delayed receive words from window control
-  input  logic [39:0]  line_word,
+  input  logic [42:0]  line_word,
   input  logic         line_valid,
 
   // u_fifo_rx write side
-  output logic [39:0]  fifo_rx_data,
+  output logic [42:0]  fifo_rx_data,
   output logic         fifo_rx_write,
   input  logic         fifo_rx_full,
 

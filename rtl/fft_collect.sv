@@ -14,6 +14,8 @@ module fft_collect (
   input  logic [31:0]          frx_data,
   input  logic                 frx_start,
   input  logic [6:0]           frx_delta,
+  input  logic                 frx_first,
+  input  logic [1:0]           frx_slot,
   input  logic                 frx_valid,
   output logic                 frx_ready,
 
@@ -22,6 +24,8 @@ module fft_collect (
   input  logic [1:0]           allocate_memory,
   output logic                 allocate_take,
   output logic [6:0]           allocate_delta,
+  output logic                 allocate_first,
+  output logic [1:0]           allocate_slot,
 
   // Memory writes, one per open symbol
   output logic [1:0]           write_valid,
@@ -32,7 +36,9 @@ module fft_collect (
   // Events
   output logic                 full_valid,
   output logic [1:0]           full_memory,
-  output logic                 lost
+  output logic                 lost,
+  output logic                 lost_first,
+  output logic [1:0]           lost_slot
 );
 
   logic [1:0]             open;
@@ -73,6 +79,8 @@ module fft_collect (
     sample_data    <= frx_data;
     sample_start   <= frx_start;
     allocate_delta <= frx_delta;
+    allocate_first <= frx_first;
+    allocate_slot  <= frx_slot;
   end
 
   // --------------------------------------------------------------------------
@@ -128,6 +136,8 @@ module fft_collect (
 
   always_ff @(posedge clk) begin
     full_memory <= (active[0] && position[0] == 10'd1023) ? memory[0] : memory[1];
+    lost_first  <= allocate_first;
+    lost_slot   <= allocate_slot;
   end
 
   // --------------------------------------------------------------------------

@@ -33,6 +33,8 @@ module fft_engine (
   input  logic [31:0]  frx_data,
   input  logic         frx_start,
   input  logic [6:0]   frx_delta,
+  input  logic         frx_first,
+  input  logic [1:0]   frx_slot,
   input  logic         frx_valid,
   output logic         frx_ready,
 
@@ -41,7 +43,11 @@ module fft_engine (
   input  logic         rx_go,
   input  logic         rx_drop,
   input  logic         rx_pilot,
+  output logic         rx_first,
+  output logic [1:0]   rx_slot,
   output logic         rx_lost,
+  output logic         rx_lost_first,
+  output logic [1:0]   rx_lost_slot,
   output logic         rx_started,
 
   // Demapped bins to the equalizer
@@ -214,6 +220,10 @@ module fft_engine (
   logic [6:0]         allocate_delta;
   logic [2:0][6:0]    memory_delta;
   logic [6:0]         symbol_delta;
+  logic               allocate_first;
+  logic [1:0]         allocate_slot;
+  logic [2:0]         memory_first;
+  logic [2:0][1:0]    memory_slot;
   logic [1:0]         collect_write_valid;
   logic [1:0][2:0]    collect_write_select;
   logic [1:0][7:0]    collect_write_addr;
@@ -391,11 +401,14 @@ module fft_engine (
     end
   end
 
-  // Window offset of each collected symbol, taken with its start flag
+  // Window offset, slot number and first-of-slot mark of each collected
+  // symbol, taken with its start flag
   for (genvar i = 0; i < 3; i++) begin : g_delta
     always_ff @(posedge clk) begin
       if (allocate_take && lowest_free == 2'(i)) begin
         memory_delta[i] <= allocate_delta;
+        memory_first[i] <= allocate_first;
+        memory_slot[i]  <= allocate_slot;
       end
     end
   end
@@ -404,6 +417,8 @@ module fft_engine (
   always_ff @(posedge clk) begin
     if (start_receive) begin
       symbol_delta <= memory_delta[full_index];
+      rx_first     <= memory_first[full_index];
+      rx_slot      <= memory_slot[full_index];
     end
   end
 
@@ -736,19 +751,25 @@ module fft_engine (
     .frx_data        (frx_data),
     .frx_start       (frx_start),
     .frx_delta       (frx_delta),
+    .frx_first       (frx_first),
+    .frx_slot        (frx_slot),
     .frx_valid       (frx_valid),
     .frx_ready       (frx_ready),
     .allocate_ok     (free_count != 2'd0),
     .allocate_memory (lowest_free),
     .allocate_take   (allocate_take),
     .allocate_delta  (allocate_delta),
+    .allocate_first  (allocate_first),
+    .allocate_slot   (allocate_slot),
     .write_valid     (collect_write_valid),
     .write_select    (collect_write_select),
     .write_addr      (collect_write_addr),
     .write_data      (collect_write_data),
     .full_valid      (collect_full),
     .full_memory     (collect_full_memory),
-    .lost            (rx_lost)
+    .lost            (rx_lost),
+    .lost_first      (rx_lost_first),
+    .lost_slot       (rx_lost_slot)
   );
 
   fft_drain u_drain (

@@ -299,7 +299,11 @@ module julier_bb
   logic        fft_rx_go;
   logic        fft_rx_drop;
   logic        fft_rx_pilot;
+  logic        fft_rx_first;
+  logic [1:0]  fft_rx_slot;
   logic        fft_rx_lost;
+  logic        fft_rx_lost_first;
+  logic [1:0]  fft_rx_lost_slot;
   logic        fft_rx_started;
   logic        eq_busy;
   logic        eq_done;
@@ -354,6 +358,8 @@ module julier_bb
   logic [31:0] frx_data;
   logic        frx_start;
   logic [6:0]  frx_delta;
+  logic        frx_first;
+  logic [1:0]  frx_slot;
   logic        frx_valid;
   logic        frx_ready;
 
@@ -437,7 +443,11 @@ module julier_bb
     .fft_rx_go          (fft_rx_go),
     .fft_rx_drop        (fft_rx_drop),
     .fft_rx_pilot       (fft_rx_pilot),
+    .fft_rx_first       (fft_rx_first),
+    .fft_rx_slot        (fft_rx_slot),
     .fft_rx_lost        (fft_rx_lost),
+    .fft_rx_lost_first  (fft_rx_lost_first),
+    .fft_rx_lost_slot   (fft_rx_lost_slot),
     .fft_rx_started     (fft_rx_started),
     .eq_busy            (eq_busy),
     .eq_done            (eq_done),
@@ -556,13 +566,19 @@ module julier_bb
     .frx_data         (frx_data),
     .frx_start        (frx_start),
     .frx_delta        (frx_delta),
+    .frx_first        (frx_first),
+    .frx_slot         (frx_slot),
     .frx_valid        (frx_valid),
     .frx_ready        (frx_ready),
     .rx_ask           (fft_rx_ask),
     .rx_go            (fft_rx_go),
     .rx_drop          (fft_rx_drop),
     .rx_pilot         (fft_rx_pilot),
+    .rx_first         (fft_rx_first),
+    .rx_slot          (fft_rx_slot),
     .rx_lost          (fft_rx_lost),
+    .rx_lost_first    (fft_rx_lost_first),
+    .rx_lost_slot     (fft_rx_lost_slot),
     .rx_started       (fft_rx_started),
     .fd_valid         (fd_valid),
     .fd_addr          (fd_addr),
@@ -627,12 +643,12 @@ module julier_bb
   logic        fifo_tx_read;
   logic        fifo_tx_overflow;
   logic        fifo_tx_underrun;
-  logic [39:0] fifo_rx_data;
+  logic [42:0] fifo_rx_data;
   logic        fifo_rx_write;
   logic        fifo_rx_ready;
   logic        fifo_rx_overflow;
   logic        fifo_rx_underrun;
-  logic [39:0] frx_word;
+  logic [42:0] frx_word;
   logic        fifo_tx_rd_in_reset;
   logic        fifo_rx_wr_in_reset;
 
@@ -658,7 +674,7 @@ module julier_bb
   );
 
   async_fifo #(
-    .WIDTH     (40),
+    .WIDTH     (43),
     .ADDR_BITS (4)
   ) u_fifo_rx (
     .test_mode   (test_mode),
@@ -680,6 +696,8 @@ module julier_bb
 
   assign frx_start = frx_word[32];
   assign frx_delta = frx_word[39:33];
+  assign frx_first = frx_word[40];
+  assign frx_slot  = frx_word[42:41];
   assign frx_data  = frx_word[31:0];
 
   // ==========================================================================
@@ -701,6 +719,7 @@ module julier_bb
   logic [15:0]            rx_overflows;
   logic [15:0]            tx_underruns;
   logic                   fifo_errors_clear;
+  logic                   smp_core_in_reset;
 
   slot_seq_smp u_slot_smp (
     .clk                      (smp_root_clk),
@@ -727,6 +746,7 @@ module julier_bb
     .slot_tx_enable           (slot_tx_enable),
     .slot_phase               (slot_phase),
     .slot_running             (slot_running),
+    .core_in_reset            (smp_core_in_reset),
     .smp_status_req           (smp_status_req),
     .smp_status_ack           (smp_status_ack),
     .clear_fifo_errors        (clear_fifo_errors),
@@ -757,7 +777,7 @@ module julier_bb
   logic        search_valid;
   logic        search_found;
   logic [5:0]  search_offset;
-  logic [39:0] line_word;
+  logic [42:0] line_word;
   logic        line_valid;
 
   // Converter side held off while the sample side of either FIFO is in
@@ -810,6 +830,7 @@ module julier_bb
   window_ctrl u_window (
     .clk                      (smp_root_clk),
     .rst_n                    (smp_sync_rst_n),
+    .core_in_reset            (smp_core_in_reset),
     .sample_data              (rx_data),
     .slot_rx_enable           (slot_rx_enable),
     .cfg_rx_symbols           (smp_rx_symbols),

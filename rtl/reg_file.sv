@@ -270,10 +270,26 @@ module reg_file
   // replace the running configuration. A core reset marks every register
   // for the full reload. While held, the marks are those of the commits
   // since the previous copy, and the reload takes the committed bank.
+  //
+  // The marks and the changed flag are set once, when this domain's view
+  // of the core reset rises. The core leaves reset and takes the reload
+  // before the view falls, and a level would set them again after that take.
   logic        cfg_take;
   logic        core_in_reset;
+  logic        core_reset_seen;
+  logic        core_reset_begin;
   logic [11:0] written;
   logic [11:0] write_mask;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      core_reset_seen <= 1'b0;
+    end else begin
+      core_reset_seen <= core_in_reset;
+    end
+  end
+
+  assign core_reset_begin = core_in_reset && !core_reset_seen;
 
   always_comb begin
     for (int index = 0; index < 12; index++) begin
@@ -284,7 +300,7 @@ module reg_file
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       written <= 12'd0;
-    end else if (core_in_reset && !cfg_hold) begin
+    end else if (core_reset_begin && !cfg_hold) begin
       written <= 12'hFFF;
     end else if (commit_now) begin
       written <= 12'd0;
@@ -306,8 +322,8 @@ module reg_file
       commit_written <= 12'd0;
     end else if (commit_now) begin
       commit_written <= ((cfg_take && cfg_hold) ? 12'd0 : commit_written) | written
-                        | (core_in_reset ? 12'hFFF : 12'd0);
-    end else if (cfg_hold && core_in_reset) begin
+                        | (core_reset_begin ? 12'hFFF : 12'd0);
+    end else if (cfg_hold && core_reset_begin) begin
       commit_written <= 12'hFFF;
     end else if (cfg_take && cfg_hold) begin
       commit_written <= 12'd0;
@@ -356,7 +372,7 @@ module reg_file
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cfg_dirty <= 1'b0;
-    end else if (core_in_reset || commit_now || (pending_write && !cfg_hold)
+    end else if (core_reset_begin || commit_now || (pending_write && !cfg_hold)
                  || (release_now && ((written | commit_written) != 12'd0))) begin
       cfg_dirty <= 1'b1;
     end else if (cfg_take) begin

@@ -99,10 +99,14 @@ module slot_seq
   input  logic                   fft_idle,
   input  logic                   fft_tx_taken,
   input  logic                   fft_rx_ask,
+  input  logic                   fft_rx_first,
+  input  logic [1:0]             fft_rx_slot,
   output logic                   fft_rx_go,
   output logic                   fft_rx_drop,
   output logic                   fft_rx_pilot,
   input  logic                   fft_rx_lost,
+  input  logic                   fft_rx_lost_first,
+  input  logic [1:0]             fft_rx_lost_slot,
   input  logic                   fft_rx_started,
 
   // Equalizer
@@ -357,16 +361,22 @@ module slot_seq
   logic [1:0] rx_unasked_next;
   logic [1:0] rx_stale;
   logic       rx_stale_ask;
+  logic       estimate_valid;
+  logic [1:0] estimate_slot;
+  logic       rx_own_estimate;
 
-  // A receive symbol goes on to pass five only if the DFT load memory is free
-  // and no earlier symbol still waits there for the demapper to release the
-  // DFT result. The pilot needs neither. From the transmit deadline no
-  // symbol goes on, and one that waits for the IDFT is dropped. A question
-  // in the first cycle of a receive slot is the first of that slot.
-  assign rx_count_now  = receive_begin ? 8'd0 : rx_count;
-  assign rx_pilot_next = rx_count_now == 8'd0;
-  assign rx_room       = dft_load_free && !rx_loaded && !rx_yield && (rx_count_now < engine_rx_symbols);
-  assign rx_drop_asked = rx_stale_ask || (fft_rx_ask && !rx_pilot_next && !rx_room);
+  // Each collected symbol carries the number of its slot and a mark on the
+  // slot's first symbol, its pilot. The pilot goes on to pass five without
+  // a free load memory. A data symbol goes on only with the estimate of its
+  // own slot's pilot, a free DFT load memory and no earlier symbol waiting
+  // there for the demapper to release the DFT result, so the data of a slot
+  // whose pilot found no FFT memory are dropped. From the transmit deadline
+  // no symbol goes on, and one that waits for the IDFT is dropped.
+  assign rx_count_now    = receive_begin ? 8'd0 : rx_count;
+  assign rx_pilot_next   = fft_rx_first;
+  assign rx_own_estimate = estimate_valid && (estimate_slot == fft_rx_slot);
+  assign rx_room         = dft_load_free && !rx_loaded && !rx_yield && (rx_count_now < engine_rx_symbols);
+  assign rx_drop_asked   = rx_stale_ask || (fft_rx_ask && !rx_pilot_next && !(rx_room && rx_own_estimate));
   assign rx_idft_start = rx_equalized && !dft_busy && !dft_start && !llr_active && !rx_yield;
   assign rx_yield_drop = rx_equalized && rx_yield;
 
@@ -392,14 +402,14 @@ module slot_seq
           rx_count <= rx_count_now + 8'd1;
         end
         fft_rx_pilot <= rx_pilot_next;
-        if (rx_pilot_next || rx_room) begin
+        if (rx_pilot_next || (rx_room && rx_own_estimate)) begin
           fft_rx_go <= 1'b1;
         end else begin
           fft_rx_drop <= 1'b1;
         end
         if (rx_pilot_next) begin
           eq_pilot_pending <= 1'b1;
-        end else if (rx_room) begin
+        end else if (rx_room && rx_own_estimate) begin
           rx_loaded <= 1'b1;
         end
       end else if (receive_begin) begin
@@ -419,6 +429,23 @@ module slot_seq
         rx_equalized <= 1'b0;
         rx_loaded    <= 1'b0;
       end
+    end
+  end
+
+  // Slot of the channel estimate. A lost pilot ends an estimate of the same
+  // slot number, which can only be four slots old, and a sample domain
+  // reset ends every estimate.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      estimate_valid <= 1'b0;
+      estimate_slot  <= 2'd0;
+    end else if (smp_in_reset) begin
+      estimate_valid <= 1'b0;
+    end else if (fft_rx_ask && !rx_stale_ask && rx_pilot_next) begin
+      estimate_valid <= 1'b1;
+      estimate_slot  <= fft_rx_slot;
+    end else if (fft_rx_lost && fft_rx_lost_first && (fft_rx_lost_slot == estimate_slot)) begin
+      estimate_valid <= 1'b0;
     end
   end
 
@@ -540,8 +567,7 @@ module slot_seq
   logic         tx_transform_start;
   logic         tx_underrun_event;
   logic         tx_discard;
-  logic [7:0]   tx_skipped;
-  logic [7:0]   tx_skipped_count;
+  logic         tx_zero_sent;
   logic         engines_idle;
   logic         load_side_free;
 
@@ -639,7 +665,9 @@ module slot_seq
   // deadline only the load memory must be free, and the transforms wait
   // for the demapper's release. Symbols not queued by then are skipped, and a
   // result not yet handed to the IFFT is discarded, so that no late samples
-  // reach the FIFO after the slot.
+  // reach the FIFO after the slot. A disable taken by the copy at the
+  // receive slot's end cancels the preparation, because the sample domain
+  // then stops before the transmit slot.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tx_armed  <= 1'b0;
@@ -649,6 +677,8 @@ module slot_seq
       tx_active <= 1'b0;
     end else if (receive_end) begin
       tx_armed <= 1'b1;
+    end else if (tx_armed && !boundary && !cfg_req && !cfg_enable) begin
+      tx_armed <= 1'b0;
     end else if (tx_armed && !boundary && !cfg_req
                  && ((engines_idle && !rx_hold) || (rx_yield && load_side_free))) begin
       tx_armed  <= 1'b0;
@@ -660,9 +690,9 @@ module slot_seq
   assign tx_queue_pilot     = tx_queued == 8'd0;
   assign tx_queue_zero      = !tx_queue_pilot && (pay_symbols == 4'd0);
   assign tx_transform_start = (build_state == STAGE_MAPPED) && !build_zero && !result_valid && !dft_busy && !dft_start && !rx_hold;
-  assign tx_skipped         = ((tx_armed || tx_active) && (tx_queued < cfg_tx_symbols)) ? (cfg_tx_symbols - tx_queued) : 8'd0;
   assign tx_discard         = result_valid && !result_sent && !tx_active;
-  assign tx_underrun_event  = (tx_queue && tx_queue_zero) || tx_discard;
+  assign tx_zero_sent       = result_valid && !result_sent && !fft_busy && !fft_tx_start && !rx_hold && result_zero;
+  assign tx_underrun_event  = !tx_discard && tx_zero_sent;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -770,8 +800,8 @@ module slot_seq
   );
 
   // Events are counted one cycle late. A drop at pass five and a symbol
-  // that found no FFT memory can fall in one cycle and count two. Zero
-  // symbols and skipped symbols both count as transmit underruns.
+  // that found no FFT memory can fall in one cycle and count two. A zero
+  // symbol counts as a transmit underrun when it is handed to the IFFT.
   logic [1:0]  rx_drop_seen;
   logic        tx_underrun_seen;
   logic [16:0] rx_drops_sum;
@@ -780,20 +810,14 @@ module slot_seq
     if (!rst_n) begin
       rx_drop_seen     <= 2'd0;
       tx_underrun_seen <= 1'b0;
-      tx_skipped_count <= 8'd0;
     end else begin
       rx_drop_seen     <= {1'b0, rx_drop_asked} + {1'b0, fft_rx_lost} + {1'b0, rx_yield_drop};
       tx_underrun_seen <= tx_underrun_event;
-      if (transmit_end) begin
-        tx_skipped_count <= tx_skipped;
-      end else begin
-        tx_skipped_count <= 8'd0;
-      end
     end
   end
 
   assign rx_drops_sum     = {1'b0, rx_drops} + 17'(rx_drop_seen);
-  assign tx_underruns_sum = {1'b0, tx_underruns} + 17'(tx_underrun_seen) + 17'(tx_skipped_count);
+  assign tx_underruns_sum = {1'b0, tx_underruns} + 17'(tx_underrun_seen);
 
   // Saturating event counters, cleared by a snapshot that carries a clear
   always_ff @(posedge clk) begin
@@ -810,7 +834,7 @@ module slot_seq
         rx_drops <= rx_drops_sum[15:0];
       end
       if (status_take && clear_tx_underruns) begin
-        tx_underruns <= 16'(tx_underrun_seen) + 16'(tx_skipped_count);
+        tx_underruns <= 16'(tx_underrun_seen);
       end else if (tx_underruns_sum[16]) begin
         tx_underruns <= 16'hFFFF;
       end else begin

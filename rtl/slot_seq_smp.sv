@@ -35,6 +35,7 @@ module slot_seq_smp
   output logic                   slot_tx_enable,
   output logic [1:0]             slot_phase,
   output logic                   slot_running,
+  output logic                   core_in_reset,
 
   // Status snapshots to the ring domain
   input  logic                   smp_status_req,
@@ -74,6 +75,8 @@ module slot_seq_smp
     .rst_n     (core_seen_rst_n)
   );
 
+  assign core_in_reset = !core_seen_rst_n;
+
   req_ack_sink u_shadow_sink (
     .clk    (clk),
     .rst_n  (rst_n),
@@ -111,88 +114,193 @@ module slot_seq_smp
   // Slot timeline
   // ==========================================================================
   // Frame: receive slot, gap, transmit slot, gap, each a whole number of
-  // 1,024-sample symbols, repeated while enabled. The phase is Gray coded for
-  // the core and changes one bit at a time. A phase of zero symbols lasts
-  // four cycles, so the core sees every phase. Stopped, the phase rests at
-  // the second gap; a start first moves it to receive, then sets running.
+  // 1,024-sample symbols, repeated while enabled. The timeline below runs
+  // the parts at their exact lengths and leaves out a part of 0 symbols.
+  // The enable is read where the frame would go on into a transmit or a
+  // receive part, so a disable copied at a receive slot's end stops the
+  // frame before its transmit slot.
   localparam logic [1:0] PHASE_RECEIVE      = 2'b00;
   localparam logic [1:0] PHASE_RECEIVE_GAP  = 2'b01;
   localparam logic [1:0] PHASE_TRANSMIT     = 2'b11;
   localparam logic [1:0] PHASE_TRANSMIT_GAP = 2'b10;
 
-  logic [17:0] phase_cycles;
-  logic [7:0]  phase_symbols;
-  logic [17:0] phase_last;
-  logic        phase_end;
-
-  always_comb begin
-    case (slot_phase)
-      PHASE_RECEIVE: begin
-        phase_symbols = cfg_rx_symbols;
-      end
-      PHASE_TRANSMIT: begin
-        phase_symbols = cfg_tx_symbols;
-      end
-      default: begin
-        phase_symbols = {4'd0, shadow_gap};
-      end
+  function automatic logic [1:0] phase_after(input logic [1:0] phase);
+    case (phase)
+      PHASE_RECEIVE:      return PHASE_RECEIVE_GAP;
+      PHASE_RECEIVE_GAP:  return PHASE_TRANSMIT;
+      PHASE_TRANSMIT:     return PHASE_TRANSMIT_GAP;
+      default:            return PHASE_RECEIVE;
     endcase
-  end
+  endfunction
 
-  assign phase_last = (phase_symbols == 8'd0) ? 18'd3 : {phase_symbols - 8'd1, 10'd1023};
-  assign phase_end  = phase_cycles >= phase_last;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      slot_running <= 1'b0;
-      slot_phase   <= PHASE_TRANSMIT_GAP;
-      phase_cycles <= 18'd0;
-    end else if (!core_seen_rst_n) begin
-      slot_running <= 1'b0;
-      slot_phase   <= PHASE_TRANSMIT_GAP;
-      phase_cycles <= 18'd0;
-    end else if (!slot_running) begin
-      phase_cycles <= 18'd0;
-      if (shadow_enable && (slot_phase == PHASE_TRANSMIT_GAP)) begin
-        slot_phase <= PHASE_RECEIVE;
-      end else if (shadow_enable) begin
-        slot_running <= 1'b1;
-      end else begin
-        slot_phase <= PHASE_TRANSMIT_GAP;
+  function automatic logic [2:0] phase_distance(input logic [1:0] from, input logic [1:0] to);
+    logic [1:0] phase;
+    logic [2:0] distance;
+    phase    = from;
+    distance = 3'd0;
+    for (int step = 0; step < 3; step++) begin
+      if (phase != to) begin
+        phase    = phase_after(phase);
+        distance = distance + 3'd1;
       end
-    end else if (phase_end) begin
-      phase_cycles <= 18'd0;
-      case (slot_phase)
-        PHASE_RECEIVE: begin
-          slot_phase <= PHASE_RECEIVE_GAP;
+    end
+    return distance;
+  endfunction
+
+  function automatic logic [7:0] phase_length(input logic [1:0] phase, input logic [7:0] rx_symbols,
+                                              input logic [7:0] tx_symbols, input logic [3:0] gap);
+    case (phase)
+      PHASE_RECEIVE:  return rx_symbols;
+      PHASE_TRANSMIT: return tx_symbols;
+      default:        return {4'd0, gap};
+    endcase
+  endfunction
+
+  logic [1:0]  part;
+  logic        part_running;
+  logic [17:0] part_cycles;
+  logic [17:0] part_last;
+  logic        part_end;
+  logic        frame_empty;
+  logic [1:0]  part_next;
+  logic        part_stop;
+  logic        part_advance;
+  logic [2:0]  part_steps;
+  logic [1:0]  start_part;
+
+  // A frame whose every part has 0 symbols steps through its parts every
+  // four cycles, so that slot ends still come and a new SLOT is copied
+  assign frame_empty = (cfg_rx_symbols == 8'd0) && (cfg_tx_symbols == 8'd0) && (shadow_gap == 4'd0);
+  assign part_last   = (phase_length(part, cfg_rx_symbols, cfg_tx_symbols, shadow_gap) == 8'd0)
+                       ? 18'd3 : {phase_length(part, cfg_rx_symbols, cfg_tx_symbols, shadow_gap) - 8'd1, 10'd1023};
+  assign part_end    = part_cycles >= part_last;
+
+  // Next part with symbols, and whether the way to it enters a transmit
+  // or a receive part with the enable low
+  always_comb begin
+    logic [1:0] step_phase;
+    logic       found;
+    step_phase = part;
+    part_next  = phase_after(part);
+    part_stop  = 1'b0;
+    found      = 1'b0;
+    for (int step = 0; step < 4; step++) begin
+      step_phase = phase_after(step_phase);
+      if (!found) begin
+        if (!shadow_enable && ((step_phase == PHASE_TRANSMIT) || (step_phase == PHASE_RECEIVE))) begin
+          part_stop = 1'b1;
         end
-        PHASE_RECEIVE_GAP: begin
-          slot_phase <= PHASE_TRANSMIT;
+        if (frame_empty || (phase_length(step_phase, cfg_rx_symbols, cfg_tx_symbols, shadow_gap) != 8'd0)) begin
+          part_next = step_phase;
+          found     = 1'b1;
         end
-        PHASE_TRANSMIT: begin
-          slot_phase <= PHASE_TRANSMIT_GAP;
-        end
-        default: begin
-          if (shadow_enable) begin
-            slot_phase <= PHASE_RECEIVE;
-          end else begin
-            slot_running <= 1'b0;
-          end
-        end
-      endcase
-    end else begin
-      phase_cycles <= phase_cycles + 18'd1;
+      end
     end
   end
 
-  // Slot enables, one cycle after the phase
+  // Phase steps from one part to the next, four when the frame has only one
+  // part with symbols
+  assign part_advance = part_running && part_end && !part_stop;
+  assign part_steps   = (part_next == part) ? 3'd4 : phase_distance(part, part_next);
+
+  // First part with symbols of a frame that starts
+  always_comb begin
+    if (frame_empty || (cfg_rx_symbols != 8'd0)) begin
+      start_part = PHASE_RECEIVE;
+    end else if (shadow_gap != 4'd0) begin
+      start_part = PHASE_RECEIVE_GAP;
+    end else begin
+      start_part = PHASE_TRANSMIT;
+    end
+  end
+
+  // Stopped, the timeline rests at the second gap. A start moves it to
+  // receive for one cycle and then runs it.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !core_seen_rst_n) begin
+      part_running <= 1'b0;
+      part         <= PHASE_TRANSMIT_GAP;
+      part_cycles  <= 18'd0;
+    end else if (!part_running) begin
+      part_cycles <= 18'd0;
+      if (shadow_enable && (part == PHASE_TRANSMIT_GAP)) begin
+        part <= PHASE_RECEIVE;
+      end else if (shadow_enable) begin
+        part_running <= 1'b1;
+        part         <= start_part;
+      end else begin
+        part <= PHASE_TRANSMIT_GAP;
+      end
+    end else if (part_end) begin
+      part_cycles <= 18'd0;
+      if (part_stop) begin
+        part_running <= 1'b0;
+        part         <= PHASE_TRANSMIT_GAP;
+      end else begin
+        part <= part_next;
+      end
+    end else begin
+      part_cycles <= part_cycles + 18'd1;
+    end
+  end
+
+  // Slot enables, one cycle after the part
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_rx_enable <= 1'b0;
       slot_tx_enable <= 1'b0;
     end else begin
-      slot_rx_enable <= slot_running && (slot_phase == PHASE_RECEIVE) && (cfg_rx_symbols != 8'd0);
-      slot_tx_enable <= slot_running && (slot_phase == PHASE_TRANSMIT) && (cfg_tx_symbols != 8'd0);
+      slot_rx_enable <= part_running && (part == PHASE_RECEIVE) && (cfg_rx_symbols != 8'd0);
+      slot_tx_enable <= part_running && (part == PHASE_TRANSMIT) && (cfg_tx_symbols != 8'd0);
+    end
+  end
+
+  // ==========================================================================
+  // Phase shown to the core
+  // ==========================================================================
+  // The phase is Gray coded with a running flag and changes one bit at a
+  // time. It follows the timeline through every part, and shows a part of
+  // 0 symbols for four cycles that come out of the start of the next part,
+  // so the core sees every slot end. shown_steps counts the phase steps by
+  // which the code is behind the timeline. When the timeline stops, the
+  // running flag falls first and the code then steps to the second gap, and
+  // a start steps it to receive before the flag rises.
+  logic [1:0] shown_hold;
+  logic [2:0] shown_steps;
+  logic       shown_empty;
+  logic       shown_step;
+
+  assign shown_empty = phase_length(slot_phase, cfg_rx_symbols, cfg_tx_symbols, shadow_gap) == 8'd0;
+  assign shown_step  = (shown_steps != 3'd0) && (!shown_empty || (shown_hold == 2'd3));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !core_seen_rst_n) begin
+      slot_running <= 1'b0;
+      slot_phase   <= PHASE_TRANSMIT_GAP;
+      shown_hold   <= 2'd0;
+      shown_steps  <= 3'd0;
+    end else if (slot_running) begin
+      if (!part_running) begin
+        slot_running <= 1'b0;
+        shown_hold   <= 2'd0;
+        shown_steps  <= 3'd0;
+      end else begin
+        shown_steps <= shown_steps + (part_advance ? part_steps : 3'd0) - (shown_step ? 3'd1 : 3'd0);
+        if (shown_step) begin
+          slot_phase <= phase_after(slot_phase);
+          shown_hold <= 2'd0;
+        end else if (shown_hold != 2'd3) begin
+          shown_hold <= shown_hold + 2'd1;
+        end
+      end
+    end else begin
+      shown_hold <= 2'd0;
+      if (part_running && (slot_phase == PHASE_RECEIVE)) begin
+        slot_running <= 1'b1;
+        shown_steps  <= phase_distance(PHASE_RECEIVE, part) + (part_advance ? part_steps : 3'd0);
+      end else if (part_running || (slot_phase != part)) begin
+        slot_phase <= phase_after(slot_phase);
+      end
     end
   end
 

@@ -7,6 +7,7 @@ module window_ctrl
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         core_in_reset,
 
   // Port samples from cnv_if, one every cycle
   input  logic [31:0]  sample_data,
@@ -29,8 +30,8 @@ module window_ctrl
   input  logic         result_found,
   input  logic [5:0]   result_offset,
 
-  // Delayed words toward u_fifo_rx: {delta, start, sample}
-  output logic [39:0]  line_word,
+  // Delayed words toward u_fifo_rx: {slot, first, delta, start, sample}
+  output logic [42:0]  line_word,
   output logic         line_valid,
 
   // Status
@@ -118,11 +119,17 @@ module window_ctrl
   logic signed [DELTA_BITS-1:0] offset;
   logic signed [DELTA_BITS-1:0] slot_offset;
   logic [INDEX_BITS-1:0]        pilot_start;
+  logic [1:0]                   slot_number;
+  logic                         flag_first;
+  logic                         search_done;
 
-  // A slot that opens while the previous one still drains is not taken
-  assign take_slot     = slot_open && (state == IDLE) && (cfg_rx_symbols != '0);
+  // A slot that opens while the previous one still drains is not taken.
+  // A core reset ends the slot at once, because the core has lost its
+  // symbols and restarts with a slot of its own.
+  assign take_slot     = slot_open && (state == IDLE) && (cfg_rx_symbols != '0) && !core_in_reset;
   assign width_limited = (cfg_search_width > 5'(SEARCH_MAX)) ? 5'(SEARCH_MAX) : cfg_search_width;
   assign slot_done     = end_known && (in_count == exit_end);
+  assign search_done   = result_valid && (state == ACTIVE);
   assign corr_valid    = take_slot || (state == ACTIVE);
 
   // Offset kept from the last slot, cleared by a change of M
@@ -198,10 +205,18 @@ module window_ctrl
       target_valid    <= 1'b0;
       m_seen          <= '0;
       offset          <= '0;
+      slot_number     <= '0;
+      flag_first      <= 1'b0;
+    end else if (core_in_reset) begin
+      state        <= IDLE;
+      searching    <= 1'b0;
+      target_valid <= 1'b0;
     end else begin
       // Open: the pilot keeps the last slot's offset
       if (take_slot) begin
         state           <= ACTIVE;
+        slot_number     <= slot_number + 2'd1;
+        flag_first      <= 1'b1;
         search_width    <= width_limited;
         symbols         <= cfg_rx_symbols;
         boundary        <= 8'd1;
@@ -237,10 +252,11 @@ module window_ctrl
 
       if (flag_now) begin
         target_valid <= 1'b0;
+        flag_first   <= 1'b0;
       end
 
       // Offset update
-      if (result_valid) begin
+      if (search_done) begin
         flag_exit    <= symbol_start + INDEX_BITS'(LINE_DEPTH);
         flag_delta   <= saturate_delta(next_drift);
         target_valid <= 1'b1;
@@ -281,6 +297,8 @@ module window_ctrl
     line_word[31:0]  <= line_data[LINE_DEPTH-1];
     line_word[32]    <= flag_now;
     line_word[39:33] <= flag_now ? flag_delta : '0;
+    line_word[40]    <= flag_now && flag_first;
+    line_word[42:41] <= slot_number;
   end
 
   always_ff @(posedge clk) begin
@@ -347,11 +365,11 @@ module window_ctrl
 
   // The corrected start has not yet left the line when it is written.
   assert property (@(posedge clk) disable iff (!rst_n)
-    result_valid |-> !target_valid)
+    search_done |-> !target_valid)
     else $error("window_ctrl: symbol start written before the previous flag left the line");
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    result_valid |=> (flag_exit >= in_count))
+    search_done |=> (flag_exit >= in_count))
     else $error("window_ctrl: symbol start written after its sample left the line");
 
 endmodule

@@ -32,6 +32,7 @@ module tb_loopback
   // ==========================================================================
   longint cycle;
   int     slots;
+  logic   back_to_back;
   real    slot_start_time [256];
   longint slot_start_cycle [256];
   int     zero_symbols;
@@ -169,7 +170,15 @@ module tb_loopback
       end
     end
 
-    if (tx_en === 1'b1 && !previous_en) begin
+    // With R = 0 and G = 0 the transmit slots follow each other without a
+    // cycle between them, and a slot ends when it has all its samples
+    back_to_back = (tx_en === 1'b1) && previous_en && (slot_samples > 0) && (frame_samples == slot_samples)
+                   && (position == slot_samples);
+    if (back_to_back) begin
+      last_slot_length = int'(position);
+    end
+
+    if (tx_en === 1'b1 && (!previous_en || back_to_back)) begin
       if (check_timeline && previous_start >= 0 && cycle - previous_start != frame_samples) begin
         timeline_errors++;
         fail($sformatf("transmit slots %0d samples apart, frame is %0d", cycle - previous_start, frame_samples));
