@@ -20,6 +20,9 @@
 # in the first cycle of a receive slot. The runs ending in _1_1 check the
 # sequencer of release 1.1, whose deadline leaves out the receive drain
 # time and which answers the questions of a cut slot as the next slot's.
+# The runs ending in _1_2 check the sequencer of release 1.2's ECO, which
+# takes the first question counted in a receive slot as its pilot and lets
+# a data question go on with any estimate held.
 # The other failing runs check copies with one change named by mutate.py.
 set -u
 
@@ -28,8 +31,9 @@ BUILD=${BUILD:-$ROOT/build/formal}
 PDR_SECONDS=${PDR_SECONDS:-600}
 INDUCTION_FRAMES=${INDUCTION_FRAMES:-8}
 RUNS=${*:-fft_answered fft_idle fft_pilot_paired slot_answer slot_every_question slot_answer_released slot_every_question_released
-  slot_stale_drop slot_first_pilot slot_unasked slot_deadline
-  slot_stale_drop_1_1 slot_first_pilot_1_1 slot_deadline_1_1 slot_deadline_drain_shadow slot_deadline_early
+  slot_stale_drop slot_first_pilot slot_estimate slot_unasked slot_deadline
+  slot_stale_drop_1_1 slot_first_pilot_1_1 slot_deadline_1_1 slot_first_pilot_1_2 slot_estimate_1_2
+  slot_estimate_kept slot_deadline_drain_shadow slot_deadline_early
   slot_unasked_stale_late slot_stale_drop_stale_late}
 mkdir -p "$BUILD"
 
@@ -250,7 +254,8 @@ EOF
 }
 
 STALE_NETS="receive_begin smp_in_reset rx_count"
-PILOT_NETS="receive_begin smp_in_reset"
+PILOT_NETS="smp_in_reset"
+ESTIMATE_NETS="smp_in_reset"
 UNASKED_NETS="smp_in_reset rx_unasked rx_stale"
 DEADLINE_NETS="receive_end rx_idft_start rx_equalized llr_active tx_armed gap_settled gap_count"
 
@@ -307,6 +312,9 @@ for name in $RUNS; do
     slot_first_pilot)
       expect=proved
       slot_rules "$work" slot_pilot_check "" $PILOT_NETS ;;
+    slot_estimate)
+      expect=proved
+      slot_rules "$work" slot_estimate_check "" $ESTIMATE_NETS ;;
     slot_unasked)
       expect=proved
       slot_rules "$work" slot_unasked_check "" $UNASKED_NETS ;;
@@ -323,6 +331,15 @@ for name in $RUNS; do
     slot_deadline_1_1)
       expect=counterexample
       slot_rules "$work" slot_deadline_check slot_1_1 $DEADLINE_NETS ;;
+    slot_first_pilot_1_2)
+      expect=counterexample
+      slot_rules "$work" slot_pilot_check slot_1_2 $PILOT_NETS ;;
+    slot_estimate_1_2)
+      expect=counterexample
+      slot_rules "$work" slot_estimate_check slot_1_2 $ESTIMATE_NETS ;;
+    slot_estimate_kept)
+      expect=counterexample
+      slot_rules "$work" slot_estimate_check slot_estimate_kept $ESTIMATE_NETS ;;
     slot_deadline_drain_shadow)
       expect=counterexample
       slot_rules "$work" slot_deadline_check slot_drain_shadow $DEADLINE_NETS ;;

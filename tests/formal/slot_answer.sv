@@ -3,7 +3,7 @@
 // ============================================================================
 
 // Every other input of the sequencer is left open, and so free in every
-// cycle, fft_rx_started included. receive_begin is the sequencer's own net,
+// cycle, fft_rx_started, the pilot mark and the slot numbers included. receive_begin is the sequencer's own net,
 // made a port by the proof script. With WHOLE set, every question must be
 // answered in the next cycle; otherwise a question in the first cycle of a
 // receive slot is excepted and must go unanswered.

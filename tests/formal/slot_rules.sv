@@ -3,9 +3,12 @@
 // ============================================================================
 
 // Every input of the sequencer is free, except where a checker below ties
-// the pass-five questions to the collection starts. The nets other than
-// ports (receive_begin, smp_in_reset and the like) are the sequencer's own,
-// made ports by the proof script.
+// the pass-five questions to the collection starts. The pilot mark and the
+// slot numbers of questions and lost symbols are free in every cycle, and
+// no rule needs them held while a symbol asks, because each question is
+// one cycle long and answered in the next. The nets other than ports
+// (receive_begin, smp_in_reset and the like) are the sequencer's own, made
+// ports by the proof script.
 
 // ============================================================================
 // Open receive symbols
@@ -154,16 +157,16 @@ endmodule
 // ============================================================================
 // Pilot of a receive slot
 // ============================================================================
-// The first question of a receive slot that is not of a cut slot, whether
-// in the slot's first cycle or later, goes on as the pilot.
+// A question with the pilot mark that is not of a cut slot goes on as the
+// pilot, whether in a receive slot's first cycle or later.
 module slot_pilot_check (
   input  logic clk,
   input  logic rst_n,
   input  logic fft_rx_ask,
+  input  logic fft_rx_first,
   input  logic fft_rx_started
 );
 
-  logic       receive_begin;
   logic       smp_in_reset;
   logic       fft_rx_go;
   logic       fft_rx_drop;
@@ -174,19 +177,17 @@ module slot_pilot_check (
   logic       broken;
   logic       legal;
   logic       checked;
-  logic       first_open;
-  logic       own_ask;
   logic       asked_first;
 
   slot_seq u_slot (
     .clk            (clk),
     .rst_n          (rst_n),
     .fft_rx_ask     (fft_rx_ask),
+    .fft_rx_first   (fft_rx_first),
     .fft_rx_started (fft_rx_started),
     .fft_rx_go      (fft_rx_go),
     .fft_rx_drop    (fft_rx_drop),
     .fft_rx_pilot   (fft_rx_pilot),
-    .receive_begin  (receive_begin),
     .smp_in_reset   (smp_in_reset)
   );
 
@@ -203,27 +204,119 @@ module slot_pilot_check (
     .legal       (legal)
   );
 
-  assign own_ask = fft_rx_ask && !ask_stale;
-
-  // A receive slot is open for its first own question from its first cycle
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      first_open <= 1'b0;
-    end else if (own_ask) begin
-      first_open <= 1'b0;
-    end else if (receive_begin) begin
-      first_open <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    asked_first <= rst_n && own_ask && (receive_begin || first_open);
+    asked_first <= rst_n && fft_rx_ask && !ask_stale && fft_rx_first;
     checked     <= 1'b1;
   end
 
   always_comb begin
     if (checked && !broken && asked_first) begin
       assert (fft_rx_go && fft_rx_pilot && !fft_rx_drop);
+    end
+  end
+
+endmodule
+
+// ============================================================================
+// Estimate of a data question
+// ============================================================================
+// A question without the pilot mark that is not of a cut slot goes on only
+// while the estimate held is that of its own slot number, and never as the
+// pilot. The estimate is that of the last such question with the mark. A
+// sample domain reset ends it, and so does a lost symbol with the mark and
+// the estimate's slot number. A marked question and such a lost symbol in
+// one cycle cannot both occur in the block, whose lost pilot would be four
+// slots younger, so the estimate is left unjudged after one until the next
+// marked question or reset.
+module slot_estimate_check (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       fft_rx_ask,
+  input  logic       fft_rx_first,
+  input  logic [1:0] fft_rx_slot,
+  input  logic       fft_rx_lost,
+  input  logic       fft_rx_lost_first,
+  input  logic [1:0] fft_rx_lost_slot,
+  input  logic       fft_rx_started
+);
+
+  logic       smp_in_reset;
+  logic       fft_rx_go;
+  logic       fft_rx_drop;
+  logic       fft_rx_pilot;
+  logic [1:0] count;
+  logic [1:0] stale_count;
+  logic       ask_stale;
+  logic       broken;
+  logic       legal;
+  logic       checked;
+  logic       own_ask;
+  logic       lost_pilot;
+  logic       held_valid;
+  logic       held_known;
+  logic [1:0] held_slot;
+  logic       asked_data;
+  logic       asked_own;
+
+  slot_seq u_slot (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .fft_rx_ask        (fft_rx_ask),
+    .fft_rx_first      (fft_rx_first),
+    .fft_rx_slot       (fft_rx_slot),
+    .fft_rx_lost       (fft_rx_lost),
+    .fft_rx_lost_first (fft_rx_lost_first),
+    .fft_rx_lost_slot  (fft_rx_lost_slot),
+    .fft_rx_started    (fft_rx_started),
+    .fft_rx_go         (fft_rx_go),
+    .fft_rx_drop       (fft_rx_drop),
+    .fft_rx_pilot      (fft_rx_pilot),
+    .smp_in_reset      (smp_in_reset)
+  );
+
+  open_symbols u_open (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .ask         (fft_rx_ask),
+    .started     (fft_rx_started),
+    .in_reset    (smp_in_reset),
+    .count       (count),
+    .stale_count (stale_count),
+    .ask_stale   (ask_stale),
+    .broken      (broken),
+    .legal       (legal)
+  );
+
+  assign own_ask    = fft_rx_ask && !ask_stale;
+  assign lost_pilot = fft_rx_lost && fft_rx_lost_first && (fft_rx_lost_slot == held_slot);
+
+  // Estimate held
+  always_ff @(posedge clk) begin
+    if (!rst_n || smp_in_reset) begin
+      held_valid <= 1'b0;
+      held_known <= 1'b1;
+    end else if (own_ask && fft_rx_first && lost_pilot && held_valid) begin
+      held_known <= 1'b0;
+    end else if (own_ask && fft_rx_first) begin
+      held_valid <= 1'b1;
+      held_known <= 1'b1;
+      held_slot  <= fft_rx_slot;
+    end else if (lost_pilot) begin
+      held_valid <= 1'b0;
+    end
+  end
+
+  // Data question of the last cycle, with the estimate it found
+  always_ff @(posedge clk) begin
+    asked_data <= rst_n && own_ask && !fft_rx_first && held_known;
+    asked_own  <= held_valid && (held_slot == fft_rx_slot);
+    checked    <= 1'b1;
+  end
+
+  always_comb begin
+    if (checked && !broken && asked_data) begin
+      assert (!fft_rx_go || asked_own);
+      assert (!fft_rx_pilot);
     end
   end
 

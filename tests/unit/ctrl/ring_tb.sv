@@ -334,6 +334,7 @@ module ring_tb;
     .slot_tx_enable         (slot_tx_enable),
     .slot_phase             (slot_phase),
     .slot_running           (slot_running),
+    .core_in_reset          (),
     .smp_status_req         (smp_status_req),
     .smp_status_ack         (smp_status_ack),
     .clear_fifo_errors      (clear_fifo_errors),
@@ -643,6 +644,19 @@ module ring_tb;
       $display("ERROR: core shadow not reloaded after a core reset");
       errors++;
     end
+
+    // The changed flag, CFG_COMMIT[1], falls once the reload is taken, after
+    // a short core reset and after one of 40 ns. The restarted receive slot
+    // brings no slot end before the read.
+    read_reg(REG_CFG_COMMIT, 32'd0);
+    settle(10);
+    #2345;
+    core_arst_n = 1'b0;
+    #40_000;
+    core_arst_n = 1'b1;
+    settle(40);
+    read_reg(REG_CFG_COMMIT, 32'd0);
+    settle(10);
 
     // Sample-domain reset alone: the core sends its shadow again
     #777;

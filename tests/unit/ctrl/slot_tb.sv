@@ -94,6 +94,10 @@ module slot_tb;
   logic                   fft_rx_pilot;
   logic                   fft_rx_lost = 1'b0;
   logic                   fft_rx_started = 1'b0;
+  logic                   fft_rx_first;
+  logic [1:0]             fft_rx_slot;
+  logic                   fft_rx_lost_first = 1'b0;
+  logic [1:0]             fft_rx_lost_slot = 2'd0;
   logic                   status_req = 1'b0;
   logic                   status_ack;
   logic [15:0]            snap_rx_drops;
@@ -181,10 +185,14 @@ module slot_tb;
     .fft_idle           ((tx_busy_left == 0) && (rx_hold == 0) && !rx_collecting),
     .fft_tx_taken       (fft_tx_taken),
     .fft_rx_ask         (rx_ask),
+    .fft_rx_first       (fft_rx_first),
+    .fft_rx_slot        (fft_rx_slot),
     .fft_rx_go          (fft_rx_go),
     .fft_rx_drop        (fft_rx_drop),
     .fft_rx_pilot       (fft_rx_pilot),
     .fft_rx_lost        (fft_rx_lost),
+    .fft_rx_lost_first  (fft_rx_lost_first),
+    .fft_rx_lost_slot   (fft_rx_lost_slot),
     .fft_rx_started     (fft_rx_started),
     .eq_busy            (eq_left != 0),
     .eq_done            (eq_done),
@@ -217,6 +225,7 @@ module slot_tb;
     .slot_tx_enable           (slot_tx_enable),
     .slot_phase               (slot_phase),
     .slot_running             (slot_running),
+    .core_in_reset            (),
     .smp_status_req           (1'b0),
     .smp_status_ack           (),
     .clear_fifo_errors        (1'b0),
@@ -242,6 +251,7 @@ module slot_tb;
   // ==========================================================================
   int    dft_left = 0;
   int    dft_cycles = DFT_CYCLES;
+  int    ifft_cycles = 1_000;
   int    map_left = 0;
   int    demap_left = 0;
   int    demap_cycles = 400;
@@ -302,17 +312,17 @@ module slot_tb;
       dft_left <= dft_left - 1;
     end
 
-    // IFFT: pass one reads the result in 300 cycles, busy for 1,000
+    // IFFT: pass one reads the result in 300 cycles, busy for ifft_cycles
     if (fft_tx_start) begin
       if (tx_busy_left != 0) begin
         $display("ERROR %0t: IFFT started while busy", $time);
         errors++;
       end
       tx_symbols   = {tx_symbols, fft_tx_zero ? "0" : "S"};
-      tx_busy_left <= 1_000;
+      tx_busy_left <= ifft_cycles;
     end else if (tx_busy_left > 0) begin
       tx_busy_left <= tx_busy_left - 1;
-      if (tx_busy_left == 700) begin
+      if (tx_busy_left == ifft_cycles - 300) begin
         fft_tx_taken <= 1'b1;
       end
     end
@@ -385,6 +395,70 @@ module slot_tb;
     end
   end
 
+  // Events of the timeline and the transmit path
+  longint smp_cycle = 0;
+  int     tx_enable_rises = 0;
+  int     map_starts = 0;
+  int     zero_discards = 0;
+
+  always @(posedge smp_clk) begin
+    smp_cycle <= smp_cycle + 1;
+  end
+
+  always @(posedge slot_tx_enable) begin
+    tx_enable_rises++;
+  end
+
+  always @(posedge core_clk) begin
+    if (core_rst_n && map_start) begin
+      map_starts++;
+    end
+    if (core_rst_n && u_slot.tx_discard && u_slot.result_zero) begin
+      zero_discards++;
+    end
+  end
+
+  // Disable written once the transmit slot has begun, so that the copy at
+  // that slot's end stops the frame after the second gap. A disable copied
+  // at the receive slot's end would leave the transmit slot out.
+  logic stop_after_transmit = 1'b0;
+
+  always @(posedge slot_tx_enable) begin
+    if (stop_after_transmit) begin
+      stop_after_transmit = 1'b0;
+      @(posedge ring_clk);
+      pend_enable = 1'b0;
+      cfg_dirty   = 1'b1;
+    end
+  end
+
+  // Phase code held for at least four smp_clk cycles while running, so that
+  // the core's synchronizer sees every value. A run cut by a reset is not
+  // judged.
+  logic [2:0] code_last = 3'b100;
+  int         code_held = 0;
+  int         code_runs = 0;
+  int         code_short = 0;
+
+  always @(posedge smp_clk) begin
+    if (!smp_rst_n || !core_rst_n) begin
+      code_last = 3'b100;
+      code_held = 0;
+    end else if ({slot_phase, slot_running} == code_last) begin
+      code_held++;
+    end else begin
+      if (code_last[0] && (code_held != 0)) begin
+        code_runs++;
+        if (code_held < 4) begin
+          $display("ERROR %0t: running phase %b held %0d smp_clk cycles", $time, code_last[2:1], code_held);
+          code_short++;
+        end
+      end
+      code_last = {slot_phase, slot_running};
+      code_held = 1;
+    end
+  end
+
   // Shadow changes only at a boundary, or at once while stopped
   always @(posedge core_clk) begin
     if (u_slot.cfg_done && !u_slot.boundary && !u_slot.reload && (u_slot.slot_active || u_slot.cfg_enable)) begin
@@ -432,8 +506,9 @@ module slot_tb;
 
   // Question in the first cycle of a receive slot
   // Once armed, the FFT asks in the cycle in which u_slot sees the slot
-  // begin, and the answer in the next cycle must be go with the pilot flag,
-  // or a drop for a symbol of a slot that a sample domain reset cut.
+  // begin, and the answer in the next cycle must be go with the pilot flag
+  // for a symbol with the slot's pilot mark, or a drop for a symbol of a
+  // slot that a sample domain reset cut.
   logic begin_armed = 1'b0;
   logic begin_stale = 1'b0;
   logic begin_ask;
@@ -472,12 +547,81 @@ module slot_tb;
     end
   end
 
+  // Slot numbers and pilot marks
+  // The window controller numbers its receive slots modulo 4, from 1 after
+  // a sample domain reset, and marks the first start flag of each slot. A
+  // start takes the number and mark of the slot last opened in the sample
+  // domain, and the symbol carries them to its question, or to its loss. A
+  // test that starts the next slot's pilot before that slot opens sets
+  // mark_early, so that the slot's own first start is not marked again.
+  logic [1:0] mark_slot = 2'd0;
+  logic       mark_first = 1'b0;
+  logic       mark_early = 1'b0;
+  logic [2:0] start_mark = 3'd0;
+  logic [2:0] front_mark = 3'd0;
+  logic [2:0] open_marks [$];
+
+  always @(posedge slot_rx_enable) begin
+    mark_slot  = mark_slot + 2'd1;
+    mark_first = !mark_early;
+    mark_early = 1'b0;
+  end
+
+  always @(negedge smp_rst_n) begin
+    mark_slot  = 2'd0;
+    mark_first = 1'b0;
+  end
+
+  function automatic logic [2:0] take_mark();
+    take_mark  = {mark_first, mark_slot};
+    mark_first = 1'b0;
+  endfunction
+
+  // Marks of the started symbols that have not asked, oldest first; the
+  // oldest is shown with every question
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      open_marks.delete();
+    end else begin
+      if (rx_ask && (open_marks.size() != 0)) begin
+        void'(open_marks.pop_front());
+      end
+      if (fft_rx_started) begin
+        open_marks.push_back(start_mark);
+      end
+    end
+    front_mark <= (open_marks.size() != 0) ? open_marks[0] : 3'd0;
+  end
+
+  assign fft_rx_first = front_mark[2];
+  assign fft_rx_slot  = front_mark[1:0];
+
   // Collection start of a receive symbol
   task automatic start_rx();
     @(posedge core_clk);
     fft_rx_started <= 1'b1;
+    start_mark     <= take_mark();
     @(posedge core_clk);
     fft_rx_started <= 1'b0;
+  endtask
+
+  // Collection start with a given {first, slot} mark
+  task automatic start_marked(input logic [2:0] mark);
+    @(posedge core_clk);
+    fft_rx_started <= 1'b1;
+    start_mark     <= mark;
+    @(posedge core_clk);
+    fft_rx_started <= 1'b0;
+  endtask
+
+  // Start of the pilot of the receive slot that opens next
+  task automatic start_next_pilot();
+    if (slot_rx_enable) begin
+      $display("ERROR %0t: the next slot's pilot started while a receive slot is open", $time);
+      errors++;
+    end
+    mark_early = 1'b1;
+    start_marked({1'b1, mark_slot + 2'd1});
   endtask
 
   // Outside a sample domain reset only the order of starts and questions
@@ -487,8 +631,10 @@ module slot_tb;
     @(posedge core_clk);
     if (lost) begin
       fft_rx_lost <= 1'b1;
+      {fft_rx_lost_first, fft_rx_lost_slot} <= take_mark();
     end else begin
       fft_rx_started <= 1'b1;
+      start_mark     <= take_mark();
     end
     @(posedge core_clk);
     fft_rx_started <= 1'b0;
@@ -554,16 +700,26 @@ module slot_tb;
   typedef enum int {
     EXPECT_DROP,
     EXPECT_PILOT,
-    EXPECT_DATA
+    EXPECT_DATA,
+    EXPECT_DATA_DROP
   } expect_t;
 
   task automatic ask_expect(input string what, input logic start, input expect_t expected);
-    int   answers_before;
-    logic pilot_before;
-
     if (start) begin
       start_rx();
     end
+    answer_expect(what, expected);
+  endtask
+
+  task automatic ask_expect_marked(input string what, input logic [2:0] mark, input expect_t expected);
+    start_marked(mark);
+    answer_expect(what, expected);
+  endtask
+
+  task automatic answer_expect(input string what, input expect_t expected);
+    int   answers_before;
+    logic pilot_before;
+
     @(posedge core_clk);
     answers_before = answer_count;
     pilot_before   = fft_rx_pilot;
@@ -584,6 +740,10 @@ module slot_tb;
       errors++;
     end else if ((expected == EXPECT_DATA) && (last_answer != 3'b100)) begin
       $display("ERROR %0t: %s answered go %0b, drop %0b, pilot %0b, expected go as data",
+               $time, what, last_answer[2], last_answer[1], last_answer[0]);
+      errors++;
+    end else if ((expected == EXPECT_DATA_DROP) && (last_answer != 3'b010)) begin
+      $display("ERROR %0t: %s answered go %0b, drop %0b, pilot %0b, expected a drop as data",
                $time, what, last_answer[2], last_answer[1], last_answer[0]);
       errors++;
     end
@@ -611,11 +771,11 @@ module slot_tb;
     endcase
   endfunction
 
-  // A receive slot of four symbols whose first question falls in its first
-  // cycle. The slot is disabled after that question, so the frame ends.
-  // Every question is answered, the first as the pilot, and each of the
-  // other three symbols goes through the IDFT and the demapper or is
-  // dropped and counted.
+  // A receive slot of four symbols whose first question, with the slot's
+  // pilot mark, falls in its first cycle. The slot is disabled after that
+  // question, so the frame ends. Every question is answered, the first as
+  // the pilot, and each of the other three symbols goes through the IDFT and
+  // the demapper or is dropped and counted.
   task automatic first_question_slot(input string what);
     int questions_before;
     int answers_before;
@@ -708,10 +868,10 @@ module slot_tb;
     demap_cycles    = 20;
     snapshot_rx_drops(snap_before);
     @(posedge ring_clk);
-    pend_m      = 10'(tx_m);
-    pend_mod    = tx_mod;
-    pend_enable = 1'b0;
-    cfg_dirty   = 1'b1;
+    pend_m              = 10'(tx_m);
+    pend_mod            = tx_mod;
+    cfg_dirty           = 1'b1;
+    stop_after_transmit = 1'b1;
 
     repeat (400) @(posedge core_clk);
     ask_expect({what, ": pilot"}, 1'b1, EXPECT_PILOT);
@@ -846,6 +1006,249 @@ module slot_tb;
     check({what, ": data symbols through the demapper"}, demap_count - demaps_before, 1);
   endtask
 
+  // Slot settings from the ring, enabled
+  task automatic start_frames(input int rx, input int tx, input int gap);
+    @(posedge ring_clk);
+    pend_m          = 10'd480;
+    pend_mod        = MOD_QAM64;
+    pend_rx_symbols = 8'(rx);
+    pend_tx_symbols = 8'(tx);
+    pend_gap        = 4'(gap);
+    pend_enable     = 1'b1;
+    cfg_dirty       = 1'b1;
+  endtask
+
+  // Receive slot whose pilot finds no FFT memory
+  // The pilot is lost with its mark, so the estimate held is another slot's,
+  // and every data symbol of the slot is dropped and counted, even with the
+  // DFT load memory free.
+  task automatic lost_pilot_frame();
+    string what;
+    int    snap_before;
+    int    snap_after;
+    int    goes_before;
+    int    idfts_before;
+    int    demaps_before;
+
+    what = "pilot lost";
+    start_frames(4, 4, 2);
+    wait (slot_rx_enable);
+    slot_m              = 10'd480;
+    rx_collecting       = 1'b1;
+    stop_after_transmit = 1'b1;
+    snapshot_rx_drops(snap_before);
+    goes_before   = rx_go_count;
+    idfts_before  = idft_count;
+    demaps_before = demap_count;
+
+    repeat (400) @(posedge core_clk);
+    ask_rx(1'b1);
+    repeat (1100) @(posedge core_clk);
+    ask_expect({what, ": first data symbol"}, 1'b1, EXPECT_DATA_DROP);
+    repeat (1500) @(posedge core_clk);
+    ask_expect({what, ": second data symbol"}, 1'b1, EXPECT_DATA_DROP);
+    repeat (1500) @(posedge core_clk);
+    ask_expect({what, ": third data symbol"}, 1'b1, EXPECT_DATA_DROP);
+    rx_collecting = 1'b0;
+    wait (!slot_running);
+    wait (!demap_busy && !dft_busy && (eq_left == 0) && (rx_hold == 0));
+    repeat (10) @(posedge core_clk);
+    snapshot_rx_drops(snap_after);
+
+    check({what, ": goes"}, rx_go_count - goes_before, 0);
+    check({what, ": RX_DROPS added"}, snap_after - snap_before, 4);
+    check({what, ": IDFT starts"}, idft_count - idfts_before, 0);
+    check({what, ": data symbols through the demapper"}, demap_count - demaps_before, 0);
+  endtask
+
+  // A data question of another slot number
+  // After the slot's pilot, a data question that carries the number of the
+  // slot before is dropped although the load memory is free, and the next
+  // one, of the slot's own number, goes on.
+  task automatic other_slot_frame();
+    string what;
+    int    snap_before;
+    int    snap_after;
+    int    idfts_before;
+
+    what = "data question of another slot";
+    start_frames(4, 4, 2);
+    wait (slot_rx_enable);
+    slot_m              = 10'd480;
+    rx_collecting       = 1'b1;
+    stop_after_transmit = 1'b1;
+    snapshot_rx_drops(snap_before);
+    idfts_before = idft_count;
+
+    repeat (400) @(posedge core_clk);
+    ask_expect({what, ": pilot"}, 1'b1, EXPECT_PILOT);
+    repeat (1500) @(posedge core_clk);
+    ask_expect_marked({what, ": data question of the slot before"}, {1'b0, mark_slot - 2'd1}, EXPECT_DATA_DROP);
+    repeat (1500) @(posedge core_clk);
+    ask_expect({what, ": data question of its own slot"}, 1'b1, EXPECT_DATA);
+    rx_collecting = 1'b0;
+    wait (!slot_running);
+    wait (!demap_busy && !dft_busy && (eq_left == 0) && (rx_hold == 0));
+    repeat (10) @(posedge core_clk);
+    snapshot_rx_drops(snap_after);
+
+    check({what, ": RX_DROPS added"}, snap_after - snap_before, 1);
+    check({what, ": IDFT starts"}, idft_count - idfts_before, 1);
+  endtask
+
+  // A lost pilot ends the estimate of its slot number
+  // Slot numbers repeat every four slots. The estimate of one slot is held
+  // through three slots without questions, and the pilot of the fifth slot,
+  // of the same number, is lost. Its data symbol is dropped, not equalized
+  // with the estimate of four slots before.
+  task automatic lost_pilot_same_number_frame();
+    string      what;
+    logic [1:0] first_number;
+    int         snap_before;
+    int         snap_after;
+    int         idfts_before;
+
+    what = "pilot lost four slots after the estimate's";
+    start_frames(2, 0, 1);
+    wait (slot_rx_enable);
+    slot_m        = 10'd480;
+    first_number  = mark_slot;
+    rx_collecting = 1'b1;
+    repeat (400) @(posedge core_clk);
+    ask_expect({what, ": pilot of the first slot"}, 1'b1, EXPECT_PILOT);
+    repeat (1500) @(posedge core_clk);
+    ask_expect({what, ": data symbol of the first slot"}, 1'b1, EXPECT_DATA);
+    rx_collecting = 1'b0;
+    repeat (4) begin
+      wait (!slot_rx_enable);
+      wait (slot_rx_enable);
+    end
+    check({what, ": slot number four slots on"}, int'(mark_slot), int'(first_number));
+    snapshot_rx_drops(snap_before);
+    idfts_before  = idft_count;
+    rx_collecting = 1'b1;
+    @(posedge ring_clk);
+    pend_enable = 1'b0;
+    cfg_dirty   = 1'b1;
+
+    repeat (400) @(posedge core_clk);
+    ask_rx(1'b1);
+    repeat (1100) @(posedge core_clk);
+    ask_expect({what, ": data symbol of the fifth slot"}, 1'b1, EXPECT_DATA_DROP);
+    rx_collecting = 1'b0;
+    wait (!slot_running);
+    wait (!demap_busy && !dft_busy && (eq_left == 0) && (rx_hold == 0));
+    repeat (10) @(posedge core_clk);
+    snapshot_rx_drops(snap_after);
+
+    check({what, ": RX_DROPS added"}, snap_after - snap_before, 2);
+    check({what, ": IDFT starts"}, idft_count - idfts_before, 0);
+  endtask
+
+  // Disable copied at a receive slot's end
+  // The frame stops at the end of the gap after the receive slot, so no
+  // transmit slot opens, and u_slot prepares no transmit symbol for it.
+  task automatic receive_end_disable_frame();
+    string  what;
+    int     maps_before;
+    int     symbols_before;
+    int     rises_before;
+    longint rx_fall;
+    longint stop;
+
+    what = "disable copied at a receive slot end";
+    pay_symbols = 4'd2;
+    start_frames(4, 4, 2);
+    wait (slot_rx_enable);
+    @(posedge ring_clk);
+    pend_enable = 1'b0;
+    cfg_dirty   = 1'b1;
+    wait (u_slot.receive_end);
+    maps_before    = map_starts;
+    symbols_before = tx_symbols.len();
+    rises_before   = tx_enable_rises;
+    wait (!slot_rx_enable);
+    rx_fall = smp_cycle;
+    wait (!slot_running);
+    stop = smp_cycle;
+    repeat (2000) @(posedge core_clk);
+
+    check({what, ": symbol assembler starts after the receive slot"}, map_starts - maps_before, 0);
+    check({what, ": symbols handed to the IFFT"}, tx_symbols.len() - symbols_before, 0);
+    check({what, ": transmit slots"}, tx_enable_rises - rises_before, 0);
+    check({what, ": smp_clk cycles from the receive slot end to the stop"}, int'(stop - rx_fall), 2 * 1024);
+    check({what, ": payload symbols left"}, int'(pay_symbols), 2);
+    pay_symbols = 4'd0;
+  endtask
+
+  // Zero symbols and a discarded zero symbol in TX_UNDERRUNS
+  // Without payload every transmit data symbol is a zero symbol. The IFFT
+  // takes 3,500 cycles a symbol, so the third zero symbol still waits when
+  // the transmit slot ends and is discarded. TX_UNDERRUNS counts each zero
+  // symbol handed to the IFFT once, and the discarded one not at all.
+  task automatic zero_symbol_frame();
+    string what;
+    int    underruns_before;
+    int    symbols_before;
+    int    discards_before;
+    int    zeros;
+
+    what = "zero symbols with a slow IFFT";
+    pay_symbols = 4'd0;
+    ifft_cycles = 3_500;
+    start_frames(4, 4, 2);
+    wait (slot_rx_enable);
+    stop_after_transmit = 1'b1;
+    underruns_before    = int'(u_slot.tx_underruns);
+    symbols_before      = tx_symbols.len();
+    discards_before     = zero_discards;
+    wait (slot_tx_enable);
+    wait (!slot_tx_enable);
+    wait (!slot_running);
+    wait (tx_busy_left == 0);
+    repeat (10) @(posedge core_clk);
+
+    zeros = 0;
+    for (int index = symbols_before; index < tx_symbols.len(); index++) begin
+      if (tx_symbols[index] == "0") begin
+        zeros++;
+      end
+    end
+    check({what, ": symbols handed to the IFFT"}, tx_symbols.len() - symbols_before, 3);
+    check({what, ": zero symbols handed to the IFFT"}, zeros, 2);
+    check({what, ": zero symbols discarded at the slot end"}, zero_discards - discards_before, 1);
+    check({what, ": TX_UNDERRUNS added"}, int'(u_slot.tx_underruns) - underruns_before, 2);
+    ifft_cycles = 1_000;
+  endtask
+
+  // Frame period with a part of 0 symbols
+  // Every part lasts exactly its symbols, so a frame is 1,024 (R + T + 2G)
+  // smp_clk cycles, measured between the rises of a slot enable in three
+  // frames in a row.
+  task automatic period_frames(input int rx, input int tx, input int gap);
+    string  what;
+    longint rises [3];
+
+    what = $sformatf("frame period with R %0d, T %0d, G %0d", rx, tx, gap);
+    start_frames(rx, tx, gap);
+    for (int index = 0; index < 3; index++) begin
+      if (rx != 0) begin
+        @(posedge slot_rx_enable);
+      end else begin
+        @(posedge slot_tx_enable);
+      end
+      rises[index] = smp_cycle;
+    end
+    @(posedge ring_clk);
+    pend_enable = 1'b0;
+    cfg_dirty   = 1'b1;
+    wait (!slot_running);
+    repeat (20) @(posedge core_clk);
+
+    check({what, ": first period (smp cycles)"}, int'(rises[1] - rises[0]), 1024 * (rx + tx + 2 * gap));
+    check({what, ": second period (smp cycles)"}, int'(rises[2] - rises[1]), 1024 * (rx + tx + 2 * gap));
+  endtask
+
   // ==========================================================================
   // Sequence
   // ==========================================================================
@@ -890,16 +1293,15 @@ module slot_tb;
     start_rx();
     fft_rx_ask  <= 1'b1;
     fft_rx_lost <= 1'b1;
+    {fft_rx_lost_first, fft_rx_lost_slot} <= take_mark();
     @(posedge core_clk);
     fft_rx_ask  <= 1'b0;
     fft_rx_lost <= 1'b0;
     repeat (20) @(posedge core_clk);
     check("receive drops counted with a drop and a lost symbol together", int'(u_slot.rx_drops), 4);
 
-    // Disable, written during the slot; it must wait for the next boundary
-    @(posedge ring_clk);
-    pend_enable = 1'b0;
-    cfg_dirty   = 1'b1;
+    // Disable, written in the transmit slot; it must wait for that slot's end
+    stop_after_transmit = 1'b1;
 
     // Transmit: prepared in the gap once the engines drained; one payload
     // symbol buffered, so two zero symbols follow the pilot and data symbol
@@ -931,20 +1333,19 @@ module slot_tb;
     check("sequencer running after stop", int'(u_slot.slot_active), 0);
 
     // Second frame: the load memory stays taken through the transmit slot,
-    // so all four transmit symbols are skipped and counted
+    // so all four transmit symbols are skipped. They send no zero symbols
+    // and are not counted.
     @(posedge ring_clk);
     pend_enable = 1'b1;
     cfg_dirty   = 1'b1;
     wait (slot_rx_enable);
-    block_load = 1'b1;
-    @(posedge ring_clk);
-    pend_enable = 1'b0;
-    cfg_dirty   = 1'b1;
+    block_load          = 1'b1;
+    stop_after_transmit = 1'b1;
     wait (slot_tx_enable);
     wait (!slot_tx_enable);
     repeat (10) @(posedge core_clk);
     block_load = 1'b0;
-    check("transmit underruns with skipped symbols", int'(u_slot.tx_underruns), 6);
+    check("transmit underruns with skipped symbols", int'(u_slot.tx_underruns), 2);
     if (tx_symbols != "SS00") begin
       $display("ERROR: transmit symbols %s after the second frame, expected SS00", tx_symbols);
       errors++;
@@ -952,20 +1353,19 @@ module slot_tb;
     wait (!slot_running);
 
     // Third frame: the pilot's DFT outlasts the transmit slot, so its result
-    // is discarded and the other three symbols are skipped
+    // is discarded and the other three symbols are skipped, none of them
+    // counted
     dft_cycles = 12_000;
     @(posedge ring_clk);
     pend_enable = 1'b1;
     cfg_dirty   = 1'b1;
     wait (slot_rx_enable);
-    @(posedge ring_clk);
-    pend_enable = 1'b0;
-    cfg_dirty   = 1'b1;
+    stop_after_transmit = 1'b1;
     wait (slot_tx_enable);
     wait (!slot_tx_enable);
     wait (!dft_busy);
     repeat (10) @(posedge core_clk);
-    check("transmit underruns with a discarded result", int'(u_slot.tx_underruns), 10);
+    check("transmit underruns with a discarded result", int'(u_slot.tx_underruns), 2);
     if (tx_symbols != "SS00") begin
       $display("ERROR: transmit symbols %s after the third frame, expected SS00", tx_symbols);
       errors++;
@@ -984,10 +1384,10 @@ module slot_tb;
     rx_collecting = 1'b1;
     repeat (200) @(posedge core_clk);
     @(posedge ring_clk);
-    pend_enable     = 1'b0;
-    pend_m          = 10'd160;
-    pend_rx_symbols = 8'd2;
-    cfg_dirty       = 1'b1;
+    pend_m              = 10'd160;
+    pend_rx_symbols     = 8'd2;
+    cfg_dirty           = 1'b1;
+    stop_after_transmit = 1'b1;
     repeat (200) @(posedge core_clk);
     ask_rx(1'b0);
     repeat (1500) @(posedge core_clk);
@@ -1018,11 +1418,9 @@ module slot_tb;
       int symbols_before;
       drops_before   = int'(u_slot.rx_drops);
       symbols_before = tx_symbols.len();
-      rx_collecting  = 1'b1;
-      demap_cycles   = 6000;
-      @(posedge ring_clk);
-      pend_enable = 1'b0;
-      cfg_dirty   = 1'b1;
+      rx_collecting       = 1'b1;
+      demap_cycles        = 6000;
+      stop_after_transmit = 1'b1;
       repeat (400) @(posedge core_clk);
       ask_rx(1'b0);
       repeat (1500) @(posedge core_clk);
@@ -1075,8 +1473,8 @@ module slot_tb;
     end
 
     // Seventh frame: the FFT asks in the first cycle of the first receive
-    // slot after the start
-    start_rx();
+    // slot after the start, with that slot's pilot mark
+    start_next_pilot();
     begin_armed = 1'b1;
     @(posedge ring_clk);
     pend_enable = 1'b1;
@@ -1098,7 +1496,7 @@ module slot_tb;
     smp_arst_n = 1'b1;
     wait (u_slot.smp_in_reset);
     wait (!u_slot.smp_in_reset);
-    start_rx();
+    start_next_pilot();
     begin_armed = 1'b1;
     first_question_slot("first cycle of a receive slot after a sample reset");
 
@@ -1112,6 +1510,22 @@ module slot_tb;
     // Symbols that a sample domain reset cuts from their slot
     reset_cut_frame();
 
+    // Pilot marks and slot numbers
+    lost_pilot_frame();
+    other_slot_frame();
+    lost_pilot_same_number_frame();
+
+    // Transmit slot left out by a disable, and zero symbols counted
+    receive_end_disable_frame();
+    zero_symbol_frame();
+
+    // Frames with a part of 0 symbols, and the phase hold of every frame
+    period_frames(0, 2, 2);
+    period_frames(2, 0, 2);
+    period_frames(2, 2, 0);
+    check("running phase codes held under four smp_clk cycles", code_short, 0);
+    $display("PHASE %0d running phase codes held four smp_clk cycles or more", code_runs - code_short);
+
     $display("SLOT receive %0d go, %0d drop; transmit %s; transforms %s", rx_go_count, rx_drop_count, tx_symbols, transforms);
     if (errors == 0) begin
       $display("1 passed, 0 failed");
@@ -1123,7 +1537,7 @@ module slot_tb;
 
   // Watchdog
   initial begin
-    #(400_000_000);
+    #(1_000_000_000);
     $display("ERROR: time-out");
     $display("0 passed, 1 failed (time-out)");
     $finish;

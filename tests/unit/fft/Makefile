@@ -11,7 +11,7 @@ RTL := $(ROOT)/tb/models/fakeram_256x128.v \
        $(ROOT)/rtl/lib/sram_256x128.sv \
        $(wildcard $(ROOT)/rtl/fft_*.sv)
 
-.PHONY: test test-corrupt test-corrupt-delta model-check clean
+.PHONY: test test-corrupt test-corrupt-delta test-corrupt-mark model-check clean
 
 # Bit-exact run against the model
 test: model-check $(BUILD)/obj/Vtb_fft
@@ -27,6 +27,12 @@ test-corrupt: $(BUILD)/obj/Vtb_fft
 # Same run expecting one symbol's window offset wrong; it must fail
 test-corrupt-delta: $(BUILD)/obj/Vtb_fft
 	python3 make_vectors.py $(VECTORS) --corrupt-delta
+	cd $(VECTORS) && ! $(BUILD)/obj/Vtb_fft
+	python3 make_vectors.py $(VECTORS)
+
+# Same run expecting one symbol's slot number wrong; it must fail
+test-corrupt-mark: $(BUILD)/obj/Vtb_fft
+	python3 make_vectors.py $(VECTORS) --corrupt-mark
 	cd $(VECTORS) && ! $(BUILD)/obj/Vtb_fft
 	python3 make_vectors.py $(VECTORS)
 

@@ -3,11 +3,11 @@
 # =============================================================================
 """Writes the receive stream, transmit DFT results and expected outputs.
 
-python3 make_vectors.py OUTDIR [--corrupt | --corrupt-delta]
+python3 make_vectors.py OUTDIR [--corrupt | --corrupt-delta | --corrupt-mark]
 
---corrupt flips one bit of one expected receive pair, and --corrupt-delta
-expects one symbol's window offset one higher, so that the test can be seen
-to fail.
+--corrupt flips one bit of one expected receive pair, --corrupt-delta
+expects one symbol's window offset one higher, and --corrupt-mark expects
+one symbol's slot number one higher, so that the test can be seen to fail.
 """
 
 import sys
@@ -37,9 +37,16 @@ RX_SYMBOLS = (
     (160, 8,    1, 1,   0,  8000, 40,   0),
 )
 
+# Slot number and first-of-slot mark of each receive symbol, as the window
+# controller sends them with the start flag: three slots, each opened by
+# its pilot
+RX_MARKS = ((1, 1), (0, 1), (0, 1), (0, 1), (0, 1), (1, 2), (0, 2), (1, 3))
+
 # Crowded receive starts: three start flags 100 samples apart. The first two
-# symbols are collected at once; the third finds no memory and is lost.
+# symbols are collected at once; the third, the pilot of the next slot,
+# finds no memory and is lost with its mark.
 CROWD_STARTS = (0, 100, 200)
+CROWD_MARKS = ((0, 0), (0, 0), (1, 1))
 CROWD_SYMBOLS = (
     (480, 1000, 1, 0, 0, 8000, 3, 21),
     (96,  0,    1, 0, 0, 8000, 3, -1),
@@ -77,13 +84,26 @@ def flag_bits(flags, index):
     return (1 << 32) | ((flags[index] & 0x7F) << 33)
 
 
-def symbol_config(symbol):
-    """Offset [36:30], answer delay [29:22], M [21:12], k0 [11:2], go, pilot."""
+def mark_bits(marks, index):
+    """First-of-slot mark (bit 40), on the start flag only, and slot number
+    (bits 42:41), on every word from that start flag on."""
+    starts = [start for start in marks if start <= index]
+    if not starts:
+        return 0
+    first, slot = marks[max(starts)]
+    return ((first if index == max(starts) else 0) << 40) | (slot << 41)
+
+
+def symbol_config(symbol, mark):
+    """Slot [39:38], first [37], offset [36:30], answer delay [29:22],
+    M [21:12], k0 [11:2], go, pilot."""
     m, k0, go, pilot, delay, delta = symbol[0], symbol[1], symbol[2], symbol[3], symbol[6], symbol[7]
-    return ((delta & 0x7F) << 30) | (delay << 22) | (m << 12) | (k0 << 2) | (go << 1) | pilot
+    first, slot = mark
+    return (slot << 38) | (first << 37) | ((delta & 0x7F) << 30) | (delay << 22) | (m << 12) \
+        | (k0 << 2) | (go << 1) | pilot
 
 
-def receive_vectors(generator, outdir, corrupt, corrupt_delta):
+def receive_vectors(generator, outdir, corrupt, corrupt_delta, corrupt_mark):
     starts = []
     position = 0
     for index, symbol in enumerate(RX_SYMBOLS):
@@ -97,23 +117,26 @@ def receive_vectors(generator, outdir, corrupt, corrupt_delta):
     # Shared samples of an early start belong to both symbols
     stream_words = []
     flags = {start: symbol[7] for symbol, start in zip(RX_SYMBOLS, starts)}
+    marks = dict(zip(starts, RX_MARKS))
     for index in range(length):
         sample = fft.pack_sample(stream[index].real, stream[index].imag)
-        stream_words.append(flag_bits(flags, index) | sample)
-    write_lines(outdir / "rx_stream.hex", stream_words, 10)
+        stream_words.append(mark_bits(marks, index) | flag_bits(flags, index) | sample)
+    write_lines(outdir / "rx_stream.hex", stream_words, 11)
 
     expect = []
     config = []
-    for number, (symbol, start) in enumerate(zip(RX_SYMBOLS, starts)):
+    for number, (symbol, start, mark) in enumerate(zip(RX_SYMBOLS, starts, RX_MARKS)):
         m, k0 = symbol[0], symbol[1]
         bins = fft.fft_rx(stream[start:start + fft.POINTS], m, k0)
         words = fft.pair_words(bins)
         if corrupt and number == 0:
             words[17] ^= 1 << 40
         expect += words + [0] * (256 - len(words))
-        config.append(symbol_config(symbol))
+        config.append(symbol_config(symbol, mark))
         if corrupt_delta and number == 3:
-            config[-1] = symbol_config(symbol[:7] + (symbol[7] - 1,))
+            config[-1] = symbol_config(symbol[:7] + (symbol[7] - 1,), mark)
+        if corrupt_mark and number == 6:
+            config[-1] = symbol_config(symbol, (mark[0], (mark[1] + 1) % 4))
     write_lines(outdir / "rx_expect.hex", expect, 16)
     write_lines(outdir / "rx_config.hex", config, 10)
     return length
@@ -125,17 +148,18 @@ def crowd_vectors(generator, outdir):
     stream_words = []
     flags = {start: symbol[7] for symbol, start in zip(CROWD_SYMBOLS, CROWD_STARTS)}
     flags[CROWD_STARTS[2]] = 5
+    marks = dict(zip(CROWD_STARTS, CROWD_MARKS))
     for index in range(length):
         sample = fft.pack_sample(stream[index].real, stream[index].imag)
-        stream_words.append(flag_bits(flags, index) | sample)
-    write_lines(outdir / "crowd_stream.hex", stream_words, 10)
+        stream_words.append(mark_bits(marks, index) | flag_bits(flags, index) | sample)
+    write_lines(outdir / "crowd_stream.hex", stream_words, 11)
     expect = []
     config = []
-    for symbol, start in zip(CROWD_SYMBOLS, CROWD_STARTS):
+    for symbol, start, mark in zip(CROWD_SYMBOLS, CROWD_STARTS, CROWD_MARKS):
         m, k0 = symbol[0], symbol[1]
         words = fft.pair_words(fft.fft_rx(stream[start:start + fft.POINTS], m, k0))
         expect += words + [0] * (256 - len(words))
-        config.append(symbol_config(symbol))
+        config.append(symbol_config(symbol, mark))
     write_lines(outdir / "crowd_expect.hex", expect, 16)
     write_lines(outdir / "crowd_config.hex", config, 10)
     return length
@@ -165,7 +189,8 @@ def main(arguments):
     corrupt = "--corrupt" in arguments
     outdir.mkdir(parents=True, exist_ok=True)
     generator = np.random.default_rng(2026)
-    length = receive_vectors(generator, outdir, corrupt, "--corrupt-delta" in arguments)
+    length = receive_vectors(generator, outdir, corrupt, "--corrupt-delta" in arguments,
+                             "--corrupt-mark" in arguments)
     transmit_vectors(generator, outdir)
     crowd_length = crowd_vectors(generator, outdir)
     with open(outdir / "sizes.vh", "w") as handle:
@@ -175,6 +200,7 @@ def main(arguments):
         handle.write(f"localparam int TX_SYMBOL_COUNT  = {len(TX_SYMBOLS)};\n")
         handle.write(f"localparam int CROWD_STREAM_LENGTH = {crowd_length};\n")
         handle.write(f"localparam int CROWD_SYMBOL_COUNT  = {len(CROWD_SYMBOLS)};\n")
+        handle.write(f"localparam int CROWD_LOST_MARK     = {(CROWD_MARKS[2][1] << 1) | CROWD_MARKS[2][0]};\n")
         handle.write(f"localparam int TRANSMIT_CYCLES     = {fft.cycles(True)};\n")
         handle.write(f"localparam int RECEIVE_CYCLES      = {fft.cycles(False)};\n")
         handle.write(f"localparam int DROP_CYCLES         = {fft.cycles(False, drop=True)};\n")

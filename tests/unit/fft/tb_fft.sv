@@ -13,9 +13,9 @@ module tb_fft;
   // ==========================================================================
   // Vectors
   // ==========================================================================
-  logic [39:0] rx_stream [RX_STREAM_LENGTH];
+  logic [42:0] rx_stream [RX_STREAM_LENGTH];
   logic [63:0] rx_expect [RX_SYMBOL_COUNT * 256];
-  logic [36:0] rx_config [RX_SYMBOL_COUNT];
+  logic [39:0] rx_config [RX_SYMBOL_COUNT];
   logic [63:0] tx_dft    [TX_SYMBOL_COUNT * 256];
   logic [31:0] tx_expect [TX_SYMBOL_COUNT * 1024];
   logic [23:0] tx_config [TX_SYMBOL_COUNT];
@@ -51,13 +51,19 @@ module tb_fft;
   logic [31:0]  frx_data = 32'd0;
   logic         frx_start = 1'b0;
   logic [6:0]   frx_delta = 7'd0;
+  logic         frx_first = 1'b0;
+  logic [1:0]   frx_slot = 2'd0;
   logic         frx_valid = 1'b0;
   logic         frx_ready;
   logic         rx_ask;
   logic         rx_go = 1'b0;
   logic         rx_drop = 1'b0;
   logic         rx_pilot = 1'b0;
+  logic         rx_first;
+  logic [1:0]   rx_slot;
   logic         rx_lost;
+  logic         rx_lost_first;
+  logic [1:0]   rx_lost_slot;
   logic         fd_valid;
   logic [7:0]   fd_addr;
   logic [63:0]  fd_data;
@@ -90,13 +96,19 @@ module tb_fft;
     .frx_data         (frx_data),
     .frx_start        (frx_start),
     .frx_delta        (frx_delta),
+    .frx_first        (frx_first),
+    .frx_slot         (frx_slot),
     .frx_valid        (frx_valid),
     .frx_ready        (frx_ready),
     .rx_ask           (rx_ask),
     .rx_go            (rx_go),
     .rx_drop          (rx_drop),
     .rx_pilot         (rx_pilot),
+    .rx_first         (rx_first),
+    .rx_slot          (rx_slot),
     .rx_lost          (rx_lost),
+    .rx_lost_first    (rx_lost_first),
+    .rx_lost_slot     (rx_lost_slot),
     .fd_valid         (fd_valid),
     .fd_addr          (fd_addr),
     .fd_data          (fd_data),
@@ -202,6 +214,11 @@ module tb_fft;
     forever begin
       @(negedge clk);
       if (rx_ask) begin
+        if ({rx_slot, rx_first} !== rx_config[rx_answer_symbol][39:37]) begin
+          fail($sformatf("receive symbol %0d asks with slot %0d, first %b, expected slot %0d, first %b",
+                         rx_answer_symbol, rx_slot, rx_first, rx_config[rx_answer_symbol][39:38],
+                         rx_config[rx_answer_symbol][37]));
+        end
         answer_delay = int'(rx_config[rx_answer_symbol][29:22]);
         answer_drop  = !rx_config[rx_answer_symbol][1];
         repeat (rx_config[rx_answer_symbol][29:22]) @(negedge clk);
@@ -297,9 +314,16 @@ module tb_fft;
     ftx_ready <= ((cycle % 3) != 0) && !(cycle >= 12000 && cycle < 12300);
   end
 
+  // A lost symbol shows the mark of its start flag
+  logic [2:0] lost_mark = 3'd0;
+
   always @(posedge clk) begin
     if (rst_n && rx_lost) begin
       lost_count++;
+      if ({rx_lost_slot, rx_lost_first} !== lost_mark) begin
+        fail($sformatf("lost symbol with slot %0d, first %b, expected slot %0d, first %b",
+                       rx_lost_slot, rx_lost_first, lost_mark[2:1], lost_mark[0]));
+      end
     end
   end
 
@@ -340,6 +364,8 @@ module tb_fft;
       frx_data  = rx_stream[index][31:0];
       frx_start = rx_stream[index][32];
       frx_delta = rx_stream[index][39:33];
+      frx_first = rx_stream[index][40];
+      frx_slot  = rx_stream[index][42:41];
       while (!frx_ready) begin
         @(negedge clk);
       end
@@ -352,6 +378,8 @@ module tb_fft;
     frx_valid = 1'b0;
     frx_start = 1'b0;
     frx_delta = 7'd0;
+    frx_first = 1'b0;
+    frx_slot  = 2'd0;
   endtask
 
   task automatic wait_receive(input string what);
@@ -476,6 +504,7 @@ module tb_fft;
     $readmemh("crowd_expect.hex", rx_expect);
     $readmemh("crowd_config.hex", rx_config);
     rx_symbols    = CROWD_SYMBOL_COUNT;
+    lost_mark     = 3'(CROWD_LOST_MARK);
     stream_length = CROWD_STREAM_LENGTH;
     restart_receive_checks();
     $display("crowded start flags");

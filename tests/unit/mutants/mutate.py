@@ -75,12 +75,157 @@ STATUS_INSTANCE = (
     "  req_ack_source_smp u_smp_status (\n",
 )
 
+# The slot sequencer of release 1.2's ECO, before the pilot mark, the slot
+# number and the estimate rule: the first question counted in a receive
+# slot is its pilot, every data question goes on with the estimate held,
+# the transmit preparation is armed at every receive slot end whatever the
+# enable, and TX_UNDERRUNS counts queued zero symbols, discarded results and
+# skipped symbols. It keeps the ports fft_rx_first, fft_rx_slot,
+# fft_rx_lost_first and fft_rx_lost_slot, unused, so that the benches
+# build; apart from those lines the copy is that release's file byte for
+# byte, and the copies of the earlier releases below start from it.
+SLOT_1_2 = [
+    (
+        "rtl/slot_seq.sv",
+        "  logic       rx_stale_ask;\n"
+        "  logic       estimate_valid;\n"
+        "  logic [1:0] estimate_slot;\n"
+        "  logic       rx_own_estimate;\n"
+        "\n"
+        "  // Each collected symbol carries the number of its slot and a mark on the\n"
+        "  // slot's first symbol, its pilot. The pilot goes on to pass five without\n"
+        "  // a free load memory. A data symbol goes on only with the estimate of its\n"
+        "  // own slot's pilot, a free DFT load memory and no earlier symbol waiting\n"
+        "  // there for the demapper to release the DFT result, so the data of a slot\n"
+        "  // whose pilot found no FFT memory are dropped. From the transmit deadline\n"
+        "  // no symbol goes on, and one that waits for the IDFT is dropped.\n"
+        "  assign rx_count_now    = receive_begin ? 8'd0 : rx_count;\n"
+        "  assign rx_pilot_next   = fft_rx_first;\n"
+        "  assign rx_own_estimate = estimate_valid && (estimate_slot == fft_rx_slot);\n"
+        "  assign rx_room         = dft_load_free && !rx_loaded && !rx_yield && (rx_count_now < engine_rx_symbols);\n"
+        "  assign rx_drop_asked   = rx_stale_ask || (fft_rx_ask && !rx_pilot_next && !(rx_room && rx_own_estimate));\n",
+        "  logic       rx_stale_ask;\n"
+        "\n"
+        "  // A receive symbol goes on to pass five only if the DFT load memory is free\n"
+        "  // and no earlier symbol still waits there for the demapper to release the\n"
+        "  // DFT result. The pilot needs neither. From the transmit deadline no\n"
+        "  // symbol goes on, and one that waits for the IDFT is dropped. A question\n"
+        "  // in the first cycle of a receive slot is the first of that slot.\n"
+        "  assign rx_count_now  = receive_begin ? 8'd0 : rx_count;\n"
+        "  assign rx_pilot_next = rx_count_now == 8'd0;\n"
+        "  assign rx_room       = dft_load_free && !rx_loaded && !rx_yield && (rx_count_now < engine_rx_symbols);\n"
+        "  assign rx_drop_asked = rx_stale_ask || (fft_rx_ask && !rx_pilot_next && !rx_room);\n",
+    ),
+    (
+        "rtl/slot_seq.sv",
+        "        if (rx_pilot_next || (rx_room && rx_own_estimate)) begin\n",
+        "        if (rx_pilot_next || rx_room) begin\n",
+    ),
+    (
+        "rtl/slot_seq.sv",
+        "        end else if (rx_room && rx_own_estimate) begin\n",
+        "        end else if (rx_room) begin\n",
+    ),
+    (
+        "rtl/slot_seq.sv",
+        "  // Slot of the channel estimate. A lost pilot ends an estimate of the same\n"
+        "  // slot number, which can only be four slots old, and a sample domain\n"
+        "  // reset ends every estimate.\n"
+        "  always_ff @(posedge clk) begin\n"
+        "    if (!rst_n) begin\n"
+        "      estimate_valid <= 1'b0;\n"
+        "      estimate_slot  <= 2'd0;\n"
+        "    end else if (smp_in_reset) begin\n"
+        "      estimate_valid <= 1'b0;\n"
+        "    end else if (fft_rx_ask && !rx_stale_ask && rx_pilot_next) begin\n"
+        "      estimate_valid <= 1'b1;\n"
+        "      estimate_slot  <= fft_rx_slot;\n"
+        "    end else if (fft_rx_lost && fft_rx_lost_first && (fft_rx_lost_slot == estimate_slot)) begin\n"
+        "      estimate_valid <= 1'b0;\n"
+        "    end\n"
+        "  end\n"
+        "\n",
+        "",
+    ),
+    (
+        "rtl/slot_seq.sv",
+        "  logic         tx_discard;\n"
+        "  logic         tx_zero_sent;\n",
+        "  logic         tx_discard;\n"
+        "  logic [7:0]   tx_skipped;\n"
+        "  logic [7:0]   tx_skipped_count;\n",
+    ),
+    (
+        "rtl/slot_seq.sv",
+        "  // reach the FIFO after the slot. A disable taken by the copy at the\n"
+        "  // receive slot's end cancels the preparation, because the sample domain\n"
+        "  // then stops before the transmit slot.\n",
+        "  // reach the FIFO after the slot.\n",
+    ),
+    (
+        "rtl/slot_seq.sv",
+        "    end else if (tx_armed && !boundary && !cfg_req && !cfg_enable) begin\n"
+        "      tx_armed <= 1'b0;\n",
+        "",
+    ),
+    (
+        "rtl/slot_seq.sv",
+        "  assign tx_transform_start = (build_state == STAGE_MAPPED) && !build_zero && !result_valid && !dft_busy && !dft_start && !rx_hold;\n"
+        "  assign tx_discard         = result_valid && !result_sent && !tx_active;\n"
+        "  assign tx_zero_sent       = result_valid && !result_sent && !fft_busy && !fft_tx_start && !rx_hold && result_zero;\n"
+        "  assign tx_underrun_event  = !tx_discard && tx_zero_sent;\n",
+        "  assign tx_transform_start = (build_state == STAGE_MAPPED) && !build_zero && !result_valid && !dft_busy && !dft_start && !rx_hold;\n"
+        "  assign tx_skipped         = ((tx_armed || tx_active) && (tx_queued < cfg_tx_symbols)) ? (cfg_tx_symbols - tx_queued) : 8'd0;\n"
+        "  assign tx_discard         = result_valid && !result_sent && !tx_active;\n"
+        "  assign tx_underrun_event  = (tx_queue && tx_queue_zero) || tx_discard;\n",
+    ),
+    (
+        "rtl/slot_seq.sv",
+        "  // that found no FFT memory can fall in one cycle and count two. A zero\n"
+        "  // symbol counts as a transmit underrun when it is handed to the IFFT.\n",
+        "  // that found no FFT memory can fall in one cycle and count two. Zero\n"
+        "  // symbols and skipped symbols both count as transmit underruns.\n",
+    ),
+    (
+        "rtl/slot_seq.sv",
+        "      rx_drop_seen     <= 2'd0;\n"
+        "      tx_underrun_seen <= 1'b0;\n"
+        "    end else begin\n"
+        "      rx_drop_seen     <= {1'b0, rx_drop_asked} + {1'b0, fft_rx_lost} + {1'b0, rx_yield_drop};\n"
+        "      tx_underrun_seen <= tx_underrun_event;\n"
+        "    end\n",
+        "      rx_drop_seen     <= 2'd0;\n"
+        "      tx_underrun_seen <= 1'b0;\n"
+        "      tx_skipped_count <= 8'd0;\n"
+        "    end else begin\n"
+        "      rx_drop_seen     <= {1'b0, rx_drop_asked} + {1'b0, fft_rx_lost} + {1'b0, rx_yield_drop};\n"
+        "      tx_underrun_seen <= tx_underrun_event;\n"
+        "      if (transmit_end) begin\n"
+        "        tx_skipped_count <= tx_skipped;\n"
+        "      end else begin\n"
+        "        tx_skipped_count <= 8'd0;\n"
+        "      end\n"
+        "    end\n",
+    ),
+    (
+        "rtl/slot_seq.sv",
+        "  assign tx_underruns_sum = {1'b0, tx_underruns} + 17'(tx_underrun_seen);\n",
+        "  assign tx_underruns_sum = {1'b0, tx_underruns} + 17'(tx_underrun_seen) + 17'(tx_skipped_count);\n",
+    ),
+    (
+        "rtl/slot_seq.sv",
+        "        tx_underruns <= 16'(tx_underrun_seen);\n",
+        "        tx_underruns <= 16'(tx_underrun_seen) + 16'(tx_skipped_count);\n",
+    ),
+]
+
 # The slot sequencer of release 1.1, for the failing runs of the unit tests
 # and proofs of the transmit deadline's drain term and of the symbols that a
-# sample domain reset cuts. The edits undo both fixes and keep the
-# fft_rx_started port, unused, so that the benches build; apart from that
-# line the copy is release 1.1's file byte for byte.
-SLOT_1_1 = [
+# sample domain reset cuts. The edits follow SLOT_1_2, undo both fixes and
+# keep the fft_rx_started port, unused, so that the benches build; apart
+# from that line and the ports that SLOT_1_2 keeps, the copy is release
+# 1.1's file byte for byte.
+SLOT_1_1 = SLOT_1_2 + [
     (
         "rtl/slot_seq.sv",
         "  logic       rx_yield_drop;\n"
@@ -221,6 +366,15 @@ FFT_STARTED_FLAG = (
     "  assign rx_started = frx_start && frx_valid && frx_ready;\n",
 )
 
+# A lost pilot that leaves the estimate of its slot number in place, so that
+# a slot's data symbols are equalized with the estimate of four slots before
+ESTIMATE_KEPT = (
+    "rtl/slot_seq.sv",
+    "    end else if (fft_rx_lost && fft_rx_lost_first && (fft_rx_lost_slot == estimate_slot)) begin\n"
+    "      estimate_valid <= 1'b0;\n",
+    "",
+)
+
 # The cut symbols counted from the open count before the cycle's start and
 # question, so that a start or a question in the last cycle of a sample
 # domain reset is lost
@@ -234,7 +388,8 @@ STALE_LATE = (
 # proof and the unit test of a question in a receive slot's first cycle.
 # The edits follow SLOT_1_1 and undo the first-question fix and the
 # deadline's symbol define, so that apart from the unused fft_rx_started
-# port the copy is the released file byte for byte.
+# port and the ports that SLOT_1_2 keeps the copy is the released file byte
+# for byte.
 RELEASED_SLOT = SLOT_1_1 + [
     (
         "rtl/slot_seq.sv",
@@ -300,8 +455,10 @@ MUTANTS = {
     "fft_idle": {"edits": [FFT_IDLE], "added": []},
     "fft_started_flag": {"edits": [FFT_STARTED_FLAG], "added": []},
     "slot_1_1": {"edits": SLOT_1_1, "added": []},
+    "slot_1_2": {"edits": SLOT_1_2, "added": []},
     "slot_drain_shadow": {"edits": [DRAIN_SHADOW], "added": []},
     "slot_deadline_early": {"edits": [DEADLINE_EARLY], "added": []},
+    "slot_estimate_kept": {"edits": [ESTIMATE_KEPT], "added": []},
     "slot_stale_late": {"edits": [STALE_LATE], "added": []},
     "slot_released": {"edits": RELEASED_SLOT, "added": []},
 }

@@ -2,23 +2,28 @@
 # ============================================================================
 # run.sh  Unit tests of mutant survivors and the released sequencers
 # ============================================================================
-# Usage: tests/unit/mutants/run.sh [19 90 101 slot_released slot_1_1]
-#        tests/unit/mutants/run.sh slot_drain_shadow slot_deadline_early
+# Usage: tests/unit/mutants/run.sh [19 90 101 slot_released slot_1_1 slot_1_2]
+#        tests/unit/mutants/run.sh slot_drain_shadow slot_deadline_early slot_estimate_kept
 #
 # Each test must pass on the RTL and fail on a copy with its mutant applied
 # (mutate.py), with every failure that the mutant causes. slot_released is
 # the slot sequencer as released in 1.0.1, which loses a question in the
 # first cycle of a receive slot. slot_1_1 is the sequencer of release 1.1,
 # whose transmit deadline leaves out the receive drain time and which takes
-# a symbol cut by a sample domain reset into the next slot. The two runs
-# outside the default list take the drain time from the shadow, or put the
-# deadline one cycle early. Copies and builds stay in the build folder.
+# a symbol cut by a sample domain reset into the next slot. slot_1_2 is the
+# sequencer of release 1.2's ECO, which takes the first question counted in
+# a receive slot as its pilot, equalizes data symbols with another slot's
+# estimate, prepares a transmit slot that a disable leaves out, and counts
+# skipped and discarded transmit symbols as underruns. The three runs
+# outside the default list take the drain time from the shadow, put the
+# deadline one cycle early, or keep the estimate of a slot number whose
+# pilot is lost. Copies and builds stay in the build folder.
 set -u
 
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
 BUILD=${BUILD:-$ROOT/build/mutants/unit}
 JOBS=${JOBS:-2}
-MUTANTS=${*:-19 90 101 slot_released slot_1_1}
+MUTANTS=${*:-19 90 101 slot_released slot_1_1 slot_1_2}
 VERILATOR=(verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j "$JOBS")
 mkdir -p "$BUILD"
 
@@ -64,11 +69,21 @@ failure() {
       echo "M 160 QPSK with M 96 16-QAM next, G 3, IDFT decision in the deadline's cycle: IDFT starts after the slot end 1, expected 0"
       echo "question during the reset answered go 1, drop 0"
       echo "stale question in the first cycle of a receive slot answered go 1" ;;
+    slot_1_2)
+      echo "transmit underruns with skipped symbols 6, expected 2"
+      echo "transmit underruns with a discarded result 10, expected 2"
+      echo "pilot lost: first data symbol answered go 1, drop 0, pilot 1, expected a drop as data"
+      echo "data question of another slot: data question of the slot before answered go 1, drop 0"
+      echo "pilot lost four slots after the estimate's: data symbol of the fifth slot answered go 1"
+      echo "disable copied at a receive slot end: symbol assembler starts after the receive slot [1-9]"
+      echo "zero symbols with a slow IFFT: TX_UNDERRUNS added 4, expected 2" ;;
     slot_drain_shadow)
       echo "M 480 64-QAM with M 32 QPSK next, G 2, IDFT decision in the deadline's cycle: IDFT starts after the slot end 1, expected 0"
       echo "M 160 QPSK with M 96 16-QAM next, G 3, IDFT decision in the deadline's cycle: IDFT starts after the slot end 1, expected 0" ;;
     slot_deadline_early)
       echo "IDFT decision one cycle before the deadline: IDFT starts after the slot end 0, expected 1" ;;
+    slot_estimate_kept)
+      echo "pilot lost four slots after the estimate's: data symbol of the fifth slot answered go 1, drop 0, pilot 0" ;;
   esac
 }
 
@@ -97,6 +112,7 @@ copy_name() {
   case $1 in
     slot_released) echo "the released slot sequencer" ;;
     slot_1_1)      echo "the slot sequencer of release 1.1" ;;
+    slot_1_2)      echo "the slot sequencer of release 1.2's ECO" ;;
     slot_*)        echo "the changed slot sequencer" ;;
     *)             echo "the mutant" ;;
   esac

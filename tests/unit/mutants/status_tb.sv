@@ -145,6 +145,7 @@ module status_tb;
     .slot_tx_enable           (),
     .slot_phase               (),
     .slot_running             (),
+    .core_in_reset            (),
     .smp_status_req           (smp_status_req),
     .smp_status_ack           (smp_status_ack),
     .clear_fifo_errors        (clear_fifo_errors),

@@ -26,13 +26,18 @@ TAIL        = 400
 
 # Stimulus word: [31:0] sample, [32] valid, [33] slot_rx_enable,
 # [34] slot_tx_enable, [36:35] slot_phase, [37] second value of M,
-# [38] FIFO reset
+# [38] FIFO reset, [39] core reset seen in the sample domain
 VALID_BIT   = 32
 RX_BIT      = 33
 TX_BIT      = 34
 PHASE_SHIFT = 35
 M_BIT       = 37
 RESET_BIT   = 38
+CORE_BIT    = 39
+
+# Cycles from a slot sample at the port to its word toward the receive FIFO:
+# the port register, the delay line and the word register
+WORD_LATENCY = corr.LINE_DEPTH + 2
 
 PHASE_RECEIVE      = 0
 PHASE_RECEIVE_GAP  = 1
@@ -81,7 +86,22 @@ CASES = {
     # Moves past the 7-bit range saturate, and so does the kept offset
     "saturate": dict(width=16, threshold=None, gaps=0.0,  seed=16,
                      slots=[(0, [16, 16, 16, 16, 16, 0], False), (70, [0, 0, 0, 0, 0, 0], False)]),
+    # A core reset seen from sample 2,600 of the first slot for 30 cycles
+    # ends that slot at once, and the slot that opens 20 cycles after the
+    # reset is taken whole, numbered 2, from the offset kept before the cut
+    "core_reset": dict(width=8, threshold=None, gaps=0.0, seed=17, cut=(2600, 30, 20),
+                       slots=[(4, [3, -2, 5], False), (-3, [2, 1, -4], False)]),
 }
+
+
+def slot_words(words, number):
+    """Words of one slot toward the receive FIFO, with the slot's number
+    modulo 4 (bits 42:41) on every word and the first-of-slot mark (bit 40)
+    on the first, which carries the pilot's start flag. The window
+    controller numbers the slots that it takes from 1 after its reset."""
+    marked = [word | ((number % 4) << 41) for word in words]
+    marked[0] |= 1 << 40
+    return marked
 
 
 def slot_block(moves, head, tail, generator):
@@ -107,10 +127,20 @@ def receive_case(name, taps, settings, corrupt, out):
     if any(len(moves) + 1 != rx_symbols for _, moves, _ in slots):
         raise SystemExit(f"{name}: every slot needs the same symbol count")
 
-    # Timeline: enable rises at rise[s]; slot sample 0 is the next cycle's
+    # Timeline: enable rises at rise[s]; slot sample 0 is the next cycle's.
+    # With a cut, the core reset is seen from cycle cut_cycle, the first
+    # slot's enable falls there, and the next slot opens after the reset.
     slot_cycles = rx_symbols * corr.SYMBOL_SAMPLES
-    rises = [LEAD + s * (slot_cycles + SLOT_GAP) for s in range(len(slots))]
+    cut = settings.get("cut")
+    rises = [LEAD]
+    for _ in slots[1:]:
+        if cut and len(rises) == 1:
+            rises.append(LEAD + 1 + cut[0] + cut[1] + cut[2])
+        else:
+            rises.append(rises[-1] + slot_cycles + SLOT_GAP)
     total = rises[-1] + slot_cycles + SLOT_GAP + TAIL
+    cut_cycle = LEAD + 1 + cut[0] if cut else total
+    core_reset = [1 if cut and cut_cycle <= c < cut_cycle + cut[1] else 0 for c in range(total)]
 
     # Background data, then each slot's symbols at their delay
     bits = generator.integers(0, 2, size=(total, 2))
@@ -140,38 +170,62 @@ def receive_case(name, taps, settings, corrupt, out):
     m_alternate = 0
     m_select = [0] * total
     rx_enable = [0] * total
-    for rise, (delay, moves, new_m) in zip(rises, slots):
+    for number, (rise, (delay, moves, new_m)) in enumerate(zip(rises, slots), start=1):
         if new_m:
             m_alternate ^= 1
             offset = 0
         for index in range(rise - 100, total):
             m_select[index] = m_alternate
-        for index in range(rise, rise + slot_cycles):
+        for index in range(rise, min(rise + slot_cycles, cut_cycle if number == 1 else total)):
             rx_enable[index] = 1
         origin = rise + 1
         result = corr.receive_slot(stream, pattern, threshold, width, rx_symbols, taps,
                                    offset=offset, origin=origin)
         expected = [delay + k * corr.SYMBOL_SAMPLES + sum(moves[:k]) for k in range(rx_symbols)]
         expected_starts = [offset] + expected[1:]
-        if threshold != NO_PEAK and result["starts"] != expected_starts:
-            raise SystemExit(f"{name}: model starts {result['starts']}, stream has {expected_starts}")
-        words += result["words"]
-        searches += result["searches"]
+        slot_searches = result["searches"]
         last = result["end"] + corr.LINE_DEPTH
+        if cut and number == 1:
+            # The cut slot ends at the edge that sees the core reset. Its
+            # magnitudes end with the last sample taken in before that edge,
+            # and its words with the one that the edge still lets leave the
+            # line, one cycle after it. The cut must fall clear of every
+            # search window.
+            done = 0
+            for k in range(1, rx_symbols):
+                window_end = origin + result["starts"][k - 1] + corr.SYMBOL_SAMPLES + corr.HEAD_LAST + width
+                if abs(cut_cycle - window_end) < 4 * corr.update_cycles(taps):
+                    raise SystemExit(f"{name}: the cut falls into the search of boundary {k}")
+                if window_end < cut_cycle:
+                    done = k
+            expected_starts = expected_starts[:done + 1]
+            slot_searches = slot_searches[:done]
+            kept_words = cut_cycle + 2 - (origin + result["starts"][0] + WORD_LATENCY)
+            kept_magnitudes = cut_cycle - origin
+            slot_word_list = slot_words(result["words"], number)[:kept_words]
+            last = kept_magnitudes - 1
+        else:
+            slot_word_list = slot_words(result["words"], number)
+        if threshold != NO_PEAK and result["starts"][:len(expected_starts)] != expected_starts:
+            raise SystemExit(f"{name}: model starts {result['starts']}, stream has {expected_starts}")
+        words += slot_word_list
+        searches += slot_searches
         for index in range(last + 1):
             value = int(result["magnitudes"][origin + index])
             magnitudes.append(value if value >= 0 else 0xFFFFFFFF)
-        print(f"{name}: origin {origin} starts {result['starts']} deltas {result['deltas']}"
-              f" offset {offset} -> {result['offset']}")
-        offset = result["offset"]
+        print(f"{name}: origin {origin} starts {result['starts'][:len(expected_starts)]}"
+              f" deltas {result['deltas'][:len(expected_starts)]} offset {offset} -> "
+              f"{offset if cut and number == 1 else result['offset']}")
+        if not (cut and number == 1):
+            offset = result["offset"]
 
     if corrupt:
         # Expect the second flag's delta one higher
         flagged = [i for i, w in enumerate(words) if (w >> 32) & 1]
         words[flagged[1]] ^= 1 << 33
 
-    stimulus = [(m_select[c] << M_BIT) | (rx_enable[c] << RX_BIT) | (PHASE_RECEIVE << PHASE_SHIFT)
-                | (valid[c] << VALID_BIT) | samples[c] for c in range(total)]
+    stimulus = [(core_reset[c] << CORE_BIT) | (m_select[c] << M_BIT) | (rx_enable[c] << RX_BIT)
+                | (PHASE_RECEIVE << PHASE_SHIFT) | (valid[c] << VALID_BIT) | samples[c] for c in range(total)]
     error, peaks, locked = corr.timing_status(searches)
 
     params = [0] * PARAMS
@@ -191,7 +245,7 @@ def receive_case(name, taps, settings, corrupt, out):
     write_hex(out / "params.hex", params, 8)
     write_hex(out / "pattern.hex", [(pattern >> (32 * r)) & 0xFFFFFFFF for r in range(6)], 8)
     write_hex(out / "stimulus.hex", stimulus, 10)
-    write_hex(out / "words.hex", words, 10)
+    write_hex(out / "words.hex", words, 11)
     write_hex(out / "magnitudes.hex", magnitudes, 8)
     write_hex(out / "tx_words.hex", [0], 9)
     write_hex(out / "tx_mask.hex", [0], 1)
@@ -236,7 +290,7 @@ def full_scale_case(name, taps, corrupt, out):
     write_hex(out / "params.hex", params, 8)
     write_hex(out / "pattern.hex", [(pattern >> (32 * r)) & 0xFFFFFFFF for r in range(6)], 8)
     write_hex(out / "stimulus.hex", stimulus, 10)
-    write_hex(out / "words.hex", result["words"], 10)
+    write_hex(out / "words.hex", slot_words(result["words"], 1), 11)
     write_hex(out / "magnitudes.hex", magnitudes, 8)
     write_hex(out / "tx_words.hex", [0], 9)
     write_hex(out / "tx_mask.hex", [0], 1)
@@ -301,7 +355,7 @@ def transmit_case(name, corrupt, out, reset_at=None):
     write_hex(out / "params.hex", params, 8)
     write_hex(out / "pattern.hex", [0] * 6, 8)
     write_hex(out / "stimulus.hex", stimulus, 10)
-    write_hex(out / "words.hex", [0], 10)
+    write_hex(out / "words.hex", [0], 11)
     write_hex(out / "magnitudes.hex", [0], 8)
     write_hex(out / "tx_words.hex", words, 9)
     write_hex(out / "tx_mask.hex", mask, 1)

@@ -19,7 +19,7 @@ ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
 BUILD=${BUILD:-$ROOT/build/smp}
 JOBS=${JOBS:-2}
 TAPS_LIST=${*:-32}
-CASES="fixed moving extreme nopeak gaps carry saturate fullscale transmit transmit_reset"
+CASES="fixed moving extreme nopeak gaps carry saturate core_reset fullscale transmit transmit_reset"
 
 SOURCES=(
   "$ROOT/rtl/julier_pkg.sv"

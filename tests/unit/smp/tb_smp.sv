@@ -39,14 +39,15 @@ module tb_smp;
   localparam int S_PHASE = 35;
   localparam int S_M     = 37;
   localparam int S_RESET = 38;
+  localparam int S_CORE  = 39;
 
   // ==========================================================================
   // Vectors
   // ==========================================================================
   logic [31:0] params      [PARAMS];
   logic [31:0] pattern     [6];
-  logic [38:0] stimulus    [MAX_CYCLES];
-  logic [39:0] words       [MAX_CYCLES];
+  logic [39:0] stimulus    [MAX_CYCLES];
+  logic [42:0] words       [MAX_CYCLES];
   logic [31:0] magnitudes  [MAX_CYCLES];
   logic [32:0] tx_words    [MAX_CYCLES];
   logic [0:0]  tx_mask     [MAX_CYCLES];
@@ -61,6 +62,7 @@ module tb_smp;
   logic              clk;
   logic              rst_n;
   logic              fifo_rst_n;
+  logic              core_in_reset;
   logic [31:0]       cnv_rx_data;
   logic              cnv_rx_valid;
   logic [31:0]       cnv_tx_data;
@@ -86,9 +88,9 @@ module tb_smp;
   logic              delayed_valid;
   logic              delayed_found;
   logic [5:0]        delayed_offset;
-  logic [39:0]       line_word;
+  logic [42:0]       line_word;
   logic              line_valid;
-  logic [39:0]       fifo_rx_data;
+  logic [42:0]       fifo_rx_data;
   logic              fifo_rx_write;
   logic              fifo_rx_full;
   logic [32:0]       fifo_tx_data;
@@ -164,6 +166,7 @@ module tb_smp;
   window_ctrl u_window (
     .clk                      (clk),
     .rst_n                    (rst_n),
+    .core_in_reset            (core_in_reset),
     .sample_data              (rx_data),
     .slot_rx_enable           (slot_rx_enable),
     .cfg_rx_symbols           (cfg_rx_symbols),
@@ -324,6 +327,7 @@ module tb_smp;
     tx_pointer       = 0;
     rst_n            = 1'b0;
     fifo_rst_n       = 1'b1;
+    core_in_reset    = 1'b0;
     cnv_rx_data      = '0;
     cnv_rx_valid     = 1'b0;
     slot_rx_enable   = 1'b0;
@@ -348,10 +352,12 @@ module tb_smp;
       slot_phase     = stimulus[index][S_PHASE +: 2];
       cfg_m          = stimulus[index][S_M] ? 10'(M_SECOND) : 10'(M_FIRST);
       fifo_rst_n     = !stimulus[index][S_RESET];
+      core_in_reset  = stimulus[index][S_CORE];
       @(negedge clk);
     end
     cycle          = int'(params[P_CYCLES]);
     fifo_rst_n     = 1'b1;
+    core_in_reset  = 1'b0;
     cnv_rx_valid   = 1'b0;
     slot_rx_enable = 1'b0;
     slot_tx_enable = 1'b0;
