@@ -39,6 +39,15 @@ proofs:
 bench:
 	tb/run_bench.sh
 
+# Port-level cases of design faults, kept out of the sign-off list, at both
+# grades
+bench-faults:
+	status=0; \
+	RUNS=tb/fault_runs.txt BENCH_BUILD=build/tb/faults_1125 tb/run_bench.sh || status=1; \
+	RUNS=tb/fault_runs.txt BENCH_BUILD=build/tb/faults_1250 BENCH_PERIOD_NS=0.800 \
+	    BENCH_DEFINES=JULIER_TWO_SYMBOL_CYCLES=3472 tb/run_bench.sh || status=1; \
+	exit $$status
+
 # ============================================================================
 # Gate-level checks
 # ============================================================================
@@ -162,10 +171,11 @@ doc-check: $(DOC_DEF) $(DOC_NETLIST)
 # ============================================================================
 # Continuous integration
 # ============================================================================
-# Function, the flow through global placement with its own checks, the
-# equivalence of the placed netlist, the early constraint check, the
-# floorplan targets and the grades' periods.
-ci: model function place equivalence early check-floorplan check-grades
+# Function, the port-level fault cases at both grades, the flow through
+# global placement with its own checks, the equivalence of the placed
+# netlist, the early constraint check, the floorplan targets and the
+# grades' periods.
+ci: model function bench-faults place equivalence early check-floorplan check-grades
 
-.PHONY: units model unit bench gatesim gatesim-faults function function-1250 early signoff picture picture-units \
+.PHONY: units model unit bench bench-faults gatesim gatesim-faults function function-1250 early signoff picture picture-units \
         pins chains doc-check ci

@@ -2631,6 +2631,667 @@ module julier_bb_tb;
   endtask
 
   // ==========================================================================
+  // Receive slots judged at the ports
+  // ==========================================================================
+  // Times of sample edges, counted as the loopback counts them, from the
+  // latest transmit slot start. The sample clock is exactly periodic in
+  // the simulator, at the measured period.
+  function automatic real edge_time(longint sample_edge);
+    int reference;
+    reference = (u_loop.slots > 256) ? 255 : u_loop.slots - 1;
+    return u_loop.slot_start_time[reference] + (sample_edge - u_loop.slot_start_cycle[reference]) * smp_cycle_ns;
+  endfunction
+
+  // Receive slot that a transmit slot lands on with the frame's loopback
+  function automatic longint receive_edge_after(int slot);
+    return u_loop.slot_start_cycle[slot] + SYMBOL_SAMPLES * (cfg_t + cfg_g);
+  endfunction
+
+  function automatic real samples_ns(real samples);
+    return samples * smp_cycle_ns;
+  endfunction
+
+  // Every symbol on m_axis from one receive slot, taken by the time of its
+  // last beat. A symbol is right when it names a serial and every LLR sign
+  // equals the payload bit sent. A window that held only zeros at cnv_rx
+  // gives a zero estimate (pilot) or a zero symbol (data), and either gives
+  // LLR 0 on every sign bit (signless). So a slot whose pilot window held
+  // zeros may give only signless symbols, and a slot with a real pilot
+  // only right ones, or signless ones where one of its data windows held
+  // zeros. Any other symbol was not equalized with its own slot's pilot.
+  typedef enum {RECEIVED_DATA, RECEIVED_ZERO_DATA, RECEIVED_ZERO_PILOT} received_t;
+
+  typedef struct {
+    int symbols;
+    int right;
+    int wrong;
+  } slot_outputs_t;
+
+  task automatic judge_outputs(real from, real to, received_t received, string what,
+                               output slot_outputs_t outputs);
+    bit    signless;
+    bit    named;
+    bit    right;
+    string note;
+    note = "";
+    if (received == RECEIVED_ZERO_PILOT) begin
+      note = ", pilot window all zero";
+    end
+    outputs.symbols = 0;
+    outputs.right   = 0;
+    outputs.wrong   = 0;
+    check(u_sink.symbols <= MAX_HISTORY, "receive history full");
+    for (int index = 0; index < u_sink.symbols && index < MAX_HISTORY; index++) begin
+      if (u_sink.history_time[index] > from && u_sink.history_time[index] <= to) begin
+        outputs.symbols++;
+        signless = u_sink.history_signs[index] > 0 &&
+                   u_sink.history_sign_zeros[index] == u_sink.history_signs[index];
+        named    = u_sink.history_serial[index] >= 0 && u_sink.history_errors[index] == 0;
+        case (received)
+          RECEIVED_DATA:      right = named;
+          RECEIVED_ZERO_DATA: right = named || signless;
+          default:            right = signless;
+        endcase
+        if (right) begin
+          outputs.right++;
+        end else begin
+          outputs.wrong++;
+          fail($sformatf("%s: receive symbol at %0.1f ns (%0d LLRs, serial %0d, %0d sign errors, %0d of %0d sign LLRs 0%s) not equalized with its own slot's pilot",
+                         what, u_sink.history_time[index], u_sink.history_llrs[index], u_sink.history_serial[index],
+                         u_sink.history_errors[index], u_sink.history_sign_zeros[index], u_sink.history_signs[index],
+                         note));
+        end
+      end
+    end
+  endtask
+
+  // Sample edges from the first edge after a reset's release to the first
+  // sample of the restarted receive slot, measured from the transmit slot
+  // of the restarted frame, which follows R + G symbols after it
+  task automatic restart_edge(output longint sample_edge);
+    wait_transmit_slot();
+    sample_edge = u_loop.slot_start_cycle[u_loop.slots - 1] - SYMBOL_SAMPLES * (cfg_r + cfg_g);
+  endtask
+
+  // Sample domain reset from half a sample before one edge to half a
+  // sample before another, so that the release meets a known edge
+  task automatic smp_reset_edges(longint assert_edge, longint release_edge);
+    #(edge_time(assert_edge) - 0.5 * smp_cycle_ns - $realtime);
+    smp_rst_n = 1'b0;
+    #(edge_time(release_edge) - 0.5 * smp_cycle_ns - $realtime);
+    smp_rst_n = 1'b1;
+  endtask
+
+  // Core reset from a time, at least length long, released 2 ns after a
+  // ring_clk edge, so that the reload meets the same ring phase each time
+  task automatic core_reset_from(real assert_time, real length, output longint release_edge,
+                                 output real released);
+    #(assert_time - $realtime);
+    core_rst_n = 1'b0;
+    #(length);
+    @(posedge ring_clk);
+    #(2.0);
+    core_rst_n   = 1'b1;
+    released     = $realtime;
+    release_edge = u_loop.cycle;
+  endtask
+
+  // ==========================================================================
+  // Test: pilot lost to a gap below the minimum
+  // ==========================================================================
+  // M = 480 and 64-QAM with R = T = 4 and G = 0, payload buffered. The
+  // transmit symbols are late, as a gap below the minimum allows, so the
+  // first transmit windows at cnv_tx can be zero, and their transforms may
+  // still hold the FFT memories when the next receive slot opens. Each
+  // receive slot must give only symbols equalized with its own pilot, and
+  // each of its data symbols must leave m_axis or be counted in RX_DROPS,
+  // where a lost pilot may be counted with them. The loopback is 1,024 T samples for the
+  // first slots, and then one symbol shorter, which puts every transmit
+  // window one place earlier in the receive slot, so that a slot's data
+  // windows carry the transmit slot's first symbols whichever its pilot
+  // window holds.
+  localparam int GAP_FRAMES = 5;
+
+  task automatic test_lost_pilot_gap();
+    int            first;
+    int            slot;
+    int            early;
+    real           receive_start;
+    real           window_end;
+    int            drops;
+    int            drops_before;
+    logic [15:0]   mask;
+    received_t     received;
+    slot_outputs_t outputs;
+    string         what;
+
+    configure(3, 2, 0, 4, 4, 0, 16, 1'b0);
+    check(cfg_g < min_gaps[3], $sformatf("G = %0d is not below the minimum gap of %0d", cfg_g, min_gaps[3]));
+    u_sink.bits_per_point = MOD_BITS[cfg_modulation];
+    start_traffic();
+    wait_transmit_slot();
+    first        = u_loop.slots - 1;
+    drops_before = 0;
+
+    for (slot = 0; slot < 2 * GAP_FRAMES; slot++) begin
+      // Transmit symbols that the shorter loopback skips
+      early = (slot > GAP_FRAMES) ? 1 : 0;
+      if (slot == 0) begin
+        receive_start = edge_time(u_loop.slot_start_cycle[first] - SYMBOL_SAMPLES * (cfg_r + cfg_g));
+        mask          = 16'hFFFF;
+      end else begin
+        receive_start = edge_time(receive_edge_after(first + slot - 1));
+        mask          = (u_loop.slot_zero_mask[first + slot - 1] >> early) | (16'hFFFF << (cfg_t - early));
+      end
+      mask     = mask & ((16'h1 << cfg_r) - 16'h1);
+      received = mask[0] ? RECEIVED_ZERO_PILOT : (mask != 16'h0) ? RECEIVED_ZERO_DATA : RECEIVED_DATA;
+      window_end = receive_start + samples_ns(SYMBOL_SAMPLES * (cfg_r + 2.5));
+      #(window_end - $realtime);
+      read_counter(REG_RX_DROPS, drops);
+      what = $sformatf("gap below the minimum, loopback %0d samples, receive slot %0d", loop_delay, slot);
+      judge_outputs(receive_start + samples_ns(SYMBOL_SAMPLES), window_end, received, what, outputs);
+      $display("%s: zero windows received %b, %0d symbols on m_axis (%0d right), RX_DROPS rose by %0d",
+               what, mask, outputs.symbols, outputs.right, drops - drops_before);
+      check(outputs.symbols + drops - drops_before >= cfg_r - 1 &&
+            outputs.symbols + drops - drops_before <= cfg_r,
+            $sformatf("%s: %0d symbols on m_axis and %0d counted in RX_DROPS for %0d data symbols and a pilot",
+                      what, outputs.symbols, drops - drops_before, cfg_r - 1));
+      drops_before = drops;
+
+      // The next receive slot takes the transmit slot now being sent
+      if (slot == GAP_FRAMES) begin
+        loop_delay = SYMBOL_SAMPLES * (cfg_t + cfg_g - 1);
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: pilot lost after a sample domain reset
+  // ==========================================================================
+  // M = 480 and QPSK with R = T = 4 at the minimum gap and steady traffic.
+  // smp_rst_n is held low for 30 samples (40.7 ns) from 150 to 600 samples
+  // into the second, third or fourth symbol of a receive slot, while the
+  // symbol before it is in the FFT passes and has not asked for pass five
+  // (it asks 81 samples and 3 + 1,084 core cycles after its last sample,
+  // baseband specification, sections 3.4 and 5.3) and the cut symbol is being
+  // collected. Both are dropped and counted, and the data symbols answered
+  // before the reset leave m_axis. The restarted receive slot begins a
+  // measured number of edges after the release, and the loopback is set
+  // for it to take the transmit slot before the cut one from its pilot, so
+  // that its data symbols equalized with its own pilot name their serials
+  // with every sign right. A restarted slot whose pilot is lost must have
+  // its data symbols dropped and counted instead.
+  localparam int RESET_CUT_ROUNDS = 2;
+  localparam int PLACE_TOLERANCE  = 3;
+
+  task automatic test_lost_pilot_reset();
+    longint        latency;
+    longint        release_edge;
+    longint        start_edge;
+    longint        planned;
+    longint        receive_edge;
+    longint        assert_edge;
+    longint        transmit_cycle;
+    int            transmit_slot;
+    int            symbol;
+    int            place;
+    int            drops;
+    int            drops_before;
+    real           released;
+    slot_outputs_t cut;
+    slot_outputs_t restarted;
+    string         what;
+
+    configure(3, 0, 0, 4, 4, min_gaps[3], 16, 1'b0);
+    start_traffic();
+    wait_transmit_slot();
+    loop_check = 1'b1;
+    wait_matched(cfg_r - 1, 40, "traffic before the sample domain resets");
+
+    // Start latency of a restarted slot, from a reset in the gap after a
+    // transmit slot
+    wait_transmit_slot();
+    loop_check   = 1'b0;
+    assert_edge  = u_loop.slot_start_cycle[u_loop.slots - 1] + SYMBOL_SAMPLES * cfg_t + 300;
+    release_edge = assert_edge + 30;
+    smp_reset_edges(assert_edge, release_edge);
+    restart_edge(start_edge);
+    latency = start_edge - release_edge;
+    $display("lost pilot after a sample reset: receive slot restarts %0d edges after the release", latency);
+
+    for (int step = 0; step < 3 * RESET_CUT_ROUNDS; step++) begin
+      symbol = 1 + step % 3;
+      place  = 150 + $urandom_range(450);
+      what   = $sformatf("sample domain reset %0d samples into symbol %0d of a receive slot", place, symbol);
+
+      // Cut slot after the transmit slot just seen, with RX_DROPS read
+      // before it
+      transmit_slot  = u_loop.slots - 1;
+      transmit_cycle = u_loop.slot_start_cycle[transmit_slot];
+      receive_edge   = receive_edge_after(transmit_slot);
+      read_counter(REG_RX_DROPS, drops_before);
+      check($realtime < edge_time(receive_edge), $sformatf("%s: RX_DROPS read after the slot began", what));
+      assert_edge  = receive_edge + SYMBOL_SAMPLES * symbol + place;
+      release_edge = assert_edge + 30;
+      smp_reset_edges(assert_edge, release_edge);
+      released = $realtime;
+      planned  = release_edge + latency;
+      loop_delay = int'(planned - transmit_cycle);
+
+      // Outputs of the cut slot are out before the restarted slot's first
+      #(released + samples_ns(1.5 * SYMBOL_SAMPLES) - $realtime);
+      u_sink.restart();
+      #(edge_time(planned + SYMBOL_SAMPLES * cfg_r + SYMBOL_SAMPLES / 2) - $realtime);
+      loop_delay = SYMBOL_SAMPLES * (cfg_t + cfg_g);
+      #(edge_time(planned + SYMBOL_SAMPLES * cfg_r) + samples_ns(2.5 * SYMBOL_SAMPLES) - $realtime);
+      read_counter(REG_RX_DROPS, drops);
+
+      judge_outputs(edge_time(receive_edge), released + samples_ns(1.5 * SYMBOL_SAMPLES), RECEIVED_DATA,
+                    {what, ", cut slot"}, cut);
+      judge_outputs(released + samples_ns(1.5 * SYMBOL_SAMPLES), $realtime, RECEIVED_DATA,
+                    {what, ", restarted slot"}, restarted);
+      restart_edge(start_edge);
+      $display("%s: restarted slot %0d edges from its planned start, cut slot %0d symbols on m_axis, restarted slot %0d (%0d right), RX_DROPS rose by %0d",
+               what, start_edge - planned, cut.symbols, restarted.symbols, restarted.right, drops - drops_before);
+      check(start_edge - planned <= PLACE_TOLERANCE && planned - start_edge <= PLACE_TOLERANCE,
+            $sformatf("%s: placement, restarted slot began %0d edges from its planned start", what, start_edge - planned));
+      check(cut.symbols == ((symbol > 1) ? symbol - 2 : 0),
+            $sformatf("%s: %0d symbols of the cut slot on m_axis, the %0d data symbols answered before the reset expected",
+                      what, cut.symbols, (symbol > 1) ? symbol - 2 : 0));
+      check(restarted.symbols + drops - drops_before >= cfg_r + 1 &&
+            restarted.symbols + drops - drops_before <= cfg_r + 2,
+            $sformatf("%s: %0d symbols of the restarted slot on m_axis and %0d counted in RX_DROPS, for its %0d data symbols, its pilot and the 2 cut symbols",
+                      what, restarted.symbols, drops - drops_before, cfg_r - 1));
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: core reset in a receive slot
+  // ==========================================================================
+  // M = 480 and QPSK with R = T = 4 at the minimum gap and steady traffic.
+  // core_rst_n is held low for 40 ns or 357 ns at points spread over a
+  // receive slot. With CTRL.enable set the sequence restarts with a receive
+  // slot a measured number of edges after the release, and the loopback is
+  // set for it to take the transmit slot before the cut one from its
+  // pilot. Its data symbols must leave m_axis equalized with its own pilot
+  // or be counted in RX_DROPS, which the reset cleared, and no symbol of
+  // the cut slot may be taken into it.
+  localparam int CORE_CUT_PLACES [5]  = '{120, 631, 1700, 2800, 3700};
+  localparam real CORE_CUT_LENGTH [5] = '{40.0, 40.0, 40.0, 40.0, 357.0};
+
+  task automatic test_core_reset_receive();
+    longint        latency;
+    longint        release_edge;
+    longint        start_edge;
+    longint        planned;
+    longint        receive_edge;
+    longint        transmit_cycle;
+    int            transmit_slot;
+    int            drops;
+    real           released;
+    slot_outputs_t restarted;
+    string         what;
+
+    configure(3, 0, 0, 4, 4, min_gaps[3], 16, 1'b0);
+    start_traffic();
+    wait_transmit_slot();
+    loop_check = 1'b1;
+    wait_matched(cfg_r - 1, 40, "traffic before the core resets");
+
+    // Start latency of a restarted slot, from a reset in the gap after a
+    // transmit slot
+    wait_transmit_slot();
+    loop_check = 1'b0;
+    core_reset_from(edge_time(u_loop.slot_start_cycle[u_loop.slots - 1] + SYMBOL_SAMPLES * cfg_t + 300), RESET_NS,
+                    release_edge, released);
+    restart_edge(start_edge);
+    latency = start_edge - release_edge;
+    $display("core reset in a receive slot: receive slot restarts %0d edges after the release", latency);
+
+    foreach (CORE_CUT_PLACES[step]) begin
+      what = $sformatf("core reset of %0.0f ns %0d samples into a receive slot", CORE_CUT_LENGTH[step],
+                       CORE_CUT_PLACES[step]);
+      transmit_slot  = u_loop.slots - 1;
+      transmit_cycle = u_loop.slot_start_cycle[transmit_slot];
+      receive_edge   = receive_edge_after(transmit_slot);
+      core_reset_from(edge_time(receive_edge + CORE_CUT_PLACES[step]), CORE_CUT_LENGTH[step], release_edge, released);
+      planned    = release_edge + latency;
+      loop_delay = int'(planned - transmit_cycle);
+      u_sink.restart();
+
+      #(edge_time(planned + SYMBOL_SAMPLES * cfg_r + SYMBOL_SAMPLES / 2) - $realtime);
+      loop_delay = SYMBOL_SAMPLES * (cfg_t + cfg_g);
+      #(edge_time(planned + SYMBOL_SAMPLES * cfg_r) + samples_ns(2.5 * SYMBOL_SAMPLES) - $realtime);
+      read_counter(REG_RX_DROPS, drops);
+      judge_outputs(released, $realtime, RECEIVED_DATA, what, restarted);
+      restart_edge(start_edge);
+      $display("%s: restarted slot %0d edges from its planned start, %0d symbols on m_axis (%0d right), RX_DROPS %0d",
+               what, start_edge - planned, restarted.symbols, restarted.right, drops);
+      check(start_edge - planned <= PLACE_TOLERANCE && planned - start_edge <= PLACE_TOLERANCE,
+            $sformatf("%s: placement, restarted slot began %0d edges from its planned start", what, start_edge - planned));
+      check(restarted.symbols <= cfg_r - 1 && restarted.symbols + drops >= cfg_r - 1 && restarted.symbols + drops <= cfg_r,
+            $sformatf("%s: %0d symbols on m_axis and %0d counted in RX_DROPS since the reset, the restarted slot has %0d data symbols",
+                      what, restarted.symbols, drops, cfg_r - 1));
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: CTRL.enable cleared in a receive slot
+  // ==========================================================================
+  // CTRL is written 0 without a hold 300 samples into a receive slot, at
+  // M = 96 and 16-QAM with R = T = 2, 3 and 4 at the minimum gap. The copy
+  // at the slot's end stops the sequence (interface specification, 6.4):
+  // no transmit slot follows, the receive slot's symbols finish, and
+  // STATUS[0] falls once the engines are idle, which the minimum gap
+  // bounds. No payload may be taken for a transmit slot, so after the
+  // sequence is enabled again the first serial received follows the last
+  // one received before the stop.
+  task automatic test_stop_in_receive();
+    for (int slots = 2; slots <= 4; slots++) begin
+      stop_in_receive(slots);
+    end
+  endtask
+
+  task automatic stop_in_receive(int slots);
+    longint        receive_edge;
+    real           receive_end;
+    real           written;
+    real           fallen;
+    real           restarted;
+    int            transmit_slots;
+    int            last_serial;
+    int            next_serial;
+    logic [31:0]   status;
+    slot_outputs_t outputs;
+    string         what;
+
+    configure(1, 1, 0, slots, slots, min_gaps[1], 256, 1'b0);
+    u_sink.bits_per_point = MOD_BITS[cfg_modulation];
+    what = $sformatf("CTRL.enable written 0 in a receive slot of R = T = %0d, G = %0d", cfg_r, cfg_g);
+    start_traffic();
+    wait_transmit_slot();
+    wait_transmit_slot();
+    receive_edge = receive_edge_after(u_loop.slots - 1);
+    receive_end  = edge_time(receive_edge + SYMBOL_SAMPLES * cfg_r);
+
+    #(edge_time(receive_edge + 300) - $realtime);
+    transmit_slots = u_loop.slots;
+    reg_set(REG_CTRL, 32'h0);
+    written = $realtime;
+    check(written < receive_end - samples_ns(SYMBOL_SAMPLES / 2), $sformatf("%s: write not inside the slot", what));
+
+    fallen = -1.0;
+    while ($realtime < receive_end + samples_ns(SYMBOL_SAMPLES * (2 * cfg_g + cfg_t + 1))) begin
+      #(samples_ns(SYMBOL_SAMPLES / 8));
+      reg_read(REG_STATUS, status);
+      if (!status[0] && fallen < 0.0) begin
+        fallen = $realtime;
+      end
+    end
+    judge_outputs(edge_time(receive_edge), receive_end + samples_ns(SYMBOL_SAMPLES * 2.5), RECEIVED_DATA, what, outputs);
+    $display("%s: %0d transmit slots after the write, STATUS[0] read 0 first %0.1f ns after the slot end, %0d symbols of the slot on m_axis",
+             what, u_loop.slots - transmit_slots, fallen - receive_end, outputs.symbols);
+    check(u_loop.slots == transmit_slots,
+          $sformatf("%s: %0d transmit slots followed the slot at whose end CTRL.enable 0 was copied", what,
+                    u_loop.slots - transmit_slots));
+    check(fallen > 0.0 && fallen <= receive_end + samples_ns(SYMBOL_SAMPLES * (cfg_g + 1)),
+          $sformatf("%s: STATUS[0] still 1 %0d symbols after the slot end, though the receive drain fits in the gap of %0d",
+                    what, cfg_g + 1, cfg_g));
+    check(outputs.right == cfg_r - 1,
+          $sformatf("%s: %0d of the slot's %0d data symbols on m_axis", what, outputs.right, cfg_r - 1));
+
+    // Enabled again once every sample sent since the stop has passed the
+    // loopback
+    last_serial = u_sink.last_serial;
+    #(receive_end + samples_ns(SYMBOL_SAMPLES * (3 * cfg_g + 2 * cfg_t + 1)) - $realtime);
+    reg_set(REG_CTRL, 32'h1);
+    restarted = $realtime;
+    wait_transmit_slot();
+    #(u_loop.slot_start_time[u_loop.slots - 1] + samples_ns(SYMBOL_SAMPLES * (cfg_t + cfg_g + cfg_r + 2.5)) - $realtime);
+    next_serial = -1;
+    for (int index = 0; index < u_sink.symbols && index < MAX_HISTORY; index++) begin
+      if (next_serial < 0 && u_sink.history_time[index] > restarted && u_sink.history_serial[index] >= 0) begin
+        next_serial = u_sink.history_serial[index];
+      end
+    end
+    $display("%s: last serial before the stop %0d, first after the restart %0d", what, last_serial, next_serial);
+    check(next_serial == last_serial + 1,
+          $sformatf("%s: serial %0d received last before the stop and %0d first after it, payload taken for a transmit slot after the stop",
+                    what, last_serial, next_serial));
+    stop_slots();
+  endtask
+
+  // ==========================================================================
+  // Test: slots and gaps of 0 symbols
+  // ==========================================================================
+  // A slot count of 0 leaves that part out (interface specification, 4.1),
+  // so the frame is exactly 1,024 (R + T + 2G) samples, which the transmit
+  // slot starts at cnv_tx_en show. With T = 0 the receive slots are timed
+  // by their data symbols' last beats on m_axis, which follow their last
+  // samples by the same processing time in core cycles, within a crossing
+  // cycle or two. EMPTY_TOLERANCE in samples bounds that spread.
+  localparam int EMPTY_FRAMES    = 4;
+  localparam int EMPTY_TOLERANCE = 2;
+
+  task automatic test_empty_part(int r, int t, int g);
+    longint frame;
+    longint period;
+    real    times [$];
+    real    spread;
+    string  what;
+
+    configure(0, 0, 0, r, t, g, 256, 1'b0);
+    frame = SYMBOL_SAMPLES * (r + t + 2 * g);
+    what  = $sformatf("SLOT with R = %0d, T = %0d, G = %0d", r, t, g);
+    start_traffic();
+
+    if (t > 0) begin
+      wait_transmit_slot();
+      for (int slot = 1; slot <= EMPTY_FRAMES; slot++) begin
+        wait_transmit_slot();
+        period = u_loop.slot_start_cycle[u_loop.slots - 1] - u_loop.slot_start_cycle[u_loop.slots - 2];
+        $display("%s: transmit slots %0d samples apart", what, period);
+        check(period == frame, $sformatf("%s: transmit slots %0d samples apart, the frame is %0d", what, period, frame));
+        check(u_loop.last_slot_length == SYMBOL_SAMPLES * t,
+              $sformatf("%s: transmit slot of %0d samples", what, u_loop.last_slot_length));
+      end
+    end else begin
+      #(samples_ns(frame * (EMPTY_FRAMES + 2)));
+      for (int index = 0; index < u_sink.symbols && index < MAX_HISTORY; index++) begin
+        times.push_back(u_sink.history_time[index]);
+      end
+      check(times.size() >= (EMPTY_FRAMES + 1) * (r - 1),
+            $sformatf("%s: %0d receive symbols on m_axis in %0d frames", what, times.size(), EMPTY_FRAMES + 1));
+      for (int index = r - 1; index < times.size(); index++) begin
+        spread = (times[index] - times[index - (r - 1)]) / smp_cycle_ns - frame;
+        $display("%s: symbols of consecutive receive slots %0.2f samples further apart than the frame", what, spread);
+        check(spread <= EMPTY_TOLERANCE && spread >= -EMPTY_TOLERANCE,
+              $sformatf("%s: receive symbols of consecutive slots %0.1f samples apart, the frame is %0d",
+                        what, spread + frame, frame));
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: TX_UNDERRUNS with payload buffered
+  // ==========================================================================
+  // TX_UNDERRUNS counts zero symbols sent, and a zero symbol is sent only
+  // when no payload symbol is buffered at a transmit data symbol's start
+  // (interface specification, 2.2 and 6.2). With the source offering
+  // payload in every cycle the buffer stays full, so each case must read
+  // 0. A late slot's zero samples count in FIFO_ERRORS only.
+  task automatic expect_no_underruns(string what);
+    int value;
+    read_counter(REG_TX_UNDERRUNS, value);
+    $display("%s: TX_UNDERRUNS %0d, %0d symbols at cnv_tx all zero", what, value, u_loop.zero_symbols);
+    check(value == 0, $sformatf("%s: TX_UNDERRUNS %0d with payload buffered at every transmit symbol", what, value));
+  endtask
+
+  // A full buffer holds s_axis_tready low with a beat waiting, except for
+  // the few cycles in which it takes the beats of a freed place
+  task automatic expect_buffer_full(string what);
+    bit full;
+    full = 1'b0;
+    for (int cycle = 0; cycle < 64 && !full; cycle++) begin
+      @(posedge core_clk);
+      full = (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b0);
+    end
+    check(full, $sformatf("%s: payload buffer not full, s_axis_tready high for 64 cycles", what));
+  endtask
+
+  // Case a: smp_rst_n low for 40 ns in the gap before a transmit slot,
+  // at M = 96 and 16-QAM with 15 payload symbols buffered
+  localparam real UNDERRUN_RESET_PLACES [2] = '{1.0, 0.35};
+
+  task automatic test_underrun_reset();
+    longint transmit_edge;
+    longint assert_edge;
+    string  what;
+
+    configure(1, 1, 0, 3, 3, min_gaps[1], 256, 1'b0);
+    source_idle = 0;
+    start_traffic();
+    wait_transmit_slot();
+    wait_transmit_slot();
+    expect_no_underruns("traffic before the sample domain resets");
+    foreach (UNDERRUN_RESET_PLACES[step]) begin
+      what = $sformatf("sample domain reset %0.2f symbols before a transmit slot", UNDERRUN_RESET_PLACES[step]);
+      wait_transmit_slot();
+      transmit_edge = u_loop.slot_start_cycle[u_loop.slots - 1] + SYMBOL_SAMPLES * (cfg_r + cfg_t + 2 * cfg_g);
+      assert_edge   = transmit_edge - longint'(UNDERRUN_RESET_PLACES[step] * SYMBOL_SAMPLES);
+      #(edge_time(assert_edge) - samples_ns(80) - $realtime);
+      expect_buffer_full(what);
+      check(u_source.next_serial - u_loop.data_symbols >= 15,
+            $sformatf("%s: only %0d payload symbols taken and not sent", what, u_source.next_serial - u_loop.data_symbols));
+      smp_reset_edges(assert_edge, assert_edge + 30);
+      wait_transmit_slot();
+      #(samples_ns(SYMBOL_SAMPLES * cfg_t) + 400.0);
+      expect_no_underruns(what);
+      check(u_loop.zero_symbols == 0, $sformatf("%s: %0d zero symbols at cnv_tx", what, u_loop.zero_symbols));
+    end
+  endtask
+
+  // Case b: M = 480 and 64-QAM with R = T = 3 and G = 3, m_axis_tready low
+  // from the fifth beat of a receive slot's last symbol for 4,000, 5,000
+  // and 6,000 cycles of 0.8888 ns, the same time at either grade, which
+  // makes the next transmit slot late in part or whole
+  localparam real LATE_STALLS_NS [3] = '{3555.2, 4444.0, 5332.8};
+
+  task automatic test_underrun_late();
+    longint receive_edge;
+    real    limit;
+    int     symbols;
+    int     beats;
+    int     stall;
+    int     stalls;
+    int     fifo_before;
+    int     fifo_after;
+    string  what;
+
+    configure(3, 2, 0, 3, 3, 3, 256, 1'b0);
+    source_idle = 0;
+    start_traffic();
+    wait_transmit_slot();
+    expect_no_underruns("traffic before the stalls");
+
+    foreach (LATE_STALLS_NS[step]) begin
+      stall = int'(LATE_STALLS_NS[step] / core_period);
+      what  = $sformatf("m_axis stalled %0d cycles from the fifth beat of a receive slot's last symbol", stall);
+      wait_transmit_slot();
+      read_counter(REG_FIFO_ERRORS, fifo_before);
+      receive_edge = receive_edge_after(u_loop.slots - 1);
+      #(edge_time(receive_edge) - $realtime);
+      symbols = u_sink.symbols;
+      limit   = $realtime + samples_ns(SYMBOL_SAMPLES * (cfg_r + 7));
+      while (u_sink.symbols < symbols + cfg_r - 2 && $realtime < limit) @(posedge core_clk);
+      beats = 0;
+      while (beats < 5 && $realtime < limit) begin
+        @(posedge core_clk);
+        if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
+          beats++;
+        end
+      end
+      check(beats == 5, $sformatf("%s: the last receive symbol never reached its fifth beat", what));
+      @(negedge core_clk);
+      sink_stall = 1'b1;
+      stalls = m_axis_stalls;
+      while (m_axis_stalls - stalls < stall - 1 && $realtime < limit) @(negedge core_clk);
+      sink_stall = 1'b0;
+      check(m_axis_stalls - stalls >= stall - 1,
+            $sformatf("%s: m_axis stalled only %0d cycles", what, m_axis_stalls - stalls));
+      expect_buffer_full(what);
+
+      wait_transmit_slot();
+      #(samples_ns(SYMBOL_SAMPLES * cfg_t) + 400.0);
+      read_counter(REG_FIFO_ERRORS, fifo_after);
+      $display("%s: FIFO_ERRORS[31:16] rose by %0d over the next transmit slot of %0d samples", what,
+               fifo_after[31:16] - fifo_before[31:16], SYMBOL_SAMPLES * cfg_t);
+      expect_no_underruns(what);
+    end
+  endtask
+
+  // Case c: G = 0 at M = 480 with R = T = 2, so every transmit slot is late
+  localparam int NO_GAP_FRAMES = 6;
+
+  task automatic test_underrun_no_gap();
+    configure(3, 0, 0, 2, 2, 0, 256, 1'b0);
+    source_idle = 0;
+    start_traffic();
+    wait_transmit_slot();
+    repeat (NO_GAP_FRAMES) wait_transmit_slot();
+    #(samples_ns(SYMBOL_SAMPLES * cfg_t) + 400.0);
+    expect_buffer_full("G = 0");
+    expect_no_underruns("G = 0 at M = 480, R = T = 2");
+  endtask
+
+  // ==========================================================================
+  // Test: CFG_COMMIT after a core reset
+  // ==========================================================================
+  // M = 32 and QPSK with R = 4, T = 2 and G = 2, running. After a transmit
+  // slot no copy waits. core_rst_n is held low for 40 ns, and 40 ring_clk
+  // cycles after the release, once s_axis_tready shows that the reload has
+  // landed, CFG_COMMIT[1] must read 0 (interface specification, 5.1 and
+  // 6.4). Each reset meets another ring_clk phase.
+  localparam int COMMIT_RESETS = 3;
+
+  task automatic test_commit_after_reset();
+    logic [31:0] value;
+    real         released;
+    real         ready;
+    string       what;
+
+    configure(0, 0, 0, 4, 2, 2, 256, 1'b0);
+    start_traffic();
+    wait_transmit_slot();
+    for (int step = 0; step < COMMIT_RESETS; step++) begin
+      what = $sformatf("core reset %0d", step);
+      wait_transmit_slot();
+      #(samples_ns(SYMBOL_SAMPLES * (cfg_t + 0.25)));
+      reg_expect(REG_CFG_COMMIT, 32'h0, $sformatf("%s: CFG_COMMIT after a transmit slot, before the reset", what));
+      @(posedge ring_clk);
+      #(1.0 + 3.1 * step);
+      core_rst_n = 1'b0;
+      #(RESET_NS);
+      core_rst_n = 1'b1;
+      released = $realtime;
+      ready    = -1.0;
+      while ($realtime < released + 40 * RING_PERIOD) begin
+        @(posedge core_clk);
+        if (ready < 0.0 && s_axis_tready === 1'b1) begin
+          ready = $realtime;
+        end
+      end
+      reg_read(REG_CFG_COMMIT, value);
+      $display("%s: s_axis_tready high %0.1f ns after the release, CFG_COMMIT %h read 40 ring_clk cycles after it",
+               what, ready - released, value);
+      check(ready > 0.0, $sformatf("%s: s_axis_tready still low 40 ring_clk cycles after the release", what));
+      check(!value[1],
+            $sformatf("%s: CFG_COMMIT %h 40 ring_clk cycles after the release, the reload landed %0.1f ns after it",
+                      what, value, ready - released));
+    end
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
   initial begin
@@ -2739,6 +3400,17 @@ module julier_bb_tb;
       "fade":         test_fade();
       "backpressure": test_backpressure();
       "starve":       test_starve();
+      "lost_pilot_gap":     test_lost_pilot_gap();
+      "lost_pilot_reset":   test_lost_pilot_reset();
+      "core_reset_receive": test_core_reset_receive();
+      "stop_in_receive":    test_stop_in_receive();
+      "empty_receive":      test_empty_part(0, 2, 2);
+      "empty_transmit":     test_empty_part(2, 0, 2);
+      "empty_gap":          test_empty_part(2, 2, 0);
+      "underrun_reset":     test_underrun_reset();
+      "underrun_late":      test_underrun_late();
+      "underrun_no_gap":    test_underrun_no_gap();
+      "commit_after_reset": test_commit_after_reset();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -2753,7 +3425,7 @@ module julier_bb_tb;
   // ==========================================================================
   initial begin
     wait (phases_set);
-    #((test_name == "modes" || test_name == "reset_smp") ? 700_000.0 : 400_000.0);
+    #((test_name == "modes" || test_name == "reset_smp" || test_name == "stop_in_receive") ? 700_000.0 : 400_000.0);
     fail("watchdog: the test did not end in time");
     finish_bench();
   end

@@ -6,13 +6,19 @@
 # BENCH_DEFINES the design's defines as NAME=VALUE words (a grade's, as its
 # design description gives them), and BENCH_PERIOD_NS the core_clk period
 # in ns (the bench's default, the 1.125 GHz grade, if unset), added last to
-# every run as the sign-off command does.
+# every run as the sign-off command does. RUNS names the list of runs, one
+# plusarg set a line (tb/runs.txt if unset).
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 build=${BENCH_BUILD:-build/tb/verilator}
+runs=${RUNS:-tb/runs.txt}
 mkdir -p "$build"
+if [ ! -f "$runs" ]; then
+  echo "run list $runs does not exist" >&2
+  exit 1
+fi
 
 # Design sources
 if [ -z "${DESIGN:-}" ]; then
@@ -60,7 +66,7 @@ while read -r args; do
     [ -n "$verdict" ] || verdict="BENCH FAIL (no verdict)"
   fi
   printf '%-36s %-24s %6.2f s\n' "$name" "$verdict" "$(echo "$end - $start" | bc)"
-done < tb/runs.txt
+done < "$runs"
 total_end=$(date +%s.%N)
 printf 'total %.2f s, %d runs failed\n' "$(echo "$total_end - $total_start" | bc)" "$failures"
 [ "$failures" -eq 0 ]

@@ -40,6 +40,12 @@ module tb_llr_sink
   real history_time   [MAX_HISTORY];
   int  history_errors [MAX_HISTORY];
 
+  // LLRs of the sign bits (the first two of each point's bits_per_point)
+  // and how many of them are 0, as a zero estimate or a zero symbol gives
+  int  bits_per_point;
+  int  history_signs      [MAX_HISTORY];
+  int  history_sign_zeros [MAX_HISTORY];
+
   // ==========================================================================
   // Symbol in progress
   // ==========================================================================
@@ -67,6 +73,7 @@ module tb_llr_sink
     last_serial       = -1;
     count             = 0;
     held_valid        = 1'b0;
+    bits_per_point    = 2;
   end
 
   // ==========================================================================
@@ -81,6 +88,8 @@ module tb_llr_sink
     bit          named;
     int          serial;
     int          wrong;
+    int          signs;
+    int          sign_zeros;
 
     wrong = 0;
     named = (count >= 32);
@@ -161,7 +170,20 @@ module tb_llr_sink
       end
     end
 
+    signs      = 0;
+    sign_zeros = 0;
+    for (int index = 0; index < count && index < MAX_LLRS + 8; index++) begin
+      if (index % bits_per_point < 2) begin
+        signs++;
+        if (llr[index] == 0) begin
+          sign_zeros++;
+        end
+      end
+    end
+
     if (symbols < MAX_HISTORY) begin
+      history_signs[symbols]      = signs;
+      history_sign_zeros[symbols] = sign_zeros;
       history_serial[symbols] = serial;
       history_llrs[symbols]   = count;
       history_time[symbols]   = $realtime;

@@ -41,6 +41,8 @@ module tb_loopback
   int     timeline_errors;
   int     last_slot_length;
   int     invalid_cycles;
+  // Bit j set when symbol j of the slot was all zero at cnv_tx
+  logic [15:0] slot_zero_mask [256];
 
   logic [31:0] line [DEPTH];
   int          place [DEPTH];
@@ -187,6 +189,7 @@ module tb_loopback
       if (slots < 256) begin
         slot_start_time[slots]  = $realtime;
         slot_start_cycle[slots] = cycle;
+        slot_zero_mask[slots]   = '0;
       end
       slots++;
       position    = 0;
@@ -198,6 +201,9 @@ module tb_loopback
         symbol_zero = 1'b0;
       end
       if (position % SYMBOL_SAMPLES == SYMBOL_SAMPLES - 1) begin
+        if (slots <= 256 && position < 16 * SYMBOL_SAMPLES) begin
+          slot_zero_mask[slots - 1][position / SYMBOL_SAMPLES] = symbol_zero;
+        end
         if (symbol_zero) begin
           if (position < SYMBOL_SAMPLES) begin
             zero_pilots++;
