@@ -92,6 +92,7 @@ reason = "pending set changed flag, and the Gray-coded slot phase with its runni
 scheme = "qualified"
 from   = ["u_fifo_rx.storage", "u_fifo_tx.storage", "u_regs.u_uw_fifo.storage"]
 to     = ["u_fft.u_collect.sample_data", "u_fft.u_collect.sample_start", "u_fft.u_collect.allocate_delta",
+          "u_fft.u_collect.allocate_first", "u_fft.u_collect.allocate_slot",
           "u_cnv.cnv_tx_data", "u_cnv.symbol_started", "u_cnv.tx_underruns",
           "u_fifo_tx.rd_bin", "u_fifo_tx.rd_gray",
           "u_regs.uw_addr", "u_regs.uw_wdata"]
