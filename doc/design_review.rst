@@ -662,10 +662,13 @@ release. The rows use the same columns as the tables above.
 Review of release 1.2
 =====================
 
-Release 1.2 fixes C15 and C14 by a second functional ECO, on the release
-1.1 database. Its plan was checked before the work against the cases in
-rows F1 to F5. Rows B1 to B6 are its bench cases, and R1 the ECO. The rows
-use the same columns as the tables above.
+Release 1.2 fixes C15 and C14, and the design faults D1 to D6 that were
+found at the ports of the sources with the C15 and C14 fixes. Its plan was
+checked before the work against the cases in rows F1 to F5. Rows B1 to B6
+are the bench cases of C15 and C14. R1 is the second functional ECO on the
+release 1.1 database, which carried C15 and C14 and was signed off with
+``--record`` (run 034) but is not released, and R2 the new implementation
+run that replaced it. The rows use the same columns as the tables above.
 
 .. list-table::
    :header-rows: 1
@@ -701,7 +704,7 @@ use the same columns as the tables above.
        and the stall it absorbs). No minimum gap changes.
      - bench runs backpressure and starve (cases B1 to B5), unit test and
        proof slot_deadline (run 033); ``make eco12-function-1250`` (run
-       034)
+       034) and ``make function-1250`` (run 035)
    * - B1
      - Case (a): the last IDFT start 3 cycles before and after the new
        deadline, at M = 32 with QPSK (run starve) and M = 480 with 64-QAM
@@ -803,3 +806,78 @@ use the same columns as the tables above.
      - The term uses the engines' copy, held until the receive slot
        drains.
      - case B3, unit test, proof slot_deadline (run 033)
+   * - D1
+     - A receive slot's pilot found no free FFT memory and was lost (a gap
+       below the minimum, with late transmit symbols holding the three
+       memories, or a sample reset while the cut slot's symbols held
+       them), and the slot's first data symbol was answered as its pilot.
+       The next data symbols left ``m_axis`` whole, equalized with it.
+     - serious
+     - The window controller numbers its slots modulo 4 and marks each
+       slot's first symbol, and both travel with the symbol to its
+       question. The marked question is the pilot, and a data symbol goes
+       on only with its own slot's estimate, so a slot whose pilot is lost
+       has its data dropped and counted (baseband specification, section
+       3.4; ports and registers, sections 3.2 and 5.2).
+     - bench runs lost_pilot_gap and lost_pilot_reset (``make
+       bench-faults``), unit test and proof slot_estimate (run 035)
+   * - D2
+     - A core reset in a receive slot left the window controller in the
+       cut slot. It sent the cut slot's start flags into the restarted
+       slot, which took them as its own, and refused the restarted slot.
+     - serious
+     - The window controller ends its slot on the sample domain's view of
+       the core reset and takes no slot during it (ports and registers,
+       section 5.2).
+     - bench run core_reset_receive, sample-path unit case core_reset (run
+       035)
+   * - D3
+     - CTRL.enable 0 copied at the end of a receive slot still let that
+       frame's transmit slot run, with payload, because the sample domain
+       read its enable only at the end of the second gap.
+     - moderate
+     - The sample domain reads the enable where the frame enters a
+       transmit part as well, and the core cancels the transmit
+       preparation. With G = 0 the copy arrives after the transmit slot has
+       opened, which then runs with zero samples (ports and registers,
+       section 6.4).
+     - bench run stop_in_receive, slot sequencer unit test (run 035)
+   * - D4
+     - A slot or gap of 0 symbols lasted four ``smp_clk`` cycles, so the
+       frame was four cycles longer than 1,024 (R + T + 2G) for each
+       empty part.
+     - moderate
+     - The timeline runs every part at its exact length and leaves out an
+       empty part. The phase shown to the core takes an empty part's four
+       cycles from the start of the next part (baseband specification,
+       section 5.1).
+     - bench runs empty_receive, empty_transmit and empty_gap, slot
+       sequencer unit test (run 035)
+   * - D5
+     - TX_UNDERRUNS counted transmit symbols not queued by the slot's end
+       and prepared results discarded before the IFFT, and a discarded
+       zero symbol twice, though none of them was a zero symbol sent.
+     - minor
+     - A zero symbol counts when it is handed to the IFFT, and nothing
+       else does (ports and registers, section 6.2).
+     - bench runs underrun_reset, underrun_late and underrun_no_gap, slot
+       sequencer unit test (run 035)
+   * - D6
+     - CFG_COMMIT[1] stayed set after a core reset until the next slot
+       end, because the ring domain set the changed flag for as long as
+       its view of the reset lasted, past the reload's take.
+     - minor
+     - The flag and the reload marks are set once, at the rise of that
+       view.
+     - bench run commit_after_reset, ring unit test (run 035)
+   * - R2
+     - D1 to D6 change the window controller, the receive FIFO, the FFT
+       collector, the slot sequencer and the register file, in three clock
+       domains, which an ECO on the 1.2 database could not carry without
+       new paths through every unit on the receive side.
+     - moderate
+     - Release 1.2 is a new implementation run of the 1.0.1 sources with
+       the RTL patches of 1.1 and 1.2 and the fixes of D1 to D6, by the
+       project's flow from synthesis to GDS, with no change of flow
+       setting. The ECO files stay in ``eco/`` and run at b34400f.
+     - run 035

@@ -2,7 +2,7 @@
 
 Julier-BB is the baseband of a unique-word DFT-spread OFDM transceiver for a
 sub-THz test chip, implemented on ASAP7 as one flat hard block of about
-105,000 synthesized cells and eight SRAMs, in a notched outline of
+107,000 synthesized cells and eight SRAMs, in a notched outline of
 291.168 x 181.980 um. Transmit and receive slots alternate (TDD) and share
 an M-point mixed-radix DFT engine (M = 32, 96, 160, 480) and a 1024-point
 radix-4 FFT engine. The core runs at 1.125 GHz and the converter side at
@@ -12,8 +12,8 @@ functional, scan shift and at-speed capture.
 
 ![Routed block, standard cells coloured by unit](runs/layout_units.png)
 
-The picture is drawn from the routed DEF of the 1.0.1 block (run 029) by
-`make picture-units`. The documents are in `doc/` (start at
+The picture is drawn from the routed DEF of the release 1.2 block (run 035)
+by `make picture-units`. The documents are in `doc/` (start at
 `doc/index.rst`), the run records in `runs/`, the open sign-off items in
 `signoff/pending`.
 
@@ -21,87 +21,90 @@ The picture is drawn from the routed DEF of the 1.0.1 block (run 029) by
 
 | release | sources | what it is | release run |
 |---|---|---|---|
-| 1.1 (current) | 13bb988 | 1.0.1 with design fault C12 fixed by a functional ECO on its routed database (*Julier-BB release 1.1*) | run 032, SIGNOFF PASS under the release bars |
+| 1.2 (in preparation) | 86d4937 and later | a new implementation of the 1.0.1 sources with design faults C12, C14, C15 and D1 to D6 fixed | not yet run |
+| 1.1 (current) | 13bb988 | 1.0.1 with C12 fixed by a functional ECO on its routed database (*Julier-BB release 1.1*) | run 032, SIGNOFF PASS under the release bars |
 | 1.0.1 | af9a7b9 | the signed-off block, hand-off corrected, ready for a 1.25 GHz grade (*Julier-BB release 1.0.1*) | run 029, SIGNOFF PASS |
 | 1.0 | 89568a0 | first release (*Julier-BB release 1.0*) | run 022, SIGNOFF PASS |
 
-Release 1.2 is in preparation: design faults C15 and C14 fixed by a second
-functional ECO on the release 1.1 database (`eco/1_2/`), with the rules in
-*Julier-BB baseband specification*, sections 3.4 and 5.2. Its RTL patch,
-unit tests, proofs and bench cases are done (run 033), and so is the ECO
-stage with its equivalence and path checks (run 034). The sign-off command
-has judged the 1.2 database in two parts with `--record` (run 034), every
-check passing except the goals that each part could not measure. The
-release run on a clean clone and *Julier-BB release 1.2* are still to
-come, so 1.2 is not signed off.
+Release 1.2 is laid out anew from its sources. D1 to D6 change the window
+controller, the receive FIFO, the FFT collector, the slot sequencer and the
+register file in three clock domains, which an ECO on the routed database
+cannot carry. `rtl/`, `tb/` and `tests/` therefore hold the 1.0.1 sources
+with the patches of releases 1.1 and 1.2 and the D1 to D6 fixes, and make
+builds the block from them with the same flow settings. The ECO scripts,
+patches and sign-off configurations of 1.1 and 1.2 (`eco/`, `eco/1_2/`,
+`flow/eco_c12*.tcl`, `flow/eco_1_2*`, `signoff/julier_bb_eco*.toml`) are no
+longer built by make or CI, and run at b34400f. The 1.1 figures are in
+*Julier-BB release 1.1*.
 
 ## Targets and measured results
 
-Release 1.1 as signed off by its release run 032 (sources 13bb988, a clean
-clone with an empty build folder). Figures that rest on the SRAMs are
-estimates, because the kit's SRAM macros have one typical timing view for
-every corner; the constraints derate their delays for SS and FF.
+The release 1.2 block as judged by the sign-off command with `--record`
+(run 035, not a release run) on a clean clone of b02784f, with the
+project's own checks. Figures that rest on the SRAMs are estimates,
+because the kit's SRAM macros have one typical timing view for every
+corner; the constraints derate their delays for SS and FF.
 
-| target | limit | measured | run, commit |
+| target | limit | measured | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS julier_bb_eco under the release bars, 30 checks passed | run 032, 13bb988 |
-| frozen base | logic, clock tree, placement, pins, outline, ports kept | 8 of 8; logic changes only in the 6 excepted registers | run 032, 13bb988 |
-| ECO goals | added at most 50, removed at most 70, moved 0, rerouted at most 60 | 17 added, 0 removed, 0 moved, 40 nets rerouted | run 032, 13bb988 |
-| FFT cycles per symbol | at most 1,400 | 1,360 | run 032, 13bb988 |
-| window update, smp_clk cycles | at most 16 | 10 | run 032, 13bb988 |
-| bench | every run passes, under 40 s | 12 of 12 | run 032, 13bb988 |
-| coverage | 90% of lines and branches | 98.96% lines, 98.21% branches | run 032, 13bb988 |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | run 032, 13bb988 |
-| equivalence, RTL, structure, crossings | pass | pass | run 032, 13bb988 |
-| setup slack, every mode, SS | at least 0 | +41.2 ps func, +39.6 ps capture, +437.1 ps shift (estimate on SRAM paths) | run 032, 13bb988 |
-| hold slack, every mode, FF | at least 0 | +13.3 ps (estimate on SRAM paths) | run 032, 13bb988 |
-| static drop | at most 2.5% | 2.38% (estimate) | run 032, 13bb988 |
-| power, functional workload | none | 101.2 mW at TT (estimate) | run 032, 13bb988 |
-| routing, DRC, LVS | clean | 0 router violations, 0 judged DRC markers, LVS by tracing | run 032, 13bb988 |
-| die area | at most 52,987 um2 | 52,986.8 um2 | run 032, 13bb988 |
-| insertion with controller | at most 350 ps | core_clk 275.9 func, 303.1 capture; smp_clk 224.7, 259.6 | run 032, 13bb988 |
-| skew, core_clk / smp_clk | at most 80 ps | 16.3 / 11.1 ps | run 032, 13bb988 |
-| SLVT share | at most 32% | 0.59% | run 032, 13bb988 |
-| scan chains | one domain, at most 600 flops | 40 chains, longest 599 | run 032, 13bb988 |
-| gate-level scan, reset, controllers | pass at 888.8 and 800 ps | pass | run 032, 13bb988 |
-| hand-off views | built by make, netlist proved | 21 files equal to `doc/views_manifest_1_1.tsv` | run 032, 13bb988 |
-
-The 1.2 database so far (run 034, not a release run): frozen 8 of 8 with
-its except list, equivalence pass, setup +38.9 ps and hold +13.3 ps
-overall, +37.5 ps and +23.3 ps through the 165 new cells, drop and DRC
-passing; 51 cells removed, none moved or resized; chains 19 and 20 at 600
-flops; bench 12 of 12, coverage 98.97% and 98.23%, mutants 27 of 30 and
-19 of 20 at 0.8888 ns, and the same at 0.800 ns with the 1.25 GHz define
-(`make eco12-function-1250`); views in `doc/views_manifest_1_2.tsv`.
+| sign-off | SIGNOFF PASS | not yet: 26 checks passed, mutants missed (below), crossings passed in a run of its own after one FIFO entry was widened | run 035 |
+| FFT cycles per symbol | at most 1,400 | 1,360 | run 035 |
+| window update, smp_clk cycles | at most 16 | 10 | run 035 |
+| bench | every run passes, under 40 s | 12 of 12, 20.4 s | run 035 |
+| fault cases D1 to D6 | each fails before the mend, passes after, at both grades | 11 of 11 at 0.8888 and 0.800 ns | run 035 |
+| coverage | 90% of lines and branches | 98.94% lines, 98.20% branches | run 035 |
+| mutants | 85% of all, 70% in control | 25 of 30 (83.3%, missed), 19 of 20; at 0.800 ns 26 of 30 | run 035 |
+| equivalence, RTL, structure | pass | pass | run 035 |
+| setup slack, every mode, SS | at least 0 | +42.2 ps func, +41.2 ps capture, +477.4 ps shift (estimate on SRAM paths) | run 035 |
+| hold slack, every mode, FF | at least 0 | +13.3 ps func and capture, +8.5 ps shift (estimate on SRAM paths) | run 035 |
+| static drop | at most 2.5% | 2.38% (estimate) | run 035 |
+| power, functional workload | none | 101.3 mW at TT (estimate) | run 035 |
+| routing, DRC, LVS | clean | 0 router violations, 0 judged DRC markers, LVS by tracing | run 035 |
+| die area | at most 52,987 um2 | 52,986.8 um2 | run 035 |
+| insertion with controller | at most 350 ps | core_clk 265.1 func, 299.7 capture; smp_clk 221.4, 248.1 | run 035 |
+| skew, core_clk / smp_clk | at most 80 ps | 15.1 / 8.5 ps | run 035 |
+| SLVT share | at most 32% | 0.55% | run 035 |
+| scan chains | one domain, at most 600 flops | 40 chains, longest 599 | run 035 |
+| gate-level scan, reset, controllers | pass | pass at 888.8 ps, and each fault of check-faults and gatesim-faults caught | run 035 |
+| hand-off views | built by make, netlist proved | 21 files in `doc/views_manifest.tsv` | run 035 |
 
 ## Closed and open
 
 Closed: the specification and review table, the bit-accurate model, the
-RTL with its unit tests, the bench with coverage and mutant bars, the
-constraints of the three modes, the flow from synthesis to GDS, the
-project's checks of the routed database (each seen to fail on a faulty
-copy), the hand-off views, and the releases above. Release 1.1 closed C12,
-C13 and G4 (review table).
+RTL with its unit tests and proofs, the bench with coverage and mutant
+bars, the port-level cases of D1 to D6, the constraints of the three
+modes, the flow from synthesis to GDS, the project's checks of the routed
+database (each seen to fail on a faulty copy), the hand-off views, and the
+releases in the table. C12, C13 and G4 are closed in release 1.1, and C14,
+C15 and D1 to D6 in the 1.2 sources (review table).
 
 Open:
-- C15 and C14 in release 1.1 (review table); fixed in the 1.2 sources,
-  not yet released. `make eco-function-1250`, which reads the 1.1 copy,
-  fails and stands in `signoff/pending` as a fault of 1.1.
-- Release 1.2: its release run and release document.
+- The mutant bar at 0.8888 ns (`signoff/pending`): the mended RTL drew a
+  new set of mutants, and survivors 10, 12, 16, 19 and 20 leave 25 of 30.
+  16 is caught at 0.800 ns; 10, 12 and 19 look equivalent in every
+  reachable state and are not yet proved so.
+- Release 1.2: its release run on a clean clone, *Julier-BB release 1.2*
+  and the integration notes' layout figures, which are still those of the
+  1.0.1 block. Until then 1.1 is the released block, and it still has C14,
+  C15 and D1 to D6.
 - The 1.25 GHz grade has no locked limits file, so `make signoff
   GRADE=1250` is refused, and the 1.0 database misses setup at 800 ps
-  (run 023).
-- Mutant survivors 11, 13, 20 and 90 are answered outside the sign-off
-  bench, by assertions, a unit test and proofs (runs 027 and 031).
+  (run 023). `make function-1250` runs the bench, coverage and mutants of
+  the 1.2 sources at 800 ps.
+- Mutant survivors 20 and 90 are answered outside the sign-off bench, by
+  a unit test and proofs (runs 027 and 031).
 - Known limits of the checks: DRC on 114 of 570 windows, SRAMs as black
   boxes in GDS and LVS, LVS by tracing metal to pins, static drop only.
   The bench places its C12, C15 and C14 cases by windows found at the
-  ports and once by probe (runs 031 and 033).
+  ports and once by probe (runs 031 and 033), and the D1 to D6 cases from
+  slot starts seen at the ports (run 035).
 - Design limits listed in the specifications: the correlator does not time
   symbols below M = 480, a pilot cut by a loopback delay costs 64-QAM LLR
-  signs, a UW_DATA write during a core reset is lost (STATUS[3]), and a
-  core reset while the sample domain takes a configuration leaves its copy
-  mixed until the reload. The hand-off views' limits are in the
+  signs, a pilot that finds no FFT memory costs its whole slot, a disable
+  copied at a receive slot's end with G = 0 still lets a transmit slot of
+  zeros run, a UW_DATA write during a core reset is lost (STATUS[3]), and
+  a core reset while the sample domain takes a configuration leaves its
+  copy mixed until the reload. The hand-off views' limits are in the
   integration notes, section 8.
 
 ## Test command
@@ -111,25 +114,18 @@ make -j3 ci
 ```
 
 `.ci/run` installs what this needs and calls it. It runs the model checks,
-the sign-off command's lock, design and bench checks of the 1.0.1 block,
-its design, bench, coverage and mutant checks of the release 1.2 patched
-copy, the layout flow through global placement, the equivalence check of
-the placed netlist, the sign-off early check and the floorplan and scan
-check.
+the sign-off command's lock, design and bench checks, the port-level fault
+cases at both grades (`make bench-faults`), the layout flow through global
+placement, the equivalence check of the placed netlist, the sign-off early
+check and the floorplan and scan check.
 
-Other targets: `make unit`, `make proofs`, `make bench`, the layout stages
-(`make synth floorplan pdn place cts route eco finish gds`), `make paths`,
-`make views` and `make views-check`, and `make signoff`, which rebuilds the
-1.0.1 block, the 1.1 ECO and the 1.2 ECO, stops unless each base is byte
-for byte the one its hashes name, and signs off the 1.2 configuration with
-its project checks (`SIGNOFF_BLOCKS` names `julier_bb`, `julier_bb_eco`
-or `julier_bb_eco_1_2`, or several). The ECOs' own targets are
-`eco-*` for 1.1 (`eco/eco.mk`) and `eco12-*` for 1.2 (`eco/1_2/eco.mk`):
-`eco12`, `eco12-equivalence`, `eco12-unit`, `eco12-proofs`,
-`eco12-function`, `eco12-function-1250`, `eco12-check-routed`,
-`eco12-paths`, `eco12-gatesim`, `eco12-gatesim-faults`, `eco12-chains`,
-`eco12-picture`, `eco12-views` and `eco12-views-check`. `GRADE=1250`
-selects the 1.25 GHz grade of the flow.
+Other targets: `make unit`, `make proofs`, `make bench`,
+`make function-1250`, the layout stages (`make synth floorplan pdn place
+cts route eco finish gds`), `make paths`, `make views` and
+`make views-check`, and `make signoff`, which rebuilds every stage that is
+out of date, runs the sign-off command and then the project's checks
+(`check-routed`, `check-faults`, `gatesim`, `gatesim-faults`).
+`GRADE=1250` selects the 1.25 GHz grade of the flow.
 
 ## Tools
 
@@ -145,13 +141,13 @@ step. Everything that names those tools or holds their commands is in
 
 | folder | content |
 |---|---|
-| `rtl/` | SystemVerilog RTL of the 1.0.1 block, one module per file; wrappers in `rtl/lib/` |
-| `tb/` | top-level testbench and its runs; `tb/models/` cell and SRAM models |
+| `rtl/` | SystemVerilog RTL, one module per file; wrappers in `rtl/lib/` |
+| `tb/` | top-level testbench, its sign-off runs and its fault runs; `tb/models/` cell and SRAM models |
 | `tests/` | unit tests, proofs, gate-level simulations and model vectors |
 | `model/` | bit-accurate reference model |
 | `constraints/` | SDC per mode and the flow SDC |
-| `flow/` | layout flow, ECO stages and the project's checks |
-| `eco/` | release 1.1's patches and make file; `eco/1_2/` release 1.2's |
+| `flow/` | layout flow, the ECO stages of releases 1.1 and 1.2, and the project's checks |
+| `eco/` | the ECO patches and make files of release 1.1 and, in `eco/1_2/`, of release 1.2 (run at b34400f) |
 | `tools/` | tool invocations and notes |
 | `signoff/` | sign-off configurations, locked limits, crossings, pending list |
 | `doc/` | specification, review, integration notes, release documents |
