@@ -24,17 +24,25 @@
 # takes the first question counted in a receive slot as its pilot and lets
 # a data question go on with any estimate held.
 # The other failing runs check copies with one change named by mutate.py.
+# fft_symbol_m and cnv_quiet are miters of a unit against a mutant copy.
+# fft_symbol_m takes M from the four supported values, and cnv_quiet holds
+# test_mode low and models the sample domain alone, without metastability.
+# shown_gap, and shown_gap_changing that it must fail on, are left out:
+# pdr leaves shown_gap undecided (1,376 frames in 600 s), because its
+# invariant relates the shown phase to the timeline's 18-bit cycle count.
 set -u
 
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 BUILD=${BUILD:-$ROOT/build/formal}
 PDR_SECONDS=${PDR_SECONDS:-600}
 INDUCTION_FRAMES=${INDUCTION_FRAMES:-8}
+BMC_FRAMES=${BMC_FRAMES:-40}
 RUNS=${*:-fft_answered fft_idle fft_pilot_paired slot_answer slot_every_question slot_answer_released slot_every_question_released
   slot_stale_drop slot_first_pilot slot_estimate slot_unasked slot_deadline
   slot_stale_drop_1_1 slot_first_pilot_1_1 slot_deadline_1_1 slot_first_pilot_1_2 slot_estimate_1_2
   slot_estimate_kept slot_deadline_drain_shadow slot_deadline_early
-  slot_unasked_stale_late slot_stale_drop_stale_late}
+  slot_unasked_stale_late slot_stale_drop_stale_late
+  fft_symbol_m fft_symbol_m_bit4 cnv_quiet cnv_quiet_live_late}
 mkdir -p "$BUILD"
 
 FFT_RTL="$ROOT/rtl/lib/sram_256x128.sv $(ls "$ROOT"/rtl/fft_*.sv | tr '\n' ' ')"
@@ -43,6 +51,14 @@ SLOT_RTL="$ROOT/rtl/julier_pkg.sv $ROOT/rtl/lib/sync_2ff.sv $ROOT/rtl/lib/rst_sy
   $ROOT/tb/models/INVx1_ASAP7_75t_R.v $ROOT/tb/models/AO22x2_ASAP7_75t_R.v"
 KEEP_ANSWERED=u_view.g_engine.u_engine.answered
 KEEP_PILOT=u_view.g_engine.u_engine.u_pair.fd_pilot
+# Registers loaded from symbol_m in every cycle stay unpaired, because
+# before the first start symbol_m holds its power-up value (0 here) in the
+# RTL and 32 in the mutant
+KEEP_SYMBOL_M="u_view.g_engine.u_engine.symbol_m u_view.g_engine.u_engine.quarter_used_q
+  u_view.g_engine.u_engine.first_quarter u_view.g_engine.u_engine.second_quarter
+  u_view.g_engine.u_engine.quarter_count u_view.g_engine.u_engine.first_word
+  u_view.g_engine.u_engine.second_word u_view.g_engine.u_engine.u_pair.schedule
+  u_view.g_engine.u_engine.u_pair.half_m"
 
 # ----------------------------------------------------------------------------
 # Property check of an AIGER file: proved, counterexample or neither
@@ -55,6 +71,21 @@ check_aiger() {
     echo proved
   elif grep -q "was asserted in frame" "$work/pdr.log"; then
     echo "counterexample $(grep -o 'asserted in frame [0-9]*' "$work/pdr.log" | head -1)"
+  else
+    echo undecided
+  fi
+}
+
+# ----------------------------------------------------------------------------
+# Bounded search for a counterexample in the first BMC_FRAMES frames, for a
+# failing run whose counterexample PDR is slow to reach
+# ----------------------------------------------------------------------------
+check_bmc() {
+  local work=$1
+  yosys-abc -c "read_aiger $work/design.aig; strash; bmc3 -F $BMC_FRAMES; print_status" \
+    > "$work/bmc.log" 2>&1
+  if grep -q "was asserted in frame" "$work/bmc.log"; then
+    echo "counterexample $(grep -o 'asserted in frame [0-9]*' "$work/bmc.log" | head -1)"
   else
     echo undecided
   fi
@@ -109,6 +140,62 @@ expose w:*.u_sram.ce w:*.u_sram.we w:*.u_sram.addr w:*.u_sram.wdata
 delete t:fakeram_256x128
 opt_clean
 miter -equiv -flatten -make_assert fft_answer_real fft_answer_mutant miter
+hierarchy -top miter
+memory_map
+opt -fast
+setundef -undriven -zero
+dffunmap
+techmap -map +/techmap.v t:\$dff
+opt_clean
+write_json $work/miter.json
+EOF
+  yosys -q -l "$work/miter.log" "$work/miter.ys" > /dev/null 2>&1 || return 1
+  python3 "$ROOT/tests/formal/merge_registers.py" "$work/miter.json" "$work/merged.json" "${keep[@]}" \
+    > "$work/merge.log" || return 1
+
+  cat > "$work/aiger.ys" <<EOF
+read_json $work/merged.json
+hierarchy -top miter
+opt -full
+opt_clean -purge
+techmap
+opt -fast
+setundef -init -zero
+dffunmap
+aigmap
+opt_clean
+write_aiger -zinit $work/design.aig
+EOF
+  yosys -q -l "$work/aiger.log" "$work/aiger.ys" > /dev/null 2>&1 || return 1
+}
+
+# ----------------------------------------------------------------------------
+# FFT engine miter with M restricted to the supported values, every other
+# input free, the FFT memory macros cut at their pins
+# ----------------------------------------------------------------------------
+fft_legal_miter() {
+  local work=$1 mutant=$2
+  shift 2
+  local keep=()
+  for register in "$@"; do
+    keep+=(--keep "$register")
+  done
+  rm -rf "$work"
+  mkdir -p "$work"
+  python3 "$ROOT/tests/unit/mutants/mutate.py" "$mutant" "$work/rtl" --suffix _mutant > /dev/null || return 1
+
+  cat > "$work/miter.ys" <<EOF
+read_verilog -lib $ROOT/tests/formal/macro_boxes.v
+read_slang --ignore-assertions --top fft_legal_real --top fft_legal_mutant $FFT_RTL $work/rtl/fft_engine.sv $ROOT/tests/formal/fft_legal_m.sv
+setattr -mod -unset top
+proc
+flatten
+opt_clean
+expose -input w:*.u_sram.macro_rdata
+expose w:*.u_sram.ce w:*.u_sram.we w:*.u_sram.addr w:*.u_sram.wdata
+delete t:fakeram_256x128
+opt_clean
+miter -equiv -flatten -make_assert fft_legal_real fft_legal_mutant miter
 hierarchy -top miter
 memory_map
 opt -fast
@@ -253,6 +340,66 @@ EOF
   yosys -q -l "$work/check.log" "$work/check.ys" > /dev/null 2>&1 || return 1
 }
 
+# ----------------------------------------------------------------------------
+# Converter interface against a changed copy in the sample domain
+# ----------------------------------------------------------------------------
+cnv_quiet() {
+  local work=$1 copy=$2
+  rm -rf "$work"
+  mkdir -p "$work"
+  python3 "$ROOT/tests/unit/mutants/mutate.py" "$copy" "$work/rtl" --suffix _mutant > /dev/null || return 1
+  cat > "$work/check.ys" <<EOF
+read_slang --ignore-assertions --top slot_seq_smp --top cnv_if --top cnv_if_mutant --top rst_sync --top peer_rst_sync $(echo $SLOT_RTL) $ROOT/rtl/slot_seq_smp.sv $ROOT/rtl/cnv_if.sv $work/rtl/cnv_if.sv
+setattr -mod -unset top
+read_slang --top cnv_quiet_check $ROOT/tests/formal/cnv_quiet.sv
+hierarchy -top cnv_quiet_check
+proc
+flatten
+async2sync
+setundef -undriven -anyseq
+setundef -zero
+opt -fast
+techmap
+opt -fast
+setundef -init -zero
+dffunmap
+aigmap
+opt_clean
+write_aiger -zinit $work/design.aig
+EOF
+  yosys -q -l "$work/check.log" "$work/check.ys" > /dev/null 2>&1 || return 1
+}
+
+# ----------------------------------------------------------------------------
+# Sample-domain timeline against a changed copy, SLOT held or free
+# ----------------------------------------------------------------------------
+shown_gap() {
+  local work=$1 copy=$2 held=$3
+  rm -rf "$work"
+  mkdir -p "$work"
+  python3 "$ROOT/tests/unit/mutants/mutate.py" "$copy" "$work/rtl" --suffix _mutant > /dev/null || return 1
+  cat > "$work/check.ys" <<EOF
+read_slang --ignore-assertions --top slot_seq_smp --top slot_seq_smp_mutant $(echo $SLOT_RTL) $ROOT/rtl/slot_seq_smp.sv $work/rtl/slot_seq_smp.sv
+setattr -mod -unset top
+read_slang -G HELD=$held --top shown_gap_check $ROOT/tests/formal/shown_gap.sv
+hierarchy -top shown_gap_check
+proc
+flatten
+async2sync
+setundef -undriven -anyseq
+setundef -zero
+opt -fast
+techmap
+opt -fast
+setundef -init -zero
+dffunmap
+aigmap
+opt_clean
+write_aiger -zinit $work/design.aig
+EOF
+  yosys -q -l "$work/check.log" "$work/check.ys" > /dev/null 2>&1 || return 1
+}
+
 STALE_NETS="receive_begin smp_in_reset rx_count"
 PILOT_NETS="smp_in_reset"
 ESTIMATE_NETS="smp_in_reset"
@@ -277,6 +424,33 @@ for name in $RUNS; do
     fft_pilot_paired)
       expect=counterexample
       fft_miter "$work" 90 0 "$KEEP_ANSWERED" ;;
+    # Survivor 10: bit 5 of symbol_m at 1 changes nothing while M is one
+    # of the supported values, and bit 4 at 1 must be found
+    fft_symbol_m)
+      expect=proved
+      fft_legal_miter "$work" fft_symbol_m_bit5 $KEEP_SYMBOL_M ;;
+    fft_symbol_m_bit4)
+      expect=counterexample
+      engine=bmc
+      fft_legal_miter "$work" fft_symbol_m_bit4 $KEEP_SYMBOL_M ;;
+    # Survivor 12: tx_quiet at 0 changes no output of the converter
+    # interface, and a FIFO reset that silences the slot a cycle late must
+    # be found
+    cnv_quiet)
+      expect=proved
+      cnv_quiet "$work" cnv_quiet_low ;;
+    cnv_quiet_live_late)
+      expect=counterexample
+      cnv_quiet "$work" cnv_live_late ;;
+    # Survivor 19 with a SLOT that never changes, and with a free SLOT, in
+    # which the unit test's change of G must be found
+    shown_gap)
+      expect=proved
+      shown_gap "$work" smp_shown_gap_bit2 1 ;;
+    shown_gap_changing)
+      expect=counterexample
+      engine=bmc
+      shown_gap "$work" smp_shown_gap_bit2 0 ;;
     fft_withheld)
       expect=counterexample
       fft_miter "$work" 90 1 "$KEEP_ANSWERED" "$KEEP_PILOT" ;;
@@ -362,6 +536,8 @@ for name in $RUNS; do
     result="no model (see $work)"
   elif [ $engine = induction ]; then
     result=$(check_induction "$work")
+  elif [ $engine = bmc ]; then
+    result=$(check_bmc "$work")
   else
     result=$(check_aiger "$work")
   fi

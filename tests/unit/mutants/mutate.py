@@ -448,11 +448,67 @@ RELEASED_SLOT = SLOT_1_1 + [
     ),
 ]
 
+# Bit 5 of u_fft.symbol_m at 1 in every reader, the sign-off mutant 10, and
+# bit 4 at 1 instead for the proof's failing run
+SYMBOL_M_BIT5 = [
+    (
+        "rtl/fft_engine.sv",
+        "(quarter_offset[q] < symbol_m);\n",
+        "(quarter_offset[q] < (symbol_m | 10'd32));\n",
+    ),
+    (
+        "rtl/fft_engine.sv",
+        "    .cfg_m          (symbol_m),\n",
+        "    .cfg_m          (symbol_m | 10'd32),\n",
+    ),
+]
+SYMBOL_M_BIT4 = [
+    (
+        "rtl/fft_engine.sv",
+        "(quarter_offset[q] < symbol_m);\n",
+        "(quarter_offset[q] < (symbol_m | 10'd16));\n",
+    ),
+    (
+        "rtl/fft_engine.sv",
+        "    .cfg_m          (symbol_m),\n",
+        "    .cfg_m          (symbol_m | 10'd16),\n",
+    ),
+]
+
+# u_cnv.tx_quiet at 0, the sign-off mutant 12
+TX_QUIET_LOW = (
+    "rtl/cnv_if.sv",
+    "      tx_quiet <= (tx_quiet && slot_tx_enable) || !fifo_rst_n;\n",
+    "      tx_quiet <= 1'b0;\n",
+)
+
+# A FIFO reset that silences the slot only through the quiet flag, one
+# cycle late, for the proof's failing run
+TX_LIVE_LATE = (
+    "rtl/cnv_if.sv",
+    "  assign tx_live      = slot_tx_enable && fifo_rst_n && !tx_quiet;\n",
+    "  assign tx_live      = slot_tx_enable && !tx_quiet;\n",
+)
+
+# Bit 2 of the gap at 0 where the shown phase's part length is read, the
+# sign-off mutant 19
+SHOWN_GAP_BIT2 = (
+    "rtl/slot_seq_smp.sv",
+    "  assign shown_empty = phase_length(slot_phase, cfg_rx_symbols, cfg_tx_symbols, shadow_gap) == 8'd0;\n",
+    "  assign shown_empty = phase_length(slot_phase, cfg_rx_symbols, cfg_tx_symbols,\n"
+    "                                    {shadow_gap[3], 1'b0, shadow_gap[1:0]}) == 8'd0;\n",
+)
+
 MUTANTS = {
     "19": {"edits": [STATUS_INSTANCE], "added": [(STATUS_LAUNCH, "req_ack_source_smp")]},
     "90": {"edits": [FFT_ANSWERED], "added": []},
     "101": {"edits": [DEMAP_HOLD], "added": []},
     "fft_idle": {"edits": [FFT_IDLE], "added": []},
+    "fft_symbol_m_bit5": {"edits": SYMBOL_M_BIT5, "added": []},
+    "fft_symbol_m_bit4": {"edits": SYMBOL_M_BIT4, "added": []},
+    "cnv_quiet_low": {"edits": [TX_QUIET_LOW], "added": []},
+    "cnv_live_late": {"edits": [TX_LIVE_LATE], "added": []},
+    "smp_shown_gap_bit2": {"edits": [SHOWN_GAP_BIT2], "added": []},
     "fft_started_flag": {"edits": [FFT_STARTED_FLAG], "added": []},
     "slot_1_1": {"edits": SLOT_1_1, "added": []},
     "slot_1_2": {"edits": SLOT_1_2, "added": []},

@@ -2,7 +2,7 @@
 # ============================================================================
 # run.sh  Unit tests of mutant survivors and the released sequencers
 # ============================================================================
-# Usage: tests/unit/mutants/run.sh [19 90 101 slot_released slot_1_1 slot_1_2]
+# Usage: tests/unit/mutants/run.sh [19 90 101 smp_shown_gap_bit2 slot_released slot_1_1 slot_1_2]
 #        tests/unit/mutants/run.sh slot_drain_shadow slot_deadline_early slot_estimate_kept
 #
 # Each test must pass on the RTL and fail on a copy with its mutant applied
@@ -17,13 +17,15 @@
 # skipped and discarded transmit symbols as underruns. The three runs
 # outside the default list take the drain time from the shadow, put the
 # deadline one cycle early, or keep the estimate of a slot number whose
-# pilot is lost. Copies and builds stay in the build folder.
+# pilot is lost. smp_shown_gap_bit2 reads bit 2 of the gap as 0 where the
+# shown phase decides whether a gap part is empty. Copies and builds stay
+# in the build folder.
 set -u
 
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
 BUILD=${BUILD:-$ROOT/build/mutants/unit}
 JOBS=${JOBS:-2}
-MUTANTS=${*:-19 90 101 slot_released slot_1_1 slot_1_2}
+MUTANTS=${*:-19 90 101 smp_shown_gap_bit2 slot_released slot_1_1 slot_1_2}
 VERILATOR=(verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j "$JOBS")
 mkdir -p "$BUILD"
 
@@ -39,6 +41,10 @@ sources() {
     90)  echo "tb/models/fakeram_256x128.v rtl/lib/sram_256x128.sv $(cd "$ROOT" && ls rtl/fft_*.sv | tr '\n' ' ')
                tests/unit/fft/tb_fft.sv" ;;
     101) echo "rtl/demapper.sv rtl/demap_square.sv tests/unit/core_dp/demap_tb.sv" ;;
+    smp_shown_gap_bit2)
+         echo "rtl/julier_pkg.sv rtl/lib/sync_2ff.sv rtl/lib/rst_sync.sv rtl/lib/peer_rst_sync.sv
+               rtl/lib/req_ack_sink.sv rtl/slot_seq_smp.sv tb/models/INVx1_ASAP7_75t_R.v
+               tb/models/AO22x2_ASAP7_75t_R.v tests/unit/mutants/shown_tb.sv" ;;
     slot_*)
          echo "rtl/julier_pkg.sv rtl/lib/sync_2ff.sv rtl/lib/rst_sync.sv rtl/lib/peer_rst_sync.sv
                rtl/lib/clk_mux.sv rtl/lib/clk_gate.sv rtl/lib/req_ack_source.sv rtl/lib/req_ack_sink.sv
@@ -53,6 +59,7 @@ top() {
     19)  echo status_tb ;;
     90)  echo tb_fft ;;
     101) echo demap_tb ;;
+    smp_shown_gap_bit2) echo shown_tb ;;
     slot_*) echo slot_tb ;;
   esac
 }
@@ -63,6 +70,7 @@ failure() {
     19)  echo "never reached the sample domain" ;;
     90)  echo "FAIL [0-9]+: receive symbol [67]" ;;
     101) echo "last 1, expected .* last 0" ;;
+    smp_shown_gap_bit2) echo "shown gap part [0-9] held behind the timeline's part [0-9] with G 4" ;;
     slot_released) echo "first question answered as the pilot 0, expected 1" ;;
     slot_1_1)
       echo "M 480 64-QAM with M 32 QPSK next, G 2, IDFT decision in the deadline's cycle: IDFT starts after the slot end 1, expected 0"
