@@ -41,12 +41,14 @@ bench:
 
 # Port-level cases of design faults, kept out of the sign-off list, at both
 # grades
-bench-faults:
-	status=0; \
-	RUNS=tb/fault_runs.txt BENCH_BUILD=build/tb/faults_1125 tb/run_bench.sh || status=1; \
+bench-faults: bench-faults-1125 bench-faults-1250
+
+bench-faults-1125:
+	RUNS=tb/fault_runs.txt BENCH_BUILD=build/tb/faults_1125 tb/run_bench.sh
+
+bench-faults-1250:
 	RUNS=tb/fault_runs.txt BENCH_BUILD=build/tb/faults_1250 BENCH_PERIOD_NS=0.800 \
-	    BENCH_DEFINES=JULIER_TWO_SYMBOL_CYCLES=3472 tb/run_bench.sh || status=1; \
-	exit $$status
+	    BENCH_DEFINES=JULIER_TWO_SYMBOL_CYCLES=3472 tb/run_bench.sh
 
 # ============================================================================
 # Gate-level checks
@@ -177,5 +179,5 @@ doc-check: $(DOC_DEF) $(DOC_NETLIST)
 # grades' periods.
 ci: model function bench-faults place equivalence early check-floorplan check-grades
 
-.PHONY: units model unit bench bench-faults gatesim gatesim-faults function function-1250 early signoff picture picture-units \
+.PHONY: units model unit bench bench-faults bench-faults-1125 bench-faults-1250 gatesim gatesim-faults function function-1250 early signoff picture picture-units \
         pins chains doc-check ci

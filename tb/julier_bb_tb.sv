@@ -1540,6 +1540,14 @@ module julier_bb_tb;
     end
     if (kind == 1) begin
       check(u_sink.cut_by_reset == 0, "receive symbol cut by a sample domain reset");
+      // Every transmit slot here follows a gap of at least the minimum, also
+      // the first after a release, so its pilot is in the transmit FIFO from
+      // the slot's first sample (interface specification, sections 4.1, 4.2
+      // and 5.2). A slot that a reset cuts after only zeros lost its pilot.
+      check(u_loop.cut_pilots >= 12, $sformatf("only %0d transmit slots cut inside their pilot", u_loop.cut_pilots));
+      check(u_loop.cut_zero_pilots == 0,
+            $sformatf("%0d of %0d transmit slots cut by a sample domain reset sent only zeros in their pilot",
+                      u_loop.cut_zero_pilots, u_loop.cut_pilots));
       check(held_resets >= stepped / 2,
             $sformatf("only %0d of %0d sample domain resets met a waiting m_axis beat", held_resets, stepped));
       test_question_at_slot_start();

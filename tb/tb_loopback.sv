@@ -38,6 +38,8 @@ module tb_loopback
   int     zero_symbols;
   int     data_symbols;
   int     zero_pilots;
+  int     cut_pilots;
+  int     cut_zero_pilots;
   int     timeline_errors;
   int     last_slot_length;
   int     invalid_cycles;
@@ -59,6 +61,8 @@ module tb_loopback
     zero_symbols    = 0;
     data_symbols    = 0;
     zero_pilots     = 0;
+    cut_pilots      = 0;
+    cut_zero_pilots = 0;
     timeline_errors = 0;
     last_slot_length = 0;
     invalid_cycles  = 0;
@@ -220,6 +224,13 @@ module tb_loopback
 
     if (tx_en !== 1'b1 && previous_en) begin
       last_slot_length = int'(position);
+      // A reset ends the slot inside its pilot
+      if (position >= 64 && position < SYMBOL_SAMPLES) begin
+        cut_pilots++;
+        if (symbol_zero) begin
+          cut_zero_pilots++;
+        end
+      end
       if (check_timeline && position != slot_samples) begin
         timeline_errors++;
         fail($sformatf("transmit slot of %0d samples, %0d expected", position, slot_samples));

@@ -75,6 +75,35 @@ STATUS_INSTANCE = (
     "  req_ack_source_smp u_smp_status (\n",
 )
 
+# sync_stage1[1] at 0 in u_fifo_tx.u_wr_gray_sync only: that FIFO and its
+# write pointer synchronizer become modules of their own. Bit 1 of the
+# write pointer's Gray code never reaches the sample domain, so the read
+# side sees the pointer behind or, at binary 4 and 5 modulo 8, up to three
+# words ahead of the last write.
+TX_GRAY_STAGE = (
+    "rtl/lib/sync_2ff.sv",
+    "      sync_stage1 <= d;\n",
+    "      sync_stage1 <= {d[WIDTH-1:2], 1'b0, d[0]};\n",
+)
+TX_GRAY_SYNC = (
+    "rtl/async_fifo.sv",
+    "  sync_2ff #(\n"
+    "    .WIDTH  (ADDR_BITS + 1),\n"
+    "    .STAGES (3)\n"
+    "  ) u_wr_gray_sync (\n",
+    "  sync_2ff_tx #(\n"
+    "    .WIDTH  (ADDR_BITS + 1),\n"
+    "    .STAGES (3)\n"
+    "  ) u_wr_gray_sync (\n",
+)
+TX_FIFO_INSTANCE = (
+    "rtl/julier_bb.sv",
+    "  async_fifo #(\n"
+    "    .WIDTH     (33),\n",
+    "  async_fifo_tx #(\n"
+    "    .WIDTH     (33),\n",
+)
+
 # The slot sequencer of release 1.2's ECO, before the pilot mark, the slot
 # number and the estimate rule: the first question counted in a receive
 # slot is its pilot, every data question goes on with the estimate held,
@@ -500,6 +529,7 @@ SHOWN_GAP_BIT2 = (
 )
 
 MUTANTS = {
+    "16": {"edits": [TX_FIFO_INSTANCE], "added": [(TX_GRAY_SYNC, "async_fifo_tx"), (TX_GRAY_STAGE, "sync_2ff_tx")]},
     "19": {"edits": [STATUS_INSTANCE], "added": [(STATUS_LAUNCH, "req_ack_source_smp")]},
     "90": {"edits": [FFT_ANSWERED], "added": []},
     "101": {"edits": [DEMAP_HOLD], "added": []},
