@@ -47,13 +47,13 @@ corner; the constraints derate their delays for SS and FF.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | not yet: 26 checks passed, mutants missed (below), crossings passed in a run of its own after one FIFO entry was widened | run 035 |
+| sign-off | SIGNOFF PASS | not yet run whole on the final sources: 26 checks passed in run 035, crossings and mutants passed in runs of their own after one FIFO entry was widened and one bench check added | runs 035, 036 |
 | FFT cycles per symbol | at most 1,400 | 1,360 | run 035 |
 | window update, smp_clk cycles | at most 16 | 10 | run 035 |
 | bench | every run passes, under 40 s | 12 of 12, 20.4 s | run 035 |
 | fault cases D1 to D6 | each fails before the mend, passes after, at both grades | 11 of 11 at 0.8888 and 0.800 ns | run 035 |
 | coverage | 90% of lines and branches | 98.94% lines, 98.20% branches | run 035 |
-| mutants | 85% of all, 70% in control | 25 of 30 (83.3%, missed), 19 of 20; at 0.800 ns 26 of 30 | run 035 |
+| mutants | 85% of all, 70% in control | 26 of 30, 19 of 20, at 0.8888 and 0.800 ns | run 036 |
 | equivalence, RTL, structure | pass | pass | run 035 |
 | setup slack, every mode, SS | at least 0 | +42.2 ps func, +41.2 ps capture, +477.4 ps shift (estimate on SRAM paths) | run 035 |
 | hold slack, every mode, FF | at least 0 | +13.3 ps func and capture, +8.5 ps shift (estimate on SRAM paths) | run 035 |
@@ -79,10 +79,6 @@ releases in the table. C12, C13 and G4 are closed in release 1.1, and C14,
 C15 and D1 to D6 in the 1.2 sources (review table).
 
 Open:
-- The mutant bar at 0.8888 ns (`signoff/pending`): the mended RTL drew a
-  new set of mutants, and survivors 10, 12, 16, 19 and 20 leave 25 of 30.
-  16 is caught at 0.800 ns; 10, 12 and 19 look equivalent in every
-  reachable state and are not yet proved so.
 - Release 1.2: its release run on a clean clone, *Julier-BB release 1.2*
   and the integration notes' layout figures, which are still those of the
   1.0.1 block. Until then 1.1 is the released block, and it still has C14,
@@ -91,8 +87,9 @@ Open:
   GRADE=1250` is refused, and the 1.0 database misses setup at 800 ps
   (run 023). `make function-1250` runs the bench, coverage and mutants of
   the 1.2 sources at 800 ps.
-- Mutant survivors 20 and 90 are answered outside the sign-off bench, by
-  a unit test and proofs (runs 027 and 031).
+- Mutant survivors 10, 12, 19, 20 and 90 are answered outside the
+  sign-off bench (runs 027, 031 and 036). 10 and 12 are proved equivalent
+  under stated assumptions, and 19 is caught only by a unit test.
 - Known limits of the checks: DRC on 114 of 570 windows, SRAMs as black
   boxes in GDS and LVS, LVS by tracing metal to pins, static drop only.
   The bench places its C12, C15 and C14 cases by windows found at the
