@@ -31,7 +31,8 @@ run,date,state,stage,core_wns_ps,smp_wns_ps,tns_ns,hold_wns_ps,overflow,drc,cell
 030,2026-12-24,6ddb746 and working tree (make eco on the run 029 base; eco-equivalence; frozen equiv rtl trial; eco-check-routed; eco-paths; eco-views-manifest),release 1.1 functional ECO for C12 on the routed 1.0.1 block,33.4,195.2,0,13.8,,0,114585,55.9,"17 cells added on free sites, 60 fillers out and 4 back, 40 nets rerouted, no base cell moved; a first layout that gated rx_count's loads missed setup by 138.6 ps and was not kept; final.v proved equal to the patched RTL; frozen logic names exactly the 6 registers the fix changes"
 031,2026-12-25,346e285 (make signoff SIGNOFF_BLOCKS=julier_bb_eco SIGNOFF_FLAGS=--record SIGNOFF_JOBS=4),sign-off of the release 1.1 ECO database,39.6,,0,13.3,,0,114585,55.9,"SIGNOFF PASS julier_bb_eco: 29 passed; frozen 8 of 8 with 6 excepted registers; mutants 27 of 30 and 19 of 20; coverage 98.96/98.21; project checks, gate-level runs at 888.8 and 800 ps, unit tests and proofs pass; 2 h 26 min; not a release run"
 032,2026-12-25,13bb988 (clean clone; make signoff SIGNOFF_BLOCKS=julier_bb_eco SIGNOFF_FLAGS=--release SIGNOFF_JOBS=4 then make eco-views-check),release 1.1: release sign-off of the ECO database and views,39.6,,0,13.3,,0,114585,55.9,"SIGNOFF PASS julier_bb_eco under the release bars: 30 checks passed (antenna rebuilt levels faults not applicable; record 17 of 17 equal to run 031) in 2 h 12 min after a 16 min 35 s rebuild of the 1.0.1 block whose DEF and netlist are those of run 022 byte for byte; ECO DEF byte for byte that of runs 030 and 031; eco-base-sources 76 paths equal to af9a7b9; ECO project checks pass; eco-views-check 21 of 21 equal to doc/views_manifest_1_1.tsv"
-033,2026-12-25,eco12-src worktree on 6ced90c (the 1.1 copy) with the 1.2 RTL patch; bench budget by signoff --only bench on the 1.1 copy,release 1.2 rules: drain times and pilot edge measured on the 1.1 RTL; unit tests, proofs and bench cases,,,,,,,,,"1.1 bench alone 34.6 s before the cases; D table and the pilot's latest start (1,373 / 1,376 cycles) from a probe copy not kept; unit tests and proofs pass, each new test and property failing on the 1.1 sequencer; bench cases (a) to (d), starve deadline and C14 pass at 0.8888 and 0.800 ns and fail on the 1.1 RTL where the fault reaches them"
+033,2026-12-25,eco12-src worktree on 6ced90c (the 1.1 copy) with the 1.2 RTL patch; bench budget by signoff --only bench on the 1.1 copy,"release 1.2 rules: drain times and pilot edge measured on the 1.1 RTL; unit tests, proofs and bench cases",,,,,,,,,"1.1 bench alone 34.6 s before the cases; D table and the pilot's latest start (1,373 / 1,376 cycles) from a probe copy not kept; unit tests and proofs pass, each new test and property failing on the 1.1 sequencer; bench cases (a) to (d), starve deadline and C14 pass at 0.8888 and 0.800 ns and fail on the 1.1 RTL where the fault reaches them"
 034,2026-12-25,402f727 and working tree (make eco12-layout eco12 eco12-equivalence eco12-paths eco12-check-routed eco12-gatesim; signoff --record in two parts),release 1.2 functional ECO for C15 and C14 on the release 1.1 database,33.4,195.2,0,13.8,,0,114699,55.9,"165 cells added (126 deadline term with 20 from repair of new cells, 35 for C14, 4 scan flops), 51 removed, none moved or resized, 464 fillers out, 320 nets rerouted; final.v proved equal to the 1.2 RTL; +37.5 / +23.3 ps through the new cells; frozen 8 of 8; not a release run"
 035,2026-12-25,b02784f (clean clone; make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=4; signoff --only crossings at 7525137; make function-1250 and bench-faults in the project folder),release 1.2: D1 to D6 mended and the block laid out anew,36.5,130.3,0,13.4,0,0,115451,56.2,"SIGNOFF FAIL: 26 passed, mutants 25 of 30 (83.3%, bar 85%; survivors 10 12 16 19 20), crossings 13 of 15 until the FIFO entry named the collector's new registers (then 15 of 15); setup +42.2/+41.2/+477.4 ps, hold +8.5 ps; layout 11 min 22 s, rebuilt byte for byte; fault cases 11 of 11 at both grades, each failing on 98374fd; function-1250 pass; not a release run"
 036,2026-12-25,91ed1d5 (clean clone; signoff --only design bench coverage mutants -j 4; make function-1250),mutant survivors of the mended 1.2 sources,,,,,,,,,"mutants 26 of 30 and 19 of 20 at 0.8888 and 0.800 ns (16 caught by a new reset_smp check); 10 and 12 proved equivalent under stated assumptions, 19 caught by a unit test; bench 18 of 18, coverage 98.94/98.20; pending row removed"
+037,2026-12-26,"c32a201 (clean clone; make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=4 then make views-check; then doc-check, bench-faults, unit, proofs and function-1250 in the same clone)",release 1.2: release sign-off run and views of the new implementation,36.5,130.3,0,13.4,0,0,115451,56.2,"SIGNOFF PASS julier_bb under the release bars: 29 passed (record 17 of 17 equal to run 035) in 1 h 28 min after an 11 min 22 s rebuild whose DEF and netlist are run 035's byte for byte; setup +42.2/+41.2/+477.4 ps, hold +13.3 ps func and capture, +8.5 ps shift; mutants 26 of 30 and 19 of 20 at 0.8888 and 0.800 ns; views-check 21 of 21 equal to doc/views_manifest.tsv; project checks, fault cases at both grades, unit tests and proofs pass"
