@@ -880,4 +880,5 @@ run that replaced it. The rows use the same columns as the tables above.
        the RTL patches of 1.1 and 1.2 and the fixes of D1 to D6, by the
        project's flow from synthesis to GDS, with no change of flow
        setting. The ECO files stay in ``eco/`` and run at b34400f.
-     - run 035
+     - runs 035 and 037 (the release run, which rebuilt the same DEF and
+       netlist and passed sign-off under the release bars)

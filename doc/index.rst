@@ -8,7 +8,8 @@ Julier-BB baseband documents
 
 Julier-BB is a unique-word DFT-spread OFDM baseband for a sub-THz TDD test
 chip, built on ASAP7 as one flat block at 1.125 GHz core and 737.28 MHz
-sample clocks. Its documents are listed below in reading order.
+sample clocks. Its documents are listed below in reading order; the last
+release document names the current release.
 
 1. *Julier-BB baseband specification*: the design, its transform schedule,
    number formats, slot timeline, clocking and test, floorplan and timing
@@ -35,3 +36,9 @@ sample clocks. Its documents are listed below in reading order.
    figures, the release sign-off run and its verdict, the views against the
    committed manifest, its open items and how to rebuild 1.0.1 and 1.1 by
    commit.
+8. *Julier-BB release 1.2*: a new implementation of the block with design
+   faults C14, C15 and D1 to D6 fixed in the RTL: the commits of its
+   sources and documents, the changes since 1.1, the layout, the release
+   sign-off run and its figures beside 1.1's, the views against the
+   committed manifest, the sign-off runs of the release, how to rebuild
+   1.2, 1.1 and 1.0.1 by commit, and its open items.

@@ -14,12 +14,11 @@ bumps on M9. This datasheet gives what the chip needs around the block. The
 ports and registers are specified in *Julier-BB ports and registers*, and
 the inside of the block in *Julier-BB baseband specification*.
 
-Every measured figure below names the run that made it. The block is
-signed off by run 019, a whole sign-off run of commit 00dd790 that ended in
-SIGNOFF PASS, and again by run 022, the release run of release 1.0 (commit
-89568a0, SIGNOFF PASS under the release bars), on a database identical
-byte for byte and with the same figures. Section 9 says what the checks
-left out.
+Every measured figure below names the run that made it. This datasheet
+describes the block of release 1.2. It is signed off by run 037, the
+release run of release 1.2 (commit c32a201, SIGNOFF PASS under the release
+bars), on a database identical byte for byte to that of run 035. Section 9
+says what the checks left out.
 
 1. Outline and pins
 ===================
@@ -67,9 +66,9 @@ the notch as an obstruction. The supply ports are the M9 straps.
 
 .. include:: pins.rst
 
-The tables above were first generated from the routed database of run 016
-and written again from that of the closing run 019 (run 020), which gave
-them unchanged.
+The pin table was first generated from the routed database of run 016
+and has not changed since. ``make doc-check`` found both generated tables
+of this datasheet equal to the database of run 037.
 ``make doc-check`` compares both generated tables of this datasheet with the
 database that is built, and fails where they differ.
 
@@ -95,11 +94,11 @@ alternate between VDD and VSS every 20 um, with a VDD row over the centre of
 the SRAM row. Each pad covers two M9 straps of its net and feeds each of
 them at three points. The static drop analysis uses these points as its
 sources, 144 on VDD and 115 on VSS (note of the sign-off ir check, run
-019). Only pads over the core's rows count.
+037). Only pads over the core's rows count.
 Pads over the SRAMs and over the notch, and points that fall off the end of
 a strap, are left out, so the analysis does without the current that bumps
 over the SRAMs would add. Every one of these points lies inside one of the
-LEF's supply pins of its net (24 VDD and 20 VSS bump ports, run 025), so
+LEF's supply pins of its net (24 VDD and 20 VSS bump ports, run 037), so
 the chip feeds the block only where the analysis fed it.
 
 The chip's bump map must keep this pitch, these rows and their offset on the
@@ -111,14 +110,14 @@ block, or the drop figures below no longer hold.
 The static drop inside the block, from the feed points to the cell pins,
 must stay within 2.5% of each rail. The drop in the package and the bumps
 adds to it, and the chip shares the budget between the two levels. The
-figures of run 019 follow, read from its voltage files at the workload's
+figures of run 037 follow, read from its voltage files at the workload's
 power and a 0.7 V supply.
 
 ======= ========== ========= ======== ==================================
 rail    drop (mV)  drop (%)  limit    source
 ======= ========== ========= ======== ==================================
-VDD     14.8       2.11      2.5%     sign-off ir, run 019
-VSS     16.7       2.38      2.5%     sign-off ir, run 019
+VDD     14.9       2.13      2.5%     sign-off ir, run 037
+VSS     16.7       2.38      2.5%     sign-off ir, run 037
 ======= ========== ========= ======== ==================================
 
 The drop rests on the workload's power, which holds the SRAM figures of
@@ -147,17 +146,17 @@ scan_clk   100 MHz      tester                   south edge, beside ``core_clk``
 In functional mode ``scan_clk`` may be stopped. ``core_clk`` and ``smp_clk``
 reach every register of their domains through the block's clock controller
 and tree within 350 ps of the pin, with at most 80 ps of skew. The figures
-of run 019 follow, measured on its routed database with extracted wires
+of run 037 follow, measured on its routed database with extracted wires
 (``make check-routed``), from the clock pin through the controller to the
 latest register or SRAM clock pin.
 
 =================== ============ ============ ==========
 clock and mode      sinks        latest (ps)  skew (ps)
 =================== ============ ============ ==========
-core_clk, func      17,398       275.9        16.3
-smp_clk, func       4,951        224.7        11.1
-core_clk, capture   17,398       303.1        16.3
-smp_clk, capture    4,951        259.6        11.1
+core_clk, func      17,415       265.1        15.1
+smp_clk, func       5,013        221.4        8.5
+core_clk, capture   17,415       299.7        15.1
+smp_clk, capture    5,013        248.1        8.5
 =================== ============ ============ ==========
 
 The chip balances its own tree to the peers of the stream and converter
@@ -284,25 +283,24 @@ fakeram_256x64     4     3 mW          12 mW
 fakeram7_256x32    1     2 mW          2 mW
 ================== ===== ============= ===========
 
-The figures of the closing run 019 (commit 00dd790) follow, from its
+The figures of the release run 037 (commit c32a201) follow, from its
 report. The SRAM share is what the sign-off power check counts for the
 macros from what their Liberty views and the fixed figures above state.
 
 =============================== ============ ====================================
 figure                          value        source
 =============================== ============ ====================================
-total power, workload           101.2 mW     sign-off power, run 019 (estimate)
-of which in the SRAMs           54.4 mW      sign-off power, run 019 (estimate)
-internal                        58.9 mW      sign-off power, run 019
-switching                       12.3 mW      sign-off power, run 019
-leakage                         1.1 mW       sign-off power, run 019
-of which in the clock network   12.5 mW      sign-off power, run 019
+total power, workload           101.3 mW     sign-off power, run 037 (estimate)
+of which in the SRAMs           54.4 mW      sign-off power, run 037 (estimate)
+internal                        58.9 mW      sign-off power, run 037
+switching                       12.2 mW      sign-off power, run 037
+leakage                         1.1 mW       sign-off power, run 037
+of which in the clock network   12.4 mW      sign-off power, run 037
 =============================== ============ ====================================
 
 The figures are estimates. The SRAM figures are not characterised data, the
 SRAMs have one typical timing view for every corner, and the activity
-comes from a run without cell delays, so glitch power is left out. Run 011
-gave 101.5 mW on the database before the ECO stage.
+comes from a run without cell delays, so glitch power is left out.
 
 6. Test
 =======
@@ -340,10 +338,10 @@ clock domain and holds at most 600 flops. Chain ``i`` runs from
 
 .. include:: scan_chains.rst
 
-The tables above come from the database of run 019, the closing run
-(section 1.2). Its floorplan and scan check gives the same totals (``make
+The tables above come from the database of the release run 037 (section
+1.2). Its floorplan and scan check gives the same totals (``make
 check-routed``), and its gate-level shift simulation passed every chain in
-1,877 shift cycles (``make gatesim``).
+1,877 shift cycles (``make gatesim``, run 037).
 
 6.3 Shift and capture sequence
 ------------------------------
@@ -391,20 +389,20 @@ its earliest arrival at the flop less its latest arrival at the
 synchronizer. The offset is negative in both domains, since the controller's
 flops and the domain's flops have about the same insertion delay and the
 offset sets a late arrival against an early one. The table below gives the worst scan enable of
-each domain in ps, at SS with 5% OCV, on the database of run 019 (``make
-views``, run 020; ``reports/scan_enable_ss.rpt``, section 8).
+each domain in ps, at SS with 5% OCV, on the database of run 037 (``make
+views-check``, run 037; ``reports/scan_enable_ss.rpt``, section 8).
 
 ======== ============ ========== ==================== ===== ===== ====== ======= =======
 domain   scan enables fall at SE fall at synchronizer setup hold  offset bound   margin
 ======== ============ ========== ==================== ===== ===== ====== ======= =======
-core_clk 17,353       1,306.0    851.4                73.5  11.9  -40.2  2,540.8 2,086.3
-smp_clk  4,928        1,305.6    669.3                73.0  10.7  -22.0  3,963.2 3,326.9
+core_clk 17,370       1,645.2    176.3                73.9  10.8  -33.8  2,547.9 1,078.9
+smp_clk  4,990        1,645.2    708.8                77.8  11.6  -25.6  3,953.9 3,017.5
 ======== ============ ========== ==================== ===== ===== ====== ======= =======
 
 The gate-level simulation of the clock controllers uses this sequence, with
 ``scan_en`` low for 20 ns before the ring domain's pulse and high for 15 ns
 before the first shift pulse (``make gatesim`` on the final netlist, run
-018).
+037).
 
 6.4 Clock controller pulses
 ---------------------------
@@ -427,9 +425,9 @@ The zero-delay simulation of the final netlist checks exactly two full-width
 pulses per capture in each fast domain, of 444 ps and 678 ps at the
 simulated periods, over 24 captures from random phases, no fast pulse in
 shift, the functional clock unchanged in functional mode, and only
-``scan_clk`` edges at the 1,030 clock pins of the ring domain in test mode
-(``make gatesim`` on the final netlist, run 019; the pulse table is in the
-record of run 020).
+``scan_clk`` edges at the 1,031 clock pins of the ring domain in test mode
+(``make gatesim`` on the final netlist, run 037, whose record gives the
+pulses).
 
 6.5 Changes of ``test_mode``
 ----------------------------
@@ -441,32 +439,33 @@ change while a clock is high cuts that clock's pulse short or gives the ring
 domain a stray edge. In the same way ``scan_en`` changes only while
 ``scan_clk`` is low, because it selects the controllers' shift muxes.
 
-7. Figures of the closing run
+7. Figures of the release run
 =============================
 
-Run 019 is the whole sign-off run of commit 00dd790 (``make signoff
-SIGNOFF_FLAGS=--record`` on a clean checkout), which ended in SIGNOFF PASS,
-and the project's own checks on the same database, all passing. The release
-run 022 (*Julier-BB release 1.0*) gave the same figures on the same
-database. The figures that concern integration follow (estimate where a
-path starts or ends at an SRAM).
+Run 037 is the release run of release 1.2: ``make signoff
+SIGNOFF_FLAGS=--release`` on a clean clone of commit c32a201, which ended
+in SIGNOFF PASS under the release bars, and the project's own checks and
+``make views-check`` on the same database, all passing. The figures that
+concern integration follow (estimate where a path starts or ends at an
+SRAM).
 
 ====================================== =============================== ======================
-figure                                 run 019                         source
+figure                                 run 037                         source
 ====================================== =============================== ======================
-setup slack at SS, func                +41.2 ps                        sign-off slack
-setup slack at SS, capture             +39.2 ps                        sign-off slack
-setup slack at SS, shift               +437.1 ps                       sign-off slack
-hold slack at FF, every mode           +13.3 ps                        sign-off slack
+setup slack at SS, func                +42.2 ps                        sign-off slack
+setup slack at SS, capture             +41.2 ps                        sign-off slack
+setup slack at SS, shift               +477.4 ps                       sign-off slack
+hold slack at FF, func and capture     +13.3 ps                        sign-off slack
+hold slack at FF, shift                +8.5 ps                         sign-off slack
 electrical (slew, capacitance, fanout) pass, 19 of 19 items            sign-off electrical
 DRC, LVS, routing, placement, grid,    pass                            sign-off
 macros
-at-speed capture setup, core / smp     +33.4 / +195.2 ps               ``make check-routed``
-at-speed capture hold at FF            +13.8 / +14.6 ps                ``make views`` (run 020)
+at-speed capture setup, core / smp     +36.5 / +130.3 ps               ``make check-routed``
+at-speed capture hold at FF            +13.4 / +14.6 ps                ``make views-check``
 unconstrained capture endpoints        0                               ``make check-routed``
-cells placed with the ECO stage        114,568                         sign-off size
-utilization over the notched core      53.95% at the start, 55.88%     ``make check-routed``
-SLVT share of cells                    0.59%                           ``make check-routed``
+placed logic cells                     115,451                         sign-off size
+utilization over the notched core      54.26% at the start, 56.19%     ``make check-routed``
+SLVT share of cells                    0.55%                           ``make check-routed``
 ====================================== =============================== ======================
 
 8. Hand-off views
@@ -532,8 +531,8 @@ and are not standalone.
 The following was not checked, or rests on an estimate:
 
 - DRC. The sign-off DRC check runs the kit's deck on a sample of the die's
-  windows, 114 of 570 in run 019, and passed there; other windows were not
-  checked. It leaves out 77,423 markers in 16 rules that stock blocks of
+  windows, 114 of 570 in run 037, and passed there; other windows were not
+  checked. It leaves out 78,250 markers in 16 rules that stock blocks of
   the kit break too (note of the check).
 - SRAM layout. The kit ships no layout of its SRAMs, so they are black boxes
   in the GDS. DRC and LVS see only their abstracts.
@@ -544,16 +543,16 @@ The following was not checked, or rests on an estimate:
 - Power. The SRAM share of section 5 is not characterised, and the
   activity has no glitches.
 - Static drop. The drop is static, with ideal supplies at the feed points
-  (note of the sign-off ir check, run 019). Dynamic drop, the package and
+  (note of the sign-off ir check, run 037). Dynamic drop, the package and
   the bumps were not analysed.
 - LVS. The kit has no LVS deck: the sign-off check traces the GDS's metal
   and vias to the cells' pins and extracts no device.
 - Antennas. The kit has no antenna rules, so the sign-off antenna check had
-  nothing to judge (not applicable in run 019).
+  nothing to judge (not applicable in run 037).
 - Scan enable at speed. Every sign-off mode holds ``scan_en`` constant, so
   the sign-off timing does not see the margin of section 6.3. The project's
   own report measures it at SS alone, with the capture constraints and the
-  case analysis on ``scan_en`` lifted (run 020 on the database of run 019).
+  case analysis on ``scan_en`` lifted (run 037).
   It removes no
   common clock path pessimism between the flop and the synchronizer, so the
   margin it reports is pessimistic. The ring domain's scan enables are

@@ -12,61 +12,62 @@ functional, scan shift and at-speed capture.
 
 ![Routed block, standard cells coloured by unit](runs/layout_units.png)
 
-The picture is drawn from the routed DEF of the release 1.2 block (run 035)
-by `make picture-units`. The documents are in `doc/` (start at
-`doc/index.rst`), the run records in `runs/`, the open sign-off items in
-`signoff/pending`.
+The picture is drawn from the routed DEF of the release 1.2 block (run 035,
+rebuilt byte for byte by the release run 037) by `make picture-units`. The
+documents are in `doc/` (start at `doc/index.rst`), the run records in
+`runs/`, the open sign-off items in `signoff/pending` (empty at the release
+run).
 
 ## Releases
 
 | release | sources | what it is | release run |
 |---|---|---|---|
-| 1.2 (in preparation) | 86d4937 and later | a new implementation of the 1.0.1 sources with design faults C12, C14, C15 and D1 to D6 fixed | not yet run |
-| 1.1 (current) | 13bb988 | 1.0.1 with C12 fixed by a functional ECO on its routed database (*Julier-BB release 1.1*) | run 032, SIGNOFF PASS under the release bars |
+| 1.2 (current) | c32a201 | a new implementation of the 1.0.1 sources with design faults C12, C14, C15 and D1 to D6 fixed (*Julier-BB release 1.2*) | run 037, SIGNOFF PASS under the release bars |
+| 1.1 | 13bb988 | 1.0.1 with C12 fixed by a functional ECO on its routed database (*Julier-BB release 1.1*) | run 032, SIGNOFF PASS under the release bars |
 | 1.0.1 | af9a7b9 | the signed-off block, hand-off corrected, ready for a 1.25 GHz grade (*Julier-BB release 1.0.1*) | run 029, SIGNOFF PASS |
 | 1.0 | 89568a0 | first release (*Julier-BB release 1.0*) | run 022, SIGNOFF PASS |
 
 Release 1.2 is laid out anew from its sources. D1 to D6 change the window
 controller, the receive FIFO, the FFT collector, the slot sequencer and the
 register file in three clock domains, which an ECO on the routed database
-cannot carry. `rtl/`, `tb/` and `tests/` therefore hold the 1.0.1 sources
-with the patches of releases 1.1 and 1.2 and the D1 to D6 fixes, and make
-builds the block from them with the same flow settings. The ECO scripts,
-patches and sign-off configurations of 1.1 and 1.2 (`eco/`, `eco/1_2/`,
-`flow/eco_c12*.tcl`, `flow/eco_1_2*`, `signoff/julier_bb_eco*.toml`) are no
-longer built by make or CI, and run at b34400f. The 1.1 figures are in
-*Julier-BB release 1.1*.
+cannot carry. `rtl/`, `tb/` and `tests/` hold the 1.0.1 sources with the
+patches of release 1.1 and of the unreleased second ECO and the D1 to D6
+fixes, and make builds the block from them with the flow settings of
+1.0.1. The ECO scripts, patches and sign-off configurations of 1.1 and of
+the second ECO (`eco/`, `eco/1_2/`, `flow/eco_c12*.tcl`, `flow/eco_1_2*`,
+`signoff/julier_bb_eco*.toml`) are no longer built by make or CI, and run
+at b34400f. The 1.1 figures are in *Julier-BB release 1.1*.
 
 ## Targets and measured results
 
-The release 1.2 block as judged by the sign-off command with `--record`
-(run 035, not a release run) on a clean clone of b02784f, with the
-project's own checks. Figures that rest on the SRAMs are estimates,
-because the kit's SRAM macros have one typical timing view for every
-corner; the constraints derate their delays for SS and FF.
+The release 1.2 block as judged by the sign-off command under the release
+bars (run 037, a clean clone of c32a201), with the project's own checks.
+Figures that rest on the SRAMs are estimates, because the kit's SRAM macros
+have one typical timing view for every corner; the constraints derate
+their delays for SS and FF.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | not yet run whole on the final sources: 26 checks passed in run 035, crossings and mutants passed in runs of their own after one FIFO entry was widened and one bench check added | runs 035, 036 |
-| FFT cycles per symbol | at most 1,400 | 1,360 | run 035 |
-| window update, smp_clk cycles | at most 16 | 10 | run 035 |
-| bench | every run passes, under 40 s | 12 of 12, 20.4 s | run 035 |
-| fault cases D1 to D6 | each fails before the mend, passes after, at both grades | 11 of 11 at 0.8888 and 0.800 ns | run 035 |
-| coverage | 90% of lines and branches | 98.94% lines, 98.20% branches | run 035 |
-| mutants | 85% of all, 70% in control | 26 of 30, 19 of 20, at 0.8888 and 0.800 ns | run 036 |
-| equivalence, RTL, structure | pass | pass | run 035 |
-| setup slack, every mode, SS | at least 0 | +42.2 ps func, +41.2 ps capture, +477.4 ps shift (estimate on SRAM paths) | run 035 |
-| hold slack, every mode, FF | at least 0 | +13.3 ps func and capture, +8.5 ps shift (estimate on SRAM paths) | run 035 |
-| static drop | at most 2.5% | 2.38% (estimate) | run 035 |
-| power, functional workload | none | 101.3 mW at TT (estimate) | run 035 |
-| routing, DRC, LVS | clean | 0 router violations, 0 judged DRC markers, LVS by tracing | run 035 |
-| die area | at most 52,987 um2 | 52,986.8 um2 | run 035 |
-| insertion with controller | at most 350 ps | core_clk 265.1 func, 299.7 capture; smp_clk 221.4, 248.1 | run 035 |
-| skew, core_clk / smp_clk | at most 80 ps | 15.1 / 8.5 ps | run 035 |
-| SLVT share | at most 32% | 0.55% | run 035 |
-| scan chains | one domain, at most 600 flops | 40 chains, longest 599 | run 035 |
-| gate-level scan, reset, controllers | pass | pass at 888.8 ps, and each fault of check-faults and gatesim-faults caught | run 035 |
-| hand-off views | built by make, netlist proved | 21 files in `doc/views_manifest.tsv` | run 035 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 29 checks passed, record equal to run 035 | run 037 |
+| FFT cycles per symbol | at most 1,400 | 1,360 | run 037 |
+| window update, smp_clk cycles | at most 16 | 10 | run 037 |
+| bench | every run passes, under 40 s | 12 of 12, 22.8 s | run 037 |
+| fault cases D1 to D6 | each fails before the mend, passes after, at both grades | 11 of 11 at 0.8888 and 0.800 ns (each failing on 98374fd, run 035) | run 037 |
+| coverage | 90% of lines and branches | 98.94% lines, 98.20% branches | run 037 |
+| mutants | 85% of all, 70% in control | 26 of 30, 19 of 20 at 0.8888 ns and at 0.800 ns (`make function-1250`) | run 037 |
+| equivalence, RTL, structure | pass | pass | run 037 |
+| setup slack, every mode, SS | at least 0 | +42.2 ps func, +41.2 ps capture, +477.4 ps shift (estimate on SRAM paths) | run 037 |
+| hold slack, every mode, FF | at least 0 | +13.3 ps func and capture, +8.5 ps shift (estimate on SRAM paths) | run 037 |
+| static drop | at most 2.5% | VSS 2.38%, VDD 2.13% (estimate) | run 037 |
+| power, functional workload | none | 101.3 mW at TT (estimate) | run 037 |
+| routing, DRC, LVS | clean | 0 router violations, 0 judged DRC markers, LVS by tracing | run 037 |
+| die area | at most 52,987 um2 | 52,986.8 um2 | run 037 |
+| insertion with controller | at most 350 ps | core_clk 265.1 func, 299.7 capture; smp_clk 221.4, 248.1 | run 037 |
+| skew, core_clk / smp_clk | at most 80 ps | 15.1 / 8.5 ps | run 037 |
+| SLVT share | at most 32% | 0.55% | run 037 |
+| scan chains | one domain, at most 600 flops | 40 chains, longest 599 | run 037 |
+| gate-level scan, reset, controllers | pass | pass at 888.8 ps, and each fault of check-faults and gatesim-faults caught | run 037 |
+| hand-off views | built by make, netlist proved | 21 files equal to `doc/views_manifest.tsv` byte for byte | run 037 |
 
 ## Closed and open
 
@@ -75,18 +76,15 @@ RTL with its unit tests and proofs, the bench with coverage and mutant
 bars, the port-level cases of D1 to D6, the constraints of the three
 modes, the flow from synthesis to GDS, the project's checks of the routed
 database (each seen to fail on a faulty copy), the hand-off views, and the
-releases in the table. C12, C13 and G4 are closed in release 1.1, and C14,
-C15 and D1 to D6 in the 1.2 sources (review table).
+releases in the table. C12, C14, C15 and D1 to D6 are closed in release
+1.2 (review table).
 
 Open:
-- Release 1.2: its release run on a clean clone, *Julier-BB release 1.2*
-  and the integration notes' layout figures, which are still those of the
-  1.0.1 block. Until then 1.1 is the released block, and it still has C14,
-  C15 and D1 to D6.
 - The 1.25 GHz grade has no locked limits file, so `make signoff
-  GRADE=1250` is refused, and the 1.0 database misses setup at 800 ps
-  (run 023). `make function-1250` runs the bench, coverage and mutants of
-  the 1.2 sources at 800 ps.
+  GRADE=1250` is refused, and no layout of the 1.2 RTL has been timed at
+  800 ps (the 1.0 database missed setup there, run 023). `make
+  function-1250` runs the bench, coverage and mutants of the 1.2 sources at
+  800 ps.
 - Mutant survivors 10, 12, 19, 20 and 90 are answered outside the
   sign-off bench (runs 027, 031 and 036). 10 and 12 are proved equivalent
   under stated assumptions, and 19 is caught only by a unit test.
@@ -94,15 +92,21 @@ Open:
   boxes in GDS and LVS, LVS by tracing metal to pins, static drop only.
   The bench places its C12, C15 and C14 cases by windows found at the
   ports and once by probe (runs 031 and 033), and the D1 to D6 cases from
-  slot starts seen at the ports (run 035).
+  slot starts seen at the ports (run 035). The fault cases check some
+  counts loosely, and the unit tests do not cover a G = 0 disable, an
+  all-zero frame or a core reset inside the slot sequencer's test.
 - Design limits listed in the specifications: the correlator does not time
   symbols below M = 480, a pilot cut by a loopback delay costs 64-QAM LLR
-  signs, a pilot that finds no FFT memory costs its whole slot, a disable
-  copied at a receive slot's end with G = 0 still lets a transmit slot of
-  zeros run, a UW_DATA write during a core reset is lost (STATUS[3]), and
-  a core reset while the sample domain takes a configuration leaves its
-  copy mixed until the reload. The hand-off views' limits are in the
-  integration notes, section 8.
+  signs, a pilot that finds no FFT memory costs its whole slot (a restarted
+  slot after a sample reset usually does), a disable copied at a receive
+  slot's end with G = 0 still lets a transmit slot of zeros run, a
+  UW_DATA write during a core reset is lost (STATUS[3]), and a core reset
+  while the sample domain takes a configuration leaves its copy mixed
+  until the reload. The hand-off views' limits are in the integration
+  notes, section 8.
+- Implementation: the core domain's chains hold 17,370 of their 17,400
+  flops, and the block carries no spare cells for a later ECO (*Julier-BB
+  release 1.2*, section 8).
 
 ## Test command
 
