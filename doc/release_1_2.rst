@@ -26,12 +26,13 @@ bit-accurate model, the constraints of the three modes and of both grades,
 the layout flow, the project's own checks, and the sign-off configuration
 with the locked limits. The release run and the release views (sections 4
 and 5) were built from a clean clone of that commit. Its documents are
-those of the commit that adds this document, after the one that adds the
-release run's record; the next commit writes that name here and in the
-README. The commits from c32a201 to the documents' commit change only
-documents, run records and the README; no RTL, bench, model, constraint,
-flow script, tool invocation or sign-off file differs, so a checkout of
-either commit rebuilds the same block. No document depends on a tag.
+those of commit f94cd172c94c7a07b64d07569a0b3f74f4dfccf2 (f94cd17), which
+adds this document after the one that adds the release run's record; the
+next commit writes that name here and in the README. The commits from
+c32a201 to f94cd17 change only documents, run records and the README; no
+RTL, bench, model, constraint, flow script, tool invocation or sign-off
+file differs, so a checkout of either commit rebuilds the same block. No
+document depends on a tag.
 
 2. Changes since release 1.1
 ============================
