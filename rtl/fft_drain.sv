@@ -11,6 +11,7 @@ module fft_drain (
 
   // Control
   input  logic         start,
+  input  logic         cancel,
   output logic         active,
   output logic         done,
 
@@ -60,10 +61,12 @@ module fft_drain (
       sent         <= 11'd0;
       done         <= 1'b0;
     end else begin
-      read_valid   <= request;
-      return_valid <= read_valid;
+      read_valid   <= request && !cancel;
+      return_valid <= read_valid && !cancel;
       done         <= 1'b0;
-      if (start) begin
+      if (cancel) begin
+        active <= 1'b0;
+      end else if (start) begin
         active      <= 1'b1;
         next_sample <= 11'd0;
         sent        <= 11'd0;
@@ -121,7 +124,7 @@ module fft_drain (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || start) begin
+    if (!rst_n || start || cancel) begin
       stored    <= 3'd0;
       ftx_valid <= 1'b0;
     end else begin

@@ -14,6 +14,7 @@ module fft_engine (
   // Transmit control
   input  logic         tx_start,
   input  logic         tx_zero,
+  input  logic         tx_cancel,
   output logic         tx_taken,
   output logic         busy,
   output logic         idle,
@@ -130,6 +131,8 @@ module fft_engine (
   logic [9:0]         symbol_k0;
   logic               tx_pending;
   logic               tx_zero_pending;
+  logic               tx_cancelled;
+  logic               tx_dropped;
   logic               start_receive;
   logic               start_transmit;
   logic               pass_end;
@@ -266,8 +269,8 @@ module fft_engine (
   assign start_receive  = (state == STATE_IDLE) && full_present
                         && (free_count >= 2'd2 || (free_count == 2'd1 && !allocate_take));
   assign start_transmit = (state == STATE_IDLE) && tx_pending && !full_present
-                        && free_count >= 2'd2 && !allocate_take;
-  assign drain_start    = !drain_active && result_present;
+                        && free_count >= 2'd2 && !allocate_take && !tx_cancel;
+  assign drain_start    = !drain_active && result_present && !tx_cancel;
 
   for (genvar i = 0; i < 3; i++) begin : g_role
     always_ff @(posedge clk) begin
@@ -281,9 +284,11 @@ module fft_engine (
         role[i] <= ROLE_WORK;
       end else if (start_transmit && (lowest_free == 2'(i) || highest_free == 2'(i))) begin
         role[i] <= ROLE_WORK;
-      end else if (finish && !receive && memory_b == 2'(i)) begin
+      end else if (finish && !receive && !tx_dropped && memory_b == 2'(i)) begin
         role[i] <= ROLE_RESULT;
       end else if (finish && (memory_a == 2'(i) || memory_b == 2'(i))) begin
+        role[i] <= ROLE_FREE;
+      end else if (tx_cancel && (role[i] == ROLE_RESULT || role[i] == ROLE_DRAIN)) begin
         role[i] <= ROLE_FREE;
       end else if (drain_start && result_index == 2'(i)) begin
         role[i] <= ROLE_DRAIN;
@@ -448,6 +453,8 @@ module fft_engine (
     if (!rst_n) begin
       tx_pending      <= 1'b0;
       tx_zero_pending <= 1'b0;
+    end else if (tx_cancel) begin
+      tx_pending <= 1'b0;
     end else if (tx_start) begin
       tx_pending      <= 1'b1;
       tx_zero_pending <= tx_zero;
@@ -455,6 +462,22 @@ module fft_engine (
       tx_pending <= 1'b0;
     end
   end
+
+  // Cancelled transmit symbol
+  // A transmit transform that a cancel finds in its passes runs to its end,
+  // because its reads and writes are in flight, and then frees both
+  // memories without a drain. A result or a drain is freed at once.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tx_cancelled <= 1'b0;
+    end else if (finish) begin
+      tx_cancelled <= 1'b0;
+    end else if (tx_cancel && (state != STATE_IDLE) && !receive) begin
+      tx_cancelled <= 1'b1;
+    end
+  end
+
+  assign tx_dropped = tx_cancel || tx_cancelled;
 
   assign busy = tx_pending || (state != STATE_IDLE);
   assign idle = !busy && (free_count == 2'd3);
@@ -592,12 +615,14 @@ module fft_engine (
   assign dft_rd_en   = fill_pipe[1].valid && fill_pipe[1].row_enable && source_dft;
   assign dft_rd_addr = read_addr_q;
 
-  // The DFT result is free one cycle after the last read of pass one
+  // The DFT result is free one cycle after the last read of pass one, or
+  // at once for a request that a cancel drops before its start
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tx_taken <= 1'b0;
     end else begin
-      tx_taken <= fill_pipe[1].valid && fill_pipe[1].last && source_dft;
+      tx_taken <= (fill_pipe[1].valid && fill_pipe[1].last && source_dft)
+               || (tx_cancel && (tx_pending || tx_start));
     end
   end
 
@@ -776,6 +801,7 @@ module fft_engine (
     .clk        (clk),
     .rst_n      (rst_n),
     .start      (drain_start),
+    .cancel     (tx_cancel),
     .active     (drain_active),
     .done       (drain_done),
     .read_valid (drain_read_valid),

@@ -292,6 +292,7 @@ module julier_bb
   logic        dft_result_select;
   logic        fft_tx_start;
   logic        fft_tx_zero;
+  logic        fft_tx_cancel;
   logic        fft_busy;
   logic        fft_idle;
   logic        fft_tx_taken;
@@ -436,6 +437,7 @@ module julier_bb
     .dft_load_free      (dft_load_free),
     .fft_tx_start       (fft_tx_start),
     .fft_tx_zero        (fft_tx_zero),
+    .fft_tx_cancel      (fft_tx_cancel),
     .fft_busy           (fft_busy),
     .fft_idle           (fft_idle),
     .fft_tx_taken       (fft_tx_taken),
@@ -553,6 +555,7 @@ module julier_bb
     .cfg_k0           (engine_k0),
     .tx_start         (fft_tx_start),
     .tx_zero          (fft_tx_zero),
+    .tx_cancel        (fft_tx_cancel),
     .busy             (fft_busy),
     .idle             (fft_idle),
     .tx_taken         (fft_tx_taken),

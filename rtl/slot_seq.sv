@@ -95,6 +95,7 @@ module slot_seq
   // FFT engine
   output logic                   fft_tx_start,
   output logic                   fft_tx_zero,
+  output logic                   fft_tx_cancel,
   input  logic                   fft_busy,
   input  logic                   fft_idle,
   input  logic                   fft_tx_taken,
@@ -350,6 +351,7 @@ module slot_seq
   logic       rx_equalized;
   logic       eq_pilot_pending;
   logic       rx_idft_start;
+  logic       result_valid;
   logic       dft_receive;
   logic       llr_active;
   logic       demap_started;
@@ -377,7 +379,7 @@ module slot_seq
   assign rx_own_estimate = estimate_valid && (estimate_slot == fft_rx_slot);
   assign rx_room         = dft_load_free && !rx_loaded && !rx_yield && (rx_count_now < engine_rx_symbols);
   assign rx_drop_asked   = rx_stale_ask || (fft_rx_ask && !rx_pilot_next && !(rx_room && rx_own_estimate));
-  assign rx_idft_start = rx_equalized && !dft_busy && !dft_start && !llr_active && !rx_yield;
+  assign rx_idft_start = rx_equalized && !dft_busy && !dft_start && !llr_active && !rx_yield && !result_valid;
   assign rx_yield_drop = rx_equalized && rx_yield;
 
   always_ff @(posedge clk) begin
@@ -555,7 +557,6 @@ module slot_seq
   stage_state_t build_state;
   logic         build_zero;
   logic         build_pilot;
-  logic         result_valid;
   logic         result_zero;
   logic         result_sent;
   logic         tx_armed;
@@ -567,6 +568,8 @@ module slot_seq
   logic         tx_transform_start;
   logic         tx_underrun_event;
   logic         tx_discard;
+  logic         tx_flush;
+  logic         tx_flushing;
   logic         tx_zero_sent;
   logic         engines_idle;
   logic         load_side_free;
@@ -686,11 +689,30 @@ module slot_seq
     end
   end
 
+  // Transmit symbols of a slot that a sample domain reset cuts
+  // Every symbol that the core holds is discarded: one in the mapper or the
+  // DFT is dropped when it completes, and a result is dropped before its
+  // hand-over. The FFT engine drops a handed-over symbol, wherever it is,
+  // and reports the DFT result read. Until then no receive IDFT starts,
+  // because the IFFT may still read that result.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tx_flush <= 1'b0;
+    end else if (smp_in_reset) begin
+      tx_flush <= 1'b1;
+    end else if ((build_state == STAGE_EMPTY) && !result_valid) begin
+      tx_flush <= 1'b0;
+    end
+  end
+
+  assign tx_flushing   = smp_in_reset || tx_flush;
+  assign fft_tx_cancel = smp_in_reset;
+
   assign tx_queue           = tx_active && !transmit_end && (tx_queued < cfg_tx_symbols) && (build_state == STAGE_EMPTY) && dft_load_free && !dft_start;
   assign tx_queue_pilot     = tx_queued == 8'd0;
   assign tx_queue_zero      = !tx_queue_pilot && (pay_symbols == 4'd0);
-  assign tx_transform_start = (build_state == STAGE_MAPPED) && !build_zero && !result_valid && !dft_busy && !dft_start && !rx_hold;
-  assign tx_discard         = result_valid && !result_sent && !tx_active;
+  assign tx_transform_start = (build_state == STAGE_MAPPED) && !build_zero && !result_valid && !dft_busy && !dft_start && !rx_hold && !tx_flushing;
+  assign tx_discard         = result_valid && !result_sent && (!tx_active || tx_flushing);
   assign tx_zero_sent       = result_valid && !result_sent && !fft_busy && !fft_tx_start && !rx_hold && result_zero;
   assign tx_underrun_event  = !tx_discard && tx_zero_sent;
 
@@ -728,12 +750,14 @@ module slot_seq
           map_pilot   <= tx_queue_pilot;
         end
       end else if ((build_state == STAGE_MAPPING) && map_done) begin
-        build_state <= STAGE_MAPPED;
+        build_state <= tx_flushing ? STAGE_EMPTY : STAGE_MAPPED;
+      end else if ((build_state == STAGE_MAPPED) && tx_flushing) begin
+        build_state <= STAGE_EMPTY;
       end else if (tx_transform_start) begin
         build_state <= STAGE_TRANSFORM;
       end else if ((build_state == STAGE_TRANSFORM) && dft_done) begin
         build_state  <= STAGE_EMPTY;
-        result_valid <= 1'b1;
+        result_valid <= !tx_flushing;
         result_zero  <= 1'b0;
       end else if ((build_state == STAGE_MAPPED) && build_zero && !result_valid) begin
         build_state  <= STAGE_EMPTY;

@@ -404,7 +404,7 @@ STALE_NETS="receive_begin smp_in_reset rx_count"
 PILOT_NETS="smp_in_reset"
 ESTIMATE_NETS="smp_in_reset"
 UNASKED_NETS="smp_in_reset rx_unasked rx_stale"
-DEADLINE_NETS="receive_end rx_idft_start rx_equalized llr_active tx_armed gap_settled gap_count"
+DEADLINE_NETS="receive_end rx_idft_start rx_equalized llr_active result_valid tx_armed gap_settled gap_count"
 
 # ----------------------------------------------------------------------------
 # Runs

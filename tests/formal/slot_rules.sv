@@ -384,8 +384,8 @@ endmodule
 // Transmit deadline
 // ============================================================================
 // With a transmit slot armed and the copy at the receive slot end settled,
-// a receive symbol that waits for its IDFT while the DFT engine and the
-// demapper are free starts it exactly while no more than
+// a receive symbol that waits for its IDFT while the DFT engine, its result
+// and the demapper are free starts it exactly while no more than
 //   G x TWO_SYMBOL_CYCLES / 2 - M/2 - 1,440 - D
 // cycles have passed from the first cycle after u_slot saw the slot end
 // (only in that first cycle when the figure is negative). M is the
@@ -405,6 +405,7 @@ module slot_deadline_check (
   logic        llr_active;
   logic        dft_busy;
   logic        dft_start;
+  logic        result_valid;
   logic        tx_armed;
   logic [2:0]  gap_settled;
   logic [15:0] gap_count;
@@ -440,6 +441,7 @@ module slot_deadline_check (
     .llr_active     (llr_active),
     .dft_busy       (dft_busy),
     .dft_start      (dft_start),
+    .result_valid   (result_valid),
     .tx_armed       (tx_armed),
     .gap_settled    (gap_settled),
     .gap_count      (gap_count)
@@ -491,7 +493,7 @@ module slot_deadline_check (
     assert (gap_count == elapsed);
   end
 
-  assign waiting         = rx_equalized && !dft_busy && !dft_start && !llr_active;
+  assign waiting         = rx_equalized && !dft_busy && !dft_start && !llr_active && !result_valid;
   assign before_deadline = (deadline < 0) ? (elapsed == 16'd0) : (20'(elapsed) <= deadline);
 
   always_comb begin

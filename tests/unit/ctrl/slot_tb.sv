@@ -86,6 +86,7 @@ module slot_tb;
   logic                   block_load = 1'b0;
   logic                   fft_tx_start;
   logic                   fft_tx_zero;
+  logic                   fft_tx_cancel;
   logic                   fft_tx_taken = 1'b0;
   logic                   fft_rx_ask = 1'b0;
   logic                   rx_ask;
@@ -181,6 +182,7 @@ module slot_tb;
     .dft_load_free      (!dft_busy && !block_load),
     .fft_tx_start       (fft_tx_start),
     .fft_tx_zero        (fft_tx_zero),
+    .fft_tx_cancel      (fft_tx_cancel),
     .fft_busy           (tx_busy_left != 0),
     .fft_idle           ((tx_busy_left == 0) && (rx_hold == 0) && !rx_collecting),
     .fft_tx_taken       (fft_tx_taken),

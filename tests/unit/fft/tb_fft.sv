@@ -38,6 +38,7 @@ module tb_fft;
   logic [9:0]   cfg_k0;
   logic         tx_start = 1'b0;
   logic         tx_zero = 1'b0;
+  logic         tx_cancel = 1'b0;
   logic         tx_taken;
   logic         busy;
   logic         idle;
@@ -83,6 +84,7 @@ module tb_fft;
     .cfg_k0           (cfg_k0),
     .tx_start         (tx_start),
     .tx_zero          (tx_zero),
+    .tx_cancel        (tx_cancel),
     .tx_taken         (tx_taken),
     .busy             (busy),
     .idle             (idle),

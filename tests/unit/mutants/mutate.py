@@ -104,16 +104,93 @@ TX_FIFO_INSTANCE = (
     "    .WIDTH     (33),\n",
 )
 
+# The slot sequencer of release 1.2, before the transmit cancel at a sample
+# domain reset: a transmit symbol handed to the FFT engine goes on after
+# the release, and a receive IDFT can start while the IFFT has still to
+# read the DFT result. It keeps the port fft_tx_cancel, tied low, so that
+# the benches build; apart from that line the copy is that release's file
+# byte for byte, and the copies of the earlier releases below start from it.
+SLOT_RELEASE_1_2 = [
+    (
+        "rtl/slot_seq.sv",
+        "  logic       rx_idft_start;\n"
+        "  logic       result_valid;\n",
+        "  logic       rx_idft_start;\n",
+    ),
+    (
+        "rtl/slot_seq.sv",
+        "  assign rx_idft_start = rx_equalized && !dft_busy && !dft_start && !llr_active && !rx_yield && !result_valid;\n",
+        "  assign rx_idft_start = rx_equalized && !dft_busy && !dft_start && !llr_active && !rx_yield;\n",
+    ),
+    (
+        "rtl/slot_seq.sv",
+        "  logic         build_pilot;\n",
+        "  logic         build_pilot;\n"
+        "  logic         result_valid;\n",
+    ),
+    (
+        "rtl/slot_seq.sv",
+        "  logic         tx_discard;\n"
+        "  logic         tx_flush;\n"
+        "  logic         tx_flushing;\n",
+        "  logic         tx_discard;\n",
+    ),
+    (
+        "rtl/slot_seq.sv",
+        "  // Transmit symbols of a slot that a sample domain reset cuts\n"
+        "  // Every symbol that the core holds is discarded: one in the mapper or the\n"
+        "  // DFT is dropped when it completes, and a result is dropped before its\n"
+        "  // hand-over. The FFT engine drops a handed-over symbol, wherever it is,\n"
+        "  // and reports the DFT result read. Until then no receive IDFT starts,\n"
+        "  // because the IFFT may still read that result.\n"
+        "  always_ff @(posedge clk) begin\n"
+        "    if (!rst_n) begin\n"
+        "      tx_flush <= 1'b0;\n"
+        "    end else if (smp_in_reset) begin\n"
+        "      tx_flush <= 1'b1;\n"
+        "    end else if ((build_state == STAGE_EMPTY) && !result_valid) begin\n"
+        "      tx_flush <= 1'b0;\n"
+        "    end\n"
+        "  end\n"
+        "\n"
+        "  assign tx_flushing   = smp_in_reset || tx_flush;\n"
+        "  assign fft_tx_cancel = smp_in_reset;\n"
+        "\n",
+        "  assign fft_tx_cancel = 1'b0;\n"
+        "\n",
+    ),
+    (
+        "rtl/slot_seq.sv",
+        "  assign tx_transform_start = (build_state == STAGE_MAPPED) && !build_zero && !result_valid && !dft_busy && !dft_start && !rx_hold && !tx_flushing;\n"
+        "  assign tx_discard         = result_valid && !result_sent && (!tx_active || tx_flushing);\n",
+        "  assign tx_transform_start = (build_state == STAGE_MAPPED) && !build_zero && !result_valid && !dft_busy && !dft_start && !rx_hold;\n"
+        "  assign tx_discard         = result_valid && !result_sent && !tx_active;\n",
+    ),
+    (
+        "rtl/slot_seq.sv",
+        "        build_state <= tx_flushing ? STAGE_EMPTY : STAGE_MAPPED;\n"
+        "      end else if ((build_state == STAGE_MAPPED) && tx_flushing) begin\n"
+        "        build_state <= STAGE_EMPTY;\n",
+        "        build_state <= STAGE_MAPPED;\n",
+    ),
+    (
+        "rtl/slot_seq.sv",
+        "        result_valid <= !tx_flushing;\n",
+        "        result_valid <= 1'b1;\n",
+    ),
+]
+
 # The slot sequencer of release 1.2's ECO, before the pilot mark, the slot
 # number and the estimate rule: the first question counted in a receive
 # slot is its pilot, every data question goes on with the estimate held,
 # the transmit preparation is armed at every receive slot end whatever the
 # enable, and TX_UNDERRUNS counts queued zero symbols, discarded results and
 # skipped symbols. It keeps the ports fft_rx_first, fft_rx_slot,
-# fft_rx_lost_first and fft_rx_lost_slot, unused, so that the benches
-# build; apart from those lines the copy is that release's file byte for
-# byte, and the copies of the earlier releases below start from it.
-SLOT_1_2 = [
+# fft_rx_lost_first and fft_rx_lost_slot, unused, and fft_tx_cancel, tied
+# low, so that the benches build; apart from those lines the copy is that
+# release's file byte for byte, and the copies of the earlier releases
+# below start from it.
+SLOT_1_2 = SLOT_RELEASE_1_2 + [
     (
         "rtl/slot_seq.sv",
         "  logic       rx_stale_ask;\n"
@@ -542,6 +619,7 @@ MUTANTS = {
     "fft_started_flag": {"edits": [FFT_STARTED_FLAG], "added": []},
     "slot_1_1": {"edits": SLOT_1_1, "added": []},
     "slot_1_2": {"edits": SLOT_1_2, "added": []},
+    "slot_release_1_2": {"edits": SLOT_RELEASE_1_2, "added": []},
     "slot_drain_shadow": {"edits": [DRAIN_SHADOW], "added": []},
     "slot_deadline_early": {"edits": [DEADLINE_EARLY], "added": []},
     "slot_estimate_kept": {"edits": [ESTIMATE_KEPT], "added": []},
