@@ -8,7 +8,11 @@ module tb_fft;
 
   `include "sizes.vh"
 
-  localparam int SYMBOL_LIMIT = 1400;
+  localparam int SYMBOL_LIMIT  = 1400;
+  localparam int CANCEL_CYCLES = 45;
+  localparam int IDLE_LIMIT    = 1500;
+  localparam int FREE_LIMIT    = 1;
+  localparam int PLACE_LIMIT   = 4000;
 
   // ==========================================================================
   // Vectors
@@ -138,6 +142,7 @@ module tb_fft;
   int symbol_start_cycle = 0;
   int answer_delay = 0;
   bit answer_drop = 1'b0;
+  int transmit_finishes = 0;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -182,6 +187,9 @@ module tb_fft;
       end
       if (cycle - symbol_start_cycle > worst_cycles) begin
         worst_cycles <= cycle - symbol_start_cycle;
+      end
+      if (!u_dut.receive) begin
+        transmit_finishes++;
       end
     end
     if (u_dut.start_receive) begin
@@ -329,20 +337,54 @@ module tb_fft;
     end
   end
 
-  // No DFT read between tx_taken and the next transmit start
+  // No DFT read between tx_taken and the next transmit start, and pass one
+  // reads M / 2 words before its tx_taken unless the symbol is zero
   bit dft_released = 1'b1;
   int taken_count = 0;
+  int taken_cycle = 0;
+  int dft_reads = 0;
 
   always @(posedge clk) begin
     if (rst_n && u_dut.start_transmit) begin
       dft_released <= 1'b0;
+      dft_reads = 0;
+    end
+    if (rst_n && dft_rd_en) begin
+      dft_reads++;
     end
     if (rst_n && tx_taken) begin
+      automatic int expected = tx_config[tx_symbol][0] ? 0 : int'(tx_config[tx_symbol][21:12]) / 2;
+      if (!dft_released && dft_reads != expected) begin
+        fail($sformatf("transmit symbol %0d: %0d DFT reads before tx_taken, expected %0d",
+                       tx_symbol, dft_reads, expected));
+      end
       dft_released <= 1'b1;
       taken_count++;
+      taken_cycle = cycle;
     end
     if (rst_n && dft_rd_en && dft_released) begin
       fail("DFT read after tx_taken");
+    end
+  end
+
+  // No transmit sample from the cycle after a cancel is first seen until
+  // the test clears the block, and no transmit start during a cancel
+  bit tx_blocked = 1'b0;
+  int cancel_cycle = 0;
+  int idle_cycle = 0;
+
+  always @(posedge clk) begin
+    if (idle_cycle < 0 && idle) begin
+      idle_cycle = cycle;
+    end
+    if (rst_n && tx_blocked && ftx_valid) begin
+      fail("transmit sample after cancel");
+    end
+    if (rst_n && tx_cancel && (u_dut.start_transmit || u_dut.drain_start)) begin
+      fail("transmit transform or drain started during cancel");
+    end
+    if (tx_cancel) begin
+      tx_blocked = 1'b1;
     end
   end
 
@@ -358,6 +400,7 @@ module tb_fft;
   // Stimulus
   // ==========================================================================
   bit stream_stop = 1'b0;
+  int request_cycle = 0;
 
   // Receive stream, about two samples in three cycles as at 737.28 Msps
   task automatic stream_receive();
@@ -419,6 +462,108 @@ module tb_fft;
     symbol_errors    = 0;
   endtask
 
+  // One transmit request, its DFT result loaded first
+  task automatic send_transmit(input int symbol);
+    for (int word = 0; word < 256; word++) begin
+      dft_memory[word] = tx_dft[symbol * 256 + word];
+    end
+    tx_symbol = symbol;
+    tx_zero   = tx_config[symbol][0];
+    tx_start  = 1'b1;
+    @(negedge clk);
+    tx_start  = 1'b0;
+  endtask
+
+  // Cancel places
+  function automatic bit at_place(input string place);
+    if (place == "pass one") begin
+      return u_dut.state == 3'd2 && u_dut.pass_index == 3'd0 && u_dut.step >= 8'd100;
+    end else if (place == "later pass") begin
+      return u_dut.state == 3'd2 && u_dut.pass_index == 3'd2 && u_dut.step >= 8'd128;
+    end else if (place == "last cycle") begin
+      return u_dut.finish && !u_dut.receive;
+    end else if (place == "drain start") begin
+      return u_dut.drain_start;
+    end else if (place == "waiting result") begin
+      return u_dut.result_present && u_dut.drain_active;
+    end else if (place == "drain") begin
+      return u_dut.drain_active && tx_sample >= 512;
+    end else if (place == "receive start") begin
+      return u_dut.start_receive;
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic wait_place(input string place);
+    for (int count = 0; count < PLACE_LIMIT && !at_place(place); count++) begin
+      @(negedge clk);
+    end
+    if (!at_place(place)) begin
+      fail($sformatf("cancel place %s not reached", place));
+    end
+  endtask
+
+  // Cancel at its minimum length
+  int taken_mark = 0;
+  int finish_mark = 0;
+
+  task automatic raise_cancel();
+    tx_cancel    = 1'b1;
+    cancel_cycle = cycle;
+    idle_cycle   = -1;
+    taken_mark   = taken_count;
+    finish_mark  = transmit_finishes;
+  endtask
+
+  task automatic lower_cancel();
+    while (cycle - cancel_cycle < CANCEL_CYCLES) begin
+      @(negedge clk);
+    end
+    tx_cancel = 1'b0;
+  endtask
+
+  // The cancelled symbol leaves nothing behind, and the next one is bit-exact
+  task automatic check_cancel(input string place, input int taken, input int taken_at,
+                              input int finishes, input int idle_limit, input int next_symbol);
+    while (idle_cycle < 0 && cycle - cancel_cycle <= idle_limit) begin
+      @(negedge clk);
+    end
+    $display("cancel at %s: idle %0d cycles after it, %0d tx_taken, %0d transform ends", place,
+             idle_cycle - cancel_cycle, taken_count - taken_mark, transmit_finishes - finish_mark);
+    if (idle_cycle < 0 || idle_cycle - cancel_cycle > idle_limit) begin
+      fail($sformatf("cancel at %s: engine not idle within %0d cycles", place, idle_limit));
+    end
+    if (taken_count - taken_mark != taken) begin
+      fail($sformatf("cancel at %s: tx_taken %0d times, expected %0d", place,
+                     taken_count - taken_mark, taken));
+    end else if (taken_at >= 0 && taken_cycle != taken_at) begin
+      fail($sformatf("cancel at %s: tx_taken in cycle %0d, expected %0d", place, taken_cycle, taken_at));
+    end
+    if (transmit_finishes - finish_mark != finishes) begin
+      fail($sformatf("cancel at %s: %0d transmit transforms ended, expected %0d", place,
+                     transmit_finishes - finish_mark, finishes));
+    end
+
+    tx_checked    = next_symbol;
+    tx_sample     = 0;
+    symbol_errors = 0;
+    finish_mark   = transmit_finishes;
+    send_transmit(next_symbol);
+
+    // Samples stay blocked until the next symbol's own drain can start
+    for (int count = 0; count < PLACE_LIMIT && transmit_finishes == finish_mark; count++) begin
+      @(negedge clk);
+    end
+    tx_blocked = 1'b0;
+    for (int count = 0; count < PLACE_LIMIT && tx_checked == next_symbol; count++) begin
+      @(negedge clk);
+    end
+    if (tx_checked == next_symbol) begin
+      fail($sformatf("cancel at %s: next transmit symbol did not finish", place));
+    end
+    wait_idle();
+  endtask
+
   task automatic check_cycle_figure(input string phase);
     $display("FIGURE fft_cycles %0d (%s)", fft_cycles_max, phase);
     if (fft_cycles_max > SYMBOL_LIMIT || fft_cycles_max == 0) begin
@@ -457,14 +602,7 @@ module tb_fft;
       while (busy) begin
         @(negedge clk);
       end
-      for (int word = 0; word < 256; word++) begin
-        dft_memory[word] = tx_dft[symbol * 256 + word];
-      end
-      tx_symbol = symbol;
-      tx_zero   = tx_config[symbol][0];
-      tx_start  = 1'b1;
-      @(negedge clk);
-      tx_start  = 1'b0;
+      send_transmit(symbol);
       @(negedge clk);
     end
     wait_transmit();
@@ -473,6 +611,102 @@ module tb_fft;
     if (taken_count != TX_SYMBOL_COUNT) begin
       fail($sformatf("tx_taken %0d times for %0d symbols", taken_count, TX_SYMBOL_COUNT));
     end
+
+    // Cancel in the cycle after a request
+    send_transmit(2);
+    raise_cancel();
+    if (!u_dut.tx_pending || u_dut.state != 3'd0) begin
+      fail("request not pending at the cancel");
+    end
+    lower_cancel();
+    check_cancel("request", 1, cancel_cycle + 1, 0, FREE_LIMIT, 3);
+
+    // Request during a cancel
+    raise_cancel();
+    repeat (10) @(negedge clk);
+    request_cycle = cycle;
+    send_transmit(4);
+    lower_cancel();
+    check_cancel("request during cancel", 1, request_cycle + 1, 0, FREE_LIMIT, 5);
+
+    // Cancel while pass one reads the DFT result
+    send_transmit(0);
+    wait_place("pass one");
+    raise_cancel();
+    lower_cancel();
+    check_cancel("pass one", 1, -1, 1, IDLE_LIMIT, 2);
+
+    // Cancel in pass three
+    send_transmit(4);
+    wait_place("later pass");
+    raise_cancel();
+    lower_cancel();
+    check_cancel("later pass", 0, -1, 1, IDLE_LIMIT, 0);
+
+    // Cancel in the last cycle of a transform
+    send_transmit(5);
+    wait_place("last cycle");
+    raise_cancel();
+    lower_cancel();
+    check_cancel("last cycle", 0, -1, 1, FREE_LIMIT, 4);
+
+    // Cancel in the cycle that a drain would start
+    send_transmit(3);
+    wait_place("drain start");
+    raise_cancel();
+    lower_cancel();
+    check_cancel("drain start", 0, -1, 0, FREE_LIMIT, 5);
+
+    // Cancel with one symbol draining, its successor's result waiting and
+    // a request pending behind both
+    tx_checked = 3;
+    tx_sample  = 0;
+    send_transmit(3);
+    @(negedge clk);
+    while (busy) begin
+      @(negedge clk);
+    end
+    send_transmit(4);
+    wait_place("waiting result");
+    send_transmit(5);
+    repeat (20) @(negedge clk);
+    raise_cancel();
+    if (!(u_dut.tx_pending && u_dut.result_present && u_dut.drain_active)) begin
+      fail("drain, result and request not all present at the cancel");
+    end
+    lower_cancel();
+    check_cancel("waiting result", 1, cancel_cycle + 1, 0, FREE_LIMIT, 2);
+
+    // Cancel in the middle of a drain
+    tx_checked = 0;
+    tx_sample  = 0;
+    send_transmit(0);
+    wait_place("drain");
+    raise_cancel();
+    lower_cancel();
+    check_cancel("drain", 0, -1, 0, FREE_LIMIT, 3);
+
+    // Request held by a receive transform and cancelled there, while the
+    // receive symbols go on
+    transmit_phase = 1'b0;
+    restart_receive_checks();
+    fork
+      stream_receive();
+      begin
+        wait_place("receive start");
+        send_transmit(2);
+        repeat (100) @(negedge clk);
+        raise_cancel();
+        if (!(u_dut.tx_pending && u_dut.receive && u_dut.state != 3'd0)) begin
+          fail("request not held by a receive transform at the cancel");
+        end
+        lower_cancel();
+      end
+    join
+    wait_receive("receive symbols around a cancel");
+    wait_idle();
+    transmit_phase = 1'b1;
+    check_cancel("receive", 1, cancel_cycle + 1, 0, cycle - cancel_cycle, 0);
 
     // Reset in the third pass of a receive symbol, then the whole receive
     // run again from the first cycle after reset
