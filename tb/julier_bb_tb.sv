@@ -3300,6 +3300,161 @@ module julier_bb_tb;
   endtask
 
   // ==========================================================================
+  // Test: transmit pilot after a sample domain reset
+  // ==========================================================================
+  // Steady traffic with payload buffered, at M = 160 and QPSK with R = T = 3
+  // and G = 3, or at M = 32 and QPSK with R = T = 2 and G = 2. smp_rst_n is
+  // held low for 30 samples (40.7 ns) at places taken from the slot starts
+  // at cnv_tx_en: PILOT_RESET_PLACES samples into a transmit slot, inside
+  // its pilot, and GAP_RESET_PLACES samples before the timeline would open
+  // one. The transmit symbols that a reset cuts are discarded (Julier-BB
+  // ports and registers, section 5.2), so the first transmit slot of each
+  // restarted sequence must send the model's pilot in its first 1,024
+  // samples and no copy of it later (sections 4.1 and 4.2), and no cycle
+  // of it may find the transmit FIFO empty: FIFO_ERRORS, which the reset
+  // cleared, must read 0 after it, and TX_UNDERRUNS 0 at the end. A design
+  // assertion that fires ends the run without a verdict.
+  localparam int PILOT_RESET_PLACES [6] = '{150, 310, 470, 630, 790, 950};
+  localparam int GAP_RESET_PLACES  [10] = '{1600, 1440, 1280, 1120, 960, 800, 640, 480, 320, 160};
+
+  // Model's transmit slot of the running M, pilot first
+  logic [31:0] model_transmit [0:3 * SYMBOL_SAMPLES - 1];
+
+  // Samples of each symbol period of the latest transmit slot at cnv_tx
+  // that equal the model's pilot in the same place, and the error energy
+  // of its first period against the pilot
+  int  slot_place = -1;
+  int  slot_periods;
+  int  pilot_equal [16];
+  real pilot_energy;
+
+  function automatic real sample_energy(logic [31:0] sample);
+    return real'($signed(sample[31:16])) ** 2 + real'($signed(sample[15:0])) ** 2;
+  endfunction
+
+  function automatic real difference_energy(logic [31:0] sample, logic [31:0] expected);
+    return real'(int'($signed(sample[31:16])) - int'($signed(expected[31:16]))) ** 2 +
+           real'(int'($signed(sample[15:0])) - int'($signed(expected[15:0]))) ** 2;
+  endfunction
+
+  always @(posedge smp_clk) begin
+    slot_place = (cnv_tx_en === 1'b1) ? slot_place + 1 : -1;
+    if (slot_place == 0) begin
+      slot_periods = 0;
+      pilot_equal  = '{default: 0};
+      pilot_energy = 0.0;
+    end
+    if (slot_place >= 0 && slot_place < 16 * SYMBOL_SAMPLES) begin
+      if (cnv_tx_data === model_transmit[slot_place % SYMBOL_SAMPLES]) begin
+        pilot_equal[slot_place / SYMBOL_SAMPLES]++;
+      end
+      if (slot_place < SYMBOL_SAMPLES) begin
+        pilot_energy += difference_energy(cnv_tx_data, model_transmit[slot_place]);
+      end
+      if (slot_place % SYMBOL_SAMPLES == SYMBOL_SAMPLES - 1) begin
+        slot_periods++;
+      end
+    end
+  end
+
+  // A data symbol shares no more than a few samples with the pilot
+  localparam int PILOT_COPY_LIMIT = 64;
+
+  // The transmit slot that opened last, once it has ended: its pilot, and
+  // no data symbol that repeats the pilot
+  task automatic check_transmit_pilot(string what, real model_rms);
+    real   pilot_error;
+    string counts;
+    #(edge_time(u_loop.slot_start_cycle[u_loop.slots - 1] + SYMBOL_SAMPLES * cfg_t) + 400.0 - $realtime);
+    pilot_error = $sqrt(pilot_energy / SYMBOL_SAMPLES);
+    counts      = "";
+    for (int period = 0; period < cfg_t; period++) begin
+      counts = {counts, $sformatf(" %0d", pilot_equal[period])};
+    end
+    $display("%s: %0d symbol periods, samples equal to the pilot in each%s, rms error of the first %0.0f",
+             what, slot_periods, counts, pilot_error);
+    check(slot_periods == cfg_t, $sformatf("%s: transmit slot of %0d whole symbol periods, %0d expected", what, slot_periods, cfg_t));
+    check(pilot_equal[0] == SYMBOL_SAMPLES,
+          $sformatf("%s: the transmit slot did not open with its pilot, %0d of %0d samples differ from the model (rms error %0.0f, pilot rms %0.0f)",
+                    what, SYMBOL_SAMPLES - pilot_equal[0], SYMBOL_SAMPLES, pilot_error, model_rms));
+    for (int period = 1; period < cfg_t; period++) begin
+      check(pilot_equal[period] < PILOT_COPY_LIMIT,
+            $sformatf("%s: symbol %0d of the transmit slot repeats the pilot in %0d of %0d samples",
+                      what, period, pilot_equal[period], SYMBOL_SAMPLES));
+    end
+  endtask
+
+  task automatic test_pilot_reset(int mi, int r, int t, int g);
+    real    model_rms;
+    longint transmit_edge;
+    longint assert_edge;
+    longint release_edge;
+    longint start_edge;
+    int     slots;
+    int     fifo_errors;
+    int     places [$];
+    string  what;
+
+    $readmemh($sformatf("tests/cases/slot_m%0d_qpsk/cnv_tx.hex", M_VALUES[mi]), model_transmit);
+    model_rms = 0.0;
+    for (int index = 0; index < SYMBOL_SAMPLES; index++) begin
+      model_rms += sample_energy(model_transmit[index]) / SYMBOL_SAMPLES;
+    end
+    model_rms = $sqrt(model_rms);
+    check(model_rms > 0.0, $sformatf("tests/cases/slot_m%0d_qpsk/cnv_tx.hex holds no pilot", M_VALUES[mi]));
+
+    // Positive places are into a slot, negative ones before it
+    foreach (PILOT_RESET_PLACES[index]) begin
+      places.push_back(PILOT_RESET_PLACES[index]);
+    end
+    foreach (GAP_RESET_PLACES[index]) begin
+      places.push_back(-GAP_RESET_PLACES[index]);
+    end
+
+    configure(mi, 0, 0, r, t, g, 16, 1'b0);
+    source_idle = 0;
+    start_traffic();
+    wait_transmit_slot();
+    wait_transmit_slot();
+    expect_no_underruns("traffic before the sample domain resets");
+    $display("pilot after a sample reset: M = %0d, R = T = %0d, G = %0d, pilot rms %0.0f", cfg_m, cfg_r, cfg_g, model_rms);
+    check_transmit_pilot("transmit slot before the resets", model_rms);
+
+    foreach (places[step]) begin
+      // Next transmit slot on the timeline of the last one seen
+      slots         = u_loop.slots;
+      transmit_edge = u_loop.slot_start_cycle[slots - 1] + SYMBOL_SAMPLES * (cfg_r + cfg_t + 2 * cfg_g);
+      assert_edge   = transmit_edge + places[step];
+      if (places[step] > 0) begin
+        what = $sformatf("sample domain reset %0d samples into a transmit slot", places[step]);
+      end else begin
+        what = $sformatf("sample domain reset %0d samples before a transmit slot", -places[step]);
+      end
+      release_edge = assert_edge + 30;
+      smp_reset_edges(assert_edge, release_edge);
+
+      // The reset met the slot that it was placed against
+      if (places[step] > 0) begin
+        check(u_loop.slots == slots + 1 && u_loop.slot_start_cycle[slots] == transmit_edge,
+              $sformatf("%s: the slot did not open on its timeline before the reset", what));
+      end else begin
+        check(u_loop.slots == slots, $sformatf("%s: a transmit slot opened before the reset", what));
+      end
+
+      // First transmit slot of the restarted sequence
+      restart_edge(start_edge);
+      check_transmit_pilot({what, ", first transmit slot after the release"}, model_rms);
+      read_counter(REG_FIFO_ERRORS, fifo_errors);
+      $display("%s: receive slot restarted %0d edges after the release, FIFO_ERRORS %h after the transmit slot",
+               what, start_edge - release_edge, fifo_errors);
+      check(fifo_errors[31:16] == 0,
+            $sformatf("%s: FIFO_ERRORS[31:16] %0d after the first transmit slot since the release, zero samples sent for an empty FIFO",
+                      what, fifo_errors[31:16]));
+    end
+    expect_no_underruns("sample domain resets before and in transmit slots");
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
   initial begin
@@ -3419,6 +3574,8 @@ module julier_bb_tb;
       "underrun_late":      test_underrun_late();
       "underrun_no_gap":    test_underrun_no_gap();
       "commit_after_reset": test_commit_after_reset();
+      "pilot_reset_m160":   test_pilot_reset(2, 3, 3, 3);
+      "pilot_reset_m32":    test_pilot_reset(0, 2, 2, 2);
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -3433,7 +3590,8 @@ module julier_bb_tb;
   // ==========================================================================
   initial begin
     wait (phases_set);
-    #((test_name == "modes" || test_name == "reset_smp" || test_name == "stop_in_receive") ? 700_000.0 : 400_000.0);
+    #((test_name == "modes" || test_name == "reset_smp" || test_name == "stop_in_receive" ||
+       test_name == "pilot_reset_m160") ? 700_000.0 : 400_000.0);
     fail("watchdog: the test did not end in time");
     finish_bench();
   end
