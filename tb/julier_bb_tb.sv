@@ -284,6 +284,8 @@ module julier_bb_tb;
   real  smp_phase;
   real  ring_phase;
   logic phases_set = 1'b0;
+  logic fault_case_start = 1'b0;
+  logic fault_case_done  = 1'b0;
 
   initial begin
     core_clk = 1'b0;
@@ -3563,6 +3565,40 @@ module julier_bb_tb;
       "fade":         test_fade();
       "backpressure": test_backpressure();
       "starve":       test_starve();
+      "lost_pilot_gap",
+      "lost_pilot_reset",
+      "core_reset_receive",
+      "stop_in_receive",
+      "empty_receive",
+      "empty_transmit",
+      "empty_gap",
+      "underrun_reset",
+      "underrun_late",
+      "underrun_no_gap",
+      "commit_after_reset",
+      "pilot_reset_m160",
+      "pilot_reset_m32": begin
+        fault_case_start = 1'b1;
+        wait (fault_case_done);
+      end
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    check(u_sink.length_errors == 0, $sformatf("%0d receive symbols of a wrong length", u_sink.length_errors));
+    check(u_sink.order_errors == 0, $sformatf("%0d receive symbols out of order", u_sink.order_errors));
+    check(u_loop.timeline_errors == 0, "transmit slot timeline broken");
+    finish_bench();
+  end
+
+  // ==========================================================================
+  // Fault cases
+  // ==========================================================================
+  // The runs of the fault list start here, in a process of their own, so
+  // that the simulator compiles them apart from the sign-off runs. One
+  // process holding every run took over 20 minutes to compile.
+  initial begin
+    wait (fault_case_start);
+    case (test_name)
       "lost_pilot_gap":     test_lost_pilot_gap();
       "lost_pilot_reset":   test_lost_pilot_reset();
       "core_reset_receive": test_core_reset_receive();
@@ -3576,13 +3612,8 @@ module julier_bb_tb;
       "commit_after_reset": test_commit_after_reset();
       "pilot_reset_m160":   test_pilot_reset(2, 3, 3, 3);
       "pilot_reset_m32":    test_pilot_reset(0, 2, 2, 2);
-      default:        fail($sformatf("unknown test %s", test_name));
     endcase
-
-    check(u_sink.length_errors == 0, $sformatf("%0d receive symbols of a wrong length", u_sink.length_errors));
-    check(u_sink.order_errors == 0, $sformatf("%0d receive symbols out of order", u_sink.order_errors));
-    check(u_loop.timeline_errors == 0, "transmit slot timeline broken");
-    finish_bench();
+    fault_case_done = 1'b1;
   end
 
   // ==========================================================================
