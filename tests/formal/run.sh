@@ -25,6 +25,8 @@
 # a data question go on with any estimate held.
 # The other failing runs check copies with one change named by mutate.py.
 # fft_symbol_m and cnv_quiet are miters of a unit against a mutant copy.
+# fft_symbol_m gets three times the pdr time, because with the free
+# transmit cancel of the FFT engine pdr needs about 1,030 s to prove it.
 # fft_symbol_m takes M from the four supported values, and cnv_quiet holds
 # test_mode low and models the sample domain alone, without metastability.
 # shown_gap, and shown_gap_changing that it must fail on, are left out:
@@ -65,7 +67,7 @@ KEEP_SYMBOL_M="u_view.g_engine.u_engine.symbol_m u_view.g_engine.u_engine.quarte
 # ----------------------------------------------------------------------------
 check_aiger() {
   local work=$1
-  yosys-abc -c "read_aiger $work/design.aig; strash; pdr -T $PDR_SECONDS; print_status" \
+  yosys-abc -c "read_aiger $work/design.aig; strash; pdr -T $pdr_seconds; print_status" \
     > "$work/pdr.log" 2>&1
   if grep -q "^Property proved" "$work/pdr.log"; then
     echo proved
@@ -414,6 +416,7 @@ for name in $RUNS; do
   work=$BUILD/$name
   start=$(date +%s)
   engine=pdr
+  pdr_seconds=$PDR_SECONDS
   case $name in
     fft_answered)
       expect=proved
@@ -428,6 +431,7 @@ for name in $RUNS; do
     # of the supported values, and bit 4 at 1 must be found
     fft_symbol_m)
       expect=proved
+      pdr_seconds=$((3 * PDR_SECONDS))
       fft_legal_miter "$work" fft_symbol_m_bit5 $KEEP_SYMBOL_M ;;
     fft_symbol_m_bit4)
       expect=counterexample
