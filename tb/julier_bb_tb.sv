@@ -2339,6 +2339,114 @@ module julier_bb_tb;
   endtask
 
   // ==========================================================================
+  // Test: pilot at the edge of a stall
+  // ==========================================================================
+  // A stall of the last receive symbol close to what it absorbs (interface
+  // specification, section 3.2) brings the pilot to the transmit FIFO only
+  // a few samples before the transmit slot opens, so that the FIFO is read
+  // in every cycle from nearly empty. The pilot must then go out whole and
+  // in order, or else be late and leave only zeros, each counted in
+  // FIFO_ERRORS[31:16] (section 4.2). The stall steps up after a pilot on
+  // time and down after a late one, so that it stays at the edge while
+  // each frame meets the clocks at another phase.
+  localparam int EDGE_FRAMES = 12;
+
+  task automatic test_pilot_edge();
+    logic [31:0]  pilot [SYMBOL_SAMPLES];
+    logic [31:0]  word;
+    slot_counts_t start_counts;
+    slot_counts_t end_counts;
+    real          receive_start;
+    real          limit;
+    int           deadline;
+    int           stall;
+    int           stalls;
+    int           rise;
+    int           first_difference;
+    int           on_time;
+    int           late;
+    bit           silent;
+
+    stop_slots();
+    sink_ready = 100;
+    reg_write(REG_FIFO_ERRORS, 32'h0, word);
+    configure(0, 2, 0, 3, 1, 2, 256, 1'b0);
+    deadline = deadline_cycles(cfg_m, cfg_g, core_period, cfg_m, cfg_modulation);
+    take_counts(start_counts);
+    start_slots();
+
+    // Pilot without a stall
+    wait_transmit_slot();
+    #(cfg_t * SYMBOL_NS + 400.0);
+    take_counts(end_counts);
+    pilot  = u_loop.first_symbol;
+    silent = 1'b1;
+    foreach (pilot[index]) begin
+      if (pilot[index] !== 32'h0) begin
+        silent = 1'b0;
+      end
+    end
+    check(!silent && end_counts.underruns == start_counts.underruns,
+          $sformatf("pilot edge: the slot without a stall sent no whole pilot (%0d transmit underruns)",
+                    end_counts.underruns - start_counts.underruns));
+
+    // Stalls around the edge
+    stall   = cfg_m / 2 + ((core_period < 0.85) ? 64 : 67) + int'(deadline - natural_idft_start(cfg_m, core_period));
+    on_time = 0;
+    late    = 0;
+    for (int frame = 0; frame < EDGE_FRAMES; frame++) begin
+      next_receive_start(receive_start);
+      #(receive_start - $realtime);
+      take_counts(start_counts);
+      limit = $realtime + (cfg_r + cfg_g) * SYMBOL_NS;
+      while (u_sink.symbols == start_counts.symbols && $realtime < limit) @(posedge core_clk);
+      sink_stall = 1'b1;
+      stalls     = m_axis_stalls;
+      while (m_axis_stalls - stalls < stall - 1 && $realtime < limit) @(negedge core_clk);
+      sink_stall = 1'b0;
+      counts_after_transmit(end_counts);
+      check(m_axis_stalls - stalls == stall,
+            $sformatf("pilot edge: m_axis stalled %0d cycles, %0d placed", m_axis_stalls - stalls, stall));
+      check(end_counts.symbols - start_counts.symbols == cfg_r - 1 && end_counts.drops == start_counts.drops,
+            $sformatf("pilot edge, stall of %0d cycles: %0d data symbols on m_axis and %0d dropped, %0d expected on m_axis",
+                      stall, end_counts.symbols - start_counts.symbols, end_counts.drops - start_counts.drops, cfg_r - 1));
+
+      // Whole pilot or counted zeros
+      rise             = end_counts.underruns - start_counts.underruns;
+      first_difference = -1;
+      silent           = 1'b1;
+      for (int index = SYMBOL_SAMPLES - 1; index >= 0; index--) begin
+        if (u_loop.first_symbol[index] !== pilot[index]) begin
+          first_difference = index;
+        end
+        if (u_loop.first_symbol[index] !== 32'h0) begin
+          silent = 1'b0;
+        end
+      end
+      if (first_difference < 0) begin
+        on_time++;
+        check(rise == 0,
+              $sformatf("pilot edge, stall of %0d cycles: the pilot went out whole, but FIFO_ERRORS[31:16] rose by %0d",
+                        stall, rise));
+        stall++;
+      end else if (silent) begin
+        late++;
+        check(rise == SYMBOL_SAMPLES * cfg_t,
+              $sformatf("pilot edge, stall of %0d cycles: a late pilot left %0d zero samples, but FIFO_ERRORS[31:16] rose by %0d",
+                        stall, SYMBOL_SAMPLES * cfg_t, rise));
+        stall--;
+      end else begin
+        fail($sformatf("pilot edge, stall of %0d cycles: sample %0d of the transmit slot is %h, the pilot's is %h, and FIFO_ERRORS[31:16] rose by %0d; neither the whole pilot nor zeros alone",
+                       stall, first_difference, u_loop.first_symbol[first_difference], pilot[first_difference], rise));
+        stall--;
+      end
+    end
+    $display("pilot edge: %0d pilots on time and %0d late in %0d frames, last stall %0d cycles",
+             on_time, late, EDGE_FRAMES, stall);
+    check(on_time > 0 && late > 0, "pilot edge: the stalls never met the edge between a pilot on time and a late one");
+  endtask
+
+  // ==========================================================================
   // Test: unique words replaced while their user runs
   // ==========================================================================
   // After a transmit slot at M = 480 the running user's unique words are
@@ -2440,6 +2548,7 @@ module julier_bb_tb;
     check(value == 0, $sformatf("FIFO_ERRORS %h with starvation", value));
 
     test_counter_clears();
+    test_pilot_edge();
   endtask
 
   // ==========================================================================
@@ -3621,7 +3730,7 @@ module julier_bb_tb;
   // ==========================================================================
   initial begin
     wait (phases_set);
-    #((test_name == "modes" || test_name == "reset_smp" || test_name == "stop_in_receive" ||
+    #((test_name == "starve" || test_name == "modes" || test_name == "reset_smp" || test_name == "stop_in_receive" ||
        test_name == "pilot_reset_m160") ? 700_000.0 : 400_000.0);
     fail("watchdog: the test did not end in time");
     finish_bench();

@@ -45,6 +45,8 @@ module tb_loopback
   int     invalid_cycles;
   // Bit j set when symbol j of the slot was all zero at cnv_tx
   logic [15:0] slot_zero_mask [256];
+  // Latest slot's first symbol
+  logic [31:0] first_symbol [SYMBOL_SAMPLES];
 
   logic [31:0] line [DEPTH];
   int          place [DEPTH];
@@ -203,6 +205,9 @@ module tb_loopback
     if (tx_en === 1'b1) begin
       if (tx_data !== 32'h0) begin
         symbol_zero = 1'b0;
+      end
+      if (position < SYMBOL_SAMPLES) begin
+        first_symbol[int'(position)] = tx_data;
       end
       if (position % SYMBOL_SAMPLES == SYMBOL_SAMPLES - 1) begin
         if (slots <= 256 && position < 16 * SYMBOL_SAMPLES) begin
