@@ -882,3 +882,69 @@ run that replaced it. The rows use the same columns as the tables above.
        setting. The ECO files stay in ``eco/`` and run at b34400f.
      - runs 035 and 037 (the release run, which rebuilt the same DEF and
        netlist and passed sign-off under the release bars)
+
+Review of release 1.3
+=====================
+
+Release 1.3 fixes design fault D7, found at the ports of release 1.2 with
+sample resets placed inside a transmit slot and in the gap before one. P3
+comes from the sign-off mutant check of the mended sources, and R3 is the
+new implementation run that carries the fix. The rows use the same columns
+as the tables above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - D7
+     - A transmit symbol that u_slot had handed to the FFT engine when
+       ``smp_rst_n`` fell was not discarded. The engine does not see the
+       sample domain reset, so a pending hand-over, a transform in its
+       passes and a drain went on after the release. A symbol handed over
+       and not yet read was read from the DFT memory while the restarted
+       slot's receive IDFT owned it, and went out as the next transmit
+       slot's first symbol in place of its pilot (M = 160, R = T = 3,
+       G = 3). A pilot in its passes at the reset drained 1,024 words
+       after the release and held the engine, and the next slot's pilot
+       came one symbol period late after 1,024 zero samples (M = 32,
+       R = T = 2, G = 2).
+     - serious
+     - u_slot shows the reset to the FFT engine and drops a symbol in the
+       mapper or the DFT, and a result before its hand-over. The engine
+       drops a pending hand-over and reports the DFT result read, lets a
+       transform in its passes run out and frees its memories without a
+       drain, and stops a drain at once. No receive IDFT starts while a
+       transmit result waits for the IFFT (ports and registers, section
+       5.2). Two registers and one port of each unit are added.
+     - fault runs pilot_reset_m160 and pilot_reset_m32 (``make
+       bench-faults``), FFT unit test cancel cases, proof slot_deadline
+       (run 038)
+   * - P3
+     - Mutant 16 (bit 1 of the transmit FIFO's write-pointer view on the
+       read side stuck at 0) was caught only because a pilot after a
+       sample reset came late (run 036). With D7 fixed no bench run read
+       the FIFO from nearly empty, where the mutant matters, and it
+       survived (25 of 30, run 038).
+     - moderate
+     - The starve run ends with 12 frames whose last receive symbol is
+       stalled on ``m_axis`` around the length that brings the pilot to
+       the FIFO just as the slot opens. Each transmit slot must send the
+       whole pilot with no FIFO error, or only zeros, each counted in
+       FIFO_ERRORS[31:16] (ports and registers, section 4.2). The mutant
+       inserts a zero after the pilot's first sample.
+     - bench run starve at 0.8888 and 0.800 ns, failing on the mutant at
+       both
+   * - R3
+     - D7 changes the slot sequencer, the FFT engine and its drain, in
+       the core domain, and adds a port between them.
+     - moderate
+     - Release 1.3 is a new implementation run of the 1.2 sources with
+       the D7 fix, by the project's flow from synthesis to GDS, with no
+       change of flow setting, as R2 did for release 1.2. Nothing of 1.2's
+       layout is reused, so no ECO script is added.
+     - runs 038 and 039

@@ -479,8 +479,10 @@ smp_rst_n      Every sample domain register returns to its reset value, so
                are dropped whole and counted in RX_DROPS with it. Only new
                symbols are blocked
                until the FIFOs are released. Transmit symbols not yet sent
-               are discarded with the payload that they took, and the
-               payload still buffered stays. After the release the sample
+               are discarded with the payload that they took, wherever
+               they are in the core, and none of their samples reaches
+               the transmit FIFO after the release. The payload still
+               buffered stays. After the release the sample
                domain reloads its configuration from the core, and the
                sequence restarts with a receive slot.
 ring_rst_n     The ring node and every register return to their reset

@@ -287,6 +287,17 @@ on with its own slot's estimate and leaves ``m_axis`` whole. An unanswered quest
 would hold the FFT engine in its answer state and stop the receive path
 until a core reset.
 
+The same reset discards every transmit symbol that the core holds, so
+that none of its samples reaches the transmit FIFO after the release and
+the restarted sequence's first transmit slot opens with its own pilot.
+u_slot drops a symbol in the mapper or the DFT when that step ends, and a
+DFT result before its hand-over, and shows the reset to the FFT engine.
+The FFT engine drops a hand-over that has not started and reports the DFT
+result as read, lets a transform in its passes run to its end and frees
+both memories without a drain, and stops a drain at once. A transform that
+the reset finds in pass one still reads the DFT result, so u_slot starts no
+receive IDFT while a transmit result waits for the IFFT to read it.
+
 The IDFT and the unload of a symbol both hold the DFT memories, and over many
 symbols the two must fit in one symbol period. At M = 480 the unload may take
 1,562.5 - 1,060 = 502.5 cycles on average. At 64-QAM that is 338 beats in
