@@ -1,19 +1,19 @@
 name,figure,value
 julier_bb,bench_fft_cycles,1360
 julier_bb,bench_window_update_cycles,10
-julier_bb,cell_area_um2,18251.2
+julier_bb,cell_area_um2,18173.7
 julier_bb,core_area_um2,51969.4
 julier_bb,die_area_um2,52986.8
-julier_bb,excepted_endpoints,8730
+julier_bb,excepted_endpoints,8734
 julier_bb,exceptions,40
-julier_bb,hold_slack_ns,0.008547
-julier_bb,max_delays_ns,17.6742
+julier_bb,hold_slack_ns,0.012882
+julier_bb,max_delays_ns,17.6707
 julier_bb,period_ns,0.8888
-julier_bb,power_mw,101.284
-julier_bb,setup_slack_ns,0.041152
-julier_bb,synth_cells,106779
-julier_bb,timed_endpoints,143184
-julier_bb,wire_length_um,691133
+julier_bb,power_mw,101.254
+julier_bb,setup_slack_ns,0.038741
+julier_bb,synth_cells,104993
+julier_bb,timed_endpoints,143196
+julier_bb,wire_length_um,680204
 julier_bb_eco,bench_fft_cycles,1360
 julier_bb_eco,bench_window_update_cycles,10
 julier_bb_eco,cell_area_um2,18108.5
