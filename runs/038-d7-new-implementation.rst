@@ -147,11 +147,12 @@ run that no transmit slot cut by a sample reset sends an all-zero pilot
 (run 036): the mutant made the pilot after such a reset late, and the
 mended RTL no longer sends a late pilot there. The mutant makes the read
 side of the transmit FIFO see bit 1 of the write pointer's Gray code as 0,
-which matters only while the FIFO is read from nearly empty. The sign-off
-bench needs a run that reads the FIFO from nearly empty and checks the
-samples; until then ``signoff/pending`` lists the mutant check.
+which matters only while the FIFO is read from nearly empty. The starve
+run now ends with 12 frames whose pilot reaches the FIFO just as the slot
+opens (7ce4501, review row P3), and each slot must send the whole pilot
+with no FIFO error or only counted zeros. The mutant then inserts a zero
+after the pilot's first sample, and the run fails on it at 0.8888 and
+0.800 ns while the RTL passes at both (starve 4.5 and 6.1 s).
 
-Not run here: the release run, ``make views-check`` against a clean
-rebuild, ``make function-1250`` on the mended sources, and the whole of
-``make proofs`` after the change of its time limit (the changed and the
-failing runs were run alone).
+The release run, the views against a clean rebuild, the whole of ``make
+proofs`` and ``make unit`` on the final sources are in run 039.

@@ -37,3 +37,4 @@ run,date,state,stage,core_wns_ps,smp_wns_ps,tns_ns,hold_wns_ps,overflow,drc,cell
 036,2026-12-25,91ed1d5 (clean clone; signoff --only design bench coverage mutants -j 4; make function-1250),mutant survivors of the mended 1.2 sources,,,,,,,,,"mutants 26 of 30 and 19 of 20 at 0.8888 and 0.800 ns (16 caught by a new reset_smp check); 10 and 12 proved equivalent under stated assumptions, 19 caught by a unit test; bench 18 of 18, coverage 98.94/98.20; pending row removed"
 037,2026-12-26,"c32a201 (clean clone; make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=4 then make views-check; then doc-check, bench-faults, unit, proofs and function-1250 in the same clone)",release 1.2: release sign-off run and views of the new implementation,36.5,130.3,0,13.4,0,0,115451,56.2,"SIGNOFF PASS julier_bb under the release bars: 29 passed (record 17 of 17 equal to run 035) in 1 h 28 min after an 11 min 22 s rebuild whose DEF and netlist are run 035's byte for byte; setup +42.2/+41.2/+477.4 ps, hold +13.3 ps func and capture, +8.5 ps shift; mutants 26 of 30 and 19 of 20 at 0.8888 and 0.800 ns; views-check 21 of 21 equal to doc/views_manifest.tsv; project checks, fault cases at both grades, unit tests and proofs pass"
 038,2026-12-26,7a0ec20 to 3c37248 with the working tree (project folder; make gds; make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=4; make views-manifest pins chains),D7 mended and the block laid out anew,34.4,180.3,0,13.6,0,0,114061,56.0,"SIGNOFF FAIL: 27 passed, mutants 25 of 30 (83.3%, bar 85%; survivor 16 no longer caught by reset_smp); record written (setup +40.3/+38.7/+415.9 ps, hold +12.9 ps, power 101.25 mW); layout 13 min 1 s; project checks pass; fault runs pilot_reset_m160 and pilot_reset_m32 fail on a38e628 and pass mended at both grades; not a release run"
+039,2026-12-26,"fabf834 (clean clone; make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=4; make views-check; doc-check commands; beside it in the project folder: .ci/run on a clean clone, unit, proofs, function-1250)",release 1.3: release sign-off run and views of the new implementation,34.4,180.3,0,13.6,0,0,114061,56.0,"SIGNOFF PASS julier_bb under the release bars: 29 passed (record 17 of 17 equal to run 038) in 1 h 26 min after a 13 min 50 s rebuild whose DEF and netlist are run 038's byte for byte; setup +40.3/+38.7/+415.9 ps, hold +12.9 ps; mutants 26 of 30 and 19 of 20 at 0.8888 and 0.800 ns (16 caught by the starve pilot edge); views-check 21 of 21; CI 12 min 51 s; unit, proofs 26 of 26 and function-1250 pass"
