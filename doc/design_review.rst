@@ -938,7 +938,7 @@ as the tables above.
        FIFO_ERRORS[31:16] (ports and registers, section 4.2). The mutant
        inserts a zero after the pilot's first sample.
      - bench run starve at 0.8888 and 0.800 ns, failing on the mutant at
-       both
+       both; sign-off mutant check (run 039)
    * - R3
      - D7 changes the slot sequencer, the FFT engine and its drain, in
        the core domain, and adds a port between them.

@@ -42,3 +42,8 @@ release document names the current release.
    sign-off run and its figures beside 1.1's, the views against the
    committed manifest, the sign-off runs of the release, how to rebuild
    1.2, 1.1 and 1.0.1 by commit, and its open items.
+9. *Julier-BB release 1.3*: a new implementation of the block with design
+   fault D7 fixed in the RTL: the commits of its sources and documents, the
+   changes since 1.2, the layout, the release sign-off run and its figures
+   beside 1.2's, the views against the committed manifest, the sign-off
+   runs of the release, how to rebuild it, and its open items.

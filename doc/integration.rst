@@ -15,9 +15,9 @@ ports and registers are specified in *Julier-BB ports and registers*, and
 the inside of the block in *Julier-BB baseband specification*.
 
 Every measured figure below names the run that made it. This datasheet
-describes the block of release 1.2. It is signed off by run 037, the
-release run of release 1.2 (commit c32a201, SIGNOFF PASS under the release
-bars), on a database identical byte for byte to that of run 035. Section 9
+describes the block of release 1.3. It is signed off by run 039, the
+release run of release 1.3 (commit fabf834, SIGNOFF PASS under the release
+bars), on a database identical byte for byte to that of run 038. Section 9
 says what the checks left out.
 
 1. Outline and pins
@@ -68,7 +68,7 @@ the notch as an obstruction. The supply ports are the M9 straps.
 
 The pin table was first generated from the routed database of run 016
 and has not changed since. ``make doc-check`` found both generated tables
-of this datasheet equal to the database of run 037.
+of this datasheet equal to the database of run 039.
 ``make doc-check`` compares both generated tables of this datasheet with the
 database that is built, and fails where they differ.
 
@@ -94,11 +94,11 @@ alternate between VDD and VSS every 20 um, with a VDD row over the centre of
 the SRAM row. Each pad covers two M9 straps of its net and feeds each of
 them at three points. The static drop analysis uses these points as its
 sources, 144 on VDD and 115 on VSS (note of the sign-off ir check, run
-037). Only pads over the core's rows count.
+039). Only pads over the core's rows count.
 Pads over the SRAMs and over the notch, and points that fall off the end of
 a strap, are left out, so the analysis does without the current that bumps
 over the SRAMs would add. Every one of these points lies inside one of the
-LEF's supply pins of its net (24 VDD and 20 VSS bump ports, run 037), so
+LEF's supply pins of its net (24 VDD and 20 VSS bump ports, run 039), so
 the chip feeds the block only where the analysis fed it.
 
 The chip's bump map must keep this pitch, these rows and their offset on the
@@ -110,14 +110,14 @@ block, or the drop figures below no longer hold.
 The static drop inside the block, from the feed points to the cell pins,
 must stay within 2.5% of each rail. The drop in the package and the bumps
 adds to it, and the chip shares the budget between the two levels. The
-figures of run 037 follow, read from its voltage files at the workload's
+figures of run 039 follow, read from its voltage files at the workload's
 power and a 0.7 V supply.
 
 ======= ========== ========= ======== ==================================
 rail    drop (mV)  drop (%)  limit    source
 ======= ========== ========= ======== ==================================
-VDD     14.9       2.13      2.5%     sign-off ir, run 037
-VSS     16.7       2.38      2.5%     sign-off ir, run 037
+VDD     14.7       2.10      2.5%     sign-off ir, run 039
+VSS     16.3       2.33      2.5%     sign-off ir, run 039
 ======= ========== ========= ======== ==================================
 
 The drop rests on the workload's power, which holds the SRAM figures of
@@ -146,17 +146,17 @@ scan_clk   100 MHz      tester                   south edge, beside ``core_clk``
 In functional mode ``scan_clk`` may be stopped. ``core_clk`` and ``smp_clk``
 reach every register of their domains through the block's clock controller
 and tree within 350 ps of the pin, with at most 80 ps of skew. The figures
-of run 037 follow, measured on its routed database with extracted wires
+of run 039 follow, measured on its routed database with extracted wires
 (``make check-routed``), from the clock pin through the controller to the
 latest register or SRAM clock pin.
 
 =================== ============ ============ ==========
 clock and mode      sinks        latest (ps)  skew (ps)
 =================== ============ ============ ==========
-core_clk, func      17,415       265.1        15.1
-smp_clk, func       5,013        221.4        8.5
-core_clk, capture   17,415       299.7        15.1
-smp_clk, capture    5,013        248.1        8.5
+core_clk, func      17,417       266.0        13.8
+smp_clk, func       5,013        233.1        8.3
+core_clk, capture   17,417       300.4        13.8
+smp_clk, capture    5,013        231.4        8.3
 =================== ============ ============ ==========
 
 The chip balances its own tree to the peers of the stream and converter
@@ -283,19 +283,19 @@ fakeram_256x64     4     3 mW          12 mW
 fakeram7_256x32    1     2 mW          2 mW
 ================== ===== ============= ===========
 
-The figures of the release run 037 (commit c32a201) follow, from its
+The figures of the release run 039 (commit fabf834) follow, from its
 report. The SRAM share is what the sign-off power check counts for the
 macros from what their Liberty views and the fixed figures above state.
 
 =============================== ============ ====================================
 figure                          value        source
 =============================== ============ ====================================
-total power, workload           101.3 mW     sign-off power, run 037 (estimate)
-of which in the SRAMs           54.4 mW      sign-off power, run 037 (estimate)
-internal                        58.9 mW      sign-off power, run 037
-switching                       12.2 mW      sign-off power, run 037
-leakage                         1.1 mW       sign-off power, run 037
-of which in the clock network   12.4 mW      sign-off power, run 037
+total power, workload           101.3 mW     sign-off power, run 039 (estimate)
+of which in the SRAMs           54.4 mW      sign-off power, run 039 (estimate)
+internal                        58.9 mW      sign-off power, run 039
+switching                       12.3 mW      sign-off power, run 039
+leakage                         1.1 mW       sign-off power, run 039
+of which in the clock network   12.4 mW      sign-off power, run 039
 =============================== ============ ====================================
 
 The figures are estimates. The SRAM figures are not characterised data, the
@@ -338,10 +338,10 @@ clock domain and holds at most 600 flops. Chain ``i`` runs from
 
 .. include:: scan_chains.rst
 
-The tables above come from the database of the release run 037 (section
+The tables above come from the database of the release run 039 (section
 1.2). Its floorplan and scan check gives the same totals (``make
 check-routed``), and its gate-level shift simulation passed every chain in
-1,877 shift cycles (``make gatesim``, run 037).
+1,880 shift cycles (``make gatesim``, run 039).
 
 6.3 Shift and capture sequence
 ------------------------------
@@ -358,7 +358,7 @@ run or stop. A pattern runs as follows:
    period (10 ns) before the first shift pulse. ``scan_clk`` then pulses once
    per bit, at most at 100 MHz. The tester drives ``scan_in`` and strobes
    ``scan_out`` within the budgets of section 4.1. A full load and unload
-   takes 599 pulses, one per flop of the longest chain, and all chains shift
+   takes 600 pulses, one per flop of the longest chain, and all chains shift
    in parallel.
 3. Launch the capture. With ``scan_clk`` held low, ``scan_en`` falls. It must
    have been high for at least three cycles of the slower fast clock (4.1 ns)
@@ -389,20 +389,20 @@ its earliest arrival at the flop less its latest arrival at the
 synchronizer. The offset is negative in both domains, since the controller's
 flops and the domain's flops have about the same insertion delay and the
 offset sets a late arrival against an early one. The table below gives the worst scan enable of
-each domain in ps, at SS with 5% OCV, on the database of run 037 (``make
-views-check``, run 037; ``reports/scan_enable_ss.rpt``, section 8).
+each domain in ps, at SS with 5% OCV, on the database of run 039 (``make
+views-check``, run 039; ``reports/scan_enable_ss.rpt``, section 8).
 
 ======== ============ ========== ==================== ===== ===== ====== ======= =======
 domain   scan enables fall at SE fall at synchronizer setup hold  offset bound   margin
 ======== ============ ========== ==================== ===== ===== ====== ======= =======
-core_clk 17,370       1,645.2    176.3                73.9  10.8  -33.8  2,547.9 1,078.9
-smp_clk  4,990        1,645.2    708.8                77.8  11.6  -25.6  3,953.9 3,017.5
+core_clk 17,372       1,612.4    309.6                68.2  12.6  -34.4  2,551.2 1,248.3
+smp_clk  4,990        1,347.5    769.5                69.8  12.1  -48.2  3,938.8 3,360.8
 ======== ============ ========== ==================== ===== ===== ====== ======= =======
 
 The gate-level simulation of the clock controllers uses this sequence, with
 ``scan_en`` low for 20 ns before the ring domain's pulse and high for 15 ns
 before the first shift pulse (``make gatesim`` on the final netlist, run
-037).
+039).
 
 6.4 Clock controller pulses
 ---------------------------
@@ -426,7 +426,7 @@ pulses per capture in each fast domain, of 444 ps and 678 ps at the
 simulated periods, over 24 captures from random phases, no fast pulse in
 shift, the functional clock unchanged in functional mode, and only
 ``scan_clk`` edges at the 1,031 clock pins of the ring domain in test mode
-(``make gatesim`` on the final netlist, run 037, whose record gives the
+(``make gatesim`` on the final netlist, run 039, whose record gives the
 pulses).
 
 6.5 Changes of ``test_mode``
@@ -442,30 +442,30 @@ domain a stray edge. In the same way ``scan_en`` changes only while
 7. Figures of the release run
 =============================
 
-Run 037 is the release run of release 1.2: ``make signoff
-SIGNOFF_FLAGS=--release`` on a clean clone of commit c32a201, which ended
+Run 039 is the release run of release 1.3: ``make signoff
+SIGNOFF_FLAGS=--release`` on a clean clone of commit fabf834, which ended
 in SIGNOFF PASS under the release bars, and the project's own checks and
 ``make views-check`` on the same database, all passing. The figures that
 concern integration follow (estimate where a path starts or ends at an
 SRAM).
 
 ====================================== =============================== ======================
-figure                                 run 037                         source
+figure                                 run 039                         source
 ====================================== =============================== ======================
-setup slack at SS, func                +42.2 ps                        sign-off slack
-setup slack at SS, capture             +41.2 ps                        sign-off slack
-setup slack at SS, shift               +477.4 ps                       sign-off slack
-hold slack at FF, func and capture     +13.3 ps                        sign-off slack
-hold slack at FF, shift                +8.5 ps                         sign-off slack
+setup slack at SS, func                +40.3 ps                        sign-off slack
+setup slack at SS, capture             +38.7 ps                        sign-off slack
+setup slack at SS, shift               +415.9 ps                       sign-off slack
+hold slack at FF, func and capture     +12.9 ps                        sign-off slack
+hold slack at FF, shift                +12.9 ps                        sign-off slack
 electrical (slew, capacitance, fanout) pass, 19 of 19 items            sign-off electrical
 DRC, LVS, routing, placement, grid,    pass                            sign-off
 macros
-at-speed capture setup, core / smp     +36.5 / +130.3 ps               ``make check-routed``
-at-speed capture hold at FF            +13.4 / +14.6 ps                ``make views-check``
+at-speed capture setup, core / smp     +34.4 / +180.3 ps               ``make check-routed``
+at-speed capture hold at FF            +13.6 / +14.2 ps                ``make views-check``
 unconstrained capture endpoints        0                               ``make check-routed``
-placed logic cells                     115,451                         sign-off size
-utilization over the notched core      54.26% at the start, 56.19%     ``make check-routed``
-SLVT share of cells                    0.55%                           ``make check-routed``
+placed logic cells                     114,061                         sign-off size
+utilization over the notched core      54.00% at the start, 56.02%     ``make check-routed``
+SLVT share of cells                    0.54%                           ``make check-routed``
 ====================================== =============================== ======================
 
 8. Hand-off views
@@ -531,8 +531,8 @@ and are not standalone.
 The following was not checked, or rests on an estimate:
 
 - DRC. The sign-off DRC check runs the kit's deck on a sample of the die's
-  windows, 114 of 570 in run 037, and passed there; other windows were not
-  checked. It leaves out 78,250 markers in 16 rules that stock blocks of
+  windows, 114 of 570 in run 039, and passed there; other windows were not
+  checked. It leaves out 78,086 markers in 16 rules that stock blocks of
   the kit break too (note of the check).
 - SRAM layout. The kit ships no layout of its SRAMs, so they are black boxes
   in the GDS. DRC and LVS see only their abstracts.
@@ -543,16 +543,16 @@ The following was not checked, or rests on an estimate:
 - Power. The SRAM share of section 5 is not characterised, and the
   activity has no glitches.
 - Static drop. The drop is static, with ideal supplies at the feed points
-  (note of the sign-off ir check, run 037). Dynamic drop, the package and
+  (note of the sign-off ir check, run 039). Dynamic drop, the package and
   the bumps were not analysed.
 - LVS. The kit has no LVS deck: the sign-off check traces the GDS's metal
   and vias to the cells' pins and extracts no device.
 - Antennas. The kit has no antenna rules, so the sign-off antenna check had
-  nothing to judge (not applicable in run 037).
+  nothing to judge (not applicable in run 039).
 - Scan enable at speed. Every sign-off mode holds ``scan_en`` constant, so
   the sign-off timing does not see the margin of section 6.3. The project's
   own report measures it at SS alone, with the capture constraints and the
-  case analysis on ``scan_en`` lifted (run 037).
+  case analysis on ``scan_en`` lifted (run 039).
   It removes no
   common clock path pessimism between the flop and the synchronizer, so the
   margin it reports is pessimistic. The ring domain's scan enables are
