@@ -27,10 +27,11 @@ bit-accurate model, the constraints of the three modes and of both
 grades, the layout flow, the project's own checks, and the sign-off
 configuration with the locked limits and the record of run 038. The
 release run and the release views (sections 4 and 5) were built from a
-clean clone of that commit. Its documents are those of the commit
-that adds this document, after the one that adds the release run's record;
-the next commit writes that name here and in the README. The commits
-between them change only documents, run records and the README, so a
+clean clone of that commit. Its documents are those of commit
+3835511e3d137a3042c0f1ecee76c006ea905769 (3835511), which adds this
+document after the one that adds the release run's record; the next
+commit writes that name here and in the README. The commits from fabf834
+to 3835511 change only documents, run records and the README, so a
 checkout of either commit rebuilds the same block.
 
 2. Changes since release 1.2

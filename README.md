@@ -22,7 +22,7 @@ run).
 
 | release | sources | what it is | release run |
 |---|---|---|---|
-| 1.3 (current) | fabf834 | a new implementation of the 1.2 sources with design fault D7 fixed: a sample domain reset discards every transmit symbol that the core holds (*Julier-BB release 1.3*) | run 039, SIGNOFF PASS under the release bars |
+| 1.3 (current) | fabf834 (documents 3835511) | a new implementation of the 1.2 sources with design fault D7 fixed: a sample domain reset discards every transmit symbol that the core holds (*Julier-BB release 1.3*) | run 039, SIGNOFF PASS under the release bars |
 | 1.2 | c32a201 (documents f94cd17) | a new implementation of the 1.0.1 sources with design faults C12, C14, C15 and D1 to D6 fixed (*Julier-BB release 1.2*) | run 037, SIGNOFF PASS under the release bars |
 | 1.1 | 13bb988 | 1.0.1 with C12 fixed by a functional ECO on its routed database (*Julier-BB release 1.1*) | run 032, SIGNOFF PASS under the release bars |
 | 1.0.1 | af9a7b9 | the signed-off block, hand-off corrected, ready for a 1.25 GHz grade (*Julier-BB release 1.0.1*) | run 029, SIGNOFF PASS |
