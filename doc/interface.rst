@@ -244,7 +244,8 @@ receive slot with a timing error of 0.
 
 A slot count of 0 leaves that slot out, and its gap still runs, and a gap of
 0 leaves both gaps out, so the frame is 1,024 (R + T + 2G) cycles for every
-R, T and G. The gap must
+R, T and G that are not all 0. With all three 0, each part lasts four
+``smp_clk`` cycles. The gap must
 cover the time in which the engines drain from one direction and fill for the
 other. The minimum gaps of each grade follow.
 
@@ -710,9 +711,9 @@ no new slot starts, the symbols in flight finish, and STATUS[0] falls when
 the engines are idle. A 0 copied at the end of a receive slot stops the
 sequence at the end of the gap that follows, so no transmit slot runs and no
 payload is taken for one. With G = 0 the copy reaches the sample domain only
-after the transmit slot has opened. That slot then runs, and, because the
-core prepares no symbol for it, it sends zero samples counted in
-FIFO_ERRORS[31:16].
+after the next slot has opened, and that slot runs. A transmit slot then
+sends zero samples, counted in FIFO_ERRORS[31:16], and takes no payload. A
+receive slot's symbols leave on ``m_axis`` or are dropped and counted.
 
 UW_ADDR and UW_DATA act at once. A UW_DATA write reaches the unique-word memory
 within 16 ``ring_clk`` cycles of its response, in the order written. The

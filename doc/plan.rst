@@ -453,11 +453,13 @@ enable becomes 1, and the port timing that follows from it is given in
 *Julier-BB ports and registers*, section 4.1.
 
 Each part of the frame lasts exactly its number of symbols, and a part of 0
-symbols takes no time, so the frame is always 1,024 (R + T + 2G) cycles. The
+symbols takes no time, so the frame is 1,024 (R + T + 2G) cycles unless
+every part is 0. The
 enable is read where the frame would enter a transmit or a receive part. A
 disable copied at the end of a receive slot therefore stops the frame at the
 end of its gap, before the transmit slot, and one copied at the end of a
-transmit slot stops it at the end of the second gap. When every part has 0
+transmit slot stops it at the end of the second gap. With G = 0 the copy
+arrives after the next slot has opened, and that slot runs. When every part has 0
 symbols, each part lasts four cycles, so that slot ends still come and a new
 SLOT can be copied.
 

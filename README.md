@@ -101,8 +101,8 @@ Open:
 - Design limits listed in the specifications: the correlator does not time
   symbols below M = 480, a pilot cut by a loopback delay costs 64-QAM LLR
   signs, a pilot that finds no FFT memory costs its whole slot (a restarted
-  slot after a sample reset usually does), a disable copied at a receive
-  slot's end with G = 0 still lets a transmit slot of zeros run, a
+  slot after a sample reset usually does), a disable copied at a slot's
+  end with G = 0 still lets the next slot run (a transmit slot of zeros), a
   UW_DATA write during a core reset is lost (STATUS[3]), and a core reset
   while the sample domain takes a configuration leaves its copy mixed
   until the reload. The hand-off views' limits are in the integration
